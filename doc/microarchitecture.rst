@@ -1,0 +1,134 @@
+============================
+Cassiopeia-Pucch Unit Interfaces
+============================
+
+.. sectnum::
+
+Conventions
+===========
+
+Every unit runs on ``clk_core`` (port ``clk``) with the synchronous active-high ``reset`` from the clk_core
+``reset_pipe``, except ``cfg_regs`` (``clk_cfg`` and its own ``reset``). Handshakes named ``*_valid`` and
+``*_ready`` transfer on a rising edge with both high. A signal named ``*_valid`` without a ready is a one-cycle
+event that the receiver must take. Units that hold SRAM wrappers or clock gates also take ``scan_en``. Multi-
+dimensional ports are packed arrays, outer index first (for example ``logic [3:0][7:0] ctx_tag`` holds the tag of
+each of the four contexts). A complex 16-bit value is packed as ``{Q, I}``.
+
+Top-level wiring
+================
+
+The units connect as listed below, in data-flow order. The owner column names the unit that instantiates the
+SRAM wrappers of the group.
+
+================ =========================== ===============================================================
+From             To                          Interface
+================ =========================== ===============================================================
+desc_queue       user_ctrl                   desc_valid, desc_ready, desc_data[63:0]
+user_ctrl        ingest                      start_* (user start)
+user_ctrl        all                         ctx_* context table, ctx_start_valid, ctx_start_seq
+ingest           re_buffer                   re_wr_valid, re_wr_ready, re_wr_bank[1:0], re_wr_row[7:0], re_wr_data[127:0]
+re_buffer        ingest                      prb_free[1:0][15:0]; ingest claims with claim_valid, claim_slot, claim_prb[3:0]
+ingest           smoother                    est_* (pilot estimates per PRB and symbol)
+ingest           report_out                  len_flag_valid, len_flag_seq[1:0]
+smoother         cov_accum                   res_* (residuals and channel per PRB and symbol)
+cov_accum        cov_store                   cw_* (row write), ar_* (read with ready)
+cov_store        cov_accum, solver           rd_data[511:0] with ar_data_valid or sr_data_valid
+cov_accum        solver                      pr_valid, pr_ready, pr_* (PRB ready)
+solver           cov_store                   sr_valid, sr_row[5:0] (always granted)
+solver           combiner                    w_valid, w_* (weights); combiner returns w_credit
+combiner         re_buffer                   rr_valid, rr_bank[1:0], rr_row[7:0]; rr_data[127:0] two cycles later
+combiner         re_buffer                   rel_valid, rel_slot, rel_prb[3:0] (PRB p of the slot read)
+combiner         llr_out                     lw_valid, lw_seq[1:0], lw_sym, lw_prb[3:0], lw_half, lw_data[63:0]
+combiner         llr_out                     done_valid, done_seq[1:0] (all words of a user written)
+combiner         report_out                  met_valid, met_seq[1:0], met_sinr[15:0], met_energy[16:0], met_clamped
+report_out       user_ctrl                   ctx_release, ctx_release_seq[1:0]
+llr_out          report_out                  out_done_valid, out_done_seq[1:0] (last LLR word accepted, or none)
+cfg_shadow       user_ctrl and datapath      cfg_enable, cfg_pivot_floor[17:0], cfg_res_scale[7:0][15:0], cfg_llr_scale[15:0][15:0]
+cfg_shadow       smoother                    taps_wr_valid, taps_wr_row[4:0], taps_wr_data[45:0]
+user_ctrl        cfg_shadow                  core_idle
+================ =========================== ===============================================================
+
+User start
+==========
+
+``user_ctrl`` starts one user at a time on ``ingest`` with ``start_valid`` and ``start_ready``. The fields are
+the descriptor's, plus the sequence number and slot.
+
+==================== ===== ==========================================================
+Signal               Width Meaning
+==================== ===== ==========================================================
+start_valid          1     A user is offered
+start_ready          1     ingest takes it
+start_seq            2     Sequence number (context index)
+start_slot           1     Slot (RE banks 2 x slot and 2 x slot + 1)
+start_reject         1     Drain the RE stream only; no estimates
+start_two_sym        1
+start_nprb_m1        4
+start_first_sym      4
+start_slot_num       6
+start_scr_id         16
+start_prb            9     start_prb of the descriptor
+start_irc            1
+==================== ===== ==========================================================
+
+The context table holds, for each sequence number: ``ctx_valid``, ``ctx_tag[7:0]``, ``ctx_cell[3:0]``,
+``ctx_irc``, ``ctx_two_sym``, ``ctx_nprb_m1[3:0]`` and ``ctx_reject``. An entry is written when its user starts
+(``ctx_start_valid`` and ``ctx_start_seq`` pulse in that cycle) and cleared by ``ctx_release``. ``core_idle`` is
+high when no entry is valid.
+
+Estimates
+=========
+
+``ingest`` sends one transfer per PRB and symbol to ``smoother`` once the PRB's twelve REs are written. It carries
+``est_seq[1:0]``, ``est_slot``, ``est_prb[3:0]``, ``est_sym``, ``est_last_prb``, ``est_two_sym``, ``est_irc``,
+``est_h[3:0][3:0][31:0]`` (pilot k, antenna a, ``{Q, I}``), ``est_nf[30:0]`` and ``est_bin[2:0]``.
+
+Residuals
+=========
+
+``smoother`` sends one transfer per PRB and symbol to ``cov_accum``. It carries ``res_seq``, ``res_slot``,
+``res_prb``, ``res_sym``, ``res_last_prb``, ``res_two_sym``, ``res_irc``, ``res_r[3:0][3:0][33:0]`` (pilot k,
+antenna a, 17-bit ``{Q, I}``), ``res_hbar[3:0][31:0]``, ``res_nf[30:0]`` and ``res_bin[2:0]``.
+
+Covariance store
+================
+
+``cw_valid`` writes ``cw_data[511:0]`` to row ``cw_row[5:0]`` of each bank whose bit of ``cw_bank_mask[7:0]`` is
+set (bank b takes ``cw_data[64b+63:64b]``). The write port is always free.
+
+The read port serves two requesters. ``sr_valid`` with ``sr_row`` is always granted, and the solver issues its
+pair in two consecutive cycles. ``ar_valid`` with ``ar_row`` is granted when ``ar_ready`` is high, which is in
+every cycle without ``sr_valid``. A granted read returns ``rd_data`` two cycles later with ``sr_data_valid`` or
+``ar_data_valid``.
+
+PRB ready
+=========
+
+``cov_accum`` hands each PRB to the solver, in order, after its final covariance row and its last channel row
+are written. The transfer carries ``pr_seq[1:0]``, ``pr_slot``, ``pr_prb[3:0]``, ``pr_two_sym`` and ``pr_last``
+(last PRB of the user). ``cov_accum`` buffers up to 32 of them.
+
+Weights
+=======
+
+``w_valid`` is a one-cycle event. It carries ``w_seq``, ``w_slot``, ``w_prb``, ``w_two_sym``, ``w_last``,
+``w_clamped``, ``w_weight[1:0][3:0][31:0]`` (symbol, antenna, ``{Q, I}``), ``w_shift[1:0][5:0]`` and
+``w_sinr[1:0][15:0]``. Symbol 1's fields are zero for a one-symbol user. The solver holds two credits after
+reset, spends one when it starts a PRB, and gets one back with each ``w_credit`` pulse, which the combiner sends
+when it has finished with a weight buffer.
+
+RE buffer
+=========
+
+``rr_valid`` reads row ``rr_row`` of bank ``rr_bank`` and is always granted. ``re_wr_valid`` writes when
+``re_wr_ready`` is high, which is in every cycle in which the combiner does not read the same bank. ``prb_free``
+holds one bit per slot and PRB, set after reset and by ``rel_valid``, and cleared by ``claim_valid``. ingest
+claims PRB p of its slot before writing its first RE of symbol 0, and only while the bit is set.
+
+Metrics
+=======
+
+``met_valid`` adds, for one PRB, the sum of the SINRs of its symbols (``met_sinr``), the sum of LLR0^2 + LLR1^2
+over its data REs (``met_energy``) and the clamped flag to the context ``met_seq`` in ``report_out``.
+``len_flag_valid`` sets the length flag of context ``len_flag_seq``. The sums and flags of a context are cleared
+by ``ctx_start_valid``.

@@ -1,0 +1,438 @@
+=========================================
+Cassiopeia-Pucch PUCCH Format 2 Demodulator
+=========================================
+
+.. sectnum::
+
+Design
+======
+
+``pucch_demod`` demodulates PUCCH format 2 for four receive antennas. It is one flat ASAP7 block of about 50,000
+cells and 16 SRAMs, clocked at 983.04 MHz (``clk_core``) with a 491.52 MHz configuration clock (``clk_cfg``).
+The scheduler sends one descriptor per user, the RE demapper streams the user's resource elements (REs), and
+the block returns 8-bit QPSK LLRs and one report per user to the UCI decoder.
+
+A user occupies 1 to 16 PRBs in one or two OFDM symbols. Each PRB and symbol carries 12 REs. Subcarriers 1, 4, 7
+and 10 hold DMRS pilots and the other eight hold data. The block sustains one PRB (both symbols) every 72
+``clk_core`` cycles, or 13.6 M PRBs/s.
+
+Data flows through the units below in this order.
+
+========================= ==========================================================================
+Unit                      Function
+========================= ==========================================================================
+``desc_queue``            Descriptor FIFO (64 entries in ``desc_ram``)
+``user_ctrl``             Checks each descriptor, assigns a sequence number and a slot, starts users
+``dmrs_gen``              Gold sequence of 3GPP TS 38.211, section 5.2.1, for the DMRS of each symbol
+``ingest``                Writes the RE buffer, forms least-squares pilot estimates and a noise figure
+``smoother``              Three real taps across frequency, forms residuals and channel vectors
+``cov_accum``             Residual covariance per PRB over both symbols, normalized and loaded
+``solver``                Cholesky factorization and two solves per PRB, weights and SINR
+``combiner``              Applies the weights to the data REs, forms LLRs, accumulates per-user metrics
+``llr_out``               LLR output stream from the LLR buffer, users in descriptor order
+``report_out``            Report stream, one word per user after its last LLR word
+``cfg_regs``              AXI4-Lite slave and registers (``clk_cfg``)
+``cfg_shadow``            ``clk_core`` copy of the configuration and the taps write port
+``re_buffer``             Four RE banks, port priority and PRB release
+``cov_store``             Eight covariance banks and their read-port priority
+========================= ==========================================================================
+
+Ports
+=====
+
+All data ports are AXI4-Stream or AXI4-Lite. A transfer happens on a rising edge of its clock with valid and
+ready both high.
+
+=============== ===== ===== ========== =====================================================
+Port            Dir   Width Clock      Function
+=============== ===== ===== ========== =====================================================
+``clk_core``    in    1                Datapath clock, 983.04 MHz
+``clk_cfg``     in    1                Configuration clock, 491.52 MHz, phase-aligned
+``rst_core_n``  in    1     clk_core   Datapath reset, active low, synchronous
+``rst_cfg_n``   in    1     clk_cfg    Configuration reset, active low, synchronous
+``re_tdata``    in    128   clk_core   Four antennas of one RE
+``re_tvalid``   in    1     clk_core
+``re_tlast``    in    1     clk_core   Last RE of a user's stream
+``re_tready``   out   1     clk_core
+``desc_tdata``  in    64    clk_core   Descriptor
+``desc_tvalid`` in    1     clk_core
+``desc_tready`` out   1     clk_core
+``llr_tdata``   out   64    clk_core   Eight LLRs, lowest byte first
+``llr_tvalid``  out   1     clk_core
+``llr_tlast``   out   1     clk_core   Last LLR word of a user
+``llr_tready``  in    1     clk_core
+``rpt_tdata``   out   64    clk_core   Per-user report
+``rpt_tvalid``  out   1     clk_core
+``rpt_tready``  in    1     clk_core
+``cfg_aw*``     in    12    clk_cfg    ``cfg_awaddr``, ``cfg_awvalid``, ``cfg_awready`` (out)
+``cfg_w*``      in    32    clk_cfg    ``cfg_wdata``, ``cfg_wstrb`` (4), ``cfg_wvalid``, ``cfg_wready`` (out)
+``cfg_b*``      out   2     clk_cfg    ``cfg_bresp``, ``cfg_bvalid``, ``cfg_bready`` (in)
+``cfg_ar*``     in    12    clk_cfg    ``cfg_araddr``, ``cfg_arvalid``, ``cfg_arready`` (out)
+``cfg_r*``      out   32    clk_cfg    ``cfg_rdata``, ``cfg_rresp`` (2), ``cfg_rvalid``, ``cfg_rready`` (in)
+``scan_clk``    in    1                Scan shift clock, 100 MHz
+``test_mode``   in    1                Selects ``scan_clk`` at both clock roots
+``scan_en``     in    1                Scan shift enable
+``scan_in``     in    8     scan_clk   Chain inputs
+``scan_out``    out   8     scan_clk   Chain outputs, tied low until scan insertion
+=============== ===== ===== ========== =====================================================
+
+The port timing budgets are given under Timing.
+
+Data formats
+============
+
+RE input
+--------
+
+``re_tdata`` holds antennas 0 to 3 from the low end. Each antenna is a 16-bit I sample (low half) and a 16-bit
+Q sample (high half), both two's complement. Antenna *a* occupies bits ``32a+15:32a`` (I) and ``32a+31:32a+16``
+(Q). The REs of a user arrive in descriptor order: symbol 0 in ascending subcarrier order over all its PRBs,
+then symbol 1. ``re_tlast`` marks the last RE of the user's stream.
+
+Descriptor
+----------
+
+The descriptor fields are listed below. Reserved bits must be zero.
+
+======= ========== =========================================================
+Bits    Field      Range
+======= ========== =========================================================
+7:0     tag        Returned in the report
+11:8    cell       Selects the per-cell LLR scale
+20:12   start_prb  0 to 274, counted from common resource block 0
+24:21   nprb_m1    PRBs minus one (1 to 16 PRBs)
+25      two_sym    1 for two symbols
+29:26   first_sym  0 to 13, or 0 to 12 when two_sym is 1
+35:30   slot_num   Slot number in the frame, 0 to 39
+51:36   scr_id     Scrambling ID, 0 to 65,535
+52      irc        1 for IRC, 0 for MRC
+63:53   reserved   Must be zero
+======= ========== =========================================================
+
+A descriptor is rejected when a reserved bit is set, a field is out of range, or start_prb + nprb_m1 + 1
+exceeds 275. A rejected user's RE stream (up to and including the beat with ``re_tlast``) is drained and
+discarded, produces no LLRs, and produces a report with the reject flag set.
+
+A user's RE stream carries 12 x NPRB x NSYM beats. A stream that ends early (``re_tlast`` before the last
+expected beat) is padded with zero REs. A stream that is longer is cut: beats after the expected count are
+discarded up to and including the one with ``re_tlast``. Either case sets the length flag in the report, and
+the user still produces its full LLR count. A stream whose last expected beat lacks ``re_tlast`` is therefore
+treated as long.
+
+LLR output
+----------
+
+Each user produces 2 x NPRB x NSYM words of eight LLRs: symbol 0 in ascending subcarrier order over all PRBs,
+then symbol 1. Within a PRB and symbol the data subcarriers 0, 2, 3, 5, 6, 8, 9 and 11 give two words, four REs
+each. RE *i* of a word gives byte 2i (the LLR of the first QPSK bit, from the real part) and byte 2i+1 (the
+second bit, from the imaginary part), lowest byte first. LLRs are signed, and a positive value favours bit 0
+(3GPP TS 38.211, section 5.1.3). ``llr_tlast`` marks a user's last word. Users leave in descriptor order.
+
+Report
+------
+
+Each user, rejected or not, produces one report word after its last LLR word has been accepted (a rejected
+user's report follows the previous user's report). Reports leave in descriptor order.
+
+======= ============ ==========================================================================
+Bits    Field        Meaning
+======= ============ ==========================================================================
+7:0     tag          From the descriptor
+11:8    cell         From the descriptor
+12      reject       Descriptor rejected, no LLRs
+13      length       RE stream padded or cut
+14      clamped      A Cholesky pivot was clamped to the floor in at least one PRB
+15      reserved     Zero
+39:16   sinr_sum     Sum over PRBs and symbols of the per-PRB SINR (Q8.8), saturating at 2^24 - 1
+63:40   energy       Sum over all data REs of LLR0^2 + LLR1^2, saturating at 2^24 - 1
+======= ============ ==========================================================================
+
+The mean SINR of a user is sinr_sum / (256 x NPRB x NSYM).
+
+Arithmetic
+==========
+
+Every operation below is exact integer arithmetic on two's-complement values unless stated. ``>>>`` is an
+arithmetic right shift (rounding toward minus infinity). ``sat_n(x)`` clamps x to the signed n-bit range
+[-2^(n-1), 2^(n-1) - 1]; ``usat_n(x)`` clamps to [0, 2^n - 1]. ``msb(x)`` is the position of the highest set bit
+of a positive integer, and -1 for zero. The reference model (``model/``) implements exactly these steps, and the
+RTL must match it bit for bit.
+
+Indexing: antenna *a* = 0 to 3, user PRB *p* = 0 to NPRB - 1, symbol *s* = 0 or 1, pilot *k* = 0 to 3 of a PRB
+at subcarrier 3k + 1. The pilot index across the user's symbol is *i* = 4p + k, from 0 to L - 1 with L = 4 NPRB.
+
+DMRS
+----
+
+For symbol *s* the OFDM symbol number is l = first_sym + s, and
+
+    c_init = (2^17 x (14 x slot_num + l + 1) x (2 x scr_id + 1) + 2 x scr_id) mod 2^31
+
+as in 3GPP TS 38.211, section 6.4.1.3.2.1. The Gold sequence c(n) is that of section 5.2.1 (Nc = 1600,
+x1 seeded with 1). The pilot of absolute PRB P = start_prb + p and pilot *k* uses m = 4P + k, and its
+bits b0 = c(2m) and b1 = c(2m + 1) give cI = 1 - 2 b0 and cQ = 1 - 2 b1 (the pilot is (cI + j cQ)/sqrt(2)).
+
+Least-squares estimate
+----------------------
+
+With y the received pilot RE of antenna *a*:
+
+    H_I = sat_16((yI x cI + yQ x cQ) >>> 1)
+    H_Q = sat_16((yQ x cI - yI x cQ) >>> 1)
+
+This is y x conj(c) / 2, so H = h / sqrt(2) + noise for a channel h and unit-power pilots, with noise of
+variance sigma_n^2 / 2 per complex estimate.
+
+Noise figure
+------------
+
+For each PRB and symbol, over the four antennas and the three pilot pairs, with d = H[k+1] - H[k] (17 bits):
+
+    e  = sum over a and k = 0..2 of (d_I^2 + d_Q^2)
+    nf = min(2^31 - 1, (e x 683) >> 18)
+
+683 / 2^18 is 1/383.8, so nf estimates sigma_H^2 / 16 for a channel that is flat over the PRB
+(E[e] = 24 sigma_H^2). For the PRB as a whole, nf_prb = (nf[0] + nf[1]) >> 1 with two symbols, else nf[0].
+
+SNR bin
+-------
+
+For each PRB and symbol, with Ps = sum over a and k of (H_I^2 + H_Q^2):
+
+    bin = 7                                    if nf = 0
+    bin = 0                                    if Ps = 0 and nf > 0
+    bin = min(7, max(0, msb(Ps) - msb(nf) - 8)) otherwise
+
+Each bin is about 3 dB of estimated SNR, from below 3 dB (bin 0) to above 21 dB (bin 7).
+
+Smoother
+--------
+
+Each pilot *i* of a symbol is filtered with three real taps (t0, t1, t2) read from the taps memory at row
+``{bin, edge}``, where bin is that of the pilot's own PRB and edge is:
+
+===== ==============================================
+edge  Pilot position
+===== ==============================================
+1     i = 0 (lowest pilot of the user)
+2     i = L - 1 (highest pilot)
+3     i = 1 or i = L - 2, when not 1 or 2
+0     all others
+===== ==============================================
+
+Taps are 15-bit signed values with 13 fractional bits. A missing neighbour (i - 1 < 0 or i + 1 >= L) counts as
+zero. For each antenna and component (I and Q alike):
+
+    Hs[i] = sat_16((t0 x H[i-1] + t1 x H[i] + t2 x H[i+1] + 4096) >>> 13)
+    r[i]  = H[i] - Hs[i]                                   (17 bits)
+
+The channel vector of a PRB and symbol is the mean of its four smoothed estimates:
+
+    hbar[a] = (Hs[4p] + Hs[4p+1] + Hs[4p+2] + Hs[4p+3]) >>> 2    (I and Q alike, 16 bits)
+
+Covariance
+----------
+
+For each pilot, the outer product of the residual vector r (over antennas) gives, for a <= b:
+
+    P_ab = r_a x conj(r_b):  Re = rI_a rI_b + rQ_a rQ_b,   Im = rQ_a rI_b - rI_a rQ_b
+    Q_ab = P_ab >>> 4                                      (each part, 31 bits)
+
+The 16 real terms are stored in this order: t0 to t3 = R00, R11, R22, R33; then Re and Im of R01, R02, R03,
+R12, R13, R23 (t4 to t15). For each PRB and symbol, S_s = sat_32(sum over its four pilots of Q) per term. With
+two symbols, S = sat_32(S_0 + S_1), else S = S_0.
+
+The sum is then normalized and loaded. N is 8 with two symbols and 4 with one, bin0 is the bin of symbol 0 of
+the PRB, and RES_SCALE is a register per bin (see Registers; 4096 = 1.0, the reciprocal of the taps' residual noise
+gain g):
+
+    IRC:  R = sat_32((S x RES_SCALE[bin0]) >>> (12 + log2 N)) for every term,
+          then R_aa = sat_32(R_aa + nf_prb) for the four diagonal terms
+    MRC:  R_aa = sat_32(2 x nf_prb), every other term 0
+
+Under white noise both give about (sigma_H^2 / 8) I, so one LLR scale serves both modes. The diagonal terms are
+never negative. A full-scale interferer saturates terms, and the solver's pivot floor covers the matrix that
+results.
+
+Solver
+------
+
+The solver reads R (16 terms, 32 bits) and the channel vectors hbar[s] of one PRB. It forms the weight vector
+w_c[s] = R^-1 hbar[s] for each symbol by Cholesky factorization R = L L^H, forward substitution z = L^-1 hbar and
+back substitution w_c = L^-H z, in block floating point. Its exact fixed-point steps, the reciprocal square-root
+table and the 66-cycle schedule are specified under Solver arithmetic below.
+
+Its outputs per PRB and symbol are:
+
+* weight mantissas w[a] (16-bit I and Q) and a shift q (0 to 63), with w_c = w x 2^(8 - q) to within the
+  rounding of the mantissas,
+* the SINR, ``usat_16(round(256 x 2 x (z^H z) / 16))`` in Q8.8, where the factor 2 undoes the diagonal loading
+  under white noise and 16 is the covariance scale of the Covariance section,
+* a clamped flag, set when any pivot of the PRB was clamped to PIVOT_FLOOR.
+
+Combiner
+--------
+
+For each data RE y of the PRB and symbol, with the weights of that symbol:
+
+    acc_I = sum over a of (w_I y_I + w_Q y_Q)
+    acc_Q = sum over a of (w_I y_Q - w_Q y_I)              (acc = w^H y, 35 bits)
+    LLR0  = sat_8((acc_I x LLR_SCALE[cell] + rnd) >>> q)
+    LLR1  = sat_8((acc_Q x LLR_SCALE[cell] + rnd) >>> q)
+
+where rnd = 2^(q-1) for q > 0 and 0 for q = 0, and LLR_SCALE is the 16-bit unsigned register of the user's cell.
+With LLR_SCALE = 256 the LLR is about four times the true LLR, so the 8-bit range covers about +-32.
+
+The report's energy adds LLR0^2 + LLR1^2 for every data RE, and sinr_sum adds the SINR of every PRB and symbol.
+
+Solver arithmetic
+-----------------
+
+This section is completed with the solver.
+
+Memories
+========
+
+All 16 SRAMs are ASAP7 fakeram views behind wrappers whose read data is registered, so a read issued in cycle t
+returns data in cycle t + 2. A register file read of a row that is written in the same cycle returns the old
+word; a read in any later cycle returns the new one.
+
+================ ==================== ============== =====================================================
+Instance         Macro                Use            Row
+================ ==================== ============== =====================================================
+RE bank 0 to 3   fakeram_256x128      RE buffer      bank 2 x slot + s, row 12 x p + subcarrier
+cov bank 0 to 7  fakeregfile_64x64    covariance     row {0, slot, p}: terms t(2b) (bits 31:0), t(2b+1)
+                                                     (bits 63:32) in bank b; row {1, slot, p}: channel
+LLR bank 0, 1    fakeregfile_128x64   LLR buffer     bank seq[1], row {seq[0], s, p, half}
+taps             fakeram_32x46        smoother taps  row {bin, edge}: t0 bits 14:0, t1 29:15, t2 44:30
+desc             fakeregfile_64x64    descriptors    64-entry FIFO of descriptor words
+================ ==================== ============== =====================================================
+
+A channel row holds symbol s in banks 4s to 4s + 3. Bank 4s + a holds hbar_I[a] in bits 15:0 and hbar_Q[a] in
+bits 31:16. Bits 63:32 hold nf[s] in bank 4s, bin[s] (bits 34:32) in bank 4s + 1, and zero elsewhere. Every
+register file is written in whole 64-bit words.
+
+Scheduling and shared resources
+===============================
+
+Users and slots
+---------------
+
+Each accepted descriptor receives the next 2-bit sequence number, and its context (tag, cell, mode, sizes,
+flags and report sums) stays in a four-entry table until its report leaves. A non-rejected user also takes the
+next of two slots, alternately. A user starts only while the block is enabled and a context entry is free.
+Disabling the block stops new users from starting and keeps queued descriptors. The block is idle when no
+started user remains, whatever the descriptor queue holds.
+
+RE buffer port
+--------------
+
+Each RE bank has one port. The combiner's reads have priority over ingest's writes, and ingest stalls
+(``re_tready`` low) while its bank is taken. Rows are released PRB by PRB: ingest writes PRB p of a slot only
+after the combiner has read PRB p (both symbols) of the slot's previous user. So a new user's symbol 0 is written
+behind the combiner's reads of the previous user of its slot.
+
+Covariance read port
+--------------------
+
+The solver's two reads (the covariance row, then the channel row) are granted in consecutive cycles as a pair,
+ahead of ``cov_accum``. A ``cov_accum`` read waits while the solver reads. ``cov_accum`` reads the covariance
+row of symbol 0 and the channel row (for nf[0] and bin[0]) before writing the final row of a two-symbol PRB. A
+PRB is handed to the solver only after its last row write, so the solver's pair always reads the final row.
+
+Solver and combiner
+-------------------
+
+The combiner holds two weight buffers. The solver starts a PRB only when it holds a buffer credit, so weights are
+never replaced before the combiner has used them. The solver's schedule is fixed once started. Its latency from
+the first covariance read to the weights written is the same for every PRB and mode, and at most 72 cycles.
+
+Output back-pressure
+--------------------
+
+LLR words wait in the LLR buffer, which holds four users (one per sequence number). While ``llr_tready`` or
+``rpt_tready`` is low, the combiner finishes the users in flight, then new users wait for a free context, then
+descriptors queue, and finally ``desc_tready`` falls when the 64-entry queue is full. No data is lost.
+
+Registers
+=========
+
+The AXI4-Lite slave decodes a 12-bit byte address. Accesses must be 32 bits wide and word-aligned, and
+``cfg_wstrb`` must be all ones; any other access returns SLVERR and changes nothing. Unmapped addresses return
+SLVERR. Except for CTRL, a write is accepted only while the block is disabled and idle, and otherwise returns
+SLVERR and changes nothing.
+
+============= ============= ====== ======== ==================================================================
+Address       Name          Access Reset    Contents
+============= ============= ====== ======== ==================================================================
+0x000         CTRL          RW     0        Bit 0: enable. Setting it while any taps row is unloaded returns
+                                            SLVERR and leaves the block disabled
+0x004         STATUS        RO     1        Bit 0: idle. Bit 1: enabled. Bit 2: clk_core in reset
+0x008         TAPS_LOADED   RO     0        Bit r set once taps row r has been written
+0x00C         PIVOT_FLOOR   RW     16       Bits 17:0: Cholesky pivot floor in normalized units
+0x010         TAPS_LOW      RW     0        Bits 31:0 of the next taps row
+0x040 + 4b    RES_SCALE[b]  RW     4096     Bits 15:0, b = 0 to 7: residual scale of SNR bin b (4096 = 1.0)
+0x080 + 4c    LLR_SCALE[c]  RW     256      Bits 15:0, c = 0 to 15: LLR scale of cell c (256 = 1.0)
+0x100 + 4r    TAPS[r]       WO     none     Bits 13:0 are taps bits 45:32 of row r (r = 0 to 31), and TAPS_LOW
+                                            gives bits 31:0. The write completes when clk_core has written the row
+============= ============= ====== ======== ==================================================================
+
+Reads of TAPS[r] return SLVERR. A TAPS[r] write that is pending while ``rst_core_n`` is asserted, or while
+clk_core is in reset, returns SLVERR and writes nothing. A write or read channel handshake that ``rst_cfg_n``
+cuts off is lost, and a taps write it withdraws is not written.
+
+Configuration is copied to clk_core in every cycle in which the block is idle, and the copy is held while any
+user is started. A register write or a clk_cfg reset therefore never changes a user in flight.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``clk_cfg`` is ``clk_core`` divided by two outside the block, phase-aligned from the same source. Every transfer
+between them is a timed synchronous path, and there are no synchronizers. A clk_core pulse into clk_cfg logic is
+held for two clk_core cycles, and clk_cfg events are edge-detected in clk_core, so no event is lost or doubled.
+The taps write uses a level request, with address and data stable until a level acknowledge.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low and synchronous to their own clocks. Each passes a two-stage
+pipeline (``reset_pipe``) before use, so a reset takes effect two cycles after the port changes, and ends two
+cycles after it is released. Transfers accepted in the two cycles after the port is asserted are lost with the
+rest of the state.
+
+A clk_core reset alone clears the descriptor queue, the contexts and slots, every pipeline and the output
+streams. While it lasts, ``re_tready`` and ``desc_tready`` are low and ``llr_tvalid`` and ``rpt_tvalid`` are
+low. Register contents survive, and a taps write returns SLVERR. When ``rst_core_n`` is asserted, the RE demapper
+and the scheduler must discard every transfer that has not completed, and the first RE beat after the reset
+belongs to the first descriptor accepted after it.
+
+A clk_cfg reset alone returns the registers to their reset values (the block disabled, no taps rows loaded)
+and holds ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` low. Users in
+flight complete with the configuration they started with, and queued descriptors wait until the block is
+enabled again.
+
+SRAM contents are never cleared. Every valid bit lives in flip-flops.
+
+================ ============== ===================================================================
+Reset            Minimum length Reason
+================ ============== ===================================================================
+``rst_core_n``   16 clk_core    Two pipeline stages, one cycle of internal reset, and margin for
+                                the taps handshake and the clk_cfg status sample
+``rst_cfg_n``    8 clk_cfg      Two pipeline stages, one cycle of internal reset, and the
+                                clk_core side of the taps handshake, which needs two clk_cfg cycles
+================ ============== ===================================================================
+
+Modes
+-----
+
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1).
+In shift, a clock mux at each root selects ``scan_clk``, SRAM enables are held off, and clock gates are open.
+Eight scan chains (seven of clk_core flops, one of clk_cfg flops) start and end at the south edge.
+
+Timing
+======
+
+This section is completed with the constraints and the floorplan.
