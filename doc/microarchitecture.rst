@@ -1,6 +1,6 @@
-============================
+================================
 Cassiopeia-Pucch Unit Interfaces
-============================
+================================
 
 .. sectnum::
 

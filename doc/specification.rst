@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Cassiopeia-Pucch PUCCH Format 2 Demodulator
-=========================================
+===========================================
 
 .. sectnum::
 
@@ -164,7 +164,7 @@ at subcarrier 3k + 1. The pilot index across the user's symbol is *i* = 4p + k, 
 DMRS
 ----
 
-For symbol *s* the OFDM symbol number is l = first_sym + s, and
+For symbol *s* the OFDM symbol number is l = first_sym + s, and::
 
     c_init = (2^17 x (14 x slot_num + l + 1) x (2 x scr_id + 1) + 2 x scr_id) mod 2^31
 
@@ -175,7 +175,7 @@ bits b0 = c(2m) and b1 = c(2m + 1) give cI = 1 - 2 b0 and cQ = 1 - 2 b1 (the pil
 Least-squares estimate
 ----------------------
 
-With y the received pilot RE of antenna *a*:
+With y the received pilot RE of antenna *a*::
 
     H_I = sat_16((yI x cI + yQ x cQ) >>> 1)
     H_Q = sat_16((yQ x cI - yI x cQ) >>> 1)
@@ -186,7 +186,7 @@ variance sigma_n^2 / 2 per complex estimate.
 Noise figure
 ------------
 
-For each PRB and symbol, over the four antennas and the three pilot pairs, with d = H[k+1] - H[k] (17 bits):
+For each PRB and symbol, over the four antennas and the three pilot pairs, with d = H[k+1] - H[k] (17 bits)::
 
     e  = sum over a and k = 0..2 of (d_I^2 + d_Q^2)
     nf = min(2^31 - 1, (e x 683) >> 18)
@@ -197,7 +197,7 @@ For each PRB and symbol, over the four antennas and the three pilot pairs, with 
 SNR bin
 -------
 
-For each PRB and symbol, with Ps = sum over a and k of (H_I^2 + H_Q^2):
+For each PRB and symbol, with Ps = sum over a and k of (H_I^2 + H_Q^2)::
 
     bin = 7                                    if nf = 0
     bin = 0                                    if Ps = 0 and nf > 0
@@ -221,19 +221,19 @@ edge  Pilot position
 ===== ==============================================
 
 Taps are 15-bit signed values with 13 fractional bits. A missing neighbour (i - 1 < 0 or i + 1 >= L) counts as
-zero. For each antenna and component (I and Q alike):
+zero. For each antenna and component (I and Q alike)::
 
     Hs[i] = sat_16((t0 x H[i-1] + t1 x H[i] + t2 x H[i+1] + 4096) >>> 13)
     r[i]  = H[i] - Hs[i]                                   (17 bits)
 
-The channel vector of a PRB and symbol is the mean of its four smoothed estimates:
+The channel vector of a PRB and symbol is the mean of its four smoothed estimates::
 
     hbar[a] = (Hs[4p] + Hs[4p+1] + Hs[4p+2] + Hs[4p+3]) >>> 2    (I and Q alike, 16 bits)
 
 Covariance
 ----------
 
-For each pilot, the outer product of the residual vector r (over antennas) gives, for a <= b:
+For each pilot, the outer product of the residual vector r (over antennas) gives, for a <= b::
 
     P_ab = r_a x conj(r_b):  Re = rI_a rI_b + rQ_a rQ_b,   Im = rQ_a rI_b - rI_a rQ_b
     Q_ab = P_ab >>> 4                                      (each part, 31 bits)
@@ -244,7 +244,7 @@ two symbols, S = sat_32(S_0 + S_1), else S = S_0.
 
 The sum is then normalized and loaded. N is 8 with two symbols and 4 with one, bin0 is the bin of symbol 0 of
 the PRB, and RES_SCALE is a register per bin (see Registers; 4096 = 1.0, the reciprocal of the taps' residual noise
-gain g):
+gain g)::
 
     IRC:  R = sat_32((S x RES_SCALE[bin0]) >>> (12 + log2 N)) for every term,
           then R_aa = sat_32(R_aa + nf_prb) for the four diagonal terms
@@ -273,7 +273,7 @@ Its outputs per PRB and symbol are:
 Combiner
 --------
 
-For each data RE y of the PRB and symbol, with the weights of that symbol:
+For each data RE y of the PRB and symbol, with the weights of that symbol::
 
     acc_I = sum over a of (w_I y_I + w_Q y_Q)
     acc_Q = sum over a of (w_I y_Q - w_Q y_I)              (acc = w^H y, 35 bits)

@@ -1,0 +1,126 @@
+==============================
+Cassiopeia-Pucch Design Review
+==============================
+
+.. sectnum::
+
+Method
+======
+
+The architecture plan was reviewed against the requirements before design work began. The reviewers had no part
+in the plan and worked concrete cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own hazards. A second review of the
+plan followed, with cases worked by hand and nothing run. Each finding below is a case that fails on the plan as
+it stood, with the fix now in the specification and the test or run that covers it.
+
+Findings
+========
+
+The first review's findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One combiner lane with back-to-back one-PRB, two-symbol users: slot turnaround 171 cycles against 144 for two slots, 79.5 cycles per PRB with early release of one bank
+     - serious
+     - Slot rows are released as the combiner reads     Be them, PRB by PRB, at any lane count (the stage register of the plan was replaced by SR-1 and SR-2's fixes)
+     - nch run ``workload`` (one-PRB users) and ``scripts/lane_rates.sh`` at COMB_LANES 1, 2 and 4
+   * - DR-2
+     - A zero-noise MRC user gives a zero diagonal, and a full-scale interferer wraps a 32-bit diagonal: the matrix is not positive definite
+     - serious
+     - Products shifted and sums saturated in ``cov_accum``; pivots clamped to PIVOT_FLOOR and the PRB flagged
+     - Bench run ``dr_cases`` against the model; model tests of both cases
+   * - DR-3
+     - A taps write caught by a reset hangs AXI4-Lite or writes the wrong row
+     - serious
+     - Level request with stable address and data, level B acknowledge; SLVERR while clk_core is in reset; a withdrawn request is not written
+     - ench run ``taps_resets``: each reset, alone and together, in every cycle of a taps write, then an access right after
+   * - DR-4
+     - A rejected descriptor hands its RE stream to the next user; start PRB 270 with 16 PRBs passed every field check
+     - serious
+     - A rejected user's stream is drained up to ``re_tlast``; start PRB plus PRB count above 275 is rejected
+     - Bench run ``reject``
+   * - DR-5
+     - Taps used before they are loaded, or changed in the middle of a user
+     - minor
+     - Taps written only while disabled and idle; a      B loaded mask, and enabling with an unloaded row returns SLVERR
+     - ench run ``taps_resets``
+   * - DR-6
+     - Two columns of four covariance banks are 112 um tall against a 97.5 um arm
+     - serious
+     - Four columns of two as two facing pairs with      F 12 um channels
+     - loorplan run and the CI floorplan check
+   * - DR-7
+     - Hold buffers at 2,171 SRAM inputs reach about 11% of the cell area
+     - minor
+     - ``wmask_in`` tied high; SRAM clock pins on the    H leaf buffers of their driving registers; hold buffers a line of the area budget
+     - old-buffer share script after the first clock tree
+   * - DR-8
+     - IRC and MRC scaled differently, so SINR read 8 dB lower in IRC and one LLR scale could not serve both
+     - serious
+     - The residual sum is normalized by N and the       M taps' residual gain before loading; MRC uses the same loaded form
+     - odel test (white noise, MRC against IRC) and bench run ``dr_cases``
+   * - DR-9
+     - Three users in flight with two slots of context: a user is reported under a later user's tag and scale
+     - serious
+     - Context and report sums in a four-entry table by  B sequence number, freed when the report leaves
+     - ench runs ``dr_cases`` and ``workload``
+   * - DR-10
+     - ``cov_accum`` first on the covariance read port gives the solver another user's covariance as its channel
+     - serious
+     - The solver's two reads are granted as a pair      R ahead of ``cov_accum``
+     - TL latency assertion; bench run ``workload`` (back-to-back 16-PRB IRC)
+
+
+The second review's findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A 16-PRB two-symbol user from idle: ingest keeps the symbol-1 bank busy until cycle 384, so PRB 0's stage copy waits while PRB 1's weights replace PRB 0's
+     - serious
+     - The combiner reads the RE banks directly, ahead of ingest's writes; the solver starts a PRB only with a combiner weight-buffer credit
+     - Bench run ``long_user``
+   * - SR-2
+     - Alternating 16-PRB and 1-PRB users leave the solver idle for 160 cycles in 1,282, or 75.4 cycles per PRB
+     - serious
+     - RE rows are released PRB by PRB, so the next      B user of a slot is written behind the combiner's reads
+     - ench run ``workload`` (alternating mix)
+   * - SR-3
+     - After a clk_core reset in mid-stream the demapper's remaining beats pair every later user with another user's data
+     - serious
+     - The specification requires the demapper and the   B scheduler to discard pending transfers when ``rst_core_n`` is asserted
+     - ench run ``core_reset``
+   * - SR-4
+     - The reported SINR is 3 dB low, because the loaded matrix is twice the noise covariance under white noise
+     - minor
+     - The SINR is 2 z^H z / 16, which undoes the loading under white noise
+     - Model test against a known channel and noise level
+   * - SR-5
+     - Disable and idle are undefined for queued descriptors, so a clk_cfg reset can hang the block
+     - serious
+     - Disable stops new users and keeps the queue; idle means no started user remains
+     - Bench runs ``cfg_reset`` and ``taps_resets``
+
+
+Architecture changes
+====================
+
+SR-1 and SR-2 removed the combiner's 16-RE stage register of the plan. The combiner now reads each PRB's data REs
+from the RE banks as it combines them, with priority over ingest's writes, and releases the PRB's rows when it has
+read them. Ingest stalls the RE input while its bank is read, which the input's threefold margin over the PRB rate
+absorbs. This change is itself subject to review.
