@@ -288,7 +288,141 @@ The report's energy adds LLR0^2 + LLR1^2 for every data RE, and sinr_sum adds th
 Solver arithmetic
 -----------------
 
-This section is completed with the solver.
+The solver works in block floating point with 18-bit signed mantissas. The covariance matrix is factored as
+R = L L^H column by column, and the two channel vectors are solved in the unit-triangular form of the same
+factor, A = U D U^H with U = L D^-1/2 and D the pivots. Forward substitution y = U^-1 v runs beside the
+factorization, and the last element is folded in by its Schur complement, so that only one multiply and one
+addition follow the last reciprocal square root. ``model/pucch_model/solver.py`` holds the exact steps, and the
+RTL matches it bit for bit. In what follows, ``norm(x, e, t)`` scales a list of values by a power of two so that
+the largest |part| has its leading bit at position t (16 unless stated), with floor rounding, and adds the shift
+to the exponent e. For negative parts the leading bit is that of -x - 1. A list that is exactly zero keeps zero
+mantissas and gets the exponent -512.
+
+Matrix normalization
+~~~~~~~~~~~~~~~~~~~~
+
+Negative diagonal terms are read as zero. With E = max(msb(t0 | t1 | t2 | t3), 0) - 16, every term is shifted
+right by E (left by -E when E is negative), so that the largest diagonal term A_aa lies in [2^16, 2^17) and
+R = A x 2^E. Off-diagonal terms saturate to 18 bits. The lower triangle holds A_10 = conj(R_01) and so on.
+
+Factorization
+~~~~~~~~~~~~~
+
+For each column j = 0 to 3, the pivot P is the current A_jj. With F = max(1, min(PIVOT_FLOOR, 2^17 - 1)), a
+pivot P <= F is replaced by F and sets the clamped flag. The reciprocal square root 1/sqrt(P) = Rm x 2^(s - 24) is
+formed as follows.
+
+============= ==========================================================================================
+Step          Operation
+============= ==========================================================================================
+Normalize     s = (16 - msb(P)) >> 1, N = P << 2s, so N lies in [2^15, 2^17)
+Table         i = (N >> 10) - 32 (0 to 95), f = N mod 1024, seed g_i and step d_i from the table
+Interpolate   Rm = g_i - ((d_i x f) >> 10)
+============= ==========================================================================================
+
+The table entries are computed from the chord of 2^24 / sqrt(x) over [x0, x0 + 1024], x0 = (i + 32) x 1024,
+lowered by half of the largest amount by which the chord exceeds the curve in the segment. The seed is the
+lowered chord at x0 and the step is its drop over the segment, both rounded to integers. ``RSQRT_TABLE`` in the
+model lists them. Over every pivot the relative error of Rm x 2^(s - 24) is below 2^-14.
+
+The column then forms, for i > j and with all products exact before the shift:
+
+    L_ij = sat_18((sat_18(A_ij << s) x Rm) >> 16)            (each part; Lambda_ij = L_ij x 2^-8)
+    A_kk = sat_18(A_kk - ((L_kj,I^2 + L_kj,Q^2) >> 16))       for k > j
+    A_ik = sat_18(A_ik - ((L_ij x conj(L_kj)) >> 16))        for i > k > j (each part)
+    F_ij = sat_18((L_ij x Rm) >> 17)                          (U_ij = F_ij x 2^(s_j - 15))
+    C_j  = (Rm x Rm) >> 16                                    (1/P_j = C_j x 2^(2 s_j - 32))
+
+Vector steps
+~~~~~~~~~~~~
+
+A vector x with exponent e is updated against its element k, with coefficients c_i (18-bit complex) for a set
+of indices i, by one step:
+
+    frame_i = (x_i << (15 - s_k)) - c_i x_k     for the listed i
+    frame_i = x_i << (15 - s_k)                 for the others
+    x, e = norm(frame, e + s_k - 15)
+
+The frame is 37 bits wide and never overflows.
+
+Forward substitution
+~~~~~~~~~~~~~~~~~~~~
+
+The channel vector of a symbol starts as x, e = norm(hbar, 0). Two steps on k = 0 and 1 with c_i = F_ik for
+i > k give y_0 to y_2 in x. The last element is y_3 = norm((x_3 << (15 - s_2)) - F_32 x_2, e + s_2 - 15) with
+its own exponent e_3.
+
+SINR
+~~~~
+
+For each element j, with y_j and its exponent (e for j < 3, e_3 for j = 3), the term is
+T_j = ((y_j,I^2 + y_j,Q^2) >> 18) x C_j with exponent t_j = 2 e + 2 s_j - 14. With t = max t_j, the sum
+S = sum of T_j >> min(t - t_j, 40) gives z^H z = S x 2^t, and the SINR is
+
+    SINR = usat_16(S << min(g, 20))                             for g = t + 5 - E >= 0
+    SINR = usat_16((S + 2^(n - 1)) >> n),  n = min(-g, 63)        otherwise
+
+Back substitution
+~~~~~~~~~~~~~~~~~
+
+The back-substitution vectors hold x_i with the value x_i x 2^(e + s_i), which keeps every step in the form above.
+With s_m = max(s_0, s_1, s_2), the data vector becomes x_i = (y_i x C_i) >> (s_m - s_i) for i = 0 to 2 (element 3
+zero), exponent e + s_m - 32, and is normalized. Steps on k = 2 and 1 with c_i = conj(F_ki) for i < k give
+alpha = A3^-1 v(0..2), with A3 the leading 3 x 3 block. The coupling vector beta = A3^-1 a3, with a3 the upper
+part of column 3, starts as norm(conj(F_30), conj(F_31), conj(F_32), 0; -15) and takes the same two steps.
+Both are independent of the last pivot.
+
+Weights
+~~~~~~~
+
+The last weight w_3 = y_3 / P_3 is norm(y_3 x C_3, e_3 + 2 s_3 - 32), a mantissa m with exponent e_w. With
+alpha (exponent e_a), beta (exponent e_b) and
+
+    f = max(e_a + s_m - 18, e_b + e_w + s_m, e_w - 18)
+
+the frame is
+
+    frame_i = shift(alpha_i, max(e_a + s_i - f, -20)) - ((beta_i x m) >> min(f - e_b - e_w - s_i, 40))   for i < 3
+    frame_3 = shift(m, max(e_w - f, -20))
+
+where shift is a left shift for a positive amount and a floor right shift otherwise. Then
+w, e_o = norm(frame, f, 14), q_raw = 8 - e_o + E and q = min(63, max(0, q_raw)), and each output part is
+sat_16(shift(w_i, q - q_raw)). A one-symbol user gets zero weights, shift and SINR for symbol 1.
+
+Accuracy
+~~~~~~~~
+
+The limit is the 18-bit quantization of A. Against a floating-point solve of R' w = hbar, where R' is R with
+each clamped pivot's raise (F - P) x 2^E added to its diagonal term, the weights meet
+
+    |w x 2^(8 - q) - R'^-1 hbar| <= (2^-12 + kappa x 2^-14) |R'^-1 hbar|
+
+with kappa the condition number of R', whenever the reference lies inside the output range
+(|R'^-1 hbar| x 2^8 below 2^23). The SINR is within 1/256 plus (2^-11 + kappa x 2^-14) of the reference
+hbar^H R'^-1 hbar x 2 / 16, and reads 254 or more where the reference is 255 or more. ``model/tests/test_solver.py``
+checks these bounds on white-noise, interferer, rank-one, saturated, floor and zero cases.
+
+Schedule
+~~~~~~~~
+
+The solver issues its two reads in cycles 0 and 1 and asserts ``w_valid`` in cycle 66. Every multiply takes two
+cycles. The table below gives the cycle in which each result is first available.
+
+=================================================== =======
+Result                                              Cycle
+=================================================== =======
+Covariance and channel rows registered              3, 4
+Normalized A and channel vectors                    5, 6
+Rm and s of columns 0, 1, 2, 3                      11, 22, 33, 44
+Pivots of columns 1, 2, 3                           16, 27, 38
+y_0 to y_2, y_3                                     32, 42
+alpha, beta                                         52, 51
+w_3 mantissa and exponent                           50
+Weights registered, ``w_valid``                     66
+=================================================== =======
+
+The weights are ready by cycle 60, and a fixed delay takes them to cycle 66, so the latency is the same for every
+PRB and mode.
 
 Memories
 ========

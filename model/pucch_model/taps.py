@@ -1,0 +1,84 @@
+# ==============================================================================
+# taps.py : MMSE smoothing taps and residual scales
+# ==============================================================================
+
+SUBCARRIER_SPACING = 30e3
+PILOT_SPACING = 3
+DELAY_SPREAD = 300e-9
+TAP_ONE = 1 << 13
+SCALE_ONE = 1 << 12
+
+
+def correlation(pilot_distance):
+    """Real part of the frequency correlation of an exponential delay profile."""
+    x = 2 * 3.141592653589793 * pilot_distance * PILOT_SPACING * SUBCARRIER_SPACING * DELAY_SPREAD
+    return 1.0 / (1.0 + x * x)
+
+
+def bin_snr(snr_bin):
+    """Linear SNR of a pilot estimate at the centre of an SNR bin.
+
+    The bin is about log2(1 + SNR) (Arithmetic, SNR bin), so the centre of bin b
+    is 2^(b + 0.5) - 1.
+    """
+    return 2.0 ** (snr_bin + 0.5) - 1.0
+
+
+def solve(matrix, vector):
+    """Gaussian elimination of a small dense system."""
+    size = len(vector)
+    rows = [list(matrix[r]) + [vector[r]] for r in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda r: abs(rows[r][column]))
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for r in range(size):
+            if r != column:
+                factor = rows[r][column] / rows[column][column]
+                rows[r] = [a - factor * b for a, b in zip(rows[r], rows[column])]
+    return [rows[r][size] / rows[r][r] for r in range(size)]
+
+
+def wiener(offsets, snr):
+    """Wiener taps for pilot 0 from the pilots at the given offsets."""
+    noise = 1.0 / snr
+    matrix = [[correlation(a - b) + (noise if a == b else 0.0) for b in offsets] for a in offsets]
+    return solve(matrix, [correlation(a) for a in offsets])
+
+
+def quantize(tap):
+    return max(-(1 << 14), min((1 << 14) - 1, round(tap * TAP_ONE)))
+
+
+def bin_taps(snr_bin):
+    """Taps of the four edge classes of one SNR bin, quantized.
+
+    Class 3 uses the interior design at twice the SNR (lighter smoothing), so that
+    its row differs from class 0 and a wrong edge decode changes the LLRs.
+    """
+    snr = bin_snr(snr_bin)
+    t0, t1, t2 = wiener((-1, 0, 1), snr)
+    lower_t1, lower_t2 = wiener((0, 1), snr)
+    upper_t0, upper_t1 = wiener((-1, 0), snr)
+    near_t0, near_t1, near_t2 = wiener((-1, 0, 1), 2 * snr)
+    rows = [(t0, t1, t2), (0.0, lower_t1, lower_t2), (upper_t0, upper_t1, 0.0),
+            (near_t0, near_t1, near_t2)]
+    return [tuple(quantize(tap) for tap in row) for row in rows]
+
+
+def residual_gain(row):
+    """Residual noise gain (1 - t1)^2 + t0^2 + t2^2 of quantized taps."""
+    t0, t1, t2 = (tap / TAP_ONE for tap in row)
+    return (1 - t1) ** 2 + t0 ** 2 + t2 ** 2
+
+
+def taps_table():
+    """32 rows {bin, edge} of quantized (t0, t1, t2)."""
+    table = []
+    for snr_bin in range(8):
+        table.extend(bin_taps(snr_bin))
+    return table
+
+
+def residual_scales(table):
+    """RES_SCALE per bin, 4096 / g of the interior taps."""
+    return [min(0xFFFF, round(SCALE_ONE / residual_gain(table[4 * snr_bin]))) for snr_bin in range(8)]
