@@ -147,7 +147,9 @@ Bits    Field        Meaning
 63:40   energy       Sum over all data REs of LLR0^2 + LLR1^2, saturating at 2^24 - 1
 ======= ============ ==========================================================================
 
-The mean SINR of a user is sinr_sum / (256 x NPRB x NSYM).
+The mean SINR of a user is sinr_sum / (256 x NPRB x NSYM). A PRB whose pivot was clamped reports the SINR its
+clamped factor gives, which can reach the Q8.8 ceiling of 65,535. A rejected user reports its tag and cell with
+every other field zero except the reject flag, whatever its stream held.
 
 Arithmetic
 ==========
@@ -171,6 +173,13 @@ For symbol *s* the OFDM symbol number is l = first_sym + s, and::
 as in 3GPP TS 38.211, section 6.4.1.3.2.1. The Gold sequence c(n) is that of section 5.2.1 (Nc = 1600,
 x1 seeded with 1). The pilot of absolute PRB P = start_prb + p and pilot *k* uses m = 4P + k, and its
 bits b0 = c(2m) and b1 = c(2m + 1) give cI = 1 - 2 b0 and cQ = 1 - 2 b1 (the pilot is (cI + j cQ)/sqrt(2)).
+
+A user may last only 24 cycles and its first pilot can lie 1600 + 8 x 274 = 3792 bits into the sequence, so
+``dmrs_gen`` never steps the registers bit by bit from the seed. Both registers are linear over GF(2): the state
+after Nc bits is a constant matrix times the seed (x1's seed is fixed), and the advance by 8 x start_prb is made
+by up to nine conditional constant-matrix steps of 8 x 2^j bits, one per bit of start_prb, in three pipeline
+stages. Each symbol's sequence then advances 8 bits (one PRB) per step. Both symbols' sequences are prepared at
+user start, and the first PRB's bits are ready 6 cycles after it.
 
 Least-squares estimate
 ----------------------
@@ -203,7 +212,9 @@ For each PRB and symbol, with Ps = sum over a and k of (H_I^2 + H_Q^2)::
     bin = 0                                    if Ps = 0 and nf > 0
     bin = min(7, max(0, msb(Ps) - msb(nf) - 8)) otherwise
 
-Each bin is about 3 dB of estimated SNR, from below 3 dB (bin 0) to above 21 dB (bin 7).
+Each bin is about 3 dB of estimated SNR per antenna, since the bin is close to log2(1 + SNR): bin 0 holds SNRs
+below about 0 dB and bin 7 those above about 21 dB. Ps = 0 implies nf = 0, so the second rule never acts in
+practice, and nf never reaches its clamp because e stays below 2^37.
 
 Smoother
 --------
@@ -463,8 +474,15 @@ RE buffer port
 
 Each RE bank has one port. The combiner's reads have priority over ingest's writes, and ingest stalls
 (``re_tready`` low) while its bank is taken. Rows are released PRB by PRB: ingest writes PRB p of a slot only
-after the combiner has read PRB p (both symbols) of the slot's previous user. So a new user's symbol 0 is written
+after the combiner has read PRB p (every symbol) of the slot's previous user. So a new user's symbol 0 is written
 behind the combiner's reads of the previous user of its slot.
+
+The combiner copies each PRB's data REs into a 16-RE stage, two per cycle (one from each symbol's bank, or one
+per cycle for a one-symbol user), and releases the PRB's rows when the copy ends, so the release does not wait
+for the multiply-accumulates. A stage entry is refilled with the next PRB's RE as soon as its RE has been
+combined, so copying overlaps combining. With back-to-back one-PRB, two-symbol users at one lane, a slot then
+turns over in about 24 + 12 + 66 + 2 + 8 + 2 = 114 cycles, within the 144 that two slots allow, and the solver
+sets the rate at every lane count.
 
 Covariance read port
 --------------------
@@ -515,7 +533,8 @@ Reads of TAPS[r] return SLVERR. A TAPS[r] write that is pending while ``rst_core
 clk_core is in reset, returns SLVERR and writes nothing. A write or read channel handshake that ``rst_cfg_n``
 cuts off is lost, and a taps write it withdraws is not written.
 
-Configuration is copied to clk_core in every cycle in which the block is idle, and the copy is held while any
+CTRL.enable reaches clk_core through one register stage in every cycle, so disabling stops new users at once.
+The rest of the configuration is copied to clk_core in every cycle in which the block is idle, and the copy is held while any
 user is started. A register write or a clk_cfg reset therefore never changes a user in flight.
 
 Clocks, resets and modes
@@ -540,7 +559,8 @@ rest of the state.
 A clk_core reset alone clears the descriptor queue, the contexts and slots, every pipeline and the output
 streams. While it lasts, ``re_tready`` and ``desc_tready`` are low and ``llr_tvalid`` and ``rpt_tvalid`` are
 low. Register contents survive, and a taps write returns SLVERR. When ``rst_core_n`` is asserted, the RE demapper
-and the scheduler must discard every transfer that has not completed, and the first RE beat after the reset
+and the scheduler must discard every transfer that has not completed, and the UCI decoder must drop a partial
+LLR packet (one without ``llr_tlast``) that the reset cuts off. The first RE beat after the reset
 belongs to the first descriptor accepted after it.
 
 A clk_cfg reset alone returns the registers to their reset values (the block disabled, no taps rows loaded)
