@@ -117,10 +117,52 @@ The second review's findings are listed below.
      - Bench runs ``cfg_reset`` and ``taps_resets``
 
 
+The changed specification was reviewed again in the same way, and its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - One-PRB, two-symbol users at one combiner lane: without the stage, a PRB's rows are freed only after 64 cycles of multiply-accumulates, so a slot turns over in 165 cycles for two PRBs (82.5 cycles per PRB)
+     - serious
+     - A 16-RE stage is copied two REs per cycle and the PRB released when the copy ends; copying overlaps combining
+     - Combiner unit bench with ingest's claim wait at COMB_LANES 1, 2 and 4; bench run ``workload``
+   * - RV-2
+     - CTRL.enable was held with the rest of the configuration while any user is started, so a busy block could not be disabled, and a clk_cfg reset did not stop queued users
+     - serious
+     - CTRL.enable reaches clk_core through one register every cycle
+     - Bench runs ``cfg_reset`` and ``taps_resets``
+   * - RV-3
+     - Per-PRB metrics overflowed their ports: one PRB's energy reaches 2^19 and the two symbols' SINR sum needs 17 bits
+     - serious
+     - met_energy is 20 bits and met_sinr 17 bits
+     - Combiner and report unit benches at full-scale metrics
+   * - RV-4
+     - The DMRS generator's rate was unspecified: a bit-serial advance to start PRB 273 takes about 7,600 cycles per user
+     - serious
+     - Jump-ahead by constant GF(2) matrices, nine conditional steps for start_prb
+     - dmrs_gen unit bench at start PRB 259 and 274; bench run ``basic``
+   * - RV-5
+     - Read literally, a one-symbol user's PRB is never released, since release waited for both symbols
+     - minor
+     - Release follows every symbol of the user
+     - Bench runs ``basic`` and ``workload`` (one-symbol users)
+   * - RV-6
+     - After a clk_core reset in mid-user, the UCI decoder joins the cut-off partial packet to the next user's words
+     - minor
+     - The decoder must drop a partial packet cut off by the reset
+     - Bench run ``core_reset``
+
 Architecture changes
 ====================
 
-SR-1 and SR-2 removed the combiner's 16-RE stage register of the plan. The combiner now reads each PRB's data REs
-from the RE banks as it combines them, with priority over ingest's writes, and releases the PRB's rows when it has
-read them. Ingest stalls the RE input while its bank is read, which the input's threefold margin over the PRB rate
-absorbs. This change is itself subject to review.
+SR-1 and SR-2 changed the RE buffer's rules. The combiner's reads have priority over ingest's writes, RE rows are
+released PRB by PRB, and the solver starts a PRB only with a weight-buffer credit. The plan's stage register first
+went away with these changes, and RV-1 brought it back in the form above. Ingest stalls the RE input while its
+bank is read, which the input's margin over the PRB rate absorbs.

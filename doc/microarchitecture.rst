@@ -36,11 +36,11 @@ cov_store        cov_accum, solver           rd_data[511:0] with ar_data_valid o
 cov_accum        solver                      pr_valid, pr_ready, pr_* (PRB ready)
 solver           cov_store                   sr_valid, sr_row[5:0] (always granted)
 solver           combiner                    w_valid, w_* (weights); combiner returns w_credit
-combiner         re_buffer                   rr_valid, rr_bank[1:0], rr_row[7:0]; rr_data[127:0] two cycles later
+combiner         re_buffer                   rr_valid[1:0], rr_slot, rr_row[1:0][7:0]; rr_data[1:0][127:0] two cycles later
 combiner         re_buffer                   rel_valid, rel_slot, rel_prb[3:0] (PRB p of the slot read)
 combiner         llr_out                     lw_valid, lw_seq[1:0], lw_sym, lw_prb[3:0], lw_half, lw_data[63:0]
 combiner         llr_out                     done_valid, done_seq[1:0] (all words of a user written)
-combiner         report_out                  met_valid, met_seq[1:0], met_sinr[15:0], met_energy[16:0], met_clamped
+combiner         report_out                  met_valid, met_seq[1:0], met_sinr[16:0], met_energy[19:0], met_clamped
 report_out       user_ctrl                   ctx_release, ctx_release_seq[1:0]
 llr_out          report_out                  out_done_valid, out_done_seq[1:0] (last LLR word accepted, or none)
 cfg_shadow       user_ctrl and datapath      cfg_enable, cfg_pivot_floor[17:0], cfg_res_scale[7:0][15:0], cfg_llr_scale[15:0][15:0]
@@ -120,10 +120,12 @@ when it has finished with a weight buffer.
 RE buffer
 =========
 
-``rr_valid`` reads row ``rr_row`` of bank ``rr_bank`` and is always granted. ``re_wr_valid`` writes when
-``re_wr_ready`` is high, which is in every cycle in which the combiner does not read the same bank. ``prb_free``
-holds one bit per slot and PRB, set after reset and by ``rel_valid``, and cleared by ``claim_valid``. ingest
-claims PRB p of its slot before writing its first RE of symbol 0, and only while the bit is set.
+The combiner has two read ports, one for each symbol bank of a slot. ``rr_valid[s]`` reads row ``rr_row[s]`` of
+bank 2 x ``rr_slot`` + s and is always granted, and ``rr_data[s]`` holds the row two cycles later. Both ports can
+read in the same cycle. ``re_wr_valid`` writes when ``re_wr_ready`` is high, which is in every cycle in which no
+port of the combiner reads the bank being written. ``prb_free`` holds one bit per slot and PRB, set after reset and
+by ``rel_valid``, and cleared by ``claim_valid``. ingest claims PRB p of its slot before writing its first RE of
+symbol 0, and only while the bit is set.
 
 Metrics
 =======
