@@ -31,6 +31,11 @@ module llr_out (
   output logic [1:0]      out_done_seq
 );
 
+  logic output_valid;
+
+  // Held low from the first cycle of reset, as the port rules require
+  assign llr_tvalid = output_valid & ~reset;
+
   // Reads in flight, skid entries and the output register together never
   // exceed four words, which covers the two-cycle read latency at full rate.
   localparam int SKID_DEPTH = 3;
@@ -180,11 +185,11 @@ module llr_out (
   logic [1:0]            push_index;
 
   assign accept      = llr_tvalid & llr_tready;
-  assign load_output = ~llr_tvalid | llr_tready;
+  assign load_output = ~output_valid | llr_tready;
   assign skid_pop    = load_output & (skid_count != 2'd0);
   assign skid_push   = read_valid[1] & ~(load_output & (skid_count == 2'd0));
   assign push_index  = skid_count - {1'b0, skid_pop};
-  assign occupancy   = {2'b0, llr_tvalid} + {1'b0, skid_count} + {2'b0, read_valid[0]} + {2'b0, read_valid[1]};
+  assign occupancy   = {2'b0, output_valid} + {1'b0, skid_count} + {2'b0, read_valid[0]} + {2'b0, read_valid[1]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -211,14 +216,14 @@ module llr_out (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      llr_tvalid <= 1'b0;
+      output_valid <= 1'b0;
       llr_tlast  <= 1'b0;
     end else if (load_output) begin
       if (skid_count != 2'd0) begin
-        llr_tvalid <= 1'b1;
+        output_valid <= 1'b1;
         llr_tlast  <= skid_last[0];
       end else begin
-        llr_tvalid <= read_valid[1];
+        output_valid <= read_valid[1];
         llr_tlast  <= read_valid[1] & read_last[1];
       end
     end

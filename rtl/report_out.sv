@@ -31,6 +31,11 @@ module report_out (
   output logic [1:0]      ctx_release_seq
 );
 
+  logic report_valid;
+
+  // Held low from the first cycle of reset, as the port rules require
+  assign rpt_tvalid = report_valid & ~reset;
+
   // ===========================================================================
   // Sums and flags per context
   // ===========================================================================
@@ -77,7 +82,7 @@ module report_out (
   logic       report_load;
   logic       report_accept;
 
-  assign report_load   = ~rpt_tvalid & report_due[report_seq];
+  assign report_load   = ~report_valid & report_due[report_seq];
   assign report_accept = rpt_tvalid & rpt_tready;
 
   always_ff @(posedge clk) begin
@@ -96,14 +101,14 @@ module report_out (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rpt_tvalid  <= 1'b0;
+      report_valid  <= 1'b0;
       report_seq  <= '0;
       ctx_release <= 1'b0;
     end else begin
       if (report_load) begin
-        rpt_tvalid <= 1'b1;
+        report_valid <= 1'b1;
       end else if (report_accept) begin
-        rpt_tvalid <= 1'b0;
+        report_valid <= 1'b0;
       end
       if (report_accept) begin
         report_seq <= report_seq + 2'd1;

@@ -1,0 +1,60 @@
+// =============================================================================
+// solver_norm.sv : block normalization, leading one then shift
+// =============================================================================
+
+module solver_norm (
+  input  logic                    clk,
+  input  logic signed [37:0] frame [8],
+  input  logic                    top_14,
+  input  logic signed [12:0]      base,
+  output logic signed [17:0] result [8],
+  output logic signed [12:0]      exponent
+);
+
+  logic        [36:0] magnitude;
+  logic               nonzero;
+  logic signed [6:0]  leading;
+  logic signed [6:0]  amount;
+  logic signed [6:0]  amount_q;
+  logic               nonzero_q;
+  logic signed [12:0] base_q;
+
+  // Leading one over every part
+  always_comb begin
+    magnitude = '0;
+    nonzero = 1'b0;
+    for (int part = 0; part < 8; part++) begin
+      magnitude = magnitude | (frame[part][37] ? ~frame[part][36:0] : frame[part][36:0]);
+      nonzero = nonzero | (frame[part] != '0);
+    end
+    leading = -7'sd1;
+    for (int bit_index = 0; bit_index < 37; bit_index++) begin
+      if (magnitude[bit_index]) begin
+        leading = 7'(bit_index);
+      end
+    end
+    amount = leading - (top_14 ? 7'sd14 : 7'sd16);
+  end
+
+  // The frame must hold still for the shift cycle, so only the amount is kept
+  always_ff @(posedge clk) begin
+    amount_q <= amount;
+    nonzero_q <= nonzero;
+    base_q <= base;
+  end
+
+  assign exponent = nonzero_q ? base_q + 13'(amount_q) : -13'sd512;
+
+  // Shift
+  always_comb begin
+    logic signed [54:0] wide;
+    logic        [5:0]  distance;
+    distance = 6'(amount_q + 7'sd17);
+    for (int part = 0; part < 8; part++) begin
+      wide = 55'(frame[part]) <<< 17;
+      wide = wide >>> distance;
+      result[part] = wide[17:0];
+    end
+  end
+
+endmodule
