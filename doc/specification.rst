@@ -416,24 +416,32 @@ checks these bounds on white-noise, interferer, rank-one, saturated, floor and z
 Schedule
 ~~~~~~~~
 
-The solver issues its two reads in cycles 0 and 1 and asserts ``w_valid`` in cycle 66. Every multiply takes two
-cycles. The table below gives the cycle in which each result is first available.
+The solver issues its two reads in cycles 0 and 1 and asserts ``w_valid`` in cycle 60. One unit of four 18 x 18
+multipliers serves the factorization and beta, and each symbol has its own unit of four multipliers and its own
+normalization. A multiplier registers its product one cycle after its operands, and the sum, shift or saturation
+that follows is registered in the next cycle. A normalization finds the leading one in one cycle and shifts in the
+next. The table below gives the cycle in which each result is first held in a register.
 
-=================================================== =======
+=================================================== ======================
 Result                                              Cycle
-=================================================== =======
-Covariance and channel rows registered              3, 4
-Normalized A and channel vectors                    5, 6
+=================================================== ======================
+Covariance row, channel vectors                     3, 4
+Exponent E                                          4
+Normalized diagonal, off-diagonal terms             5, 6 to 8
+Normalized channel vectors                          6
 Rm and s of columns 0, 1, 2, 3                      11, 22, 33, 44
+C_0 to C_3                                          13, 24, 35, 46
 Pivots of columns 1, 2, 3                           16, 27, 38
+F_10, F_20, F_30, F_21, F_31, F_32                  16, 17, 18, 27, 28, 38
 y_0 to y_2, y_3                                     32, 42
-alpha, beta                                         52, 51
-w_3 mantissa and exponent                           50
-Weights registered, ``w_valid``                     66
-=================================================== =======
+alpha, beta                                         49, 50
+w_3 mantissa and exponent                           51
+SINR                                                54
+Weights and shifts registered, ``w_valid``          60
+=================================================== ======================
 
-The weights are ready by cycle 60, and a fixed delay takes them to cycle 66, so the latency is the same for every
-PRB and mode.
+No step waits on the data, so the latency is the same for every PRB and mode. A new PRB can be accepted in the
+cycle after ``w_valid``, so the solver takes 62 cycles per PRB when PRBs are waiting.
 
 Memories
 ========

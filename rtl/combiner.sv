@@ -796,9 +796,13 @@ module combiner #(
   assign finish_buffer = square_buffer;
 
   always_ff @(posedge gated_clk) begin
-    if (llr_valid) begin
+    // Byte lanes by constant index, since a variable part-select on the left
+    // was read by Yosys as a write of byte 0 alone
+    for (int b = 0; b < 8; b++) begin
       for (int u = 0; u < UNITS; u++) begin
-        lw_data[16 * llr_token.position[1:0] + 8 * (u + int'(llr_token.component)) +: 8] <= llr[u];
+        if (llr_valid && (b == 2 * int'(llr_token.position[1:0]) + u + int'(llr_token.component))) begin
+          lw_data[8 * b +: 8] <= llr[u];
+        end
       end
     end
     if (word_complete) begin

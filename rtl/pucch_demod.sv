@@ -3,7 +3,7 @@
 // =============================================================================
 
 module pucch_demod #(
-  parameter int COMB_LANES = 2
+  parameter int COMB_LANES = 1
 ) (
   input  logic         clk_core,
   input  logic         clk_cfg,

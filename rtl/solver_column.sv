@@ -40,6 +40,24 @@ module solver_column (
 
   logic signed [37:0] frame [8];
   logic signed [12:0]       frame_base;
+  logic signed [36:0]       sum_i;
+  logic signed [36:0]       sum_q;
+  logic signed [32:0]       normal_in [4];
+  logic signed [17:0]       normal_out [4];
+  logic signed [17:0]       lifted_i [3];
+  logic signed [17:0]       lifted_q [3];
+  logic signed [17:0]       lower [4];
+  logic signed [17:0]       ratio_next_i;
+  logic signed [17:0]       ratio_next_q;
+  logic        [1:0]        pivot_select;
+  logic signed [17:0]       diagonal_next;
+  logic signed [17:0]       update_i;
+  logic signed [17:0]       update_q;
+  logic signed [37:0]       border_lift_i [3];
+  logic signed [37:0]       border_lift_q [3];
+  logic        [1:0]        border_target;
+  logic signed [37:0]       border_difference_i;
+  logic signed [37:0]       border_difference_q;
   logic signed [17:0] norm_result [8];
   logic signed [12:0]       norm_exponent;
 
@@ -251,102 +269,169 @@ module solver_column (
   // Matrix registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    logic signed [36:0] sum_i;
-    logic signed [36:0] sum_q;
+  // Shared arithmetic, its inputs chosen by the cycle
+  always_comb begin
+    int pair;
     sum_i = 37'(product[0]) + 37'(product[1]);
     sum_q = 37'(product[3]) - 37'(product[2]);
+
+    // normalization: diagonal in cycle 4, then two pairs per cycle
+    for (int unit = 0; unit < 4; unit++) begin
+      normal_in[unit] = terms[unit][31] ? 33'sd0 : 33'($signed(terms[unit]));
+    end
+    if (cycle >= 7'd5) begin
+      for (int unit = 0; unit < 2; unit++) begin
+        pair = 2 * (int'(cycle) - 5) + unit;
+        normal_in[2 * unit] = 33'($signed(terms[(4 + 2 * pair) % 16]));
+        normal_in[2 * unit + 1] = -33'($signed(terms[(5 + 2 * pair) % 16]));
+      end
+    end
+    for (int unit = 0; unit < 4; unit++) begin
+      normal_out[unit] = saturate(scale(normal_in[unit], exponent));
+    end
+
+    // column scaling by 2^s
+    for (int unit = 0; unit < 3; unit++) begin
+      pair = (cycle == 7'd11) ? unit : (cycle == 7'd22) ? 3 + (unit % 2) : 5;
+      lifted_i[unit] = saturate(50'(off_i[pair]) <<< root_shift);
+      lifted_q[unit] = saturate(50'(off_q[pair]) <<< root_shift);
+    end
+
+    // L, F and the updates
+    for (int part = 0; part < 4; part++) begin
+      lower[part] = saturate(50'(product[part] >>> 16));
+    end
+    ratio_next_i = saturate(50'(product[2] >>> 17));
+    ratio_next_q = saturate(50'(product[3] >>> 17));
     case (cycle)
-      // normalization, lower triangle A_ij = conj(R_ji)
+      7'd15:          pivot_select = 2'd1;
+      7'd16, 7'd26:   pivot_select = 2'd2;
+      default:        pivot_select = 2'd3;
+    endcase
+    diagonal_next = saturate(50'(diagonal[pivot_select]) - 50'(sum_i >>> 16));
+    pair = (cycle == 7'd18) ? 3 : (cycle == 7'd19) ? 4 : 5;
+    update_i = saturate(50'(off_i[pair]) - 50'(sum_i >>> 16));
+    update_q = saturate(50'(off_q[pair]) - 50'(sum_q >>> 16));
+  end
+
+  always_ff @(posedge clk) begin
+    case (cycle)
       7'd4: begin
         for (int term = 0; term < 4; term++) begin
-          diagonal[term] <= terms[term][31] ? 18'sd0 : saturate(scale(33'($signed(terms[term])), exponent));
-        end
-        for (int pair = 0; pair < 6; pair++) begin
-          off_i[pair] <= saturate(scale(33'($signed(terms[4 + 2 * pair])), exponent));
-          off_q[pair] <= saturate(scale(-33'($signed(terms[5 + 2 * pair])), exponent));
+          diagonal[term] <= normal_out[term];
         end
       end
-
-      // scale the column by 2^s
+      7'd5: begin
+        off_i[0] <= normal_out[0];
+        off_q[0] <= normal_out[1];
+        off_i[1] <= normal_out[2];
+        off_q[1] <= normal_out[3];
+      end
+      7'd6: begin
+        off_i[2] <= normal_out[0];
+        off_q[2] <= normal_out[1];
+        off_i[3] <= normal_out[2];
+        off_q[3] <= normal_out[3];
+      end
+      7'd7: begin
+        off_i[4] <= normal_out[0];
+        off_q[4] <= normal_out[1];
+        off_i[5] <= normal_out[2];
+        off_q[5] <= normal_out[3];
+      end
       7'd11: begin
         for (int pair = 0; pair < 3; pair++) begin
-          off_i[pair] <= saturate(50'(off_i[pair]) <<< root_shift);
-          off_q[pair] <= saturate(50'(off_q[pair]) <<< root_shift);
+          off_i[pair] <= lifted_i[pair];
+          off_q[pair] <= lifted_q[pair];
         end
       end
       7'd22: begin
-        for (int pair = 3; pair < 5; pair++) begin
-          off_i[pair] <= saturate(50'(off_i[pair]) <<< root_shift);
-          off_q[pair] <= saturate(50'(off_q[pair]) <<< root_shift);
-        end
+        off_i[3] <= lifted_i[0];
+        off_q[3] <= lifted_q[0];
+        off_i[4] <= lifted_i[1];
+        off_q[4] <= lifted_q[1];
       end
       7'd33: begin
-        off_i[5] <= saturate(50'(off_i[5]) <<< root_shift);
-        off_q[5] <= saturate(50'(off_q[5]) <<< root_shift);
+        off_i[5] <= lifted_i[0];
+        off_q[5] <= lifted_q[0];
       end
 
       // L_ij in place
       7'd13: begin
-        off_i[0] <= saturate(50'(product[0] >>> 16));
-        off_q[0] <= saturate(50'(product[1] >>> 16));
-        off_i[1] <= saturate(50'(product[2] >>> 16));
-        off_q[1] <= saturate(50'(product[3] >>> 16));
+        off_i[0] <= lower[0];
+        off_q[0] <= lower[1];
+        off_i[1] <= lower[2];
+        off_q[1] <= lower[3];
       end
       7'd14: begin
-        off_i[2] <= saturate(50'(product[0] >>> 16));
-        off_q[2] <= saturate(50'(product[1] >>> 16));
+        off_i[2] <= lower[0];
+        off_q[2] <= lower[1];
       end
       7'd24: begin
-        off_i[3] <= saturate(50'(product[0] >>> 16));
-        off_q[3] <= saturate(50'(product[1] >>> 16));
-        off_i[4] <= saturate(50'(product[2] >>> 16));
-        off_q[4] <= saturate(50'(product[3] >>> 16));
+        off_i[3] <= lower[0];
+        off_q[3] <= lower[1];
+        off_i[4] <= lower[2];
+        off_q[4] <= lower[3];
       end
       7'd35: begin
-        off_i[5] <= saturate(50'(product[0] >>> 16));
-        off_q[5] <= saturate(50'(product[1] >>> 16));
-      end
-
-      // diagonal updates
-      7'd15, 7'd16, 7'd17: begin
-        diagonal[3'(cycle - 7'd14)] <= saturate(50'(diagonal[3'(cycle - 7'd14)]) - 50'(sum_i >>> 16));
-      end
-      7'd26, 7'd27: begin
-        diagonal[3'(cycle - 7'd24)] <= saturate(50'(diagonal[3'(cycle - 7'd24)]) - 50'(sum_i >>> 16));
-      end
-      7'd37: begin
-        diagonal[3] <= saturate(50'(diagonal[3]) - 50'(sum_i >>> 16));
+        off_i[5] <= lower[0];
+        off_q[5] <= lower[1];
       end
 
       // off-diagonal updates
-      7'd18, 7'd19, 7'd20: begin
-        off_i[3'(cycle - 7'd15)] <= saturate(50'(off_i[3'(cycle - 7'd15)]) - 50'(sum_i >>> 16));
-        off_q[3'(cycle - 7'd15)] <= saturate(50'(off_q[3'(cycle - 7'd15)]) - 50'(sum_q >>> 16));
+      7'd18: begin
+        off_i[3] <= update_i;
+        off_q[3] <= update_q;
       end
-      7'd29: begin
-        off_i[5] <= saturate(50'(off_i[5]) - 50'(sum_i >>> 16));
-        off_q[5] <= saturate(50'(off_q[5]) - 50'(sum_q >>> 16));
+      7'd19: begin
+        off_i[4] <= update_i;
+        off_q[4] <= update_q;
+      end
+      7'd20, 7'd29: begin
+        off_i[5] <= update_i;
+        off_q[5] <= update_q;
       end
       default: begin
       end
     endcase
+
+    // diagonal updates
+    if (cycle == 7'd15 || cycle == 7'd16 || cycle == 7'd17 || cycle == 7'd26 || cycle == 7'd27
+        || cycle == 7'd37) begin
+      for (int term = 1; term < 4; term++) begin
+        if (pivot_select == 2'(term)) begin
+          diagonal[term] <= diagonal_next;
+        end
+      end
+    end
   end
 
   // Ratios F_ij and reciprocals C_j
   always_ff @(posedge clk) begin
     case (cycle)
-      7'd15, 7'd16, 7'd17: begin
-        ratio_i[3'(cycle - 7'd15)] <= saturate(50'(product[2] >>> 17));
-        ratio_q[3'(cycle - 7'd15)] <= saturate(50'(product[3] >>> 17));
+      7'd15: begin
+        ratio_i[0] <= ratio_next_i;
+        ratio_q[0] <= ratio_next_q;
       end
-      7'd26, 7'd27: begin
-        ratio_i[3'(cycle - 7'd23)] <= saturate(50'(product[2] >>> 17));
-        ratio_q[3'(cycle - 7'd23)] <= saturate(50'(product[3] >>> 17));
+      7'd16: begin
+        ratio_i[1] <= ratio_next_i;
+        ratio_q[1] <= ratio_next_q;
+      end
+      7'd17: begin
+        ratio_i[2] <= ratio_next_i;
+        ratio_q[2] <= ratio_next_q;
+      end
+      7'd26: begin
+        ratio_i[3] <= ratio_next_i;
+        ratio_q[3] <= ratio_next_q;
+      end
+      7'd27: begin
+        ratio_i[4] <= ratio_next_i;
+        ratio_q[4] <= ratio_next_q;
       end
       7'd37: begin
-        ratio_i[5] <= saturate(50'(product[2] >>> 17));
-        ratio_q[5] <= saturate(50'(product[3] >>> 17));
+        ratio_i[5] <= ratio_next_i;
+        ratio_q[5] <= ratio_next_q;
       end
       default: begin
       end
@@ -365,45 +450,46 @@ module solver_column (
   // Border vector beta = A3^-1 a3
   // ---------------------------------------------------------------------------
 
+  always_comb begin
+    logic [3:0] shift;
+    shift = (cycle >= 7'd46) ? shifts[1] : shifts[2];
+    for (int element = 0; element < 3; element++) begin
+      border_lift_i[element] = lift(border_i[element], shift);
+      border_lift_q[element] = lift(border_q[element], shift);
+    end
+    border_target = (cycle == 7'd43) ? 2'd1 : 2'd0;
+    border_difference_i = border_lift_i[border_target] - 38'(37'(product[0]) + 37'(product[1]));
+    border_difference_q = border_lift_q[border_target] - 38'(37'(product[2]) - 37'(product[3]));
+  end
+
   always_ff @(posedge clk) begin
-    logic signed [36:0] sum_i;
-    logic signed [36:0] sum_q;
-    sum_i = 37'(product[0]) + 37'(product[1]);
-    sum_q = 37'(product[2]) - 37'(product[3]);
     case (cycle)
       7'd38: begin
-        frame[6] <= '0;
-        frame[7] <= '0;
         frame[0] <= 38'(ratio_i[2]);
         frame[1] <= -38'(ratio_q[2]);
         frame[2] <= 38'(ratio_i[4]);
         frame[3] <= -38'(ratio_q[4]);
         frame[4] <= 38'(ratio_i[5]);
         frame[5] <= -38'(ratio_q[5]);
+        frame[6] <= '0;
+        frame[7] <= '0;
       end
-      7'd42: begin
-        frame[0] <= lift(border_i[0], shifts[2]) - 38'(sum_i);
-        frame[1] <= lift(border_q[0], shifts[2]) - 38'(sum_q);
-        frame[4] <= lift(border_i[2], shifts[2]);
-        frame[5] <= lift(border_q[2], shifts[2]);
+      7'd42, 7'd47: begin
+        for (int element = 0; element < 3; element++) begin
+          frame[2 * element] <= border_lift_i[element];
+          frame[2 * element + 1] <= border_lift_q[element];
+        end
+        frame[0] <= border_difference_i;
+        frame[1] <= border_difference_q;
       end
       7'd43: begin
-        frame[2] <= lift(border_i[1], shifts[2]) - 38'(sum_i);
-        frame[3] <= lift(border_q[1], shifts[2]) - 38'(sum_q);
-      end
-      7'd47: begin
-        frame[0] <= lift(border_i[0], shifts[1]) - 38'(sum_i);
-        frame[1] <= lift(border_q[0], shifts[1]) - 38'(sum_q);
-        frame[2] <= lift(border_i[1], shifts[1]);
-        frame[3] <= lift(border_q[1], shifts[1]);
-        frame[4] <= lift(border_i[2], shifts[1]);
-        frame[5] <= lift(border_q[2], shifts[1]);
+        frame[2] <= border_difference_i;
+        frame[3] <= border_difference_q;
       end
       default: begin
       end
     endcase
   end
-
   always_comb begin
     case (cycle)
       7'd44:   frame_base = border_exponent + 13'(shifts[2]) - 13'sd15;

@@ -45,6 +45,19 @@ module solver_lane (
   logic signed [37:0] frame [8];
   logic                     frame_top_14;
   logic signed [12:0]       frame_base;
+  logic                     lift_back;
+  logic        [3:0]        lift_shift;
+  logic        [1:0]        target;
+  logic                     use_conjugate;
+  logic signed [37:0]       lifted_i [4];
+  logic signed [37:0]       lifted_q [4];
+  logic signed [37:0]       minuend_i;
+  logic signed [37:0]       minuend_q;
+  logic signed [37:0]       subtrahend_i;
+  logic signed [37:0]       subtrahend_q;
+  logic signed [37:0]       difference_i;
+  logic signed [37:0]       difference_q;
+  logic signed [37:0]       reduced [4];
   logic signed [17:0] norm_result [8];
   logic signed [12:0]       norm_exponent;
 
@@ -174,7 +187,7 @@ module solver_lane (
 
       // weights, beta_i x w_3
       7'd51, 7'd52, 7'd53: begin
-        left = '{border_i[3'(cycle - 7'd51)], border_q[3'(cycle - 7'd51)], border_i[3'(cycle - 7'd51)], border_q[3'(cycle - 7'd51)]};
+        left = '{border_i[2'(cycle - 7'd51)], border_q[2'(cycle - 7'd51)], border_i[2'(cycle - 7'd51)], border_q[2'(cycle - 7'd51)]};
         right = '{scaled_i, scaled_q, scaled_q, scaled_i};
       end
       default: begin
@@ -200,6 +213,78 @@ module solver_lane (
   // Frame
   // ---------------------------------------------------------------------------
 
+  // Every step lifts all four elements by 15 - s_k and subtracts the product
+  // from one target element, so one lift set and one subtractor serve all steps.
+  always_comb begin
+    lift_back = 1'b0;
+    lift_shift = shifts[0];
+    target = 2'd0;
+    use_conjugate = 1'b0;
+    case (cycle)
+      7'd17, 7'd18, 7'd19: target = 2'(cycle - 7'd16);
+      7'd28, 7'd29: begin
+        lift_shift = shifts[1];
+        target = 2'(cycle - 7'd26);
+      end
+      7'd39: begin
+        lift_shift = shifts[2];
+        target = 2'd3;
+      end
+      7'd41, 7'd42: begin
+        lift_back = 1'b1;
+        lift_shift = shifts[2];
+        target = (cycle == 7'd41) ? 2'd0 : 2'd1;
+        use_conjugate = 1'b1;
+      end
+      7'd46: begin
+        lift_back = 1'b1;
+        lift_shift = shifts[1];
+        use_conjugate = 1'b1;
+      end
+      7'd53: target = 2'd3;
+      7'd54, 7'd55, 7'd56: target = 2'(cycle - 7'd54);
+      default: begin
+      end
+    endcase
+  end
+
+  always_comb begin
+    for (int element = 0; element < 4; element++) begin
+      if (lift_back) begin
+        lifted_i[element] = (element == 3) ? 38'sd0 : lift(back_i[element % 3], lift_shift);
+        lifted_q[element] = (element == 3) ? 38'sd0 : lift(back_q[element % 3], lift_shift);
+      end else begin
+        lifted_i[element] = lift(vector_i[element], lift_shift);
+        lifted_q[element] = lift(vector_q[element], lift_shift);
+      end
+    end
+    if (cycle >= 7'd53) begin
+      minuend_i = aligned_i;
+      minuend_q = aligned_q;
+      subtrahend_i = (cycle == 7'd53) ? 38'sd0 : 38'(dropped_i);
+      subtrahend_q = (cycle == 7'd53) ? 38'sd0 : 38'(dropped_q);
+    end else begin
+      minuend_i = lifted_i[target];
+      minuend_q = lifted_q[target];
+      subtrahend_i = 38'(use_conjugate ? conjugate_i : plain_i);
+      subtrahend_q = 38'(use_conjugate ? conjugate_q : plain_q);
+    end
+    difference_i = minuend_i - subtrahend_i;
+    difference_q = minuend_q - subtrahend_q;
+  end
+
+  // back substitution start, (y_i C_i) >> (s_m - s_i), two elements at a time
+  always_comb begin
+    logic [3:0] drop_first;
+    logic [3:0] drop_second;
+    drop_first = widest - ((cycle == 7'd37) ? shifts[2] : shifts[0]);
+    drop_second = widest - shifts[1];
+    for (int part = 0; part < 2; part++) begin
+      reduced[part] = 38'(product[part] >>> drop_first);
+      reduced[2 + part] = 38'(product[2 + part] >>> drop_second);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (capture) begin
       for (int antenna = 0; antenna < 4; antenna++) begin
@@ -208,98 +293,57 @@ module solver_lane (
       end
     end
     case (cycle)
-      // forward step k = 0
-      7'd17: begin
-        frame[0] <= lift(vector_i[0], shifts[0]);
-        frame[1] <= lift(vector_q[0], shifts[0]);
-        frame[2] <= lift(vector_i[1], shifts[0]) - 38'(plain_i);
-        frame[3] <= lift(vector_q[1], shifts[0]) - 38'(plain_q);
-      end
-      7'd18, 7'd19: begin
-        frame[3'(2 * (cycle - 7'd16))] <= lift(vector_i[3'(cycle - 7'd16)], shifts[0]) - 38'(plain_i);
-        frame[3'(2 * (cycle - 7'd16) + 1)] <= lift(vector_q[3'(cycle - 7'd16)], shifts[0]) - 38'(plain_q);
-      end
-
-      // forward step k = 1
-      7'd28: begin
-        frame[0] <= lift(vector_i[0], shifts[1]);
-        frame[1] <= lift(vector_q[0], shifts[1]);
-        frame[2] <= lift(vector_i[1], shifts[1]);
-        frame[3] <= lift(vector_q[1], shifts[1]);
-        frame[4] <= lift(vector_i[2], shifts[1]) - 38'(plain_i);
-        frame[5] <= lift(vector_q[2], shifts[1]) - 38'(plain_q);
-      end
-      7'd29: begin
-        frame[6] <= lift(vector_i[3], shifts[1]) - 38'(plain_i);
-        frame[7] <= lift(vector_q[3], shifts[1]) - 38'(plain_q);
+      // first cycle of a step: every element
+      7'd17, 7'd28, 7'd41, 7'd46: begin
+        for (int element = 0; element < 4; element++) begin
+          frame[2 * element] <= lifted_i[element];
+          frame[2 * element + 1] <= lifted_q[element];
+        end
+        case (cycle)
+          7'd17: begin
+            frame[2] <= difference_i;
+            frame[3] <= difference_q;
+          end
+          7'd28: begin
+            frame[4] <= difference_i;
+            frame[5] <= difference_q;
+          end
+          default: begin
+            frame[0] <= difference_i;
+            frame[1] <= difference_q;
+          end
+        endcase
       end
 
-      // back substitution start, (y_i C_i) >> (s_m - s_i)
+      // later cycles of a step and of the weight frame: the target only
+      7'd18, 7'd19, 7'd29, 7'd42, 7'd53, 7'd54, 7'd55, 7'd56: begin
+        for (int element = 0; element < 4; element++) begin
+          if (target == 2'(element)) begin
+            frame[2 * element] <= difference_i;
+            frame[2 * element + 1] <= difference_q;
+          end
+        end
+      end
+
+      // single elements: y_3 and w_3
+      7'd39, 7'd48: begin
+        for (int part = 0; part < 6; part++) begin
+          frame[part] <= '0;
+        end
+        frame[6] <= (cycle == 7'd39) ? difference_i : 38'(product[0]);
+        frame[7] <= (cycle == 7'd39) ? difference_q : 38'(product[1]);
+      end
+
       7'd36: begin
-        frame[0] <= 38'(product[0] >>> (widest - shifts[0]));
-        frame[1] <= 38'(product[1] >>> (widest - shifts[0]));
-        frame[2] <= 38'(product[2] >>> (widest - shifts[1]));
-        frame[3] <= 38'(product[3] >>> (widest - shifts[1]));
+        for (int part = 0; part < 4; part++) begin
+          frame[part] <= reduced[part];
+        end
         frame[6] <= '0;
         frame[7] <= '0;
       end
       7'd37: begin
-        frame[4] <= 38'(product[0] >>> (widest - shifts[2]));
-        frame[5] <= 38'(product[1] >>> (widest - shifts[2]));
-      end
-
-      // last forward element
-      7'd39: begin
-        for (int part = 0; part < 6; part++) begin
-          frame[part] <= '0;
-        end
-        frame[6] <= lift(vector_i[3], shifts[2]) - 38'(plain_i);
-        frame[7] <= lift(vector_q[3], shifts[2]) - 38'(plain_q);
-      end
-
-      // back substitution k = 2
-      7'd41: begin
-        frame[0] <= lift(back_i[0], shifts[2]) - 38'(conjugate_i);
-        frame[1] <= lift(back_q[0], shifts[2]) - 38'(conjugate_q);
-        frame[4] <= lift(back_i[2], shifts[2]);
-        frame[5] <= lift(back_q[2], shifts[2]);
-        frame[6] <= '0;
-        frame[7] <= '0;
-      end
-      7'd42: begin
-        frame[2] <= lift(back_i[1], shifts[2]) - 38'(conjugate_i);
-        frame[3] <= lift(back_q[1], shifts[2]) - 38'(conjugate_q);
-      end
-
-      // back substitution k = 1
-      7'd46: begin
-        frame[0] <= lift(back_i[0], shifts[1]) - 38'(conjugate_i);
-        frame[1] <= lift(back_q[0], shifts[1]) - 38'(conjugate_q);
-        frame[2] <= lift(back_i[1], shifts[1]);
-        frame[3] <= lift(back_q[1], shifts[1]);
-        frame[4] <= lift(back_i[2], shifts[1]);
-        frame[5] <= lift(back_q[2], shifts[1]);
-        frame[6] <= '0;
-        frame[7] <= '0;
-      end
-
-      // w_3 = y_3 C_3
-      7'd48: begin
-        for (int part = 0; part < 6; part++) begin
-          frame[part] <= '0;
-        end
-        frame[6] <= 38'(product[0]);
-        frame[7] <= 38'(product[1]);
-      end
-
-      // weight frame, element 3 first
-      7'd53: begin
-        frame[6] <= aligned_i;
-        frame[7] <= aligned_q;
-      end
-      7'd54, 7'd55, 7'd56: begin
-        frame[3'(2 * (cycle - 7'd54))] <= aligned_i - 38'(dropped_i);
-        frame[3'(2 * (cycle - 7'd54) + 1)] <= aligned_q - 38'(dropped_q);
+        frame[4] <= reduced[0];
+        frame[5] <= reduced[1];
       end
       default: begin
       end
@@ -477,10 +521,10 @@ module solver_lane (
         aligned_q <= align(scaled_q, final_lift[3]);
       end
       7'd53, 7'd54, 7'd55: begin
-        aligned_i <= align(back_i[3'(cycle - 7'd53)], final_lift[3'(cycle - 7'd53)]);
-        aligned_q <= align(back_q[3'(cycle - 7'd53)], final_lift[3'(cycle - 7'd53)]);
-        dropped_i <= sum_i >>> final_drop[3'(cycle - 7'd53)];
-        dropped_q <= sum_q >>> final_drop[3'(cycle - 7'd53)];
+        aligned_i <= align(back_i[2'(cycle - 7'd53)], final_lift[2'(cycle - 7'd53)]);
+        aligned_q <= align(back_q[2'(cycle - 7'd53)], final_lift[2'(cycle - 7'd53)]);
+        dropped_i <= sum_i >>> final_drop[2'(cycle - 7'd53)];
+        dropped_q <= sum_q >>> final_drop[2'(cycle - 7'd53)];
       end
       default: begin
       end
