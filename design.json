@@ -76,13 +76,15 @@
       "+test=basic",
       "+test=workload",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=reject",
       "+test=dr_cases",
       "+test=long_user",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_reset",
-      "+test=taps_resets"
+      "+test=taps_resets",
+      "+test=both_reset +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

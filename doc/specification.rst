@@ -37,119 +37,11 @@ Unit                      Function
 ``cov_store``             Eight covariance banks and their read-port priority
 ========================= ==========================================================================
 
-Ports
-=====
+Interface
+=========
 
-All data ports are AXI4-Stream or AXI4-Lite. A transfer happens on a rising edge of its clock with valid and
-ready both high.
-
-=============== ===== ===== ========== =====================================================
-Port            Dir   Width Clock      Function
-=============== ===== ===== ========== =====================================================
-``clk_core``    in    1                Datapath clock, 983.04 MHz
-``clk_cfg``     in    1                Configuration clock, 491.52 MHz, phase-aligned
-``rst_core_n``  in    1     clk_core   Datapath reset, active low, synchronous
-``rst_cfg_n``   in    1     clk_cfg    Configuration reset, active low, synchronous
-``re_tdata``    in    128   clk_core   Four antennas of one RE
-``re_tvalid``   in    1     clk_core
-``re_tlast``    in    1     clk_core   Last RE of a user's stream
-``re_tready``   out   1     clk_core
-``desc_tdata``  in    64    clk_core   Descriptor
-``desc_tvalid`` in    1     clk_core
-``desc_tready`` out   1     clk_core
-``llr_tdata``   out   64    clk_core   Eight LLRs, lowest byte first
-``llr_tvalid``  out   1     clk_core
-``llr_tlast``   out   1     clk_core   Last LLR word of a user
-``llr_tready``  in    1     clk_core
-``rpt_tdata``   out   64    clk_core   Per-user report
-``rpt_tvalid``  out   1     clk_core
-``rpt_tready``  in    1     clk_core
-``cfg_aw*``     in    12    clk_cfg    ``cfg_awaddr``, ``cfg_awvalid``, ``cfg_awready`` (out)
-``cfg_w*``      in    32    clk_cfg    ``cfg_wdata``, ``cfg_wstrb`` (4), ``cfg_wvalid``, ``cfg_wready`` (out)
-``cfg_b*``      out   2     clk_cfg    ``cfg_bresp``, ``cfg_bvalid``, ``cfg_bready`` (in)
-``cfg_ar*``     in    12    clk_cfg    ``cfg_araddr``, ``cfg_arvalid``, ``cfg_arready`` (out)
-``cfg_r*``      out   32    clk_cfg    ``cfg_rdata``, ``cfg_rresp`` (2), ``cfg_rvalid``, ``cfg_rready`` (in)
-``scan_clk``    in    1                Scan shift clock, 100 MHz
-``test_mode``   in    1                Selects ``scan_clk`` at both clock roots
-``scan_en``     in    1                Scan shift enable
-``scan_in``     in    8     scan_clk   Chain inputs
-``scan_out``    out   8     scan_clk   Chain outputs, tied low until scan insertion
-=============== ===== ===== ========== =====================================================
-
-The port timing budgets are given under Timing.
-
-Data formats
-============
-
-RE input
---------
-
-``re_tdata`` holds antennas 0 to 3 from the low end. Each antenna is a 16-bit I sample (low half) and a 16-bit
-Q sample (high half), both two's complement. Antenna *a* occupies bits ``32a+15:32a`` (I) and ``32a+31:32a+16``
-(Q). The REs of a user arrive in descriptor order: symbol 0 in ascending subcarrier order over all its PRBs,
-then symbol 1. ``re_tlast`` marks the last RE of the user's stream.
-
-Descriptor
-----------
-
-The descriptor fields are listed below. Reserved bits must be zero.
-
-======= ========== =========================================================
-Bits    Field      Range
-======= ========== =========================================================
-7:0     tag        Returned in the report
-11:8    cell       Selects the per-cell LLR scale
-20:12   start_prb  0 to 274, counted from common resource block 0
-24:21   nprb_m1    PRBs minus one (1 to 16 PRBs)
-25      two_sym    1 for two symbols
-29:26   first_sym  0 to 13, or 0 to 12 when two_sym is 1
-35:30   slot_num   Slot number in the frame, 0 to 39
-51:36   scr_id     Scrambling ID, 0 to 65,535
-52      irc        1 for IRC, 0 for MRC
-63:53   reserved   Must be zero
-======= ========== =========================================================
-
-A descriptor is rejected when a reserved bit is set, a field is out of range, or start_prb + nprb_m1 + 1
-exceeds 275. A rejected user's RE stream (up to and including the beat with ``re_tlast``) is drained and
-discarded, produces no LLRs, and produces a report with the reject flag set.
-
-A user's RE stream carries 12 x NPRB x NSYM beats. A stream that ends early (``re_tlast`` before the last
-expected beat) is padded with zero REs. A stream that is longer is cut: beats after the expected count are
-discarded up to and including the one with ``re_tlast``. Either case sets the length flag in the report, and
-the user still produces its full LLR count. A stream whose last expected beat lacks ``re_tlast`` is therefore
-treated as long.
-
-LLR output
-----------
-
-Each user produces 2 x NPRB x NSYM words of eight LLRs: symbol 0 in ascending subcarrier order over all PRBs,
-then symbol 1. Within a PRB and symbol the data subcarriers 0, 2, 3, 5, 6, 8, 9 and 11 give two words, four REs
-each. RE *i* of a word gives byte 2i (the LLR of the first QPSK bit, from the real part) and byte 2i+1 (the
-second bit, from the imaginary part), lowest byte first. LLRs are signed, and a positive value favours bit 0
-(3GPP TS 38.211, section 5.1.3). ``llr_tlast`` marks a user's last word. Users leave in descriptor order.
-
-Report
-------
-
-Each user, rejected or not, produces one report word after its last LLR word has been accepted (a rejected
-user's report follows the previous user's report). Reports leave in descriptor order.
-
-======= ============ ==========================================================================
-Bits    Field        Meaning
-======= ============ ==========================================================================
-7:0     tag          From the descriptor
-11:8    cell         From the descriptor
-12      reject       Descriptor rejected, no LLRs
-13      length       RE stream padded or cut
-14      clamped      A Cholesky pivot was clamped to the floor in at least one PRB
-15      reserved     Zero
-39:16   sinr_sum     Sum over PRBs and symbols of the per-PRB SINR (Q8.8), saturating at 2^24 - 1
-63:40   energy       Sum over all data REs of LLR0^2 + LLR1^2, saturating at 2^24 - 1
-======= ============ ==========================================================================
-
-The mean SINR of a user is sinr_sum / (256 x NPRB x NSYM). A PRB whose pivot was clamped reports the SINR its
-clamped factor gives, which can reach the Q8.8 ceiling of 65,535. A rejected user reports its tag and cell with
-every other field zero except the reject flag, whatever its stream held.
+The ports, data formats and registers are specified in the Cassiopeia-Pucch Interface document, together
+with the outcome wherever two requests meet on one address or resource.
 
 Arithmetic
 ==========
@@ -305,7 +197,7 @@ factor, A = U D U^H with U = L D^-1/2 and D the pivots. Forward substitution y =
 factorization, and the last element is folded in by its Schur complement, so that only one multiply and one
 addition follow the last reciprocal square root. ``model/pucch_model/solver.py`` holds the exact steps, and the
 RTL matches it bit for bit. In what follows, ``norm(x, e, t)`` scales a list of values by a power of two so that
-the largest |part| has its leading bit at position t (16 unless stated), with floor rounding, and adds the shift
+the largest magnitude of a part has its leading bit at position t (16 unless stated), with floor rounding, and adds the shift
 to the exponent e. For negative parts the leading bit is that of -x - 1. A list that is exactly zero keeps zero
 mantissas and gets the exponent -512.
 
@@ -336,7 +228,7 @@ lowered by half of the largest amount by which the chord exceeds the curve in th
 lowered chord at x0 and the step is its drop over the segment, both rounded to integers. ``RSQRT_TABLE`` in the
 model lists them. Over every pivot the relative error of Rm x 2^(s - 24) is below 2^-14.
 
-The column then forms, for i > j and with all products exact before the shift:
+The column then forms, for i > j and with all products exact before the shift::
 
     L_ij = sat_18((sat_18(A_ij << s) x Rm) >> 16)            (each part; Lambda_ij = L_ij x 2^-8)
     A_kk = sat_18(A_kk - ((L_kj,I^2 + L_kj,Q^2) >> 16))       for k > j
@@ -348,7 +240,7 @@ Vector steps
 ~~~~~~~~~~~~
 
 A vector x with exponent e is updated against its element k, with coefficients c_i (18-bit complex) for a set
-of indices i, by one step:
+of indices i, by one step::
 
     frame_i = (x_i << (15 - s_k)) - c_i x_k     for the listed i
     frame_i = x_i << (15 - s_k)                 for the others
@@ -368,7 +260,7 @@ SINR
 
 For each element j, with y_j and its exponent (e for j < 3, e_3 for j = 3), the term is
 T_j = ((y_j,I^2 + y_j,Q^2) >> 18) x C_j with exponent t_j = 2 e + 2 s_j - 14. With t = max t_j, the sum
-S = sum of T_j >> min(t - t_j, 40) gives z^H z = S x 2^t, and the SINR is
+S = sum of T_j >> min(t - t_j, 40) gives z^H z = S x 2^t, and the SINR is::
 
     SINR = usat_16(S << min(g, 20))                             for g = t + 5 - E >= 0
     SINR = usat_16((S + 2^(n - 1)) >> n),  n = min(-g, 63)        otherwise
@@ -387,11 +279,11 @@ Weights
 ~~~~~~~
 
 The last weight w_3 = y_3 / P_3 is norm(y_3 x C_3, e_3 + 2 s_3 - 32), a mantissa m with exponent e_w. With
-alpha (exponent e_a), beta (exponent e_b) and
+alpha (exponent e_a), beta (exponent e_b) and::
 
     f = max(e_a + s_m - 18, e_b + e_w + s_m, e_w - 18)
 
-the frame is
+the frame is::
 
     frame_i = shift(alpha_i, max(e_a + s_i - f, -20)) - ((beta_i x m) >> min(f - e_b - e_w - s_i, 40))   for i < 3
     frame_3 = shift(m, max(e_w - f, -20))
@@ -404,12 +296,12 @@ Accuracy
 ~~~~~~~~
 
 The limit is the 18-bit quantization of A. Against a floating-point solve of R' w = hbar, where R' is R with
-each clamped pivot's raise (F - P) x 2^E added to its diagonal term, the weights meet
+each clamped pivot's raise (F - P) x 2^E added to its diagonal term, the weights meet::
 
     |w x 2^(8 - q) - R'^-1 hbar| <= (2^-12 + kappa x 2^-14) |R'^-1 hbar|
 
 with kappa the condition number of R', whenever the reference lies inside the output range
-(|R'^-1 hbar| x 2^8 below 2^23). The SINR is within 1/256 plus (2^-11 + kappa x 2^-14) of the reference
+(the magnitude of R'^-1 hbar times 2^8 below 2^23). The SINR is within 1/256 plus (2^-11 + kappa x 2^-14) of the reference
 hbar^H R'^-1 hbar x 2 / 16, and reads 254 or more where the reference is 255 or more. ``model/tests/test_solver.py``
 checks these bounds on white-noise, interferer, rank-one, saturated, floor and zero cases.
 
@@ -513,37 +405,6 @@ Output back-pressure
 LLR words wait in the LLR buffer, which holds four users (one per sequence number). While ``llr_tready`` or
 ``rpt_tready`` is low, the combiner finishes the users in flight, then new users wait for a free context, then
 descriptors queue, and finally ``desc_tready`` falls when the 64-entry queue is full. No data is lost.
-
-Registers
-=========
-
-The AXI4-Lite slave decodes a 12-bit byte address. Accesses must be 32 bits wide and word-aligned, and
-``cfg_wstrb`` must be all ones; any other access returns SLVERR and changes nothing. Unmapped addresses return
-SLVERR. Except for CTRL, a write is accepted only while the block is disabled and idle, and otherwise returns
-SLVERR and changes nothing.
-
-============= ============= ====== ======== ==================================================================
-Address       Name          Access Reset    Contents
-============= ============= ====== ======== ==================================================================
-0x000         CTRL          RW     0        Bit 0: enable. Setting it while any taps row is unloaded returns
-                                            SLVERR and leaves the block disabled
-0x004         STATUS        RO     1        Bit 0: idle. Bit 1: enabled. Bit 2: clk_core in reset
-0x008         TAPS_LOADED   RO     0        Bit r set once taps row r has been written
-0x00C         PIVOT_FLOOR   RW     16       Bits 17:0: Cholesky pivot floor in normalized units
-0x010         TAPS_LOW      RW     0        Bits 31:0 of the next taps row
-0x040 + 4b    RES_SCALE[b]  RW     4096     Bits 15:0, b = 0 to 7: residual scale of SNR bin b (4096 = 1.0)
-0x080 + 4c    LLR_SCALE[c]  RW     256      Bits 15:0, c = 0 to 15: LLR scale of cell c (256 = 1.0)
-0x100 + 4r    TAPS[r]       WO     none     Bits 13:0 are taps bits 45:32 of row r (r = 0 to 31), and TAPS_LOW
-                                            gives bits 31:0. The write completes when clk_core has written the row
-============= ============= ====== ======== ==================================================================
-
-Reads of TAPS[r] return SLVERR. A TAPS[r] write that is pending while ``rst_core_n`` is asserted, or while
-clk_core is in reset, returns SLVERR and writes nothing. A write or read channel handshake that ``rst_cfg_n``
-cuts off is lost, and a taps write it withdraws is not written.
-
-CTRL.enable reaches clk_core through one register stage in every cycle, so disabling stops new users at once.
-The rest of the configuration is copied to clk_core in every cycle in which the block is idle, and the copy is held while any
-user is started. A register write or a clk_cfg reset therefore never changes a user in flight.
 
 Clocks, resets and modes
 ========================

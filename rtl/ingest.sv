@@ -78,6 +78,10 @@ module ingest (
   logic              stream_open;
   logic              stream_open_next;
   logic              start_accept;
+  logic              input_open;
+
+  // Closed from the first cycle of reset, as the port rules require
+  assign re_tready = input_open && !reset;
 
   assign buffer_push       = re_tvalid && re_tready;
   assign buffer_count_next = buffer_count + 2'(buffer_push) - 2'(buffer_pop);
@@ -110,10 +114,10 @@ module ingest (
   always_ff @(posedge clk) begin
     if (reset) begin
       stream_open <= 1'b0;
-      re_tready   <= 1'b0;
+      input_open  <= 1'b0;
     end else begin
       stream_open <= stream_open_next;
-      re_tready   <= stream_open_next && (buffer_count_next < 2'd2);
+      input_open  <= stream_open_next && (buffer_count_next < 2'd2);
     end
   end
 

@@ -1043,8 +1043,10 @@ module pucch_demod_tb;
     check_registers();
 
     start_traffic();
-    while (llr_seen < llr_count / 2) core_cycles(1);
-    core_cycles(sequence_range(0, 7));
+    // Inside a user's RE stream, with LLR words of earlier users leaving
+    while (re_sent < re_count / 2) core_cycles(1);
+    core_cycles(sequence_range(0, 3));
+    while (!re_tready) core_cycles(1);
     if (traffic_done()) begin
       fail("reset_a finished before the reset");
     end

@@ -1,0 +1,24 @@
+# ==============================================================================
+# place.tcl : global placement and legalization
+# ==============================================================================
+
+source flow/common.tcl
+open_stage $build_dir/4_taps.odb
+
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+set_dont_use $dont_use_cells
+
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# The global placer lets a few cells stray into the notch and off the rails,
+# so the database is legalized before any check reads it
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+check_constraints
+check_supplies
+report_worst_slack -max
+report_tns
+
+save_stage 5_place

@@ -1,0 +1,90 @@
+# ==============================================================================
+# settings.tcl : flow settings of pucch_demod, by stage
+# ==============================================================================
+
+set design_name     pucch_demod
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set lib_dir         $platform_dir/lib/NLDM
+set lef_dir         $platform_dir/lef
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+# The first flavour gives the flops and the clock buffers
+set vt_flavours     {L R SL}
+set site_name       asap7sc7p5t
+set row_height      0.270
+set site_width      0.054
+set tech_lef        $lef_dir/asap7_tech_1x_201209.lef
+set macro_masters   {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64 fakeram_32x46}
+
+set cell_lefs {}
+foreach vt $vt_flavours {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $lef_dir/$master.lef
+}
+
+# Liberty by corner; the macros have a typical view only
+proc corner_libs {corner} {
+  set files {}
+  foreach vt $::vt_flavours {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $::lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]
+    }
+    lappend files {*}[glob $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
+  }
+  foreach master $::macro_masters {
+    lappend files $::lib_dir/$master.lib
+  }
+  return $files
+}
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+set synth_corner    SS
+set clock_period_ps 1017.25
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and swap to SDFH later
+set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set abc_driver      BUFx2_ASAP7_75t_L
+set abc_load_ff     3.898
+set tie_high        {TIEHIx1_ASAP7_75t_L H}
+set tie_low         {TIELOx1_ASAP7_75t_L L}
+set slvt_share_max  0.32
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set utilization     0.53
+set core_margin     2.16
+set macro_halo      2.0
+set pin_channel     12.0
+set east_keepout    16.0
+set tap_distance    25
+set tap_cell        TAPCELL_ASAP7_75t_L
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set supply_pin_layer      M9
+set supply_layers         {M1 M2 M5 M6 M8 M9}
+
+# ------------------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------------------
+
+set signal_min_layer      M2
+set signal_max_layer      M7
+set clock_min_layer       M4
+set place_density         0.60
+set setup_margin_ps       0
+set hold_margin_ps        10

@@ -1,0 +1,46 @@
+# ==============================================================================
+# pucch_demod.toml : sign-off configuration of pucch_demod
+# ==============================================================================
+
+include = "signoff/pucch_demod.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/synth.v"
+odb   = "build/flow/6_repair.odb"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# The kit's fakeregfile models have other ports than their LEF, so the
+# project's own models stand in
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["sim/fakeram_32x46.v"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
