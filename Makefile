@@ -119,10 +119,12 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# The function and the flow run side by side, since neither needs the other
+# One after the other: run side by side, the mutant runs once failed to start a
+# bench script that was still being written ("Text file busy")
 ci:
 	$(MAKE) --no-print-directory ci-model
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory ci-flow
 
 # Rate at COMB_LANES 1, 2 and 4, which the sign-off bench cannot set
 lanes:

@@ -1,0 +1,80 @@
+# Cassiopeia-Pucch (`pucch_demod`)
+
+`pucch_demod` is a four-antenna 5G PUCCH format 2 coherent demodulator for a base-station distributed-unit
+accelerator. It regenerates the DMRS pilots, estimates and smooths the channel, accumulates the residual
+covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and returns 8-bit QPSK LLRs and a
+report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz, in an L-shaped outline.
+
+![Placed L outline, run 003](runs/003-first-placement.png)
+
+**Status: not signed off.** The RTL is complete and passes its bench, coverage and mutant bars. The design is
+placed but not yet through clock tree, routing or the full sign-off run, and it misses two targets by far: its
+size (189,131 cells against about 50,000) and setup timing at placement (-1,267.5 ps). The open items are listed
+below.
+
+## Targets
+
+The table compares each target of the specification with the latest measurement.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 70.88 at COMB_LANES = 1 | `signoff --only bench`, c5dd4d5 |
+| PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 69.76 and 69.69 | `scripts/lane_rates.sh`, tree before c5dd4d5 |
+| Solver latency, covariance read to weights | <= 72 cycles | 60 (fixed) | solver unit bench, c5dd4d5 |
+| Size | about 50,000 cells; sign-off allows 150,000 | 189,131 | run 001, fc82a37 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -1,267.5 ps (placed, ideal clocks) | run 004, fc82a37 |
+| Hold at SS and FF, 8 ps | >= 0 | -15.7 ps at FF (before clock tree) | run 004, fc82a37 |
+| Utilization at start | 53% | 52.8% | run 003, fc82a37 |
+| SLVT share of cells | <= 32% | 3.0% (placed) | run 004, fc82a37 |
+| Line and branch coverage | >= 90% | passed | `signoff --only coverage`, fc82a37 |
+| Mutants caught | 26 of 30 and 14 of 20 | passed, 8 survivors | `signoff --only mutants`, fc82a37 |
+| Skew, insertion delay, hold-buffer share, IR drop | 80 ps, 350 ps, 10%, 3% | not measured | no clock tree or routing yet |
+
+## Open items
+
+- **Size.** The block synthesizes to 189,131 cells. The solver alone is about 96,600 cells and the covariance
+  accumulator about 32,000, because each 18-bit multiplier maps to about 2,250 cells in this flow and the
+  solver's schedule holds twelve of them with three normalization units. COMB_LANES is at 1, its smallest
+  setting, which comes nearest the estimate. No setting comes near 50,000 (run 001).
+- **Setup.** All of the 40 worst paths end in the solver, where the schedule counter's decode fans out to the
+  multiplexers of both lanes (run 004). The selects are being registered per lane.
+- **Mutant survivors.** Eight mutants of the draw survive the bench and have no better test yet: the reset value
+  of the descriptor queue's occupancy, the zero flag of a solver normalization unit, a solver SINR capture cycle
+  and select, a combiner valid's reset value, a smoother operand select, the descriptor FIFO's write enable, and
+  the taps memory's clock edge.
+- **Later stages.** Scan insertion, clock tree, routing, fill, GDS, extraction, the full sign-off run and the
+  project's own scripts for skew, insertion delay, hold-buffer share, scan shift and the four-state reset
+  simulation are not written yet (`make cts route finish views` stop with a message).
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `doc/` | Specification, interface, unit interfaces and the design review (reStructuredText) |
+| `rtl/` | SystemVerilog, one module per file; `rtl/gen/` holds the generators of the two generated tables |
+| `sim/` | Behavioural models of the SRAM macros and the clock-gate cell |
+| `model/` | Python reference model (`pucch_model`), its tests and the case generator |
+| `tests/cases/` | Bench cases written by `model/gen_cases.py` |
+| `tb/` | Top-level testbench; `tb/unit/` holds the unit testbenches |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
+| `signoff/` | Sign-off configuration and the locked limits |
+| `scripts/` | Floorplan check, lane-rate script and layout picture |
+| `runs/` | Table of runs and a record of each run that decided something |
+
+## Tools and use
+
+The project needs the tools installed on this machine kind: `signoff` (the sign-off command), Yosys with
+`read_slang`, OpenROAD, Verilator 5, Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. `build/` holds every result and is rebuilt by `make`.
+
+| Command | Does |
+|---|---|
+| `bash .ci/run` | The test command: installs pytest, then runs `make ci` |
+| `make ci` | Model tests, case check, bench with coverage and mutants, and the flow to placement with its checks |
+| `make repair` | Synthesis, floorplan, power grid, taps, placement and timing repair |
+| `make lanes` | Workload rate at COMB_LANES 1, 2 and 4 |
+| `make picture` | Layout picture of the repaired placement |
+
+The continuous integration run takes longer than its 20-minute aim: synthesis alone takes about 7.4 minutes and
+placement about 5 at this size.
