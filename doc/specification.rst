@@ -12,6 +12,9 @@ cells and 16 SRAMs, clocked at 983.04 MHz (``clk_core``) with a 491.52 MHz confi
 The scheduler sends one descriptor per user, the RE demapper streams the user's resource elements (REs), and
 the block returns 8-bit QPSK LLRs and one report per user to the UCI decoder.
 
+The cell figure is the requirements' estimate. The full RTL synthesizes to 189,131 cells at COMB_LANES = 1
+(run 001), mostly in the solver and the covariance accumulator, and the size is an open item.
+
 A user occupies 1 to 16 PRBs in one or two OFDM symbols. Each PRB and symbol carries 12 REs. Subcarriers 1, 4, 7
 and 10 hold DMRS pilots and the other eight hold data. The block sustains one PRB (both symbols) every 72
 ``clk_core`` cycles, or 13.6 M PRBs/s.
@@ -163,7 +166,7 @@ Solver
 The solver reads R (16 terms, 32 bits) and the channel vectors hbar[s] of one PRB. It forms the weight vector
 w_c[s] = R^-1 hbar[s] for each symbol by Cholesky factorization R = L L^H, forward substitution z = L^-1 hbar and
 back substitution w_c = L^-H z, in block floating point. Its exact fixed-point steps, the reciprocal square-root
-table and the 66-cycle schedule are specified under Solver arithmetic below.
+table and the schedule are specified under Solver arithmetic below.
 
 Its outputs per PRB and symbol are:
 
@@ -310,9 +313,13 @@ Schedule
 
 The solver issues its two reads in cycles 0 and 1 and asserts ``w_valid`` in cycle 60. One unit of four 18 x 18
 multipliers serves the factorization and beta, and each symbol has its own unit of four multipliers and its own
-normalization. A multiplier registers its product one cycle after its operands, and the sum, shift or saturation
-that follows is registered in the next cycle. A normalization finds the leading one in one cycle and shifts in the
-next. The table below gives the cycle in which each result is first held in a register.
+normalization. The operands of a multiplier are selected and registered in the cycle before the multiply, and an
+operand that is written in that same cycle is taken from the value being written. A multiplier registers its
+product one cycle after its operand registers, and the sum, shift or saturation that follows is registered in the
+next cycle. The shift amounts, the lifted minuend and the target of every substitution step are registered one
+cycle ahead in the same way. A normalization finds the leading one in one cycle and shifts in the next. Each of the
+three units decodes the schedule from its own one-hot cycle register, started by the accepted PRB, so no select net
+is shared between units. The table below gives the cycle in which each result is first held in a register.
 
 =================================================== ======================
 Result                                              Cycle
@@ -381,7 +388,7 @@ The combiner copies each PRB's data REs into a 16-RE stage, two per cycle (one f
 per cycle for a one-symbol user), and releases the PRB's rows when the copy ends, so the release does not wait
 for the multiply-accumulates. A stage entry is refilled with the next PRB's RE as soon as its RE has been
 combined, so copying overlaps combining. With back-to-back one-PRB, two-symbol users at one lane, a slot then
-turns over in about 24 + 12 + 66 + 2 + 8 + 2 = 114 cycles, within the 144 that two slots allow, and the solver
+turns over in about 24 + 12 + 60 + 2 + 8 + 2 = 108 cycles with the solver's latency of 60, within the 144 that two slots allow, and the solver
 sets the rate at every lane count.
 
 Covariance read port
@@ -458,4 +465,46 @@ Eight scan chains (seven of clk_core flops, one of clk_cfg flops) start and end 
 Timing
 ======
 
-This section is completed with the constraints and the floorplan.
+Timing is signed off in both modes at the slow corner (SS, 0.63 V, 100 C) for setup and at SS and FF for hold,
+with 5% OCV on cells and nets, 10% on the SRAM macros (typical-only views), 30 ps of setup and 8 ps of hold
+uncertainty. Port budgets count from the mean clock arrival at the registers. Every input is driven by a
+BUFx4_ASAP7_75t_R and every output loaded with 5 fF.
+
+========================= =========== ============ ==========================
+Interface                 Clock       Delay        Edge
+========================= =========== ============ ==========================
+RE input (``re_*``)       clk_core    410 ps       west
+Descriptors (``desc_*``)  clk_core    550 ps       south
+LLR output (``llr_*``)    clk_core    410 ps       east, below the notch
+Reports (``rpt_*``)       clk_core    510 ps       east, below the notch
+AXI4-Lite (``cfg_*``)     clk_cfg     1,020 ps     south
+``rst_core_n``            clk_core    510 ps       south
+``rst_cfg_n``             clk_cfg     1,020 ps     south
+Other ports, ``func``     clk_core    510 ps       south
+Every port, ``shift``     scan_clk    3.0 ns       south
+========================= =========== ============ ==========================
+
+The clock targets are 80 ps of skew or less over the clk_core flops and SRAM clock pins (with each macro's
+modeled internal clock delay, zero in the shipped views) and between clk_core and clk_cfg endpoints, and 350 ps
+of insertion delay or less. Hold buffers may take at most 10% of the standard-cell area and SLVT cells at most
+32% of the cells. Signals route on M1 to M7, and M8 and M9 carry power only.
+
+Floorplan
+=========
+
+The outline is an L: the bounding box with its northeast quarter removed, which leaves a notch for another
+block's SRAM column. The core area is (cell area + macro area) / 0.53 and is three quarters of the square box.
+With the netlist of run 001 (23,765 um2 of cells after placement and 8,355 um2 of macros) this gives a core of
+60,810 um2 and a box side of 290.5 um, against the plan's first estimate of 195 um. The outline is fixed at RTL
+freeze, which has not been declared yet.
+
+The regions follow the data flow. Ingest and ``dmrs_gen`` sit in the north arm's west, beside the RE pins. The
+smoother, ``cov_accum`` and the solver sit in the north arm's east and south, with the taps SRAM and the eight
+covariance banks as four columns of two in two facing pairs. The four RE banks stand in a row below the inside
+corner, the descriptor FIFO and the control units in the southwest, and the combiner, ``llr_out`` and
+``report_out`` with the LLR banks in the east arm. Macros stand upright (R0 or MY) with their pin edge toward
+their logic. Clock pins sit on the south edge at about 0.42 of the width from the west edge.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps that also cross the macros, and M8 and M9 straps whose M9
+straps are the block's supply pins. The static drop limit is 3% per rail with SRAM power of 8 mW (256x128),
+3 mW (64x64 and 128x64) and 1 mW (32x46) per macro.
