@@ -311,15 +311,16 @@ checks these bounds on white-noise, interferer, rank-one, saturated, floor and z
 Schedule
 ~~~~~~~~
 
-The solver issues its two reads in cycles 0 and 1 and asserts ``w_valid`` in cycle 60. One unit of four 18 x 18
+The solver issues its two reads in cycles 0 and 1 and asserts ``w_valid`` in cycle 63. One unit of four 18 x 18
 multipliers serves the factorization and beta, and each symbol has its own unit of four multipliers and its own
 normalization. The operands of a multiplier are selected and registered in the cycle before the multiply, and an
 operand that is written in that same cycle is taken from the value being written. A multiplier registers its
 product one cycle after its operand registers, and the sum, shift or saturation that follows is registered in the
 next cycle. The shift amounts, the lifted minuend and the target of every substitution step are registered one
-cycle ahead in the same way. A normalization finds the leading one in one cycle and shifts in the next. Each of the
-three units decodes the schedule from its own one-hot cycle register, started by the accepted PRB, so no select net
-is shared between units. The table below gives the cycle in which each result is first held in a register.
+cycle ahead in the same way. A normalization finds the leading one in one cycle and shifts in the next, and the
+final shift and saturation of the weights serves one antenna per cycle. Each of the three units decodes the
+schedule from its own one-hot cycle register, started by the accepted PRB, so no select net is shared between
+units. The table below gives the cycle in which each result is first held in a register.
 
 =================================================== ======================
 Result                                              Cycle
@@ -336,11 +337,12 @@ y_0 to y_2, y_3                                     32, 42
 alpha, beta                                         49, 50
 w_3 mantissa and exponent                           51
 SINR                                                54
-Weights and shifts registered, ``w_valid``          60
+Weight shift, weights of antennas 0 to 3            60, 60 to 63
+``w_valid``                                         63
 =================================================== ======================
 
 No step waits on the data, so the latency is the same for every PRB and mode. A new PRB can be accepted in the
-cycle after ``w_valid``, so the solver takes 62 cycles per PRB when PRBs are waiting.
+cycle after ``w_valid``, so the solver takes 65 cycles per PRB when PRBs are waiting.
 
 Memories
 ========
@@ -388,7 +390,7 @@ The combiner copies each PRB's data REs into a 16-RE stage, two per cycle (one f
 per cycle for a one-symbol user), and releases the PRB's rows when the copy ends, so the release does not wait
 for the multiply-accumulates. A stage entry is refilled with the next PRB's RE as soon as its RE has been
 combined, so copying overlaps combining. With back-to-back one-PRB, two-symbol users at one lane, a slot then
-turns over in about 24 + 12 + 60 + 2 + 8 + 2 = 108 cycles with the solver's latency of 60, within the 144 that two slots allow, and the solver
+turns over in about 24 + 12 + 63 + 2 + 8 + 2 = 111 cycles with the solver's latency of 63, within the 144 that two slots allow, and the solver
 sets the rate at every lane count.
 
 Covariance read port

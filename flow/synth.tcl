@@ -46,8 +46,11 @@ synth -flatten -top $design_name -run :fine -noshare \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
-# No adder map, so ABC maps the adders for delay with everything else
-synth -top $design_name -run fine: -noabc
+# The carry lookahead map again here: without it the adders that techmap
+# builds stay ripple chains, which ABC does not restructure (a 37-bit sum in
+# the solver was a chain of about 30 MAJx2 cells, about 1,000 ps)
+synth -top $design_name -run fine: -noabc \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 yosys rename -wire

@@ -35,18 +35,18 @@ module solver (
 );
 
   // Cycle of w_valid, counted from the first covariance read
-  localparam logic [6:0] LastCycle = 7'd60;
+  localparam logic [6:0] LastCycle = 7'd63;
 
   logic                    accept;
   logic                    busy;
   logic [6:0]              cycle;
   logic [1:0]              credits;
   logic                    gated_clk;
-  logic                    column_capture;
-  logic                    channel_capture;
 
   logic signed [17:0] ratio_i [6];
   logic signed [17:0] ratio_q [6];
+  logic signed [17:0] ratio_next_i;
+  logic signed [17:0] ratio_next_q;
   logic signed [17:0] inverse [4];
   logic        [3:0][3:0]  shifts;
   logic signed [5:0]       exponent;
@@ -95,8 +95,6 @@ module solver (
 
   assign sr_valid = busy && (cycle <= 7'd1);
   assign sr_row = {cycle[0], w_slot, w_prb};
-  assign column_capture = sr_data_valid && busy && (cycle == 7'd2);
-  assign channel_capture = sr_data_valid && busy && (cycle == 7'd3);
   assign w_clamped = w_valid && clamped;
 
   // ---------------------------------------------------------------------------
@@ -118,12 +116,14 @@ module solver (
   solver_column u_column (
     .clk             (gated_clk),
     .reset           (reset),
-    .cycle           (cycle),
-    .capture         (column_capture),
+    .start           (accept),
+    .data_valid      (sr_data_valid),
     .rd_data         (rd_data),
     .pivot_floor     (cfg_pivot_floor),
     .ratio_i         (ratio_i),
     .ratio_q         (ratio_q),
+    .ratio_next_i    (ratio_next_i),
+    .ratio_next_q    (ratio_next_q),
     .inverse         (inverse),
     .shifts          (shifts),
     .exponent        (exponent),
@@ -146,12 +146,15 @@ module solver (
 
     solver_lane u_lane (
       .clk             (gated_clk),
-      .cycle           (cycle),
-      .capture         (channel_capture),
+      .reset           (reset),
+      .start           (accept),
+      .data_valid      (sr_data_valid),
       .active          (symbol == 0 || w_two_sym),
       .channel         (channel),
       .ratio_i         (ratio_i),
       .ratio_q         (ratio_q),
+      .ratio_fresh_i   (ratio_next_i),
+      .ratio_fresh_q   (ratio_next_q),
       .inverse         (inverse),
       .shifts          (shifts),
       .exponent        (exponent),

@@ -5,12 +5,14 @@
 module solver_column (
   input  logic                    clk,
   input  logic                    reset,
-  input  logic [6:0]              cycle,
-  input  logic                    capture,
+  input  logic                    start,
+  input  logic                    data_valid,
   input  logic [511:0]            rd_data,
   input  logic [17:0]             pivot_floor,
   output logic signed [17:0] ratio_i [6],
   output logic signed [17:0] ratio_q [6],
+  output logic signed [17:0]      ratio_next_i,
+  output logic signed [17:0]      ratio_next_q,
   output logic signed [17:0] inverse [4],
   output logic        [3:0][3:0]  shifts,
   output logic signed [5:0]       exponent,
@@ -27,8 +29,13 @@ module solver_column (
   logic signed [17:0] off_q [6];
   logic        [2:0][16:0]  mantissas;
 
+  logic signed [17:0] left_next [4];
+  logic signed [17:0] right_next [4];
   logic signed [17:0] left [4];
   logic signed [17:0] right [4];
+  logic                     square;
+  logic signed [17:0] multiply_left [4];
+  logic signed [17:0] multiply_right [4];
   logic signed [35:0] product [4];
 
   logic                     root_start;
@@ -44,22 +51,28 @@ module solver_column (
   logic signed [36:0]       sum_q;
   logic signed [32:0]       normal_in [4];
   logic signed [17:0]       normal_out [4];
+  logic signed [17:0]       lift_source_i [3];
+  logic signed [17:0]       lift_source_q [3];
   logic signed [17:0]       lifted_i [3];
   logic signed [17:0]       lifted_q [3];
   logic signed [17:0]       lower [4];
-  logic signed [17:0]       ratio_next_i;
-  logic signed [17:0]       ratio_next_q;
-  logic        [1:0]        pivot_select;
+  logic        [3:1]        diagonal_write;
+  logic signed [17:0]       pivot_source;
   logic signed [17:0]       diagonal_next;
+  logic signed [17:0]       update_source_i;
+  logic signed [17:0]       update_source_q;
   logic signed [17:0]       update_i;
   logic signed [17:0]       update_q;
   logic signed [37:0]       border_lift_i [3];
   logic signed [37:0]       border_lift_q [3];
-  logic        [1:0]        border_target;
+  logic        [3:0]        border_shift;
+  logic signed [37:0]       border_minuend_i;
+  logic signed [37:0]       border_minuend_q;
   logic signed [37:0]       border_difference_i;
   logic signed [37:0]       border_difference_q;
   logic signed [17:0] norm_result [8];
   logic signed [12:0]       norm_exponent;
+  logic        [63:0]       step;
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -85,11 +98,24 @@ module solver_column (
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Schedule
+  // ---------------------------------------------------------------------------
+
+  // One flop per cycle of the schedule, so every select is a register output
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step <= '0;
+    end else begin
+      step <= {step[62:0], start};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Covariance row and block exponent
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (capture) begin
+    if (data_valid && step[2]) begin
       terms <= rd_data;
     end
   end
@@ -97,7 +123,7 @@ module solver_column (
   always_ff @(posedge clk) begin
     logic [30:0] bits;
     logic signed [5:0] leading;
-    if (cycle == 7'd3) begin
+    if (step[3]) begin
       bits = '0;
       for (int term = 0; term < 4; term++) begin
         if (!terms[term][31]) begin
@@ -121,21 +147,12 @@ module solver_column (
   always_comb begin
     root_start = 1'b0;
     root_pivot = diagonal[0];
-    case (cycle)
-      7'd5:  root_start = 1'b1;
-      7'd16: begin
-        root_start = 1'b1;
-        root_pivot = diagonal[1];
-      end
-      7'd27: begin
-        root_start = 1'b1;
-        root_pivot = diagonal[2];
-      end
-      7'd38: begin
-        root_start = 1'b1;
-        root_pivot = diagonal[3];
-      end
-      default: root_pivot = diagonal[0];
+    root_start = step[5] || step[16] || step[27] || step[38];
+    unique case (1'b1)
+      step[16]: root_pivot = diagonal[1];
+      step[27]: root_pivot = diagonal[2];
+      step[38]: root_pivot = diagonal[3];
+      default:  root_pivot = diagonal[0];
     endcase
   end
 
@@ -152,18 +169,25 @@ module solver_column (
   );
 
   always_ff @(posedge clk) begin
-    if (cycle == 7'd4) begin
+    if (step[4]) begin
       clamped <= 1'b0;
     end
     if (root_done) begin
-      case (cycle)
-        7'd11: mantissas[0] <= root_mantissa[16:0];
-        7'd22: mantissas[1] <= root_mantissa[16:0];
-        7'd33: mantissas[2] <= root_mantissa[16:0];
-        default: begin
+      unique case (1'b1)
+        step[11]: begin
+          mantissas[0] <= root_mantissa[16:0];
+          shifts[0] <= root_shift;
         end
+        step[22]: begin
+          mantissas[1] <= root_mantissa[16:0];
+          shifts[1] <= root_shift;
+        end
+        step[33]: begin
+          mantissas[2] <= root_mantissa[16:0];
+          shifts[2] <= root_shift;
+        end
+        default: shifts[3] <= root_shift;
       endcase
-      shifts[cycle == 7'd11 ? 0 : cycle == 7'd22 ? 1 : cycle == 7'd33 ? 2 : 3] <= root_shift;
       if (root_clamped) begin
         clamped <= 1'b1;
       end
@@ -174,94 +198,115 @@ module solver_column (
   // Multiplier operands
   // ---------------------------------------------------------------------------
 
+  // Operands are registered a cycle ahead of the multiply, so an operand written
+  // in that cycle is taken from the value being written.
   always_comb begin
-    left = '{default: '0};
-    right = '{default: '0};
-    case (cycle)
-      // reciprocal squares C_j from the fresh mantissa
-      7'd11, 7'd22, 7'd33, 7'd44: begin
-        left[2] = root_mantissa;
-        right[2] = root_mantissa;
-      end
-
+    left_next = '{default: '0};
+    right_next = '{default: '0};
+    unique case (1'b1)
       // column 0
-      7'd12: begin
-        left = '{off_i[0], off_q[0], off_i[1], off_q[1]};
-        right = '{4{18'(mantissas[0])}};
+      step[11]: begin
+        left_next = '{lifted_i[0], lifted_q[0], lifted_i[1], lifted_q[1]};
+        right_next = '{4{18'(root_mantissa[16:0])}};
       end
-      7'd13: begin
-        left = '{off_i[2], off_q[2], 18'd0, 18'd0};
-        right = '{4{18'(mantissas[0])}};
+      step[12]: begin
+        left_next = '{off_i[2], off_q[2], 18'd0, 18'd0};
+        right_next = '{4{18'(mantissas[0])}};
       end
-      7'd14, 7'd15, 7'd16: begin
-        for (int lane = 0; lane < 4; lane++) begin
-          left[lane] = lane[0] ? off_q[3'(cycle - 7'd14)] : off_i[3'(cycle - 7'd14)];
-        end
-        right = '{off_i[3'(cycle - 7'd14)], off_q[3'(cycle - 7'd14)], 18'(mantissas[0]), 18'(mantissas[0])};
+      step[13]: begin
+        left_next = '{lower[0], lower[1], lower[0], lower[1]};
+        right_next = '{lower[0], lower[1], 18'(mantissas[0]), 18'(mantissas[0])};
       end
-      7'd17: begin
-        left = '{off_i[1], off_q[1], off_i[1], off_q[1]};
-        right = '{off_i[0], off_q[0], off_q[0], off_i[0]};
+      step[14]: begin
+        left_next = '{off_i[1], off_q[1], off_i[1], off_q[1]};
+        right_next = '{off_i[1], off_q[1], 18'(mantissas[0]), 18'(mantissas[0])};
       end
-      7'd18: begin
-        left = '{off_i[2], off_q[2], off_i[2], off_q[2]};
-        right = '{off_i[0], off_q[0], off_q[0], off_i[0]};
+      step[15]: begin
+        left_next = '{off_i[2], off_q[2], off_i[2], off_q[2]};
+        right_next = '{off_i[2], off_q[2], 18'(mantissas[0]), 18'(mantissas[0])};
       end
-      7'd19: begin
-        left = '{off_i[2], off_q[2], off_i[2], off_q[2]};
-        right = '{off_i[1], off_q[1], off_q[1], off_i[1]};
+      step[16]: begin
+        left_next = '{off_i[1], off_q[1], off_i[1], off_q[1]};
+        right_next = '{off_i[0], off_q[0], off_q[0], off_i[0]};
+      end
+      step[17]: begin
+        left_next = '{off_i[2], off_q[2], off_i[2], off_q[2]};
+        right_next = '{off_i[0], off_q[0], off_q[0], off_i[0]};
+      end
+      step[18]: begin
+        left_next = '{off_i[2], off_q[2], off_i[2], off_q[2]};
+        right_next = '{off_i[1], off_q[1], off_q[1], off_i[1]};
       end
 
       // column 1
-      7'd23: begin
-        left = '{off_i[3], off_q[3], off_i[4], off_q[4]};
-        right = '{4{18'(mantissas[1])}};
+      step[22]: begin
+        left_next = '{lifted_i[0], lifted_q[0], lifted_i[1], lifted_q[1]};
+        right_next = '{4{18'(root_mantissa[16:0])}};
       end
-      7'd25, 7'd26: begin
-        for (int lane = 0; lane < 4; lane++) begin
-          left[lane] = lane[0] ? off_q[3'(cycle - 7'd22)] : off_i[3'(cycle - 7'd22)];
-        end
-        right = '{off_i[3'(cycle - 7'd22)], off_q[3'(cycle - 7'd22)], 18'(mantissas[1]), 18'(mantissas[1])};
+      step[24]: begin
+        left_next = '{lower[0], lower[1], lower[0], lower[1]};
+        right_next = '{lower[0], lower[1], 18'(mantissas[1]), 18'(mantissas[1])};
       end
-      7'd28: begin
-        left = '{off_i[4], off_q[4], off_i[4], off_q[4]};
-        right = '{off_i[3], off_q[3], off_q[3], off_i[3]};
+      step[25]: begin
+        left_next = '{off_i[4], off_q[4], off_i[4], off_q[4]};
+        right_next = '{off_i[4], off_q[4], 18'(mantissas[1]), 18'(mantissas[1])};
+      end
+      step[27]: begin
+        left_next = '{off_i[4], off_q[4], off_i[4], off_q[4]};
+        right_next = '{off_i[3], off_q[3], off_q[3], off_i[3]};
       end
 
       // column 2
-      7'd34: begin
-        left = '{off_i[5], off_q[5], 18'd0, 18'd0};
-        right = '{4{18'(mantissas[2])}};
+      step[33]: begin
+        left_next = '{lifted_i[0], lifted_q[0], 18'd0, 18'd0};
+        right_next = '{4{18'(root_mantissa[16:0])}};
       end
-      7'd36: begin
-        left = '{off_i[5], off_q[5], off_i[5], off_q[5]};
-        right = '{off_i[5], off_q[5], 18'(mantissas[2]), 18'(mantissas[2])};
+      step[35]: begin
+        left_next = '{lower[0], lower[1], lower[0], lower[1]};
+        right_next = '{lower[0], lower[1], 18'(mantissas[2]), 18'(mantissas[2])};
       end
 
       // border vector, conj(F_ki) x b_k
-      7'd41: begin
-        left = '{ratio_i[1], ratio_q[1], ratio_i[1], ratio_q[1]};
-        right = '{border_i[2], border_q[2], border_q[2], border_i[2]};
+      step[40]: begin
+        left_next = '{ratio_i[1], ratio_q[1], ratio_i[1], ratio_q[1]};
+        right_next = '{norm_result[4], norm_result[5], norm_result[5], norm_result[4]};
       end
-      7'd42: begin
-        left = '{ratio_i[3], ratio_q[3], ratio_i[3], ratio_q[3]};
-        right = '{border_i[2], border_q[2], border_q[2], border_i[2]};
+      step[41]: begin
+        left_next = '{ratio_i[3], ratio_q[3], ratio_i[3], ratio_q[3]};
+        right_next = '{border_i[2], border_q[2], border_q[2], border_i[2]};
       end
-      7'd46: begin
-        left = '{ratio_i[0], ratio_q[0], ratio_i[0], ratio_q[0]};
-        right = '{border_i[1], border_q[1], border_q[1], border_i[1]};
+      step[45]: begin
+        left_next = '{ratio_i[0], ratio_q[0], ratio_i[0], ratio_q[0]};
+        right_next = '{norm_result[2], norm_result[3], norm_result[3], norm_result[2]};
       end
       default: begin
-        left = '{default: '0};
-        right = '{default: '0};
+        left_next = '{default: '0};
+        right_next = '{default: '0};
       end
     endcase
   end
 
+  // The square C_j = Rm^2 takes the mantissa straight from the pivot unit
+  always_ff @(posedge clk) begin
+    left <= left_next;
+    right <= right_next;
+    square <= step[10] || step[21] || step[32] || step[43];
+  end
+
+  always_comb begin
+    multiply_left = left;
+    multiply_right = right;
+    if (square) begin
+      multiply_left[2] = root_mantissa;
+      multiply_right[2] = root_mantissa;
+    end
+  end
+
+
   solver_multiply u_multiply (
     .clk     (clk),
-    .left    (left),
-    .right   (right),
+    .left    (multiply_left),
+    .right   (multiply_right),
     .product (product)
   );
 
@@ -269,32 +314,34 @@ module solver_column (
   // Matrix registers
   // ---------------------------------------------------------------------------
 
+  // Normalization inputs: the diagonal for cycle 4, then two pairs per cycle
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < 4; unit++) begin
+      normal_in[unit] <= terms[unit][31] ? 33'sd0 : 33'($signed(terms[unit]));
+    end
+    for (int group = 0; group < 3; group++) begin
+      if (step[4 + group]) begin
+        for (int unit = 0; unit < 2; unit++) begin
+          normal_in[2 * unit] <= 33'($signed(terms[4 + 4 * group + 2 * unit]));
+          normal_in[2 * unit + 1] <= -33'($signed(terms[5 + 4 * group + 2 * unit]));
+        end
+      end
+    end
+  end
+
   // Shared arithmetic, its inputs chosen by the cycle
   always_comb begin
-    int pair;
     sum_i = 37'(product[0]) + 37'(product[1]);
     sum_q = 37'(product[3]) - 37'(product[2]);
 
-    // normalization: diagonal in cycle 4, then two pairs per cycle
-    for (int unit = 0; unit < 4; unit++) begin
-      normal_in[unit] = terms[unit][31] ? 33'sd0 : 33'($signed(terms[unit]));
-    end
-    if (cycle >= 7'd5) begin
-      for (int unit = 0; unit < 2; unit++) begin
-        pair = 2 * (int'(cycle) - 5) + unit;
-        normal_in[2 * unit] = 33'($signed(terms[(4 + 2 * pair) % 16]));
-        normal_in[2 * unit + 1] = -33'($signed(terms[(5 + 2 * pair) % 16]));
-      end
-    end
     for (int unit = 0; unit < 4; unit++) begin
       normal_out[unit] = saturate(scale(normal_in[unit], exponent));
     end
 
     // column scaling by 2^s
     for (int unit = 0; unit < 3; unit++) begin
-      pair = (cycle == 7'd11) ? unit : (cycle == 7'd22) ? 3 + (unit % 2) : 5;
-      lifted_i[unit] = saturate(50'(off_i[pair]) <<< root_shift);
-      lifted_q[unit] = saturate(50'(off_q[pair]) <<< root_shift);
+      lifted_i[unit] = saturate(50'(lift_source_i[unit]) <<< root_shift);
+      lifted_q[unit] = saturate(50'(lift_source_q[unit]) <<< root_shift);
     end
 
     // L, F and the updates
@@ -303,91 +350,113 @@ module solver_column (
     end
     ratio_next_i = saturate(50'(product[2] >>> 17));
     ratio_next_q = saturate(50'(product[3] >>> 17));
-    case (cycle)
-      7'd15:          pivot_select = 2'd1;
-      7'd16, 7'd26:   pivot_select = 2'd2;
-      default:        pivot_select = 2'd3;
+    diagonal_next = saturate(50'(pivot_source) - 50'(sum_i >>> 16));
+    update_i = saturate(50'(update_source_i) - 50'(sum_i >>> 16));
+    update_q = saturate(50'(update_source_q) - 50'(sum_q >>> 16));
+  end
+
+  // Column scaling and update operands, chosen a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int unit = 0; unit < 3; unit++) begin
+      lift_source_i[unit] <= step[10] ? off_i[unit] : step[21] ? off_i[3 + (unit % 2)] : off_i[5];
+      lift_source_q[unit] <= step[10] ? off_q[unit] : step[21] ? off_q[3 + (unit % 2)] : off_q[5];
+    end
+    diagonal_write <= {step[16] || step[26] || step[36], step[15] || step[25], step[14]};
+    unique case (1'b1)
+      step[14]:           pivot_source <= diagonal[1];
+      step[15], step[25]: pivot_source <= diagonal[2];
+      default:            pivot_source <= diagonal[3];
     endcase
-    diagonal_next = saturate(50'(diagonal[pivot_select]) - 50'(sum_i >>> 16));
-    pair = (cycle == 7'd18) ? 3 : (cycle == 7'd19) ? 4 : 5;
-    update_i = saturate(50'(off_i[pair]) - 50'(sum_i >>> 16));
-    update_q = saturate(50'(off_q[pair]) - 50'(sum_q >>> 16));
+    unique case (1'b1)
+      step[17]: begin
+        update_source_i <= off_i[3];
+        update_source_q <= off_q[3];
+      end
+      step[18]: begin
+        update_source_i <= off_i[4];
+        update_source_q <= off_q[4];
+      end
+      default: begin
+        update_source_i <= off_i[5];
+        update_source_q <= off_q[5];
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    case (cycle)
-      7'd4: begin
+    unique case (1'b1)
+      step[4]: begin
         for (int term = 0; term < 4; term++) begin
           diagonal[term] <= normal_out[term];
         end
       end
-      7'd5: begin
+      step[5]: begin
         off_i[0] <= normal_out[0];
         off_q[0] <= normal_out[1];
         off_i[1] <= normal_out[2];
         off_q[1] <= normal_out[3];
       end
-      7'd6: begin
+      step[6]: begin
         off_i[2] <= normal_out[0];
         off_q[2] <= normal_out[1];
         off_i[3] <= normal_out[2];
         off_q[3] <= normal_out[3];
       end
-      7'd7: begin
+      step[7]: begin
         off_i[4] <= normal_out[0];
         off_q[4] <= normal_out[1];
         off_i[5] <= normal_out[2];
         off_q[5] <= normal_out[3];
       end
-      7'd11: begin
+      step[11]: begin
         for (int pair = 0; pair < 3; pair++) begin
           off_i[pair] <= lifted_i[pair];
           off_q[pair] <= lifted_q[pair];
         end
       end
-      7'd22: begin
+      step[22]: begin
         off_i[3] <= lifted_i[0];
         off_q[3] <= lifted_q[0];
         off_i[4] <= lifted_i[1];
         off_q[4] <= lifted_q[1];
       end
-      7'd33: begin
+      step[33]: begin
         off_i[5] <= lifted_i[0];
         off_q[5] <= lifted_q[0];
       end
 
       // L_ij in place
-      7'd13: begin
+      step[13]: begin
         off_i[0] <= lower[0];
         off_q[0] <= lower[1];
         off_i[1] <= lower[2];
         off_q[1] <= lower[3];
       end
-      7'd14: begin
+      step[14]: begin
         off_i[2] <= lower[0];
         off_q[2] <= lower[1];
       end
-      7'd24: begin
+      step[24]: begin
         off_i[3] <= lower[0];
         off_q[3] <= lower[1];
         off_i[4] <= lower[2];
         off_q[4] <= lower[3];
       end
-      7'd35: begin
+      step[35]: begin
         off_i[5] <= lower[0];
         off_q[5] <= lower[1];
       end
 
       // off-diagonal updates
-      7'd18: begin
+      step[18]: begin
         off_i[3] <= update_i;
         off_q[3] <= update_q;
       end
-      7'd19: begin
+      step[19]: begin
         off_i[4] <= update_i;
         off_q[4] <= update_q;
       end
-      7'd20, 7'd29: begin
+      step[20], step[29]: begin
         off_i[5] <= update_i;
         off_q[5] <= update_q;
       end
@@ -396,51 +465,48 @@ module solver_column (
     endcase
 
     // diagonal updates
-    if (cycle == 7'd15 || cycle == 7'd16 || cycle == 7'd17 || cycle == 7'd26 || cycle == 7'd27
-        || cycle == 7'd37) begin
-      for (int term = 1; term < 4; term++) begin
-        if (pivot_select == 2'(term)) begin
-          diagonal[term] <= diagonal_next;
-        end
+    for (int term = 1; term < 4; term++) begin
+      if (diagonal_write[term]) begin
+        diagonal[term] <= diagonal_next;
       end
     end
   end
 
   // Ratios F_ij and reciprocals C_j
   always_ff @(posedge clk) begin
-    case (cycle)
-      7'd15: begin
+    unique case (1'b1)
+      step[15]: begin
         ratio_i[0] <= ratio_next_i;
         ratio_q[0] <= ratio_next_q;
       end
-      7'd16: begin
+      step[16]: begin
         ratio_i[1] <= ratio_next_i;
         ratio_q[1] <= ratio_next_q;
       end
-      7'd17: begin
+      step[17]: begin
         ratio_i[2] <= ratio_next_i;
         ratio_q[2] <= ratio_next_q;
       end
-      7'd26: begin
+      step[26]: begin
         ratio_i[3] <= ratio_next_i;
         ratio_q[3] <= ratio_next_q;
       end
-      7'd27: begin
+      step[27]: begin
         ratio_i[4] <= ratio_next_i;
         ratio_q[4] <= ratio_next_q;
       end
-      7'd37: begin
+      step[37]: begin
         ratio_i[5] <= ratio_next_i;
         ratio_q[5] <= ratio_next_q;
       end
       default: begin
       end
     endcase
-    case (cycle)
-      7'd12: inverse[0] <= 18'(product[2] >>> 16);
-      7'd23: inverse[1] <= 18'(product[2] >>> 16);
-      7'd34: inverse[2] <= 18'(product[2] >>> 16);
-      7'd45: inverse[3] <= 18'(product[2] >>> 16);
+    unique case (1'b1)
+      step[12]: inverse[0] <= 18'(product[2] >>> 16);
+      step[23]: inverse[1] <= 18'(product[2] >>> 16);
+      step[34]: inverse[2] <= 18'(product[2] >>> 16);
+      step[45]: inverse[3] <= 18'(product[2] >>> 16);
       default: begin
       end
     endcase
@@ -450,21 +516,27 @@ module solver_column (
   // Border vector beta = A3^-1 a3
   // ---------------------------------------------------------------------------
 
-  always_comb begin
+  // Shift and minuend of each step, a cycle ahead
+  always_ff @(posedge clk) begin
     logic [3:0] shift;
-    shift = (cycle >= 7'd46) ? shifts[1] : shifts[2];
+    shift = step[46] ? shifts[1] : shifts[2];
+    border_shift <= shift;
+    border_minuend_i <= lift(step[42] ? border_i[1] : border_i[0], shift);
+    border_minuend_q <= lift(step[42] ? border_q[1] : border_q[0], shift);
+  end
+
+  always_comb begin
     for (int element = 0; element < 3; element++) begin
-      border_lift_i[element] = lift(border_i[element], shift);
-      border_lift_q[element] = lift(border_q[element], shift);
+      border_lift_i[element] = lift(border_i[element], border_shift);
+      border_lift_q[element] = lift(border_q[element], border_shift);
     end
-    border_target = (cycle == 7'd43) ? 2'd1 : 2'd0;
-    border_difference_i = border_lift_i[border_target] - 38'(37'(product[0]) + 37'(product[1]));
-    border_difference_q = border_lift_q[border_target] - 38'(37'(product[2]) - 37'(product[3]));
+    border_difference_i = border_minuend_i - 38'(37'(product[0]) + 37'(product[1]));
+    border_difference_q = border_minuend_q - 38'(37'(product[2]) - 37'(product[3]));
   end
 
   always_ff @(posedge clk) begin
-    case (cycle)
-      7'd38: begin
+    unique case (1'b1)
+      step[38]: begin
         frame[0] <= 38'(ratio_i[2]);
         frame[1] <= -38'(ratio_q[2]);
         frame[2] <= 38'(ratio_i[4]);
@@ -474,7 +546,7 @@ module solver_column (
         frame[6] <= '0;
         frame[7] <= '0;
       end
-      7'd42, 7'd47: begin
+      step[42], step[47]: begin
         for (int element = 0; element < 3; element++) begin
           frame[2 * element] <= border_lift_i[element];
           frame[2 * element + 1] <= border_lift_q[element];
@@ -482,7 +554,7 @@ module solver_column (
         frame[0] <= border_difference_i;
         frame[1] <= border_difference_q;
       end
-      7'd43: begin
+      step[43]: begin
         frame[2] <= border_difference_i;
         frame[3] <= border_difference_q;
       end
@@ -491,9 +563,9 @@ module solver_column (
     endcase
   end
   always_comb begin
-    case (cycle)
-      7'd44:   frame_base = border_exponent + 13'(shifts[2]) - 13'sd15;
-      7'd48:   frame_base = border_exponent + 13'(shifts[1]) - 13'sd15;
+    unique case (1'b1)
+      step[44]:   frame_base = border_exponent + 13'(shifts[2]) - 13'sd15;
+      step[48]:   frame_base = border_exponent + 13'(shifts[1]) - 13'sd15;
       default: frame_base = -13'sd15;
     endcase
   end
@@ -508,7 +580,7 @@ module solver_column (
   );
 
   always_ff @(posedge clk) begin
-    if (cycle == 7'd40 || cycle == 7'd45 || cycle == 7'd49) begin
+    if (step[40] || step[45] || step[49]) begin
       for (int element = 0; element < 4; element++) begin
         border_i[element] <= norm_result[2 * element];
         border_q[element] <= norm_result[2 * element + 1];

@@ -4,12 +4,15 @@
 
 module solver_lane (
   input  logic                    clk,
-  input  logic [6:0]              cycle,
-  input  logic                    capture,
+  input  logic                    reset,
+  input  logic                    start,
+  input  logic                    data_valid,
   input  logic                    active,
   input  logic [3:0][31:0]        channel,
   input  logic signed [17:0] ratio_i [6],
   input  logic signed [17:0] ratio_q [6],
+  input  logic signed [17:0]      ratio_fresh_i,
+  input  logic signed [17:0]      ratio_fresh_q,
   input  logic signed [17:0] inverse [4],
   input  logic        [3:0][3:0]  shifts,
   input  logic signed [5:0]       exponent,
@@ -34,6 +37,8 @@ module solver_lane (
   logic signed [17:0]       scaled_q;
   logic signed [12:0]       scaled_exponent;
 
+  logic signed [17:0] left_next [4];
+  logic signed [17:0] right_next [4];
   logic signed [17:0] left [4];
   logic signed [17:0] right [4];
   logic signed [35:0] product [4];
@@ -51,6 +56,10 @@ module solver_lane (
   logic                     use_conjugate;
   logic signed [37:0]       lifted_i [4];
   logic signed [37:0]       lifted_q [4];
+  logic                     tail;
+  logic                     tail_first;
+  logic signed [37:0]       lifted_minuend_i;
+  logic signed [37:0]       lifted_minuend_q;
   logic signed [37:0]       minuend_i;
   logic signed [37:0]       minuend_q;
   logic signed [37:0]       subtrahend_i;
@@ -64,11 +73,13 @@ module solver_lane (
   logic        [3:0]        widest;
   logic        [3:0][17:0]  squares;
   logic        [3:0][34:0]  terms;
+  logic signed [12:0]       vector_top;
   logic signed [12:0]       term_top;
   logic        [3:0][5:0]   term_drop;
   logic signed [12:0]       sinr_scale;
   logic        [34:0]       term_shifted;
   logic        [36:0]       term_sum;
+  logic        [40:0]       sinr_round;
   logic        [40:0]       sinr_rounded;
 
   logic signed [12:0]       final_exponent;
@@ -81,8 +92,13 @@ module solver_lane (
   logic signed [36:0]       dropped_i;
   logic signed [36:0]       dropped_q;
   logic signed [15:0] mantissa [8];
+  logic signed [15:0]       part_i;
+  logic signed [15:0]       part_q;
+  logic signed [15:0]       finished_i;
+  logic signed [15:0]       finished_q;
   logic        [5:0]        shift_out;
   logic signed [12:0]       shift_adjust;
+  logic        [63:0]       step;
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -116,6 +132,19 @@ module solver_lane (
     return value >>> ((amount < -13'sd16) ? 5'd16 : 5'(-amount));
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Schedule
+  // ---------------------------------------------------------------------------
+
+  // One flop per cycle of the schedule, so every select is a register output
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step <= '0;
+    end else begin
+      step <= {step[62:0], start};
+    end
+  end
+
   assign widest = (shifts[0] > shifts[1]) ? ((shifts[0] > shifts[2]) ? shifts[0] : shifts[2])
                                           : ((shifts[1] > shifts[2]) ? shifts[1] : shifts[2]);
 
@@ -123,78 +152,105 @@ module solver_lane (
   // Multiplier operands
   // ---------------------------------------------------------------------------
 
+  // Operands are registered a cycle ahead of the multiply, so an operand written
+  // in that cycle is taken from the value being written.
   always_comb begin
-    left = '{default: '0};
-    right = '{default: '0};
-    case (cycle)
+    left_next = '{default: '0};
+    right_next = '{default: '0};
+    unique case (1'b1)
       // forward steps, F_ik x_k
-      7'd16, 7'd17, 7'd18: begin
-        left = '{ratio_i[3'(cycle - 7'd16)], ratio_q[3'(cycle - 7'd16)], ratio_i[3'(cycle - 7'd16)], ratio_q[3'(cycle - 7'd16)]};
-        right = '{vector_i[0], vector_q[0], vector_q[0], vector_i[0]};
+      step[15]: begin
+        left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
+        right_next = '{vector_i[0], vector_q[0], vector_q[0], vector_i[0]};
       end
-      7'd27, 7'd28: begin
-        left = '{ratio_i[3'(cycle - 7'd24)], ratio_q[3'(cycle - 7'd24)], ratio_i[3'(cycle - 7'd24)], ratio_q[3'(cycle - 7'd24)]};
-        right = '{vector_i[1], vector_q[1], vector_q[1], vector_i[1]};
+      step[16]: begin
+        left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
+        right_next = '{vector_i[0], vector_q[0], vector_q[0], vector_i[0]};
       end
-      7'd38: begin
-        left = '{ratio_i[5], ratio_q[5], ratio_i[5], ratio_q[5]};
-        right = '{vector_i[2], vector_q[2], vector_q[2], vector_i[2]};
+      step[17]: begin
+        left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
+        right_next = '{vector_i[0], vector_q[0], vector_q[0], vector_i[0]};
+      end
+      step[26]: begin
+        left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
+        right_next = '{vector_i[1], vector_q[1], vector_q[1], vector_i[1]};
+      end
+      step[27]: begin
+        left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
+        right_next = '{vector_i[1], vector_q[1], vector_q[1], vector_i[1]};
+      end
+      step[37]: begin
+        left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
+        right_next = '{vector_i[2], vector_q[2], vector_q[2], vector_i[2]};
       end
 
       // squares and SINR terms
-      7'd32: begin
-        left = '{vector_i[0], vector_q[0], vector_i[1], vector_q[1]};
-        right = '{vector_i[0], vector_q[0], vector_i[1], vector_q[1]};
+      step[31]: begin
+        left_next = '{norm_result[0], norm_result[1], norm_result[2], norm_result[3]};
+        right_next = '{norm_result[0], norm_result[1], norm_result[2], norm_result[3]};
       end
-      7'd33: begin
-        left = '{vector_i[2], vector_q[2], 18'd0, 18'd0};
-        right = '{vector_i[2], vector_q[2], 18'd0, 18'd0};
+      step[32]: begin
+        left_next = '{vector_i[2], vector_q[2], 18'd0, 18'd0};
+        right_next = '{vector_i[2], vector_q[2], 18'd0, 18'd0};
       end
-      7'd35: begin
-        left = '{vector_i[0], vector_q[0], vector_i[1], vector_q[1]};
-        right = '{inverse[0], inverse[0], inverse[1], inverse[1]};
+      step[34]: begin
+        left_next = '{vector_i[0], vector_q[0], vector_i[1], vector_q[1]};
+        right_next = '{inverse[0], inverse[0], inverse[1], inverse[1]};
       end
-      7'd36: begin
-        left = '{vector_i[2], vector_q[2], squares[0], squares[1]};
-        right = '{inverse[2], inverse[2], inverse[0], inverse[1]};
+      step[35]: begin
+        left_next = '{vector_i[2], vector_q[2], squares[0], squares[1]};
+        right_next = '{inverse[2], inverse[2], inverse[0], inverse[1]};
       end
-      7'd37: begin
-        left[0] = squares[2];
-        right[0] = inverse[2];
+      step[36]: begin
+        left_next[0] = squares[2];
+        right_next[0] = inverse[2];
       end
-      7'd42: begin
-        left = '{last_i, last_q, 18'd0, 18'd0};
-        right = '{last_i, last_q, 18'd0, 18'd0};
+      step[41]: begin
+        left_next = '{norm_result[6], norm_result[7], 18'd0, 18'd0};
+        right_next = '{norm_result[6], norm_result[7], 18'd0, 18'd0};
       end
-      7'd47: begin
-        left = '{last_i, last_q, squares[3], 18'd0};
-        right = '{inverse[3], inverse[3], inverse[3], 18'd0};
+      step[46]: begin
+        left_next = '{last_i, last_q, squares[3], 18'd0};
+        right_next = '{inverse[3], inverse[3], inverse[3], 18'd0};
       end
 
       // back substitution, conj(F_ki) x_k
-      7'd40: begin
-        left = '{ratio_i[1], ratio_q[1], ratio_i[1], ratio_q[1]};
-        right = '{back_i[2], back_q[2], back_q[2], back_i[2]};
+      step[39]: begin
+        left_next = '{ratio_i[1], ratio_q[1], ratio_i[1], ratio_q[1]};
+        right_next = '{norm_result[4], norm_result[5], norm_result[5], norm_result[4]};
       end
-      7'd41: begin
-        left = '{ratio_i[3], ratio_q[3], ratio_i[3], ratio_q[3]};
-        right = '{back_i[2], back_q[2], back_q[2], back_i[2]};
+      step[40]: begin
+        left_next = '{ratio_i[3], ratio_q[3], ratio_i[3], ratio_q[3]};
+        right_next = '{back_i[2], back_q[2], back_q[2], back_i[2]};
       end
-      7'd45: begin
-        left = '{ratio_i[0], ratio_q[0], ratio_i[0], ratio_q[0]};
-        right = '{back_i[1], back_q[1], back_q[1], back_i[1]};
+      step[44]: begin
+        left_next = '{ratio_i[0], ratio_q[0], ratio_i[0], ratio_q[0]};
+        right_next = '{norm_result[2], norm_result[3], norm_result[3], norm_result[2]};
       end
 
       // weights, beta_i x w_3
-      7'd51, 7'd52, 7'd53: begin
-        left = '{border_i[2'(cycle - 7'd51)], border_q[2'(cycle - 7'd51)], border_i[2'(cycle - 7'd51)], border_q[2'(cycle - 7'd51)]};
-        right = '{scaled_i, scaled_q, scaled_q, scaled_i};
+      step[50]: begin
+        left_next = '{border_i[0], border_q[0], border_i[0], border_q[0]};
+        right_next = '{norm_result[6], norm_result[7], norm_result[7], norm_result[6]};
+      end
+      step[51]: begin
+        left_next = '{border_i[1], border_q[1], border_i[1], border_q[1]};
+        right_next = '{scaled_i, scaled_q, scaled_q, scaled_i};
+      end
+      step[52]: begin
+        left_next = '{border_i[2], border_q[2], border_i[2], border_q[2]};
+        right_next = '{scaled_i, scaled_q, scaled_q, scaled_i};
       end
       default: begin
-        left = '{default: '0};
-        right = '{default: '0};
+        left_next = '{default: '0};
+        right_next = '{default: '0};
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    left <= left_next;
+    right <= right_next;
   end
 
   solver_multiply u_multiply (
@@ -215,37 +271,68 @@ module solver_lane (
 
   // Every step lifts all four elements by 15 - s_k and subtracts the product
   // from one target element, so one lift set and one subtractor serve all steps.
-  always_comb begin
-    lift_back = 1'b0;
-    lift_shift = shifts[0];
-    target = 2'd0;
-    use_conjugate = 1'b0;
-    case (cycle)
-      7'd17, 7'd18, 7'd19: target = 2'(cycle - 7'd16);
-      7'd28, 7'd29: begin
-        lift_shift = shifts[1];
-        target = 2'(cycle - 7'd26);
+  // The selects and the lifted target are registered a cycle ahead.
+  always_ff @(posedge clk) begin
+    logic       back_next;
+    logic [3:0] shift_next;
+    logic [1:0] target_next;
+    logic       conjugate_next;
+    back_next = 1'b0;
+    shift_next = shifts[0];
+    target_next = 2'd0;
+    conjugate_next = 1'b0;
+    unique case (1'b1)
+      step[16]: target_next = 2'd1;
+      step[17]: target_next = 2'd2;
+      step[18]: target_next = 2'd3;
+      step[27]: begin
+        shift_next = shifts[1];
+        target_next = 2'd2;
       end
-      7'd39: begin
-        lift_shift = shifts[2];
-        target = 2'd3;
+      step[28]: begin
+        shift_next = shifts[1];
+        target_next = 2'd3;
       end
-      7'd41, 7'd42: begin
-        lift_back = 1'b1;
-        lift_shift = shifts[2];
-        target = (cycle == 7'd41) ? 2'd0 : 2'd1;
-        use_conjugate = 1'b1;
+      step[38]: begin
+        shift_next = shifts[2];
+        target_next = 2'd3;
       end
-      7'd46: begin
-        lift_back = 1'b1;
-        lift_shift = shifts[1];
-        use_conjugate = 1'b1;
+      step[40]: begin
+        back_next = 1'b1;
+        shift_next = shifts[2];
+        conjugate_next = 1'b1;
       end
-      7'd53: target = 2'd3;
-      7'd54, 7'd55, 7'd56: target = 2'(cycle - 7'd54);
+      step[41]: begin
+        back_next = 1'b1;
+        shift_next = shifts[2];
+        target_next = 2'd1;
+        conjugate_next = 1'b1;
+      end
+      step[45]: begin
+        back_next = 1'b1;
+        shift_next = shifts[1];
+        conjugate_next = 1'b1;
+      end
+      step[52]: target_next = 2'd3;
+      step[53]: target_next = 2'd0;
+      step[54]: target_next = 2'd1;
+      step[55]: target_next = 2'd2;
       default: begin
       end
     endcase
+    lift_back <= back_next;
+    lift_shift <= shift_next;
+    target <= target_next;
+    use_conjugate <= conjugate_next;
+    tail <= step[52] || step[53] || step[54] || step[55];
+    tail_first <= step[52];
+    if (back_next) begin
+      lifted_minuend_i <= (target_next == 2'd3) ? 38'sd0 : lift(back_i[target_next], shift_next);
+      lifted_minuend_q <= (target_next == 2'd3) ? 38'sd0 : lift(back_q[target_next], shift_next);
+    end else begin
+      lifted_minuend_i <= lift(vector_i[target_next], shift_next);
+      lifted_minuend_q <= lift(vector_q[target_next], shift_next);
+    end
   end
 
   always_comb begin
@@ -258,14 +345,14 @@ module solver_lane (
         lifted_q[element] = lift(vector_q[element], lift_shift);
       end
     end
-    if (cycle >= 7'd53) begin
+    if (tail) begin
       minuend_i = aligned_i;
       minuend_q = aligned_q;
-      subtrahend_i = (cycle == 7'd53) ? 38'sd0 : 38'(dropped_i);
-      subtrahend_q = (cycle == 7'd53) ? 38'sd0 : 38'(dropped_q);
+      subtrahend_i = tail_first ? 38'sd0 : 38'(dropped_i);
+      subtrahend_q = tail_first ? 38'sd0 : 38'(dropped_q);
     end else begin
-      minuend_i = lifted_i[target];
-      minuend_q = lifted_q[target];
+      minuend_i = lifted_minuend_i;
+      minuend_q = lifted_minuend_q;
       subtrahend_i = 38'(use_conjugate ? conjugate_i : plain_i);
       subtrahend_q = 38'(use_conjugate ? conjugate_q : plain_q);
     end
@@ -277,7 +364,7 @@ module solver_lane (
   always_comb begin
     logic [3:0] drop_first;
     logic [3:0] drop_second;
-    drop_first = widest - ((cycle == 7'd37) ? shifts[2] : shifts[0]);
+    drop_first = widest - (step[37] ? shifts[2] : shifts[0]);
     drop_second = widest - shifts[1];
     for (int part = 0; part < 2; part++) begin
       reduced[part] = 38'(product[part] >>> drop_first);
@@ -286,25 +373,25 @@ module solver_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (capture) begin
+    if (data_valid && step[3]) begin
       for (int antenna = 0; antenna < 4; antenna++) begin
         frame[2 * antenna] <= 38'($signed(channel[antenna][15:0]));
         frame[2 * antenna + 1] <= 38'($signed(channel[antenna][31:16]));
       end
     end
-    case (cycle)
+    unique case (1'b1)
       // first cycle of a step: every element
-      7'd17, 7'd28, 7'd41, 7'd46: begin
+      step[17], step[28], step[41], step[46]: begin
         for (int element = 0; element < 4; element++) begin
           frame[2 * element] <= lifted_i[element];
           frame[2 * element + 1] <= lifted_q[element];
         end
-        case (cycle)
-          7'd17: begin
+        unique case (1'b1)
+          step[17]: begin
             frame[2] <= difference_i;
             frame[3] <= difference_q;
           end
-          7'd28: begin
+          step[28]: begin
             frame[4] <= difference_i;
             frame[5] <= difference_q;
           end
@@ -316,7 +403,7 @@ module solver_lane (
       end
 
       // later cycles of a step and of the weight frame: the target only
-      7'd18, 7'd19, 7'd29, 7'd42, 7'd53, 7'd54, 7'd55, 7'd56: begin
+      step[18], step[19], step[29], step[42], step[53], step[54], step[55], step[56]: begin
         for (int element = 0; element < 4; element++) begin
           if (target == 2'(element)) begin
             frame[2 * element] <= difference_i;
@@ -326,22 +413,22 @@ module solver_lane (
       end
 
       // single elements: y_3 and w_3
-      7'd39, 7'd48: begin
+      step[39], step[48]: begin
         for (int part = 0; part < 6; part++) begin
           frame[part] <= '0;
         end
-        frame[6] <= (cycle == 7'd39) ? difference_i : 38'(product[0]);
-        frame[7] <= (cycle == 7'd39) ? difference_q : 38'(product[1]);
+        frame[6] <= step[39] ? difference_i : 38'(product[0]);
+        frame[7] <= step[39] ? difference_q : 38'(product[1]);
       end
 
-      7'd36: begin
+      step[36]: begin
         for (int part = 0; part < 4; part++) begin
           frame[part] <= reduced[part];
         end
         frame[6] <= '0;
         frame[7] <= '0;
       end
-      7'd37: begin
+      step[37]: begin
         frame[4] <= reduced[0];
         frame[5] <= reduced[1];
       end
@@ -356,15 +443,15 @@ module solver_lane (
 
   always_comb begin
     frame_top_14 = 1'b0;
-    case (cycle)
-      7'd20:   frame_base = vector_exponent + 13'(shifts[0]) - 13'sd15;
-      7'd30:   frame_base = vector_exponent + 13'(shifts[1]) - 13'sd15;
-      7'd38:   frame_base = vector_exponent + 13'(widest) - 13'sd32;
-      7'd40:   frame_base = vector_exponent + 13'(shifts[2]) - 13'sd15;
-      7'd43:   frame_base = back_exponent + 13'(shifts[2]) - 13'sd15;
-      7'd47:   frame_base = back_exponent + 13'(shifts[1]) - 13'sd15;
-      7'd49:   frame_base = last_exponent + 13'({shifts[3], 1'b0}) - 13'sd32;
-      7'd57: begin
+    unique case (1'b1)
+      step[20]:   frame_base = vector_exponent + 13'(shifts[0]) - 13'sd15;
+      step[30]:   frame_base = vector_exponent + 13'(shifts[1]) - 13'sd15;
+      step[38]:   frame_base = vector_exponent + 13'(widest) - 13'sd32;
+      step[40]:   frame_base = vector_exponent + 13'(shifts[2]) - 13'sd15;
+      step[43]:   frame_base = back_exponent + 13'(shifts[2]) - 13'sd15;
+      step[47]:   frame_base = back_exponent + 13'(shifts[1]) - 13'sd15;
+      step[49]:   frame_base = last_exponent + 13'({shifts[3], 1'b0}) - 13'sd32;
+      step[57]: begin
         frame_base = final_exponent;
         frame_top_14 = 1'b1;
       end
@@ -382,27 +469,27 @@ module solver_lane (
   );
 
   always_ff @(posedge clk) begin
-    case (cycle)
-      7'd5, 7'd21, 7'd31: begin
+    unique case (1'b1)
+      step[5], step[21], step[31]: begin
         for (int element = 0; element < 4; element++) begin
           vector_i[element] <= norm_result[2 * element];
           vector_q[element] <= norm_result[2 * element + 1];
         end
         vector_exponent <= norm_exponent;
       end
-      7'd39, 7'd44, 7'd48: begin
+      step[39], step[44], step[48]: begin
         for (int element = 0; element < 3; element++) begin
           back_i[element] <= norm_result[2 * element];
           back_q[element] <= norm_result[2 * element + 1];
         end
         back_exponent <= norm_exponent;
       end
-      7'd41: begin
+      step[41]: begin
         last_i <= norm_result[6];
         last_q <= norm_result[7];
         last_exponent <= norm_exponent;
       end
-      7'd50: begin
+      step[50]: begin
         scaled_i <= norm_result[6];
         scaled_q <= norm_result[7];
         scaled_exponent <= norm_exponent;
@@ -421,31 +508,34 @@ module solver_lane (
 
   always_ff @(posedge clk) begin
     logic signed [12:0] power;
-    case (cycle)
-      7'd33: begin
+    unique case (1'b1)
+      step[33]: begin
         squares[0] <= 18'(conjugate_i >>> 18);
         squares[1] <= 18'((37'(product[2]) + 37'(product[3])) >>> 18);
       end
-      7'd34:   squares[2] <= 18'(conjugate_i >>> 18);
-      7'd37: begin
+      step[34]:   squares[2] <= 18'(conjugate_i >>> 18);
+      step[37]: begin
         terms[0] <= squares[0][17] ? 35'(inverse[0]) << 17 : 35'(product[2]);
         terms[1] <= squares[1][17] ? 35'(inverse[1]) << 17 : 35'(product[3]);
       end
-      7'd38:   terms[2] <= squares[2][17] ? 35'(inverse[2]) << 17 : 35'(product[0]);
-      7'd43:   squares[3] <= 18'(conjugate_i >>> 18);
-      7'd48:   terms[3] <= squares[3][17] ? 35'(inverse[3]) << 17 : 35'(product[2]);
+      step[38]:   terms[2] <= squares[2][17] ? 35'(inverse[2]) << 17 : 35'(product[0]);
+      step[43]:   squares[3] <= 18'(conjugate_i >>> 18);
+      step[48]:   terms[3] <= squares[3][17] ? 35'(inverse[3]) << 17 : 35'(product[2]);
       default: begin
       end
     endcase
 
     // common exponent, then shifts clamped at 40
-    if (cycle == 7'd45) begin
-      term_top <= larger(larger(13'({vector_exponent, 1'b0}) + 13'({shifts[0], 1'b0}),
-                                13'({vector_exponent, 1'b0}) + 13'({shifts[1], 1'b0})),
-                         larger(13'({vector_exponent, 1'b0}) + 13'({shifts[2], 1'b0}),
-                                13'({last_exponent, 1'b0}) + 13'({shifts[3], 1'b0}))) - 13'sd14;
+    // s_3 arrives in cycle 44, so the first three terms are compared a cycle earlier
+    if (step[44]) begin
+      vector_top <= larger(larger(13'({vector_exponent, 1'b0}) + 13'({shifts[0], 1'b0}),
+                                  13'({vector_exponent, 1'b0}) + 13'({shifts[1], 1'b0})),
+                           13'({vector_exponent, 1'b0}) + 13'({shifts[2], 1'b0}));
     end
-    if (cycle == 7'd46) begin
+    if (step[45]) begin
+      term_top <= larger(vector_top, 13'({last_exponent, 1'b0}) + 13'({shifts[3], 1'b0})) - 13'sd14;
+    end
+    if (step[46]) begin
       for (int element = 0; element < 4; element++) begin
         power = term_top + 13'sd14 - 13'({element == 3 ? last_exponent : vector_exponent, 1'b0})
                 - 13'({shifts[element], 1'b0});
@@ -455,30 +545,35 @@ module solver_lane (
     end
 
     // accumulate one term per cycle
-    if (cycle >= 7'd47 && cycle <= 7'd50) begin
-      term_shifted <= terms[3'(cycle - 7'd47)] >> term_drop[3'(cycle - 7'd47)];
+    for (int element = 0; element < 4; element++) begin
+      if (step[47 + element]) begin
+        term_shifted <= terms[element] >> term_drop[element];
+      end
     end
-    if (cycle == 7'd48) begin
+    if (step[48]) begin
       term_sum <= 37'(term_shifted);
-    end else if (cycle >= 7'd49 && cycle <= 7'd51) begin
+    end else if (step[49] || step[50] || step[51]) begin
       term_sum <= term_sum + 37'(term_shifted);
     end
 
     // round and saturate
-    if (cycle == 7'd52) begin
+    if (step[47]) begin
       if (sinr_scale >= 0) begin
-        sinr_rounded <= 41'(term_sum);
+        sinr_round <= '0;
       end else if (sinr_scale < -13'sd40) begin
-        sinr_rounded <= 41'(term_sum) + (41'd1 << 39);
+        sinr_round <= 41'd1 << 39;
       end else begin
-        sinr_rounded <= 41'(term_sum) + (41'd1 << 6'(-sinr_scale - 13'sd1));
+        sinr_round <= 41'd1 << 6'(-sinr_scale - 13'sd1);
       end
+    end
+    if (step[52]) begin
+      sinr_rounded <= 41'(term_sum) + sinr_round;
     end
   end
 
   always_ff @(posedge clk) begin
     logic [56:0] wide;
-    if (cycle == 7'd53) begin
+    if (step[53]) begin
       if (sinr_scale >= 0) begin
         wide = 57'(sinr_rounded) << ((sinr_scale > 13'sd20) ? 5'd20 : 5'(sinr_scale));
       end else begin
@@ -495,12 +590,12 @@ module solver_lane (
   // Frame exponent while w_3 leaves the normalization, then shifts per element
   always_ff @(posedge clk) begin
     logic signed [12:0] power;
-    if (cycle == 7'd50) begin
+    if (step[50]) begin
       final_exponent <= larger(larger(back_exponent + 13'(widest) - 13'sd18,
                                       border_exponent + norm_exponent + 13'(widest)),
                                norm_exponent - 13'sd18);
     end
-    if (cycle == 7'd51) begin
+    if (step[51]) begin
       for (int element = 0; element < 3; element++) begin
         power = back_exponent + 13'(shifts[element]) - final_exponent;
         final_lift[element] <= (power < -13'sd20) ? -6'sd20 : 6'(power);
@@ -515,26 +610,54 @@ module solver_lane (
   always_ff @(posedge clk) begin
     sum_i <= plain_i;
     sum_q <= plain_q;
-    case (cycle)
-      7'd52: begin
+    unique case (1'b1)
+      step[52]: begin
         aligned_i <= align(scaled_i, final_lift[3]);
         aligned_q <= align(scaled_q, final_lift[3]);
       end
-      7'd53, 7'd54, 7'd55: begin
-        aligned_i <= align(back_i[2'(cycle - 7'd53)], final_lift[2'(cycle - 7'd53)]);
-        aligned_q <= align(back_q[2'(cycle - 7'd53)], final_lift[2'(cycle - 7'd53)]);
-        dropped_i <= sum_i >>> final_drop[2'(cycle - 7'd53)];
-        dropped_q <= sum_q >>> final_drop[2'(cycle - 7'd53)];
+      step[53], step[54], step[55]: begin
+        for (int element = 0; element < 3; element++) begin
+          if (step[53 + element]) begin
+            aligned_i <= align(back_i[element], final_lift[element]);
+            aligned_q <= align(back_q[element], final_lift[element]);
+            dropped_i <= sum_i >>> final_drop[element];
+            dropped_q <= sum_q >>> final_drop[element];
+          end
+        end
       end
       default: begin
       end
     endcase
   end
 
-  // 16-bit mantissas and the output shift
+  // 16-bit mantissas and the output shift, one antenna per cycle
+  always_ff @(posedge clk) begin
+    unique case (1'b1)
+      step[58]: begin
+        part_i <= norm_result[0][15:0];
+        part_q <= norm_result[1][15:0];
+      end
+      step[59]: begin
+        part_i <= mantissa[2];
+        part_q <= mantissa[3];
+      end
+      step[60]: begin
+        part_i <= mantissa[4];
+        part_q <= mantissa[5];
+      end
+      default: begin
+        part_i <= mantissa[6];
+        part_q <= mantissa[7];
+      end
+    endcase
+  end
+
+  assign finished_i = finish(part_i, shift_adjust);
+  assign finished_q = finish(part_q, shift_adjust);
+
   always_ff @(posedge clk) begin
     logic signed [12:0] raw;
-    if (cycle == 7'd58) begin
+    if (step[58]) begin
       for (int part = 0; part < 8; part++) begin
         mantissa[part] <= norm_result[part][15:0];
       end
@@ -542,11 +665,12 @@ module solver_lane (
       shift_out <= (raw < 0) ? 6'd0 : (raw > 13'sd63) ? 6'd63 : 6'(raw);
       shift_adjust <= ((raw < 0) ? 13'sd0 : (raw > 13'sd63) ? 13'sd63 : raw) - raw;
     end
-    if (cycle == 7'd59) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        weight[antenna][15:0] <= active ? finish(mantissa[2 * antenna], shift_adjust) : 16'd0;
-        weight[antenna][31:16] <= active ? finish(mantissa[2 * antenna + 1], shift_adjust) : 16'd0;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (step[59 + antenna]) begin
+        weight[antenna] <= active ? {finished_q, finished_i} : 32'd0;
       end
+    end
+    if (step[59]) begin
       weight_shift <= active ? shift_out : 6'd0;
     end
   end

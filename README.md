@@ -18,9 +18,9 @@ The table compares each target of the specification with the latest measurement.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 70.88 at COMB_LANES = 1 | `signoff --only bench`, c5dd4d5 |
+| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.73 at COMB_LANES = 1 | bench `workload` (Verilator), this commit's RTL |
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 69.76 and 69.69 | `scripts/lane_rates.sh`, tree before c5dd4d5 |
-| Solver latency, covariance read to weights | <= 72 cycles | 60 (fixed) | solver unit bench, c5dd4d5 |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | solver unit bench, this commit's RTL |
 | Size | about 50,000 cells; sign-off allows 150,000 | 189,131 | run 001, fc82a37 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -1,267.5 ps (placed, ideal clocks) | run 004, fc82a37 |
 | Hold at SS and FF, 8 ps | >= 0 | -15.7 ps at FF (before clock tree) | run 004, fc82a37 |
@@ -32,12 +32,13 @@ The table compares each target of the specification with the latest measurement.
 
 ## Open items
 
-- **Size.** The block synthesizes to 189,131 cells. The solver alone is about 96,600 cells and the covariance
+- **Size.** The block synthesizes to 189,131 cells. The solver alone is about 94,600 cells and the covariance
   accumulator about 32,000, because each 18-bit multiplier maps to about 2,250 cells in this flow and the
   solver's schedule holds twelve of them with three normalization units. COMB_LANES is at 1, its smallest
   setting, which comes nearest the estimate. No setting comes near 50,000 (run 001).
 - **Setup.** All of the 40 worst paths end in the solver, where the schedule counter's decode fans out to the
-  multiplexers of both lanes (run 004). The selects are being registered per lane.
+  multiplexers of both lanes (run 004). The selects are now registered per unit and the adders mapped with carry lookahead, which took the
+  solver alone from -375 ps to -154 ps unplaced; the placed figure of that change is not measured yet.
 - **Mutant survivors.** Eight mutants of the draw survive the bench and have no better test yet: the reset value
   of the descriptor queue's occupancy, the zero flag of a solver normalization unit, a solver SINR capture cycle
   and select, a combiner valid's reset value, a smoother operand select, the descriptor FIFO's write enable, and
