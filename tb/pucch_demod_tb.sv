@@ -964,6 +964,81 @@ module pucch_demod_tb;
     check_registers();
   endtask
 
+  // Descriptor n, with a field out of range chosen by n mod 6
+  function automatic logic [63:0] rejected_descriptor(input int n);
+    logic [63:0] descriptor;
+    descriptor = {sequence_random(), sequence_random()};
+    descriptor[63:53] = '0;
+    descriptor[7:0] = 8'(n);
+    descriptor[11:8] = 4'(n * 7);
+    case (n % 6)
+      0: descriptor[53 + n % 11] = 1'b1;
+      1: descriptor[20:12] = 9'(275 + n % 237);
+      2: descriptor[29:26] = 4'(14 + n % 2);
+      3: begin
+        descriptor[25] = 1'b1;
+        descriptor[29:26] = 4'd13;
+      end
+      4: descriptor[35:30] = 6'(40 + n % 24);
+      default: begin
+        descriptor[20:12] = 9'(274 - n % 4);
+        descriptor[24:21] = 4'(4 + n % 12);
+      end
+    endcase
+    return descriptor;
+  endfunction
+
+  // Queue depth with the block disabled, then the queue drained as rejected users.
+  // The reports of rejected users follow from their descriptors alone, so the
+  // bench builds this traffic itself rather than from a case.
+  task automatic check_queue_depth();
+    int refused;
+    write_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+    wait_idle();
+
+    desc_count = MAX_DESC + 1;
+    re_count = desc_count;
+    llr_count = 0;
+    rpt_count = desc_count;
+    for (int n = 0; n < desc_count; n++) begin
+      desc_memory[n] = {1'b0, rejected_descriptor(n)};
+      if (!descriptor_rejected(desc_memory[n][63:0])) begin
+        fail($sformatf("queue depth: descriptor %0d (%016x) is not out of range", n, desc_memory[n][63:0]));
+      end
+      re_memory[n] = {1'b0, 1'b1, sequence_random(), sequence_random(), sequence_random(), sequence_random()};
+      rpt_memory[n] = {1'b0, 51'b0, 1'b1, desc_memory[n][11:0]};
+      llr_before_report[n] = 0;
+    end
+
+    // Exactly 64 accepted while disabled, the next one held off
+    refused = 0;
+    start_traffic();
+    for (int cycle = 0; cycle < 4 * MAX_DESC; cycle++) begin
+      if (desc_tvalid && !desc_tready && desc_sent < MAX_DESC) refused++;
+      core_cycles(1);
+    end
+    if (refused != 0) begin
+      fail($sformatf("queue depth: desc_tready low in %0d cycles with fewer than %0d queued", refused, MAX_DESC));
+    end
+    if (desc_sent != MAX_DESC || !desc_tvalid || desc_tready) begin
+      fail($sformatf("queue depth: %0d descriptors accepted while disabled, desc_tvalid %b desc_tready %b",
+                     desc_sent, desc_tvalid, desc_tready));
+    end
+    if (re_sent != 0 || rpt_seen != 0) begin
+      fail($sformatf("queue depth: %0d RE beats and %0d reports while disabled", re_sent, rpt_seen));
+    end
+    $display("queue depth: %0d descriptors queued while disabled", desc_sent);
+
+    write_expect(ADDR_CTRL, 32'd1, RESP_OKAY);
+    finish_traffic();
+  endtask
+
+  task automatic run_reject();
+    run_plain("reject");
+    check_queue_depth();
+    check_registers();
+  endtask
+
   // Register access rules, then traffic with a refused write in the middle
   task automatic run_basic();
     load_cfg("basic", 1'b0);
@@ -1576,7 +1651,7 @@ module pucch_demod_tb;
       "basic":        run_basic();
       "workload":     run_workload();
       "backpressure": run_backpressure();
-      "reject":       run_plain("reject");
+      "reject":       run_reject();
       "dr_cases":     run_plain("dr_cases");
       "long_user":    run_plain("long_user");
       "core_reset":   run_core_reset();
