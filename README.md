@@ -18,16 +18,16 @@ The table compares each target of the specification with the latest measurement.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.73 at COMB_LANES = 1 | bench `workload` (Verilator), this commit's RTL |
+| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.73 at COMB_LANES = 1 | bench `workload` (Verilator), a4cf213 |
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 69.76 and 69.69 | `scripts/lane_rates.sh`, tree before c5dd4d5 |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | solver unit bench, this commit's RTL |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | solver unit bench, a4cf213 |
 | Size | about 50,000 cells; sign-off allows 150,000 | 189,131 | run 001, fc82a37 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -1,267.5 ps (placed, ideal clocks) | run 004, fc82a37 |
 | Hold at SS and FF, 8 ps | >= 0 | -15.7 ps at FF (before clock tree) | run 004, fc82a37 |
 | Utilization at start | 53% | 52.8% | run 003, fc82a37 |
 | SLVT share of cells | <= 32% | 3.0% (placed) | run 004, fc82a37 |
 | Line and branch coverage | >= 90% | passed | `signoff --only coverage`, fc82a37 |
-| Mutants caught | 26 of 30 and 14 of 20 | passed, 8 survivors | `signoff --only mutants`, fc82a37 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only mutants` on the bench of the queue-depth commit |
 | Skew, insertion delay, hold-buffer share, IR drop | 80 ps, 350 ps, 10%, 3% | not measured | no clock tree or routing yet |
 
 ## Open items
@@ -39,10 +39,8 @@ The table compares each target of the specification with the latest measurement.
 - **Setup.** All of the 40 worst paths end in the solver, where the schedule counter's decode fans out to the
   multiplexers of both lanes (run 004). The selects are now registered per unit and the adders mapped with carry lookahead, which took the
   solver alone from -375 ps to -154 ps unplaced; the placed figure of that change is not measured yet.
-- **Mutant survivors.** Eight mutants of the draw survive the bench and have no better test yet: the reset value
-  of the descriptor queue's occupancy, the zero flag of a solver normalization unit, a solver SINR capture cycle
-  and select, a combiner valid's reset value, a smoother operand select, the descriptor FIFO's write enable, and
-  the taps memory's clock edge.
+- **Mutant survivors.** The draw catches 27 of 30 and 19 of 20, above its bars. Three survivors change no output
+  under legal inputs, and one in the solver's normalization is not yet analysed (doc/verification.rst).
 - **Later stages.** Scan insertion, clock tree, routing, fill, GDS, extraction, the full sign-off run and the
   project's own scripts for skew, insertion delay, hold-buffer share, scan shift and the four-state reset
   simulation are not written yet (`make cts route finish views` stop with a message).
