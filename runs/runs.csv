@@ -3,3 +3,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 002-faster-synthesis,2026-12-23,synth,,,,,,24100
 003-first-placement,2026-12-23,place,-22544,-126289856,,,,23765
 004-design-repair,2026-12-23,repair,-1268,-3560904,-16,,,26428
+005-registered-selects,2026-12-23,repair,-647,-1843509,-15,,,24868

@@ -5,11 +5,11 @@ accelerator. It regenerates the DMRS pilots, estimates and smooths the channel, 
 covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and returns 8-bit QPSK LLRs and a
 report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz, in an L-shaped outline.
 
-![Placed L outline, run 003](runs/003-first-placement.png)
+![Placed and repaired L outline, run 005](runs/005-registered-selects.png)
 
 **Status: not signed off.** The RTL is complete and passes its bench, coverage and mutant bars. The design is
 placed but not yet through clock tree, routing or the full sign-off run, and it misses two targets by far: its
-size (189,131 cells against about 50,000) and setup timing at placement (-1,267.5 ps). The open items are listed
+size (177,156 cells against about 50,000) and setup timing at placement (-647.0 ps). The open items are listed
 below.
 
 ## Targets
@@ -19,26 +19,26 @@ The table compares each target of the specification with the latest measurement.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.73 at COMB_LANES = 1 | bench `workload` (Verilator), a4cf213 |
-| PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 69.76 and 69.69 | `scripts/lane_rates.sh`, tree before c5dd4d5 |
+| PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.59 and 71.52 | `scripts/lane_rates.sh`, c023599 |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | solver unit bench, a4cf213 |
-| Size | about 50,000 cells; sign-off allows 150,000 | 189,131 | run 001, fc82a37 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -1,267.5 ps (placed, ideal clocks) | run 004, fc82a37 |
-| Hold at SS and FF, 8 ps | >= 0 | -15.7 ps at FF (before clock tree) | run 004, fc82a37 |
-| Utilization at start | 53% | 52.8% | run 003, fc82a37 |
-| SLVT share of cells | <= 32% | 3.0% (placed) | run 004, fc82a37 |
+| Size | about 50,000 cells; sign-off allows 150,000 | 177,156 | run 005 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -647.0 ps (placed, ideal clocks) | run 005 |
+| Hold at SS and FF, 8 ps | >= 0 | -14.8 ps at FF (before clock tree) | run 005 |
+| Utilization at start | 53% | 52.9% | run 005 |
+| SLVT share of cells | <= 32% | 2.5% (placed) | run 005 |
 | Line and branch coverage | >= 90% | passed | `signoff --only coverage`, fc82a37 |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only mutants` on the bench of the queue-depth commit |
 | Skew, insertion delay, hold-buffer share, IR drop | 80 ps, 350 ps, 10%, 3% | not measured | no clock tree or routing yet |
 
 ## Open items
 
-- **Size.** The block synthesizes to 189,131 cells. The solver alone is about 94,600 cells and the covariance
-  accumulator about 32,000, because each 18-bit multiplier maps to about 2,250 cells in this flow and the
-  solver's schedule holds twelve of them with three normalization units. COMB_LANES is at 1, its smallest
-  setting, which comes nearest the estimate. No setting comes near 50,000 (run 001).
-- **Setup.** All of the 40 worst paths end in the solver, where the schedule counter's decode fans out to the
-  multiplexers of both lanes (run 004). The selects are now registered per unit and the adders mapped with carry lookahead, which took the
-  solver alone from -375 ps to -154 ps unplaced; the placed figure of that change is not measured yet.
+- **Size.** The block synthesizes to 177,156 cells (run 005). The solver alone is about 94,600 cells and the
+  covariance accumulator about 32,000, because each 18-bit multiplier maps to about 2,250 cells in this flow and
+  the solver's schedule holds twelve of them with three normalization units. COMB_LANES is at 1, its smallest
+  setting, which comes nearest the estimate. No setting comes near 50,000.
+- **Setup.** Registering the solver's selects per unit took setup at SS from -1,267.5 ps (run 004) to -647.0 ps
+  (run 005). The worst paths are now ripple sums that Yosys builds where a product and an addition merge, in the
+  solver lanes' substitution steps; the fix is in the RTL.
 - **Mutant survivors.** The draw catches 27 of 30 and 19 of 20, above its bars. Three survivors change no output
   under legal inputs, and one in the solver's normalization is not yet analysed (doc/verification.rst).
 - **Later stages.** Scan insertion, clock tree, routing, fill, GDS, extraction, the full sign-off run and the
