@@ -52,7 +52,7 @@ Mutants
 =======
 
 The mutant draw of the last sign-off run caught 27 of 30 mutants over all modules and 19 of 20 in control logic.
-The four survivors, and the reason that no test catches them, are listed below. The reasons are arguments from the RTL,
+The five survivors, and the reason that no test catches them, are listed below. The reasons are arguments from the RTL,
 not proofs.
 
 .. list-table::
@@ -73,6 +73,9 @@ not proofs.
      - The stray pulse carries the token issued during reset, whose group is not the last, so no result, LLR or
        report follows; the only other effect is that the datapath clock runs for about three cycles after
        reset, and every register on it is loaded only under a valid or overwritten before its next use.
+   * - Smoother ``operands_known`` select for pilot 0 stuck at 0
+     - Pilot 0 starts only after its taps row was fetched, which needs ``est_valid``, and ingest drops
+       ``est_valid`` only on the handshake in pilot 2, so the dropped term is always 1 where it is read.
    * - Zero flag of lane 0's normalization unit stuck at 1
      - Not yet analysed: an all-zero vector in lane 0 must reach that unit for it to matter, and the bench's
        cases may not hold one. A case with a zero channel vector in symbol 0 only is the next test to try.

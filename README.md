@@ -39,8 +39,8 @@ The table compares each target of the specification with the latest measurement.
 - **Setup.** Registering the solver's selects per unit took setup at SS from -1,267.5 ps (run 004) to -647.0 ps
   (run 005). The worst paths are now ripple sums that Yosys builds where a product and an addition merge, in the
   solver lanes' substitution steps; the fix is in the RTL.
-- **Mutant survivors.** The draw catches 27 of 30 and 19 of 20, above its bars. Three survivors change no output
-  under legal inputs, and one in the solver's normalization is not yet analysed (doc/verification.rst).
+- **Mutant survivors.** The draw catches 27 of 30 and 19 of 20, above its bars. Four of its five survivors change no
+  output under legal inputs, and one in the solver's normalization is not yet analysed (doc/verification.rst).
 - **Later stages.** Scan insertion, clock tree, routing, fill, GDS, extraction, the full sign-off run and the
   project's own scripts for skew, insertion delay, hold-buffer share, scan shift and the four-state reset
   simulation are not written yet (`make cts route finish views` stop with a message).
