@@ -123,12 +123,101 @@ ci-function:
 # bench script that was still being written ("Text file busy")
 ci:
 	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory unit
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-flow
 
 # Rate at COMB_LANES 1, 2 and 4, which the sign-off bench cannot set
 lanes:
 	bash scripts/lane_rates.sh
+
+# ------------------------------------------------------------------------------
+# Unit testbenches
+# ------------------------------------------------------------------------------
+
+UNIT         := build/unit
+UNIT_BENCHES := backend cfg_regs combiner control cov_accum dmrs_gen ingest smoother solver solver_rsqrt
+VERILATOR    := verilator --binary --timing -Wno-fatal -j $(THREADS) -Irtl
+
+# The combiner at the design's lane count
+UNIT_FLAGS_combiner := -GCOMB_LANES=1
+
+# Vectors from the model, written beside each bench's binary
+UNIT_VECTORS_combiner     = for profile in mixed single one_symbol large; do \
+                               python3 tb/unit/combiner_vectors.py --profile $$profile --out $(UNIT)/combiner/$$profile \
+                               || exit 1; done
+UNIT_VECTORS_cov_accum    := python3 tb/unit/cov_accum_vectors.py --out $(UNIT)/cov_accum/vectors.txt
+UNIT_VECTORS_dmrs_gen     := python3 tb/unit/dmrs_gen_vectors.py --output $(UNIT)/dmrs_gen/vectors.txt
+UNIT_VECTORS_ingest       := python3 tb/unit/ingest_vectors.py --output $(UNIT)/ingest/vectors.txt
+UNIT_VECTORS_smoother     := python3 tb/unit/smoother_vectors.py --out $(UNIT)/smoother/vectors.txt
+UNIT_VECTORS_solver       := python3 tb/unit/solver_vectors.py solver $(UNIT)/solver/vectors.txt
+UNIT_VECTORS_solver_rsqrt := python3 tb/unit/solver_vectors.py rsqrt $(UNIT)/solver_rsqrt/vectors.txt
+
+# Runs, one quoted set of plusargs each, from the bench's directory
+UNIT_RUNS_backend      := "" "+ready=100 +report_ready=100 +gap=0" "+ready=10 +report_ready=15 +gap=5" \
+                          "+reset_at=3000"
+UNIT_RUNS_cfg_regs     := ""
+UNIT_RUNS_combiner     := "+vectors=mixed" "+vectors=mixed +mode=solver +latency=63" \
+                          "+vectors=single +mode=ingest +limit=72" "+vectors=one_symbol" \
+                          "+vectors=large +reset_at=500"
+UNIT_RUNS_control      := ""
+UNIT_RUNS_cov_accum    := "+vectors=vectors.txt"
+UNIT_RUNS_dmrs_gen     := "+vectors=vectors.txt"
+UNIT_RUNS_ingest       := "+vectors=vectors.txt" "+vectors=vectors.txt +full_rate"
+UNIT_RUNS_smoother     := "+vectors=vectors.txt"
+UNIT_RUNS_solver       := "+vectors=vectors.txt"
+UNIT_RUNS_solver_rsqrt := "+vectors=vectors.txt"
+
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES)) solver-latency reset-four-state
+
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+$(UNIT)/%/obj/sim: tb/unit/%_tb.sv $(SYNTH_FILES) $(wildcard sim/*.v)
+	@mkdir -p $(@D)
+	@$(VERILATOR) $(UNIT_FLAGS_$*) --top-module $*_tb --Mdir $(@D) -o sim $(SYNTH_FILES) sim/*.v $< \
+	  > $(UNIT)/$*/build.log 2>&1 || { tail -25 $(UNIT)/$*/build.log; exit 1; }
+
+# A run passes on exit status 0, BENCH PASS as the bench's last line (Verilator's
+# report lines start with "- ") and no BENCH FAIL, %Error or %Warning. A missing
+# $readmemh file is only a warning in Verilator.
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%: $(UNIT)/%/obj/sim
+	$(if $(UNIT_VECTORS_$*),@$(UNIT_VECTORS_$*) > $(UNIT)/$*/vectors.log)
+	@rm -f $(UNIT)/$*/run_*.log; status=0; number=0; \
+	for plusargs in $(UNIT_RUNS_$*); do \
+	  number=$$((number + 1)); log=run_$$number.log; \
+	  (cd $(UNIT)/$* && ./obj/sim $$plusargs > $$log 2>&1); code=$$?; \
+	  last=$$(grep -v '^- ' $(UNIT)/$*/$$log | tail -n 1); \
+	  if [ $$code -eq 0 ] && [[ "$$last" == "BENCH PASS"* ]] \
+	     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Warning' $(UNIT)/$*/$$log; then result=pass; \
+	  else result="FAIL (see $(UNIT)/$*/$$log)"; status=1; fi; \
+	  printf "%-13s %-2s %-44s %s\n" $* $$number "$${plusargs:-(defaults)}" "$$result"; \
+	done; \
+	exit $$status
+
+# Solver latency, covariance read to weights, against 72 cycles
+solver-latency:
+	bash scripts/solver_latency.sh
+
+# Control outputs known after both resets, on the netlist with four-state cells
+reset-four-state: $(BUILD)/synth.v
+	bash scripts/reset_four_state.sh $<
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+OWN_CHECKS := clock-report cell-shares scan-shift reset-four-state solver-latency check-floorplan
+
+# The flow to GDS and its views, then the full sign-off run and every own check.
+# The checks all run even after a failure, and the target fails at the end.
+signoff:
+	$(MAKE) --no-print-directory scan cts groute droute finish gds views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed="signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Later stages

@@ -89,8 +89,30 @@ for inst in block.getInsts():
         continue
     used += master.getWidth() * master.getHeight()
 utilization = 100 * used / core_area
-report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-       f"{utilization:.1f} % of {core_area / dbu / dbu:.0f} um2 (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})")
+target = f"(target {UTILIZATION} +- {UTILIZATION_TOLERANCE})"
+
+# The target holds at the start. Later stages add buffers and resize cells, so
+# for their databases the synthesized netlist is given as a second argument,
+# and its cells and macros are measured against the core instead.
+if len(sys.argv) > 2:
+    with open(sys.argv[2]) as handle:
+        netlist_masters = re.findall(r"^\s+([A-Za-z]\w*)\s+\S+\s*\($", handle.read(), re.MULTILINE)
+    start_used = 0
+    unknown_masters = set()
+    for name in netlist_masters:
+        master = database.findMaster(name)
+        if master is None:
+            unknown_masters.add(name)
+        else:
+            start_used += master.getWidth() * master.getHeight()
+    start = 100 * start_used / core_area
+    report("utilization", netlist_masters and not unknown_masters and abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
+           f"{start:.1f} % at start, {len(netlist_masters)} instances of {sys.argv[2]}, {utilization:.1f} % now, "
+           f"of {core_area / dbu / dbu:.0f} um2 {target}"
+           + (f", masters not in the database {sorted(unknown_masters)[:5]}" if unknown_masters else ""))
+else:
+    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+           f"{utilization:.1f} % of {core_area / dbu / dbu:.0f} um2 {target}")
 
 # ------------------------------------------------------------------------------
 # Notch
