@@ -15,10 +15,10 @@ export SDC_FILE  := constraints/func.sdc
 OPENROAD     := openroad -no_init -no_splash -exit -threads $(THREADS)
 ODB_PYTHON   := openroad -no_init -no_splash -python
 SYNTH_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl $(SDC_FILE)
+FLOW_COMMON  := flow/common.tcl $(SDC_FILE)
 
-.PHONY: all synth floorplan pdn taps place repair ci-flow check-floorplan picture \
-        cts route finish views clean-flow ci ci-model ci-function lanes signoff
+.PHONY: all synth floorplan pdn taps scan place repair ci-flow check-floorplan picture \
+        cts route finish views clean-flow ci ci-model ci-function lanes signoff scan-shift
 .DELETE_ON_ERROR:
 
 all: repair
@@ -35,17 +35,33 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/synth.sum: $(DESIGN_JSON) $(SYNTH_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
+# A stage reads flow/settings.tcl up to its own section, so a setting of a later
+# stage does not run earlier ones again. Each stage's part of the file is cut
+# out here and kept only when it changed. The sections follow the stages' order.
+SETTINGS := $(BUILD)/settings
+settings_end_synth     := Floorplan
+settings_end_floorplan := Placement and repair
+settings_end_place     := Clock tree
+
+$(SETTINGS)/%.tcl: flow/settings.tcl
+	@mkdir -p $(@D)
+	@awk -v end="$(settings_end_$*)" '/^# -+$$/ {rule = !rule} rule && end != "" && $$0 == "# " end {exit} {print}' \
+	  $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sum: $(DESIGN_JSON) $(SYNTH_FILES) flow/synth.tcl flow/abc.script $(SETTINGS)/synth.tcl
 	$(stamp)
-$(STAMPS)/floorplan.sum: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(STAMPS)/floorplan.sum: $(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS)/floorplan.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/pdn.sum: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(STAMPS)/pdn.sum: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(SETTINGS)/floorplan.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/taps.sum: $(BUILD)/3_pdn.odb flow/taps.tcl $(FLOW_COMMON)
+$(STAMPS)/taps.sum: $(BUILD)/3_pdn.odb flow/taps.tcl $(SETTINGS)/floorplan.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/place.sum: $(BUILD)/4_taps.odb flow/place.tcl $(FLOW_COMMON)
+$(STAMPS)/scan.sum: $(BUILD)/4_taps.odb flow/scan.tcl $(SETTINGS)/floorplan.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/repair.sum: $(BUILD)/5_place.odb flow/repair.tcl $(FLOW_COMMON)
+$(STAMPS)/place.sum: $(BUILD)/4_scan.odb flow/place.tcl flow/scan_chains.tcl $(SETTINGS)/place.tcl $(FLOW_COMMON)
+	$(stamp)
+$(STAMPS)/repair.sum: $(BUILD)/5_place.odb flow/repair.tcl $(SETTINGS)/place.tcl $(FLOW_COMMON)
 	$(stamp)
 
 # ------------------------------------------------------------------------------
@@ -62,6 +78,7 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 taps: $(BUILD)/4_taps.odb
+scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
 repair: $(BUILD)/6_repair.odb
 
@@ -77,6 +94,9 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sum
 
 $(BUILD)/4_taps.odb: $(STAMPS)/taps.sum
 	$(call run,$(OPENROAD) flow/taps.tcl,4_taps)
+
+$(BUILD)/4_scan.odb: $(STAMPS)/scan.sum
+	$(call run,$(OPENROAD) flow/scan.tcl,4_scan)
 
 $(BUILD)/5_place.odb: $(STAMPS)/place.sum
 	$(call run,$(OPENROAD) flow/place.tcl,5_place)
@@ -98,6 +118,21 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan && \
 	echo "flow to placement: $$(( $$(date +%s) - start )) s" && \
 	signoff run signoff/pucch_demod.toml --early $(BUILD)/5_place.odb
+
+# Shift through every chain of the placed netlist
+SCAN_SHIFT_FILES := scripts/scan_shift.sh tb/scan_shift_tb.sv sim/ICGx1_ASAP7_75t_R.v $(wildcard sim/fake*.v)
+
+$(BUILD)/scan_chains.txt: $(BUILD)/5_place.odb ;
+
+$(STAMPS)/scan_shift.sum: $(BUILD)/5_place.odb $(BUILD)/scan_chains.txt $(SCAN_SHIFT_FILES)
+	$(stamp)
+
+scan-shift: $(BUILD)/scan_shift.txt
+	@cat $<
+
+$(BUILD)/scan_shift.txt: $(STAMPS)/scan_shift.sum
+	$(call run,bash scripts/scan_shift.sh $(BUILD)/5_place.odb $(BUILD)/scan_chains.txt,scan_shift)
+	@grep -E '^(chain|SCAN) ' $(BUILD)/scan_shift.log > $@
 
 picture: $(BUILD)/layout.png
 

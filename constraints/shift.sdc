@@ -15,8 +15,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode: both root muxes pass scan_clk, the clock gates are open and the
-# SRAMs are held off
+# Shift mode: both root muxes pass scan_clk, every scan flop takes SI, the clock
+# gates are open and the SRAMs are held off
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -41,10 +41,23 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Ports
 # ------------------------------------------------------------------------------
 
+# Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 
-set_input_delay  {*}$scan_clock -max 3000 [all_inputs -no_clocks]
-set_input_delay  {*}$scan_clock -min 0    [all_inputs -no_clocks]
-set_output_delay {*}$scan_clock -max 3000 [all_outputs]
-set_output_delay {*}$scan_clock -min 0    [all_outputs]
+# Scan chains, south edge. Each scan_in drives the SI pin of its chain's first
+# flop and each scan_out is the QN net of its last, so both are timed in shift.
+set scan_inputs  [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay  {*}$scan_clock -max 3000 $scan_inputs
+set_input_delay  {*}$scan_clock -min 0    $scan_inputs
+set_output_delay {*}$scan_clock -max 3000 $scan_outputs
+set_output_delay {*}$scan_clock -min 0    $scan_outputs
+
+# Every other port keeps the same budget in shift
+set other_inputs  [get_ports -filter "direction == input && name !~ scan_in* && name != scan_clk" *]
+set other_outputs [get_ports -filter "direction == output && name !~ scan_out*" *]
+set_input_delay  {*}$scan_clock -max 3000 $other_inputs
+set_input_delay  {*}$scan_clock -min 0    $other_inputs
+set_output_delay {*}$scan_clock -max 3000 $other_outputs
+set_output_delay {*}$scan_clock -min 0    $other_outputs

@@ -35,6 +35,10 @@ set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # A plain flop counts at the size of the scan twin that replaces it
+  if {[regexp {^(DFFHQNx[0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> plain flavour]} {
+    set master [[ord::get_db] findMaster [dict get $scan_twins $plain]_$flavour]
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

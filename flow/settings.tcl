@@ -79,6 +79,23 @@ set supply_pin_layer      M9
 set supply_layers         {M1 M2 M5 M6 M8 M9}
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Each plain flop becomes the scan flop of its drive and flavour
+set scan_twins      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_kept_pins  {D CLK QN}
+# Chains by clock root, numbered from scan_in[0] in this order
+set scan_chains     {clk_core 7 clk_cfg 1}
+
+# Synthesis must not map to scan flops, but the placement stages resize the
+# swapped ones, so OpenROAD reads the list with only the falling-edge SDFL barred
+if {[namespace exists ::ord]} {
+  set dont_use_cells [lsearch -all -inline -not -exact $dont_use_cells SDF*]
+  lappend dont_use_cells SDFL*
+}
+
+# ------------------------------------------------------------------------------
 # Placement and repair
 # ------------------------------------------------------------------------------
 

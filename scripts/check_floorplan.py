@@ -3,6 +3,7 @@
 # ==============================================================================
 #
 # Run as: openroad -no_init -no_splash -python scripts/check_floorplan.py DB.odb
+# The scan chain list is read from scan_chains.txt beside DB.odb.
 
 import os
 import re
@@ -99,7 +100,12 @@ if len(sys.argv) > 2:
         netlist_masters = re.findall(r"^\s+([A-Za-z]\w*)\s+\S+\s*\($", handle.read(), re.MULTILINE)
     start_used = 0
     unknown_masters = set()
+    scan_twins = dict(zip(*[iter(flow["scan_twins"].split())] * 2))
     for name in netlist_masters:
+        # A plain flop counts at the size of its scan twin, as in the floorplan
+        plain = re.match(r"^(DFFHQNx\d+)_(ASAP7_75t_\w+)$", name)
+        if plain:
+            name = f"{scan_twins[plain.group(1)]}_{plain.group(2)}"
         master = database.findMaster(name)
         if master is None:
             unknown_masters.add(name)
@@ -230,54 +236,184 @@ report("routing_layers", not layer_faults, f"signals to {flow.get('signal_max_la
 # ------------------------------------------------------------------------------
 
 
-def clock_root(inst, seen=None):
-    """Top clock port behind a flop's clock pin, through buffers, gates and muxes."""
-    seen = seen if seen is not None else set()
-    clock_pins = [iterm for iterm in inst.getITerms() if iterm.getMTerm().getName() in ("CLK", "CK")]
-    frontier = [iterm.getNet() for iterm in clock_pins if iterm.getNet()]
+def tree_flops(root):
+    """Scan flops whose clock pin the root port reaches through buffers, muxes and clock gates."""
+    frontier = [block.findBTerm(root).getNet()]
+    seen = {frontier[0].getName()}
+    flops = set()
     while frontier:
         net = frontier.pop()
-        if net.getName() in seen:
-            continue
-        seen.add(net.getName())
-        for bterm in net.getBTerms():
-            if bterm.getName() in CHAINS:
-                return bterm.getName()
         for iterm in net.getITerms():
-            if iterm.isOutputSignal():
-                driver = iterm.getInst()
-                frontier += [pin.getNet() for pin in driver.getITerms()
-                             if pin.isInputSignal() and pin.getNet()]
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if SCAN_MASTERS.match(master.getName()):
+                if pin == "CLK":
+                    flops.add(inst.getName())
+                continue
+            if master.isBlock() or (master.getName().startswith("ICG") and pin != "CLK"):
+                continue
+            for output in inst.getITerms():
+                following = output.getNet() if output.isOutputSignal() else None
+                if following is not None and following.getName() not in seen:
+                    seen.add(following.getName())
+                    frontier.append(following)
+    return flops
+
+
+def single_stage(inst):
+    """Buffer or inverter that repair may put on a chain or enable net."""
+    pins = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() or iterm.isOutputSignal()]
+    return len(pins) == 2 and not inst.getMaster().isBlock() and not SCAN_MASTERS.match(inst.getMaster().getName())
+
+
+def following_stage(net):
+    """Next net of a chain behind a buffer or inverter, or None."""
+    stages = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal() and single_stage(iterm.getInst())]
+    if len(stages) != 1:
+        return None
+    outputs = [iterm.getNet() for iterm in stages[0].getITerms() if iterm.isOutputSignal()]
+    return outputs[0] if outputs and outputs[0] is not None else None
+
+
+def driving_port(net, depth=8):
+    """Input port behind a net, through buffers and inverters only."""
+    for _ in range(depth):
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not single_stage(drivers[0]):
+            return None
+        inputs = [iterm.getNet() for iterm in drivers[0].getITerms() if iterm.isInputSignal()]
+        if not inputs or inputs[0] is None:
+            return None
+        net = inputs[0]
     return None
 
 
-scan_flops = [inst for inst in block.getInsts() if SCAN_MASTERS.match(inst.getMaster().getName())]
-if not scan_flops:
-    not_applicable("scan_chains", "no scan flops yet: scan is inserted in a later stage, so the "
+def chain_list(path):
+    """Chains as the stitching step wrote them: {chain: [instance, ...]}."""
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 4 or not fields[0].isdigit() or not fields[2].isdigit():
+                raise ValueError(f"{path}:{number}: unparsed line {line.strip()!r}")
+            chain, _clock, order, name = fields
+            flops = listed.setdefault(int(chain), [])
+            if int(order) != len(flops):
+                raise ValueError(f"{path}:{number}: order {order} after {len(flops)} flops")
+            flops.append(name)
+    return listed
+
+
+scan_flops = {inst.getName(): inst for inst in block.getInsts() if SCAN_MASTERS.match(inst.getMaster().getName())}
+plain_flops = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
+if not scan_flops and not plain_flops:
+    report("scan_chains", False, "no flops found")
+elif not scan_flops:
+    not_applicable("scan_chains", f"{len(plain_flops)} plain flops: scan is inserted in a later stage, so the "
                    f"{sum(CHAINS.values())} chains are not checked")
 else:
-    counts = {clock: 0 for clock in CHAINS}
+    root_of = {}
+    for root in CHAINS:
+        for name in tree_flops(root):
+            root_of.setdefault(name, set()).add(root)
+
+    # Trace each chain from its scan_in port
+    chains = {}
     broken = []
+    ends = {}
     for index in range(sum(CHAINS.values())):
         port = block.findBTerm(f"scan_in[{index}]")
         net = port.getNet() if port else None
-        clocks = set()
-        length = 0
-        while net is not None and not any(b.getName().startswith("scan_out") for b in net.getBTerms()):
-            step = [i for i in net.getITerms() if i.getMTerm().getName() == "SI"]
-            if len(step) != 1:
+        flops = []
+        while net is not None:
+            outputs = [b.getName() for b in net.getBTerms() if b.getName().startswith("scan_out")]
+            if outputs:
+                ends[index] = outputs
                 break
+            step = [i for i in net.getITerms() if i.getMTerm().getName() == "SI"]
+            if len(step) > 1:
+                broken.append(f"scan_in[{index}]: net {net.getName()} feeds {len(step)} SI pins")
+                break
+            if not step:
+                net = following_stage(net)
+                continue
             flop = step[0].getInst()
-            clocks.add(clock_root(flop))
-            length += 1
-            outputs = [i.getNet() for i in flop.getITerms() if i.isOutputSignal() and i.getNet()]
-            net = outputs[0] if outputs else None
-        if net is None or length == 0 or len(clocks) != 1 or None in clocks:
-            broken.append(f"scan_in[{index}] after {length} flops, clocks {sorted(map(str, clocks))}")
+            if len(flops) > len(scan_flops):
+                break
+            flops.append(flop.getName())
+            output = flop.findITerm("QN")
+            net = output.getNet() if output else None
+        if index not in ends:
+            broken.append(f"scan_in[{index}] ends after {len(flops)} flops short of a scan_out port")
+        elif ends[index] != [f"scan_out[{index}]"]:
+            broken.append(f"scan_in[{index}] ends at {ends[index]}")
+        chains[index] = flops
+
+    # Clock trees
+    counts = {root: 0 for root in CHAINS}
+    chain_root = {}
+    for index, flops in chains.items():
+        roots = set()
+        for name in flops:
+            roots |= root_of.get(name, {None})
+        if len(roots) != 1 or None in roots:
+            broken.append(f"chain {index} mixes clock roots {sorted(map(str, roots))}")
             continue
-        counts[clocks.pop()] += 1
+        chain_root[index] = roots.pop()
+        counts[chain_root[index]] += 1
     report("scan_chains", not broken and counts == CHAINS,
-           f"{counts} {broken[:3]} over {len(scan_flops)} scan flops")
+           f"{counts} by clock root, {len(chains)} traced {broken[:3]}")
+
+    # Ports at the south edge
+    wrong_edge = []
+    for index in range(sum(CHAINS.values())):
+        for name in (f"scan_in[{index}]", f"scan_out[{index}]"):
+            bterm = block.findBTerm(name)
+            found = edge_of(bterm.getBPins()[0].getBBox()) if bterm and bterm.getBPins() else "unplaced"
+            if found != "south":
+                wrong_edge.append(f"{name} on {found}")
+    report("scan_ports", not wrong_edge, f"{2 * sum(CHAINS.values())} ports, {len(wrong_edge)} off the south edge {wrong_edge[:4]}")
+
+    # Every flop once on a chain, its enable on scan_en and its clock on one tree
+    on_chain = {}
+    for index, flops in chains.items():
+        for name in flops:
+            on_chain[name] = on_chain.get(name, 0) + 1
+    missing = [name for name in scan_flops if on_chain.get(name) != 1]
+    enables = {}
+    for name, inst in scan_flops.items():
+        enable = inst.findITerm("SE").getNet()
+        enables.setdefault(driving_port(enable) if enable else None, []).append(name)
+    stray_enables = {str(port): len(names) for port, names in enables.items() if port != "scan_en"}
+    no_tree = [name for name in scan_flops if len(root_of.get(name, ())) != 1]
+    report("scan_coverage", not missing and not plain_flops and not stray_enables and not no_tree,
+           f"{len(scan_flops)} scan flops, {len(missing)} not once on a chain {missing[:3]}, "
+           f"{len(plain_flops)} plain flops, SE from {stray_enables or 'scan_en only'}, {len(no_tree)} off a single tree")
+
+    # Balance inside each tree; the cfg tree is too small to fill a chain
+    # of the core tree's length without mixing the two
+    lengths = {root: sorted(len(chains[i]) for i in chain_root if chain_root[i] == root) for root in CHAINS}
+    spread = {root: (values[-1] - values[0]) if values else None for root, values in lengths.items()}
+    report("scan_balance", all(value is not None and value <= 1 for value in spread.values()),
+           f"lengths {dict((root, sorted(set(values))) for root, values in lengths.items())}, "
+           f"spread within a tree {spread} (at most 1)")
+
+    # The chain list that the shift simulation reads
+    list_path = os.path.join(os.path.dirname(os.path.abspath(sys.argv[1])), "scan_chains.txt")
+    try:
+        listed = chain_list(list_path)
+        differ = [index for index in chains if listed.get(index) != chains[index]]
+        differ += [index for index in listed if index not in chains]
+        report("scan_list", not differ, f"{list_path} against the database, chains that differ {differ}")
+    except (OSError, ValueError) as error:
+        report("scan_list", False, str(error))
 
 print("FLOORPLAN CHECK " + ("FAIL: " + ", ".join(failures) if failures else "PASS"), flush=True)
 os._exit(1 if failures else 0)

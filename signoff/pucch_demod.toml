@@ -43,4 +43,4 @@ model = ["sim/fakeram_32x46.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "the RTL ties scan_out low, and the layout drives it from scan chains that are added after synthesis"
