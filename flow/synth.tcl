@@ -71,8 +71,7 @@ puts $constraints "set_load $abc_load_ff"
 close $constraints
 
 # ABC's own buffering chained a select of 250 loads through 25 buffers, so
-# this script leaves buffering to repair_design, which builds trees. Two
-# mapping rounds instead of five halve the ABC time.
+# this script leaves buffering to repair_design, which builds trees.
 abc -script flow/abc.script {*}$liberty_args {*}$dont_use_args \
   -constr $build_dir/abc.constr -D $clock_period_ps
 

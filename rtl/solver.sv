@@ -53,6 +53,7 @@ module solver (
   logic signed [17:0] border_i [4];
   logic signed [17:0] border_q [4];
   logic signed [12:0]      border_exponent;
+  logic signed [12:0]      border_exponent_next;
   logic                    clamped;
 
   // ---------------------------------------------------------------------------
@@ -114,23 +115,24 @@ module solver (
   // ---------------------------------------------------------------------------
 
   solver_column u_column (
-    .clk             (gated_clk),
-    .reset           (reset),
-    .start           (accept),
-    .data_valid      (sr_data_valid),
-    .rd_data         (rd_data),
-    .pivot_floor     (cfg_pivot_floor),
-    .ratio_i         (ratio_i),
-    .ratio_q         (ratio_q),
-    .ratio_next_i    (ratio_next_i),
-    .ratio_next_q    (ratio_next_q),
-    .inverse         (inverse),
-    .shifts          (shifts),
-    .exponent        (exponent),
-    .border_i        (border_i),
-    .border_q        (border_q),
-    .border_exponent (border_exponent),
-    .clamped         (clamped)
+    .clk                  (gated_clk),
+    .reset                (reset),
+    .start                (accept),
+    .data_valid           (sr_data_valid),
+    .rd_data              (rd_data),
+    .pivot_floor          (cfg_pivot_floor),
+    .ratio_i              (ratio_i),
+    .ratio_q              (ratio_q),
+    .ratio_next_i         (ratio_next_i),
+    .ratio_next_q         (ratio_next_q),
+    .inverse              (inverse),
+    .shifts               (shifts),
+    .exponent             (exponent),
+    .border_i             (border_i),
+    .border_q             (border_q),
+    .border_exponent      (border_exponent),
+    .border_exponent_next (border_exponent_next),
+    .clamped              (clamped)
   );
 
   // ---------------------------------------------------------------------------
@@ -145,25 +147,26 @@ module solver (
     end
 
     solver_lane u_lane (
-      .clk             (gated_clk),
-      .reset           (reset),
-      .start           (accept),
-      .data_valid      (sr_data_valid),
-      .active          (symbol == 0 || w_two_sym),
-      .channel         (channel),
-      .ratio_i         (ratio_i),
-      .ratio_q         (ratio_q),
-      .ratio_fresh_i   (ratio_next_i),
-      .ratio_fresh_q   (ratio_next_q),
-      .inverse         (inverse),
-      .shifts          (shifts),
-      .exponent        (exponent),
-      .border_i        (border_i),
-      .border_q        (border_q),
-      .border_exponent (border_exponent),
-      .weight          (w_weight[symbol]),
-      .weight_shift    (w_shift[symbol]),
-      .sinr            (w_sinr[symbol])
+      .clk                  (gated_clk),
+      .reset                (reset),
+      .start                (accept),
+      .data_valid           (sr_data_valid),
+      .active               (symbol == 0 || w_two_sym),
+      .channel              (channel),
+      .ratio_i              (ratio_i),
+      .ratio_q              (ratio_q),
+      .ratio_fresh_i        (ratio_next_i),
+      .ratio_fresh_q        (ratio_next_q),
+      .inverse              (inverse),
+      .shifts               (shifts),
+      .exponent             (exponent),
+      .border_i             (border_i),
+      .border_q             (border_q),
+      .border_exponent      (border_exponent),
+      .border_exponent_next (border_exponent_next),
+      .weight               (w_weight[symbol]),
+      .weight_shift         (w_shift[symbol]),
+      .sinr                 (w_sinr[symbol])
     );
   end
 

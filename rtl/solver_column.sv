@@ -19,6 +19,7 @@ module solver_column (
   output logic signed [17:0] border_i [4],
   output logic signed [17:0] border_q [4],
   output logic signed [12:0]      border_exponent,
+  output logic signed [12:0]      border_exponent_next,
   output logic                    clamped
 );
 
@@ -33,22 +34,18 @@ module solver_column (
   logic signed [17:0] right_next [4];
   logic signed [17:0] left [4];
   logic signed [17:0] right [4];
-  logic                     square;
-  logic signed [17:0] multiply_left [4];
-  logic signed [17:0] multiply_right [4];
   logic signed [35:0] product [4];
 
   logic                     root_start;
   logic signed [17:0]       root_pivot;
   logic                     root_done;
   logic        [17:0]       root_mantissa;
+  logic        [17:0]       root_mantissa_next;
   logic        [3:0]        root_shift;
   logic                     root_clamped;
 
   logic signed [37:0] frame [8];
   logic signed [12:0]       frame_base;
-  logic signed [36:0]       sum_i;
-  logic signed [36:0]       sum_q;
   logic signed [32:0]       normal_in [4];
   logic signed [17:0]       normal_out [4];
   logic signed [17:0]       lift_source_i [3];
@@ -89,6 +86,24 @@ module solver_column (
 
   function automatic logic signed [37:0] lift(input logic signed [17:0] value, input logic [3:0] shift);
     return 38'(value) <<< (4'd15 - shift);
+  endfunction
+
+  function automatic logic signed [39:0] add_three(input logic signed [39:0] a, input logic signed [39:0] b,
+                                                  input logic signed [39:0] c, input logic carry);
+    logic [39:0] sum;
+    logic [38:0] majority;
+    sum = a ^ b ^ c;
+    majority = 39'((a & b) | (a & c) | (b & c));
+    return sum + {majority, carry};
+  endfunction
+
+  // Saturated A - ((a + b) >> 16) in one carry-save row and one adder: the shifted
+  // difference is ~((a + b + (~A << 16)) >> 16), exact with the floor of the shift
+  function automatic logic signed [17:0] reduce(input logic signed [17:0] minuend, input logic signed [35:0] a,
+                                                input logic signed [35:0] b, input logic negate_b);
+    logic signed [39:0] total;
+    total = add_three(40'(a), negate_b ? ~40'(b) : 40'(b), {~24'(minuend), 16'd0} | 40'(negate_b), 1'b0);
+    return saturate(50'($signed(~total[39:16])));
   endfunction
 
   function automatic logic signed [49:0] scale(input logic signed [32:0] value, input logic signed [5:0] power);
@@ -157,15 +172,16 @@ module solver_column (
   end
 
   solver_rsqrt u_rsqrt (
-    .clk      (clk),
-    .reset    (reset),
-    .start    (root_start),
-    .pivot    (root_pivot),
-    .floor    (pivot_floor),
-    .done     (root_done),
-    .mantissa (root_mantissa),
-    .shift    (root_shift),
-    .clamped  (root_clamped)
+    .clk           (clk),
+    .reset         (reset),
+    .start         (root_start),
+    .pivot         (root_pivot),
+    .floor         (pivot_floor),
+    .done          (root_done),
+    .mantissa      (root_mantissa),
+    .mantissa_next (root_mantissa_next),
+    .shift         (root_shift),
+    .clamped       (root_clamped)
   );
 
   always_ff @(posedge clk) begin
@@ -286,27 +302,20 @@ module solver_column (
     endcase
   end
 
-  // The square C_j = Rm^2 takes the mantissa straight from the pivot unit
+  // The square C_j = Rm^2 takes the mantissa as the pivot unit registers it
   always_ff @(posedge clk) begin
     left <= left_next;
     right <= right_next;
-    square <= step[10] || step[21] || step[32] || step[43];
-  end
-
-  always_comb begin
-    multiply_left = left;
-    multiply_right = right;
-    if (square) begin
-      multiply_left[2] = root_mantissa;
-      multiply_right[2] = root_mantissa;
+    if (step[10] || step[21] || step[32] || step[43]) begin
+      left[2] <= root_mantissa_next;
+      right[2] <= root_mantissa_next;
     end
   end
 
-
   solver_multiply u_multiply (
     .clk     (clk),
-    .left    (multiply_left),
-    .right   (multiply_right),
+    .left    (left),
+    .right   (right),
     .product (product)
   );
 
@@ -331,9 +340,6 @@ module solver_column (
 
   // Shared arithmetic, its inputs chosen by the cycle
   always_comb begin
-    sum_i = 37'(product[0]) + 37'(product[1]);
-    sum_q = 37'(product[3]) - 37'(product[2]);
-
     for (int unit = 0; unit < 4; unit++) begin
       normal_out[unit] = saturate(scale(normal_in[unit], exponent));
     end
@@ -350,9 +356,9 @@ module solver_column (
     end
     ratio_next_i = saturate(50'(product[2] >>> 17));
     ratio_next_q = saturate(50'(product[3] >>> 17));
-    diagonal_next = saturate(50'(pivot_source) - 50'(sum_i >>> 16));
-    update_i = saturate(50'(update_source_i) - 50'(sum_i >>> 16));
-    update_q = saturate(50'(update_source_q) - 50'(sum_q >>> 16));
+    diagonal_next = reduce(pivot_source, product[0], product[1], 1'b0);
+    update_i = reduce(update_source_i, product[0], product[1], 1'b0);
+    update_q = reduce(update_source_q, product[3], product[2], 1'b1);
   end
 
   // Column scaling and update operands, chosen a cycle ahead
@@ -530,8 +536,10 @@ module solver_column (
       border_lift_i[element] = lift(border_i[element], border_shift);
       border_lift_q[element] = lift(border_q[element], border_shift);
     end
-    border_difference_i = border_minuend_i - 38'(37'(product[0]) + 37'(product[1]));
-    border_difference_q = border_minuend_q - 38'(37'(product[2]) - 37'(product[3]));
+
+    // m - a - b as ~(~m + a + b), and m - a + b as ~(~m + a + ~b + 1)
+    border_difference_i = ~38'(add_three(~40'(border_minuend_i), 40'(product[0]), 40'(product[1]), 1'b0));
+    border_difference_q = ~38'(add_three(~40'(border_minuend_q), 40'(product[2]), ~40'(product[3]), 1'b1));
   end
 
   always_ff @(posedge clk) begin
@@ -576,8 +584,12 @@ module solver_column (
     .top_14   (1'b0),
     .base     (frame_base),
     .result   (norm_result),
-    .exponent (norm_exponent)
+    .exponent (norm_exponent),
+    .amount   (),
+    .nonzero  ()
   );
+
+  assign border_exponent_next = norm_exponent;
 
   always_ff @(posedge clk) begin
     if (step[40] || step[45] || step[49]) begin

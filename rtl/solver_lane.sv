@@ -19,6 +19,7 @@ module solver_lane (
   input  logic signed [17:0] border_i [4],
   input  logic signed [17:0] border_q [4],
   input  logic signed [12:0]      border_exponent,
+  input  logic signed [12:0]      border_exponent_next,
   output logic        [3:0][31:0] weight,
   output logic        [5:0]       weight_shift,
   output logic        [15:0]      sinr
@@ -45,7 +46,6 @@ module solver_lane (
   logic signed [36:0]       plain_i;
   logic signed [36:0]       plain_q;
   logic signed [36:0]       conjugate_i;
-  logic signed [36:0]       conjugate_q;
 
   logic signed [37:0] frame [8];
   logic                     frame_top_14;
@@ -62,8 +62,12 @@ module solver_lane (
   logic signed [37:0]       lifted_minuend_q;
   logic signed [37:0]       minuend_i;
   logic signed [37:0]       minuend_q;
-  logic signed [37:0]       subtrahend_i;
-  logic signed [37:0]       subtrahend_q;
+  logic signed [37:0]       first_i;
+  logic signed [37:0]       first_q;
+  logic signed [37:0]       second_i;
+  logic signed [37:0]       second_q;
+  logic                     carry_i;
+  logic                     carry_q;
   logic signed [37:0]       difference_i;
   logic signed [37:0]       difference_q;
   logic signed [37:0]       reduced [4];
@@ -82,6 +86,8 @@ module solver_lane (
   logic        [40:0]       sinr_round;
   logic        [40:0]       sinr_rounded;
 
+  logic signed [12:0]       back_top;
+  logic signed [12:0]       border_top;
   logic signed [12:0]       final_exponent;
   logic signed [5:0] final_lift [4];
   logic        [2:0][5:0]   final_drop;
@@ -96,6 +102,9 @@ module solver_lane (
   logic signed [15:0]       part_q;
   logic signed [15:0]       finished_i;
   logic signed [15:0]       finished_q;
+  logic signed [12:0]       output_base;
+  logic signed [6:0]        norm_amount;
+  logic                     norm_nonzero;
   logic        [5:0]        shift_out;
   logic signed [12:0]       shift_adjust;
   logic        [63:0]       step;
@@ -106,6 +115,15 @@ module solver_lane (
 
   function automatic logic signed [37:0] lift(input logic signed [17:0] value, input logic [3:0] shift);
     return 38'(value) <<< (4'd15 - shift);
+  endfunction
+
+  function automatic logic signed [37:0] add_three(input logic signed [37:0] a, input logic signed [37:0] b,
+                                                  input logic signed [37:0] c, input logic carry);
+    logic [37:0] sum;
+    logic [36:0] majority;
+    sum = a ^ b ^ c;
+    majority = 37'((a & b) | (a & c) | (b & c));
+    return sum + {majority, carry};
   endfunction
 
   function automatic logic signed [12:0] larger(input logic signed [12:0] a, input logic signed [12:0] b);
@@ -145,8 +163,11 @@ module solver_lane (
     end
   end
 
-  assign widest = (shifts[0] > shifts[1]) ? ((shifts[0] > shifts[2]) ? shifts[0] : shifts[2])
-                                          : ((shifts[1] > shifts[2]) ? shifts[1] : shifts[2]);
+  // s_2 is written two cycles before the maximum is first used, so the maximum is registered
+  always_ff @(posedge clk) begin
+    widest <= (shifts[0] > shifts[1]) ? ((shifts[0] > shifts[2]) ? shifts[0] : shifts[2])
+                                      : ((shifts[1] > shifts[2]) ? shifts[1] : shifts[2]);
+  end
 
   // ---------------------------------------------------------------------------
   // Multiplier operands
@@ -263,7 +284,6 @@ module solver_lane (
   assign plain_i = 37'(product[0]) - 37'(product[1]);
   assign plain_q = 37'(product[2]) + 37'(product[3]);
   assign conjugate_i = 37'(product[0]) + 37'(product[1]);
-  assign conjugate_q = 37'(product[2]) - 37'(product[3]);
 
   // ---------------------------------------------------------------------------
   // Frame
@@ -345,19 +365,31 @@ module solver_lane (
         lifted_q[element] = lift(vector_q[element], lift_shift);
       end
     end
+
+    // The minuend less one or two products is formed as ~(~minuend + a + b + carry),
+    // one carry-save row and one adder, so that no two adders follow the product
+    // register in series
     if (tail) begin
       minuend_i = aligned_i;
       minuend_q = aligned_q;
-      subtrahend_i = tail_first ? 38'sd0 : 38'(dropped_i);
-      subtrahend_q = tail_first ? 38'sd0 : 38'(dropped_q);
+      first_i = tail_first ? 38'sd0 : 38'(dropped_i);
+      first_q = tail_first ? 38'sd0 : 38'(dropped_q);
+      second_i = '0;
+      second_q = '0;
+      carry_i = 1'b0;
+      carry_q = 1'b0;
     end else begin
       minuend_i = lifted_minuend_i;
       minuend_q = lifted_minuend_q;
-      subtrahend_i = 38'(use_conjugate ? conjugate_i : plain_i);
-      subtrahend_q = 38'(use_conjugate ? conjugate_q : plain_q);
+      first_i = 38'(product[0]);
+      first_q = 38'(product[2]);
+      second_i = use_conjugate ? 38'(product[1]) : ~38'(product[1]);
+      second_q = use_conjugate ? ~38'(product[3]) : 38'(product[3]);
+      carry_i = !use_conjugate;
+      carry_q = use_conjugate;
     end
-    difference_i = minuend_i - subtrahend_i;
-    difference_q = minuend_q - subtrahend_q;
+    difference_i = ~add_three(~minuend_i, first_i, second_i, carry_i);
+    difference_q = ~add_three(~minuend_q, first_q, second_q, carry_q);
   end
 
   // back substitution start, (y_i C_i) >> (s_m - s_i), two elements at a time
@@ -465,7 +497,9 @@ module solver_lane (
     .top_14   (frame_top_14),
     .base     (frame_base),
     .result   (norm_result),
-    .exponent (norm_exponent)
+    .exponent (norm_exponent),
+    .amount   (norm_amount),
+    .nonzero  (norm_nonzero)
   );
 
   always_ff @(posedge clk) begin
@@ -528,9 +562,7 @@ module solver_lane (
     // common exponent, then shifts clamped at 40
     // s_3 arrives in cycle 44, so the first three terms are compared a cycle earlier
     if (step[44]) begin
-      vector_top <= larger(larger(13'({vector_exponent, 1'b0}) + 13'({shifts[0], 1'b0}),
-                                  13'({vector_exponent, 1'b0}) + 13'({shifts[1], 1'b0})),
-                           13'({vector_exponent, 1'b0}) + 13'({shifts[2], 1'b0}));
+      vector_top <= 13'({vector_exponent, 1'b0}) + 13'({widest, 1'b0});
     end
     if (step[45]) begin
       term_top <= larger(vector_top, 13'({last_exponent, 1'b0}) + 13'({shifts[3], 1'b0})) - 13'sd14;
@@ -590,10 +622,17 @@ module solver_lane (
   // Frame exponent while w_3 leaves the normalization, then shifts per element
   always_ff @(posedge clk) begin
     logic signed [12:0] power;
+
+    // max(a, b + n, n - 18) as max(a, n + max(b, -18)), with a and b a cycle ahead
+    if (step[49]) begin
+      back_top <= back_exponent + 13'(widest) - 13'sd18;
+      border_top <= larger(border_exponent_next + 13'(widest), -13'sd18);
+    end
     if (step[50]) begin
-      final_exponent <= larger(larger(back_exponent + 13'(widest) - 13'sd18,
-                                      border_exponent + norm_exponent + 13'(widest)),
-                               norm_exponent - 13'sd18);
+      final_exponent <= larger(back_top, norm_exponent + border_top);
+    end
+    if (step[52]) begin
+      output_base <= 13'sd8 + 13'(exponent) - final_exponent;
     end
     if (step[51]) begin
       for (int element = 0; element < 3; element++) begin
@@ -661,7 +700,8 @@ module solver_lane (
       for (int part = 0; part < 8; part++) begin
         mantissa[part] <= norm_result[part][15:0];
       end
-      raw = 13'sd8 - norm_exponent + 13'(exponent);
+      // 8 - norm_exponent + E, with the frame exponent taken out ahead
+      raw = norm_nonzero ? output_base - 13'(norm_amount) : 13'sd520 + 13'(exponent);
       shift_out <= (raw < 0) ? 6'd0 : (raw > 13'sd63) ? 6'd63 : 6'(raw);
       shift_adjust <= ((raw < 0) ? 13'sd0 : (raw > 13'sd63) ? 13'sd63 : raw) - raw;
     end

@@ -8,13 +8,15 @@ module solver_norm (
   input  logic                    top_14,
   input  logic signed [12:0]      base,
   output logic signed [17:0] result [8],
-  output logic signed [12:0]      exponent
+  output logic signed [12:0]      exponent,
+  output logic signed [6:0]       amount,
+  output logic                    nonzero
 );
 
   logic        [36:0] magnitude;
-  logic               nonzero;
+  logic               any_set;
   logic signed [6:0]  leading;
-  logic signed [6:0]  amount;
+  logic signed [6:0]  amount_next;
   logic signed [6:0]  amount_q;
   logic               nonzero_q;
   logic signed [12:0] base_q;
@@ -22,10 +24,10 @@ module solver_norm (
   // Leading one over every part
   always_comb begin
     magnitude = '0;
-    nonzero = 1'b0;
+    any_set = 1'b0;
     for (int part = 0; part < 8; part++) begin
       magnitude = magnitude | (frame[part][37] ? ~frame[part][36:0] : frame[part][36:0]);
-      nonzero = nonzero | (frame[part] != '0);
+      any_set = any_set | (frame[part] != '0);
     end
     leading = -7'sd1;
     for (int bit_index = 0; bit_index < 37; bit_index++) begin
@@ -33,17 +35,19 @@ module solver_norm (
         leading = 7'(bit_index);
       end
     end
-    amount = leading - (top_14 ? 7'sd14 : 7'sd16);
+    amount_next = leading - (top_14 ? 7'sd14 : 7'sd16);
   end
 
   // The frame must hold still for the shift cycle, so only the amount is kept
   always_ff @(posedge clk) begin
-    amount_q <= amount;
-    nonzero_q <= nonzero;
+    amount_q <= amount_next;
+    nonzero_q <= any_set;
     base_q <= base;
   end
 
   assign exponent = nonzero_q ? base_q + 13'(amount_q) : -13'sd512;
+  assign amount = amount_q;
+  assign nonzero = nonzero_q;
 
   // Shift
   always_comb begin

@@ -10,6 +10,7 @@ module solver_rsqrt (
   input  logic        [17:0] floor,
   output logic               done,
   output logic        [17:0] mantissa,
+  output logic        [17:0] mantissa_next,
   output logic        [3:0]  shift,
   output logic               clamped
 );
@@ -119,8 +120,10 @@ module solver_rsqrt (
     clamped_q5 <= clamped_q4;
   end
 
+  assign mantissa_next = {1'b0, seed_q5 - 17'(product_q >> 10)};
+
   always_ff @(posedge clk) begin
-    mantissa <= {1'b0, seed_q5 - 17'(product_q >> 10)};
+    mantissa <= mantissa_next;
     shift <= shift_q5;
     clamped <= clamped_q5;
   end
