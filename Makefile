@@ -17,8 +17,23 @@ ODB_PYTHON   := openroad -no_init -no_splash -python
 SYNTH_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOW_COMMON  := flow/common.tcl $(SDC_FILE)
 
+# Layout views for the GDS. The kit ships no layout for the fakeram and
+# fakeregfile macros, so their cells stay empty.
+KIT_DIR      := $(FLOW_HOME)/platforms/asap7
+VT_FLAVOURS  := L R SL
+MACROS       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+GDS_LEFS     := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(VT_FLAVOURS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
+GDS_FILES    := $(foreach vt,$(VT_FLAVOURS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                $(KIT_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
+GDS_EMPTY    := fake(ram|regfile)_.*
+
+VIEWS        := build/views
+export VIEWS_DIR := $(VIEWS)
+
 .PHONY: all synth floorplan pdn taps scan place repair ci-flow check-floorplan picture \
-        cts route finish views clean-flow ci ci-model ci-function lanes signoff scan-shift
+        cts groute droute finish gds views clean-flow ci ci-model ci-function lanes signoff scan-shift
 .DELETE_ON_ERROR:
 
 all: repair
@@ -42,6 +57,9 @@ SETTINGS := $(BUILD)/settings
 settings_end_synth     := Floorplan
 settings_end_floorplan := Placement and repair
 settings_end_place     := Clock tree
+settings_end_cts       := Routing
+settings_end_route     := Finishing
+settings_end_finish    :=
 
 $(SETTINGS)/%.tcl: flow/settings.tcl
 	@mkdir -p $(@D)
@@ -62,6 +80,16 @@ $(STAMPS)/scan.sum: $(BUILD)/4_taps.odb flow/scan.tcl $(SETTINGS)/floorplan.tcl 
 $(STAMPS)/place.sum: $(BUILD)/4_scan.odb flow/place.tcl flow/scan_chains.tcl $(SETTINGS)/place.tcl $(FLOW_COMMON)
 	$(stamp)
 $(STAMPS)/repair.sum: $(BUILD)/5_place.odb flow/repair.tcl $(SETTINGS)/place.tcl $(FLOW_COMMON)
+	$(stamp)
+$(STAMPS)/groute.sum: $(BUILD)/7_cts.odb flow/groute.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
+	$(stamp)
+$(STAMPS)/droute.sum: $(BUILD)/8_groute.odb flow/droute.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
+	$(stamp)
+$(STAMPS)/finish.sum: $(BUILD)/9_route.odb flow/finish.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON)
+	$(stamp)
+$(STAMPS)/gds.sum: $(BUILD)/10_final.def scripts/gds_merge.py $(GDS_LEFS) $(GDS_FILES)
+	$(stamp)
+$(STAMPS)/views.sum: $(BUILD)/10_final.odb flow/views.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON) constraints/shift.sdc
 	$(stamp)
 
 # ------------------------------------------------------------------------------
@@ -258,9 +286,50 @@ signoff:
 # Later stages
 # ------------------------------------------------------------------------------
 
-cts route finish views:
-	@echo "make $@: this stage has no script yet; the flow ends at 'make repair'" >&2
+cts:
+	@echo "make $@: this stage has no script yet" >&2
 	@exit 1
+
+groute: $(BUILD)/8_groute.odb
+droute: $(BUILD)/9_route.odb
+finish: $(BUILD)/10_final.odb
+gds: $(BUILD)/10_final.gds
+
+$(BUILD)/8_groute.odb: $(STAMPS)/groute.sum
+	$(call run,$(OPENROAD) flow/groute.tcl,8_groute)
+	@head -8 $(BUILD)/8_groute.txt
+
+$(BUILD)/9_route.odb: $(STAMPS)/droute.sum
+	$(call run,$(OPENROAD) flow/droute.tcl,9_route)
+	@cat $(BUILD)/9_route.txt
+
+$(BUILD)/10_final.odb $(BUILD)/10_final.def $(BUILD)/10_final.v &: $(STAMPS)/finish.sum
+	$(call run,$(OPENROAD) flow/finish.tcl,10_final)
+
+$(BUILD)/10_final.gds: $(STAMPS)/gds.sum
+	$(call run,$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/10_final.def --top pucch_demod \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_FILES) \
+	  --allow-empty '$(GDS_EMPTY)' --out $@,10_gds)
+
+# Hand-off views: the abstract, parasitics and SDC in one session, then the
+# Liberty of each corner in a session of its own
+views: $(VIEWS)/pucch_demod.lef $(VIEWS)/pucch_demod.spef $(VIEWS)/pucch_demod.v \
+       $(VIEWS)/pucch_demod_func.sdc $(VIEWS)/pucch_demod_shift.sdc \
+       $(VIEWS)/pucch_demod_slow.lib $(VIEWS)/pucch_demod_fast.lib
+
+$(VIEWS)/pucch_demod.lef $(VIEWS)/pucch_demod.spef $(VIEWS)/pucch_demod_func.sdc &: $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS)
+	$(call run,VIEW=abstract $(OPENROAD) flow/views.tcl,views_abstract)
+
+$(VIEWS)/pucch_demod_shift.sdc: $(VIEWS)/pucch_demod.spef
+	$(call run,VIEW=shift $(OPENROAD) flow/views.tcl,views_shift)
+
+$(VIEWS)/pucch_demod_%.lib: $(VIEWS)/pucch_demod.spef
+	$(call run,VIEW=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+$(VIEWS)/pucch_demod.v: $(BUILD)/10_final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.log $(STAMPS)

@@ -105,3 +105,29 @@ set clock_min_layer       M4
 set place_density         0.60
 set setup_margin_ps       0
 set hold_margin_ps        10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's global-route capacity held back for the detailed
+# router. After five iterations on one placement the platform's 0.25 on
+# every layer left 2.5 times the overflow of these values, nearly all of it
+# at the inside corner of the L.
+set route_adjustments     {M2 0.20 M3 0.20 M4 0.15 M5 0.15 M6 0.15 M7 0.10}
+set route_iterations      30
+# While overflow remains, the global router drops clock rules net by net and
+# reruns all its iterations each time (GRT-0273), so no net keeps a rule
+set clock_ndr             0
+set route_repair_tns      20
+set antenna_margin        20
+set antenna_iterations    5
+set droute_iterations     64
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# No decap after routing: its M1 obstructions can break spacing to wires
+set fill_cells            {FILLER FILLERxp5}
+set rcx_rules             $platform_dir/rcx_patterns.rules

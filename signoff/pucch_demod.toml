@@ -11,7 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/6_repair.odb"
+odb   = "build/flow/10_final.odb"
+gds   = "build/flow/10_final.gds"
 
 [[mode]]
 name = "func"
