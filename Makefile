@@ -33,7 +33,8 @@ VIEWS        := build/views
 export VIEWS_DIR := $(VIEWS)
 
 .PHONY: all synth floorplan pdn taps scan place repair ci-flow check-floorplan picture \
-        cts groute droute finish gds views clean-flow ci ci-model ci-function lanes signoff scan-shift
+        cts groute droute finish gds views clean-flow ci ci-model ci-function lanes signoff scan-shift \
+        clock-report cell-shares
 .DELETE_ON_ERROR:
 
 all: repair
@@ -91,6 +92,8 @@ $(STAMPS)/gds.sum: $(BUILD)/10_final.def scripts/gds_merge.py $(GDS_LEFS) $(GDS_
 	$(stamp)
 $(STAMPS)/views.sum: $(BUILD)/10_final.odb flow/views.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON) constraints/shift.sdc
 	$(stamp)
+$(STAMPS)/cts.sum: $(BUILD)/6_repair.odb flow/cts.tcl $(SETTINGS)/cts.tcl $(FLOW_COMMON)
+	$(stamp)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -109,6 +112,7 @@ taps: $(BUILD)/4_taps.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
 repair: $(BUILD)/6_repair.odb
+cts: $(BUILD)/7_cts.odb
 
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	$(call run,SYNTH_FILES="$(SYNTH_FILES)" yosys -c flow/synth.tcl,1_synth)
@@ -131,6 +135,10 @@ $(BUILD)/5_place.odb: $(STAMPS)/place.sum
 
 $(BUILD)/6_repair.odb: $(STAMPS)/repair.sum
 	$(call run,$(OPENROAD) flow/repair.tcl,6_repair)
+
+$(BUILD)/7_cts.odb: $(STAMPS)/cts.sum
+	$(call run,$(OPENROAD) flow/cts.tcl,7_cts)
+	@cat $(BUILD)/7_cts.txt
 
 # ------------------------------------------------------------------------------
 # Checks and views
@@ -161,6 +169,28 @@ scan-shift: $(BUILD)/scan_shift.txt
 $(BUILD)/scan_shift.txt: $(STAMPS)/scan_shift.sum
 	$(call run,bash scripts/scan_shift.sh $(BUILD)/5_place.odb $(BUILD)/scan_chains.txt,scan_shift)
 	@grep -E '^(chain|SCAN) ' $(BUILD)/scan_shift.log > $@
+
+# Clock and cell-share checks read the newest stage database unless given
+# another (STAGE_DB, and CLOCK_SPEF once there is one)
+STAGE_DB      ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.odb)))
+CLOCK_SPEF    ?=
+CLOCK_CORNERS ?= SS FF TT
+
+clock-report:
+	@test -n "$(STAGE_DB)" || { echo "clock-report: no stage database in $(BUILD)" >&2; exit 1; }
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  log=$(BUILD)/clock_report_$$corner.log; \
+	  CLOCK_DB=$(STAGE_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	    $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^(corner |clk_core latency|internal clock|PASS|FAIL|per-pin|clock_report:)' $$log \
+	    || tail -15 $$log; \
+	done; \
+	exit $$failed
+
+cell-shares:
+	@test -n "$(STAGE_DB)" || { echo "cell-shares: no stage database in $(BUILD)" >&2; exit 1; }
+	$(ODB_PYTHON) scripts/cell_shares.py $(STAGE_DB)
 
 picture: $(BUILD)/layout.png
 
@@ -286,8 +316,6 @@ signoff:
 # Later stages
 # ------------------------------------------------------------------------------
 
-cts:
-	@echo "make $@: this stage has no script yet" >&2
 	@exit 1
 
 groute: $(BUILD)/8_groute.odb

@@ -107,6 +107,27 @@ set setup_margin_ps       0
 set hold_margin_ps        10
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um, where M5 has 19
+set clock_wire_layer           M5
+set clock_root_driver          BUFx16f_ASAP7_75t_L
+set clock_root_buffer          BUFx12_ASAP7_75t_L
+set clock_buffers              {BUFx12_ASAP7_75t_L}
+set clock_cluster_size         20
+set clock_cluster_diameter_um  50
+set clock_balance_buffer       BUFx4_ASAP7_75t_L
+set clock_balance_step_ps      25
+set clock_balance_tolerance_ps 10
+set clock_balance_rounds       6
+set sram_leaf_reach_um         30
+set clock_skew_max_ps          80
+set clock_insertion_max_ps     350
+set hold_area_share_max        0.10
+set setup_repair_passes        20
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,437 @@
+# ==============================================================================
+# cts.tcl : clock trees, SRAM clock pins and post-tree repair
+# ==============================================================================
+
+source flow/common.tcl
+open_stage $build_dir/6_repair.odb
+
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked well
+# ahead of the registers that drive them, and the 50 ps hold at their inputs
+# would then take thousands of buffers. Their clock pins are disconnected here
+# and joined to the register tree's leaves once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set cell [get_cells [$inst getName]]
+  set inputs {}
+  set clocks {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      lappend clocks [sta::sta_to_db_pin $pin]
+    } else {
+      lappend inputs $pin
+    }
+  }
+  if {![llength $clocks]} {
+    utl::error FLW 30 "[$inst getName] has no clock pin"
+  }
+
+  # Registers that drive the macro's inputs
+  set drivers {}
+  foreach start [sta::find_fanin_pins $inputs 1 1 0 0 0 0] {
+    if {[catch {sta::sta_to_db_inst [$start instance]} driver]} continue
+    if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} {
+      dict set drivers $driver 1
+    }
+  }
+  foreach iterm $clocks {
+    lappend sram_pins [list $iterm [$iterm getNet] [dict keys $drivers]]
+    $iterm disconnect
+  }
+}
+puts "[llength $sram_pins] SRAM clock pins off the tree"
+
+# ------------------------------------------------------------------------------
+# Clock roots
+# ------------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# The cells from a clock port through its input buffers to the root mux
+proc root_cells {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set cells {}
+  while {1} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} break
+    }
+    set inst [$iterm getInst]
+    lappend cells $inst
+    if {![is_buffer $inst]} break
+    set net [output_net $inst]
+  }
+  return $cells
+}
+
+# The placer leaves each root mux (an AO21x1) wherever its other inputs pull
+# it, and its long output wire cost 150 ps of latency. The mux and the port's
+# buffers are moved beside the clock pin, and a strong buffer takes the load.
+# The tree builder skips a net whose driver is one of its own buffers, so this
+# one is of another size.
+set dbu [$block getDbUnitsPerMicron]
+foreach port {clk_core clk_cfg} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {round(($core_margin + $pin_channel / 2) * $dbu)}]
+  set cells [root_cells $port]
+  foreach inst $cells {
+    $inst setLocation $x $y
+  }
+  insert_buffer -net [[output_net [lindex $cells end]] getName] -buffer_cell $clock_root_driver \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name root_driver_$port -net_name root_net_$port
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Gated branches are balanced below, by measured latency, rather than by the
+# tree builder's level balancing, which put 125 ps of delay buffers at the root
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter_um -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Nets of one branch: its root net and every net below it through buffers,
+# down to the registers and the next clock gates
+proc branch_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst] && [output_net $inst] ne ""} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Nets of a branch that clock at least one register
+proc branch_leaves {root} {
+  set leaves {}
+  foreach net [branch_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the leaves
+# ------------------------------------------------------------------------------
+
+# Each SRAM joins the nearest leaf that clocks some of the registers driving
+# it, so that launch and capture share the tree down to the last buffer. The
+# banks of a store share most of those registers, so a leaf takes one SRAM at
+# most, or one leaf would carry them all. Where no such leaf lies within reach,
+# the nearest free leaf of the same branch is taken. A gated leaf is never
+# used, because its enable would stop the SRAM's clock.
+set leaves_of {}
+set taken {}
+set joined {}
+set reach [expr {$sram_leaf_reach_um * [$block getDbUnitsPerMicron]}]
+foreach entry $sram_pins {
+  lassign $entry iterm root drivers
+  set inst [$iterm getInst]
+  if {![dict exists $leaves_of $root]} {
+    set leaves {}
+    foreach net [branch_leaves $root] {
+      dict set leaves $net 1
+    }
+    dict set leaves_of $root $leaves
+  }
+  set leaves [dict get $leaves_of $root]
+
+  # The second clock pin of a register file follows the first
+  if {[dict exists $joined $inst]} {
+    set chosen [dict get $joined $inst]
+    $iterm connect $chosen
+    puts [format "%-48s on %s" [iterm_name $iterm] [$chosen getName]]
+    continue
+  }
+
+  set serving {}
+  foreach driver $drivers {
+    foreach driver_iterm [$driver getITerms] {
+      set net [$driver_iterm getNet]
+      if {$net ne "NULL" && [$driver_iterm isInputSignal] && [dict exists $leaves $net]} {
+        dict incr serving $net
+      }
+    }
+  }
+
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set chosen ""
+  foreach candidates [list [dict keys $serving] [dict keys $leaves]] {
+    set nearest inf
+    foreach net $candidates {
+      if {[dict exists $taken $net]} continue
+      set location [driver_location $net]
+      if {![llength $location]} continue
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$distance < $nearest} {
+        set chosen $net
+        set nearest $distance
+      }
+    }
+    if {$chosen ne "" && $nearest <= $reach} break
+  }
+  if {$chosen eq ""} {
+    utl::error FLW 31 "no free leaf of [$root getName] for [iterm_name $iterm]"
+  }
+  dict set taken $chosen 1
+  dict set joined $inst $chosen
+  $iterm connect $chosen
+  set count [expr {[dict exists $serving $chosen] ? [dict get $serving $chosen] : 0}]
+  puts [format "%-48s on %-36s %6.1f um away, %d of %d driving registers" \
+    [iterm_name $iterm] [$chosen getName] [expr {$nearest / double([$block getDbUnitsPerMicron])}] \
+    $count [llength $drivers]]
+}
+estimate_parasitics -placement
+
+repair_clock_nets
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Branch balancing
+# ------------------------------------------------------------------------------
+
+# Late latency in ps of the rising clock edge at a pin, at the slow corner.
+# Only clock paths count: the timer also carries data arrivals through the
+# clock gates' latches.
+proc clock_latency {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+    set time [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui $latest]
+}
+
+# A branch starts at a clock root (the mux after each clock port) or at a
+# clock gate's output, and its sinks are the register and SRAM clock pins on
+# its nets. Each branch knows the branch that clocks its gate.
+proc find_branches {} {
+  set roots {}
+  foreach port {clk_core clk_cfg} {
+    dict set roots [output_net [lindex [root_cells $port] end]] ""
+  }
+  set branches {}
+  while {[dict size $roots]} {
+    set root [lindex [dict keys $roots] 0]
+    set parent [dict get $roots $root]
+    dict unset roots $root
+    set sinks {}
+    foreach net [branch_nets $root] {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] || [output_net $inst] eq ""} continue
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          dict set roots [output_net $inst] $root
+        } elseif {[[$iterm getMTerm] getSigType] ne "POWER"} {
+          lappend sinks [get_pins [iterm_name $iterm]]
+        }
+      }
+    }
+    dict set branches $root [list $parent $sinks]
+  }
+  return $branches
+}
+
+proc branch_middles {branches} {
+  sta::worst_slack_cmd max
+  set middles {}
+  dict for {root entry} $branches {
+    set times {}
+    foreach pin [lindex $entry 1] {
+      set latency [clock_latency $pin]
+      if {$latency ne ""} {
+        lappend times $latency
+      }
+    }
+    if {[llength $times]} {
+      dict set middles $root \
+        [expr {([tcl::mathfunc::max {*}$times] + [tcl::mathfunc::min {*}$times]) / 2.0}]
+    }
+  }
+  return $middles
+}
+
+# Every branch without gates below it, clk_cfg's too, is brought to the
+# middle of the latest branch by buffers at its root. A buffer above a gate
+# would move every branch below it as well, so those branches are left to the
+# tree builder's own balancing.
+set branches [find_branches]
+set parents {}
+dict for {root entry} $branches {
+  dict set parents [lindex $entry 0] 1
+}
+# The target is fixed in the first round, or each overshoot would raise it
+set added 0
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  set middles [branch_middles $branches]
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}[dict values $middles]]
+  }
+  set moving {}
+  dict for {root middle} $middles {
+    set count [expr {int(($target - $middle) / $clock_balance_step_ps)}]
+    if {![dict exists $parents $root] && $target - $middle > $clock_balance_tolerance_ps} {
+      dict set moving $root [expr {max(1, $count)}]
+    }
+  }
+  puts [format "balance round %d: %d of %d branches more than %.0f ps before the latest middle (%.1f ps)" \
+    $round [dict size $moving] [dict size $middles] $clock_balance_tolerance_ps $target]
+  if {![dict size $moving]} break
+  dict for {root count} $moving {
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -net [$root getName] -buffer_cell $clock_balance_buffer \
+        -buffer_name clkbal_$added -net_name clkbal_net_$added
+      incr added
+    }
+  }
+}
+puts "$added balance buffers"
+
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the mean register latency, so the SDC is read
+# again now that there is one
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# A check_setup finding is kept for the report rather than stopping the stage
+# ahead of its repairs
+set setup_check [expr {[catch {check_constraints} message] ? "not clean" : "clean"}]
+if {$setup_check ne "clean"} {
+  puts $message
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design
+estimate_parasitics -placement
+
+# Setup misses by 700 ps in thousands of endpoints until the RTL is changed
+# (run 005), and a full setup repair here had not finished its first pass in
+# 15 minutes. Only the worst paths are worked on until then.
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $setup_repair_passes
+repair_timing -hold -hold_margin $hold_margin_ps
+
+detailed_placement
+check_placement -verbose
+check_supplies
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set cells 0
+set slvt 0
+set clock_cells 0
+set hold_cells 0
+set cell_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} { incr slvt }
+  if {[regexp {^(clkbuf|clkload|clkbal|delaybuf|root_driver)} [$inst getName]]} { incr clock_cells }
+  if {[regexp {^hold\d+$} [$inst getName]]} { incr hold_cells }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+proc slack {scene side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
+proc negative_total {scene side} {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+}
+
+set report [open $build_dir/7_cts.txt w]
+puts $report [format "%-24s %10.1f ps"  "setup_wns_slow"  [slack slow max]]
+puts $report [format "%-24s %10.1f ps"  "setup_tns_slow"  [negative_total slow max]]
+puts $report [format "%-24s %10.1f ps"  "hold_wns_slow"   [slack slow min]]
+puts $report [format "%-24s %10.1f ps"  "hold_tns_slow"   [negative_total slow min]]
+puts $report [format "%-24s %10.1f ps"  "hold_wns_fast"   [slack fast min]]
+puts $report [format "%-24s %10.1f ps"  "hold_tns_fast"   [negative_total fast min]]
+puts $report [format "%-24s %10d"       "cells"           $cells]
+puts $report [format "%-24s %10d"       "clock_buffers"   $clock_cells]
+puts $report [format "%-24s %10d"       "hold_buffers"    $hold_cells]
+puts $report [format "%-24s %10.1f um2" "cell_area"       $cell_area]
+puts $report [format "%-24s %10.1f %%"  "slvt_share"      [expr {100.0 * $slvt / $cells}]]
+puts $report [format "%-24s %10s"       "check_setup"     $setup_check]
+close $report
+
+report_clock_latency -digits 1
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes slow -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+
+save_stage 7_cts
