@@ -13,6 +13,27 @@ specification and the interface document, not from the RTL, and compares every L
 the cases, in order. Each RTL unit also has a unit testbench in ``tb/unit/`` that compares it with the model's
 functions for that stage. Sign-off runs the top-level bench on the RTL with coverage and mutants.
 
+``make unit`` builds the ten unit testbenches in Verilator and runs their 18 runs, with vectors written afresh by
+the model, and CI runs it. A run passes only with exit status 0, ``BENCH PASS`` as its last line and no error or
+warning line. The solver's testbench prints the measured latency, which ``make solver-latency`` holds to 72
+cycles. The negative run of the DMRS generator (``+early_load``), which trips an RTL assertion on purpose, is
+not in the list.
+
+The project's own checks on the netlist are listed below.
+
+=========================== ==========================================================================
+Target                      Check
+=========================== ==========================================================================
+``make reset-four-state``   Icarus with four-state cell models on the synthesized netlist: both resets
+                            at their minimum lengths, then the ten control outputs known in every
+                            sampled cycle (``re_tready``, ``desc_tready``, ``llr_tvalid``,
+                            ``llr_tlast``, ``rpt_tvalid`` and the AXI4-Lite handshakes)
+``make scan-shift``         Icarus on the placed scan netlist: a pattern through each of the eight
+                            chains, out after exactly the chain's length, with the inversion of
+                            every SDFH
+``make solver-latency``     The solver unit testbench's measured latency against 72 cycles
+=========================== ==========================================================================
+
 Bench runs
 ==========
 
@@ -83,7 +104,9 @@ not proofs.
 Weaknesses
 ==========
 
-- The unit testbenches are not yet run by ``make`` or CI; each is run by its own command.
-- Gate-level simulation, equivalence and the four-state reset simulation have not been run.
+- Gate-level simulation and equivalence have not been run.
+- The four-state reset simulation (``make reset-four-state``) runs on the synthesized netlist with zero-delay
+  cells, so a flop behind a clock gate can race its gate. That can move the cycle in which a value is captured,
+  not whether a reset value is known.
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
   written again before the block can be enabled.
