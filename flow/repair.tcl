@@ -15,6 +15,8 @@ estimate_parasitics -placement
 
 repair_design
 estimate_parasitics -placement
+report_worst_slack -max
+report_checks -path_delay max -scenes slow -format full -fields {slew cap fanout} -digits 1 -group_path_count 3
 
 # Setup is repaired over both corners at once. Hold waits for the clock tree,
 # because the SRAM inputs' 50 ps hold depends on where their clock pins join it.

@@ -137,12 +137,34 @@ proc stitch_scan_chains {chain_file} {
   puts $report [format "# %-5s %-9s %6s  %s" chain clock order instance]
   set index 0
   set stitched 0
+  set enable_buffers 0
+  set enable_master [[ord::get_db] findMaster $::scan_enable_buffer]
   foreach {root order} $chains {
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     set position 0
     foreach flop $order {
+      # Each run of neighbouring flops takes scan_en from a buffer at its
+      # centre, so that repair_design sees a few hundred loads on scan_en
+      # instead of every flop
+      if {$position % $::scan_enable_group == 0} {
+        set group [lrange $order $position [expr {$position + $::scan_enable_group - 1}]]
+        set x 0
+        set y 0
+        foreach member $group {
+          set box [$member getBBox]
+          incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set buffer [odb::dbInst_create $block $enable_master "scan_enable_buffer_${index}_$position"]
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $scan_en
+        set enable_net [odb::dbNet_create $block "scan_enable_${index}_$position"]
+        [$buffer findITerm Y] connect $enable_net
+        incr enable_buffers
+      }
       [$flop findITerm SI] connect $previous
-      [$flop findITerm SE] connect $scan_en
+      [$flop findITerm SE] connect $enable_net
       set output [$flop findITerm QN]
       if {[$output getNet] eq "NULL"} {
         $output connect [odb::dbNet_create $block "scan_chain_${index}_$position"]
@@ -165,5 +187,5 @@ proc stitch_scan_chains {chain_file} {
   if {$stitched != $scan_flops} {
     utl::error FLW 21 "$stitched of $scan_flops scan flops are on a chain"
   }
-  puts "stitched $stitched scan flops into $index chains"
+  puts "stitched $stitched scan flops into $index chains, scan_en through $enable_buffers buffers"
 }

@@ -87,6 +87,8 @@ set scan_twins      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_kept_pins  {D CLK QN}
 # Chains by clock root, numbered from scan_in[0] in this order
 set scan_chains     {clk_core 7 clk_cfg 1}
+set scan_enable_group  32
+set scan_enable_buffer BUFx4_ASAP7_75t_L
 
 # Synthesis must not map to scan flops, but the placement stages resize the
 # swapped ones, so OpenROAD reads the list with only the falling-edge SDFL barred
