@@ -319,8 +319,9 @@ product one cycle after its operand registers, and the sum, shift or saturation 
 next cycle. The shift amounts, the lifted minuend and the target of every substitution step are registered one
 cycle ahead in the same way. A normalization finds the leading one in one cycle and shifts in the next, and the
 final shift and saturation of the weights serves one antenna per cycle. Each of the three units decodes the
-schedule from its own one-hot cycle register, started by the accepted PRB, so no select net is shared between
-units. The table below gives the cycle in which each result is first held in a register.
+schedule from its own one-hot cycle register, started by the accepted PRB. Note that flat synthesis merges the
+registers that the two symbol units compute alike, so in the netlist some selects of one symbol unit drive both
+(fanouts up to about 850 before buffering). The table below gives the cycle in which each result is first held in a register.
 
 =================================================== ======================
 Result                                              Cycle

@@ -86,7 +86,8 @@ proc root_cells {port} {
 
 # The placer leaves each root mux (an AO21x1) wherever its other inputs pull
 # it, and its long output wire cost 150 ps of latency. The mux and the port's
-# buffers are moved beside the clock pin, and a strong buffer takes the load.
+# buffers are moved beside the clock pin, in faster cells, and a strong buffer
+# takes the load.
 # The tree builder skips a net whose driver is one of its own buffers, so this
 # one is of another size.
 set dbu [$block getDbUnitsPerMicron]
@@ -97,10 +98,47 @@ foreach port {clk_core clk_cfg} {
   set cells [root_cells $port]
   foreach inst $cells {
     $inst setLocation $x $y
+    if {[is_buffer $inst]} {
+      regsub {_[A-Z]+$} [[$inst getMaster] getName] _SL master
+    } else {
+      set master $clock_root_mux
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
   }
   insert_buffer -net [[output_net [lindex $cells end]] getName] -buffer_cell $clock_root_driver \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name root_driver_$port -net_name root_net_$port
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# The placer leaves each gate beside the clock root, which is its strongest
+# pull, while its registers may spread over the whole die. The gate then drove
+# 100 um of wire before its own tree began. Each gate is moved to the centroid
+# of its registers, where the tree below it starts, and is given a stronger
+# cell of the same function.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [output_net $inst]
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    set box [$sink getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {!$count} continue
+  $inst swapMaster $gate_master
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  puts [format "%-48s at (%6.1f, %6.1f) for %d registers" [$inst getName] \
+    [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}] $count]
 }
 detailed_placement
 
@@ -108,11 +146,13 @@ detailed_placement
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Gated branches are balanced below, by measured latency, rather than by the
-# tree builder's level balancing, which put 125 ps of delay buffers at the root
+# Gated branches are balanced below, by measured latency. The tree builder's
+# own balancing put a chain of twelve delay buffers (290 ps at SS) ahead of the
+# register tree, which then arrived 200 ps after the gated ones.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter_um -apply_ndr none
+  -sink_clustering_max_diameter $clock_cluster_diameter_um -apply_ndr none \
+  -delay_buffer_derate 0
 set_propagated_clock [all_clocks]
 
 # Nets of one branch: its root net and every net below it through buffers,
@@ -294,55 +334,182 @@ proc find_branches {} {
   return $branches
 }
 
-proc branch_middles {branches} {
-  sta::worst_slack_cmd max
-  set middles {}
-  dict for {root entry} $branches {
-    set times {}
-    foreach pin [lindex $entry 1] {
-      set latency [clock_latency $pin]
-      if {$latency ne ""} {
-        lappend times $latency
+# Nets below which no clock gate hangs, highest first. A gated branch's own
+# registers sit on such subtrees beside the paths to its gates (the tree
+# builder gives them a tree of their own), and only there can they be delayed
+# without moving the branches below the gates.
+proc gate_free_nets {net} {
+  set free 1
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [output_net $inst] ne ""} {
+      set below [gate_free_nets [output_net $inst]]
+      if {[llength $below] == 1 && [lindex $below 0] eq [output_net $inst]} {
+        lappend found [output_net $inst]
+      } else {
+        set free 0
+        lappend found {*}$below
       }
-    }
-    if {[llength $times]} {
-      dict set middles $root \
-        [expr {([tcl::mathfunc::max {*}$times] + [tcl::mathfunc::min {*}$times]) / 2.0}]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set free 0
     }
   }
-  return $middles
+  return [expr {$free ? [list $net] : $found}]
 }
 
-# Every branch without gates below it, clk_cfg's too, is brought to the
-# middle of the latest branch by buffers at its root. A buffer above a gate
-# would move every branch below it as well, so those branches are left to the
-# tree builder's own balancing.
+# Register and SRAM clock pins below a gate-free net
+proc net_sinks {root} {
+  set sinks {}
+  foreach net [branch_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || [output_net $inst] eq ""} continue
+      if {[[$iterm getMTerm] getSigType] ne "POWER"} {
+        lappend sinks [get_pins [iterm_name $iterm]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Earliest and latest latency over a list of pins, or nothing
+proc latency_range {pins latencies} {
+  set times {}
+  foreach pin $pins {
+    if {[dict exists $latencies $pin]} {
+      lappend times [dict get $latencies $pin]
+    }
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# A point whose sinks spread too far is replaced by the nets below it, down
+# to the leaves. Registers on the split net itself keep their latency.
+proc split_point {net sinks latencies} {
+  set range [latency_range $sinks $latencies]
+  if {![llength $range] || [lindex $range 1] - [lindex $range 0] <= $::clock_point_spread_ps} {
+    return [list $net $sinks]
+  }
+  set children {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_buffer $inst] && [output_net $inst] ne ""} {
+      lappend children [output_net $inst]
+    }
+  }
+  if {![llength $children]} {
+    return [list $net $sinks]
+  }
+  set points {}
+  foreach child $children {
+    lappend points {*}[split_point $child [net_sinks $child] $latencies]
+  }
+  return $points
+}
+
+proc point_middles {points} {
+  sta::worst_slack_cmd max
+  set latencies {}
+  dict for {net sinks} $points {
+    foreach pin $sinks {
+      set latency [clock_latency $pin]
+      if {$latency ne ""} {
+        dict set latencies $pin $latency
+      }
+    }
+  }
+  set middles {}
+  dict for {net sinks} $points {
+    set range [latency_range $sinks $latencies]
+    if {[llength $range]} {
+      dict set middles $net [expr {([lindex $range 0] + [lindex $range 1]) / 2.0}]
+    }
+  }
+  return [list $middles $latencies]
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Balance points: the root of every branch without gates below it, clk_cfg's
+# too, and the gate-free subtrees of the others. Each is brought to the middle
+# of the latest one by buffers at its net.
 set branches [find_branches]
 set parents {}
 dict for {root entry} $branches {
   dict set parents [lindex $entry 0] 1
 }
+set points {}
+dict for {root entry} $branches {
+  if {![dict exists $parents $root]} {
+    dict set points $root [lindex $entry 1]
+    continue
+  }
+  foreach net [gate_free_nets $root] {
+    dict set points $net [net_sinks $net]
+  }
+}
+set latencies [lindex [point_middles $points] 1]
+set whole [dict size $points]
+set split {}
+dict for {net sinks} $points {
+  set split [dict merge $split [split_point $net $sinks $latencies]]
+}
+set points $split
+puts "[dict size $points] balance points from $whole, none spreading over $clock_point_spread_ps ps unless a leaf"
+
 # The target is fixed in the first round, or each overshoot would raise it
 set added 0
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-  set middles [branch_middles $branches]
+  set middles [lindex [point_middles $points] 0]
   if {$round == 1} {
     set target [tcl::mathfunc::max {*}[dict values $middles]]
   }
   set moving {}
-  dict for {root middle} $middles {
+  dict for {net middle} $middles {
     set count [expr {int(($target - $middle) / $clock_balance_step_ps)}]
-    if {![dict exists $parents $root] && $target - $middle > $clock_balance_tolerance_ps} {
-      dict set moving $root [expr {max(1, $count)}]
+    if {$target - $middle > $clock_balance_tolerance_ps} {
+      dict set moving $net [expr {max(1, $count)}]
     }
   }
-  puts [format "balance round %d: %d of %d branches more than %.0f ps before the latest middle (%.1f ps)" \
+  puts [format "balance round %d: %d of %d points more than %.0f ps before the latest middle (%.1f ps)" \
     $round [dict size $moving] [dict size $middles] $clock_balance_tolerance_ps $target]
   if {![dict size $moving]} break
-  dict for {root count} $moving {
+
+  # Where a buffer drives the point, the delay goes just ahead of it, so that
+  # each added buffer drives one input and the leaf keeps its strong driver
+  dict for {net count} $moving {
+    set driver [[driver_iterm $net] getInst]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -net [$root getName] -buffer_cell $clock_balance_buffer \
-        -buffer_name clkbal_$added -net_name clkbal_net_$added
+      if {[is_buffer $driver]} {
+        set input [clock_input $driver]
+        insert_buffer -net [[$input getNet] getName] -load_pins [get_pins [iterm_name $input]] \
+          -buffer_cell $clock_balance_buffer -buffer_name clkbal_$added -net_name clkbal_net_$added
+      } else {
+        insert_buffer -net [$net getName] -buffer_cell $clock_balance_buffer \
+          -buffer_name clkbal_$added -net_name clkbal_net_$added
+      }
       incr added
     }
   }

@@ -114,15 +114,20 @@ set hold_margin_ps        10
 
 # The platform estimates clock wires at 51 ohm/um, where M5 has 19
 set clock_wire_layer           M5
-set clock_root_driver          BUFx16f_ASAP7_75t_L
-set clock_root_buffer          BUFx12_ASAP7_75t_L
-set clock_buffers              {BUFx12_ASAP7_75t_L}
-set clock_cluster_size         20
-set clock_cluster_diameter_um  50
+# Clock cells are SLVT, while the flops keep the first flavour
+set clock_root_mux             AO21x2_ASAP7_75t_SL
+set clock_root_driver          BUFx16f_ASAP7_75t_SL
+set clock_root_buffer          BUFx12_ASAP7_75t_SL
+set clock_buffers              {BUFx12_ASAP7_75t_SL}
+set clock_gate_cell            ICGx4_ASAP7_75t_SL
+set clock_cluster_size         40
+set clock_cluster_diameter_um  80
 set clock_balance_buffer       BUFx4_ASAP7_75t_L
 set clock_balance_step_ps      25
 set clock_balance_tolerance_ps 10
 set clock_balance_rounds       6
+# A balance point whose registers spread further is split into its subtrees
+set clock_point_spread_ps      30
 set sram_leaf_reach_um         30
 set clock_skew_max_ps          80
 set clock_insertion_max_ps     350
