@@ -4,3 +4,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 003-first-placement,2026-12-23,place,-22544,-126289856,,,,23765
 004-design-repair,2026-12-23,repair,-1268,-3560904,-16,,,26428
 005-registered-selects,2026-12-23,repair,-647,-1843509,-15,,,24868
+006-rebuild-and-slvt-trial,2026-12-24,repair,-647,-1843509,-15,,,24868
+007-scan-and-solver-sums,2026-12-24,repair,-497,-1327721,-10,,,26003
+008-clock-tree,2026-12-24,cts,-677,-1864491,4,,,25751
