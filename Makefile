@@ -33,7 +33,7 @@ VIEWS        := build/views
 export VIEWS_DIR := $(VIEWS)
 
 .PHONY: all synth floorplan pdn taps scan place repair ci-flow check-floorplan picture \
-        cts groute droute finish gds views clean-flow ci ci-model ci-function lanes signoff scan-shift \
+        cts groute droute finish gds views clean-flow ci ci-model ci-function lanes signoff scan-shift check-final \
         clock-report cell-shares
 .DELETE_ON_ERROR:
 
@@ -146,6 +146,10 @@ $(BUILD)/7_cts.odb: $(STAMPS)/cts.sum
 
 check-floorplan: $(BUILD)/5_place.odb
 	$(ODB_PYTHON) scripts/check_floorplan.py $(BUILD)/5_place.odb
+
+# The final database, with the start utilization taken from the netlist
+check-final: $(BUILD)/10_final.odb
+	$(ODB_PYTHON) scripts/check_floorplan.py $(BUILD)/10_final.odb $(BUILD)/synth.v
 
 # CI: the flow through placement, its floorplan check and the early sign-off
 ci-flow:
@@ -299,7 +303,7 @@ reset-four-state: $(BUILD)/synth.v
 # Sign-off
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS := clock-report cell-shares scan-shift reset-four-state solver-latency check-floorplan
+OWN_CHECKS := clock-report cell-shares scan-shift reset-four-state solver-latency check-final
 
 # The flow to GDS and its views, then the full sign-off run and every own check.
 # The checks all run even after a failure, and the target fails at the end.
@@ -308,15 +312,11 @@ signoff:
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check STAGE_DB=$(BUILD)/10_final.odb CLOCK_SPEF=$(VIEWS)/pucch_demod.spef \
+	    || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
 
-# ------------------------------------------------------------------------------
-# Later stages
-# ------------------------------------------------------------------------------
-
-	@exit 1
 
 groute: $(BUILD)/8_groute.odb
 droute: $(BUILD)/9_route.odb
