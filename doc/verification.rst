@@ -72,9 +72,11 @@ deliberately wrong constant.
 Mutants
 =======
 
-The mutant draw of the last sign-off run caught 27 of 30 mutants over all modules and 19 of 20 in control logic.
-The five survivors, and the reason that no test catches them, are listed below. The reasons are arguments from the RTL,
-not proofs.
+The mutant draw of the sign-off run on commit 1bc2353 caught 28 of 30 mutants over all modules and 18 of 20 in
+control logic, with one more proved equivalent in each. Its four survivors are the first four rows below; the fifth
+survived an earlier draw, on the solver RTL before its sums were rewritten, and is kept as an open weakness. The
+same run covered 2,250 of 2,253 lines (99.9 %) and 994 of 1,014 branches (98.0 %). The reasons below are
+arguments from the RTL, not proofs.
 
 .. list-table::
    :header-rows: 1

@@ -34,8 +34,8 @@ clock-tree databases use placement parasitics and typical-only SRAM views, so th
 | Start utilization | 53% | 53.0% of 60,810 um2 (side 290.52 um) | run 007, `make check-floorplan` |
 | Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | 8 chains of up to 2,672 flops, shift simulation passed | run 007 (chains); shift on the scan commit 2b9444f |
 | Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state` on the netlist of run 007 |
-| Line and branch coverage | >= 90% | passed | `signoff --only coverage`, see `runs/` |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | `signoff --only mutants`, cfe8446 |
+| Line and branch coverage | >= 90% | 99.9% of lines, 98.0% of branches | `signoff --only coverage`, 1bc2353 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `signoff --only mutants`, 1bc2353 |
 | Static IR drop, routing, DRC, LVS, antennas | 3% and clean | not run | no routed database yet |
 
 ## Open items
