@@ -101,3 +101,53 @@ proc check_supplies {{grid 1}} {
   }
   puts "supplies are connected"
 }
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+
+proc slack {scene side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
+
+proc negative_total {scene side} {
+  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+}
+
+# Timing at both corners and the cell figures, one line each, in
+# build/flow/NAME.txt; extra is a list of further name and value pairs
+proc write_stage_report {name {extra {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set clock_cells 0
+  set hold_cells 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    if {[regexp {^(clkbuf|clkload|clkbal|delaybuf|root_driver)} [$inst getName]]} { incr clock_cells }
+    if {[regexp {^hold\d+$} [$inst getName]]} { incr hold_cells }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+
+  set report [open $::build_dir/$name.txt w]
+  puts $report [format "%-24s %10.1f ps"  "setup_wns_slow" [slack slow max]]
+  puts $report [format "%-24s %10.1f ps"  "setup_tns_slow" [negative_total slow max]]
+  puts $report [format "%-24s %10.1f ps"  "hold_wns_slow"  [slack slow min]]
+  puts $report [format "%-24s %10.1f ps"  "hold_tns_slow"  [negative_total slow min]]
+  puts $report [format "%-24s %10.1f ps"  "hold_wns_fast"  [slack fast min]]
+  puts $report [format "%-24s %10.1f ps"  "hold_tns_fast"  [negative_total fast min]]
+  puts $report [format "%-24s %10d"       "cells"          $cells]
+  puts $report [format "%-24s %10d"       "clock_buffers"  $clock_cells]
+  puts $report [format "%-24s %10d"       "hold_buffers"   $hold_cells]
+  puts $report [format "%-24s %10.1f um2" "cell_area"      $cell_area]
+  puts $report [format "%-24s %10.1f %%"  "slvt_share"     [expr {100.0 * $slvt / $cells}]]
+  foreach {key value} $extra {
+    puts $report [format "%-24s %10s" $key $value]
+  }
+  close $report
+}

@@ -18,13 +18,6 @@ foreach {layer adjustment} $route_adjustments {
 # Reports
 # ------------------------------------------------------------------------------
 
-proc slack {scene side} {
-  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
-}
-proc negative_total {scene side} {
-  return [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
-}
-
 set figure_names {setup_wns_slow setup_tns_slow setup_wns_fast hold_wns_slow hold_wns_fast hold_tns_fast}
 proc timing_figures {stage} {
   set figures [list [slack slow max] [negative_total slow max] [slack fast max] \
