@@ -36,6 +36,16 @@ read_slang {*}$slang_args {*}$source_files
 setattr -unset init
 hierarchy -check -top $design_name
 
+# The solver's three units decode the same schedule, so their select registers
+# are equal and would be merged into one set whose nets cross the die to every
+# unit (a lane's 'tail' reached the other lane's frame through 1,100 ps of
+# buffers). Kept registers are not merged.
+yosys proc
+setattr -set keep 1 w:u_solver.* %ci1 t:\$dff %i
+# FSM extraction crashed on kept state registers, and the solver's few state
+# registers gain nothing from recoding
+setattr -set fsm_encoding {"none"} w:u_solver.*
+
 # ------------------------------------------------------------------------------
 # Generic synthesis, flat
 # ------------------------------------------------------------------------------

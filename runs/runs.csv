@@ -7,3 +7,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 006-rebuild-and-slvt-trial,2026-12-24,repair,-647,-1843509,-15,,,24868
 007-scan-and-solver-sums,2026-12-24,repair,-497,-1327721,-10,,,26003
 008-clock-tree,2026-12-24,cts,-677,-1864491,4,,,25751
+009-solver-registers-kept,2026-12-24,repair,-439,-1024067,-10,,,25936
