@@ -5,12 +5,12 @@ accelerator. It regenerates the DMRS pilots, estimates and smooths the channel, 
 covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and returns 8-bit QPSK LLRs and a
 report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz, in an L-shaped outline.
 
-![Placed and repaired L outline with scan flops, run 007](runs/007-scan-and-solver-sums.png)
+![Placed and repaired L outline with scan flops, run 009](runs/009-solver-registers-kept.png)
 
 **Status: not signed off.** The RTL is complete and passes its bench, unit benches, coverage and mutant bars.
 The flow runs through scan insertion, placement, repair and the clock tree; the routing, finishing, GDS and
 view stages are written but have not yet been run on the design, so `make signoff` has not run end to end. Setup
-at placement (-496.9 ps), the size (174,530 cells against about 50,000) and the clock insertion delay (539.3 ps
+at placement (-439.4 ps), the size (175,208 cells against about 50,000) and the clock insertion delay (539.3 ps
 against 350) miss their targets. The RTL is not frozen. The open items are listed below.
 
 ## Targets
@@ -23,8 +23,8 @@ clock-tree databases use placement parasitics and typical-only SRAM views, so th
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.73 at COMB_LANES = 1 | sign-off bench, 1bc2353 |
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.59 and 71.52 | `scripts/lane_rates.sh`, c023599 |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 1bc2353 |
-| Size | about 50,000 cells; sign-off allows 150,000 | 174,530 | run 007, 7401d8d |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -496.9 ps (placed, ideal clocks) | run 007, 7401d8d |
+| Size | about 50,000 cells; sign-off allows 150,000 | 175,208 | run 009, 4d63ba1 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -439.4 ps (placed, ideal clocks) | run 009, 4d63ba1 |
 | Hold at SS and FF, 8 ps | >= 0 | +12.7 ps at SS, +4.0 ps at FF after the clock tree | run 008 (placement without scan) |
 | Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 58.4 ps at SS, 64.8 ps at FF | run 008, `make clock-report` |
 | Skew between clk_core and clk_cfg endpoints | <= 80 ps | 53.4 ps at SS, 75.9 ps at FF | run 008 |
@@ -32,7 +32,7 @@ clock-tree databases use placement parasitics and typical-only SRAM views, so th
 | Hold-buffer share of cell area | <= 10% | 3.1% | run 008, first tree version, `make cell-shares` |
 | SLVT share of cells | <= 32% | 4.1% | run 008 |
 | Start utilization | 53% | 53.0% of 60,810 um2 (side 290.52 um) | run 007, `make check-floorplan` |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | 8 chains of up to 2,672 flops, shift simulation passed | run 007 (chains); shift on the scan commit 2b9444f |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | 8 chains of up to 2,672 flops; every chain shifts (SCAN PASS) | run 007, `make check-floorplan` and `make scan-shift` |
 | Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state` on the netlist of run 007 |
 | Line and branch coverage | >= 90% | 99.9% of lines, 98.0% of branches | `signoff --only coverage`, 1bc2353 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `signoff --only mutants`, 1bc2353 |
@@ -42,12 +42,12 @@ clock-tree databases use placement parasitics and typical-only SRAM views, so th
 
 Every item below is also in `signoff/pending` with its figure.
 
-- **Setup.** Placed setup at SS is -496.9 ps (run 007), against the aim of -51 ps before the clock tree. The
-  solver's sums now fit in one cycle; the worst paths are select nets of the solver with hundreds of loads. Flat
-  synthesis had merged the equal select registers of the two symbol units, so their nets crossed the die, and
-  slew repair strung a shift select through a chain of 20 buffers. The next run keeps the solver's registers
-  apart and buffers by gain.
-- **Size.** 174,530 cells against an estimate of about 50,000 and a sign-off bar of 150,000. The solver is about
+- **Setup.** Placed setup at SS is -439.4 ps (run 009), against the aim of -51 ps before the clock tree. The
+  solver's sums now fit in one cycle, and its units keep their own select registers. The worst paths are now in
+  the covariance accumulator and the smoother, which select a multiplier's operands and multiply in the same
+  cycle; the next RTL change registers those operands a cycle ahead, as the solver does. Wide select nets are
+  still buffered as chains by slew repair (run 007).
+- **Size.** 175,208 cells against an estimate of about 50,000 and a sign-off bar of 150,000. The solver is about
   88,700 cells (each unit of four 18 x 18 multipliers maps to about 8,000 cells, each symbol lane to about
   31,600, mostly frame selects and shifters) and the covariance accumulator about 32,000. COMB_LANES is at 1, its
   smallest setting; no setting comes near 50,000.
