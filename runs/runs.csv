@@ -8,3 +8,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 007-scan-and-solver-sums,2026-12-24,repair,-497,-1327721,-10,,,26003
 008-clock-tree,2026-12-24,cts,-677,-1864491,4,,,25751
 009-solver-registers-kept,2026-12-24,repair,-439,-1024067,-10,,,25936
+010-clock-tree-with-scan,2026-12-24,cts,-503,-1491926,7,,,27188

@@ -10,7 +10,7 @@ report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz
 **Status: not signed off.** The RTL is complete and passes its bench, unit benches, coverage and mutant bars.
 The flow runs through scan insertion, placement, repair and the clock tree; the routing, finishing, GDS and
 view stages are written but have not yet been run on the design, so `make signoff` has not run end to end. Setup
-at placement (-439.4 ps), the size (175,208 cells against about 50,000) and the clock insertion delay (539.3 ps
+at placement (-439.4 ps), the size (175,208 cells against about 50,000) and the clock insertion delay (568.8 ps
 against 350) miss their targets. The RTL is not frozen. The open items are listed below.
 
 ## Targets
@@ -25,12 +25,12 @@ clock-tree databases use placement parasitics and typical-only SRAM views, so th
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 1bc2353 |
 | Size | about 50,000 cells; sign-off allows 150,000 | 175,208 | run 009, 4d63ba1 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -439.4 ps (placed, ideal clocks) | run 009, 4d63ba1 |
-| Hold at SS and FF, 8 ps | >= 0 | +12.7 ps at SS, +4.0 ps at FF after the clock tree | run 008 (placement without scan) |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 58.4 ps at SS, 64.8 ps at FF | run 008, `make clock-report` |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 53.4 ps at SS, 75.9 ps at FF | run 008 |
-| Insertion delay | <= 350 ps | 539.3 ps at SS, 375.3 ps at FF | run 008 |
-| Hold-buffer share of cell area | <= 10% | 3.1% | run 008, first tree version, `make cell-shares` |
-| SLVT share of cells | <= 32% | 4.1% | run 008 |
+| Hold at SS and FF, 8 ps | >= 0 | +13.4 ps at SS, +7.4 ps at FF after the clock tree | run 010 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 80.8 ps at SS, 70.0 ps at FF | run 010, `make clock-report` |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 64.3 ps at SS, 77.3 ps at FF | run 010 |
+| Insertion delay | <= 350 ps | 568.8 ps at SS, 389.7 ps at FF | run 010 |
+| Hold-buffer share of cell area | <= 10% | 3.24% | run 010, `make cell-shares` |
+| SLVT share of cells | <= 32% | 4.72% | run 010 |
 | Start utilization | 53% | 53.0% of 60,810 um2 (side 290.52 um) | run 007, `make check-floorplan` |
 | Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | 8 chains of up to 2,672 flops; every chain shifts (SCAN PASS) | run 007, `make check-floorplan` and `make scan-shift` |
 | Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state` on the netlist of run 007 |
@@ -51,7 +51,7 @@ Every item below is also in `signoff/pending` with its figure.
   88,700 cells (each unit of four 18 x 18 multipliers maps to about 8,000 cells, each symbol lane to about
   31,600, mostly frame selects and shifters) and the covariance accumulator about 32,000. COMB_LANES is at 1, its
   smallest setting; no setting comes near 50,000.
-- **Insertion delay.** 539.3 ps at SS against 350 (run 008). The earliest register is clocked 481 ps after the
+- **Clock tree.** Insertion is 568.8 ps at SS against 350, and clk_core skew 80.8 ps against 80 (run 010). The earliest register is clocked 488 ps after the
   pin, because both trees are rooted at the L's inside corner, 84 ps from the south-edge clock pins, and take 7
   to 8 levels. The next step is a trunk from the pins into each arm.
 - **Later stages.** Global and detailed routing, fill, GDS, extraction, views and the full sign-off run have
