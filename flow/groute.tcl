@@ -98,8 +98,11 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Both corners at once, setup first, so that hold buffers see the final sizes
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $route_repair_tns
+# Both corners at once, setup first, so that hold buffers see the final sizes.
+# Setup misses by about 500 ps in thousands of endpoints until the RTL closes
+# it, and a full repair had not finished one pass in 15 minutes (run 011), so
+# only the worst paths are worked on, as after the clock tree.
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $hold_margin_ps
 global_route -start_incremental
 detailed_placement

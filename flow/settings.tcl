@@ -147,7 +147,6 @@ set route_iterations      30
 # While overflow remains, the global router drops clock rules net by net and
 # reruns all its iterations each time (GRT-0273), so no net keeps a rule
 set clock_ndr             0
-set route_repair_tns      20
 set antenna_margin        20
 set antenna_iterations    5
 set droute_iterations     64
