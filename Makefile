@@ -33,7 +33,7 @@ VIEWS        := build/views
 export VIEWS_DIR := $(VIEWS)
 
 .PHONY: all synth floorplan pdn taps scan place repair ci-flow check-floorplan picture \
-        cts groute droute finish gds views clean-flow ci ci-model ci-function lanes signoff scan-shift check-final \
+        cts groute droute eco finish gds views clean-flow ci ci-model ci-function lanes signoff scan-shift check-final \
         clock-report cell-shares
 .DELETE_ON_ERROR:
 
@@ -84,9 +84,11 @@ $(STAMPS)/repair.sum: $(BUILD)/5_place.odb flow/repair.tcl $(SETTINGS)/place.tcl
 	$(stamp)
 $(STAMPS)/groute.sum: $(BUILD)/7_cts.odb flow/groute.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/droute.sum: $(BUILD)/8_groute.odb flow/droute.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
+$(STAMPS)/droute.sum: $(BUILD)/8_groute.odb flow/droute.tcl flow/detail_route.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/finish.sum: $(BUILD)/9_route.odb flow/finish.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON)
+$(STAMPS)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl flow/detail_route.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
+	$(stamp)
+$(STAMPS)/finish.sum: $(BUILD)/9_eco.odb flow/finish.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON)
 	$(stamp)
 $(STAMPS)/gds.sum: $(BUILD)/10_final.def scripts/gds_merge.py $(GDS_LEFS) $(GDS_FILES)
 	$(stamp)
@@ -308,7 +310,7 @@ OWN_CHECKS := clock-report cell-shares scan-shift reset-four-state solver-latenc
 # The flow to GDS and its views, then the full sign-off run and every own check.
 # The checks all run even after a failure, and the target fails at the end.
 signoff:
-	$(MAKE) --no-print-directory scan cts groute droute finish gds views
+	$(MAKE) --no-print-directory scan cts groute droute eco finish gds views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
@@ -320,6 +322,7 @@ signoff:
 
 groute: $(BUILD)/8_groute.odb
 droute: $(BUILD)/9_route.odb
+eco: $(BUILD)/9_eco.odb
 finish: $(BUILD)/10_final.odb
 gds: $(BUILD)/10_final.gds
 
@@ -330,6 +333,10 @@ $(BUILD)/8_groute.odb: $(STAMPS)/groute.sum
 $(BUILD)/9_route.odb: $(STAMPS)/droute.sum
 	$(call run,$(OPENROAD) flow/droute.tcl,9_route)
 	@cat $(BUILD)/9_route.txt
+
+$(BUILD)/9_eco.odb: $(STAMPS)/eco.sum
+	$(call run,$(OPENROAD) flow/eco.tcl,9_eco)
+	@cat $(BUILD)/9_eco.txt
 
 $(BUILD)/10_final.odb $(BUILD)/10_final.def $(BUILD)/10_final.v &: $(STAMPS)/finish.sum
 	$(call run,$(OPENROAD) flow/finish.tcl,10_final)

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/detail_route.tcl
 open_stage $build_dir/8_groute.odb 0
 
 if {![grt::have_routes]} {
@@ -15,27 +16,13 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
 set drc_report $build_dir/9_route_drc.rpt
-
-# The router's last count of markers is taken from its log, so that a run
-# that printed none fails here rather than reading as clean
-proc route_in_detail {} {
-  utl::teeStringBegin
-  detailed_route -output_drc $::drc_report -droute_end_iter $::droute_iterations -verbose 1
-  set log [utl::teeStringEnd]
-  set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
-  if {![llength $counts]} {
-    utl::error FLW 32 "detailed route printed no count of violations"
-  }
-  return [lindex $counts end]
-}
-
-set drc_count [route_in_detail]
+set drc_count [route_in_detail $drc_report]
 
 # Each antenna repair reroutes the nets it touched
 set antenna_nets [check_antennas]
 for {set round 1} {$antenna_nets && $round <= $antenna_iterations} {incr round} {
   repair_antennas -ratio_margin $antenna_margin
-  set drc_count [route_in_detail]
+  set drc_count [route_in_detail $drc_report]
   set antenna_nets [check_antennas]
 }
 check_antennas -report_file $build_dir/9_route_antennas.txt

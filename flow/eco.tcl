@@ -1,0 +1,147 @@
+# ==============================================================================
+# eco.tcl : timing repair on the routed database
+# ==============================================================================
+
+source flow/common.tcl
+source flow/detail_route.tcl
+
+set clock_tree_built 1
+open_stage $build_dir/9_route.odb
+
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rcx_rules
+set spef $build_dir/9_eco_routed.spef
+write_spef $spef
+file delete $design_name.totCap
+if {![file exists $spef]} {
+  utl::error FLW 50 "no parasitics were extracted from 9_route.odb"
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+set figure_names {setup_wns_slow setup_tns_slow hold_wns_slow hold_wns_fast hold_tns_fast}
+proc timing_figures {} {
+  return [list [slack slow max] [negative_total slow max] [slack slow min] [slack fast min] \
+               [negative_total fast min]]
+}
+set routed_timing [timing_figures]
+
+# ------------------------------------------------------------------------------
+# Placement before repair
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pin_counts {}
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [$net getITermCount]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Pins are not swapped, because a swap changes a net's pins without moving or
+# resizing a cell, and its wires would then be kept on the wrong pins
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $setup_repair_passes -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin_ps -skip_pin_swap
+
+# Only new and resized cells may move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires go on every net that gained or lost a pin, or that reaches a cell that
+# is new, resized or moved
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]
+      && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [$net getITermCount]} {
+    dict set changed $name $net
+  }
+}
+set rewired 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+set cells_added [expr {[llength [$block getInsts]] - [dict size $placed]}]
+puts "eco: $cells_added cells added, [dict size $changed] nets changed, $rewired of them lose their wires"
+
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ------------------------------------------------------------------------------
+
+set drc_report $build_dir/9_eco_drc.rpt
+set drc_count [route_in_detail $drc_report]
+set antenna_nets [check_antennas -report_file $build_dir/9_eco_antennas.txt]
+check_supplies 0
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+
+# Timing after the repair is read on a second extraction
+set spef $build_dir/9_eco_repaired.spef
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $spef
+file delete $design_name.totCap
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set repaired_timing [timing_figures]
+
+set report [open $build_dir/9_eco.txt w]
+puts $report [format "%-24s %12s %12s" "" "routed" "repaired"]
+foreach name $figure_names before $routed_timing after $repaired_timing {
+  puts $report [format "%-24s %9.1f ps %9.1f ps" $name $before $after]
+}
+puts $report [format "%-24s %12d" "cells_added"    $cells_added]
+puts $report [format "%-24s %12d" "nets_rewired"   $rewired]
+puts $report [format "%-24s %12d" "drc_violations" $drc_count]
+puts $report [format "%-24s %12d" "antenna_nets"   $antenna_nets]
+close $report
+
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -digits 1
+
+save_stage 9_eco
