@@ -68,6 +68,28 @@ proc output_net {inst} {
   return ""
 }
 
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # The cells from a clock port through its input buffers to the root mux
 proc root_cells {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -108,6 +130,67 @@ foreach port {clk_core clk_cfg} {
   insert_buffer -net [[output_net [lindex $cells end]] getName] -buffer_cell $clock_root_driver \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name root_driver_$port -net_name root_net_$port
+  foreach iterm [[output_net [lindex $cells end]] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set root_drivers $port [$iterm getInst]
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Arms of the L
+# ------------------------------------------------------------------------------
+
+# The notch is the placement blockage over the core's north-east corner. Its
+# lower left corner is the inside corner of the L, which parts the core into
+# the west arm, the south arm and the corner between them.
+set core_box [$block getCoreArea]
+set notch ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] >= [$core_box xMax] && [$box yMax] >= [$core_box yMax]} {
+    set notch $box
+  }
+}
+if {$notch eq ""} {
+  utl::error FLW 32 "no blockage covers the north-east corner of the core"
+}
+set inside_x [$notch xMin]
+set inside_y [$notch yMin]
+puts [format "inside corner of the L at (%.1f, %.1f)" [expr {$inside_x / double($dbu)}] [expr {$inside_y / double($dbu)}]]
+
+set arm_boxes [dict create \
+  corner [list [$core_box xMin] [$core_box yMin] $inside_x          $inside_y] \
+  west   [list [$core_box xMin] $inside_y         $inside_x          [$core_box yMax]] \
+  south  [list $inside_x         [$core_box yMin] [$core_box xMax]   $inside_y]]
+
+proc arm_of {x y} {
+  if {$x >= $::inside_x} {
+    return south
+  }
+  return [expr {$y >= $::inside_y ? "west" : "corner"}]
+}
+
+# Each arm is cut into a grid of tiles no wider than clock_tile_um, and each
+# tile gets a tap. A tile is named by its arm, column and row.
+set tile_size [expr {$clock_tile_um * $dbu}]
+proc tile_of {x y} {
+  set arm [arm_of $x $y]
+  lassign [dict get $::arm_boxes $arm] x0 y0 x1 y1
+  set columns [expr {int(ceil(($x1 - $x0) / double($::tile_size)))}]
+  set rows    [expr {int(ceil(($y1 - $y0) / double($::tile_size)))}]
+  set column [expr {min($columns - 1, int(($x - $x0) * $columns / double($x1 - $x0)))}]
+  set row    [expr {min($rows - 1, int(($y - $y0) * $rows / double($y1 - $y0)))}]
+  return ${arm}_${column}_$row
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -115,30 +198,204 @@ foreach port {clk_core clk_cfg} {
 # ------------------------------------------------------------------------------
 
 # The placer leaves each gate beside the clock root, which is its strongest
-# pull, while its registers may spread over the whole die. The gate then drove
-# 100 um of wire before its own tree began. Each gate is moved to the centroid
-# of its registers, where the tree below it starts, and is given a stronger
-# cell of the same function.
+# pull, while its registers may spread over the whole die. A gate whose
+# registers lie in more than one tile is copied, with the same enable and test
+# pins, for each tile that holds at least clock_gate_split_min of them, and the
+# few elsewhere stay with the tile that holds the most. Every gate then sits at
+# the centroid of its own registers, where the tree below it starts, in a
+# stronger cell of the same function.
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[is_clock_gate $inst]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach inst $gates {
   set net [output_net $inst]
-  set x 0
-  set y 0
-  set count 0
+  if {$net eq ""} continue
+  set by_tile {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set sink [$iterm getInst]
-    set box [$sink getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr count
+    dict lappend by_tile [tile_of {*}[iterm_center $iterm]] $iterm
   }
-  if {!$count} continue
+  if {![dict size $by_tile]} continue
   $inst swapMaster $gate_master
-  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-  puts [format "%-48s at (%6.1f, %6.1f) for %d registers" [$inst getName] \
-    [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}] $count]
+
+  set main ""
+  dict for {tile iterms} $by_tile {
+    if {$main eq "" || [llength $iterms] > [llength [dict get $by_tile $main]]} {
+      set main $tile
+    }
+  }
+  set parts [dict create $main {}]
+  dict for {tile iterms} $by_tile {
+    set part [expr {[llength $iterms] >= $clock_gate_split_min ? $tile : $main}]
+    dict lappend parts $part {*}$iterms
+  }
+
+  dict for {tile iterms} $parts {
+    set gate $inst
+    if {$tile ne $main} {
+      set gate [odb::dbInst_create $block $gate_master "[$inst getName]_$tile"]
+      foreach iterm [$inst getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {[$iterm getNet] eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+          set copy_net [odb::dbNet_create $block "[$net getName]_$tile"]
+          $copy_net setSigType CLOCK
+          [$gate findITerm $mterm] connect $copy_net
+        } else {
+          [$gate findITerm $mterm] connect [$iterm getNet]
+        }
+      }
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr copies
+    }
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [iterm_center $iterm] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set count [llength $iterms]
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $gate setPlacementStatus PLACED
+    puts [format "%-56s %-10s at (%6.1f, %6.1f) for %d registers" [$gate getName] $tile \
+      [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}] $count]
+  }
+}
+puts "$copies clock gate copies"
+
+# ------------------------------------------------------------------------------
+# Clock trunk
+# ------------------------------------------------------------------------------
+
+# A point inside a macro or its halo moves to the nearest edge of that halo
+set macro_boxes {}
+set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc clear_of_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+proc microns {point} {
+  return [list [expr {[lindex $point 0] / double($::dbu)}] [expr {[lindex $point 1] / double($::dbu)}]]
+}
+
+proc bbox_center {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc load_pins {iterms} {
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [get_pins [iterm_name $iterm]]
+  }
+  return $pins
+}
+
+# A buffer at a location that takes over the given loads of a net
+proc buffer_loads {net iterms cell location name} {
+  insert_buffer -net [$net getName] -load_pins [load_pins $iterms] -buffer_cell $cell \
+    -location [microns [clear_of_macros {*}$location]] -buffer_name $name -net_name ${name}_net
+  return [net_driver [[lindex $iterms 0] getNet]]
+}
+
+# The registers of each tile move to a tap buffer at the centre of their
+# bounding box, where the tree builder will start the tile's tree. The taps and
+# clock gates of an arm hang on a hub at the centre of the arm's sinks, which is
+# fed from the root driver at the clock pin by repeaters spaced evenly on the
+# straight line between the two. Each tile so gets a short tree of its own
+# instead of one tree for the whole die, rooted at the inside corner, and a
+# gate starts its branch one stage after the hub, as a tap does.
+set tree_nets {}
+set hubs {}
+foreach port {clk_core clk_cfg} {
+  set driver [dict get $root_drivers $port]
+  set root_net [output_net $driver]
+  lassign [$driver getLocation] root_x root_y
+
+  set by_tile {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend by_tile [tile_of {*}[iterm_center $iterm]] $iterm
+    }
+  }
+  set arms {}
+  foreach tile [dict keys $by_tile] {
+    dict lappend arms [lindex [split $tile _] 0] $tile
+  }
+
+  dict for {arm tiles} $arms {
+    set hub_loads {}
+    set all {}
+    foreach tile $tiles {
+      set registers {}
+      foreach iterm [dict get $by_tile $tile] {
+        lappend all $iterm
+        if {[is_clock_gate [$iterm getInst]]} {
+          lappend hub_loads $iterm
+        } else {
+          lappend registers $iterm
+        }
+      }
+      if {![llength $registers]} continue
+      set tap [buffer_loads $root_net $registers $clock_tap_buffer [bbox_center $registers] clkbuf_tap_${port}_$tile]
+      lappend tree_nets [[output_net $tap] getName]
+      lappend hub_loads [clock_input $tap]
+      puts [format "%-8s %-10s tap at (%6.1f, %6.1f) for %5d registers" $port $tile {*}[microns [$tap getLocation]] \
+        [llength $registers]]
+    }
+    set head [buffer_loads $root_net $hub_loads $clock_trunk_buffer [bbox_center $all] clkbuf_hub_${port}_$arm]
+    lappend hubs $head
+
+    # Repeaters from the arm's head back to the root
+    lassign [$head getLocation] head_x head_y
+    set length [expr {abs($head_x - $root_x) + abs($head_y - $root_y)}]
+    set segments [expr {max(1, int(ceil($length / double($clock_trunk_step_um * $dbu))))}]
+    for {set index [expr {$segments - 1}]} {$index >= 1} {incr index -1} {
+      set share [expr {double($index) / $segments}]
+      set point [list [expr {round($root_x + $share * ($head_x - $root_x))}] \
+                      [expr {round($root_y + $share * ($head_y - $root_y))}]]
+      set head [buffer_loads $root_net [list [clock_input $head]] $clock_trunk_buffer $point \
+        clkbuf_trunk_${port}_${arm}_$index]
+    }
+    puts [format "%-8s %-10s %5.1f um from the root in %d segments" $port $arm [expr {$length / double($dbu)}] $segments]
+  }
+}
+
+# Gated branches get trees of their own
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst] && [output_net $inst] ne ""} {
+    lappend tree_nets [[output_net $inst] getName]
+  }
 }
 detailed_placement
 
@@ -149,7 +406,7 @@ detailed_placement
 # Gated branches are balanced below, by measured latency. The tree builder's
 # own balancing put a chain of twelve delay buffers (290 ps at SS) ahead of the
 # register tree, which then arrived 200 ps after the gated ones.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter_um -apply_ndr none \
   -delay_buffer_derate 0
@@ -173,22 +430,26 @@ proc branch_nets {root} {
   return [dict keys $found]
 }
 
-# Nets of a branch that clock at least one register
+# Nets of a branch that clock registers and drive no buffer or gate
 proc branch_leaves {root} {
   set leaves {}
   foreach net [branch_nets $root] {
+    set registers 0
+    set inner 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
-        lappend leaves $net
-        break
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst] || [is_clock_gate $inst]} {
+        incr inner
+      } else {
+        incr registers
       }
+    }
+    if {$registers && !$inner} {
+      lappend leaves $net
     }
   }
   return $leaves
-}
-
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc driver_location {net} {
@@ -208,8 +469,9 @@ proc driver_location {net} {
 # it, so that launch and capture share the tree down to the last buffer. The
 # banks of a store share most of those registers, so a leaf takes one SRAM at
 # most, or one leaf would carry them all. Where no such leaf lies within reach,
-# the nearest free leaf of the same branch is taken. A gated leaf is never
-# used, because its enable would stop the SRAM's clock.
+# the nearest free leaf of the same branch is taken. Only a net that drives no
+# buffer counts as a leaf, so that the SRAM is balanced with its registers. A
+# gated leaf is never used, because its enable would stop the SRAM's clock.
 set leaves_of {}
 set taken {}
 set joined {}
@@ -443,14 +705,64 @@ proc driver_iterm {net} {
   return ""
 }
 
-proc clock_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return $iterm
+# ------------------------------------------------------------------------------
+# Tap balancing
+# ------------------------------------------------------------------------------
+
+# Register and SRAM clock pins below a net, through buffers and clock gates
+proc tree_sinks {root} {
+  set sinks {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set below [output_net $inst]
+      if {$below eq ""} continue
+      if {[is_buffer $inst] || [is_clock_gate $inst]} {
+        lappend nets $below
+      } elseif {[[$iterm getMTerm] getSigType] ne "POWER"} {
+        lappend sinks [get_pins [iterm_name $iterm]]
+      }
     }
   }
-  return ""
+  return $sinks
 }
+
+# Each tap and clock gate on a hub is brought to within one step of the
+# latest one, over both clocks, by delay buffers ahead of it, so that the
+# tiles start level before the branches inside them are balanced
+sta::worst_slack_cmd max
+set unit_latest {}
+foreach hub $hubs {
+  foreach iterm [[output_net $hub] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set latest ""
+    foreach pin [tree_sinks [output_net [$iterm getInst]]] {
+      set latency [clock_latency $pin]
+      if {$latency ne "" && ($latest eq "" || $latency > $latest)} {
+        set latest $latency
+      }
+    }
+    if {$latest ne ""} {
+      dict set unit_latest $iterm $latest
+    }
+  }
+}
+set target [tcl::mathfunc::max {*}[dict values $unit_latest]]
+set added 0
+dict for {iterm latest} $unit_latest {
+  set count [expr {int(($target - $latest) / $clock_balance_step_ps)}]
+  puts [format "%-56s latest sink %6.1f ps, %d delay buffers" [iterm_name $iterm] $latest $count]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins [iterm_name $iterm]] \
+      -buffer_cell $clock_balance_buffer -buffer_name clkbal_tap_$added -net_name clkbal_tap_net_$added
+    incr added
+  }
+}
+puts "$added tap delay buffers"
+estimate_parasitics -placement
 
 # Balance points: the root of every branch without gates below it, clk_cfg's
 # too, and the gate-free subtrees of the others. Each is brought to the middle

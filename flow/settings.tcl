@@ -119,11 +119,18 @@ set clock_root_mux             AO21x2_ASAP7_75t_SL
 set clock_root_driver          BUFx16f_ASAP7_75t_SL
 set clock_root_buffer          BUFx12_ASAP7_75t_SL
 set clock_buffers              {BUFx12_ASAP7_75t_SL}
+# Trunk cells must differ from the tree's, or the tree builder skips their nets
+set clock_tap_buffer           BUFx16f_ASAP7_75t_SL
+set clock_trunk_buffer         BUFx16f_ASAP7_75t_SL
+set clock_trunk_step_um        80
+set clock_tile_um              75
 set clock_gate_cell            ICGx4_ASAP7_75t_SL
+# A gate gets a copy in each tile that holds at least this many of its registers
+set clock_gate_split_min       150
 set clock_cluster_size         40
-set clock_cluster_diameter_um  80
-set clock_balance_buffer       BUFx4_ASAP7_75t_L
-set clock_balance_step_ps      25
+set clock_cluster_diameter_um  50
+set clock_balance_buffer       BUFx4_ASAP7_75t_SL
+set clock_balance_step_ps      20
 set clock_balance_tolerance_ps 10
 set clock_balance_rounds       6
 # A balance point whose registers spread further is split into its subtrees
