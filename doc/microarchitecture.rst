@@ -89,6 +89,7 @@ Residuals
 ``smoother`` sends one transfer per PRB and symbol to ``cov_accum``. It carries ``res_seq``, ``res_slot``,
 ``res_prb``, ``res_sym``, ``res_last_prb``, ``res_two_sym``, ``res_irc``, ``res_r[3:0][3:0][33:0]`` (pilot k,
 antenna a, 17-bit ``{Q, I}``), ``res_hbar[3:0][31:0]``, ``res_nf[30:0]`` and ``res_bin[2:0]``.
+``res_ready`` is driven straight from a register of ``cov_accum``.
 
 Covariance store
 ================
@@ -107,6 +108,41 @@ PRB ready
 ``cov_accum`` hands each PRB to the solver, in order, after its final covariance row and its last channel row
 are written. The transfer carries ``pr_seq[1:0]``, ``pr_slot``, ``pr_prb[3:0]``, ``pr_two_sym`` and ``pr_last``
 (last PRB of the user). ``cov_accum`` buffers up to 32 of them.
+
+Multiplier pipelines
+====================
+
+Every multiplier of ``smoother`` and ``cov_accum`` takes its operands from registers. An operand is selected into
+its register in the issue cycle, multiplied in the next cycle and added to its sum in the cycle after. The
+selects of the issue cycle are decoded one cycle earlier from the next state of the unit's counters. Each lane
+registers its own one-hot copy of the selects, marked ``keep`` so that synthesis does not merge the equal copies,
+so one select bit drives the 15 to 17 bits of one operand. The controls of each sum are registered per lane in
+the same way.
+
+``smoother`` issues one tap per cycle and writes a half pilot's residuals back three cycles after its last tap.
+By then the estimate of pilot 2 may have left the ``est_*`` port, so the write-back of pilot 2 reads the copy
+saved when the estimate was taken. The three stages stop together while the output register waits for
+``res_ready``, which can only happen in the last cycle of pilot 0.
+
+``cov_accum`` issues c0 to c15 of a head in consecutive cycles, and lane L sums terms L and L + 8. The head's
+last sum is complete at the end of tail step 1. The steps of the two kinds of tail are listed in the table below.
+
+====== ================================ ===============================================================
+Step   Symbol 0 tail of two symbols     Final tail
+====== ================================ ===============================================================
+0                                       Waits for the channel row of symbol 0, loads scale and loading
+1      Last sum complete                Issues S_hi x scale of term L
+2      Writes S_0                       Issues S_lo x scale of term L
+3                                       Issues S_hi x scale of term L + 8
+4                                       Issues S_lo x scale of term L + 8; a head without a read may start
+5                                       The read of S_0 for a symbol 1 head may be granted
+7                                       Writes the final row and queues the PRB
+====== ================================ ===============================================================
+
+A head's first product is added in the third cycle after the head starts, so after a final tail it lands no
+earlier than the row write at step 7, which reads the sums before they change. The read of S_0 lands two cycles
+after its grant and is loaded into the sums at once, in the cycle before the head's first product is added. A
+read is granted only after the symbol 0 tail has written S_0, and after a final tail no earlier than step 5.
 
 Weights
 =======

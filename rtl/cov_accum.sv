@@ -51,9 +51,9 @@ module cov_accum (
   localparam logic [2:0] OpLoad   = 3'd3;
   localparam logic [2:0] OpAdd    = 3'd4;
 
-  localparam logic [1:0] BaseTotal = 2'd0;
-  localparam logic [1:0] BaseZero  = 2'd1;
-  localparam logic [1:0] BaseRead  = 2'd2;
+  // Final tail steps
+  localparam logic [2:0] StepLastIssue = 3'd4;
+  localparam logic [2:0] StepWrite     = 3'd7;
 
   // ---------------------------------------------------------------------------
   // Input register
@@ -62,6 +62,7 @@ module cov_accum (
   // always read pilot slot 0. negated_q holds -rQ of that pilot.
 
   logic                  in_valid;
+  logic                  in_valid_next;
   logic [3:0][3:0][33:0] in_r;
   logic [67:0]           negated_q;
   logic [135:0]          pilot_next;
@@ -80,25 +81,32 @@ module cov_accum (
   logic [3:0]            head_count;
   logic                  head_done;
   logic                  pilot_shift;
+  logic                  take;
 
   assign in_read     = in_two_sym && in_sym;
   assign in_final    = !in_two_sym || in_sym;
   assign head_done   = head_busy && head_count == 4'd15;
   assign pilot_shift = head_busy && head_count[1:0] == 2'd3 && head_count != 4'd15;
   assign pilot_next  = in_valid ? in_r[1] : res_r[0];
+  assign take        = res_valid && res_ready;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    in_valid_next = in_valid;
     if (reset) begin
-      in_valid <= 1'b0;
-    end else if (res_valid && res_ready) begin
-      in_valid <= 1'b1;
+      in_valid_next = 1'b0;
+    end else if (take) begin
+      in_valid_next = 1'b1;
     end else if (head_done) begin
-      in_valid <= 1'b0;
+      in_valid_next = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (res_valid && res_ready) begin
+    in_valid <= in_valid_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
       in_r        <= res_r;
       in_nf       <= res_nf;
       in_bin      <= res_bin;
@@ -112,7 +120,7 @@ module cov_accum (
     end else if (pilot_shift) begin
       in_r[2:0] <= in_r[3:1];
     end
-    if ((res_valid && res_ready) || pilot_shift) begin
+    if (take || pilot_shift) begin
       for (int antenna = 0; antenna < 4; antenna++) begin
         negated_q[17 * antenna +: 17] <= -pilot_next[34 * antenna + 17 +: 17];
       end
@@ -124,12 +132,17 @@ module cov_accum (
   // ---------------------------------------------------------------------------
   // The head runs the outer products of one PRB and symbol (c0 to c15, one
   // pilot per four cycles) and passes it to the tail, which writes S_0 or
-  // normalizes, writes the final row and queues the PRB. A head starts only
-  // when the tail no longer needs the multipliers or the sums.
+  // normalizes, writes the final row and queues the PRB. A product is
+  // accumulated two cycles after its operands are selected, so the last sum of
+  // a head is complete at the end of tail step 1. A head starts only when the
+  // tail no longer needs the multipliers or the sums.
 
   logic        tail_valid;
+  logic        tail_valid_next;
   logic [2:0]  tail_step;
+  logic [2:0]  tail_step_next;
   logic        tail_final;
+  logic        tail_final_next;
   logic [1:0]  tail_seq;
   logic        tail_slot;
   logic [3:0]  tail_prb;
@@ -140,8 +153,11 @@ module cov_accum (
   logic [2:0]  tail_bin;
   logic        tail_ready;
   logic        tail_write;
+  logic        tail_write_next;
   logic        tail_clears_read;
   logic        tail_clears_start;
+  logic        head_busy_next;
+  logic [3:0]  head_count_next;
   logic [5:0]  queue_count;
   logic        credit;
   logic        head_waiting;
@@ -156,10 +172,11 @@ module cov_accum (
   logic [30:0] chan_nf;
   logic [2:0]  chan_bin;
 
-  // A read of S_0 must come after its write, so it also waits for a symbol 0
-  // tail to finish
-  assign tail_clears_read  = !tail_valid || (tail_final && tail_step >= 3'd4);
-  assign tail_clears_start = tail_clears_read || (tail_valid && !tail_final);
+  // The first sum of a head is written at the end of the tail's row write,
+  // and a read's S_0 lands two cycles after its grant. A read of S_0 must
+  // also come after its write, so it waits for a symbol 0 tail to finish.
+  assign tail_clears_read  = !tail_valid || (tail_final && tail_step >= StepLastIssue + 3'd1);
+  assign tail_clears_start = !tail_valid || !tail_final || tail_step >= StepLastIssue;
 
   assign credit       = !in_final || (queue_count + 6'(tail_valid && tail_final) < 6'd32);
   assign head_waiting = in_valid && !head_busy;
@@ -170,18 +187,25 @@ module cov_accum (
   assign ar_row   = chan_request ? {1'b1, read_key} : {1'b0, in_slot, in_prb};
   assign grant    = ar_valid && ar_ready;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    head_busy_next  = head_busy;
+    head_count_next = head_count;
     if (reset) begin
-      head_busy  <= 1'b0;
-      head_count <= 4'd0;
+      head_busy_next  = 1'b0;
+      head_count_next = 4'd0;
     end else if (head_start || (cov_request && grant)) begin
-      head_busy  <= 1'b1;
-      head_count <= 4'd0;
+      head_busy_next  = 1'b1;
+      head_count_next = 4'd0;
     end else if (head_done) begin
-      head_busy  <= 1'b0;
+      head_busy_next  = 1'b0;
     end else if (head_busy) begin
-      head_count <= head_count + 4'd1;
+      head_count_next = head_count + 4'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_busy  <= head_busy_next;
+    head_count <= head_count_next;
   end
 
   // Channel row read of symbol 0 follows the covariance read
@@ -220,7 +244,7 @@ module cov_accum (
 
   // Tail
   assign tail_ready = !tail_two_sym || chan_have;
-  assign tail_write = tail_valid && (tail_final ? tail_step == 3'd6 : tail_step == 3'd1);
+  assign tail_write = tail_valid && tail_step == (tail_final ? StepWrite : 3'd2);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -232,18 +256,28 @@ module cov_accum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    tail_valid_next = tail_valid;
+    tail_step_next  = tail_step;
+    tail_final_next = head_done ? in_final : tail_final;
     if (reset) begin
-      tail_valid <= 1'b0;
-      tail_step  <= 3'd0;
+      tail_valid_next = 1'b0;
+      tail_step_next  = 3'd0;
     end else if (head_done) begin
-      tail_valid <= 1'b1;
-      tail_step  <= 3'd0;
+      tail_valid_next = 1'b1;
+      tail_step_next  = 3'd0;
     end else if (tail_write) begin
-      tail_valid <= 1'b0;
+      tail_valid_next = 1'b0;
     end else if (tail_valid && !(tail_final && tail_step == 3'd0 && !tail_ready)) begin
-      tail_step  <= tail_step + 3'd1;
+      tail_step_next  = tail_step + 3'd1;
     end
+  end
+
+  assign tail_write_next = tail_valid_next && tail_step_next == (tail_final_next ? StepWrite : 3'd2);
+
+  always_ff @(posedge clk) begin
+    tail_valid <= tail_valid_next;
+    tail_step  <= tail_step_next;
   end
 
   always_ff @(posedge clk) begin
@@ -286,49 +320,72 @@ module cov_accum (
   // scale and S_lo x scale, in two cycles per term.
   // Diagonal loading is added before the final saturation. A diagonal term is
   // never negative, so this equals saturating first.
+  //
+  // Operands are selected into registers in the issue cycle, multiplied in the
+  // next and accumulated in the one after. The selects of the issue cycle are
+  // decoded a cycle ahead from the next state and registered once per lane.
 
-  logic [1:0]   mode;
-  logic         mode_second_term;
+  logic [1:0]   mode_next;
+  logic         second_next;
   logic [2:0]   op_next;
-  logic [1:0]   base_next;
-  logic [2:0]   op;
-  logic [1:0]   base;
-  logic         op_second_term;
+  logic [2:0]   op_issue;
+  logic [2:0]   op_multiply;
+  logic [2:0]   op_accumulate;
+  logic         second_issue;
+  logic         second_multiply;
+  logic         second_accumulate;
+  logic         clear_issue;
+  logic         clear_multiply;
+  logic         tail_issue_next;
+  logic         base_arrives;
   logic [135:0] pilot;
   logic [511:0] cov_word;
 
+  // Issue of the next cycle
   always_comb begin
-    mode             = ModeFirst;
-    mode_second_term = 1'b0;
-    op_next          = OpNone;
-    base_next        = BaseTotal;
-    if (head_busy) begin
-      mode             = head_count[0] ? ModeSecond : ModeFirst;
-      mode_second_term = head_count[1];
-      op_next          = head_count[0] ? OpSecond : OpFirst;
-      if (head_count == 4'd0) begin
-        base_next = in_read ? BaseRead : BaseZero;
-      end
-    end else if (tail_valid && tail_final && tail_step >= 3'd1 && tail_step <= 3'd4) begin
-      mode             = tail_step[0] ? ModeHigh : ModeLow;
-      mode_second_term = tail_step >= 3'd3;
-      op_next          = tail_step[0] ? OpLoad : OpAdd;
+    mode_next       = ModeFirst;
+    second_next     = 1'b0;
+    op_next         = OpNone;
+    tail_issue_next = tail_valid_next && tail_final_next && tail_step_next >= 3'd1
+                      && tail_step_next <= StepLastIssue;
+    if (head_busy_next) begin
+      mode_next   = head_count_next[0] ? ModeSecond : ModeFirst;
+      second_next = head_count_next[1];
+      op_next     = head_count_next[0] ? OpSecond : OpFirst;
+    end else if (tail_issue_next) begin
+      mode_next   = tail_step_next[0] ? ModeHigh : ModeLow;
+      second_next = tail_step_next >= 3'd3;
+      op_next     = tail_step_next[0] ? OpLoad : OpAdd;
+    end
+  end
+
+  // A head started without a read sums from zero
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      op_issue        <= OpNone;
+      op_multiply     <= OpNone;
+      op_accumulate   <= OpNone;
+      second_issue    <= 1'b0;
+      second_multiply <= 1'b0;
+      clear_issue     <= 1'b0;
+      clear_multiply  <= 1'b0;
+    end else begin
+      op_issue        <= op_next;
+      op_multiply     <= op_issue;
+      op_accumulate   <= op_multiply;
+      second_issue    <= second_next;
+      second_multiply <= second_issue;
+      clear_issue     <= head_start;
+      clear_multiply  <= clear_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      op             <= OpNone;
-      base           <= BaseTotal;
-      op_second_term <= 1'b0;
-    end else begin
-      op             <= op_next;
-      base           <= base_next;
-      op_second_term <= mode_second_term;
-    end
+    second_accumulate <= second_multiply;
   end
 
-  assign pilot = in_r[0];
+  assign pilot        = in_r[0];
+  assign base_arrives = read_pipe[0] && !read_chan_pipe[0];
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     // Terms: 0 to 3 are R_aa, then Re and Im of R01, R02, R03, R12, R13, R23
@@ -340,127 +397,212 @@ module cov_accum (
     localparam bit SecondIm = lane % 2 == 1;
     localparam bit Diagonal = lane < 4;
 
-    logic [1:0][34:0] total;
-    logic [34:0] chosen;
-    logic [31:0] term;
-    logic        im;
-    logic [16:0] real_a;
-    logic [16:0] imag_a;
-    logic [16:0] real_b;
-    logic [16:0] imag_b;
-    logic [16:0] negated_b;
-    logic [16:0] left;
-    logic [16:0] right;
-    logic [33:0] product;
-    logic [3:0]  remainder;
-    logic [34:0] widened;
-    logic [34:0] augend;
-    logic [34:0] addend;
-    logic        carry;
-    logic [34:0] sum;
+    // Left operand sources: rI_a, rQ_a of each term, then S_hi, S_lo of each
+    localparam int LeftRealFirst  = 0;
+    localparam int LeftImagFirst  = 1;
+    localparam int LeftRealSecond = 2;
+    localparam int LeftImagSecond = 3;
+    localparam int LeftHighFirst  = 4;
+    localparam int LeftLowFirst   = 5;
+    localparam int LeftHighSecond = 6;
+    localparam int LeftLowSecond  = 7;
 
-    // Operands of the term in turn
+    // Right operand sources: rI_b, rQ_b (or -rQ_b) of each term, then scale
+    localparam int RightRealFirst  = 0;
+    localparam int RightImagFirst  = 1;
+    localparam int RightRealSecond = 2;
+    localparam int RightImagSecond = 3;
+    localparam int RightScale      = 4;
+
+    logic [1:0][34:0] total;
+    logic [1:0][31:0] term;
+    logic [7:0][16:0] left_source;
+    logic [4:0][16:0] right_source;
+    logic [7:0]       left_select_next;
+    logic [4:0]       right_select_next;
+    logic [7:0]       left_select;
+    logic [4:0]       right_select;
+    logic [16:0]      left_next;
+    logic [16:0]      right_next;
+    logic [16:0]      left;
+    logic [16:0]      right;
+    logic [33:0]      product;
+    logic [3:0]       remainder;
+    logic             write_first;
+    logic             write_second;
+    logic             chosen_second;
+    logic             augend_total;
+    logic             augend_double;
+    logic             augend_quadruple;
+    logic             addend_product;
+    logic             addend_loading;
+    logic             addend_two_sym;
+    logic             addend_one_sym;
+    logic             carry_enable;
+    logic             saturate;
+    logic             remainder_load;
+    logic             second_clear;
+    logic             base_load;
+    logic [34:0]      chosen;
+    logic [34:0]      widened;
+    logic [34:0]      augend;
+    logic [34:0]      addend;
+    logic             carry;
+    logic [34:0]      sum;
+    logic [34:0]      result;
+
+    // Saturated sums S, the multiplicands of the normalization
+    assign term[0] = saturate_32(total[0]);
+    assign term[1] = saturate_32(total[1]);
+
+    assign left_source[LeftRealFirst]  = pilot[34 * FirstA +: 17];
+    assign left_source[LeftImagFirst]  = pilot[34 * FirstA + 17 +: 17];
+    assign left_source[LeftRealSecond] = pilot[34 * SecondA +: 17];
+    assign left_source[LeftImagSecond] = pilot[34 * SecondA + 17 +: 17];
+    assign left_source[LeftHighFirst]  = {term[0][31], term[0][31:16]};
+    assign left_source[LeftLowFirst]   = {1'b0, term[0][15:0]};
+    assign left_source[LeftHighSecond] = {term[1][31], term[1][31:16]};
+    assign left_source[LeftLowSecond]  = {1'b0, term[1][15:0]};
+
+    assign right_source[RightRealFirst]  = pilot[34 * FirstB +: 17];
+    assign right_source[RightImagFirst]  = FirstIm ? negated_q[17 * FirstB +: 17] : pilot[34 * FirstB + 17 +: 17];
+    assign right_source[RightRealSecond] = pilot[34 * SecondB +: 17];
+    assign right_source[RightImagSecond] = SecondIm ? negated_q[17 * SecondB +: 17] : pilot[34 * SecondB + 17 +: 17];
+    assign right_source[RightScale]      = {1'b0, scale};
+
     always_comb begin
-      if (mode_second_term) begin
-        im        = SecondIm;
-        real_a    = pilot[34 * SecondA +: 17];
-        imag_a    = pilot[34 * SecondA + 17 +: 17];
-        real_b    = pilot[34 * SecondB +: 17];
-        imag_b    = pilot[34 * SecondB + 17 +: 17];
-        negated_b = negated_q[17 * SecondB +: 17];
-      end else begin
-        im        = FirstIm;
-        real_a    = pilot[34 * FirstA +: 17];
-        imag_a    = pilot[34 * FirstA + 17 +: 17];
-        real_b    = pilot[34 * FirstB +: 17];
-        imag_b    = pilot[34 * FirstB + 17 +: 17];
-        negated_b = negated_q[17 * FirstB +: 17];
+      left_select_next  = '0;
+      right_select_next = '0;
+      if (op_next != OpNone) begin
+        case (mode_next)
+          ModeFirst: begin
+            left_select_next[second_next ? (SecondIm ? LeftImagSecond : LeftRealSecond)
+                                         : (FirstIm ? LeftImagFirst : LeftRealFirst)] = 1'b1;
+            right_select_next[second_next ? RightRealSecond : RightRealFirst]        = 1'b1;
+          end
+          ModeSecond: begin
+            left_select_next[second_next ? (SecondIm ? LeftRealSecond : LeftImagSecond)
+                                         : (FirstIm ? LeftRealFirst : LeftImagFirst)] = 1'b1;
+            right_select_next[second_next ? RightImagSecond : RightImagFirst]        = 1'b1;
+          end
+          ModeHigh: begin
+            left_select_next[second_next ? LeftHighSecond : LeftHighFirst] = 1'b1;
+            right_select_next[RightScale]                                  = 1'b1;
+          end
+          default: begin
+            left_select_next[second_next ? LeftLowSecond : LeftLowFirst] = 1'b1;
+            right_select_next[RightScale]                                = 1'b1;
+          end
+        endcase
       end
     end
 
-    // Saturated sum S, the multiplicand of the normalization
-    assign term = saturate_32(total[mode_second_term]);
+    // The selects are equal across lanes and would be merged in synthesis
+    // into nets of 8 x 17 loads, so every lane keeps its own registers.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        left_select  <= '0;
+        right_select <= '0;
+      end else begin
+        left_select  <= left_select_next;
+        right_select <= right_select_next;
+      end
+    end
 
+    // Operand registers and product
     always_comb begin
-      case (mode)
-        ModeFirst: begin
-          left  = im ? imag_a : real_a;
-          right = real_b;
-        end
-        ModeSecond: begin
-          left  = im ? real_a : imag_a;
-          right = im ? negated_b : imag_b;
-        end
-        ModeHigh: begin
-          left  = {term[31], term[31:16]};
-          right = {1'b0, scale};
-        end
-        default: begin
-          left  = {1'b0, term[15:0]};
-          right = {1'b0, scale};
-        end
-      endcase
+      left_next  = '0;
+      right_next = '0;
+      for (int source = 0; source < 8; source++) begin
+        left_next |= left_source[source] & {17{left_select[source]}};
+      end
+      for (int source = 0; source < 5; source++) begin
+        right_next |= right_source[source] & {17{right_select[source]}};
+      end
     end
 
     always_ff @(posedge clk) begin
+      left    <= left_next;
+      right   <= right_next;
       product <= $signed(left) * $signed(right);
     end
 
-    always_comb begin
-      chosen  = total[op_second_term];
-      widened = 35'($signed(product));
-      augend  = chosen;
-      addend  = 35'($signed(product[33:4]));
-      carry   = 1'b0;
-      case (op)
-        OpFirst: begin
-          case (base)
-            BaseZero: augend = '0;
-            BaseRead: augend = 35'($signed(rd_data[32 * lane +: 32]));
-            default:  augend = chosen;
-          endcase
-        end
-        OpSecond: begin
-          carry = ({1'b0, remainder} + {1'b0, product[3:0]}) > 5'd15;
-        end
-        OpLoad: begin
-          if (!tail_irc) begin
-            augend = '0;
-          end else if (tail_two_sym) begin
-            augend = widened <<< 1;
-          end else begin
-            augend = widened <<< 2;
-          end
-          addend = (Diagonal && !op_second_term) ? {2'b00, load_value} : '0;
-        end
-        default: begin
-          if (!tail_irc) begin
-            addend = '0;
-          end else if (tail_two_sym) begin
-            addend = {18'd0, product[31:15]};
-          end else begin
-            addend = {17'd0, product[31:14]};
-          end
-        end
-      endcase
-      sum = augend + addend + 35'(carry);
+    // Accumulate controls, decoded from the multiply stage and kept per lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_first      <= 1'b0;
+        write_second     <= 1'b0;
+        chosen_second    <= 1'b0;
+        augend_total     <= 1'b0;
+        augend_double    <= 1'b0;
+        augend_quadruple <= 1'b0;
+        addend_product   <= 1'b0;
+        addend_loading   <= 1'b0;
+        addend_two_sym   <= 1'b0;
+        addend_one_sym   <= 1'b0;
+        carry_enable     <= 1'b0;
+        saturate         <= 1'b0;
+        remainder_load   <= 1'b0;
+        second_clear     <= 1'b0;
+        base_load        <= 1'b0;
+      end else begin
+        write_first      <= op_multiply != OpNone && !second_multiply;
+        write_second     <= op_multiply != OpNone && second_multiply;
+        chosen_second    <= second_multiply;
+        augend_total     <= (op_multiply == OpFirst && !clear_multiply) || op_multiply == OpSecond
+                            || op_multiply == OpAdd;
+        augend_double    <= op_multiply == OpLoad && tail_irc && tail_two_sym;
+        augend_quadruple <= op_multiply == OpLoad && tail_irc && !tail_two_sym;
+        addend_product   <= op_multiply == OpFirst || op_multiply == OpSecond;
+        addend_loading   <= op_multiply == OpLoad && Diagonal && !second_multiply;
+        addend_two_sym   <= op_multiply == OpAdd && tail_irc && tail_two_sym;
+        addend_one_sym   <= op_multiply == OpAdd && tail_irc && !tail_two_sym;
+        carry_enable     <= op_multiply == OpSecond;
+        saturate         <= op_multiply == OpAdd;
+        remainder_load   <= op_multiply == OpFirst;
+        second_clear     <= op_multiply == OpFirst && clear_multiply;
+        base_load        <= base_arrives;
+      end
     end
 
+    // The carry is added as the low bit of a wider sum, so the sum maps to one
+    // adder instead of an adder and an incrementer
+    always_comb begin
+      chosen  = chosen_second ? total[1] : total[0];
+      widened = 35'($signed(product));
+      augend  = ({35{augend_total}} & chosen)
+              | ({35{augend_double}} & (widened <<< 1))
+              | ({35{augend_quadruple}} & (widened <<< 2));
+      addend  = ({35{addend_product}} & 35'($signed(product[33:4])))
+              | ({35{addend_loading}} & {2'b00, load_value})
+              | ({35{addend_two_sym}} & {18'd0, product[31:15]})
+              | ({35{addend_one_sym}} & {17'd0, product[31:14]});
+      carry   = carry_enable && ({1'b0, remainder} + {1'b0, product[3:0]}) > 5'd15;
+      sum     = 35'(({augend, 1'b1} + {addend, carry}) >> 1);
+      result  = saturate ? 35'($signed(saturate_32(sum))) : sum;
+    end
+
+    // S_0 of a read lands in the cycle before the head's first accumulate
     always_ff @(posedge clk) begin
-      if (op == OpFirst) begin
+      if (remainder_load) begin
         remainder <= product[3:0];
       end
-      if (op == OpAdd) begin
-        total[op_second_term] <= 35'($signed(saturate_32(sum)));
-      end else if (op != OpNone) begin
-        total[op_second_term] <= sum;
-      end
-
-      // The second term starts with the first term's first product
-      if (op == OpFirst && base == BaseZero) begin
-        total[1] <= '0;
-      end else if (op == OpFirst && base == BaseRead) begin
+      if (base_load) begin
+        total[0] <= 35'($signed(rd_data[32 * lane +: 32]));
         total[1] <= 35'($signed(rd_data[32 * (lane + 8) +: 32]));
+      end else begin
+        if (write_first) begin
+          total[0] <= result;
+        end
+        if (write_second) begin
+          total[1] <= result;
+        end
+        // The second term starts with the first term's first product
+        if (second_clear) begin
+          total[1] <= '0;
+        end
       end
     end
 
@@ -480,12 +622,13 @@ module cov_accum (
   // ---------------------------------------------------------------------------
 
   // The channel row is written straight from the port as the transfer is
-  // taken, so a tail write holds the port off for that cycle.
-  logic         take;
+  // taken, so a tail write holds the port off for that cycle. res_ready is
+  // registered from the next state to keep this decode out of the smoother.
   logic [255:0] channel;
 
-  assign res_ready = !in_valid && !tail_write;
-  assign take      = res_valid && res_ready;
+  always_ff @(posedge clk) begin
+    res_ready <= !in_valid_next && !tail_write_next;
+  end
 
   // Bank a holds hbar[a], bank 0 adds nf and bank 1 the bin
   assign channel = {32'd0, res_hbar[3], 32'd0, res_hbar[2], 29'd0, res_bin, res_hbar[1], 1'b0, res_nf, res_hbar[0]};
@@ -547,13 +690,33 @@ module cov_accum (
   // Checks
   // ---------------------------------------------------------------------------
 
+  logic [1:0] mode_issue;
+  logic       reset_seen;
+
+  always_ff @(posedge clk) begin
+    mode_issue <= mode_next;
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (ar_data_valid == read_pipe[1])
         else $error("cov_accum: read data out of step");
-      assert (!(op == OpFirst && base == BaseRead && (!read_pipe[1] || read_chan_pipe[1])))
-        else $error("cov_accum: symbol 0 sum missing");
-      assert (!(res_valid && res_ready && !res_two_sym && res_sym))
+      assert (!reset_seen || res_ready == (!in_valid && !tail_write))
+        else $error("cov_accum: res_ready out of step");
+      assert (!(g_lane[0].base_load && !(head_busy && head_count == 4'd1 && in_read)))
+        else $error("cov_accum: symbol 0 sum out of step");
+      assert (!(g_lane[0].base_load && op_accumulate != OpNone))
+        else $error("cov_accum: symbol 0 sum lands on an accumulate");
+      assert (!(op_issue != OpNone && mode_issue >= ModeHigh
+                && (((op_multiply == OpFirst || op_multiply == OpSecond) && second_multiply == second_issue)
+                    || ((op_accumulate == OpFirst || op_accumulate == OpSecond) && second_accumulate == second_issue))))
+        else $error("cov_accum: sum normalized before it is complete");
+      assert (!(tail_write && !(op_accumulate == OpNone || (op_accumulate == OpFirst && g_lane[0].second_clear))))
+        else $error("cov_accum: row written before its sums are complete");
+      assert (!(take && !res_two_sym && res_sym))
         else $error("cov_accum: symbol 1 of a one-symbol user");
       assert (!(push && queue_count == 6'd32))
         else $error("cov_accum: PRB queue overflow");

@@ -50,9 +50,13 @@ module smoother (
 
   logic        advance;
   logic        active;
+  logic        active_next;
   logic        half;
+  logic        half_next;
   logic [1:0]  phase;
+  logic [1:0]  phase_next;
   logic [1:0]  pilot;
+  logic [1:0]  pilot_next;
   logic [1:0]  next_pilot;
   logic        next_fetched;
   logic        fetch;
@@ -106,32 +110,47 @@ module smoother (
   assign start     = next_fetched && operands_known && (!active || pilot_end);
   assign est_ready = active && pilot == 2'd2 && half && phase == 2'd1 && advance;
 
+  always_comb begin
+    active_next = active;
+    half_next   = half;
+    phase_next  = phase;
+    pilot_next  = pilot;
+    if (reset) begin
+      active_next = 1'b0;
+      half_next   = 1'b0;
+      phase_next  = 2'd0;
+      pilot_next  = 2'd0;
+    end else if (advance) begin
+      if (start) begin
+        active_next = 1'b1;
+        half_next   = 1'b0;
+        phase_next  = 2'd0;
+        pilot_next  = next_pilot;
+      end else if (pilot_end) begin
+        active_next = 1'b0;
+      end else if (active && phase == 2'd2) begin
+        half_next   = 1'b1;
+        phase_next  = 2'd0;
+      end else if (active) begin
+        phase_next  = phase + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    active <= active_next;
+    half   <= half_next;
+    phase  <= phase_next;
+    pilot  <= pilot_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      active       <= 1'b0;
-      half         <= 1'b0;
-      phase        <= 2'd0;
-      pilot        <= 2'd0;
       next_pilot   <= 2'd0;
       next_fetched <= 1'b0;
     end else begin
-      if (advance) begin
-        if (start) begin
-          active     <= 1'b1;
-          half       <= 1'b0;
-          phase      <= 2'd0;
-          pilot      <= next_pilot;
-          next_pilot <= next_pilot + 2'd1;
-        end else if (pilot_end) begin
-          active     <= 1'b0;
-        end else if (active && phase == 2'd2) begin
-          half       <= 1'b1;
-          phase      <= 2'd0;
-        end else if (active) begin
-          phase      <= phase + 2'd1;
-        end
-      end
       if (advance && start) begin
+        next_pilot   <= next_pilot + 2'd1;
         next_fetched <= 1'b0;
       end else if (fetch) begin
         next_fetched <= 1'b1;
@@ -157,84 +176,186 @@ module smoother (
     end
   end
 
-  // Pilots 2 and 3 of the PRB, taken with the estimate
-  always_ff @(posedge clk) begin
-    if (est_ready) begin
-      saved_h[0] <= est_h[2];
-      saved_h[1] <= est_h[3];
+  // Pilots 2 and 3 of the PRB, saved in the cycle that takes the estimate.
+  // The load is decoded a cycle ahead without the stall, one copy per
+  // antenna: a stalled cycle only loads the same estimate again.
+  logic save_next;
+
+  assign save_next = active_next && pilot_next == 2'd2 && half_next && phase_next == 2'd1;
+
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_save
+    logic save;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      save <= save_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (save) begin
+        saved_h[0][antenna] <= est_h[2][antenna];
+        saved_h[1][antenna] <= est_h[3][antenna];
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Tap multiply
   // ---------------------------------------------------------------------------
-  // Lanes 0 to 3 take I and Q of antennas 2h and 2h + 1 of half h.
+  // Lanes 0 to 3 take I and Q of antennas 2h and 2h + 1 of half h. The tap
+  // and the estimate under it are registered per lane in the issue cycle and
+  // multiplied in the next. Their selects are decoded a cycle ahead from the
+  // next state. est_prb and res_last_prb hold from that cycle to the issue.
 
-  logic signed [14:0]     tap;
-  logic [127:0]           source;
-  logic [63:0]            operand;
-  logic [3:0][30:0]       product;
-  logic                   product_valid;
-  logic                   product_first;
-  logic                   product_last;
-  logic [1:0]             product_pilot;
-  logic                   product_half;
+  // Estimate sources, half 0 then half 1 of each
+  localparam int SourceEst0   = 0;
+  localparam int SourceEst1   = 2;
+  localparam int SourceEst2   = 4;
+  localparam int SourceEst3   = 6;
+  localparam int SourceSaved0 = 8;
+  localparam int SourceSaved1 = 10;
 
+  // Tap sources
+  localparam int TapRead  = 0;
+  localparam int TapFirst = 1;
+  localparam int TapMid   = 2;
+  localparam int TapLast  = 3;
+
+  logic [3:0][127:0] estimate;
+  logic [1:0][127:0] saved;
+  logic [11:0]      source_select_next;
+  logic [3:0]       tap_select_next;
+  logic [3:0][30:0] product;
+  logic [3:0]       product_start;
+  logic             issue_valid;
+  logic             issue_first;
+  logic             issue_last;
+  logic [1:0]       issue_pilot;
+  logic             issue_half;
+  logic             product_valid;
+  logic             product_last;
+  logic [1:0]       product_pilot;
+  logic             product_half;
+
+  assign estimate = est_h;
+  assign saved    = saved_h;
+
+  // Estimate under the tap: pilot i - 1 + phase
   always_comb begin
-    if (!half && phase == 2'd0) begin
-      tap = taps_data[14:0];
-    end else begin
-      case (phase)
-        2'd0:    tap = taps_hold[14:0];
-        2'd1:    tap = taps_hold[29:15];
-        default: tap = taps_hold[44:30];
+    source_select_next = '0;
+    if (active_next) begin
+      case ({pilot_next, phase_next})
+        4'b00_00: source_select_next[SourceSaved1 + 32'(half_next)] = est_prb != 4'd0;
+        4'b00_01: source_select_next[SourceEst0 + 32'(half_next)]   = 1'b1;
+        4'b00_10: source_select_next[SourceEst1 + 32'(half_next)]   = 1'b1;
+        4'b01_00: source_select_next[SourceEst0 + 32'(half_next)]   = 1'b1;
+        4'b01_01: source_select_next[SourceEst1 + 32'(half_next)]   = 1'b1;
+        4'b01_10: source_select_next[SourceEst2 + 32'(half_next)]   = 1'b1;
+        4'b10_00: source_select_next[SourceEst1 + 32'(half_next)]   = 1'b1;
+        4'b10_01: source_select_next[SourceEst2 + 32'(half_next)]   = 1'b1;
+        4'b10_10: source_select_next[half_next ? SourceSaved1 + 1 : SourceEst3] = 1'b1;
+        4'b11_00: source_select_next[SourceSaved0 + 32'(half_next)] = 1'b1;
+        4'b11_01: source_select_next[SourceSaved1 + 32'(half_next)] = 1'b1;
+        4'b11_10: source_select_next[SourceEst0 + 32'(half_next)]   = !res_last_prb;
+        default:  source_select_next = '0;
       endcase
     end
   end
 
-  // Estimate under the tap: pilot i - 1 + phase
+  // The first tap of a pilot comes straight from the read, in the cycle that
+  // latches the row
   always_comb begin
-    case ({pilot, phase})
-      4'b00_00: source = (est_prb == 4'd0) ? '0 : saved_h[1];
-      4'b00_01: source = est_h[0];
-      4'b00_10: source = est_h[1];
-      4'b01_00: source = est_h[0];
-      4'b01_01: source = est_h[1];
-      4'b01_10: source = est_h[2];
-      4'b10_00: source = est_h[1];
-      4'b10_01: source = est_h[2];
-      4'b10_10: source = half ? saved_h[1] : est_h[3];
-      4'b11_00: source = saved_h[0];
-      4'b11_01: source = saved_h[1];
-      4'b11_10: source = res_last_prb ? '0 : est_h[0];
-      default:  source = '0;
-    endcase
+    tap_select_next = '0;
+    if (!half_next && phase_next == 2'd0) begin
+      tap_select_next[TapRead] = 1'b1;
+    end else begin
+      case (phase_next)
+        2'd0:    tap_select_next[TapFirst] = 1'b1;
+        2'd1:    tap_select_next[TapMid]   = 1'b1;
+        default: tap_select_next[TapLast]  = 1'b1;
+      endcase
+    end
   end
 
-  assign operand = half ? source[127:64] : source[63:0];
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [11:0][15:0] source;
+    logic [11:0]       source_select;
+    logic [3:0][14:0]  tap_source;
+    logic [3:0]        tap_select;
+    logic [15:0]       operand_next;
+    logic [14:0]       tap_next;
+    logic [15:0]       operand;
+    logic [14:0]       tap;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        product[lane] <= tap * $signed(operand[16 * lane +: 16]);
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      assign source[SourceEst0 + part]   = estimate[0][64 * part + 16 * lane +: 16];
+      assign source[SourceEst1 + part]   = estimate[1][64 * part + 16 * lane +: 16];
+      assign source[SourceEst2 + part]   = estimate[2][64 * part + 16 * lane +: 16];
+      assign source[SourceEst3 + part]   = estimate[3][64 * part + 16 * lane +: 16];
+      assign source[SourceSaved0 + part] = saved[0][64 * part + 16 * lane +: 16];
+      assign source[SourceSaved1 + part] = saved[1][64 * part + 16 * lane +: 16];
+    end
+
+    assign tap_source[TapRead]  = taps_data[14:0];
+    assign tap_source[TapFirst] = taps_hold[14:0];
+    assign tap_source[TapMid]   = taps_hold[29:15];
+    assign tap_source[TapLast]  = taps_hold[44:30];
+
+    // The selects are equal across lanes and would be merged in synthesis,
+    // so every lane keeps its own registers
+    (* keep *)
+    always_ff @(posedge clk) begin
+      source_select <= source_select_next;
+      tap_select    <= tap_select_next;
+    end
+
+    always_comb begin
+      operand_next = '0;
+      tap_next     = '0;
+      for (int index = 0; index < 12; index++) begin
+        operand_next |= source[index] & {16{source_select[index]}};
+      end
+      for (int index = 0; index < 4; index++) begin
+        tap_next |= tap_source[index] & {15{tap_select[index]}};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        operand       <= operand_next;
+        tap           <= tap_next;
+        product[lane] <= $signed(tap) * $signed(operand);
+      end
+    end
+
+    // The start of a sum, one copy per lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        product_start[lane] <= issue_first;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      issue_valid   <= 1'b0;
       product_valid <= 1'b0;
     end else if (advance) begin
-      product_valid <= active;
+      issue_valid   <= active;
+      product_valid <= issue_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      product_first <= phase == 2'd0;
-      product_last  <= phase == 2'd2;
-      product_pilot <= pilot;
-      product_half  <= half;
+      issue_first   <= phase == 2'd0;
+      issue_last    <= phase == 2'd2;
+      issue_pilot   <= pilot;
+      issue_half    <= half;
+      product_last  <= issue_last;
+      product_pilot <= issue_pilot;
+      product_half  <= issue_half;
     end
   end
 
@@ -250,7 +371,7 @@ module smoother (
   always_ff @(posedge clk) begin
     if (advance && product_valid) begin
       for (int lane = 0; lane < 4; lane++) begin
-        total[lane] <= (product_first ? 32'sd4096 : $signed(total[lane])) + $signed(product[lane]);
+        total[lane] <= (product_start[lane] ? 32'sd4096 : $signed(total[lane])) + $signed(product[lane]);
       end
     end
   end
@@ -288,11 +409,12 @@ module smoother (
   assign advance    = !(total_done && res_valid && !res_ready);
   assign write_back = advance && total_done;
 
+  // Pilot 2's first half is written back after the estimate is taken
   always_comb begin
     case (total_pilot)
       2'd0:    center_pilot = est_h[0];
       2'd1:    center_pilot = est_h[1];
-      2'd2:    center_pilot = total_half ? saved_h[0] : est_h[2];
+      2'd2:    center_pilot = saved_h[0];
       default: center_pilot = saved_h[1];
     endcase
   end
