@@ -506,7 +506,8 @@ smoother, ``cov_accum`` and the solver sit in the north arm's east and south, wi
 covariance banks as four columns of two in two facing pairs. The four RE banks stand in a row below the inside
 corner, the descriptor FIFO and the control units in the southwest, and the combiner, ``llr_out`` and
 ``report_out`` with the LLR banks in the east arm. Macros stand upright (R0 or MY) with their pin edge toward
-their logic. Clock pins sit on the south edge at about 0.42 of the width from the west edge.
+their logic. Clock pins sit at the west end of the south edge. From there the farthest register of either arm is about 290 um
+away, against 404 um from under the L's centroid, where the first clock trees were rooted (run 011).
 
 The power grid uses M1 and M2 rails, M5 and M6 straps that also cross the macros, and M8 and M9 straps whose M9
 straps are the block's supply pins. The static drop limit is 3% per rail with SRAM power of 8 mW (256x128),

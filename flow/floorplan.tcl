@@ -282,16 +282,19 @@ proc spread_pins {names edge from to} {
 }
 
 # West: RE input beside ingest in the north arm. East: LLR and report streams
-# below the notch. South: the clock pins under the centroid of the L (5/12 of
-# the side from the west edge), the descriptor, configuration and test ports
-# west of them, over the corner quadrant's control logic.
-set clock_x [expr {5.0 * $side / 12}]
+# below the notch. South: the clock pins at the west end, where the farthest
+# register of either arm is 290 um away against 404 um from under the L's
+# centroid, then the descriptor, test and configuration ports up to 5/12 of the
+# side, over the corner quadrant's control logic.
+set clock_end  [expr {$c + 8}]
+set south_end  [expr {5.0 * $side / 12}]
+set desc_end   [expr {$clock_end + ($south_end - $clock_end) / 3}]
 
 spread_pins [ordered_ports {re_tdata[*] re_tvalid re_tlast re_tready}] west [expr {$half + $c}] [expr {$side - $c}]
 spread_pins [ordered_ports {llr_*}] east $c [expr {$half / 2}]
 spread_pins [ordered_ports {rpt_*}] east [expr {$half / 2}] [expr {$half - $c}]
-spread_pins {scan_clk clk_core clk_cfg} south [expr {$clock_x - 4}] [expr {$clock_x + 4}]
-spread_pins [ordered_ports {desc_* rst_* test_mode scan_en scan_in[*] scan_out[*]}] south $c [expr {$clock_x / 3}]
-spread_pins [ordered_ports {cfg_*}] south [expr {$clock_x / 3}] [expr {$clock_x - $c}]
+spread_pins {scan_clk clk_core clk_cfg} south $c $clock_end
+spread_pins [ordered_ports {desc_* rst_* test_mode scan_en scan_in[*] scan_out[*]}] south [expr {$clock_end + 4}] $desc_end
+spread_pins [ordered_ports {cfg_*}] south $desc_end [expr {$south_end - $c}]
 
 save_stage 2_floorplan
