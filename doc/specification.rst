@@ -12,8 +12,9 @@ cells and 16 SRAMs, clocked at 983.04 MHz (``clk_core``) with a 491.52 MHz confi
 The scheduler sends one descriptor per user, the RE demapper streams the user's resource elements (REs), and
 the block returns 8-bit QPSK LLRs and one report per user to the UCI decoder.
 
-The cell figure is the requirements' estimate. The full RTL synthesizes to 175,208 cells at COMB_LANES = 1
-(run 009), mostly in the solver and the covariance accumulator, and the size is an open item.
+The cell figure is the requirements' estimate. The full RTL synthesizes to 158,118 cells at COMB_LANES = 1
+(run 012, with Booth-encoded multipliers), mostly in the solver and the covariance accumulator, and the size is
+an open item.
 
 A user occupies 1 to 16 PRBs in one or two OFDM symbols. Each PRB and symbol carries 12 REs. Subcarriers 1, 4, 7
 and 10 hold DMRS pilots and the other eight hold data. The block sustains one PRB (both symbols) every 72

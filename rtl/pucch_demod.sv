@@ -51,10 +51,25 @@ module pucch_demod #(
   // Clocks and resets
   // ---------------------------------------------------------------------------
 
-  logic clk;
-  logic config_clk;
-  logic reset;
-  logic config_reset;
+  // One copy of the clk_core reset for each unit
+  localparam int ResetDescQueue = 0;
+  localparam int ResetUserCtrl  = 1;
+  localparam int ResetIngest    = 2;
+  localparam int ResetReBuffer  = 3;
+  localparam int ResetSmoother  = 4;
+  localparam int ResetCovAccum  = 5;
+  localparam int ResetCovStore  = 6;
+  localparam int ResetSolver    = 7;
+  localparam int ResetCombiner  = 8;
+  localparam int ResetLlrOut    = 9;
+  localparam int ResetReportOut = 10;
+  localparam int ResetCfgShadow = 11;
+  localparam int ResetCopies    = 12;
+
+  logic                   clk;
+  logic                   config_clk;
+  logic [ResetCopies-1:0] core_reset;
+  logic                   config_reset;
 
   clock_mux u_clk_core_mux (
     .clk_func  (clk_core),
@@ -70,10 +85,12 @@ module pucch_demod #(
     .clk_out   (config_clk)
   );
 
-  reset_pipe u_core_reset (
+  reset_pipe #(
+    .COPIES (ResetCopies)
+  ) u_core_reset (
     .clk     (clk),
     .reset_n (rst_core_n),
-    .reset   (reset)
+    .reset   (core_reset)
   );
 
   reset_pipe u_cfg_reset (
@@ -243,7 +260,7 @@ module pucch_demod #(
 
   desc_queue u_desc_queue (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (core_reset[ResetDescQueue]),
     .scan_en     (scan_en),
     .desc_tdata  (desc_tdata),
     .desc_tvalid (desc_tvalid),
@@ -255,7 +272,7 @@ module pucch_demod #(
 
   user_ctrl u_user_ctrl (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (core_reset[ResetUserCtrl]),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
     .desc_data       (desc_data),
@@ -292,7 +309,7 @@ module pucch_demod #(
 
   ingest u_ingest (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (core_reset[ResetIngest]),
     .start_valid     (start_valid),
     .start_ready     (start_ready),
     .start_seq       (start_seq),
@@ -336,7 +353,7 @@ module pucch_demod #(
 
   re_buffer u_re_buffer (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (core_reset[ResetReBuffer]),
     .scan_en     (scan_en),
     .re_wr_valid (re_wr_valid),
     .re_wr_ready (re_wr_ready),
@@ -362,7 +379,7 @@ module pucch_demod #(
 
   smoother u_smoother (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (core_reset[ResetSmoother]),
     .scan_en       (scan_en),
     .est_valid     (est_valid),
     .est_ready     (est_ready),
@@ -396,7 +413,7 @@ module pucch_demod #(
 
   cov_accum u_cov_accum (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (core_reset[ResetCovAccum]),
     .cfg_res_scale (cfg_res_scale),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
@@ -431,7 +448,7 @@ module pucch_demod #(
 
   cov_store u_cov_store (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (core_reset[ResetCovStore]),
     .scan_en       (scan_en),
     .cw_valid      (cw_valid),
     .cw_row        (cw_row),
@@ -453,7 +470,7 @@ module pucch_demod #(
 
   solver u_solver (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (core_reset[ResetSolver]),
     .scan_en         (scan_en),
     .cfg_pivot_floor (cfg_pivot_floor),
     .pr_valid        (pr_valid),
@@ -484,7 +501,7 @@ module pucch_demod #(
     .COMB_LANES (COMB_LANES)
   ) u_combiner (
     .clk           (clk),
-    .reset         (reset),
+    .reset         (core_reset[ResetCombiner]),
     .scan_en       (scan_en),
     .w_valid       (w_valid),
     .w_seq         (w_seq),
@@ -527,7 +544,7 @@ module pucch_demod #(
 
   llr_out u_llr_out (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (core_reset[ResetLlrOut]),
     .scan_en         (scan_en),
     .lw_valid        (lw_valid),
     .lw_seq          (lw_seq),
@@ -552,7 +569,7 @@ module pucch_demod #(
 
   report_out u_report_out (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (core_reset[ResetReportOut]),
     .ctx_start_valid (ctx_start_valid),
     .ctx_start_seq   (ctx_start_seq),
     .ctx_tag         (ctx_tag),
@@ -612,7 +629,7 @@ module pucch_demod #(
 
   cfg_shadow u_cfg_shadow (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (core_reset[ResetCfgShadow]),
     .core_idle         (core_idle),
     .reg_enable        (reg_enable),
     .reg_pivot_floor   (reg_pivot_floor),
