@@ -20,8 +20,9 @@ module reset_pipe #(
   end
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
-    (* keep *) logic copy_q;
+    logic copy_q;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       copy_q <= stage;
     end
