@@ -303,6 +303,7 @@ module combiner #(
   logic       issue_go;
   logic [1:0] issue_group;
   logic [3:0] issue_index;
+  logic [16 * PERIOD - 1:0] issue_select;
   logic       issue_buffer;
   logic       issue_two_sym;
   logic       start_buffer;
@@ -353,6 +354,17 @@ module combiner #(
       end else begin
         issue_group <= issue_group + 2'd1;
       end
+    end
+  end
+
+  // One-hot copy of issue_index and issue_group (bit PERIOD x index + group)
+  // for the operand select. A decode of the two counters mapped to a chain of
+  // twenty gates (run 012), while this register only rotates with each issue.
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      issue_select <= (16 * PERIOD)'(1);
+    end else if (issue_go && !issue_token_last) begin
+      issue_select <= {issue_select[16 * PERIOD - 2:0], issue_select[16 * PERIOD - 1]};
     end
   end
 
@@ -550,9 +562,8 @@ module combiner #(
     issue_data = '0;
     for (int e = 0; e < 16; e++) begin
       for (int g = 0; g < PERIOD; g++) begin
-        if (issue_index == 4'(e) && issue_group == 2'(g)) begin
-          issue_data = issue_data | stage_flat[128 * e + 32 * COMB_LANES * g +: 32 * COMB_LANES];
-        end
+        issue_data = issue_data
+                   | (stage_flat[128 * e + 32 * COMB_LANES * g +: 32 * COMB_LANES] & {32 * COMB_LANES{issue_select[PERIOD * e + g]}});
       end
     end
   end
@@ -878,6 +889,14 @@ module combiner #(
   // Checks
   // ===========================================================================
 
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(w_valid & buffer_held[write_buffer]))
@@ -886,6 +905,8 @@ module combiner #(
         else $error("combiner: stage entry loaded before it was combined");
       assert ((entry_load & ~entry_busy) == 16'b0)
         else $error("combiner: stage entry loaded without a read");
+      assert (!reset_seen || issue_select == (16 * PERIOD)'(1) << (PERIOD * int'(issue_index) + int'(issue_group)))
+        else $error("combiner: operand select out of step");
     end
   end
 
