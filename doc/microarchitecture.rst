@@ -97,10 +97,11 @@ Covariance store
 ``cw_valid`` writes ``cw_data[511:0]`` to row ``cw_row[5:0]`` of each bank whose bit of ``cw_bank_mask[7:0]`` is
 set (bank b takes ``cw_data[64b+63:64b]``). The write port is always free.
 
-The read port serves two requesters. ``sr_valid`` with ``sr_row`` is always granted, and the solver issues its
-pair in two consecutive cycles. ``ar_valid`` with ``ar_row`` is granted when ``ar_ready`` is high, which is in
-every cycle without ``sr_valid``. A granted read returns ``rd_data`` two cycles later with ``sr_data_valid`` or
-``ar_data_valid``.
+The read port serves two requesters. ``sr_valid`` with ``sr_row`` is always granted. The solver reads five rows
+of a PRB in consecutive cycles: the covariance row, the channel row, then the covariance row three more times.
+The solver keeps no copy of the covariance row and normalizes it straight from ``rd_data`` in the four cycles
+that return it. ``ar_valid`` with ``ar_row`` is granted when ``ar_ready`` is high, which is in every cycle without
+``sr_valid``. A granted read returns ``rd_data`` two cycles later with ``sr_data_valid`` or ``ar_data_valid``.
 
 PRB ready
 =========

@@ -94,8 +94,14 @@ module solver (
     end
   end
 
-  assign sr_valid = busy && (cycle <= 7'd1);
-  assign sr_row = {cycle[0], w_slot, w_prb};
+  // Covariance row, channel row, then the covariance row three times more. The
+  // column takes the covariance row from the bus in cycles 2 and 4 to 6 instead
+  // of keeping a copy, and the repeated reads keep other reads off the bus.
+  // Note that the rows of a PRB are written again only after the combiner has
+  // released the PRB, which follows its weights, so every read returns the same
+  // data.
+  assign sr_valid = busy && (cycle <= 7'd4);
+  assign sr_row = {cycle == 7'd1, w_slot, w_prb};
   assign w_clamped = w_valid && clamped;
 
   // ---------------------------------------------------------------------------
@@ -117,6 +123,7 @@ module solver (
   solver_column u_column (
     .clk                  (gated_clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .start                (accept),
     .data_valid           (sr_data_valid),
     .rd_data              (rd_data),
@@ -149,6 +156,7 @@ module solver (
     solver_lane u_lane (
       .clk                  (gated_clk),
       .reset                (reset),
+      .scan_en              (scan_en),
       .start                (accept),
       .data_valid           (sr_data_valid),
       .active               (symbol == 0 || w_two_sym),
@@ -181,7 +189,7 @@ module solver (
     if (reset) begin
       latency_pending <= 1'b0;
       latency_count <= '0;
-    end else if (sr_valid && !sr_row[5]) begin
+    end else if (sr_valid && cycle == 7'd0) begin
       latency_pending <= 1'b1;
       latency_count <= 8'd1;
     end else if (w_valid) begin

@@ -5,6 +5,7 @@
 module solver_column (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic                    data_valid,
   input  logic [511:0]            rd_data,
@@ -25,6 +26,7 @@ module solver_column (
 
   // Off-diagonal index: (1,0) 0, (2,0) 1, (3,0) 2, (2,1) 3, (3,1) 4, (3,2) 5
   logic [15:0][31:0]        terms;
+  logic                     terms_valid;
   logic signed [17:0] diagonal [4];
   logic signed [17:0] off_i [6];
   logic signed [17:0] off_q [6];
@@ -48,6 +50,8 @@ module solver_column (
   logic signed [12:0]       frame_base;
   logic signed [32:0]       normal_in [4];
   logic signed [17:0]       normal_out [4];
+  logic        [31:0]       scale_above;
+  logic        [16:0]       lift_above;
   logic signed [17:0]       lift_source_i [3];
   logic signed [17:0]       lift_source_q [3];
   logic signed [17:0]       lifted_i [3];
@@ -70,16 +74,17 @@ module solver_column (
   logic signed [17:0] norm_result [8];
   logic signed [12:0]       norm_exponent;
   logic        [63:0]       step;
+  logic        [5:0]        ratio_load;
+  logic        [5:0]        ratio_clk;
+  logic                     border_clk;
 
   // ---------------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------------
 
   function automatic logic signed [17:0] saturate(input logic signed [49:0] value);
-    if (value > 50'sd131071) begin
-      return 18'sd131071;
-    end else if (value < -50'sd131072) begin
-      return -18'sd131072;
+    if (value[49:17] != {33{value[17]}}) begin
+      return value[49] ? -18'sd131072 : 18'sd131071;
     end
     return value[17:0];
   endfunction
@@ -106,10 +111,31 @@ module solver_column (
     return saturate(50'($signed(~total[39:16])));
   endfunction
 
-  function automatic logic signed [49:0] scale(input logic signed [32:0] value, input logic signed [5:0] power);
-    logic signed [49:0] wide;
-    wide = 50'(value) <<< 16;
-    return wide >>> 6'(6'sd16 + power);
+  // Saturated value x 2^-E. The value is a 32-bit term or its negation, and E
+  // is the leading one of the 31-bit diagonal less 16, from -16 to 14. Only 18
+  // bits are shifted out, and the value saturates when it has a magnitude bit at
+  // or above 17 + E, which 'above' marks.
+  function automatic logic signed [17:0] scale(input logic signed [32:0] value, input logic signed [5:0] power,
+                                               input logic [31:0] above);
+    logic [47:0] window;
+    logic [31:0] magnitude;
+    window = {value[31:0], 16'd0} >> 5'(power + 6'sd16);
+    magnitude = value[31:0] ^ {32{value[32]}};
+    if ((magnitude & above) != '0) begin
+      return value[32] ? -18'sd131072 : 18'sd131071;
+    end
+    return window[17:0];
+  endfunction
+
+  // Saturated value x 2^s, where 'above' marks the magnitude bits at or above 17 - s
+  function automatic logic signed [17:0] scale_up(input logic signed [17:0] value, input logic [3:0] shift,
+                                                  input logic [16:0] above);
+    logic [16:0] magnitude;
+    magnitude = value[16:0] ^ {17{value[17]}};
+    if ((magnitude & above) != '0) begin
+      return value[17] ? -18'sd131072 : 18'sd131071;
+    end
+    return value <<< shift;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -129,16 +155,16 @@ module solver_column (
   // Covariance row and block exponent
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (data_valid && step[2]) begin
-      terms <= rd_data;
-    end
-  end
+  // The covariance row is on the bus in cycles 2 and 4 to 6 (the channel row in
+  // cycle 3), so the diagonal is taken in cycle 2 and the other terms straight
+  // from the bus
+  assign terms = rd_data;
+  assign terms_valid = data_valid && step[2];
 
   always_ff @(posedge clk) begin
     logic [30:0] bits;
     logic signed [5:0] leading;
-    if (step[3]) begin
+    if (terms_valid) begin
       bits = '0;
       for (int term = 0; term < 4; term++) begin
         if (!terms[term][31]) begin
@@ -325,8 +351,10 @@ module solver_column (
 
   // Normalization inputs: the diagonal for cycle 4, then two pairs per cycle
   always_ff @(posedge clk) begin
-    for (int unit = 0; unit < 4; unit++) begin
-      normal_in[unit] <= terms[unit][31] ? 33'sd0 : 33'($signed(terms[unit]));
+    if (terms_valid) begin
+      for (int unit = 0; unit < 4; unit++) begin
+        normal_in[unit] <= terms[unit][31] ? 33'sd0 : 33'($signed(terms[unit]));
+      end
     end
     for (int group = 0; group < 3; group++) begin
       if (step[4 + group]) begin
@@ -340,14 +368,16 @@ module solver_column (
 
   // Shared arithmetic, its inputs chosen by the cycle
   always_comb begin
+    scale_above = 32'hffffffff << 5'(exponent + 6'sd17);
     for (int unit = 0; unit < 4; unit++) begin
-      normal_out[unit] = saturate(scale(normal_in[unit], exponent));
+      normal_out[unit] = scale(normal_in[unit], exponent, scale_above);
     end
 
     // column scaling by 2^s
+    lift_above = '1 << (5'd17 - 5'(root_shift));
     for (int unit = 0; unit < 3; unit++) begin
-      lifted_i[unit] = saturate(50'(lift_source_i[unit]) <<< root_shift);
-      lifted_q[unit] = saturate(50'(lift_source_q[unit]) <<< root_shift);
+      lifted_i[unit] = scale_up(lift_source_i[unit], root_shift, lift_above);
+      lifted_q[unit] = scale_up(lift_source_q[unit], root_shift, lift_above);
     end
 
     // L, F and the updates
@@ -478,36 +508,25 @@ module solver_column (
     end
   end
 
-  // Ratios F_ij and reciprocals C_j
+  // Ratios F_ij, each behind a clock gate of its own
+  assign ratio_load = {step[37], step[27], step[26], step[17], step[16], step[15]};
+
+  for (genvar pair = 0; pair < 6; pair++) begin : g_ratio
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (ratio_load[pair]),
+      .scan_en   (scan_en),
+      .gated_clk (ratio_clk[pair])
+    );
+
+    always_ff @(posedge ratio_clk[pair]) begin
+      ratio_i[pair] <= ratio_next_i;
+      ratio_q[pair] <= ratio_next_q;
+    end
+  end
+
+  // Reciprocals C_j
   always_ff @(posedge clk) begin
-    unique case (1'b1)
-      step[15]: begin
-        ratio_i[0] <= ratio_next_i;
-        ratio_q[0] <= ratio_next_q;
-      end
-      step[16]: begin
-        ratio_i[1] <= ratio_next_i;
-        ratio_q[1] <= ratio_next_q;
-      end
-      step[17]: begin
-        ratio_i[2] <= ratio_next_i;
-        ratio_q[2] <= ratio_next_q;
-      end
-      step[26]: begin
-        ratio_i[3] <= ratio_next_i;
-        ratio_q[3] <= ratio_next_q;
-      end
-      step[27]: begin
-        ratio_i[4] <= ratio_next_i;
-        ratio_q[4] <= ratio_next_q;
-      end
-      step[37]: begin
-        ratio_i[5] <= ratio_next_i;
-        ratio_q[5] <= ratio_next_q;
-      end
-      default: begin
-      end
-    endcase
     unique case (1'b1)
       step[12]: inverse[0] <= 18'(product[2] >>> 16);
       step[23]: inverse[1] <= 18'(product[2] >>> 16);
@@ -591,14 +610,19 @@ module solver_column (
 
   assign border_exponent_next = norm_exponent;
 
-  always_ff @(posedge clk) begin
-    if (step[40] || step[45] || step[49]) begin
-      for (int element = 0; element < 4; element++) begin
-        border_i[element] <= norm_result[2 * element];
-        border_q[element] <= norm_result[2 * element + 1];
-      end
-      border_exponent <= norm_exponent;
+  clock_gate u_border_gate (
+    .clk       (clk),
+    .enable    (step[40] || step[45] || step[49]),
+    .scan_en   (scan_en),
+    .gated_clk (border_clk)
+  );
+
+  always_ff @(posedge border_clk) begin
+    for (int element = 0; element < 4; element++) begin
+      border_i[element] <= norm_result[2 * element];
+      border_q[element] <= norm_result[2 * element + 1];
     end
+    border_exponent <= norm_exponent;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module solver_lane (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic                    data_valid,
   input  logic                    active,
@@ -97,7 +98,6 @@ module solver_lane (
   logic signed [37:0]       aligned_q;
   logic signed [36:0]       dropped_i;
   logic signed [36:0]       dropped_q;
-  logic signed [15:0] mantissa [8];
   logic signed [15:0]       part_i;
   logic signed [15:0]       part_q;
   logic signed [15:0]       finished_i;
@@ -108,6 +108,12 @@ module solver_lane (
   logic        [5:0]        shift_out;
   logic signed [12:0]       shift_adjust;
   logic        [63:0]       step;
+  logic                     vector_clk;
+  logic                     back_clk;
+  logic                     last_clk;
+  logic                     scaled_clk;
+  logic                     tail_clk;
+  logic        [3:0]        weight_clk;
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -136,18 +142,22 @@ module solver_lane (
     return 38'(wide >>> 20);
   endfunction
 
+  // Value x 2^t with t the amount clamped to -16 to 17, saturated to 16 bits.
+  // One shifter takes 16 bits out of the value with 17 zeros below it, and a
+  // left shift saturates when the value has a magnitude bit at or above 15 - t.
   function automatic logic signed [15:0] finish(input logic signed [15:0] value, input logic signed [12:0] amount);
-    logic signed [32:0] wide;
-    if (amount >= 0) begin
-      wide = 33'(value) <<< ((amount > 13'sd17) ? 5'd17 : 5'(amount));
-      if (wide > 33'sd32767) begin
-        return 16'sd32767;
-      end else if (wide < -33'sd32768) begin
-        return -16'sd32768;
-      end
-      return wide[15:0];
+    logic signed [12:0] power;
+    logic signed [49:0] window;
+    logic        [15:0] magnitude;
+    logic        [15:0] above;
+    power = (amount > 13'sd17) ? 13'sd17 : (amount < -13'sd16) ? -13'sd16 : amount;
+    window = (50'(value) <<< 17) >>> 6'(13'sd17 - power);
+    magnitude = value ^ {16{value[15]}};
+    above = (power > 13'sd15) ? '1 : '1 << 4'(13'sd15 - power);
+    if (power > 0 && ((magnitude & above) != '0 || (power > 13'sd15 && value[15]))) begin
+      return value[15] ? -16'sd32768 : 16'sd32767;
     end
-    return value >>> ((amount < -13'sd16) ? 5'd16 : 5'(-amount));
+    return window[15:0];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -170,6 +180,56 @@ module solver_lane (
   end
 
   // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+
+  // Registers loaded in only a few cycles of the schedule take a gated clock
+  // instead of a load multiplexer on every flop
+  clock_gate u_vector_gate (
+    .clk       (clk),
+    .enable    (step[5] || step[21] || step[31]),
+    .scan_en   (scan_en),
+    .gated_clk (vector_clk)
+  );
+
+  clock_gate u_back_gate (
+    .clk       (clk),
+    .enable    (step[39] || step[44] || step[48]),
+    .scan_en   (scan_en),
+    .gated_clk (back_clk)
+  );
+
+  clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (step[41]),
+    .scan_en   (scan_en),
+    .gated_clk (last_clk)
+  );
+
+  clock_gate u_scaled_gate (
+    .clk       (clk),
+    .enable    (step[50]),
+    .scan_en   (scan_en),
+    .gated_clk (scaled_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (step[52] || step[53] || step[54] || step[55]),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_weight_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (step[59 + antenna]),
+      .scan_en   (scan_en),
+      .gated_clk (weight_clk[antenna])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
   // Multiplier operands
   // ---------------------------------------------------------------------------
 
@@ -180,23 +240,11 @@ module solver_lane (
     right_next = '{default: '0};
     unique case (1'b1)
       // forward steps, F_ik x_k
-      step[15]: begin
+      step[15], step[16], step[17]: begin
         left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
         right_next = '{vector_i[0], vector_q[0], vector_q[0], vector_i[0]};
       end
-      step[16]: begin
-        left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
-        right_next = '{vector_i[0], vector_q[0], vector_q[0], vector_i[0]};
-      end
-      step[17]: begin
-        left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
-        right_next = '{vector_i[0], vector_q[0], vector_q[0], vector_i[0]};
-      end
-      step[26]: begin
-        left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
-        right_next = '{vector_i[1], vector_q[1], vector_q[1], vector_i[1]};
-      end
-      step[27]: begin
+      step[26], step[27]: begin
         left_next = '{ratio_fresh_i, ratio_fresh_q, ratio_fresh_i, ratio_fresh_q};
         right_next = '{vector_i[1], vector_q[1], vector_q[1], vector_i[1]};
       end
@@ -297,6 +345,8 @@ module solver_lane (
     logic [3:0] shift_next;
     logic [1:0] target_next;
     logic       conjugate_next;
+    logic signed [17:0] minuend_source_i;
+    logic signed [17:0] minuend_source_q;
     back_next = 1'b0;
     shift_next = shifts[0];
     target_next = 2'd0;
@@ -347,23 +397,28 @@ module solver_lane (
     tail <= step[52] || step[53] || step[54] || step[55];
     tail_first <= step[52];
     if (back_next) begin
-      lifted_minuend_i <= (target_next == 2'd3) ? 38'sd0 : lift(back_i[target_next], shift_next);
-      lifted_minuend_q <= (target_next == 2'd3) ? 38'sd0 : lift(back_q[target_next], shift_next);
+      minuend_source_i = (target_next == 2'd3) ? 18'sd0 : back_i[target_next];
+      minuend_source_q = (target_next == 2'd3) ? 18'sd0 : back_q[target_next];
     end else begin
-      lifted_minuend_i <= lift(vector_i[target_next], shift_next);
-      lifted_minuend_q <= lift(vector_q[target_next], shift_next);
+      minuend_source_i = vector_i[target_next];
+      minuend_source_q = vector_q[target_next];
     end
+    lifted_minuend_i <= lift(minuend_source_i, shift_next);
+    lifted_minuend_q <= lift(minuend_source_q, shift_next);
   end
 
   always_comb begin
+    logic signed [17:0] source_i;
+    logic signed [17:0] source_q;
     for (int element = 0; element < 4; element++) begin
+      source_i = vector_i[element];
+      source_q = vector_q[element];
       if (lift_back) begin
-        lifted_i[element] = (element == 3) ? 38'sd0 : lift(back_i[element % 3], lift_shift);
-        lifted_q[element] = (element == 3) ? 38'sd0 : lift(back_q[element % 3], lift_shift);
-      end else begin
-        lifted_i[element] = lift(vector_i[element], lift_shift);
-        lifted_q[element] = lift(vector_q[element], lift_shift);
+        source_i = (element == 3) ? 18'sd0 : back_i[element % 3];
+        source_q = (element == 3) ? 18'sd0 : back_q[element % 3];
       end
+      lifted_i[element] = lift(source_i, lift_shift);
+      lifted_q[element] = lift(source_q, lift_shift);
     end
 
     // The minuend less one or two products is formed as ~(~minuend + a + b + carry),
@@ -489,6 +544,13 @@ module solver_lane (
       end
       default: frame_base = '0;
     endcase
+
+    // The weights are taken from the normalization result one antenna per cycle
+    // in cycles 58 to 61. Its amount is registered every cycle, so top_14 must
+    // stay raised through cycle 60 for the amount, and so the result, to hold.
+    if (step[58] || step[59] || step[60]) begin
+      frame_top_14 = 1'b1;
+    end
   end
 
   solver_norm u_norm (
@@ -502,35 +564,32 @@ module solver_lane (
     .nonzero  (norm_nonzero)
   );
 
-  always_ff @(posedge clk) begin
-    unique case (1'b1)
-      step[5], step[21], step[31]: begin
-        for (int element = 0; element < 4; element++) begin
-          vector_i[element] <= norm_result[2 * element];
-          vector_q[element] <= norm_result[2 * element + 1];
-        end
-        vector_exponent <= norm_exponent;
-      end
-      step[39], step[44], step[48]: begin
-        for (int element = 0; element < 3; element++) begin
-          back_i[element] <= norm_result[2 * element];
-          back_q[element] <= norm_result[2 * element + 1];
-        end
-        back_exponent <= norm_exponent;
-      end
-      step[41]: begin
-        last_i <= norm_result[6];
-        last_q <= norm_result[7];
-        last_exponent <= norm_exponent;
-      end
-      step[50]: begin
-        scaled_i <= norm_result[6];
-        scaled_q <= norm_result[7];
-        scaled_exponent <= norm_exponent;
-      end
-      default: begin
-      end
-    endcase
+  always_ff @(posedge vector_clk) begin
+    for (int element = 0; element < 4; element++) begin
+      vector_i[element] <= norm_result[2 * element];
+      vector_q[element] <= norm_result[2 * element + 1];
+    end
+    vector_exponent <= norm_exponent;
+  end
+
+  always_ff @(posedge back_clk) begin
+    for (int element = 0; element < 3; element++) begin
+      back_i[element] <= norm_result[2 * element];
+      back_q[element] <= norm_result[2 * element + 1];
+    end
+    back_exponent <= norm_exponent;
+  end
+
+  always_ff @(posedge last_clk) begin
+    last_i <= norm_result[6];
+    last_q <= norm_result[7];
+    last_exponent <= norm_exponent;
+  end
+
+  always_ff @(posedge scaled_clk) begin
+    scaled_i <= norm_result[6];
+    scaled_q <= norm_result[7];
+    scaled_exponent <= norm_exponent;
   end
 
   // ---------------------------------------------------------------------------
@@ -542,6 +601,8 @@ module solver_lane (
 
   always_ff @(posedge clk) begin
     logic signed [12:0] power;
+    logic        [34:0] term;
+    logic        [5:0]  drop;
     unique case (1'b1)
       step[33]: begin
         squares[0] <= 18'(conjugate_i >>> 18);
@@ -576,11 +637,17 @@ module solver_lane (
       sinr_scale <= term_top + 13'sd5 - 13'(exponent);
     end
 
-    // accumulate one term per cycle
+    // accumulate one term per cycle, one shifter behind a one-hot select
+    term = '0;
+    drop = '0;
     for (int element = 0; element < 4; element++) begin
       if (step[47 + element]) begin
-        term_shifted <= terms[element] >> term_drop[element];
+        term = term | terms[element];
+        drop = drop | term_drop[element];
       end
+    end
+    if (step[47] || step[48] || step[49] || step[50]) begin
+      term_shifted <= term >> drop;
     end
     if (step[48]) begin
       term_sum <= 37'(term_shifted);
@@ -603,15 +670,18 @@ module solver_lane (
     end
   end
 
+  // Sum x 2^t with t the scale clamped to -40 to 20. One shifter takes 16 bits
+  // out of the sum with 20 zeros below it, and the result saturates when the sum
+  // has a bit at or above 16 - t.
   always_ff @(posedge clk) begin
-    logic [56:0] wide;
+    logic signed [12:0] power;
+    logic        [60:0] window;
+    logic        [40:0] above;
     if (step[53]) begin
-      if (sinr_scale >= 0) begin
-        wide = 57'(sinr_rounded) << ((sinr_scale > 13'sd20) ? 5'd20 : 5'(sinr_scale));
-      end else begin
-        wide = 57'(sinr_rounded >> ((sinr_scale < -13'sd40) ? 6'd40 : 6'(-sinr_scale)));
-      end
-      sinr <= !active ? 16'd0 : (wide > 57'd65535) ? 16'hffff : wide[15:0];
+      power = (sinr_scale > 13'sd20) ? 13'sd20 : (sinr_scale < -13'sd40) ? -13'sd40 : sinr_scale;
+      window = {sinr_rounded, 20'd0} >> 6'(13'sd20 - power);
+      above = (power > 13'sd16) ? '1 : '1 << 6'(13'sd16 - power);
+      sinr <= !active ? 16'd0 : ((sinr_rounded & above) != '0) ? 16'hffff : window[15:0];
     end
   end
 
@@ -649,24 +719,33 @@ module solver_lane (
   always_ff @(posedge clk) begin
     sum_i <= plain_i;
     sum_q <= plain_q;
-    unique case (1'b1)
-      step[52]: begin
-        aligned_i <= align(scaled_i, final_lift[3]);
-        aligned_q <= align(scaled_q, final_lift[3]);
+  end
+
+  // One align and one drop shifter, their operands picked by the one-hot step.
+  // The drop shifter loads in cycle 52 as well, which the first tail cycle
+  // ignores (tail_first).
+  always_ff @(posedge tail_clk) begin
+    logic signed [17:0] source_i;
+    logic signed [17:0] source_q;
+    logic signed [5:0]  amount;
+    logic        [5:0]  drop;
+    source_i = step[52] ? scaled_i : '0;
+    source_q = step[52] ? scaled_q : '0;
+    amount = step[52] ? final_lift[3] : '0;
+    drop = '0;
+    for (int element = 0; element < 3; element++) begin
+      if (step[53 + element]) begin
+        source_i = source_i | back_i[element];
+        source_q = source_q | back_q[element];
+        amount = amount | final_lift[element];
+        drop = drop | final_drop[element];
       end
-      step[53], step[54], step[55]: begin
-        for (int element = 0; element < 3; element++) begin
-          if (step[53 + element]) begin
-            aligned_i <= align(back_i[element], final_lift[element]);
-            aligned_q <= align(back_q[element], final_lift[element]);
-            dropped_i <= sum_i >>> final_drop[element];
-            dropped_q <= sum_q >>> final_drop[element];
-          end
-        end
-      end
-      default: begin
-      end
-    endcase
+    end
+
+    aligned_i <= align(source_i, amount);
+    aligned_q <= align(source_q, amount);
+    dropped_i <= sum_i >>> drop;
+    dropped_q <= sum_q >>> drop;
   end
 
   // 16-bit mantissas and the output shift, one antenna per cycle
@@ -677,16 +756,16 @@ module solver_lane (
         part_q <= norm_result[1][15:0];
       end
       step[59]: begin
-        part_i <= mantissa[2];
-        part_q <= mantissa[3];
+        part_i <= norm_result[2][15:0];
+        part_q <= norm_result[3][15:0];
       end
       step[60]: begin
-        part_i <= mantissa[4];
-        part_q <= mantissa[5];
+        part_i <= norm_result[4][15:0];
+        part_q <= norm_result[5][15:0];
       end
       default: begin
-        part_i <= mantissa[6];
-        part_q <= mantissa[7];
+        part_i <= norm_result[6][15:0];
+        part_q <= norm_result[7][15:0];
       end
     endcase
   end
@@ -697,22 +776,25 @@ module solver_lane (
   always_ff @(posedge clk) begin
     logic signed [12:0] raw;
     if (step[58]) begin
-      for (int part = 0; part < 8; part++) begin
-        mantissa[part] <= norm_result[part][15:0];
-      end
       // 8 - norm_exponent + E, with the frame exponent taken out ahead
       raw = norm_nonzero ? output_base - 13'(norm_amount) : 13'sd520 + 13'(exponent);
       shift_out <= (raw < 0) ? 6'd0 : (raw > 13'sd63) ? 6'd63 : 6'(raw);
       shift_adjust <= ((raw < 0) ? 13'sd0 : (raw > 13'sd63) ? 13'sd63 : raw) - raw;
     end
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      if (step[59 + antenna]) begin
-        weight[antenna] <= active ? {finished_q, finished_i} : 32'd0;
-      end
+  end
+
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_weight
+    logic [31:0] value;
+
+    always_ff @(posedge weight_clk[antenna]) begin
+      value <= active ? {finished_q, finished_i} : 32'd0;
     end
-    if (step[59]) begin
-      weight_shift <= active ? shift_out : 6'd0;
-    end
+
+    assign weight[antenna] = value;
+  end
+
+  always_ff @(posedge weight_clk[0]) begin
+    weight_shift <= active ? shift_out : 6'd0;
   end
 
 endmodule

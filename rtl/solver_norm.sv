@@ -15,6 +15,7 @@ module solver_norm (
 
   logic        [36:0] magnitude;
   logic               any_set;
+  logic               negative;
   logic signed [6:0]  leading;
   logic signed [6:0]  amount_next;
   logic signed [6:0]  amount_q;
@@ -24,11 +25,13 @@ module solver_norm (
   // Leading one over every part
   always_comb begin
     magnitude = '0;
-    any_set = 1'b0;
+    negative = 1'b0;
     for (int part = 0; part < 8; part++) begin
       magnitude = magnitude | (frame[part][37] ? ~frame[part][36:0] : frame[part][36:0]);
-      any_set = any_set | (frame[part] != '0);
+      negative = negative | frame[part][37];
     end
+    // a part is nonzero when it is negative or has a magnitude bit
+    any_set = negative || (magnitude != '0);
     leading = -7'sd1;
     for (int bit_index = 0; bit_index < 37; bit_index++) begin
       if (magnitude[bit_index]) begin

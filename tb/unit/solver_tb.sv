@@ -58,6 +58,7 @@ module solver_tb;
   int errors = 0;
   int latency = -1;
   int latency_start = 0;
+  int read_count = 0;
   int cycle_count = 0;
   int credit_due [$];
   logic [5:0] first_row;
@@ -236,7 +237,7 @@ module solver_tb;
       pr_last = 'x;
       sent++;
       // rows of the next PRB are written only after this one's reads
-      repeat (3) @(posedge clk);
+      repeat (6) @(posedge clk);
     end
   end
 
@@ -262,18 +263,26 @@ module solver_tb;
   // ---------------------------------------------------------------------------
 
   always @(posedge clk) begin
+    // reads: covariance row, channel row, covariance row three times
     if (!reset && sr_valid) begin
-      if (!sr_row[5]) begin
+      if (read_count == 0 || read_count == 5) begin
+        read_count = 0;
         latency_start = cycle_count;
         first_row = sr_row;
-        if (sr_row[4:0] != {slot_sent[checked], prb_sent[checked]}) begin
+        if (sr_row != {1'b0, slot_sent[checked], prb_sent[checked]}) begin
           $display("PRB %0d: covariance row %0d", checked, sr_row);
           errors++;
         end
-      end else if (sr_row != {1'b1, first_row[4:0]} || cycle_count != latency_start + 1) begin
-        $display("PRB %0d: channel row %0d not next to row %0d", checked, sr_row, first_row);
+      end else if (sr_row != {read_count == 1, first_row[4:0]} || cycle_count != latency_start + read_count) begin
+        $display("PRB %0d: read %0d of row %0d in cycle %0d, after row %0d", checked, read_count, sr_row,
+                 cycle_count - latency_start, first_row);
         errors++;
       end
+      read_count++;
+    end else if (!reset && read_count != 0 && read_count != 5) begin
+      $display("PRB %0d: %0d reads, expected 5", checked, read_count);
+      errors++;
+      read_count = 0;
     end
     if (!reset && w_valid) begin
       logic bad;
