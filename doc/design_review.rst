@@ -30,8 +30,8 @@ The first review's findings are listed below.
    * - DR-1
      - One combiner lane with back-to-back one-PRB, two-symbol users: slot turnaround 171 cycles against 144 for two slots, 79.5 cycles per PRB with early release of one bank
      - serious
-     - Slot rows are released as the combiner reads     Be them, PRB by PRB, at any lane count (the stage register of the plan was replaced by SR-1 and SR-2's fixes)
-     - nch run ``workload`` (one-PRB users) and ``scripts/lane_rates.sh`` at COMB_LANES 1, 2 and 4
+     - Slot rows are released as the combiner reads them, PRB by PRB, at any lane count (the stage register of the plan was replaced by SR-1 and SR-2's fixes)
+     - Bench run ``workload`` (one-PRB users) and ``scripts/lane_rates.sh`` at COMB_LANES 1, 2 and 4
    * - DR-2
      - A zero-noise MRC user gives a zero diagonal, and a full-scale interferer wraps a 32-bit diagonal: the matrix is not positive definite
      - serious
@@ -41,7 +41,7 @@ The first review's findings are listed below.
      - A taps write caught by a reset hangs AXI4-Lite or writes the wrong row
      - serious
      - Level request with stable address and data, level B acknowledge; SLVERR while clk_core is in reset; a withdrawn request is not written
-     - ench run ``taps_resets``: each reset, alone and together, in every cycle of a taps write, then an access right after
+     - Bench run ``taps_resets``: each reset, alone and together, in every cycle of a taps write, then an access right after
    * - DR-4
      - A rejected descriptor hands its RE stream to the next user; start PRB 270 with 16 PRBs passed every field check
      - serious
@@ -50,33 +50,33 @@ The first review's findings are listed below.
    * - DR-5
      - Taps used before they are loaded, or changed in the middle of a user
      - minor
-     - Taps written only while disabled and idle; a      B loaded mask, and enabling with an unloaded row returns SLVERR
-     - ench run ``taps_resets``
+     - Taps written only while disabled and idle; a loaded mask, and enabling with an unloaded row returns SLVERR
+     - Bench run ``taps_resets``
    * - DR-6
      - Two columns of four covariance banks are 112 um tall against a 97.5 um arm
      - serious
-     - Four columns of two as two facing pairs with      F 12 um channels
-     - loorplan run and the CI floorplan check
+     - Four columns of two as two facing pairs with 12 um channels
+     - Floorplan run and the CI floorplan check
    * - DR-7
      - Hold buffers at 2,171 SRAM inputs reach about 11% of the cell area
      - minor
-     - ``wmask_in`` tied high; SRAM clock pins on the    H leaf buffers of their driving registers; hold buffers a line of the area budget
-     - old-buffer share script after the first clock tree
+     - ``wmask_in`` tied high; SRAM clock pins on the leaf buffers of their driving registers; hold buffers a line of the area budget
+     - Hold-buffer share script after the first clock tree
    * - DR-8
      - IRC and MRC scaled differently, so SINR read 8 dB lower in IRC and one LLR scale could not serve both
      - serious
-     - The residual sum is normalized by N and the       M taps' residual gain before loading; MRC uses the same loaded form
-     - odel test (white noise, MRC against IRC) and bench run ``dr_cases``
+     - The residual sum is normalized by N and the taps' residual gain before loading; MRC uses the same loaded form
+     - Model test (white noise, MRC against IRC) and bench run ``dr_cases``
    * - DR-9
      - Three users in flight with two slots of context: a user is reported under a later user's tag and scale
      - serious
-     - Context and report sums in a four-entry table by  B sequence number, freed when the report leaves
-     - ench runs ``dr_cases`` and ``workload``
+     - Context and report sums in a four-entry table by sequence number, freed when the report leaves
+     - Bench runs ``dr_cases`` and ``workload``
    * - DR-10
      - ``cov_accum`` first on the covariance read port gives the solver another user's covariance as its channel
      - serious
-     - The solver's two reads are granted as a pair      R ahead of ``cov_accum``
-     - TL latency assertion; bench run ``workload`` (back-to-back 16-PRB IRC)
+     - The solver's reads (two, and five from run 012) are granted in consecutive cycles ahead of ``cov_accum``
+     - RTL latency assertion; bench run ``workload`` (back-to-back 16-PRB IRC)
 
 
 The second review's findings are listed below.
@@ -98,13 +98,13 @@ The second review's findings are listed below.
    * - SR-2
      - Alternating 16-PRB and 1-PRB users leave the solver idle for 160 cycles in 1,282, or 75.4 cycles per PRB
      - serious
-     - RE rows are released PRB by PRB, so the next      B user of a slot is written behind the combiner's reads
-     - ench run ``workload`` (alternating mix)
+     - RE rows are released PRB by PRB, so the next user of a slot is written behind the combiner's reads
+     - Bench run ``workload`` (alternating mix)
    * - SR-3
      - After a clk_core reset in mid-stream the demapper's remaining beats pair every later user with another user's data
      - serious
-     - The specification requires the demapper and the   B scheduler to discard pending transfers when ``rst_core_n`` is asserted
-     - ench run ``core_reset``
+     - The specification requires the demapper and the scheduler to discard pending transfers when ``rst_core_n`` is asserted
+     - Bench run ``core_reset``
    * - SR-4
      - The reported SINR is 3 dB low, because the loaded matrix is twice the noise covariance under white noise
      - minor

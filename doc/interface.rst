@@ -173,8 +173,8 @@ free, the table says so, and a testbench must accept either order.
      - ingest's first write of PRB p for a new user, and the previous user's copy of PRB p
      - ingest waits until the copy of PRB p has ended (``re_tready`` low meanwhile)
    * - Covariance read port
-     - the solver's read pair and a ``cov_accum`` read
-     - The pair is served in two consecutive cycles; ``cov_accum`` waits, so the solver's latency is fixed
+     - the solver's five reads and a ``cov_accum`` read
+     - The solver's reads are served in five consecutive cycles; ``cov_accum`` waits, so the solver's latency is fixed
    * - Covariance row
      - a write and a read of one row in one cycle
      - The read returns the old word; a PRB is handed to the solver only after its last write, so this never

@@ -312,7 +312,8 @@ checks these bounds on white-noise, interferer, rank-one, saturated, floor and z
 Schedule
 ~~~~~~~~
 
-The solver issues its two reads in cycles 0 and 1 and asserts ``w_valid`` in cycle 63. One unit of four 18 x 18
+The solver issues five reads in cycles 0 to 4 (the covariance row, the channel row, then the covariance row
+three more times) and asserts ``w_valid`` in cycle 63. One unit of four 18 x 18
 multipliers serves the factorization and beta, and each symbol has its own unit of four multipliers and its own
 normalization. The operands of a multiplier are selected and registered in the cycle before the multiply, and an
 operand that is written in that same cycle is taken from the value being written. A multiplier registers its
@@ -327,8 +328,9 @@ registers that the two symbol units compute alike, so in the netlist some select
 =================================================== ======================
 Result                                              Cycle
 =================================================== ======================
-Covariance row, channel vectors                     3, 4
-Exponent E                                          4
+Covariance row (on the read bus, not held)          2, 4 to 6
+Channel vectors                                     4
+Exponent E                                          3
 Normalized diagonal, off-diagonal terms             5, 6 to 8
 Normalized channel vectors                          6
 Rm and s of columns 0, 1, 2, 3                      11, 22, 33, 44
@@ -398,10 +400,11 @@ sets the rate at every lane count.
 Covariance read port
 --------------------
 
-The solver's two reads (the covariance row, then the channel row) are granted in consecutive cycles as a pair,
-ahead of ``cov_accum``. A ``cov_accum`` read waits while the solver reads. ``cov_accum`` reads the covariance
+The solver's five reads (the covariance row, the channel row, then the covariance row three more times) are
+granted in consecutive cycles, ahead of ``cov_accum``. The solver keeps no copy of the covariance row and takes it
+from the bus each time it needs it. A ``cov_accum`` read waits while the solver reads. ``cov_accum`` reads the covariance
 row of symbol 0 and the channel row (for nf[0] and bin[0]) before writing the final row of a two-symbol PRB. A
-PRB is handed to the solver only after its last row write, so the solver's pair always reads the final row.
+PRB is handed to the solver only after its last row write, so every read of the solver returns the final row.
 
 Solver and combiner
 -------------------
