@@ -72,11 +72,11 @@ deliberately wrong constant.
 Mutants
 =======
 
-The mutant draw of the sign-off run on commit 1bc2353 caught 28 of 30 mutants over all modules and 18 of 20 in
-control logic, with one more proved equivalent in each. Its four survivors are the first four rows below; the fifth
-survived an earlier draw, on the solver RTL before its sums were rewritten, and is kept as an open weakness. The
-same run covered 2,250 of 2,253 lines (99.9 %) and 994 of 1,014 branches (98.0 %). The reasons below are
-arguments from the RTL, not proofs.
+The mutant draw of the sign-off run on commit e04573d (``make ci-function``) caught 28 of 30 mutants over all
+modules and 19 of 20 in control logic, with one and two more proved equivalent. Its three survivors are the first
+three rows below. The fourth and fifth survived earlier draws (commit 1bc2353, and the solver RTL before its sums
+were rewritten) and are kept, the fifth as an open weakness. The same run covered 2,358 of 2,362 lines (99.8 %)
+and 982 of 1,010 branches (97.2 %). The reasons below are arguments from the RTL, not proofs.
 
 .. list-table::
    :header-rows: 1
