@@ -164,6 +164,13 @@ port of the combiner reads the bank being written. ``prb_free`` holds one bit pe
 by ``rel_valid``, and cleared by ``claim_valid``. ingest claims PRB p of its slot before writing its first RE of
 symbol 0, and only while the bit is set.
 
+ingest keeps up to two issued REs in a write queue in front of the port. A write that is not taken stays at the
+head of the queue, with ``re_wr_bank``, ``re_wr_row`` and ``re_wr_data`` unchanged, and is offered again in the
+next cycle. ingest issues an RE only while a registered flag shows room in the queue, so a read request stalls the
+queue in its own cycle and reaches ingest's pipeline enables one cycle later at the earliest. Two entries let
+ingest issue one RE per cycle while the port is free. The first write of a PRB still comes two cycles after its
+``rel_valid`` at the earliest.
+
 Metrics
 =======
 

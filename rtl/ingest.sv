@@ -142,7 +142,7 @@ module ingest (
   logic [1:0]  pilot_index;
   logic        last_position;
   logic        have_data;
-  logic        write_free;
+  logic        write_room;
   logic        claim_ok;
   logic        pilot_ok;
   logic        estimate_ok;
@@ -176,11 +176,10 @@ module ingest (
 
   // Issue conditions of one RE position
   assign have_data   = padding || head_valid;
-  assign write_free  = !re_wr_valid || re_wr_ready;
   assign claim_ok    = !claim_needed || free_bits[{user_slot, position_prb}];
   assign pilot_ok    = !pilot_position || dmrs_valid[position_sym];
   assign estimate_ok = (position_sc != 4'd10) || !estimate_full;
-  assign issue       = (state == RUN) && have_data && write_free && claim_ok && pilot_ok && estimate_ok;
+  assign issue       = (state == RUN) && have_data && write_room && claim_ok && pilot_ok && estimate_ok;
 
   assign buffer_pop = (issue && !padding) || ((state == DRAIN) && head_valid);
   assign issue_last = !padding && head_last;
@@ -268,20 +267,14 @@ module ingest (
   end
 
   // ---------------------------------------------------------------------------
-  // PRB claim and RE write
+  // PRB claim and RE write queue
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (reset) begin
       claim_valid <= 1'b0;
-      re_wr_valid <= 1'b0;
     end else begin
       claim_valid <= issue && claim_needed;
-      if (issue) begin
-        re_wr_valid <= 1'b1;
-      end else if (re_wr_ready) begin
-        re_wr_valid <= 1'b0;
-      end
     end
   end
 
@@ -290,16 +283,53 @@ module ingest (
     claim_prb  <= position_prb;
   end
 
-  logic write_prb_end;
+  // Issued REs wait here for the bank port, which a combiner read takes first.
+  // Issue sees only the registered write_room, so a read stalls the queue and
+  // not the pipeline's wide enables in the same cycle. Two entries let ingest
+  // issue one RE per cycle while the port is free.
+  logic [1:0][1:0]   queue_bank;
+  logic [1:0][7:0]   queue_row;
+  logic [1:0][127:0] queue_data;
+  logic [1:0]        queue_prb_end;
+  logic              queue_write_pointer;
+  logic              queue_read_pointer;
+  logic [1:0]        queue_count;
+  logic [1:0]        queue_count_next;
+  logic              queue_pop;
+  logic              write_prb_end;
+
+  assign queue_pop        = re_wr_valid && re_wr_ready;
+  assign queue_count_next = queue_count + 2'(issue) - 2'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      re_wr_bank    <= {user_slot, position_sym};
-      re_wr_row     <= position_row;
-      re_wr_data    <= issue_data;
-      write_prb_end <= position_sc == 4'd11;
+      queue_bank[queue_write_pointer]    <= {user_slot, position_sym};
+      queue_row[queue_write_pointer]     <= position_row;
+      queue_data[queue_write_pointer]    <= issue_data;
+      queue_prb_end[queue_write_pointer] <= position_sc == 4'd11;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_write_pointer <= 1'b0;
+      queue_read_pointer  <= 1'b0;
+      queue_count         <= 2'd0;
+      re_wr_valid         <= 1'b0;
+      write_room          <= 1'b1;
+    end else begin
+      queue_write_pointer <= queue_write_pointer ^ issue;
+      queue_read_pointer  <= queue_read_pointer ^ queue_pop;
+      queue_count         <= queue_count_next;
+      re_wr_valid         <= queue_count_next != 2'd0;
+      write_room          <= queue_count_next < 2'd2;
+    end
+  end
+
+  assign re_wr_bank    = queue_bank[queue_read_pointer];
+  assign re_wr_row     = queue_row[queue_read_pointer];
+  assign re_wr_data    = queue_data[queue_read_pointer];
+  assign write_prb_end = queue_prb_end[queue_read_pointer];
 
   // ---------------------------------------------------------------------------
   // Pilot sequence
@@ -757,6 +787,8 @@ module ingest (
         else $error("ingest: user start with beats left in the input buffer");
       assert (!(buffer_push && buffer_count == 2'd2))
         else $error("ingest: input buffer overflow");
+      assert (!(issue && queue_count == 2'd2))
+        else $error("ingest: RE write queue overflow");
       assert (!(estimate_handshake && written_ahead == 2'd0))
         else $error("ingest: estimate sent before its PRB was written");
     end
