@@ -32,7 +32,7 @@ GDS_EMPTY    := fake(ram|regfile)_.*
 VIEWS        := build/views
 export VIEWS_DIR := $(VIEWS)
 
-.PHONY: all synth floorplan pdn taps scan place repair ci-flow check-floorplan picture \
+.PHONY: all synth floorplan pdn taps scan place repair ci-flow check-floorplan picture gds-picture \
         cts groute droute eco finish gds views clean-flow ci ci-model ci-function lanes signoff scan-shift check-final \
         clock-report cell-shares
 .DELETE_ON_ERROR:
@@ -199,6 +199,10 @@ cell-shares:
 	$(ODB_PYTHON) scripts/cell_shares.py $(STAGE_DB)
 
 picture: $(BUILD)/layout.png
+gds-picture: $(BUILD)/layout_gds.png
+
+$(BUILD)/layout_gds.png: $(BUILD)/10_final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< $(KIT_DIR)/KLayout/asap7.lyp $@
 
 $(BUILD)/layout.png: $(BUILD)/6_repair.odb scripts/layout_picture.py
 	$(ODB_PYTHON) scripts/layout_picture.py $< $@

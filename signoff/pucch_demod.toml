@@ -5,6 +5,10 @@
 include = "signoff/pucch_demod.limits.toml"
 design  = "design.json"
 
+# clk_cfg is divided from the same source as clk_core and phase-aligned, so
+# transfers between them are timed as synchronous paths
+related_clocks = [["clk_core", "clk_cfg"]]
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
@@ -39,6 +43,13 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeram_32x46"
 model = ["sim/fakeram_32x46.v"]
+
+# AXI4-Lite answers only OKAY (00) and SLVERR (10), and bit 15 of the report
+# word is reserved and zero
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp[0]", "cfg_rresp[0]", "rpt_tdata[15]"]
+reason = "the slave returns only OKAY and SLVERR, whose low bit is 0, and report bit 15 is reserved as zero"
 
 [[inserted]]
 hold   = { scan_en = 0 }
