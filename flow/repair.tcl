@@ -13,7 +13,13 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 
+# The SDC holds scan_en by case analysis, and design repair leaves a constant
+# net alone, so the scan-enable buffers hung on the port's net without a tree
+# (10.9 ns of slew at sign-off, run 011). The net is repaired with the case
+# analysis lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max
 report_checks -path_delay max -scenes slow -format full -fields {slew cap fanout} -digits 1 -group_path_count 3
