@@ -9,3 +9,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 008-clock-tree,2026-12-24,cts,-677,-1864491,4,,,25751
 009-solver-registers-kept,2026-12-24,repair,-439,-1024067,-10,,,25936
 010-clock-tree-with-scan,2026-12-24,cts,-503,-1491926,7,,,27188
+011-first-routed-pass,2026-12-24,signoff,-498,-1182000,-13,0,0,27118
+012-registered-operands-and-trim,2026-12-24,cts,-70,-14057,-43,,,24535
+013-eco-trial,2026-12-24,eco,-471,,,,,

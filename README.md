@@ -5,58 +5,62 @@ accelerator. It regenerates the DMRS pilots, estimates and smooths the channel, 
 covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and returns 8-bit QPSK LLRs and a
 report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz, in an L-shaped outline.
 
-![Placed and repaired L outline with scan flops, run 009](runs/009-solver-registers-kept.png)
+![Routed L outline of run 011, drawn from its GDS](runs/011-first-routed-pass.png)
 
 **Status: not signed off.** The RTL is complete and passes its bench, unit benches, coverage and mutant bars.
-The flow runs through scan insertion, placement, repair and the clock tree; the routing, finishing, GDS and
-view stages are written but have not yet been run on the design, so `make signoff` has not run end to end. Setup
-at placement (-439.4 ps), the size (175,208 cells against about 50,000) and the clock insertion delay (568.8 ps
-against 350) miss their targets. The RTL is not frozen. The open items are listed below.
+`make signoff` has run end to end once (run 011, on the RTL of run 009): the layout routed with no violations
+and passed LVS, and the sign-off run failed on setup, hold, slew and three configuration items that are now
+fixed. The RTL has since changed for timing and size (run 012): it synthesizes to 149,057 cells, under the
+sign-off bar of 150,000, and places with setup at -54.5 ps against the aim of -51 ps. Its clock tree misses
+the skew limits because of one early register, and the insertion limit by 196 ps at SS. The RTL is not frozen.
+The open items are listed below.
 
 ## Targets
 
 The table compares each target of the specification with the latest measurement. Figures from placement or
-clock-tree databases use placement parasitics and typical-only SRAM views, so they are estimates.
+clock-tree databases use placement parasitics, and every figure rests on typical-only SRAM views, so they are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.73 at COMB_LANES = 1 | sign-off bench, 1bc2353 |
-| PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.59 and 71.52 | `scripts/lane_rates.sh`, c023599 |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 1bc2353 |
-| Size | about 50,000 cells; sign-off allows 150,000 | 175,208 | run 009, 4d63ba1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -439.4 ps (placed, ideal clocks) | run 009, 4d63ba1 |
-| Hold at SS and FF, 8 ps | >= 0 | +13.4 ps at SS, +7.4 ps at FF after the clock tree | run 010 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 80.8 ps at SS, 70.0 ps at FF | run 010, `make clock-report` |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 64.3 ps at SS, 77.3 ps at FF | run 010 |
-| Insertion delay | <= 350 ps | 568.8 ps at SS, 389.7 ps at FF | run 010 |
-| Hold-buffer share of cell area | <= 10% | 3.24% | run 010, `make cell-shares` |
-| SLVT share of cells | <= 32% | 4.72% | run 010 |
-| Start utilization | 53% | 53.0% of 60,810 um2 (side 290.52 um) | run 007, `make check-floorplan` |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | 8 chains of up to 2,672 flops; every chain shifts (SCAN PASS) | run 007, `make check-floorplan` and `make scan-shift` |
-| Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state` on the netlist of run 007 |
-| Line and branch coverage | >= 90% | 99.9% of lines, 98.0% of branches | `signoff --only coverage`, 1bc2353 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `signoff --only mutants`, 1bc2353 |
-| Static IR drop, routing, DRC, LVS, antennas | 3% and clean | not run | no routed database yet |
+| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.87 at COMB_LANES = 1 | `make ci-function`, e04573d |
+| PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 69b6ebf |
+| Size | about 50,000 cells; sign-off allows 150,000 | 149,057 logic cells | run 012, 69b6ebf |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -54.5 ps placed (ideal clocks); -497.8 ps routed and extracted on the RTL of run 009 | run 012, 69b6ebf; run 011, 12e7f6d |
+| Hold at SS and FF, 8 ps | >= 0 | -12.6 ps at FF, 258 SRAM data inputs, routed and extracted | run 011 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 232.1 ps at SS, 185.9 ps at FF; 74.6 ps at SS without one early register | run 012, `make clock-report` |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 213.9 ps at SS, 126.0 ps at FF | run 012 |
+| Insertion delay | <= 350 ps | 545.7 ps at SS, 409.7 ps at FF | run 012 |
+| Hold-buffer share of cell area | <= 10% | 4.63% | run 012, `make cell-shares` |
+| SLVT share of cells | <= 32% | 4.84% | run 012 |
+| Start utilization | 53% | 52.9% of 56,284 um2 (side 279.72 um) | run 012 |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS) | `make scan-shift`, run 007 netlist |
+| Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state`, run 007 netlist |
+| Line and branch coverage | >= 90% | 99.8% of lines, 97.2% of branches | `make ci-function`, e04573d |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make ci-function`, e04573d |
+| Routing on M1 to M7, DRC | clean | 0 router violations, 0 antenna nets; LVS passes | run 011 |
+| Static IR drop | <= 3% per rail | see run 011 | run 011 |
 
 ## Open items
 
 Every item below is also in `signoff/pending` with its figure.
 
-- **Setup.** Placed setup at SS is -439.4 ps (run 009), against the aim of -51 ps before the clock tree. The
-  solver's sums now fit in one cycle, and its units keep their own select registers. The worst paths are now in
-  the covariance accumulator and the smoother, which select a multiplier's operands and multiply in the same
-  cycle; the next RTL change registers those operands a cycle ahead, as the solver does. Wide select nets are
-  still buffered as chains by slew repair (run 007).
-- **Size.** 175,208 cells against an estimate of about 50,000 and a sign-off bar of 150,000. The solver is about
-  88,700 cells (each unit of four 18 x 18 multipliers maps to about 8,000 cells, each symbol lane to about
-  31,600, mostly frame selects and shifters) and the covariance accumulator about 32,000. COMB_LANES is at 1, its
-  smallest setting; no setting comes near 50,000.
-- **Clock tree.** Insertion is 568.8 ps at SS against 350, and clk_core skew 80.8 ps against 80 (run 010). The earliest register is clocked 488 ps after the
-  pin, because both trees are rooted at the L's inside corner, 84 ps from the south-edge clock pins, and take 7
-  to 8 levels. The next step is a trunk from the pins into each arm.
-- **Later stages.** Global and detailed routing, fill, GDS, extraction, views and the full sign-off run have
-  scripts (`make groute droute finish gds views`, `make signoff`) that were tried on trial databases only.
-  Detailed routing waits for placed timing near its target, as the flow's practice requires.
+- **Setup.** Placed setup at SS is -54.5 ps (run 012), 3.5 ps short of the aim of -51 ps before the clock tree.
+  The worst path runs in a solver lane from the normalization amount through a 13-bit exponent sum. After design
+  repair the worst path crossed from the combiner's RE read into ingest's pipeline enables; ingest now writes
+  the RE bank through a queue (8601f4d), which takes that path to +380.5 ps, but no full run has that RTL yet.
+  After the clock tree of run 012, setup is -70.2 ps and hold -43.0 ps at FF: hold repair stopped with
+  RSZ-0064, on paths not yet analysed. The routed run 011 is on older RTL (-497.8 ps).
+- **Clock tree.** On run 012 one solver register is clocked at 313.5 ps, 158 ps before the next, which fails
+  both skew limits; the other registers spread over 74.6 ps. Insertion is 545.7 ps at SS against 350. The trunk
+  into each arm had met both skew limits on the run-007 placement (72.9 and 52.7 ps) with 494.9 ps of
+  insertion. Moving the clock pins to the west end of the south edge did not lower the insertion.
+- **Sign-off items of run 011.** Slew failed on the scan-enable net, which design repair now buffers (b6d25fc).
+  The `rtl` check found 32 lane `mantissa` registers whose next state differs from the RTL; those registers are
+  gone from the RTL since, and the cause was not analysed.
+- **ECO stage.** Its first run (run 013) ran out of memory in detailed routing; the stage must route in a
+  session of its own.
 - **Mutant survivor.** One survivor in a solver normalization unit is not yet analysed (doc/verification.rst).
 - **RTL freeze** is not declared: setup at placement still calls for RTL changes.
 
@@ -89,7 +93,8 @@ rebuilt by `make`.
 | `make ci` | Model tests, case check, unit benches, bench with coverage and mutants, and the flow to placement with its checks |
 | `make repair` | Synthesis, floorplan, power grid, taps, scan swap, placement with chain stitching, and timing repair |
 | `make cts` | Clock trees, then setup and hold repair at both corners |
-| `make groute droute finish gds views` | Routing, fill, GDS and the hand-off views (not yet run on the design) |
+| `make groute droute eco finish gds views` | Routing, ECO repair on the routed database, fill, GDS and the hand-off views |
+| `make picture`, `make gds-picture` | Pictures of the placed database and of the routed GDS |
 | `make signoff` | The flow to GDS, `signoff run` in full and the own checks |
 | `make unit`, `make solver-latency` | Unit benches; the solver's latency against 72 cycles |
 | `make scan-shift`, `make reset-four-state` | Shift through every chain; control outputs known after reset |
