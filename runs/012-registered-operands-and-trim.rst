@@ -84,7 +84,11 @@ with placement parasitics, gave:
 
 One register, ``u_solver.g_lane[0].u_lane.frame[89]``, is clocked at 313.5 ps; the next earliest is at
 471.1 ps, so the other registers spread over 74.6 ps. That register is the cause of both skew failures, and
-probably of some of the hold misses; why the tree left it early was not analysed. Insertion did not improve
+probably of some of the hold misses. A trace of its clock pin by odb shows why: the tree builder hung it on
+``clknet_2_3_0_u_solver.g_lane[0].u_lane.clk_regs``, an inner net of the lane's tree that also drives three
+buffers, two levels above the leaves and ahead of the balance chains that its siblings pass through. The
+balancing pads whole nets, so it cannot delay one register on an inner net. The next version of the stage moves
+such registers to a leaf, as it already does for SRAM clock pins. Insertion did not improve
 with the clock pins moved west (494.9 ps at SS on the run-007 placement with the pins under the centroid): the
 solver now has clock gates below its own gate, and where the latest registers sit was not analysed either.
 

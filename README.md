@@ -53,7 +53,8 @@ Every item below is also in `signoff/pending` with its figure.
   After the clock tree of run 012, setup is -70.2 ps and hold -43.0 ps at FF: hold repair stopped with
   RSZ-0064, on paths not yet analysed. The routed run 011 is on older RTL (-497.8 ps).
 - **Clock tree.** On run 012 one solver register is clocked at 313.5 ps, 158 ps before the next, which fails
-  both skew limits; the other registers spread over 74.6 ps. Insertion is 545.7 ps at SS against 350. The trunk
+  both skew limits; the other registers spread over 74.6 ps. The tree builder hung it on an inner net of the
+  lane's tree, ahead of the balance buffers. Insertion is 545.7 ps at SS against 350. The trunk
   into each arm had met both skew limits on the run-007 placement (72.9 and 52.7 ps) with 494.9 ps of
   insertion. Moving the clock pins to the west end of the south edge did not lower the insertion.
 - **Sign-off items of run 011.** Slew failed on the scan-enable net, which design repair now buffers (b6d25fc).
