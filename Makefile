@@ -86,7 +86,9 @@ $(STAMPS)/groute.sum: $(BUILD)/7_cts.odb flow/groute.tcl $(SETTINGS)/route.tcl $
 	$(stamp)
 $(STAMPS)/droute.sum: $(BUILD)/8_groute.odb flow/droute.tcl flow/detail_route.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl flow/detail_route.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
+$(STAMPS)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
+	$(stamp)
+$(STAMPS)/eco_route.sum: $(BUILD)/9_eco_repair.odb flow/eco_route.tcl flow/detail_route.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
 	$(stamp)
 $(STAMPS)/finish.sum: $(BUILD)/9_eco.odb flow/finish.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON)
 	$(stamp)
@@ -338,8 +340,12 @@ $(BUILD)/9_route.odb: $(STAMPS)/droute.sum
 	$(call run,$(OPENROAD) flow/droute.tcl,9_route)
 	@cat $(BUILD)/9_route.txt
 
-$(BUILD)/9_eco.odb: $(STAMPS)/eco.sum
-	$(call run,$(OPENROAD) flow/eco.tcl,9_eco)
+$(BUILD)/9_eco_repair.odb: $(STAMPS)/eco.sum
+	$(call run,$(OPENROAD) flow/eco.tcl,9_eco_repair)
+	@cat $(BUILD)/9_eco_repair.txt
+
+$(BUILD)/9_eco.odb: $(STAMPS)/eco_route.sum
+	$(call run,$(OPENROAD) flow/eco_route.tcl,9_eco)
 	@cat $(BUILD)/9_eco.txt
 
 $(BUILD)/10_final.odb $(BUILD)/10_final.def $(BUILD)/10_final.v &: $(STAMPS)/finish.sum

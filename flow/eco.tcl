@@ -3,7 +3,6 @@
 # ==============================================================================
 
 source flow/common.tcl
-source flow/detail_route.tcl
 
 set clock_tree_built 1
 open_stage $build_dir/9_route.odb
@@ -109,39 +108,26 @@ puts "eco: $cells_added cells added, [dict size $changed] nets changed, $rewired
 global_route -end_incremental
 
 # ------------------------------------------------------------------------------
-# Detailed route of the changed nets
-# ------------------------------------------------------------------------------
-
-set drc_report $build_dir/9_eco_drc.rpt
-set drc_count [route_in_detail $drc_report]
-set antenna_nets [check_antennas -report_file $build_dir/9_eco_antennas.txt]
-check_supplies 0
-
-# ------------------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------------------
 
-# Timing after the repair is read on a second extraction
-set spef $build_dir/9_eco_repaired.spef
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $spef
-file delete $design_name.totCap
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+# The changed nets are routed in a session of their own (eco_route.tcl): with
+# the extracted parasitics and the timer still loaded, detailed routing ran
+# out of memory at 29 GB (run 013). The repaired figures are global-route
+# estimates; the routed layout is timed again by sign-off.
+estimate_parasitics -global_routing
 set repaired_timing [timing_figures]
 
-set report [open $build_dir/9_eco.txt w]
-puts $report [format "%-24s %12s %12s" "" "routed" "repaired"]
+set report [open $build_dir/9_eco_repair.txt w]
+puts $report [format "%-24s %12s %12s" "" "extracted" "estimated"]
 foreach name $figure_names before $routed_timing after $repaired_timing {
   puts $report [format "%-24s %9.1f ps %9.1f ps" $name $before $after]
 }
-puts $report [format "%-24s %12d" "cells_added"    $cells_added]
-puts $report [format "%-24s %12d" "nets_rewired"   $rewired]
-puts $report [format "%-24s %12d" "drc_violations" $drc_count]
-puts $report [format "%-24s %12d" "antenna_nets"   $antenna_nets]
+puts $report [format "%-24s %12d" "cells_added"  $cells_added]
+puts $report [format "%-24s %12d" "nets_rewired" $rewired]
 close $report
 
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -digits 1
 
-save_stage 9_eco
+save_stage 9_eco_repair

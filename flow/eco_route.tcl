@@ -1,0 +1,20 @@
+# ==============================================================================
+# eco_route.tcl : detailed route of the nets that the ECO changed
+# ==============================================================================
+
+source flow/common.tcl
+source flow/detail_route.tcl
+open_stage $build_dir/9_eco_repair.odb 0
+
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+set drc_report $build_dir/9_eco_drc.rpt
+set drc_count [route_in_detail $drc_report]
+set antenna_nets [check_antennas -report_file $build_dir/9_eco_antennas.txt]
+check_supplies 0
+
+set report [open $build_dir/9_eco.txt w]
+puts $report [format "%-24s %10d" "drc_violations" $drc_count]
+puts $report [format "%-24s %10d" "antenna_nets"   $antenna_nets]
+close $report
+
+save_stage 9_eco
