@@ -94,7 +94,7 @@ rebuilt by `make`.
 | `make ci` | Model tests, case check, unit benches, bench with coverage and mutants, and the flow to placement with its checks |
 | `make repair` | Synthesis, floorplan, power grid, taps, scan swap, placement with chain stitching, and timing repair |
 | `make cts` | Clock trees, then setup and hold repair at both corners |
-| `make groute droute eco finish gds views` | Routing, ECO repair on the routed database, fill, GDS and the hand-off views |
+| `make groute droute eco finish gds views` | Routing, ECO repair on the routed database and its routing in a second session, fill, GDS and the hand-off views |
 | `make picture`, `make gds-picture` | Pictures of the placed database and of the routed GDS |
 | `make signoff` | The flow to GDS, `signoff run` in full and the own checks |
 | `make unit`, `make solver-latency` | Unit benches; the solver's latency against 72 cycles |
