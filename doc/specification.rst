@@ -501,9 +501,9 @@ Floorplan
 
 The outline is an L: the bounding box with its northeast quarter removed, which leaves a notch for another
 block's SRAM column. The core area is (cell area + macro area) / 0.53 and is three quarters of the square box.
-With the netlist of run 001 (23,765 um2 of cells after placement and 8,355 um2 of macros) this gives a core of
-60,810 um2 and a box side of 290.5 um, against the plan's first estimate of 195 um. The outline is fixed at RTL
-freeze, which has not been declared yet.
+With the netlist of run 012 (21,444 um2 of synthesized cells with scan flops, and 8,355 um2 of macros) this
+gives a core of 56,284 um2 and a box side of 279.72 um, against the plan's first estimate of 195 um. The outline
+is fixed at RTL freeze, which has not been declared yet.
 
 The regions follow the data flow. Ingest and ``dmrs_gen`` sit in the north arm's west, beside the RE pins. The
 smoother, ``cov_accum`` and the solver sit in the north arm's east and south, with the taps SRAM and the eight
