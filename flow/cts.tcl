@@ -462,6 +462,44 @@ proc driver_location {net} {
 }
 
 # ------------------------------------------------------------------------------
+# Registers on inner nets
+# ------------------------------------------------------------------------------
+
+# The tree builder can hang a register on an inner net, one that also drives
+# buffers, where it is clocked two levels and the balance buffers ahead of its
+# leaves (158 ps at SS in run 012). Balancing pads whole nets and cannot delay
+# it, so each such register moves to the nearest leaf of its branch.
+set moved 0
+foreach root_name $tree_nets {
+  set root [$block findNet $root_name]
+  set leaves [branch_leaves $root]
+  if {![llength $leaves]} continue
+  foreach net [branch_nets $root] {
+    if {$net in $leaves} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_buffer $inst] || [is_clock_gate $inst]} continue
+      lassign [iterm_center $iterm] x y
+      set nearest inf
+      set chosen ""
+      foreach leaf $leaves {
+        set location [driver_location $leaf]
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        if {$distance < $nearest} {
+          set chosen $leaf
+          set nearest $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $chosen
+      incr moved
+      puts [format "%-48s from %s to %s" [iterm_name $iterm] [$net getName] [$chosen getName]]
+    }
+  }
+}
+puts "$moved registers moved from inner nets to leaves"
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins on the leaves
 # ------------------------------------------------------------------------------
 
