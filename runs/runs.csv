@@ -12,3 +12,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 011-first-routed-pass,2026-12-24,signoff,-498,-1182000,-13,0,0,27118
 012-registered-operands-and-trim,2026-12-24,cts,-70,-14057,-43,,,24535
 013-eco-trial,2026-12-24,eco,-471,,,,,
+014-registers-off-inner-clock-nets,2026-12-24,cts,-47,-10749,-43,,,24540

@@ -9,11 +9,11 @@ report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz
 
 **Status: not signed off.** The RTL is complete and passes its bench, unit benches, coverage and mutant bars.
 `make signoff` has run end to end once (run 011, on the RTL of run 009): the layout routed with no violations
-and passed LVS, and the sign-off run failed on setup, hold, slew and three configuration items that are now
-fixed. The RTL has since changed for timing and size (run 012): it synthesizes to 149,057 cells, under the
-sign-off bar of 150,000, and places with setup at -54.5 ps against the aim of -51 ps. Its clock tree misses
-the skew limits because of one early register, and the insertion limit by 196 ps at SS. The RTL is not frozen.
-The open items are listed below.
+and passed DRC, LVS and the power-grid checks, and the sign-off run failed on setup, hold, slew, clock slew and
+three configuration items that are now fixed. The RTL has since changed for timing and size: it synthesizes to
+149,057 cells, under the sign-off bar of 150,000, places with setup at -54.5 ps (run 012) and reaches -47.1 ps
+after the clock tree, whose skews now meet their limits (run 014). Hold after the tree, the insertion delay and
+routing of the new RTL are open. The RTL is not frozen. The open items are listed below.
 
 ## Targets
 
@@ -27,13 +27,13 @@ estimates.
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 69b6ebf |
 | Size | about 50,000 cells; sign-off allows 150,000 | 149,057 logic cells | run 012, 69b6ebf |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -54.5 ps placed (ideal clocks); -497.8 ps routed and extracted on the RTL of run 009 | run 012, 69b6ebf; run 011, 12e7f6d |
-| Hold at SS and FF, 8 ps | >= 0 | -12.6 ps at FF, 258 SRAM data inputs, routed and extracted | run 011 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 232.1 ps at SS, 185.9 ps at FF; 74.6 ps at SS without one early register | run 012, `make clock-report` |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 213.9 ps at SS, 126.0 ps at FF | run 012 |
-| Insertion delay | <= 350 ps | 545.7 ps at SS, 409.7 ps at FF | run 012 |
-| Hold-buffer share of cell area | <= 10% | 4.63% | run 012, `make cell-shares` |
-| SLVT share of cells | <= 32% | 4.84% | run 012 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -54.5 ps placed (ideal clocks), -47.1 ps after the clock tree; -497.8 ps routed and extracted on the RTL of run 009 | runs 012 and 014, 6730a8a; run 011, 12e7f6d |
+| Hold at SS and FF, 8 ps | >= 0 | -12.0 ps at SS, -43.2 ps at FF after the clock tree; -12.6 ps at FF routed and extracted on the RTL of run 009 | run 014; run 011 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 53.7 ps at SS, 76.6 ps at FF | run 014, `make clock-report` |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 42.3 ps at SS, 78.4 ps at FF | run 014 |
+| Insertion delay | <= 350 ps | 545.4 ps at SS, 409.7 ps at FF | run 014 |
+| Hold-buffer share of cell area | <= 10% | 4.66% | run 014, `make cell-shares` |
+| SLVT share of cells | <= 32% | 4.90% | run 014 |
 | Start utilization | 53% | 52.9% of 56,284 um2 (side 279.72 um) | run 012 |
 | Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS) | `make scan-shift`, run 007 netlist |
 | Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state`, run 007 netlist |
@@ -46,17 +46,17 @@ estimates.
 
 Every item below is also in `signoff/pending` with its figure.
 
-- **Setup.** Placed setup at SS is -54.5 ps (run 012), 3.5 ps short of the aim of -51 ps before the clock tree.
-  The worst path runs in a solver lane from the normalization amount through a 13-bit exponent sum. After design
-  repair the worst path crossed from the combiner's RE read into ingest's pipeline enables; ingest now writes
-  the RE bank through a queue (8601f4d), which takes that path to +380.5 ps, but no full run has that RTL yet.
-  After the clock tree of run 012, setup is -70.2 ps and hold -43.0 ps at FF: hold repair stopped with
-  RSZ-0064, on paths not yet analysed. The routed run 011 is on older RTL (-497.8 ps).
-- **Clock tree.** On run 012 one solver register is clocked at 313.5 ps, 158 ps before the next, which fails
-  both skew limits; the other registers spread over 74.6 ps. The tree builder hung it on an inner net of the
-  lane's tree, ahead of the balance buffers. Insertion is 545.7 ps at SS against 350. The trunk
-  into each arm had met both skew limits on the run-007 placement (72.9 and 52.7 ps) with 494.9 ps of
-  insertion. Moving the clock pins to the west end of the south edge did not lower the insertion.
+- **Setup.** Placed setup at SS is -54.5 ps (run 012), 3.5 ps short of the aim of -51 ps before the clock tree,
+  and -47.1 ps after it (run 014). The worst placed path runs in a solver lane from the normalization amount
+  through a 13-bit exponent sum. After design repair the worst path crossed from the combiner's RE read into
+  ingest's pipeline enables; ingest now writes the RE bank through a queue (8601f4d), which takes that path to
+  +380.5 ps, but no full run has that RTL yet. The routed run 011 is on older RTL (-497.8 ps).
+- **Hold after the clock tree.** -43.2 ps at FF (run 014): clock gates hang on their arm's hub by an unbuffered
+  wire as long as the arm (170 ps at FF), and hold repair stops with RSZ-0064. The next change buffers those
+  wires near the gates.
+- **Clock tree.** Both skew limits are met (run 014) since the stage moves registers off the tree's inner nets.
+  Insertion is 545.4 ps at SS against 350. Moving the clock pins to the west end of the south edge did not lower
+  it.
 - **Sign-off items of run 011.** Slew failed on the scan-enable net, which design repair now buffers (b6d25fc).
   The `rtl` check found 32 lane `mantissa` registers whose next state differs from the RTL; those registers are
   gone from the RTL since, and the cause was not analysed.
