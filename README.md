@@ -40,7 +40,7 @@ estimates.
 | Line and branch coverage | >= 90% | 99.8% of lines, 97.2% of branches | `make ci-function`, e04573d |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make ci-function`, e04573d |
 | Routing on M1 to M7, DRC | clean | 0 router violations, 0 antenna nets; LVS passes | run 011 |
-| Static IR drop | <= 3% per rail | see run 011 | run 011 |
+| Static IR drop | <= 3% per rail | 5.74% on VDD and 4.98% on VSS, worst case in the sign-off run's IR logs | run 011 |
 
 ## Open items
 
@@ -58,10 +58,13 @@ Every item below is also in `signoff/pending` with its figure.
   Insertion is 545.4 ps at SS against 350. Moving the clock pins to the west end of the south edge did not lower
   it.
 - **Sign-off items of run 011.** Slew failed on the scan-enable net, which design repair now buffers (b6d25fc).
-  The `rtl` check found 32 lane `mantissa` registers whose next state differs from the RTL; those registers are
-  gone from the RTL since, and the cause was not analysed.
-- **ECO stage.** Its first run (run 013) ran out of memory in detailed routing; the stage must route in a
-  session of its own.
+  Clock slew at TT was 242.0 ps against 60 on 570 pins, and two port registers were 70.4 ps from the mean clock
+  arrival against 50.9, on the tree before the per-arm trunk. The `rtl` check found 32 lane `mantissa`
+  registers whose next state differs from the RTL; those registers are gone from the RTL since, and the cause
+  was not analysed. The static IR drop is 5.74% on VDD, against 3%; where the worst drop lies was not analysed.
+  The sign-off run had not finished its routing check at this commit.
+- **ECO stage.** Its first run (run 013) ran out of memory in detailed routing. The stage now routes in a
+  session of its own (e378e70), which has not run yet.
 - **Mutant survivor.** One survivor in a solver normalization unit is not yet analysed (doc/verification.rst).
 - **RTL freeze** is not declared: setup at placement still calls for RTL changes.
 
