@@ -36,6 +36,11 @@ The sign-off run on the extracted layout gave the results below (``build/signoff
    FAIL  rtl          32 of 19599 registers' next states differ from the RTL: u_solver.g_lane[0].u_lane.mantissa[1][0] ...
    FAIL  crossings    936 crossings with no [[crossing]] entry: core_idle_status (clk_core) to ... (clk_cfg)
    FAIL  electrical   slew/func/SS: 16196 pins over; worst scan_enable_buffer_3_800/A 10.91 ns (at most 0.32)
+   FAIL  ir           drop/VDD: 5.74 % (at most 3); near (155.7, 165.3) um, worst 0.66 V of 0.70 V, 14 sources
+                      drop/VSS: 4.98 % (at most 3); near (154.2, 172.5) um
+   FAIL  clocks       slew/func/TT: 242.01 ps (at most 60), 570 of 19465 pins over; port_skew/func/SS/clk_core:
+                      0.070404 ns (at most 0.050863) at u_cov_accum.queue[59]
+   PASS  grid, power, macros, drc, sdc, constrained, exceptions
    OPEN  slack        setup/func/SS: -0.49777 ns, u_solver.g_lane[0].u_lane.reset$_DFF_P_/QN to
                       u_solver.u_clock_gate.u_cell/ENA; 7438 of 40416 endpoints miss
                       hold/func/FF: -0.012603 ns, re_wr_data[55]$_DFFE_PP_/QN to
@@ -55,6 +60,10 @@ Causes and fixes
   about 712 pins, nearly all on that net; at SS the flops' SE pins behind those buffers add to it.
 - rtl: the differing registers are the lane's ``mantissa``, which the RTL of run 012 no longer has. The cause was
   not analysed on this RTL.
+- IR drop peaks near (155, 165) um, above the inside corner of the L where the covariance banks and the taps
+  SRAM stand against the notch, fed by 14 sources. Where the grid is thin there was not analysed.
+- Clock slew at TT exceeds 60 ps on 570 clock pins of the tree before the per-arm trunk; runs 012 and 014 did
+  not measure clock slew.
 - Hold at FF misses by 12.6 ps at SRAM data inputs after extraction, where global-route parasitics had shown
   -1.1 ps. The ECO stage (``flow/eco.tcl``) repairs on the extracted layout; it was first run on a copy of this
   run's routed database (run 013).
@@ -62,6 +71,6 @@ Causes and fixes
 Not checked
 ===========
 
-The remaining sign-off checks (macros, grid, routing, power, IR drop, DRC, clocks, SDC, exceptions) and the own
-checks are recorded in the table below once the run ends. The SRAM views are typical-only, so the timing figures
+The sign-off run's routing check and the project's own checks (clock report, cell shares, scan shift, four-state
+reset, solver latency, final check) had not finished when this record was written. The SRAM views are typical-only, so the timing figures
 that involve them are estimates.
