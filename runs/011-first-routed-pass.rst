@@ -36,8 +36,9 @@ The sign-off run on the extracted layout gave the results below (``build/signoff
    FAIL  rtl          32 of 19599 registers' next states differ from the RTL: u_solver.g_lane[0].u_lane.mantissa[1][0] ...
    FAIL  crossings    936 crossings with no [[crossing]] entry: core_idle_status (clk_core) to ... (clk_cfg)
    FAIL  electrical   slew/func/SS: 16196 pins over; worst scan_enable_buffer_3_800/A 10.91 ns (at most 0.32)
-   FAIL  ir           drop/VDD: 5.74 % (at most 3); near (155.7, 165.3) um, worst 0.66 V of 0.70 V, 14 sources
-                      drop/VSS: 4.98 % (at most 3); near (154.2, 172.5) um
+   FAIL  ir           drop/VDD: 5.7443 % (at most 3), 40.2 mV at u_cov_store.g_bank[3].u_ram.u_macro (106.456, 199.68)
+                      drop/VSS: 4.9769 % (at most 3), 34.8 mV at u_cov_store.g_bank[7].u_ram.u_macro (139.18, 199.68)
+                      note: static, with ideal supplies: VDD over its 13 pin shapes on M9; VSS over its 14
    FAIL  clocks       slew/func/TT: 242.01 ps (at most 60), 570 of 19465 pins over; port_skew/func/SS/clk_core:
                       0.070404 ns (at most 0.050863) at u_cov_accum.queue[59]
    PASS  grid, power, macros, drc, sdc, constrained, exceptions
@@ -60,8 +61,8 @@ Causes and fixes
   about 712 pins, nearly all on that net; at SS the flops' SE pins behind those buffers add to it.
 - rtl: the differing registers are the lane's ``mantissa``, which the RTL of run 012 no longer has. The cause was
   not analysed on this RTL.
-- IR drop peaks near (155, 165) um, above the inside corner of the L where the covariance banks and the taps
-  SRAM stand against the notch, fed by 14 sources. Where the grid is thin there was not analysed.
+- IR drop peaks at the covariance banks in the north arm (y = 199.7 um), where SRAM power of 3 mW a bank meets
+  the grid between the supply pins on M9. Why the grid is short there was not analysed.
 - Clock slew at TT exceeds 60 ps on 570 clock pins of the tree before the per-arm trunk; runs 012 and 014 did
   not measure clock slew.
 - Hold at FF misses by 12.6 ps at SRAM data inputs after extraction, where global-route parasitics had shown
