@@ -376,6 +376,30 @@ foreach port {clk_core clk_cfg} {
     set head [buffer_loads $root_net $hub_loads $clock_trunk_buffer [bbox_center $all] clkbuf_hub_${port}_$arm]
     lappend hubs $head
 
+    # A gate far from its hub gets repeaters spaced as the trunk's, so that its
+    # clock pin does not end an unbuffered wire as long as the arm (170 ps at
+    # FF in run 014)
+    set hub_net [output_net $head]
+    lassign [$head getLocation] hub_x hub_y
+    set gate_repeaters 0
+    foreach iterm $hub_loads {
+      if {![is_clock_gate [$iterm getInst]]} continue
+      lassign [iterm_center $iterm] gate_x gate_y
+      set length [expr {abs($gate_x - $hub_x) + abs($gate_y - $hub_y)}]
+      set segments [expr {int(ceil($length / double($clock_trunk_step_um * $dbu)))}]
+      set load $iterm
+      for {set index [expr {$segments - 1}]} {$index >= 1} {incr index -1} {
+        set share [expr {double($index) / $segments}]
+        set point [list [expr {round($hub_x + $share * ($gate_x - $hub_x))}] \
+                        [expr {round($hub_y + $share * ($gate_y - $hub_y))}]]
+        set repeater [buffer_loads $hub_net [list $load] $clock_trunk_buffer $point \
+          clkbuf_gate_${port}_${arm}_$gate_repeaters]
+        set load [clock_input $repeater]
+        incr gate_repeaters
+      }
+    }
+    puts [format "%-8s %-10s %d repeaters toward clock gates" $port $arm $gate_repeaters]
+
     # Repeaters from the arm's head back to the root
     lassign [$head getLocation] head_x head_y
     set length [expr {abs($head_x - $root_x) + abs($head_y - $root_y)}]

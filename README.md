@@ -61,7 +61,8 @@ Every item below is also in `signoff/pending` with its figure.
   Clock slew at TT was 242.0 ps against 60 on 570 pins, and two port registers were 70.4 ps from the mean clock
   arrival against 50.9, on the tree before the per-arm trunk. The `rtl` check found 32 lane `mantissa`
   registers whose next state differs from the RTL; those registers are gone from the RTL since, and the cause
-  was not analysed. The static IR drop is 5.74% on VDD, against 3%; where the worst drop lies was not analysed.
+  was not analysed. The static IR drop is 5.74% on VDD and 4.98% on VSS against 3%, worst at covariance banks in the north arm;
+  why the grid is short there was not analysed.
   The sign-off run had not finished its routing check at this commit.
 - **ECO stage.** Its first run (run 013) ran out of memory in detailed routing. The stage now routes in a
   session of its own (e378e70), which has not run yet.
