@@ -61,8 +61,8 @@ Causes and fixes
   about 712 pins, nearly all on that net; at SS the flops' SE pins behind those buffers add to it.
 - rtl: the differing registers are the lane's ``mantissa``, which the RTL of run 012 no longer has. The cause was
   not analysed on this RTL.
-- IR drop peaks at the covariance banks in the north arm (y = 199.7 um), where SRAM power of 3 mW a bank meets
-  the grid between the supply pins on M9. Why the grid is short there was not analysed.
+- IR drop peaks at covariance banks 3 and 7 in the north arm (y = 199.7 um). Why the grid is short there was
+  not analysed.
 - Clock slew at TT exceeds 60 ps on 570 clock pins of the tree before the per-arm trunk; runs 012 and 014 did
   not measure clock slew.
 - Hold at FF misses by 12.6 ps at SRAM data inputs after extraction, where global-route parasitics had shown
