@@ -2,7 +2,7 @@
 015 Repeaters toward far clock gates
 =============================================
 
-Run 015 is the clock-tree stage of commit 015's ``flow/cts.tcl`` on the repaired placement of run 012
+Run 015 is the clock-tree stage of commit 6f529b8's ``flow/cts.tcl`` on the repaired placement of run 012
 (``make -o build/flow/6_repair.odb cts THREADS=8``). A clock gate far from its arm's hub now gets repeaters
 spaced as the trunk's, so that its clock pin no longer ends an unbuffered wire as long as the arm.
 

@@ -13,3 +13,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 012-registered-operands-and-trim,2026-12-24,cts,-70,-14057,-43,,,24535
 013-eco-trial,2026-12-24,eco,-471,,,,,
 014-registers-off-inner-clock-nets,2026-12-24,cts,-47,-10749,-43,,,24540
+015-gate-repeaters,2026-12-24,cts,-44,-8836,-15,,,24287

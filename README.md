@@ -27,8 +27,8 @@ estimates.
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 69b6ebf |
 | Size | about 50,000 cells; sign-off allows 150,000 | 149,057 logic cells | run 012, 69b6ebf |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -54.5 ps placed (ideal clocks), -47.1 ps after the clock tree; -497.8 ps routed and extracted on the RTL of run 009 | runs 012 and 014, 6730a8a; run 011, 12e7f6d |
-| Hold at SS and FF, 8 ps | >= 0 | -12.0 ps at SS, -43.2 ps at FF after the clock tree; -12.6 ps at FF routed and extracted on the RTL of run 009 | run 014; run 011 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -54.5 ps placed (ideal clocks), -43.6 ps after the clock tree (run 015); -497.8 ps routed and extracted on the RTL of run 009 | runs 012 and 014, 6730a8a; run 011, 12e7f6d |
+| Hold at SS and FF, 8 ps | >= 0 | -14.6 ps at SS, -13.0 ps at FF after the clock tree (run 015); -12.6 ps at FF routed and extracted on the RTL of run 009 | run 014; run 011 |
 | Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 53.7 ps at SS, 76.6 ps at FF | run 014, `make clock-report` |
 | Skew between clk_core and clk_cfg endpoints | <= 80 ps | 42.3 ps at SS, 78.4 ps at FF | run 014 |
 | Insertion delay | <= 350 ps | 545.4 ps at SS, 409.7 ps at FF | run 014 |
@@ -51,9 +51,9 @@ Every item below is also in `signoff/pending` with its figure.
   through a 13-bit exponent sum. After design repair the worst path crossed from the combiner's RE read into
   ingest's pipeline enables; ingest now writes the RE bank through a queue (8601f4d), which takes that path to
   +380.5 ps, but no full run has that RTL yet. The routed run 011 is on older RTL (-497.8 ps).
-- **Hold after the clock tree.** -43.2 ps at FF (run 014): clock gates hang on their arm's hub by an unbuffered
-  wire as long as the arm (170 ps at FF), and hold repair stops with RSZ-0064. The next change buffers those
-  wires near the gates.
+- **Hold after the clock tree.** -13.0 ps at FF and -14.6 ps at SS (run 015), after repeaters were put toward
+  clock gates far from their hub (-43.2 ps before, run 014). Hold repair still stops with RSZ-0064; the remaining
+  misses were not analysed.
 - **Clock tree.** Both skew limits are met (run 014) since the stage moves registers off the tree's inner nets.
   Insertion is 545.4 ps at SS against 350. Moving the clock pins to the west end of the south edge did not lower
   it.
