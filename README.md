@@ -11,8 +11,8 @@ report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz
 `make signoff` has run end to end once (run 011, on the RTL of run 009): the layout routed with no violations
 and passed DRC, LVS and the power-grid checks, and the sign-off run failed on setup, hold, slew, clock slew and
 three configuration items that are now fixed. The RTL has since changed for timing and size: it synthesizes to
-149,057 cells, under the sign-off bar of 150,000, places with setup at -54.5 ps (run 012) and reaches -47.1 ps
-after the clock tree, whose skews now meet their limits (run 014). Hold after the tree, the insertion delay and
+149,057 cells, under the sign-off bar of 150,000, places with setup at -54.5 ps (run 012) and reaches -43.6 ps
+after the clock tree (run 015), whose skews meet their limits (run 014). Hold after the tree, the insertion delay and
 routing of the new RTL are open. The RTL is not frozen. The open items are listed below.
 
 ## Targets
@@ -27,8 +27,8 @@ estimates.
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 69b6ebf |
 | Size | about 50,000 cells; sign-off allows 150,000 | 149,057 logic cells | run 012, 69b6ebf |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -54.5 ps placed (ideal clocks), -43.6 ps after the clock tree (run 015); -497.8 ps routed and extracted on the RTL of run 009 | runs 012 and 014, 6730a8a; run 011, 12e7f6d |
-| Hold at SS and FF, 8 ps | >= 0 | -14.6 ps at SS, -13.0 ps at FF after the clock tree (run 015); -12.6 ps at FF routed and extracted on the RTL of run 009 | run 014; run 011 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -54.5 ps placed (ideal clocks), -43.6 ps after the clock tree (run 015); -497.8 ps routed and extracted on the RTL of run 009 | runs 012 and 015, 6f529b8; run 011, 12e7f6d |
+| Hold at SS and FF, 8 ps | >= 0 | -14.6 ps at SS, -13.0 ps at FF after the clock tree (run 015); -12.6 ps at FF routed and extracted on the RTL of run 009 | run 015, 6f529b8; run 011 |
 | Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 53.7 ps at SS, 76.6 ps at FF | run 014, `make clock-report` |
 | Skew between clk_core and clk_cfg endpoints | <= 80 ps | 42.3 ps at SS, 78.4 ps at FF | run 014 |
 | Insertion delay | <= 350 ps | 545.4 ps at SS, 409.7 ps at FF | run 014 |
