@@ -513,6 +513,7 @@ corner, the descriptor FIFO and the control units in the southwest, and the comb
 their logic. Clock pins sit at the west end of the south edge. From there the farthest register of either arm is about 290 um
 away, against 404 um from under the L's centroid, where the first clock trees were rooted (run 011).
 
-The power grid uses M1 and M2 rails, M5 and M6 straps that also cross the macros, and M8 and M9 straps whose M9
-straps are the block's supply pins. The static drop limit is 3% per rail with SRAM power of 8 mW (256x128),
-3 mW (64x64 and 128x64) and 1 mW (32x46) per macro.
+The power grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch that also cross the macros, and M7, M8
+and M9 straps at 10.8 um, whose M9 straps are the block's supply pins. Each macro has its own M5 straps at 1.08 um
+over its M4 supply pins. The static drop limit is 3% per rail with SRAM power of 8 mW (256x128), 3 mW (64x64 and
+128x64) and 1 mW (32x46) per macro.
