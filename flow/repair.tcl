@@ -28,6 +28,11 @@ report_checks -path_delay max -scenes slow -format full -fields {slew cap fanout
 # because the SRAM inputs' 50 ps hold depends on where their clock pins join it.
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 
+# The pass over every violating endpoint stops with the worst paths behind
+# (-59.9 ps in run 017, a scan flop of size 1 driving 19 multiplier inputs), so
+# a second pass follows the worst endpoint until it stops improving.
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0
+
 detailed_placement
 check_placement -verbose
 check_supplies
