@@ -75,8 +75,8 @@ Mutants
 The mutant draw of the sign-off run on commit e04573d (``make ci-function``) caught 28 of 30 mutants over all
 modules and 19 of 20 in control logic, with one and two more proved equivalent. Its three survivors are the first
 three rows below. The fourth and fifth survived earlier draws (commit 1bc2353, and the solver RTL before its sums
-were rewritten) and are kept, the fifth as an open weakness. The same run covered 2,358 of 2,362 lines (99.8 %)
-and 982 of 1,010 branches (97.2 %). The reasons below are arguments from the RTL, not proofs.
+were rewritten) and are kept, the fifth with the runs that tried to catch it. The same run covered 2,358 of 2,362
+lines (99.8 %) and 982 of 1,010 branches (97.2 %). The reasons below are arguments from the RTL, not proofs.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +100,17 @@ and 982 of 1,010 branches (97.2 %). The reasons below are arguments from the RTL
      - Pilot 0 starts only after its taps row was fetched, which needs ``est_valid``, and ingest drops
        ``est_valid`` only on the handshake in pilot 2, so the dropped term is always 1 where it is read.
    * - Zero flag of lane 0's normalization unit stuck at 1
-     - Not yet analysed: an all-zero vector in lane 0 must reach that unit for it to matter, and the bench's
-       cases may not hold one. A case with a zero channel vector in symbol 0 only is the next test to try.
+     - The flag is low only for an all-zero frame, where it gives the exponent -512 and the clamped weight
+       shift. The weight frame is all zero only when the channel vector is, and then q is clamped to 63 by
+       either select, so the flag output alone changes nothing at the solver's ports. With the flag register
+       stuck, a zero list instead takes the exponent of a value below its frame's least significant bit.
+       That exponent reaches the outputs only through the maxima that align the SINR terms and the weight
+       frame, where it competes with a nonzero element's exponent and has not been seen to win. Lane 0 gets
+       zero lists from the zero-padded one-beat stream of ``reject``, and in ``dr_cases`` from the zero y_3 of
+       the noiseless IRC user and two users whose symbol 0 is all zero, pilots included. Both the flag register and
+       the flag output alone were stuck at 1 in a copy of the RTL. Each passed all twelve runs and 4,000 PRBs
+       of the solver unit testbench (vector seeds 1 and 7), which compares the weights, shift and SINR
+       exactly.
 
 Weaknesses
 ==========

@@ -244,6 +244,14 @@ def dr_case():
     traffic.rng.shuffle(cells)
     for index, cell in enumerate(cells[:12]):
         traffic.random_user(nprb_m1=0, two_sym=1 if index % 3 else 0, cell=cell)
+
+    # Symbol 0 all zero, pilots included, so its channel vector is zero while the
+    # covariance comes from symbol 1
+    for irc, nprb_m1 in ((1, 1), (0, 0)):
+        descriptor = traffic.descriptor(nprb_m1=nprb_m1, two_sym=1, irc=irc, start_prb=200, first_sym=6)
+        beats = traffic.signal(descriptor, snr_db=15.0, amplitude=2048)
+        blank = 12 * descriptor.prb_count
+        traffic.add(descriptor, [0] * blank + beats[blank:])
     return traffic
 
 
@@ -286,7 +294,7 @@ CASE_TEXT = {
     "basic": "MRC and IRC users of one and two symbols and 1 to 16 PRBs at the band edges",
     "workload": "40 back-to-back users at the PRB rate",
     "reject": "rejected descriptors, short and long RE streams",
-    "dr_cases": "singular and saturated covariance, MRC against IRC, one-PRB users",
+    "dr_cases": "singular and saturated covariance, MRC against IRC, one-PRB users, symbol 0 all zero",
     "long_user": "16-PRB user from idle, then a 13-PRB user and short users",
     "reset_a": "first traffic set of the reset runs",
     "reset_b": "second traffic set of the reset runs, same configuration",
