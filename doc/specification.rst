@@ -500,10 +500,23 @@ Floorplan
 =========
 
 The outline is an L: the bounding box with its northeast quarter removed, which leaves a notch for another
-block's SRAM column. The core area is (cell area + macro area) / 0.53 and is three quarters of the square box.
-With the netlist of run 012 (21,444 um2 of synthesized cells with scan flops, and 8,355 um2 of macros) this
-gives a core of 56,284 um2 and a box side of 279.72 um, against the plan's first estimate of 195 um. The outline
-is fixed at RTL freeze, which has not been declared yet.
+block's SRAM column. The core area is (cell area + macro area) / 0.53 and is three quarters of the square box,
+against the plan's first estimate of a 195 um side.
+
+The RTL is frozen at commit 8601f4d, and the outline with it. The netlist of that RTL (run 017, 21,530 um2 of
+synthesized cells with scan flops, and 8,355 um2 of macros) gives the figures below at 52.9 % utilization.
+
+========================== ==========================================
+Figure                     Value
+========================== ==========================================
+Bounding box               280.26 x 280.26 um, origin at (0, 0)
+Notch                      140.13 x 140.13 um, from (140.13, 140.13)
+Die area                   58,909 um2
+Core area                  56,506 um2, 2.16 um inside the die edge
+========================== ==========================================
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and the outline stays
+as it is.
 
 The regions follow the data flow. Ingest and ``dmrs_gen`` sit in the north arm's west, beside the RE pins. The
 smoother, ``cov_accum`` and the solver sit in the north arm's east and south, with the taps SRAM and the eight

@@ -56,3 +56,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the RTL ties scan_out low, and the layout drives it from scan chains that are added after synthesis"
+
+# ------------------------------------------------------------------------------
+# Outline frozen with the RTL
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 280.26
+max    = 280.26
+
+[[goal]]
+figure = "die_height_um"
+min    = 280.26
+max    = 280.26
