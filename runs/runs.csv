@@ -15,3 +15,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014-registers-off-inner-clock-nets,2026-12-24,cts,-47,-10749,-43,,,24540
 015-gate-repeaters,2026-12-24,cts,-44,-8836,-15,,,24287
 016-power-grid-trial,2026-12-24,pdn,,,,,,
+018-second-setup-pass,2026-12-24,repair,-27,-117,-10,,,23161
