@@ -4,6 +4,12 @@
 
 source flow/common.tcl
 
+foreach input [list $build_dir/9_route.odb $rcx_rules] {
+  if {![file readable $input]} {
+    utl::error FLW 51 "ECO input $input is missing"
+  }
+}
+
 set clock_tree_built 1
 open_stage $build_dir/9_route.odb
 
@@ -17,20 +23,33 @@ set_dont_use $dont_use_cells
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 set spef $build_dir/9_eco_routed.spef
+file delete $spef
 write_spef $spef
 file delete $design_name.totCap
-if {![file exists $spef]} {
+if {![file exists $spef] || [file size $spef] == 0} {
   utl::error FLW 50 "no parasitics were extracted from 9_route.odb"
 }
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-set figure_names {setup_wns_slow setup_tns_slow hold_wns_slow hold_wns_fast hold_tns_fast}
+# A figure that is not a finite number means that a corner or the SDC did not
+# load, and the stage stops rather than report it
+set figure_names {setup_wns_slow setup_tns_slow hold_wns_slow hold_tns_slow hold_wns_fast hold_tns_fast}
 proc timing_figures {} {
-  return [list [slack slow max] [negative_total slow max] [slack slow min] [slack fast min] \
-               [negative_total fast min]]
+  set figures [list [slack slow max] [negative_total slow max] [slack slow min] [negative_total slow min] \
+                    [slack fast min] [negative_total fast min]]
+  foreach figure $figures {
+    if {![string is double -strict $figure] || abs($figure) >= 1e9} {
+      utl::error FLW 52 "timing figures are incomplete: $figures"
+    }
+  }
+  return $figures
 }
 set routed_timing [timing_figures]
+
+# Worst hold paths of the routed layout, with their clock paths
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
 # ------------------------------------------------------------------------------
 # Placement before repair
@@ -51,7 +70,10 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 
 # Pins are not swapped, because a swap changes a net's pins without moving or
-# resizing a cell, and its wires would then be kept on the wrong pins
+# resizing a cell, and its wires would then be kept on the wrong pins.
+# Unchanged nets keep their extracted parasitics, and the nets that repair
+# creates or changes have none until they are routed, which the hold margin
+# covers.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $setup_repair_passes -skip_pin_swap
@@ -76,10 +98,16 @@ check_placement -verbose
 # Wires go on every net that gained or lost a pin, or that reaches a cell that
 # is new, resized or moved
 set changed {}
+set cells_resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name]
-      && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[dict exists $placed $name]} {
+    lassign [dict get $placed $name] master x y
+    if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
+    if {$master ne [[$inst getMaster] getName]} {
+      incr cells_resized
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -103,7 +131,8 @@ dict for {name net} $changed {
   }
 }
 set cells_added [expr {[llength [$block getInsts]] - [dict size $placed]}]
-puts "eco: $cells_added cells added, [dict size $changed] nets changed, $rewired of them lose their wires"
+puts "eco: $cells_added cells added, $cells_resized resized, [dict size $changed] nets changed,\
+      $rewired of them lose their wires"
 
 global_route -end_incremental
 
@@ -111,23 +140,26 @@ global_route -end_incremental
 # Results
 # ------------------------------------------------------------------------------
 
-# The changed nets are routed in a session of their own (eco_route.tcl): with
-# the extracted parasitics and the timer still loaded, detailed routing ran
-# out of memory at 29 GB (run 013). The repaired figures are global-route
-# estimates; the routed layout is timed again by sign-off.
-estimate_parasitics -global_routing
+# The changed nets are routed in a session of their own (eco_route.tcl), so
+# that no timer or parasitics are held while the router runs. The router still
+# reads every net and finds pin access for every cell, so that session needs
+# about the memory of a full detailed route. The repaired figures leave the
+# wires of the changed nets out, and eco_route.tcl extracts the routed layout.
 set repaired_timing [timing_figures]
 
 set report [open $build_dir/9_eco_repair.txt w]
-puts $report [format "%-24s %12s %12s" "" "extracted" "estimated"]
+puts $report [format "%-24s %12s %12s" "" "extracted" "repaired"]
 foreach name $figure_names before $routed_timing after $repaired_timing {
   puts $report [format "%-24s %9.1f ps %9.1f ps" $name $before $after]
 }
-puts $report [format "%-24s %12d" "cells_added"  $cells_added]
-puts $report [format "%-24s %12d" "nets_rewired" $rewired]
+puts $report [format "%-24s %12d" "cells_added"   $cells_added]
+puts $report [format "%-24s %12d" "cells_resized" $cells_resized]
+puts $report [format "%-24s %12d" "nets_changed"  [dict size $changed]]
+puts $report [format "%-24s %12d" "nets_rewired"  $rewired]
 close $report
 
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -scenes fast -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes slow -format full_clock_expanded -digits 1
 
 save_stage 9_eco_repair

@@ -4,12 +4,27 @@
 
 source flow/common.tcl
 source flow/detail_route.tcl
+
+if {![file readable $build_dir/9_eco_repair.odb]} {
+  utl::error FLW 53 "ECO input $build_dir/9_eco_repair.odb is missing"
+}
 open_stage $build_dir/9_eco_repair.odb 0
+if {![grt::have_routes]} {
+  utl::error FLW 54 "9_eco_repair.odb holds no global route"
+}
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
 set drc_report $build_dir/9_eco_drc.rpt
 set drc_count [route_in_detail $drc_report]
-set antenna_nets [check_antennas -report_file $build_dir/9_eco_antennas.txt]
+
+# Each antenna repair reroutes the nets it touched
+set antenna_nets [check_antennas]
+for {set round 1} {$antenna_nets && $round <= $antenna_iterations} {incr round} {
+  repair_antennas -ratio_margin $antenna_margin
+  set drc_count [route_in_detail $drc_report]
+  set antenna_nets [check_antennas]
+}
+check_antennas -report_file $build_dir/9_eco_antennas.txt
 check_supplies 0
 
 set report [open $build_dir/9_eco.txt w]
