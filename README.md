@@ -7,13 +7,11 @@ report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz
 
 ![Routed L outline of run 011, drawn from its GDS](runs/011-first-routed-pass.png)
 
-**Status: not signed off.** The RTL is complete and passes its bench, unit benches, coverage and mutant bars.
-`make signoff` has run end to end once (run 011, on the RTL of run 009): the layout routed with no violations
-and passed DRC, LVS and the power-grid checks, and the sign-off run failed on setup, hold, slew, clock slew and
-three configuration items that are now fixed. The RTL has since changed for timing and size: it synthesizes to
-149,057 cells, under the sign-off bar of 150,000, places with setup at -54.5 ps (run 012) and reaches -43.6 ps
-after the clock tree (run 015), whose skews meet their limits (run 014). Hold after the tree, the insertion delay and
-routing of the new RTL are open. The RTL is not frozen. The open items are listed below.
+**Status: not signed off.** The RTL is complete, passes its bench, unit benches, coverage and mutant bars, and
+is frozen at commit 8601f4d with the outline it gives (a 280.26 um square box less its 140.13 um northeast
+notch, 58,909 um2 of die). It synthesizes to 149,245 cells, under the sign-off bar of 150,000, and places with
+setup at -27.3 ps at SS (run 018). `make signoff` ran end to end once on older RTL (run 011); run 017 is the
+full run of the frozen RTL with the denser power grid of run 016. The open items are listed below.
 
 ## Targets
 
@@ -26,15 +24,15 @@ estimates.
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.87 at COMB_LANES = 1 | `make ci-function`, e04573d |
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 69b6ebf |
-| Size | about 50,000 cells; sign-off allows 150,000 | 149,057 logic cells | run 012, 69b6ebf |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -54.5 ps placed (ideal clocks), -43.6 ps after the clock tree (run 015); -497.8 ps routed and extracted on the RTL of run 009 | runs 012 and 015, 6f529b8; run 011, 12e7f6d |
+| Size | about 50,000 cells; sign-off allows 150,000 | 149,245 logic cells | run 017, 8601f4d |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -27.3 ps placed (ideal clocks, run 018); -78.4 ps after the clock tree and -77.9 ps after global route (run 017); -497.8 ps routed and extracted on the RTL of run 009 (run 011) | runs 017 (7591b71) and 018 (be6c538); run 011, 12e7f6d |
 | Hold at SS and FF, 8 ps | >= 0 | -14.6 ps at SS, -13.0 ps at FF after the clock tree (run 015); -12.6 ps at FF routed and extracted on the RTL of run 009 | run 015, 6f529b8; run 011 |
 | Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 53.7 ps at SS, 76.6 ps at FF | run 014, `make clock-report` |
 | Skew between clk_core and clk_cfg endpoints | <= 80 ps | 42.3 ps at SS, 78.4 ps at FF | run 014 |
 | Insertion delay | <= 350 ps | 545.4 ps at SS, 409.7 ps at FF | run 014 |
 | Hold-buffer share of cell area | <= 10% | 4.66% | run 014, `make cell-shares` |
 | SLVT share of cells | <= 32% | 4.90% | run 014 |
-| Start utilization | 53% | 52.9% of 56,284 um2 (side 279.72 um) | run 012 |
+| Start utilization | 53% | 52.9% of 56,506 um2 (side 280.26 um), frozen | run 017, 8601f4d |
 | Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS) | `make scan-shift`, run 007 netlist |
 | Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state`, run 007 netlist |
 | Line and branch coverage | >= 90% | 99.8% of lines, 97.2% of branches | `make ci-function`, e04573d |
@@ -46,11 +44,9 @@ estimates.
 
 Every item below is also in `signoff/pending` with its figure.
 
-- **Setup.** Placed setup at SS is -54.5 ps (run 012), 3.5 ps short of the aim of -51 ps before the clock tree,
-  and -47.1 ps after it (run 014). The worst placed path runs in a solver lane from the normalization amount
-  through a 13-bit exponent sum. After design repair the worst path crossed from the combiner's RE read into
-  ingest's pipeline enables; ingest now writes the RE bank through a queue (8601f4d), which takes that path to
-  +380.5 ps, but no full run has that RTL yet. The routed run 011 is on older RTL (-497.8 ps).
+- **Setup.** Placed setup at SS is -27.3 ps (run 018), within the aim of -51 ps, since design repair runs a
+  second pass on the worst endpoint (be6c538). Run 017, which went on from the repair without that pass, has
+  -78.4 ps after the clock tree, at the descriptor queue's RAM counter.
 - **Hold after the clock tree.** -13.0 ps at FF and -14.6 ps at SS (run 015), after repeaters were put toward
   clock gates far from their hub (-43.2 ps before, run 014). Hold repair still stops with RSZ-0064; the remaining
   misses were not analysed.
@@ -67,7 +63,8 @@ Every item below is also in `signoff/pending` with its figure.
 - **ECO stage.** Its first run (run 013) ran out of memory in detailed routing. The stage now routes in a
   session of its own (e378e70), which has not run yet.
 - **Mutant survivor.** One survivor in a solver normalization unit is not yet analysed (doc/verification.rst).
-- **RTL freeze** is not declared: setup at placement still calls for RTL changes.
+- **RTL freeze** is declared at 8601f4d. After it, an RTL change needs a reason from a report, a review or a
+  failing test. The outline is in the specification (Floorplan) and in the sign-off configuration as goals.
 
 ## Layout of the repository
 
