@@ -204,13 +204,54 @@ proc iterm_center {iterm} {
 # few elsewhere stay with the tile that holds the most. Every gate then sits at
 # the centroid of its own registers, where the tree below it starts, in a
 # stronger cell of the same function.
+#
+# A small group further than clock_gate_split_reach_um from the main one gets
+# a copy as well. Left with the main group, it shares leaves with registers
+# across the inside corner of the L. In run 017 such leaves of solver lane 0
+# ran 125 um and clocked the latest registers (590 ps at SS), and a repeater
+# that repair_clock_nets put on one left the registers ahead of it the
+# earliest (455 ps).
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Clock gates above a gate, through buffers
+proc gate_depth {inst} {
+  set depth 0
+  while {1} {
+    set pin [expr {[is_clock_gate $inst] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} break
+    set inst [net_driver [$iterm getNet]]
+    if {$inst eq ""} break
+    if {[is_clock_gate $inst]} {
+      incr depth
+    } elseif {![is_buffer $inst]} {
+      break
+    }
+  }
+  return $depth
+}
+
+# Inner gates go first, so that their copies are shared out among the copies
+# of the gate above them like its registers
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set gates {}
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
-    lappend gates $inst
+    lappend gates [list [gate_depth $inst] $inst]
   }
 }
+set gates [lmap entry [lsort -integer -decreasing -index 0 $gates] {lindex $entry 1}]
+set gate_reach [expr {$clock_gate_split_reach_um * $dbu}]
 set copies 0
 foreach inst $gates {
   set net [output_net $inst]
@@ -229,9 +270,12 @@ foreach inst $gates {
       set main $tile
     }
   }
+  lassign [centroid [dict get $by_tile $main]] main_x main_y
   set parts [dict create $main {}]
   dict for {tile iterms} $by_tile {
-    set part [expr {[llength $iterms] >= $clock_gate_split_min ? $tile : $main}]
+    lassign [centroid $iterms] x y
+    set distance [expr {abs($x - $main_x) + abs($y - $main_y)}]
+    set part [expr {[llength $iterms] >= $clock_gate_split_min || $distance > $gate_reach ? $tile : $main}]
     dict lappend parts $part {*}$iterms
   }
 
@@ -256,18 +300,11 @@ foreach inst $gates {
       }
       incr copies
     }
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [iterm_center $iterm] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-    }
-    set count [llength $iterms]
-    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    lassign [centroid $iterms] x y
+    $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     puts [format "%-56s %-10s at (%6.1f, %6.1f) for %d registers" [$gate getName] $tile \
-      [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}] $count]
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $iterms]]
   }
 }
 puts "$copies clock gate copies"
@@ -528,12 +565,18 @@ puts "$moved registers moved from inner nets to leaves"
 # ------------------------------------------------------------------------------
 
 # Each SRAM joins the nearest leaf that clocks some of the registers driving
-# it, so that launch and capture share the tree down to the last buffer. The
-# banks of a store share most of those registers, so a leaf takes one SRAM at
-# most, or one leaf would carry them all. Where no such leaf lies within reach,
-# the nearest free leaf of the same branch is taken. Only a net that drives no
+# it, so that launch and capture share the tree down to the leaf. The banks of
+# a store share most of those registers, so a leaf takes one SRAM at most, or
+# one leaf would carry them all. Where no such leaf lies within reach, the
+# nearest free leaf of the same branch is taken. Only a net that drives no
 # buffer counts as a leaf, so that the SRAM is balanced with its registers. A
 # gated leaf is never used, because its enable would stop the SRAM's clock.
+#
+# The SRAM is driven by a buffer of its own beside its clock pin, fed from the
+# leaf buffer's input, rather than by the leaf itself. A macro clock pin loads
+# as much as 50 register clock pins (25 fF), and on a leaf of 40 registers it
+# gave 112 ps of clock slew at TT in run 017, against a limit of 60.
+set sram_master [[ord::get_db] findMaster $clock_sram_buffer]
 set leaves_of {}
 set taken {}
 set joined {}
@@ -552,9 +595,9 @@ foreach entry $sram_pins {
 
   # The second clock pin of a register file follows the first
   if {[dict exists $joined $inst]} {
-    set chosen [dict get $joined $inst]
-    $iterm connect $chosen
-    puts [format "%-48s on %s" [iterm_name $iterm] [$chosen getName]]
+    set sram_net [dict get $joined $inst]
+    $iterm connect $sram_net
+    puts [format "%-48s on %s" [iterm_name $iterm] [$sram_net getName]]
     continue
   }
 
@@ -590,13 +633,71 @@ foreach entry $sram_pins {
     utl::error FLW 31 "no free leaf of [$root getName] for [iterm_name $iterm]"
   }
   dict set taken $chosen 1
-  dict set joined $inst $chosen
-  $iterm connect $chosen
+
+  set leaf_buffer [net_driver $chosen]
+  if {$leaf_buffer eq "" || ![is_buffer $leaf_buffer]} {
+    utl::error FLW 33 "[$chosen getName] is not driven by a buffer"
+  }
+  set name clkbuf_sram_[dict size $joined]
+  set buffer [odb::dbInst_create $block $sram_master $name]
+  set sram_net [odb::dbNet_create $block ${name}_net]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  $buffer setLocation {*}[clear_of_macros $x $y]
+  $buffer setPlacementStatus PLACED
+  dict set joined $inst $sram_net
+
   set count [expr {[dict exists $serving $chosen] ? [dict get $serving $chosen] : 0}]
-  puts [format "%-48s on %-36s %6.1f um away, %d of %d driving registers" \
+  puts [format "%-48s beside %-36s %6.1f um away, %d of %d driving registers" \
     [iterm_name $iterm] [$chosen getName] [expr {$nearest / double([$block getDbUnitsPerMicron])}] \
     $count [llength $drivers]]
 }
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Leaf buffers beside their registers
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves a leaf buffer where its topology put it. On run 017's
+# placement some leaves of the combiner's entry branches stood 50 to 60 um from
+# every register they drive, and those wires gave 70 ps of clock slew at TT.
+# A leaf buffer further than clock_leaf_reach_um from the centre of its
+# registers moves there, with the tree builder's dummy loads on its net. The
+# SRAMs' own buffers stay beside their clock pins.
+set leaf_reach [expr {$clock_leaf_reach_um * $dbu}]
+set relocated 0
+foreach root_name $tree_nets {
+  foreach leaf [branch_leaves [$block findNet $root_name]] {
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![is_buffer $driver]} continue
+    set registers {}
+    set dummies {}
+    set macro 0
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set macro 1
+      } elseif {[output_net $inst] eq ""} {
+        lappend dummies $inst
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {$macro || ![llength $registers]} continue
+    lassign [bbox_center $registers] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} continue
+    lassign [clear_of_macros $x $y] x y
+    foreach inst [concat $driver $dummies] {
+      $inst setLocation $x $y
+    }
+    incr relocated
+  }
+}
+puts "$relocated leaf buffers moved to their registers"
 estimate_parasitics -placement
 
 repair_clock_nets
@@ -853,9 +954,15 @@ dict for {net sinks} $points {
 set points $split
 puts "[dict size $points] balance points from $whole, none spreading over $clock_point_spread_ps ps unless a leaf"
 
-# The target is fixed in the first round, or each overshoot would raise it
+# The target is fixed in the first round, or each overshoot would raise it.
+# Each round measures a legal placement. The gates, taps and delay buffers
+# stand stacked where they were inserted until then, and a trial on run 017's
+# placement found combiner entry branches 40 ps later after the last
+# legalization than in the round that judged them.
 set added 0
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
   set middles [lindex [point_middles $points] 0]
   if {$round == 1} {
     set target [tcl::mathfunc::max {*}[dict values $middles]]

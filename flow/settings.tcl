@@ -125,8 +125,10 @@ set clock_trunk_buffer         BUFx16f_ASAP7_75t_SL
 set clock_trunk_step_um        80
 set clock_tile_um              75
 set clock_gate_cell            ICGx4_ASAP7_75t_SL
-# A gate gets a copy in each tile that holds at least this many of its registers
+# A gate gets a copy in each tile that holds at least this many of its
+# registers, or whose registers lie this far from the gate's main group
 set clock_gate_split_min       150
+set clock_gate_split_reach_um  100
 set clock_cluster_size         40
 set clock_cluster_diameter_um  50
 set clock_balance_buffer       BUFx4_ASAP7_75t_SL
@@ -136,6 +138,8 @@ set clock_balance_rounds       6
 # A balance point whose registers spread further is split into its subtrees
 set clock_point_spread_ps      30
 set sram_leaf_reach_um         30
+set clock_sram_buffer          BUFx12_ASAP7_75t_SL
+set clock_leaf_reach_um        25
 set clock_skew_max_ps          80
 set clock_insertion_max_ps     350
 set hold_area_share_max        0.10
