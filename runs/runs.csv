@@ -16,3 +16,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 015-gate-repeaters,2026-12-24,cts,-44,-8836,-15,,,24287
 016-power-grid-trial,2026-12-24,pdn,,,,,,
 018-second-setup-pass,2026-12-24,repair,-27,-117,-10,,,23161
+019-clock-tree-outliers,2026-12-24,cts,-70,-33622,-20,,,24533
