@@ -130,11 +130,20 @@ for net in block.getNets():
         for box in swire.getWires():
             if overlaps(box, *notch):
                 intruders.append(f"{net.getName()} {box.getTechLayer().getName()} strap")
+    # A routed wire's bounding box comes back as an unwrapped optional, so the
+    # wire's path points are read instead
     wire = net.getWire()
     if wire is not None:
-        box = wire.getBBox()
-        if box is not None and overlaps(box, *notch):
-            intruders.append(f"{net.getName()} wire")
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                point = decoder.getPoint()
+                x, y = point[0], point[1]
+                if notch[0] < x < notch[2] and notch[1] < y < notch[3]:
+                    intruders.append(f"{net.getName()} wire")
+                    break
 report("notch", not intruders, f"{len(intruders)} objects inside {intruders[:5]}")
 
 # ------------------------------------------------------------------------------
@@ -269,16 +278,36 @@ def single_stage(inst):
     return len(pins) == 2 and not inst.getMaster().isBlock() and not SCAN_MASTERS.match(inst.getMaster().getName())
 
 
-def following_stage(net):
-    """Next net of a chain behind a buffer or inverter, or None."""
-    stages = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal() and single_stage(iterm.getInst())]
-    if len(stages) != 1:
-        return None
-    outputs = [iterm.getNet() for iterm in stages[0].getITerms() if iterm.isOutputSignal()]
-    return outputs[0] if outputs and outputs[0] is not None else None
+def scan_successor(net, depth=16):
+    """SI pins and scan_out ports that a net reaches through buffers and inverters.
+
+    Hold repair puts buffers between a flop's output and the next SI pin, and
+    the output net also feeds the function's logic, so every single-stage path
+    is followed."""
+    inputs, ports = [], []
+    frontier, seen = [net], {net.getName()}
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            ports += [b.getName() for b in current.getBTerms() if b.getName().startswith("scan_out")]
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                if iterm.getMTerm().getName() == "SI":
+                    inputs.append(iterm)
+                elif single_stage(iterm.getInst()):
+                    for output in iterm.getInst().getITerms():
+                        out_net = output.getNet() if output.isOutputSignal() else None
+                        if out_net is not None and out_net.getName() not in seen:
+                            seen.add(out_net.getName())
+                            following.append(out_net)
+        frontier = following
+        if not frontier:
+            break
+    return inputs, ports
 
 
-def driving_port(net, depth=8):
+def driving_port(net, depth=32):
     """Input port behind a net, through buffers and inverters only."""
     for _ in range(depth):
         if net.getBTerms():
@@ -333,17 +362,13 @@ else:
         net = port.getNet() if port else None
         flops = []
         while net is not None:
-            outputs = [b.getName() for b in net.getBTerms() if b.getName().startswith("scan_out")]
-            if outputs:
+            step, outputs = scan_successor(net)
+            if outputs and not step:
                 ends[index] = outputs
                 break
-            step = [i for i in net.getITerms() if i.getMTerm().getName() == "SI"]
-            if len(step) > 1:
-                broken.append(f"scan_in[{index}]: net {net.getName()} feeds {len(step)} SI pins")
+            if len(step) + len(outputs) != 1:
+                broken.append(f"scan_in[{index}]: net {net.getName()} reaches {len(step)} SI pins and {outputs}")
                 break
-            if not step:
-                net = following_stage(net)
-                continue
             flop = step[0].getInst()
             if len(flops) > len(scan_flops):
                 break
