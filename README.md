@@ -5,64 +5,70 @@ accelerator. It regenerates the DMRS pilots, estimates and smooths the channel, 
 covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and returns 8-bit QPSK LLRs and a
 report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz, in an L-shaped outline.
 
-![Routed L outline of run 011, drawn from its GDS](runs/011-first-routed-pass.png)
+![Routed L outline of run 017, drawn from its GDS](runs/017-frozen-rtl-full-run.png)
 
 **Status: not signed off.** The RTL is complete, passes its bench, unit benches, coverage and mutant bars, and
 is frozen at commit 8601f4d with the outline it gives (a 280.26 um square box less its 140.13 um northeast
-notch, 58,909 um2 of die). It synthesizes to 149,245 cells, under the sign-off bar of 150,000, and places with
-setup at -27.3 ps at SS (run 018). `make signoff` ran end to end once on older RTL (run 011); run 017 is the
-full run of the frozen RTL with the denser power grid of run 016. The open items are listed below.
+notch, 58,909 um2 of die). It synthesizes to 149,245 cells, under the sign-off bar of 150,000. Run 017, the full
+run of the frozen RTL, routed with no violations and passed DRC, LVS, equivalence to the RTL, gate-level
+simulation and the power grid, but its ECO route failed, so it was signed off without the ECO and fails on
+setup, hold, slew and the clock targets. The flow has changed since for setup at placement (run 018, -27.3 ps)
+and for the clock tree's skew (run 019), which a global route of both met hold on (run 020); no routed run has
+them yet. The open items are listed below.
 
 ## Targets
 
-The table compares each target of the specification with the latest measurement. Figures from placement or
-clock-tree databases use placement parasitics, and every figure rests on typical-only SRAM views, so they are
-estimates.
+The table compares each target of the specification with the latest measurement. Figures from placement,
+clock-tree or global-route databases use estimated parasitics, and every figure rests on typical-only SRAM
+views, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.87 at COMB_LANES = 1 | `make ci-function`, e04573d |
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 69b6ebf |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 017 |
 | Size | about 50,000 cells; sign-off allows 150,000 | 149,245 logic cells | run 017, 8601f4d |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -27.3 ps placed (ideal clocks, run 018); -78.4 ps after the clock tree and -77.9 ps after global route (run 017); -497.8 ps routed and extracted on the RTL of run 009 (run 011) | runs 017 (7591b71) and 018 (be6c538); run 011, 12e7f6d |
-| Hold at SS and FF, 8 ps | >= 0 | -14.6 ps at SS, -13.0 ps at FF after the clock tree (run 015); -12.6 ps at FF routed and extracted on the RTL of run 009 | run 015, 6f529b8; run 011 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 53.7 ps at SS, 76.6 ps at FF | run 014, `make clock-report` |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 42.3 ps at SS, 78.4 ps at FF | run 014 |
-| Insertion delay | <= 350 ps | 545.4 ps at SS, 409.7 ps at FF | run 014 |
-| Hold-buffer share of cell area | <= 10% | 4.66% | run 014, `make cell-shares` |
-| SLVT share of cells | <= 32% | 4.90% | run 014 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -100.3 ps routed and extracted, 981 endpoints (run 017, no ECO); -27.3 ps placed (run 018); -59.4 ps after global route (run 020) | run 017, 7591b71; runs 018 and 020, be6c538 and e080d4f |
+| Hold at SS and FF, 8 ps | >= 0 | -21.9 ps at FF on 151 endpoints, -1.8 ps at SS, routed (run 017, no ECO); +6.5 ps at FF after global route (run 020) | run 017; run 020 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 177.2 ps at SS, 136.8 ps at FF routed (run 017); 43.1 / 62.3 / 50.2 ps at SS / FF / TT after the new tree (run 019) | `make clock-report`, runs 017 and 019 |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 124.6 ps at SS, 77.6 ps at FF routed (run 017); 37.2 / 72.3 ps (run 019) | runs 017 and 019 |
+| Insertion delay | <= 350 ps | 599.7 ps at SS, 420.4 ps at FF routed (run 017); 579.6 / 424.2 ps (run 019) | runs 017 and 019 |
+| Hold-buffer share of cell area | <= 10% | 4.29% | run 017, `make cell-shares` |
+| SLVT share of cells | <= 32% | 5.92% | run 017 |
 | Start utilization | 53% | 52.9% of 56,506 um2 (side 280.26 um), frozen | run 017, 8601f4d |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS) | `make scan-shift`, run 007 netlist |
-| Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state`, run 007 netlist |
-| Line and branch coverage | >= 90% | 99.8% of lines, 97.2% of branches | `make ci-function`, e04573d |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make ci-function`, e04573d |
-| Routing on M1 to M7, DRC | clean | 0 router violations, 0 antenna nets; LVS passes | run 011 |
-| Static IR drop | <= 3% per rail | 5.74% on VDD and 4.98% on VSS, worst case in the sign-off run's IR logs | run 011 |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS); chains traced on the final layout | `make scan-shift`, `make check-final`, run 017 |
+| Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state`, run 017 netlist |
+| Line and branch coverage | >= 90% | sign-off `coverage` passes | run 017 |
+| Mutants caught | 26 of 30 and 14 of 20 | sign-off `mutants` passes, survivors 19, 27, 95 and 97 | run 017 |
+| Routing on M1 to M7, DRC | clean | 0 router violations, 0 antenna nets; DRC and LVS pass | run 017 |
+| Static IR drop | <= 3% per rail | 1.26% on VDD; the VSS analysis had not finished at this commit | run 017 |
 
 ## Open items
 
 Every item below is also in `signoff/pending` with its figure.
 
-- **Setup.** Placed setup at SS is -27.3 ps (run 018), within the aim of -51 ps, since design repair runs a
-  second pass on the worst endpoint (be6c538). Run 017, which went on from the repair without that pass, has
-  -78.4 ps after the clock tree, at the descriptor queue's RAM counter.
-- **Hold after the clock tree.** -13.0 ps at FF and -14.6 ps at SS (run 015), after repeaters were put toward
-  clock gates far from their hub (-43.2 ps before, run 014). Hold repair still stops with RSZ-0064; the remaining
-  misses were not analysed.
-- **Clock tree.** Both skew limits are met (run 014) since the stage moves registers off the tree's inner nets.
-  Insertion is 545.4 ps at SS against 350. Moving the clock pins to the west end of the south edge did not lower
-  it.
-- **Sign-off items of run 011.** Slew failed on the scan-enable net, which design repair now buffers (b6d25fc).
-  Clock slew at TT was 242.0 ps against 60 on 570 pins, and two port registers were 70.4 ps from the mean clock
-  arrival against 50.9, on the tree before the per-arm trunk. The `rtl` check found 32 lane `mantissa`
-  registers whose next state differs from the RTL; those registers are gone from the RTL since, and the cause
-  was not analysed. The static IR drop is 5.74% on VDD and 4.98% on VSS against 3%, worst at covariance banks in the north arm;
-  why the grid is short there was not analysed.
-  The sign-off run had not finished its routing check at this commit.
-- **ECO stage.** Its first run (run 013) ran out of memory in detailed routing. The stage now routes in a
-  session of its own (e378e70), which has not run yet.
-- **Mutant survivor.** One survivor in a solver normalization unit is not yet analysed (doc/verification.rst).
+- **ECO route.** The ECO repair of run 017 took routed setup from -100.3 to -27.8 ps and hold at FF from -21.9 to
+  +10.0 ps, with the changed nets unrouted. Routing those nets in a new session ended in millions of router
+  markers and a connectivity error, so the sign-off of run 017 has no ECO. The cause is not known yet.
+- **Setup.** Routed setup at SS is -100.3 ps (run 017, no ECO), worst in a solver lane from `norm_amount`.
+  Design repair now runs a second pass on the worst endpoint, which gives -27.3 ps at placement (run 018) and
+  -59.4 ps after global route (run 020), where the worst path starts at the `re_tvalid` port.
+- **Hold.** -21.9 ps at FF on 151 endpoints of run 017, at SRAM inputs, which the ECO repair would fix. Hold is
+  met after the global route of run 020.
+- **Clock tree.** The tree of run 017 misses skew (177.2 ps at SS routed) through registers of solver lane 0 on
+  leaves across the inside corner. The tree of run 019 meets both skew limits at every corner and has no clock
+  pin over 60 ps of slew at TT, on estimated parasitics, where sign-off found 482 pins over on run 017 (220.7 ps
+  at worst). Insertion (579.6 ps at SS) has missed its limit on three
+  different tree designs: trees rooted near the L's centroid (runs 008 and 010), a trunk into each arm with tile
+  taps (run 012), and clock pins at the west end of the south edge (run 014). Balancing brings every branch to the
+  latest one, behind the clock gates, so it stays listed with its best figure, 545.4 ps (run 014).
+- **Slew and port buffers.** Sign-off finds 547 pins over the slew limit at SS (worst 0.736 ns at
+  `u_ingest.power_square_carry[32]`), and 18 ports, among them `scan_out`, that meet logic without a buffer.
+  The scan-enable net of run 011 is now within limits.
+- **Equivalence to the RTL.** The `rtl` check passes, but 1,037 of 61,361 compare points, in combiner products,
+  rest on 20,000 random cycles rather than a proof.
+- **Mutant survivor.** The zero-flag mutant of a solver normalization unit, from an earlier draw, survives every
+  test tried and is argued equivalent, not proved (doc/verification.rst).
 - **RTL freeze** is declared at 8601f4d. After it, an RTL change needs a reason from a report, a review or a
   failing test. The outline is in the specification (Floorplan) and in the sign-off configuration as goals.
 
