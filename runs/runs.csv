@@ -15,6 +15,7 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014-registers-off-inner-clock-nets,2026-12-24,cts,-47,-10749,-43,,,24540
 015-gate-repeaters,2026-12-24,cts,-44,-8836,-15,,,24287
 016-power-grid-trial,2026-12-24,pdn,,,,,,
+017-frozen-rtl-full-run,2026-12-24,signoff,-100,-21160,-22,0,0,24659
 018-second-setup-pass,2026-12-24,repair,-27,-117,-10,,,23161
 019-clock-tree-outliers,2026-12-24,cts,-70,-33622,-20,,,24533
 020-global-route-on-new-tree,2026-12-24,groute,-59,-19388,7,0,,
