@@ -115,7 +115,8 @@ lines (99.8 %) and 982 of 1,010 branches (97.2 %). The reasons below are argumen
 Weaknesses
 ==========
 
-- Gate-level simulation and equivalence have not been run.
+- Equivalence of the final netlist to the RTL (the sign-off ``rtl`` check of run 017) proves every register,
+  but 1,037 of 61,361 compare points, in combiner products, rest on 20,000 random cycles instead of a proof.
 - The four-state reset simulation (``make reset-four-state``) runs on the synthesized netlist with zero-delay
   cells, so a flop behind a clock gate can race its gate. That can move the cycle in which a value is captured,
   not whether a reset value is known.
