@@ -53,7 +53,8 @@ Sign-off
 ========
 
 ``signoff run`` on the layout without the ECO passed size, bench, structure, design, equiv, coverage, grid,
-mutants, gatesim, lvs, drc, rtl, parasitics, corners, placement, power, exceptions, constrained and sdc. The
+mutants, gatesim, lvs, drc, rtl, parasitics, corners, placement, power, ir, macros, crossings, exceptions,
+constrained and sdc. The
 ``rtl`` check, which failed in run 011 on 32 lane registers, now proves every register but rests 1,037 of 61,361
 compare points, in combiner products, on 20,000 random cycles. The misses are below.
 
@@ -64,7 +65,10 @@ compare points, in combiner products, on 20,000 random cycles. The misses are be
    fail slew/func/SS: 547 pins over; worst u_ingest.power_square_carry[32]$_DFF_P_/D 0.7359 ns (at most 0.32)
    fail port_buffers: 18 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 13 more
    fail slew/func/TT: 220.74 ps (at most 60), u_solver.g_lane[0].u_lane.last_i[3]$_DFF_P_/CLK; 482 of 19676 pins over
+   Net              : VDD
    Percentage drop  : 1.26 %
+   Net              : VSS
+   Percentage drop  : 1.31 %
 
 The table compares the sign-off figures with run 011.
 
@@ -76,7 +80,7 @@ Hold WNS at FF, routed                 -12.6 ps                    -21.9 ps (no 
 Slew at SS                             16,196 pins, scan_en net    547 pins, ingest sums
 Clock slew at TT                       570 pins, 242.0 ps          482 pins, 220.7 ps
 Port-register skew                     70.4 ps against 50.9        met
-Static IR drop, VDD / VSS              5.74 / 4.98 %               1.26 % / not finished
+Static IR drop, VDD / VSS              5.74 / 4.98 %               1.26 / 1.31 %
 =====================================  ==========================  ==========================
 
 The own checks ran on the final database: the floorplan check (after the fix of 01cbcda, which reads routed
