@@ -39,5 +39,6 @@ which carry signals and the clock, so it was not taken.
 Not checked
 ===========
 
-The trial grid was not routed or checked for DRC here; run 017 is the full run on it. VSS was not analysed in
+The trial grid was not routed or checked for DRC here. Run 017, the full run on it, routed with 0 violations,
+passed DRC and the grid check, and dropped 1.26 % on VDD and 1.31 % on VSS at sign-off. VSS was not analysed in
 the trial. The trial script was a scratch file and is not in the repository.
