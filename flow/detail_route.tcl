@@ -14,3 +14,16 @@ proc route_in_detail {drc_report} {
   }
   return [lindex $counts end]
 }
+
+# Each antenna repair reroutes the nets it touched. Returns the violation
+# count and the nets still in antenna violation.
+proc route_with_antenna_repair {drc_report} {
+  set drc_count [route_in_detail $drc_report]
+  set antenna_nets [check_antennas]
+  for {set round 1} {$antenna_nets && $round <= $::antenna_iterations} {incr round} {
+    repair_antennas -ratio_margin $::antenna_margin
+    set drc_count [route_in_detail $drc_report]
+    set antenna_nets [check_antennas]
+  }
+  return [list $drc_count $antenna_nets]
+}

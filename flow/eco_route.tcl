@@ -15,15 +15,7 @@ if {![grt::have_routes]} {
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
 set drc_report $build_dir/9_eco_drc.rpt
-set drc_count [route_in_detail $drc_report]
-
-# Each antenna repair reroutes the nets it touched
-set antenna_nets [check_antennas]
-for {set round 1} {$antenna_nets && $round <= $antenna_iterations} {incr round} {
-  repair_antennas -ratio_margin $antenna_margin
-  set drc_count [route_in_detail $drc_report]
-  set antenna_nets [check_antennas]
-}
+lassign [route_with_antenna_repair $drc_report] drc_count antenna_nets
 check_antennas -report_file $build_dir/9_eco_antennas.txt
 check_supplies 0
 
