@@ -19,3 +19,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 018-second-setup-pass,2026-12-24,repair,-27,-117,-10,,,23161
 019-clock-tree-outliers,2026-12-24,cts,-70,-33622,-20,,,24533
 020-global-route-on-new-tree,2026-12-24,groute,-59,-19388,7,0,,
+021-eco-route,2026-12-24,eco,-28,-553,10,,0,

@@ -11,10 +11,10 @@ report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz
 is frozen at commit 8601f4d with the outline it gives (a 280.26 um square box less its 140.13 um northeast
 notch, 58,909 um2 of die). It synthesizes to 149,245 cells, under the sign-off bar of 150,000. Run 017, the full
 run of the frozen RTL, routed with no violations and passed DRC, LVS, equivalence to the RTL, gate-level
-simulation and the power grid, but its ECO route failed, so it was signed off without the ECO and fails on
+simulation and the power grid, but its ECO route failed, so it was signed off without the ECO, and it fails on
 setup, hold, slew and the clock targets. The flow has changed since for setup at placement (run 018, -27.3 ps)
 and for the clock tree's skew (run 019), which a global route of both met hold on (run 020); no routed run has
-them yet. The open items are listed below.
+them yet. The ECO now routes clean (run 021) but has not been signed off. The open items are listed below.
 
 ## Targets
 
@@ -47,9 +47,11 @@ views, so they are estimates.
 
 Every item below is also in `signoff/pending` with its figure.
 
-- **ECO route.** The ECO repair of run 017 took routed setup from -100.3 to -27.8 ps and hold at FF from -21.9 to
-  +10.0 ps, with the changed nets unrouted. Routing those nets in a new session ended in millions of router
-  markers and a connectivity error, so the sign-off of run 017 has no ECO. The cause is not known yet.
+- **ECO.** The ECO repair of run 017 took routed setup from -100.3 to -27.8 ps and hold at FF from -21.9 to
+  +10.0 ps, with the changed nets unrouted. Its route failed because extraction had rewritten the wires of the
+  repaired database. With extraction in a session of its own (ec046b6) the ECO routed with 0 violations and 0
+  antenna nets (run 021), but that database has not been finished or signed off, so the sign-off of run 017 has
+  no ECO.
 - **Setup.** Routed setup at SS is -100.3 ps (run 017, no ECO), worst in a solver lane from `norm_amount`.
   Design repair now runs a second pass on the worst endpoint, which gives -27.3 ps at placement (run 018) and
   -59.4 ps after global route (run 020), where the worst path starts at the `re_tvalid` port.
