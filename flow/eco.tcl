@@ -93,8 +93,57 @@ foreach net [$block getNets] {
 # creates or changes have none until they are routed, which the hold margin
 # covers.
 global_route -start_incremental
+
+# Synthesis leaves one tie cell of each kind, and design repair does not
+# buffer a constant net, so the low tie's wire reached registers and ports
+# 240 um apart (0.74 ns of slew at sign-off, run 017). Each of its loads gets
+# a tie cell of its own. The high tie drives only SRAM write-mask pins, where
+# sign-off found no slew over the limit.
+lassign $tie_low tie_cell tie_port
+set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+repair_tie_fanout -separation 1 $tie_library/$tie_cell/$tie_port
+
+# A port that switches needs a buffer between it and the logic. The scan
+# ports never had one, and some handshake ports meet a gate directly (18 ports
+# at sign-off, run 017), so each port whose net reaches a cell other than a
+# buffer or an inverter gets a buffer at the edge. Clock ports and tie nets
+# are left alone. The setup repair below keeps these buffers.
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set ports_buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk_core clk_cfg scan_clk} || [$net getSigType] ne "SIGNAL"} continue
+  set masters {}
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal]} {
+      lappend masters [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[lsearch -regexp $masters {^TIE}] >= 0 || [lsearch -not -regexp $masters {^(BUF|INV)}] < 0} continue
+
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$ports_buffered]
+  set inner [odb::dbNet_create $block port_buffer_${ports_buffered}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr ports_buffered
+}
+puts "eco: $ports_buffered ports buffered"
+
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $setup_repair_passes -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $setup_repair_passes -skip_pin_swap \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -skip_pin_swap
 
 # Only new and resized cells may move
@@ -171,6 +220,7 @@ foreach name $figure_names before $routed_timing after $repaired_timing {
   puts $report [format "%-24s %9.1f ps %9.1f ps" $name $before $after]
 }
 puts $report [format "%-24s %12d" "cells_added"   $cells_added]
+puts $report [format "%-24s %12d" "ports_buffered" $ports_buffered]
 puts $report [format "%-24s %12d" "cells_resized" $cells_resized]
 puts $report [format "%-24s %12d" "nets_changed"  [dict size $changed]]
 puts $report [format "%-24s %12d" "nets_rewired"  $rewired]
