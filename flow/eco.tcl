@@ -141,8 +141,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $ports_buffered ports buffered"
 
+# The pass on the worst endpoint was still gaining at the tree stage's limit
+# of 20 (-97.5 to -48.8 ps, run 023). With 100 passes the repair left -9.5 ps
+# on 2 endpoints, where 20 left -30.6 ps on 39, in 14 minutes at 3 threads.
+set eco_setup_passes 100
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $setup_repair_passes -skip_pin_swap \
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $eco_setup_passes -skip_pin_swap \
   -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -skip_pin_swap
 
