@@ -121,19 +121,22 @@ foreach bterm [$block getBTerms] {
   }
   if {[lsearch -regexp $masters {^TIE}] >= 0 || [lsearch -not -regexp $masters {^(BUF|INV)}] < 0} continue
 
+  # The port keeps its net, whose name the netlist gives the port, and the
+  # cells move to a new net behind the buffer. A port moved to a new net
+  # instead is shorted to its old one in the written netlist (run 023).
   set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$ports_buffered]
   set inner [odb::dbNet_create $block port_buffer_${ports_buffered}_net]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
