@@ -144,11 +144,20 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $ports_buffered ports buffered"
 
+# Design repair leaves constant nets alone, and the SDC holds scan_en and
+# test_mode constant, so the routed scan-enable tree and the clock gates'
+# test enables kept slews of up to 0.44 ns at SS (run 023). Their case
+# analysis is lifted for design repair, as at placement. Sign-off read a few
+# other pins up to 1% over the limit where this repair had seen none, so it
+# works to a margin of 5%.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 5
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # The pass on the worst endpoint was still gaining at the tree stage's limit
 # of 20 (-97.5 to -48.8 ps, run 023). With 100 passes the repair left -9.5 ps
 # on 2 endpoints, where 20 left -30.6 ps on 39, in 14 minutes at 3 threads.
 set eco_setup_passes 100
-repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $eco_setup_passes -skip_pin_swap \
   -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -skip_pin_swap
