@@ -34,7 +34,35 @@ if {$rewritten} {
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
 set drc_report $build_dir/9_eco_drc.rpt
-lassign [route_with_antenna_repair $drc_report] drc_count antenna_nets
+
+# The router can stop on a pin without an access point on a net that the ECO
+# left alone (run 022: u_cov_accum.g_lane[3].right[8] D, 20 minutes in). That
+# net loses its wires too, and the route starts again. The router's error
+# leaves open the log capture of route_in_detail, which names the pins.
+set route_attempts 1
+while {[catch {route_with_antenna_repair $drc_report} result options]} {
+  set log ""
+  catch {set log [utl::teeStringEnd]}
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {![llength $pins] || $route_attempts >= 3} {
+    error $result [dict get $options -errorinfo] [dict get $options -errorcode]
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 57 "the router named pin $pin, which the database does not hold"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: [$net getName] loses its wires for pin $pin"
+  }
+  incr route_attempts
+}
+lassign $result drc_count antenna_nets
 check_antennas -report_file $build_dir/9_eco_antennas.txt
 check_supplies 0
 
@@ -51,6 +79,7 @@ set report [open $build_dir/9_eco.txt w]
 puts $report [format "%-24s %10d" "drc_violations" $drc_count]
 puts $report [format "%-24s %10d" "antenna_nets"   $antenna_nets]
 puts $report [format "%-24s %10d" "unrouted_nets"  $unrouted]
+puts $report [format "%-24s %10d" "route_attempts" $route_attempts]
 close $report
 
 if {$unrouted} {
