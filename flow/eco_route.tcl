@@ -36,7 +36,7 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min
 set drc_report $build_dir/9_eco_drc.rpt
 
 # The router can stop on a pin without an access point on a net that the ECO
-# left alone (run 022: u_cov_accum.g_lane[3].right[8] D, 20 minutes in). That
+# left alone (run 022: u_cov_accum.g_lane[3].right[8] D, 28 minutes in). That
 # net loses its wires too, and the route starts again. The router's error
 # leaves open the log capture of route_in_detail, which names the pins.
 set route_attempts 1

@@ -5,16 +5,17 @@ accelerator. It regenerates the DMRS pilots, estimates and smooths the channel, 
 covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and returns 8-bit QPSK LLRs and a
 report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz, in an L-shaped outline.
 
-![Routed L outline of run 017, drawn from its GDS](runs/017-frozen-rtl-full-run.png)
+![Routed L outline of run 023, drawn from its GDS](runs/023-combined-flow-signoff.png)
 
 **Status: not signed off.** The RTL is complete, passes its bench, unit benches, coverage and mutant bars, and
 is frozen at commit 8601f4d with the outline it gives (a 280.26 um square box less its 140.13 um northeast
-notch, 58,909 um2 of die). It synthesizes to 149,245 cells, under the sign-off bar of 150,000. Run 017, the full
-run of the frozen RTL, routed with no violations and passed DRC, LVS, equivalence to the RTL, gate-level
-simulation and the power grid, but its ECO route failed, so it was signed off without the ECO, and it fails on
-setup, hold, slew and the clock targets. The flow has changed since for setup at placement (run 018, -27.3 ps)
-and for the clock tree's skew (run 019), which a global route of both met hold on (run 020); no routed run has
-them yet. The ECO now routes clean (run 021) but has not been signed off. The open items are listed below.
+notch, 58,909 um2 of die). It synthesizes to 149,245 cells, under the sign-off bar of 150,000. Run 023 took the
+flow of commit 4d78fc2 through routing, the ECO and sign-off. It routed with no violations before and after the
+ECO, meets both skew limits and hold in the functional mode, and passes DRC, LVS, gate-level simulation, IR drop
+and the power grid. Setup misses by 34.3 ps on 66 endpoints, and its ECO's new port buffers shorted nine output
+ports in the written netlist, which failed the structure and equivalence checks. The ECO has been fixed since
+for the short, for slew on the constant test nets and for more setup passes, which no signed-off run has yet.
+The open items are listed below.
 
 ## Targets
 
@@ -24,56 +25,61 @@ views, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.87 at COMB_LANES = 1 | sign-off `bench`, run 017 |
+| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.87 at COMB_LANES = 1 | sign-off `bench`, runs 017 and 023 |
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 017 |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 023 |
 | Size | about 50,000 cells; sign-off allows 150,000 | 149,245 logic cells | run 017, 8601f4d |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -100.3 ps routed and extracted, 981 endpoints (run 017, no ECO); -27.3 ps placed (run 018); -59.4 ps after global route (run 020) | run 017, 7591b71; runs 018 and 020, be6c538 and e080d4f |
-| Hold at SS and FF, 8 ps | >= 0 | -21.9 ps at FF on 151 endpoints, -1.8 ps at SS, routed (run 017, no ECO); +6.5 ps at FF after global route (run 020) | run 017; run 020 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 177.2 ps at SS, 136.8 ps at FF routed (run 017); 43.1 / 62.3 / 50.2 ps at SS / FF / TT after the new tree (run 019) | `make clock-report`, runs 017 and 019 |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 124.6 ps at SS, 77.6 ps at FF routed (run 017); 37.2 / 72.3 ps (run 019) | runs 017 and 019 |
-| Insertion delay | <= 350 ps | 599.7 ps at SS, 420.4 ps at FF routed (run 017); 579.6 / 424.2 ps (run 019) | runs 017 and 019 |
-| Hold-buffer share of cell area | <= 10% | 4.29% | run 017, `make cell-shares` |
-| SLVT share of cells | <= 32% | 5.92% | run 017 |
-| Start utilization | 53% | 52.9% of 56,506 um2 (side 280.26 um), frozen | run 017, 8601f4d |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS); chains traced on the final layout | `make scan-shift`, `make check-final`, run 017 |
-| Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state`, run 017 netlist |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -34.3 ps on 66 endpoints, signed off after the ECO (run 023); the ECO with 100 passes reached -9.5 ps on 2 endpoints before its route (93b84b8) | run 023, 4d78fc2 |
+| Hold at SS and FF, 8 ps | >= 0 | met at SS, TT and FF in the functional mode; -2.7 ps at FF on 7 `cfg_wdata` paths in shift mode | run 023, 4d78fc2 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 74.1 / 59.7 / 58.2 ps at SS / FF / TT, routed | `make clock-report`, run 023 |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 75.4 / 39.4 / 53.0 ps at SS / FF / TT, routed | run 023 |
+| Insertion delay | <= 350 ps | 545.8 / 376.5 / 428.7 ps at SS / FF / TT, routed | run 023 |
+| Hold-buffer share of cell area | <= 10% | 4.32% | run 023, `make cell-shares` |
+| SLVT share of cells | <= 32% | 7.39% | run 023 |
+| Start utilization | 53% | 52.9% of 56,506 um2 (side 280.26 um), frozen; 58.5% after the ECO | run 023, 8601f4d |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS); chains traced on the final layout | `make scan-shift`, `make check-final`, run 023 |
+| Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state`, run 023 netlist |
 | Line and branch coverage | >= 90% | 99.83% of lines, 97.22% of branches | sign-off `coverage`, run 017 |
-| Mutants caught | 26 of 30 and 14 of 20 | 93.3% of all (28 of 30) and 90.0% in control (18 of 20); survivors 19, 27, 95 and 97 are argued in doc/verification.rst | sign-off `mutants`, run 017 |
-| Routing on M1 to M7, DRC | clean | 0 router violations, 0 antenna nets; DRC and LVS pass | run 017 |
-| Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS; sign-off `ir` passes | run 017 |
+| Mutants caught | 26 of 30 and 14 of 20 | 93.3% of all (28 of 30) and 90.0% in control (18 of 20); survivors 19, 27, 95 and 97 are argued in doc/verification.rst | sign-off `mutants`, runs 017 and 023 |
+| Routing on M1 to M7, DRC | clean | 0 violations and 0 antenna nets after detailed routing and after the ECO route; DRC and LVS pass | run 023 |
+| Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS; sign-off `ir` passes | runs 017 and 023 |
 
 ## Open items
 
-Every item below is also in `signoff/pending` with its figure.
+The open sign-off checks and the misses of the project's own checks are also in `signoff/pending`, with their
+figures. The netlist short has no row, as its fix is in the flow.
 
-- **ECO.** The ECO repair of run 017 took routed setup from -100.3 to -27.8 ps and hold at FF from -21.9 to
-  +10.0 ps, with the changed nets unrouted. Its route failed because extraction had rewritten the wires of the
-  repaired database. With extraction in a session of its own (ec046b6) the ECO routed with 0 violations and 0
-  antenna nets (run 021), but that database has not been finished or signed off, so the sign-off of run 017 has
-  no ECO.
-- **Setup.** Routed setup at SS is -100.3 ps (run 017, no ECO), worst in a solver lane from `norm_amount`.
-  Design repair now runs a second pass on the worst endpoint, which gives -27.3 ps at placement (run 018) and
-  -59.4 ps after global route (run 020), where the worst path starts at the `re_tvalid` port.
-- **Hold.** -21.9 ps at FF on 151 endpoints of run 017, at SRAM inputs, which the ECO repair would fix. Hold is
-  met after the global route of run 020.
-- **Clock tree.** The tree of run 017 misses skew (177.2 ps at SS routed) through registers of solver lane 0 on
-  leaves across the inside corner. The tree of run 019 meets both skew limits at every corner and has no clock
-  pin over 60 ps of slew at TT, on estimated parasitics, where sign-off found 482 pins over on run 017 (220.7 ps
-  at worst). Insertion (579.6 ps at SS) has missed its limit on three
-  different tree designs: trees rooted near the L's centroid (runs 008 and 010), a trunk into each arm with tile
-  taps (run 012), and clock pins at the west end of the south edge (run 014). Balancing brings every branch to the
-  latest one, behind the clock gates, so it stays listed with its best figure, 545.4 ps (run 014).
-- **Slew and port buffers.** Sign-off finds 547 pins over the slew limit at SS (worst 0.736 ns at
-  `u_ingest.power_square_carry[32]`), and 18 ports, among them `scan_out`, that meet logic without a buffer.
-  The scan-enable net of run 011 is now within limits.
-- **Equivalence to the RTL.** The `rtl` check passes, but 1,037 of 61,361 compare points, in combiner products,
-  rest on 20,000 random cycles rather than a proof.
+- **Netlist short at nine ports (run 023).** The ECO's port buffers moved each output port onto a new net, and
+  the written netlist shorted it to its old one, so `structure`, `equiv` and `rtl` failed on nine combinational
+  loops through `cfg_arready` and the other handshake outputs. Commit fd54ce4 keeps each port on its own net. No
+  signed-off run has it yet, so these three checks have no pending row and fail until one does.
+- **Setup.** -34.3 ps at SS on 66 endpoints after the ECO (run 023), the worst all from `norm_amount[0]` of solver
+  lane 0, a register whose fanout crosses the lane through long buffered wires. The ECO's pass on the worst
+  endpoint stopped at 20 passes while still gaining; with 100 passes (93b84b8) it reached -9.5 ps on 2 endpoints
+  before its route. A copy of that register for each part of its fanout would need an RTL change after freeze.
+- **Hold in shift mode.** Met in the functional mode at every corner (run 023). In shift mode at FF, 7 input paths
+  from `cfg_wdata` miss by up to 2.7 ps, because the ECO repairs hold in the functional mode only.
+- **Slew.** 26 pins over the limit at SS (run 023, 547 in run 017), worst 0.442 ns on a clock gate's test enable.
+  15 of them are on the scan-enable tree and the test-enable net, which the SDC holds constant, so design repair
+  skipped them; the rest are up to 3 ps over. The ECO now lifts those nets' case analysis and repairs to a 5%
+  margin (ef9ea6d), not yet signed off. Every port now has a buffer, and the low tie's long net is split.
+- **Clock tree.** Skew is met at every corner on the routed tree of run 023 (74.1 ps at SS), as is the skew between
+  clk_core and clk_cfg (75.4 ps). Sign-off finds 27 clock pins over the 60 ps slew limit at TT, worst 81.7 ps at
+  `u_combiner.g_buffer[0].shift[4]`, where run 017 had 482 (220.7 ps). Insertion (545.8 ps at SS) has missed its
+  limit on three different tree designs: trees rooted near the L's centroid (runs 008 and 010), a trunk into each
+  arm with tile taps (run 012), and clock pins at the west end of the south edge (run 014, 545.4 ps on estimated
+  parasitics). Balancing brings every branch to the latest one, behind the clock gates, so it stays listed with its
+  best figure.
+- **Equivalence to the RTL.** In run 017 the `rtl` check passed, but 1,037 of 61,361 compare points, in combiner
+  products, rest on 20,000 random cycles rather than a proof.
 - **Mutant survivor.** The zero-flag mutant of a solver normalization unit, from an earlier draw, survives every
   test tried and is argued equivalent, not proved (doc/verification.rst).
-- **Sign-off verdict of run 017.** SIGNOFF FAIL: 22 checks pass, `slack`, `clocks` and `electrical` are open
-  with the rows above, and `record` fails because runs/signoff.csv is not recorded until the figures settle.
-  `rtl` and `ir` failed only because their pending rows had nothing left to cover, and those rows are removed.
+- **Sign-off of run 023.** The run was stopped after 64 minutes by a kill aimed at another run, and its remaining
+  checks ran on the same build with `--only`. Together the two parts pass 20 checks, among them DRC, LVS,
+  gate-level simulation, IR drop, routing, the SDC and crossings. `slack`, `electrical` and `clocks` are open with
+  the rows above, and `structure`, `equiv` and `rtl` fail on the netlist short. `goals` could not be judged in the
+  second part, which measured no die or bench figure, and `record` fails because runs/signoff.csv is not recorded
+  until the figures settle.
 - **RTL freeze** is declared at 8601f4d. After it, an RTL change needs a reason from a report, a review or a
   failing test. The outline is in the specification (Floorplan) and in the sign-off configuration as goals.
 
