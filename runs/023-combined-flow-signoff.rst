@@ -127,5 +127,7 @@ Not checked
 The netlist of this run is wrong at nine output ports, so its ``structure``, ``equiv`` and ``rtl`` results say
 nothing about the rest of the design, and its gate-level and timing results near those ports are in doubt. The
 sign-off of this run is not a full run: it was split in two as told above, and ``goals`` was not judged. The
-``lock`` check had nothing to compare in the clone's folder and is covered by continuous integration. The 27 clock
-pins over the slew limit were not yet traced to their leaf nets.
+``lock`` check had nothing to compare in the clone's folder and is covered by continuous integration. Of the 27 clock
+pins over the slew limit only the worst was traced: its leaf buffer (a BUFx12) drives 38 registers spread over
+50 by 14 um, the whole cluster diameter that the tree allows (50 um), so a smaller diameter is the next thing to
+try.
