@@ -37,4 +37,15 @@ The ECO repair took 10 minutes, and its route stopped 28 minutes in:
 
 That register was not changed by the ECO. Commit 4c0cff2 reads such pins from the router's log, destroys the
 wires of their nets and routes again, up to three times. Make was started a third time on the same build with
-it.
+it. The route met the same pin, in its third iteration this time, and then another one on the second attempt:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_cov_accum.g_lane\[3\].right\[8\]$_DFF_P_/D does not have access point
+   eco: u_cov_accum.g_lane\[3\].right_next\[8\] loses its wires for pin u_cov_accum.g_lane\[3\].right\[8\]$_DFF_P_/D
+   [ERROR DRT-1231] Pin u_combiner.square\[0\]\[6\]$_DFF_P_/SE does not have access point
+   eco: scan_enable_6_2400 loses its wires for pin u_combiner.square\[0\]\[6\]$_DFF_P_/SE
+
+Each attempt costs the router's first iterations again (about 25 minutes). Clearing one net at a time may not
+converge, so destroying every wire and rerouting from the global route, which the router then does in about the
+time of a full detailed route, is the fallback if the third attempt also stops.
