@@ -46,6 +46,17 @@ it. The route met the same pin, in its third iteration this time, and then anoth
    [ERROR DRT-1231] Pin u_combiner.square\[0\]\[6\]$_DFF_P_/SE does not have access point
    eco: scan_enable_6_2400 loses its wires for pin u_combiner.square\[0\]\[6\]$_DFF_P_/SE
 
-Each attempt costs the router's first iterations again (about 25 minutes). Clearing one net at a time may not
-converge, so destroying every wire and rerouting from the global route, which the router then does in about the
-time of a full detailed route, is the fallback if the third attempt also stops.
+The third attempt ran to its end but stalled with 996 violations, spread over the die and mostly on M2 (338
+shorts, 330 end-of-line keep-outs, 147 spacing), and 0 antenna and 0 unrouted nets. The stage reports that count
+but does not stop on it, so make went on to the finish, GDS, views and sign-off with these violations.
+
+.. code-block:: text
+
+   drc_violations                  996
+   antenna_nets                      0
+   unrouted_nets                     0
+   route_attempts                    3
+
+Each attempt costs the router's first iterations again (about 25 minutes), and clearing one net at a time did
+not converge. Destroying every wire and rerouting from the global route, in about the time of a full detailed
+route, is the next fix to try, and the ECO route should fail on a nonzero count.

@@ -20,5 +20,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 019-clock-tree-outliers,2026-12-24,cts,-70,-33622,-20,,,24533
 020-global-route-on-new-tree,2026-12-24,groute,-59,-19388,7,0,,
 021-eco-route,2026-12-24,eco,-28,-553,10,,0,
-022-clean-flow-eco-fixes,2026-12-24,eco,-10,-13,10,0,,
+022-clean-flow-eco-fixes,2026-12-24,eco,-10,-13,10,0,996,
 023-combined-flow-signoff,2026-12-24,signoff,-34,-513,-3,0,0,24677

@@ -55,8 +55,8 @@ figures. The netlist short has no row, as its fix is in the flow.
   signed-off run has it yet, so these three checks have no pending row and fail until one does.
 - **ECO route.** Run 022, the clean build with the ECO fixes, repeated runs 018 to 020 exactly, but its ECO route
   stopped on a pin without an access point (DRT-1231), on a register that the ECO had not touched, and then on
-  another. The stage now clears such a pin's net and routes again, at most three times (4c0cff2); whether that
-  converges is not yet shown.
+  another. The stage now clears such a pin's net and routes again, at most three times (4c0cff2). In run 022 the third
+  attempt finished but left 996 violations, which the stage reports without stopping.
 - **Setup.** -34.3 ps at SS on 66 endpoints after the ECO (run 023), the worst all from `norm_amount[0]` of solver
   lane 0, a register whose fanout crosses the lane through long buffered wires. The ECO's pass on the worst
   endpoint stopped at 20 passes while still gaining; with 100 passes (93b84b8) it reached -9.5 ps on 2 endpoints
