@@ -223,11 +223,11 @@ global_route -end_incremental
 # Results
 # ------------------------------------------------------------------------------
 
-# The changed nets are routed in a session of their own (eco_route.tcl), so
-# that no timer or parasitics are held while the router runs. The router still
-# reads every net and finds pin access for every cell, so that session needs
-# about the memory of a full detailed route. The repaired figures leave the
-# wires of the changed nets out, and eco_route.tcl extracts the routed layout.
+# The design is routed again in a session of its own (eco_route.tcl), so that
+# no timer or parasitics are held while the router runs. The router clears
+# every wire there and routes from the guides, so that session needs about the
+# memory and time of a full detailed route. The repaired figures leave the
+# wires of the changed nets out; the routed layout is extracted at sign-off.
 set repaired_timing [timing_figures]
 
 set report [open $build_dir/9_eco_repair.txt w]
