@@ -18,6 +18,7 @@ module solver_norm (
   logic               negative;
   logic signed [6:0]  leading;
   logic signed [6:0]  amount_next;
+  logic        [5:0]  distance_next;
   logic signed [6:0]  amount_q;
   logic               nonzero_q;
   logic signed [12:0] base_q;
@@ -39,6 +40,7 @@ module solver_norm (
       end
     end
     amount_next = leading - (top_14 ? 7'sd14 : 7'sd16);
+    distance_next = 6'(amount_next + 7'sd17);
   end
 
   // The frame must hold still for the shift cycle, so only the amount is kept
@@ -52,14 +54,20 @@ module solver_norm (
   assign amount = amount_q;
   assign nonzero = nonzero_q;
 
-  // Shift
-  always_comb begin
-    logic signed [54:0] wide;
-    logic        [5:0]  distance;
-    distance = 6'(amount_q + 7'sd17);
-    for (int part = 0; part < 8; part++) begin
+  // Shift, with a copy of the distance register in every part. One register
+  // reached all eight shifters through a tree of buffers and set the worst
+  // setup path of the design (run 023).
+  for (genvar part = 0; part < 8; part++) begin : g_part
+    logic [5:0] distance_q;
+
+    always_ff @(posedge clk) begin
+      distance_q <= distance_next;
+    end
+
+    always_comb begin
+      logic signed [54:0] wide;
       wide = 55'(frame[part]) <<< 17;
-      wide = wide >>> distance;
+      wide = wide >>> distance_q;
       result[part] = wide[17:0];
     end
   end
