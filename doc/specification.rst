@@ -518,6 +518,16 @@ Core area                  56,506 um2, 2.16 um inside the die edge
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and the outline stays
 as it is.
 
+The RTL changes made after the freeze are listed below with their reasons.
+
+=========== ===================================================================================================
+Commit      Change and reason
+=========== ===================================================================================================
+ac6386c     ``solver_norm`` keeps a copy of its shift distance register in each of its eight parts. In the sign-off
+            of run 023 all 66 setup misses at SS (worst -34.3 ps) started at the single amount register, which
+            reached the eight shifters of lane 0 through a tree of buffers.
+=========== ===================================================================================================
+
 The regions follow the data flow. Ingest and ``dmrs_gen`` sit in the north arm's west, beside the RE pins. The
 smoother, ``cov_accum`` and the solver sit in the north arm's east and south, with the taps SRAM and the eight
 covariance banks as four columns of two in two facing pairs. The four RE banks stand in a row below the inside
