@@ -77,7 +77,9 @@ modules and 19 of 20 in control logic, with one and two more proved equivalent. 
 three rows below. The fourth and fifth survived earlier draws (commit 1bc2353, and the solver RTL before its sums
 were rewritten) and are kept, the fifth with the runs that tried to catch it. The same run covered 2,358 of 2,362
 lines (99.8 %) and 982 of 1,010 branches (97.2 %). The sign-off run of run 017 caught 28 of 30 and 18 of 20, and
-its four survivors are the first four rows. The reasons below are arguments from the RTL, not proofs.
+its four survivors are the first four rows. So did the draw of ``make ci-function`` on commit ac6386c, with the same
+four survivors, covering 2,367 of 2,371 lines and 981 of 1,009 branches. The reasons below are arguments from the
+RTL, not proofs.
 
 .. list-table::
    :header-rows: 1
