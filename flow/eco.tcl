@@ -160,6 +160,14 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set eco_setup_passes 100
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $eco_setup_passes -skip_pin_swap \
   -skip_buffer_removal
+
+# In shift mode every input is timed from the mean arrival of the whole scan
+# clock tree, which the clk_core registers set, so the configuration inputs
+# lose the later arrival of the clk_cfg tree (run 023: 7 cfg_wdata paths
+# missed hold by 2.7 ps at FF in shift). For the hold repair they also get an
+# earliest arrival from the clk_core registers' mean, at each corner.
+set cfg_inputs [get_ports -filter "direction == input" {cfg_* rst_cfg_n}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay $cfg_inputs
 repair_timing -hold -hold_margin $hold_margin_ps -skip_pin_swap
 
 # Only new and resized cells may move
