@@ -129,8 +129,10 @@ set clock_gate_cell            ICGx4_ASAP7_75t_SL
 # registers, or whose registers lie this far from the gate's main group
 set clock_gate_split_min       150
 set clock_gate_split_reach_um  100
-set clock_cluster_size         40
-set clock_cluster_diameter_um  50
+# Leaves of 40 registers over 50 um left 27 clock pins over the 60 ps slew
+# limit at TT after routing (run 023)
+set clock_cluster_size         30
+set clock_cluster_diameter_um  35
 set clock_balance_buffer       BUFx4_ASAP7_75t_SL
 set clock_balance_step_ps      20
 set clock_balance_tolerance_ps 10
