@@ -1,0 +1,27 @@
+=============================================
+024 Clean flow with the distance copies
+=============================================
+
+Run 024 is ``make signoff THREADS=10`` from an empty build in a clone of commit ac6386c, which adds a copy of
+the solver normalization's shift distance register to each of its eight parts, and the ECO route of 0497b4f
+that reroutes the whole design from the guides. Nothing in the clone was changed while it ran.
+
+Synthesis gave 147,590 cells and 19,820 flops, 1,657 cells fewer and 144 flops more than run 022. Every stage
+up to global routing gained setup on run 022, which had the same flow on the RTL before the change:
+
+.. code-block:: text
+
+                     setup_wns_slow         setup_tns_slow          hold_wns_fast
+                   run 022   run 024     run 022    run 024      run 022  run 024
+   6_repair        -27.3     -11.4 ps      -117      -220 ps       -9.5     -9.8 ps
+   7_cts           -70.2     -50.7 ps    -33622    -13716 ps      -19.7      1.3 ps
+   8_groute        -59.4     -43.8 ps    -19388     -9313 ps        6.5      8.2 ps
+
+Global routing had no overflow before or after its repair. Its hold repair found 2,849 endpoints at up to
+-60.0 ps (run 022: 655 at -20.5 ps), nearly all scan inputs, and inserted 642 buffers.
+
+The stages ran slower than in run 022, which had the machine to itself: timing repair at placement took 104
+minutes (run 022: 58) and global routing 66 (34). Other runs shared the machine in those hours (an ECO route at
+4 threads, a tree stage at 2 to 3 threads, the mutant run of the bench), and no stage was timed alone, so the
+share of each cause is not known. At these times the flow to GDS and the sign-off do not fit in one working
+session.
