@@ -34,7 +34,7 @@ export VIEWS_DIR := $(VIEWS)
 
 .PHONY: all synth floorplan pdn taps scan place repair ci-flow check-floorplan picture gds-picture \
         cts groute droute eco finish gds views clean-flow ci ci-model ci-function lanes signoff scan-shift check-final \
-        clock-report cell-shares
+        clock-report cell-shares signoff-checks
 .DELETE_ON_ERROR:
 
 all: repair
@@ -313,18 +313,32 @@ reset-four-state: $(BUILD)/synth.v
 
 OWN_CHECKS := clock-report cell-shares scan-shift reset-four-state solver-latency check-final
 
-# The flow to GDS and its views, then the full sign-off run and every own check.
-# The checks all run even after a failure, and the target fails at the end.
+# The flow to GDS and its views, then the full sign-off run with the own checks
+# beside it. The own checks read only the final database and views, so they run
+# one after the other in the background, each to its own log. Every check runs
+# even after a failure, and the target fails at the end.
 signoff:
 	$(MAKE) --no-print-directory scan cts groute droute eco finish gds views
-	@failed=""; \
+	$(MAKE) --no-print-directory signoff-checks
+
+OWN_LOGS := $(BUILD)/own_checks
+
+signoff-checks:
+	@rm -rf $(OWN_LOGS); mkdir -p $(OWN_LOGS); \
+	( for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check STAGE_DB=$(BUILD)/10_final.odb CLOCK_SPEF=$(VIEWS)/pucch_demod.spef \
+	      > $(OWN_LOGS)/$$check.log 2>&1; \
+	    echo $$? > $(OWN_LOGS)/$$check.status; \
+	  done ) & \
+	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed="signoff"; \
+	wait; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check STAGE_DB=$(BUILD)/10_final.odb CLOCK_SPEF=$(VIEWS)/pucch_demod.spef \
-	    || failed="$$failed $$check"; \
+	  echo "== $$check"; \
+	  cat $(OWN_LOGS)/$$check.log; \
+	  test "$$(cat $(OWN_LOGS)/$$check.status 2>/dev/null)" = 0 || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off failed: $$failed"; exit 1; fi
-
 
 groute: $(BUILD)/8_groute.odb
 droute: $(BUILD)/9_route.odb

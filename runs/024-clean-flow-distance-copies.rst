@@ -23,5 +23,4 @@ Global routing had no overflow before or after its repair. Its hold repair found
 The stages ran slower than in run 022, which had the machine to itself: timing repair at placement took 104
 minutes (run 022: 58) and global routing 66 (34). Other runs shared the machine in those hours (an ECO route at
 4 threads, a tree stage at 2 to 3 threads, the mutant run of the bench), and no stage was timed alone, so the
-share of each cause is not known. At these times the flow to GDS and the sign-off do not fit in one working
-session.
+share of each cause is not known. At these times the flow to GDS and the sign-off take about seven hours.

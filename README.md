@@ -9,13 +9,15 @@ report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz
 
 **Status: not signed off.** The RTL is complete, passes its bench, unit benches, coverage and mutant bars, and
 is frozen at commit 8601f4d with the outline it gives (a 280.26 um square box less its 140.13 um northeast
-notch, 58,909 um2 of die). It synthesizes to 149,245 cells, under the sign-off bar of 150,000. Run 023 took the
+notch, 58,909 um2 of die). It synthesizes to 147,590 cells (commit ac6386c), under the sign-off bar of 150,000. Run 023 took the
 flow of commit 4d78fc2 through routing, the ECO and sign-off. It routed with no violations before and after the
 ECO, meets both skew limits and hold in the functional mode, and passes DRC, LVS, gate-level simulation, IR drop
 and the power grid. Setup misses by 34.3 ps on 66 endpoints, and its ECO's new port buffers shorted nine output
 ports in the written netlist, which failed the structure and equivalence checks. The ECO has been fixed since
-for the short, for slew on the constant test nets and for more setup passes, which no signed-off run has yet.
-The open items are listed below.
+for the short, for slew on the constant test nets, for more setup passes, for shift-mode hold and for its
+routing, and the solver RTL and the clock-tree leaves have changed (runs 024 to 026). No signed-off run has these
+changes yet, and no run has taken `make signoff` end to end on the current flow: at the stage times of run 024
+it takes about seven hours. The open items are listed below.
 
 ## Targets
 
@@ -28,7 +30,7 @@ views, so they are estimates.
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.87 at COMB_LANES = 1 | sign-off `bench`, runs 017 and 023 |
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 023 |
-| Size | about 50,000 cells; sign-off allows 150,000 | 149,245 logic cells | run 017, 8601f4d |
+| Size | about 50,000 cells; sign-off allows 150,000 | 147,590 logic cells | run 024, ac6386c |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -34.3 ps on 66 endpoints, signed off after the ECO (run 023); the ECO with 100 passes reached -9.5 ps on 2 endpoints before its route (93b84b8) | run 023, 4d78fc2 |
 | Hold at SS and FF, 8 ps | >= 0 | met at SS, TT and FF in the functional mode; -2.7 ps at FF on 7 `cfg_wdata` paths in shift mode | run 023, 4d78fc2 |
 | Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 74.1 / 59.7 / 58.2 ps at SS / FF / TT, routed | `make clock-report`, run 023 |
@@ -53,23 +55,30 @@ figures. The netlist short has no row, as its fix is in the flow.
   the written netlist shorted it to its old one, so `structure`, `equiv` and `rtl` failed on nine combinational
   loops through `cfg_arready` and the other handshake outputs. Commit fd54ce4 keeps each port on its own net. No
   signed-off run has it yet, so these three checks have no pending row and fail until one does.
-- **ECO route.** Run 022, the clean build with the ECO fixes, repeated runs 018 to 020 exactly, but its ECO route
-  stopped on a pin without an access point (DRT-1231), on a register that the ECO had not touched, and then on
-  another. The stage now clears such a pin's net and routes again, at most three times (4c0cff2). In run 022 the third
-  attempt finished but left 996 violations, which the stage reports without stopping.
+- **ECO route.** In run 022 the ECO route stopped twice on pins without an access point (DRT-1231), on registers
+  that the ECO had not touched, and its third attempt left 996 violations. The stage now destroys every signal
+  wire and routes the whole design again from the global route's guides (0497b4f). On run 022's repaired database
+  that took 94 minutes at 4 threads and left 0 violations (run 026). The stage reports its count without stopping,
+  so that sign-off judges it.
 - **Setup.** -34.3 ps at SS on 66 endpoints after the ECO (run 023), the worst all from `norm_amount[0]` of solver
   lane 0, a register whose fanout crosses the lane through long buffered wires. The ECO's pass on the worst
   endpoint stopped at 20 passes while still gaining; with 100 passes (93b84b8) it reached -9.5 ps on 2 endpoints
-  before its route. A copy of that register for each part of its fanout would need an RTL change after freeze.
+  before its route. After freeze, commit ac6386c gives each of the eight parts its own copy of the shift distance,
+  with the reason in the specification (Floorplan). Setup at global route rose from -59.4 ps (run 022) to -43.8 ps
+  (run 024), not yet routed in detail or signed off.
 - **Hold in shift mode.** Met in the functional mode at every corner (run 023). In shift mode at FF, 7 input paths
-  from `cfg_wdata` miss by up to 2.7 ps, because the ECO repairs hold in the functional mode only.
+  from `cfg_wdata` miss by up to 2.7 ps, because the ECO repaired hold in the functional mode only. Its hold
+  repair now also times the configuration inputs from the mean clk_core arrival, as shift mode does (c1a6130),
+  which added 51 hold buffers on run 022's routed database (run 026). Shift-mode hold has not been timed since.
 - **Slew.** 26 pins over the limit at SS (run 023, 547 in run 017), worst 0.442 ns on a clock gate's test enable.
   15 of them are on the scan-enable tree and the test-enable net, which the SDC holds constant, so design repair
   skipped them; the rest are up to 3 ps over. The ECO now lifts those nets' case analysis and repairs to a 5%
   margin (ef9ea6d), not yet signed off. Every port now has a buffer, and the low tie's long net is split.
 - **Clock tree.** Skew is met at every corner on the routed tree of run 023 (74.1 ps at SS), as is the skew between
   clk_core and clk_cfg (75.4 ps). Sign-off finds 27 clock pins over the 60 ps slew limit at TT, worst 81.7 ps at
-  `u_combiner.g_buffer[0].shift[4]`, where run 017 had 482 (220.7 ps). Insertion (545.8 ps at SS) has missed its
+  `u_combiner.g_buffer[0].shift[4]`, where run 017 had 482 (220.7 ps). Leaves of at most 30 registers within
+  35 um, in place of 40 within 50 (744c3e8), took the worst clock-pin slew at SS with global-route parasitics
+  from 123.6 to 62.1 ps on run 024's placement (run 025), at the cost of about 320 clock buffers. Insertion (545.8 ps at SS) has missed its
   limit on three different tree designs: trees rooted near the L's centroid (runs 008 and 010), a trunk into each
   arm with tile taps (run 012), and clock pins at the west end of the south edge (run 014, 545.4 ps on estimated
   parasitics). Balancing brings every branch to the latest one, behind the clock gates, so it stays listed with its
@@ -84,6 +93,11 @@ figures. The netlist short has no row, as its fix is in the flow.
   the rows above, and `structure`, `equiv` and `rtl` fail on the netlist short. `goals` could not be judged in the
   second part, which measured no die or bench figure, and `record` fails because runs/signoff.csv is not recorded
   until the figures settle.
+- **Run time.** Run 024 (`make signoff THREADS=10` from an empty build) spent 104 minutes in timing repair at
+  placement and 66 in global routing, twice run 022's, while other runs shared the machine. Its global route's hold
+  repair met 2,849 endpoints, nearly all scan inputs whose chain neighbours hang on different branches of the
+  clock tree. At these times the flow, its two full detailed routes and sign-off take about seven hours, and the
+  run was stopped before sign-off (run 024).
 - **RTL freeze** is declared at 8601f4d. After it, an RTL change needs a reason from a report, a review or a
   failing test. The outline is in the specification (Floorplan) and in the sign-off configuration as goals.
 
@@ -118,7 +132,7 @@ rebuilt by `make`.
 | `make cts` | Clock trees, then setup and hold repair at both corners |
 | `make groute droute eco finish gds views` | Routing, ECO repair on the routed database and its routing in a second session, fill, GDS and the hand-off views |
 | `make picture`, `make gds-picture` | Pictures of the placed database and of the routed GDS |
-| `make signoff` | The flow to GDS, `signoff run` in full and the own checks |
+| `make signoff` | The flow to GDS, then `signoff run` in full with the own checks beside it (`make signoff-checks`), their logs in `build/flow/own_checks` |
 | `make unit`, `make solver-latency` | Unit benches; the solver's latency against 72 cycles |
 | `make scan-shift`, `make reset-four-state` | Shift through every chain; control outputs known after reset |
 | `make clock-report`, `make cell-shares` | Clock latency at every flop and macro clock pin; hold-buffer and SLVT shares |
