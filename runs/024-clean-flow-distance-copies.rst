@@ -20,6 +20,22 @@ up to global routing gained setup on run 022, which had the same flow on the RTL
 Global routing had no overflow before or after its repair. Its hold repair found 2,849 endpoints at up to
 -60.0 ps (run 022: 655 at -20.5 ps), nearly all scan inputs, and inserted 642 buffers.
 
+Detailed routing took 41 minutes at 10 threads (24.6 GB) and left 0 violations, 0 antenna nets and 0 unrouted
+nets. The ECO repair on its extracted parasitics gave:
+
+.. code-block:: text
+
+                               extracted     repaired
+   setup_wns_slow               -70.5 ps     -27.0 ps
+   setup_tns_slow            -10317.7 ps   -2237.3 ps
+   hold_wns_fast                 -8.4 ps      10.0 ps
+   cells_added                       693
+   ports_buffered                     18
+
+Its setup repair, which may follow the worst endpoint for 100 passes, printed its last pass at 17 (-41.4 ps into
+``u_solver.u_column.off_i[4][15]``) and ended at -27.0 ps into ``u_solver.u_column.off_i[0][2]``. Run 022's ECO had reached -9.5 ps from -98.9 ps. The worst paths have moved
+from the lanes' normalization to the solver's column unit, which no run has studied yet.
+
 The stages ran slower than in run 022, which had the machine to itself: timing repair at placement took 104
 minutes (run 022: 58) and global routing 66 (34). Other runs shared the machine in those hours (an ECO route at
 4 threads, a tree stage at 2 to 3 threads, the mutant run of the bench), and no stage was timed alone, so the
