@@ -34,7 +34,26 @@ nets. The ECO repair on its extracted parasitics gave:
 
 Its setup repair, which may follow the worst endpoint for 100 passes, printed its last pass at 17 (-41.4 ps into
 ``u_solver.u_column.off_i[4][15]``) and ended at -27.0 ps into ``u_solver.u_column.off_i[0][2]``. Run 022's ECO had reached -9.5 ps from -98.9 ps. The worst paths have moved
-from the lanes' normalization to the solver's column unit, which no run has studied yet.
+from the lanes' normalization to the solver's column unit.
+
+The repaired database was read once more with the routed parasitics (the nets that the ECO changed have none
+there). Its worst setup path at SS, -44.1 ps, runs from ``re_tvalid`` through two hold buffers that the ECO's
+hold repair had just inserted, and on through a buffer tree to the 128 enables of ``u_ingest.buffer_data``:
+
+.. code-block:: text
+
+   410.0  910.3 v input external delay
+    42.1  964.7 v port_buffer_15/Y (BUFx4f_ASAP7_75t_R)
+    24.8  989.6 v _213579_/Y (AND3x4_ASAP7_75t_SL)
+    30.2 1019.7 v hold25930/Y (BUFx2_ASAP7_75t_R)
+    31.2 1050.9 v hold25934/Y (BUFx2_ASAP7_75t_R)
+    32.5 1083.4 v _213580_/Y (AND2x6_ASAP7_75t_SL)
+   ...    (seven buffers of 17 to 34 loads)
+    0.1 1456.7 ^ u_ingest.buffer_data[122]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+          -44.06 slack (VIOLATED)
+
+The hold repair put that delay into the input's path for a hold miss behind the same gates, and the new nets
+had no parasitics to show it what that cost in setup. Which endpoint it repaired was not traced.
 
 The stages ran slower than in run 022, which had the machine to itself: timing repair at placement took 104
 minutes (run 022: 58) and global routing 66 (34). Other runs shared the machine in those hours (an ECO route at
