@@ -65,7 +65,9 @@ figures. The netlist short has no row, as its fix is in the flow.
   endpoint stopped at 20 passes while still gaining; with 100 passes (93b84b8) it reached -9.5 ps on 2 endpoints
   before its route. After freeze, commit ac6386c gives each of the eight parts its own copy of the shift distance,
   with the reason in the specification (Floorplan). Setup at global route rose from -59.4 ps (run 022) to -43.8 ps
-  (run 024), not yet routed in detail or signed off.
+  (run 024). Its ECO repair ended at -27.0 ps, with the worst paths in the solver's column unit and, read on
+  the routed parasitics, -44.1 ps from `re_tvalid` through two hold buffers that the ECO's own hold repair put in
+  (run 024).
 - **Hold in shift mode.** Met in the functional mode at every corner (run 023). In shift mode at FF, 7 input paths
   from `cfg_wdata` miss by up to 2.7 ps, because the ECO repaired hold in the functional mode only. Its hold
   repair now also times the configuration inputs from the mean clk_core arrival, as shift mode does (c1a6130),
