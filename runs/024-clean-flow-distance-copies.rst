@@ -55,6 +55,10 @@ hold repair had just inserted, and on through a buffer tree to the 128 enables o
 The hold repair put that delay into the input's path for a hold miss behind the same gates, and the new nets
 had no parasitics to show it what that cost in setup. Which endpoint it repaired was not traced.
 
+The ECO route destroyed the wires of 173,872 nets and routed them again from the guides in 36 minutes at 10
+threads (25.1 GB), with 0 violations, 0 antenna nets and 0 unrouted nets. The finish, GDS and views followed,
+and the sign-off run began at 05:01, 5 hours 29 minutes after make started.
+
 The stages ran slower than in run 022, which had the machine to itself: timing repair at placement took 104
 minutes (run 022: 58) and global routing 66 (34). Other runs shared the machine in those hours (an ECO route at
 4 threads, a tree stage at 2 to 3 threads, the mutant run of the bench), and no stage was timed alone, so the

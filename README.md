@@ -16,8 +16,8 @@ and the power grid. Setup misses by 34.3 ps on 66 endpoints, and its ECO's new p
 ports in the written netlist, which failed the structure and equivalence checks. The ECO has been fixed since
 for the short, for slew on the constant test nets, for more setup passes, for shift-mode hold and for its
 routing, and the solver RTL and the clock-tree leaves have changed (runs 024 to 026). No signed-off run has these
-changes yet, and no run has taken `make signoff` end to end on the current flow: at the stage times of run 024
-it takes about seven hours. The open items are listed below.
+changes yet. Run 024, a clean `make signoff` of commit ac6386c, routed clean before and after its ECO and had
+reached sign-off when this was last written. The open items are listed below.
 
 ## Targets
 
@@ -58,8 +58,8 @@ figures. The netlist short has no row, as its fix is in the flow.
 - **ECO route.** In run 022 the ECO route stopped twice on pins without an access point (DRT-1231), on registers
   that the ECO had not touched, and its third attempt left 996 violations. The stage now destroys every signal
   wire and routes the whole design again from the global route's guides (0497b4f). On run 022's repaired database
-  that took 94 minutes at 4 threads and left 0 violations (run 026). The stage reports its count without stopping,
-  so that sign-off judges it.
+  that took 94 minutes at 4 threads and left 0 violations (run 026), and in run 024 36 minutes at 10 threads, again
+  with 0 violations. The stage reports its count without stopping, so that sign-off judges it.
 - **Setup.** -34.3 ps at SS on 66 endpoints after the ECO (run 023), the worst all from `norm_amount[0]` of solver
   lane 0, a register whose fanout crosses the lane through long buffered wires. The ECO's pass on the worst
   endpoint stopped at 20 passes while still gaining; with 100 passes (93b84b8) it reached -9.5 ps on 2 endpoints
@@ -98,8 +98,8 @@ figures. The netlist short has no row, as its fix is in the flow.
 - **Run time.** Run 024 (`make signoff THREADS=10` from an empty build) spent 104 minutes in timing repair at
   placement and 66 in global routing, twice run 022's, while other runs shared the machine. Its global route's hold
   repair met 2,849 endpoints, nearly all scan inputs whose chain neighbours hang on different branches of the
-  clock tree. At these times the flow, its two full detailed routes and sign-off take about seven hours, and the
-  run was stopped before sign-off (run 024).
+  clock tree. Its ECO route reran the whole design clean in 36 minutes. The flow took five and a half hours
+  to reach sign-off, which was still running when this list was last written.
 - **RTL freeze** is declared at 8601f4d. After it, an RTL change needs a reason from a report, a review or a
   failing test. The outline is in the specification (Floorplan) and in the sign-off configuration as goals.
 
