@@ -59,6 +59,47 @@ The ECO route destroyed the wires of 173,872 nets and routed them again from the
 threads (25.1 GB), with 0 violations, 0 antenna nets and 0 unrouted nets. The finish, GDS and views followed,
 and the sign-off run began at 05:01, 5 hours 29 minutes after make started.
 
+Sign-off
+========
+
+The sign-off run took 85 minutes and ended in SIGNOFF FAIL, with 23 checks passed, among them DRC, LVS, routing,
+gate-level simulation, equivalence to the RTL, structure, crossings, IR drop and the power grid:
+
+.. code-block:: text
+
+   OPEN  slack        setup/func/SS: -0.057387 ns, re_tvalid to u_ingest.buffer_data[122]$_DFFE_PP_/D;
+                      405 of 41168 endpoints miss
+                      hold/shift/FF: -0.000119 ns, cfg_rready to u_cfg_regs.read_response_valid$_SDFFE_PP0P_/D
+   OPEN  clocks       slew/func/TT: 99.251 ps (at most 60), u_solver.g_lane[0].u_lane.step[57]$_SDFF_PP0_/CLK;
+                      159 of 19820 pins over
+   OPEN  electrical   slew/func/SS: 43 pins over; worst _267832_/A1 0.341 ns (at most 0.32)
+   FAIL  goals        die_width_um/min: 279.72 (at least 280.26)
+   ERROR record       runs/signoff.csv has no row for pucch_demod
+
+The worst setup path is the one read after the ECO repair, from ``re_tvalid`` through the ECO's new hold buffers.
+Hold in functional mode is met at every corner, and shift mode misses on one path by 0.1 ps (this run's ECO
+predates c1a6130). The clock slew misses are where run 025's reading of this tree put them, on solver lane 0, and
+the smaller leaves of 744c3e8 are the fix in hand. The slew misses of ``electrical`` are up to 7 % over on data
+pins. The ECO's port buffers no longer short the ports, so ``structure``, ``equiv`` and ``rtl`` pass.
+
+``goals`` fails because the floorplan stage sized the outline from the synthesized area of each run, so the RTL
+change shrank the die from 280.26 um to 279.72 um against the outline frozen with the RTL. The outline is now a
+setting (the commit after this record), and the floorplan stage no longer derives it.
+
+The project's own checks ran after the sign-off run (this clone's Makefile ran them one after the other):
+
+.. code-block:: text
+
+   corner SS:  FAIL core_skew 99.2 ps    FAIL core_cfg_skew 102.9 ps   FAIL insertion 555.7 ps
+   corner FF:  FAIL core_skew 80.5 ps    PASS core_cfg_skew  54.4 ps   FAIL insertion 387.8 ps
+   corner TT:  FAIL core_skew 84.0 ps    PASS core_cfg_skew  71.8 ps   FAIL insertion 442.0 ps
+   PASS  hold_area_share    5.22 %   limit  10.0 %
+   PASS  slvt_cell_share    7.16 %   limit  32.0 %
+OWN_REST
+
+Skew met its limit on run 023's tree and misses on this one by up to 22.9 ps, so the skew rows return to the
+pending list with these figures.
+
 The stages ran slower than in run 022, which had the machine to itself: timing repair at placement took 104
 minutes (run 022: 58) and global routing 66 (34). Other runs shared the machine in those hours (an ECO route at
 4 threads, a tree stage at 2 to 3 threads, the mutant run of the bench), and no stage was timed alone, so the

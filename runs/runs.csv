@@ -22,6 +22,6 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 021-eco-route,2026-12-24,eco,-28,-553,10,,0,
 022-clean-flow-eco-fixes,2026-12-24,eco,-10,-13,10,0,996,
 023-combined-flow-signoff,2026-12-24,signoff,-34,-513,-3,0,0,24677
-024-clean-flow-distance-copies,2026-12-25,eco,-27,-2237,10,0,0,24345
+024-clean-flow-distance-copies,2026-12-25,signoff,-57,-6018,0,0,0,24690
 025-clock-leaf-clusters,2026-12-25,groute,-40,-3328,5,0,,24395
 026-eco-reroute-and-shift-hold,2026-12-25,eco,-10,-13,10,,0,

@@ -5,7 +5,7 @@ accelerator. It regenerates the DMRS pilots, estimates and smooths the channel, 
 covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and returns 8-bit QPSK LLRs and a
 report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz, in an L-shaped outline.
 
-![Routed L outline of run 023, drawn from its GDS](runs/023-combined-flow-signoff.png)
+![Routed L outline of run 024, drawn from its GDS](runs/024-clean-flow-distance-copies.png)
 
 **Status: not signed off.** The RTL is complete, passes its bench, unit benches, coverage and mutant bars, and
 is frozen at commit 8601f4d with the outline it gives (a 280.26 um square box less its 140.13 um northeast
@@ -16,8 +16,10 @@ and the power grid. Setup misses by 34.3 ps on 66 endpoints, and its ECO's new p
 ports in the written netlist, which failed the structure and equivalence checks. The ECO has been fixed since
 for the short, for slew on the constant test nets, for more setup passes, for shift-mode hold and for its
 routing, and the solver RTL and the clock-tree leaves have changed (runs 024 to 026). No signed-off run has these
-changes yet. Run 024, a clean `make signoff` of commit ac6386c, routed clean before and after its ECO and had
-reached sign-off when this was last written. The open items are listed below.
+changes yet. Run 024, a clean `make signoff` of commit ac6386c, ran end to end to SIGNOFF FAIL: 23 checks pass,
+among them DRC, LVS, routing, equivalence and gate-level simulation; setup misses by 57.4 ps, clock slew at TT
+and slew at SS are open, `goals` fails on an outline that the floorplan stage had shrunk (fixed since), and
+`record` has no recorded run. The open items are listed below.
 
 ## Targets
 
@@ -31,56 +33,51 @@ views, so they are estimates.
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 023 |
 | Size | about 50,000 cells; sign-off allows 150,000 | 147,590 logic cells | run 024, ac6386c |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -34.3 ps on 66 endpoints, signed off after the ECO (run 023); the ECO with 100 passes reached -9.5 ps on 2 endpoints before its route (93b84b8) | run 023, 4d78fc2 |
-| Hold at SS and FF, 8 ps | >= 0 | met at SS, TT and FF in the functional mode; -2.7 ps at FF on 7 `cfg_wdata` paths in shift mode | run 023, 4d78fc2 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 74.1 / 59.7 / 58.2 ps at SS / FF / TT, routed | `make clock-report`, run 023 |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 75.4 / 39.4 / 53.0 ps at SS / FF / TT, routed | run 023 |
-| Insertion delay | <= 350 ps | 545.8 / 376.5 / 428.7 ps at SS / FF / TT, routed | run 023 |
-| Hold-buffer share of cell area | <= 10% | 4.32% | run 023, `make cell-shares` |
-| SLVT share of cells | <= 32% | 7.39% | run 023 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -57.4 ps on 405 endpoints, worst from `re_tvalid` through the ECO's hold buffers (run 024); run 023 had -34.3 ps on 66 | run 024, ac6386c |
+| Hold at SS and FF, 8 ps | >= 0 | met at SS, TT and FF in the functional mode; -0.1 ps at FF on 1 path from `cfg_rready` in shift mode | run 024, ac6386c |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 99.2 / 80.5 / 84.0 ps at SS / FF / TT, routed (run 023: 74.1 / 59.7 / 58.2) | `make clock-report`, run 024 |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 102.9 / 54.4 / 71.8 ps at SS / FF / TT, routed (run 023: 75.4 / 39.4 / 53.0) | run 024 |
+| Insertion delay | <= 350 ps | 555.7 / 387.8 / 442.0 ps at SS / FF / TT, routed | run 024 |
+| Hold-buffer share of cell area | <= 10% | 5.22% | run 024, `make cell-shares` |
+| SLVT share of cells | <= 32% | 7.16% | run 024 |
 | Start utilization | 53% | 52.9% of 56,506 um2 (side 280.26 um), frozen; 58.5% after the ECO | run 023, 8601f4d |
 | Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS); chains traced on the final layout | `make scan-shift`, `make check-final`, run 023 |
 | Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state`, run 023 netlist |
-| Line and branch coverage | >= 90% | 99.83% of lines, 97.22% of branches | sign-off `coverage`, run 017 |
+| Line and branch coverage | >= 90% | 99.83% of lines, 97.22% of branches | sign-off `coverage`, runs 017 and 024 |
 | Mutants caught | 26 of 30 and 14 of 20 | 93.3% of all (28 of 30) and 90.0% in control (18 of 20); survivors 19, 27, 95 and 97 are argued in doc/verification.rst | sign-off `mutants`, runs 017 and 023 |
-| Routing on M1 to M7, DRC | clean | 0 violations and 0 antenna nets after detailed routing and after the ECO route; DRC and LVS pass | run 023 |
-| Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS; sign-off `ir` passes | runs 017 and 023 |
+| Routing on M1 to M7, DRC | clean | 0 violations and 0 antenna nets after detailed routing and after the ECO route; DRC and LVS pass | runs 023 and 024 |
+| Static IR drop | <= 3% per rail | 1.63% on VDD and 1.28% on VSS; sign-off `ir` passes | run 024 |
 
 ## Open items
 
 The open sign-off checks and the misses of the project's own checks are also in `signoff/pending`, with their
-figures. The netlist short has no row, as its fix is in the flow.
+figures.
 
-- **Netlist short at nine ports (run 023).** The ECO's port buffers moved each output port onto a new net, and
-  the written netlist shorted it to its old one, so `structure`, `equiv` and `rtl` failed on nine combinational
-  loops through `cfg_arready` and the other handshake outputs. Commit fd54ce4 keeps each port on its own net. No
-  signed-off run has it yet, so these three checks have no pending row and fail until one does.
 - **ECO route.** In run 022 the ECO route stopped twice on pins without an access point (DRT-1231), on registers
   that the ECO had not touched, and its third attempt left 996 violations. The stage now destroys every signal
   wire and routes the whole design again from the global route's guides (0497b4f). On run 022's repaired database
   that took 94 minutes at 4 threads and left 0 violations (run 026), and in run 024 36 minutes at 10 threads, again
   with 0 violations. The stage reports its count without stopping, so that sign-off judges it.
-- **Setup.** -34.3 ps at SS on 66 endpoints after the ECO (run 023), the worst all from `norm_amount[0]` of solver
-  lane 0, a register whose fanout crosses the lane through long buffered wires. The ECO's pass on the worst
-  endpoint stopped at 20 passes while still gaining; with 100 passes (93b84b8) it reached -9.5 ps on 2 endpoints
-  before its route. After freeze, commit ac6386c gives each of the eight parts its own copy of the shift distance,
-  with the reason in the specification (Floorplan). Setup at global route rose from -59.4 ps (run 022) to -43.8 ps
-  (run 024). Its ECO repair ended at -27.0 ps, with the worst paths in the solver's column unit and, read on
-  the routed parasitics, -44.1 ps from `re_tvalid` through two hold buffers that the ECO's own hold repair put in
-  (run 024).
-- **Hold in shift mode.** Met in the functional mode at every corner (run 023). In shift mode at FF, 7 input paths
-  from `cfg_wdata` miss by up to 2.7 ps, because the ECO repaired hold in the functional mode only. Its hold
-  repair now also times the configuration inputs from the mean clk_core arrival, as shift mode does (c1a6130),
-  which added 51 hold buffers on run 022's routed database (run 026). Shift-mode hold has not been timed since.
-- **Slew.** 26 pins over the limit at SS (run 023, 547 in run 017), worst 0.442 ns on a clock gate's test enable.
-  15 of them are on the scan-enable tree and the test-enable net, which the SDC holds constant, so design repair
-  skipped them; the rest are up to 3 ps over. The ECO now lifts those nets' case analysis and repairs to a 5%
-  margin (ef9ea6d), not yet signed off. Every port now has a buffer, and the low tie's long net is split.
-- **Clock tree.** Skew is met at every corner on the routed tree of run 023 (74.1 ps at SS), as is the skew between
-  clk_core and clk_cfg (75.4 ps). Sign-off finds 27 clock pins over the 60 ps slew limit at TT, worst 81.7 ps at
-  `u_combiner.g_buffer[0].shift[4]`, where run 017 had 482 (220.7 ps). Leaves of at most 30 registers within
+- **Setup.** -57.4 ps at SS on 405 endpoints in the sign-off of run 024. Its worst path runs from `re_tvalid`
+  through two hold buffers that the ECO's own hold repair put in, where the nets it changes have no parasitics,
+  into the 128 enables of `u_ingest.buffer_data`; the ECO's setup repair had ended at -27.0 ps, with its worst
+  paths in the solver's column unit. Run 023 had -34.3 ps on 66 endpoints, all from one register of the solver
+  normalization, whose copy for each of the eight parts (ac6386c, with its reason in the specification,
+  Floorplan) took setup at global route from -59.4 ps (run 022) to -43.8 ps (run 024).
+- **Hold in shift mode.** Met in the functional mode at every corner (run 024). In shift mode at FF one path from
+  `cfg_rready` misses by 0.1 ps (run 024; run 023 had 7 from `cfg_wdata` at up to 2.7 ps), because that run's ECO
+  repaired hold in the functional mode only. Its hold repair now also times the configuration inputs from the
+  mean clk_core arrival, as shift mode does (c1a6130), which added 51 hold buffers on run 022's routed database
+  (run 026), not yet signed off.
+- **Slew.** 43 pins over the limit at SS, worst 0.341 ns against 0.32 ns on data pins (run 024). The 0.442 ns on
+  the constant test nets of run 023 is gone since the ECO lifts their case analysis for design repair (ef9ea6d).
+  Every port has a buffer, and the low tie's long net is split.
+- **Clock tree.** Skew was met at every corner on the routed tree of run 023 (74.1 ps at SS), as was the skew
+  between clk_core and clk_cfg (75.4 ps), with 27 clock pins over the 60 ps slew limit at TT (81.7 ps). On the
+  RTL of ac6386c the same tree settings missed skew (99.2 ps at SS, 102.9 ps between the clocks) and had 159
+  clock pins over the slew limit, worst 99.3 ps on solver lane 0 (run 024). Leaves of at most 30 registers within
   35 um, in place of 40 within 50 (744c3e8), took the worst clock-pin slew at SS with global-route parasitics
-  from 123.6 to 62.1 ps on run 024's placement (run 025), at the cost of about 320 clock buffers. Insertion (545.8 ps at SS) has missed its
+  from 123.6 to 62.1 ps on run 024's placement (run 025), at the cost of about 320 clock buffers. Insertion (555.7 ps at SS, run 024) has missed its
   limit on three different tree designs: trees rooted near the L's centroid (runs 008 and 010), a trunk into each
   arm with tile taps (run 012), and clock pins at the west end of the south edge (run 014, 545.4 ps on estimated
   parasitics). Balancing brings every branch to the latest one, behind the clock gates, so it stays listed with its
@@ -89,17 +86,16 @@ figures. The netlist short has no row, as its fix is in the flow.
   products, rest on 20,000 random cycles rather than a proof.
 - **Mutant survivor.** The zero-flag mutant of a solver normalization unit, from an earlier draw, survives every
   test tried and is argued equivalent, not proved (doc/verification.rst).
-- **Sign-off of run 023.** The run was stopped after 64 minutes by a kill aimed at another run, and its remaining
-  checks ran on the same build with `--only`. Together the two parts pass 20 checks, among them DRC, LVS,
-  gate-level simulation, IR drop, routing, the SDC and crossings. `slack`, `electrical` and `clocks` are open with
-  the rows above, and `structure`, `equiv` and `rtl` fail on the netlist short. `goals` could not be judged in the
-  second part, which measured no die or bench figure, and `record` fails because runs/signoff.csv is not recorded
-  until the figures settle.
+- **Sign-off of run 024.** The first `make signoff` of the current flow from an empty build to a verdict:
+  SIGNOFF FAIL with 23 checks passed. `slack`, `clocks` and `electrical` are open with the rows above. `goals`
+  fails because the floorplan stage sized the outline from each run's cells, so the change after freeze shrank
+  the die to 279.72 um against the frozen 280.26 um; the outline is now a setting. `record` fails because
+  runs/signoff.csv is not recorded until the figures settle.
 - **Run time.** Run 024 (`make signoff THREADS=10` from an empty build) spent 104 minutes in timing repair at
   placement and 66 in global routing, twice run 022's, while other runs shared the machine. Its global route's hold
   repair met 2,849 endpoints, nearly all scan inputs whose chain neighbours hang on different branches of the
-  clock tree. Its ECO route reran the whole design clean in 36 minutes. The flow took five and a half hours
-  to reach sign-off, which was still running when this list was last written.
+  clock tree. Its ECO route reran the whole design clean in 36 minutes. The flow took 5 h 29 min to reach
+  sign-off, which took 85 minutes more; the own checks now run beside it.
 - **RTL freeze** is declared at 8601f4d. After it, an RTL change needs a reason from a report, a review or a
   failing test. The outline is in the specification (Floorplan) and in the sign-off configuration as goals.
 
