@@ -46,11 +46,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
 set m $core_margin
-set side [expr {(4 * $m + sqrt(4 * $m * $m + 3 * $core_target)) / 1.5}]
-set side [expr {ceil($side / (2 * $row_height)) * 2 * $row_height}]
+set side $outline_side_um
 set half [expr {$side / 2}]
 
 set die_outline [list 0 0  $side 0  $side $half  $half $half  $half $side  0 $side]

@@ -61,7 +61,9 @@ set slvt_share_max  0.32
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set utilization     0.53
+# The outline was fixed at RTL freeze (8601f4d), where 53 % utilization gave
+# this side, and later RTL changes leave it as it is
+set outline_side_um 280.26
 set core_margin     2.16
 set macro_halo      2.0
 set pin_channel     12.0
