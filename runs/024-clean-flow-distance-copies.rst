@@ -84,7 +84,8 @@ pins. The ECO's port buffers no longer short the ports, so ``structure``, ``equi
 
 ``goals`` fails because the floorplan stage sized the outline from the synthesized area of each run, so the RTL
 change shrank the die from 280.26 um to 279.72 um against the outline frozen with the RTL. The outline is now a
-setting (the commit after this record), and the floorplan stage no longer derives it.
+setting (8ed4560), and the floorplan stage no longer derives it. With it, this run's netlist sits at 52.6 %
+utilization.
 
 The project's own checks ran after the sign-off run (this clone's Makefile ran them one after the other):
 

@@ -89,7 +89,7 @@ figures.
 - **Sign-off of run 024.** The first `make signoff` of the current flow from an empty build to a verdict:
   SIGNOFF FAIL with 23 checks passed. `slack`, `clocks` and `electrical` are open with the rows above. `goals`
   fails because the floorplan stage sized the outline from each run's cells, so the change after freeze shrank
-  the die to 279.72 um against the frozen 280.26 um; the outline is now a setting. `record` fails because
+  the die to 279.72 um against the frozen 280.26 um; the outline is now a setting (8ed4560). `record` fails because
   runs/signoff.csv is not recorded until the figures settle.
 - **Run time.** Run 024 (`make signoff THREADS=10` from an empty build) spent 104 minutes in timing repair at
   placement and 66 in global routing, twice run 022's, while other runs shared the machine. Its global route's hold
