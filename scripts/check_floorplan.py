@@ -79,8 +79,10 @@ flow = settings("flow/settings.tcl")
 die_points = sorted({(p.getX(), p.getY()) for p in block.getDieAreaPolygon().getPoints()})
 expected = sorted([(0, 0), (width, 0), (width, height // 2), (width // 2, height // 2),
                    (width // 2, height), (0, height)])
-report("outline", die_points == expected and width == height,
-       f"L of {width / dbu:.2f} x {height / dbu:.2f} um, notch {width / 2 / dbu:.2f} um square")
+frozen_side = round(float(flow["outline_side_um"]) * dbu)
+report("outline", die_points == expected and width == height == frozen_side,
+       f"L of {width / dbu:.2f} x {height / dbu:.2f} um, notch {width / 2 / dbu:.2f} um square "
+       f"(frozen side {frozen_side / dbu:.2f} um)")
 
 core_area = polygon_area(block.getCoreAreaPolygon().getPoints())
 used = 0
