@@ -96,7 +96,14 @@ The project's own checks ran after the sign-off run (this clone's Makefile ran t
    corner TT:  FAIL core_skew 84.0 ps    PASS core_cfg_skew  71.8 ps   FAIL insertion 442.0 ps
    PASS  hold_area_share    5.22 %   limit  10.0 %
    PASS  slvt_cell_share    7.16 %   limit  32.0 %
-OWN_REST
+   SCAN PASS: 8 chains, 2879 shift cycles
+   RESET PASS
+   solver latency: 63 cycles, limit 72, pass
+   FLOORPLAN CHECK PASS (utilization 52.8 % at start, 58.7 % now, of 56284 um2)
+
+``make signoff`` ended at 06:48 with ``sign-off failed: signoff clock-report``, 7 hours 15 minutes after it
+started. The floorplan check passed the shrunk die, because it checked the outline's shape and not its side; it
+now checks the side against the frozen one (b6ec905) and fails on this database.
 
 Skew met its limit on run 023's tree and misses on this one by up to 22.9 ps, so the skew rows return to the
 pending list with these figures.

@@ -31,7 +31,7 @@ views, so they are estimates.
 |---|---|---|---|
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.87 at COMB_LANES = 1 | sign-off `bench`, runs 017 and 023 |
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 023 |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 024 |
 | Size | about 50,000 cells; sign-off allows 150,000 | 147,590 logic cells | run 024, ac6386c |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -57.4 ps on 405 endpoints, worst from `re_tvalid` through the ECO's hold buffers (run 024); run 023 had -34.3 ps on 66 | run 024, ac6386c |
 | Hold at SS and FF, 8 ps | >= 0 | met at SS, TT and FF in the functional mode; -0.1 ps at FF on 1 path from `cfg_rready` in shift mode | run 024, ac6386c |
@@ -40,9 +40,9 @@ views, so they are estimates.
 | Insertion delay | <= 350 ps | 555.7 / 387.8 / 442.0 ps at SS / FF / TT, routed | run 024 |
 | Hold-buffer share of cell area | <= 10% | 5.22% | run 024, `make cell-shares` |
 | SLVT share of cells | <= 32% | 7.16% | run 024 |
-| Start utilization | 53% | 52.9% of 56,506 um2 (side 280.26 um), frozen; 58.5% after the ECO | run 023, 8601f4d |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS); chains traced on the final layout | `make scan-shift`, `make check-final`, run 023 |
-| Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state`, run 023 netlist |
+| Start utilization | 53% | 52.6% of 56,506 um2 at the frozen side of 280.26 um (8ed4560); run 024's shrunk die gave 52.8% of 56,284 um2 at start and 58.7% after the ECO | run 024, ac6386c |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS); chains traced on the final layout | `make scan-shift`, `make check-final`, run 024 |
+| Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 | `make reset-four-state`, run 024 netlist |
 | Line and branch coverage | >= 90% | 99.83% of lines, 97.22% of branches | sign-off `coverage`, runs 017 and 024 |
 | Mutants caught | 26 of 30 and 14 of 20 | 93.3% of all (28 of 30) and 90.0% in control (18 of 20); survivors 19, 27, 95 and 97 are argued in doc/verification.rst | sign-off `mutants`, runs 017 and 023 |
 | Routing on M1 to M7, DRC | clean | 0 violations and 0 antenna nets after detailed routing and after the ECO route; DRC and LVS pass | runs 023 and 024 |
@@ -95,7 +95,8 @@ figures.
   placement and 66 in global routing, twice run 022's, while other runs shared the machine. Its global route's hold
   repair met 2,849 endpoints, nearly all scan inputs whose chain neighbours hang on different branches of the
   clock tree. Its ECO route reran the whole design clean in 36 minutes. The flow took 5 h 29 min to reach
-  sign-off, which took 85 minutes more; the own checks now run beside it.
+  sign-off, which took 85 minutes more, and the own checks 22 minutes after that (7 h 15 min in all). The
+  own checks now run beside the sign-off run.
 - **RTL freeze** is declared at 8601f4d. After it, an RTL change needs a reason from a report, a review or a
   failing test. The outline is in the specification (Floorplan) and in the sign-off configuration as goals.
 
