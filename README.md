@@ -9,17 +9,14 @@ report per user. It is one flat ASAP7 block with 16 SRAMs, clocked at 983.04 MHz
 
 **Status: not signed off.** The RTL is complete, passes its bench, unit benches, coverage and mutant bars, and
 is frozen at commit 8601f4d with the outline it gives (a 280.26 um square box less its 140.13 um northeast
-notch, 58,909 um2 of die). It synthesizes to 147,590 cells (commit ac6386c), under the sign-off bar of 150,000. Run 023 took the
-flow of commit 4d78fc2 through routing, the ECO and sign-off. It routed with no violations before and after the
-ECO, meets both skew limits and hold in the functional mode, and passes DRC, LVS, gate-level simulation, IR drop
-and the power grid. Setup misses by 34.3 ps on 66 endpoints, and its ECO's new port buffers shorted nine output
-ports in the written netlist, which failed the structure and equivalence checks. The ECO has been fixed since
-for the short, for slew on the constant test nets, for more setup passes, for shift-mode hold and for its
-routing, and the solver RTL and the clock-tree leaves have changed (runs 024 to 026). No signed-off run has these
-changes yet. Run 024, a clean `make signoff` of commit ac6386c, ran end to end to SIGNOFF FAIL: 23 checks pass,
-among them DRC, LVS, routing, equivalence and gate-level simulation; setup misses by 57.4 ps, clock slew at TT
-and slew at SS are open, `goals` fails on an outline that the floorplan stage had shrunk (fixed since), and
-`record` has no recorded run. The open items are listed below.
+notch, 58,909 um2 of die). One change after freeze (ac6386c) has its reason in the specification. It
+synthesizes to 147,590 cells, under the sign-off bar of 150,000. Run 024, a clean `make signoff` of commit
+ac6386c, ran end to end to SIGNOFF FAIL in 7 h 15 min. It routed with no violations before and after the ECO,
+and 23 checks pass, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings and IR drop.
+Setup misses by 57.4 ps, clock slew at TT and slew at SS are open, `goals` fails on an outline that the
+floorplan stage had shrunk, and `record` has no recorded run. The outline, shift-mode hold in the ECO and
+smaller clock-tree leaves have been fixed since (runs 025 and 026), with no signed-off run yet. The open items
+are listed below.
 
 ## Targets
 
