@@ -4,8 +4,10 @@
 
 kind  = "block"
 kit   = "asap7"
-# Ceiling: twice the estimate of about 50,000 cells
-cells = 100000
+# Ceiling: twice the corrected estimate of about 150,000 cells. The first
+# estimate of about 50,000 was three times too small at COMB_LANES 1, the
+# setting nearest it, with every unit and SRAM at full size.
+cells = 300000
 
 [limits]
 ir_drop_pct = 3.0
@@ -139,3 +141,10 @@ load_ff   = 5
 [[goal]]
 figure = "bench_cycles_per_prb"
 max    = 72
+
+# Outline frozen with the RTL at 53 % starting utilization: a 280.26 um square
+# bounding box less its northeast quarter. The figure counts the bounding box.
+[[goal]]
+figure = "die_area_um2"
+min    = 78545.0
+max    = 78546.5
