@@ -50,7 +50,7 @@ module solver_column (
   logic signed [12:0]       frame_base;
   logic signed [32:0]       normal_in [4];
   logic signed [17:0]       normal_out [4];
-  logic        [31:0]       scale_above;
+  logic        [3:0][4:0]   scale_shift;
   logic        [16:0]       lift_above;
   logic signed [17:0]       lift_source_i [3];
   logic signed [17:0]       lift_source_q [3];
@@ -111,16 +111,17 @@ module solver_column (
     return saturate(50'($signed(~total[39:16])));
   endfunction
 
-  // Saturated value x 2^-E. The value is a 32-bit term or its negation, and E
-  // is the leading one of the 31-bit diagonal less 16, from -16 to 14. Only 18
-  // bits are shifted out, and the value saturates when it has a magnitude bit at
-  // or above 17 + E, which 'above' marks.
-  function automatic logic signed [17:0] scale(input logic signed [32:0] value, input logic signed [5:0] power,
-                                               input logic [31:0] above);
+  // Saturated value x 2^-E. The value is a 32-bit term or its negation, E is
+  // the leading one of the 31-bit diagonal less 16, from -16 to 14, and the
+  // shift is E + 16. Only 18 bits are shifted out, and the value saturates when
+  // it has a magnitude bit at or above 17 + E, which 'above' marks.
+  function automatic logic signed [17:0] scale(input logic signed [32:0] value, input logic [4:0] shift);
     logic [47:0] window;
     logic [31:0] magnitude;
-    window = {value[31:0], 16'd0} >> 5'(power + 6'sd16);
+    logic [31:0] above;
+    window = {value[31:0], 16'd0} >> shift;
     magnitude = value[31:0] ^ {32{value[32]}};
+    above = 32'hffffffff << (shift + 5'd1);
     if ((magnitude & above) != '0) begin
       return value[32] ? -18'sd131072 : 18'sd131071;
     end
@@ -178,6 +179,13 @@ module solver_column (
         end
       end
       exponent <= leading - 6'sd16;
+
+      // Each scaling unit has its own copy of the shift. The exponent register
+      // reached all four shifters through 330 ps of buffers and set the worst
+      // setup path into off_i (run 024).
+      for (int unit = 0; unit < 4; unit++) begin
+        scale_shift[unit] <= 5'(leading);
+      end
     end
   end
 
@@ -368,9 +376,8 @@ module solver_column (
 
   // Shared arithmetic, its inputs chosen by the cycle
   always_comb begin
-    scale_above = 32'hffffffff << 5'(exponent + 6'sd17);
     for (int unit = 0; unit < 4; unit++) begin
-      normal_out[unit] = scale(normal_in[unit], exponent, scale_above);
+      normal_out[unit] = scale(normal_in[unit], scale_shift[unit]);
     end
 
     // column scaling by 2^s
