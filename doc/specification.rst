@@ -526,6 +526,9 @@ Commit      Change and reason
 ac6386c     ``solver_norm`` keeps a copy of its shift distance register in each of its eight parts. In the sign-off
             of run 023 all 66 setup misses at SS (worst -34.3 ps) started at the single amount register, which
             reached the eight shifters of lane 0 through a tree of buffers.
+5da49b6     ``solver_column`` keeps a copy of the block exponent's shift (E + 16) in each of its four scaling units.
+            In the sign-off parasitics of run 024 the worst path into ``off_i`` (-29.8 ps at SS) started at the
+            single exponent register and spent 330 ps in the buffers that carried it to the four shifters.
 =========== ===================================================================================================
 
 The regions follow the data flow. Ingest and ``dmrs_gen`` sit in the north arm's west, beside the RE pins. The
