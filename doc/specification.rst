@@ -7,14 +7,17 @@ Cassiopeia-Pucch PUCCH Format 2 Demodulator
 Design
 ======
 
-``pucch_demod`` demodulates PUCCH format 2 for four receive antennas. It is one flat ASAP7 block of about 50,000
+``pucch_demod`` demodulates PUCCH format 2 for four receive antennas. It is one flat ASAP7 block of about 150,000
 cells and 16 SRAMs, clocked at 983.04 MHz (``clk_core``) with a 491.52 MHz configuration clock (``clk_cfg``).
 The scheduler sends one descriptor per user, the RE demapper streams the user's resource elements (REs), and
 the block returns 8-bit QPSK LLRs and one report per user to the UCI decoder.
 
-The cell figure is the requirements' estimate. The full RTL synthesizes to 158,118 cells at COMB_LANES = 1
-(run 012, with Booth-encoded multipliers), mostly in the solver and the covariance accumulator, and the size is
-an open item.
+The requirements estimate about 50,000 cells. At COMB_LANES = 1, the setting nearest that figure, the full RTL
+synthesizes to 147,590 cells (run 024, commit ac6386c), so the estimate is corrected to about 150,000 and the
+sign-off ceiling is 300,000. Most of the cells are in the solver's multipliers: each of its lanes and its column
+unit multiply 18-bit operands every cycle of the 63-cycle schedule, because the factorization cannot be deepened
+within 72 cycles (run 012 found the solver and the covariance accumulator to hold most of the design). The
+requirements' figure stays listed as a miss.
 
 A user occupies 1 to 16 PRBs in one or two OFDM symbols. Each PRB and symbol carries 12 REs. Subcarriers 1, 4, 7
 and 10 hold DMRS pilots and the other eight hold data. The block sustains one PRB (both symbols) every 72
