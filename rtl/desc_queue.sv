@@ -5,6 +5,7 @@
 module desc_queue (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_early,
   input  logic        scan_en,
   input  logic [63:0] desc_tdata,
   input  logic        desc_tvalid,
@@ -17,11 +18,12 @@ module desc_queue (
   localparam int Depth     = 64;
   localparam int SkidDepth = 3;
 
-  logic        accept;
   logic        accepting;
   logic        pop;
   logic [6:0]  occupancy;
-  logic [6:0]  occupancy_next;
+  logic [6:0]  queued;
+  logic        room;
+  logic        room_after_beat;
 
   logic        input_valid;
   logic [63:0] input_data;
@@ -40,38 +42,35 @@ module desc_queue (
   logic [SkidDepth-1:0]       push_here;
   logic [2:0]                 pending;
 
-  assign accept = desc_tvalid & desc_tready;
-  assign pop    = desc_valid & desc_ready;
+  assign pop = desc_valid & desc_ready;
 
-  // Occupancy over every stage, so the queue holds exactly 64
-  assign occupancy_next = occupancy + 7'(accept) - 7'(pop);
+  // Port register, loaded in every cycle. The word is written to the register
+  // file in the next cycle, when input_valid marks it as taken.
+  assign desc_tready = accepting;
 
+  always_ff @(posedge clk) begin
+    input_valid <= desc_tvalid & accepting;
+    input_data  <= desc_tdata;
+  end
+
+  // Occupancy behind the port register
   always_ff @(posedge clk) begin
     if (reset) begin
       occupancy <= '0;
-      accepting <= 1'b0;
     end else begin
-      occupancy <= occupancy_next;
-      accepting <= occupancy_next < 7'(Depth);
+      occupancy <= occupancy + 7'(input_valid) - 7'(pop);
     end
   end
 
-  // Gated by reset so that the port is closed from the first reset cycle on
-  assign desc_tready = accepting & ~reset;
-
-  // Port register
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= accept;
-    end
-  end
+  // desc_tready for the next cycle, so the queue holds exactly 64. A word
+  // taken in this cycle counts only while desc_tready is high, and the reset
+  // terms close the port from the first reset cycle on.
+  assign queued          = occupancy + 7'(input_valid) - 7'(pop);
+  assign room            = ~reset & ~reset_early & (queued < 7'(Depth));
+  assign room_after_beat = ~reset & ~reset_early & (queued + 7'(accepting) < 7'(Depth));
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      input_data <= desc_tdata;
-    end
+    accepting <= room_after_beat | (room & ~desc_tvalid);
   end
 
   // Register file
@@ -151,9 +150,9 @@ module desc_queue (
     if (!reset) begin
       assert (!(read_pipe[1] & (&shifted_valid)))
         else $error("desc_queue: skid overflow");
-      assert (occupancy <= 7'(Depth))
+      assert (occupancy + 7'(input_valid) <= 7'(Depth))
         else $error("desc_queue: occupancy above 64");
-      assert (!(desc_tvalid & desc_tready & (occupancy == 7'(Depth))))
+      assert (!(desc_tvalid & desc_tready & (occupancy + 7'(input_valid) == 7'(Depth))))
         else $error("desc_queue: accepted while full");
     end
   end

@@ -5,6 +5,7 @@
 module ingest (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      reset_early,
 
   input  logic                      start_valid,
   output logic                      start_ready,
@@ -63,62 +64,98 @@ module ingest (
   // ---------------------------------------------------------------------------
 
   // Two entries behind a registered re_tready, so a stall reaches the port one
-  // cycle late and the buffer takes the beat still in flight
-  logic [1:0][127:0] buffer_data;
-  logic [1:0]        buffer_last;
-  logic              buffer_write_pointer;
-  logic              buffer_read_pointer;
-  logic [1:0]        buffer_count;
-  logic [1:0]        buffer_count_next;
-  logic              buffer_push;
-  logic              buffer_pop;
-  logic              head_valid;
-  logic [127:0]      head_data;
-  logic              head_last;
-  logic              stream_open;
-  logic              stream_open_next;
-  logic              start_accept;
-  logic              input_open;
+  // cycle late and the buffer takes the beat still in flight. The port register
+  // is one entry and takes the port in every cycle that re_tready is high, the
+  // skid entry the other. The port then reaches only the port register and the
+  // re_tready register, through one gate each.
+  logic [127:0] port_data;
+  logic         port_last;
+  logic         port_valid;
+  logic         port_loaded;
+  logic         port_pop;
+  logic         port_keep;
+  logic [127:0] skid_data;
+  logic         skid_last;
+  logic         skid_valid;
+  logic         skid_pop;
+  logic [1:0]   buffer_level;
+  logic         buffer_pop;
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic         head_last;
+  logic         stream_armed;
+  logic         stream_open;
+  logic         last_taken;
+  logic         start_accept;
+  logic         input_closed;
+  logic         input_open;
+  logic         open_held;
+  logic         open_if_idle;
+  logic         open_if_beat;
 
-  // Closed from the first cycle of reset, as the port rules require
-  assign re_tready = input_open && !reset;
+  assign re_tready = input_open;
 
-  assign buffer_push       = re_tvalid && re_tready;
-  assign buffer_count_next = buffer_count + 2'(buffer_push) - 2'(buffer_pop);
-  assign head_valid        = buffer_count != 2'd0;
-  assign head_data         = buffer_data[buffer_read_pointer];
-  assign head_last         = buffer_last[buffer_read_pointer];
+  // Skid entry first, as it holds the older beat
+  assign head_valid = skid_valid || port_valid;
+  assign head_data  = skid_valid ? skid_data : port_data;
+  assign head_last  = skid_valid ? skid_last : port_last;
+  assign skid_pop   = buffer_pop && skid_valid;
+  assign port_pop   = buffer_pop && !skid_valid;
+  assign port_keep  = port_valid && !port_pop;
 
   always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_data[buffer_write_pointer] <= re_tdata;
-      buffer_last[buffer_write_pointer] <= re_tlast;
+    if (input_open) begin
+      port_data <= re_tdata;
+      port_last <= re_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      buffer_write_pointer <= 1'b0;
-      buffer_read_pointer  <= 1'b0;
-      buffer_count         <= 2'd0;
-    end else begin
-      buffer_write_pointer <= buffer_write_pointer ^ buffer_push;
-      buffer_read_pointer  <= buffer_read_pointer ^ buffer_pop;
-      buffer_count         <= buffer_count_next;
+    if (input_open && port_keep) begin
+      skid_data <= port_data;
+      skid_last <= port_last;
     end
   end
 
-  // Stream of the started user, open until its re_tlast beat is taken
-  assign stream_open_next = start_accept || (stream_open && !(buffer_push && re_tlast));
+  // re_tready is low in every reset cycle, so the port arm needs no reset term
+  always_ff @(posedge clk) begin
+    port_valid <= input_open ? re_tvalid : (port_keep && !reset);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stream_open <= 1'b0;
-      input_open  <= 1'b0;
+      skid_valid  <= 1'b0;
+      port_loaded <= 1'b0;
     end else begin
-      stream_open <= stream_open_next;
-      input_open  <= stream_open_next && (buffer_count_next < 2'd2);
+      skid_valid  <= (skid_valid && !skid_pop) || (input_open && port_keep);
+      port_loaded <= input_open;
     end
+  end
+
+  // Stream of the started user, open until its re_tlast beat is taken. The
+  // beat taken in the last cycle is seen in the port register.
+  assign last_taken  = port_loaded && port_valid && port_last;
+  assign stream_open = stream_armed && !last_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_armed <= 1'b0;
+    end else begin
+      stream_armed <= start_accept || stream_open;
+    end
+  end
+
+  // re_tready for the next cycle. While it is high the stream is open and no
+  // user can start, so a beat with re_tlast closes the port. The beat taken in
+  // this cycle needs a free entry beside the ones left after the pop.
+  assign buffer_level = 2'(skid_valid) + 2'(port_valid) - 2'(buffer_pop);
+  assign input_closed = reset || reset_early;
+  assign open_held    = !input_closed && !input_open && (start_accept || stream_open) && (buffer_level < 2'd2);
+  assign open_if_idle = !input_closed && input_open && (buffer_level < 2'd2);
+  assign open_if_beat = !input_closed && input_open && (buffer_level == 2'd0);
+
+  always_ff @(posedge clk) begin
+    input_open <= open_held || (open_if_idle && !re_tvalid) || (open_if_beat && !re_tlast);
   end
 
   // ---------------------------------------------------------------------------
@@ -783,9 +820,9 @@ module ingest (
     if (!reset) begin
       assert (!(pilot_valid && (power_phase != '0)))
         else $error("ingest: pilots closer than three cycles");
-      assert (!(start_accept && buffer_count != 2'd0))
+      assert (!(start_accept && head_valid))
         else $error("ingest: user start with beats left in the input buffer");
-      assert (!(buffer_push && buffer_count == 2'd2))
+      assert (!(input_open && port_keep && skid_valid && !skid_pop))
         else $error("ingest: input buffer overflow");
       assert (!(issue && queue_count == 2'd2))
         else $error("ingest: RE write queue overflow");

@@ -5,6 +5,7 @@
 module llr_out (
   input  logic            clk,
   input  logic            reset,
+  input  logic            reset_early,
   input  logic            scan_en,
 
   input  logic            lw_valid,
@@ -33,12 +34,11 @@ module llr_out (
 
   logic output_valid;
 
-  // Held low from the first cycle of reset, as the port rules require
-  assign llr_tvalid = output_valid & ~reset;
+  assign llr_tvalid = output_valid;
 
-  // Reads in flight, skid entries and the output register together never
+  // Reads in flight, queue entries and the output register together never
   // exceed four words, which covers the two-cycle read latency at full rate.
-  localparam int SKID_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 3;
 
   // ===========================================================================
   // Users in sequence order
@@ -60,7 +60,6 @@ module llr_out (
   logic       issue_last;
   logic       read_issue;
   logic [2:0] occupancy;
-  logic       accept;
 
   assign next_ready  = user_pending[next_seq] & ~issuing;
   assign reject_user = next_ready & ctx_reject[next_seq] & (occupancy == 3'd0);
@@ -171,73 +170,94 @@ module llr_out (
   assign arrival_data = bank_data[read_seq[1][1]];
 
   // ===========================================================================
-  // Skid buffer and output register
+  // Output queue and register
   // ===========================================================================
 
-  logic [63:0]           skid_data [SKID_DEPTH];
-  logic [1:0]            skid_seq [SKID_DEPTH];
-  logic [SKID_DEPTH-1:0] skid_last;
-  logic [1:0]            skid_count;
-  logic [1:0]            output_seq;
-  logic                  load_output;
-  logic                  skid_pop;
-  logic                  skid_push;
-  logic [1:0]            push_index;
+  // Every word read is written to the queue. The output register takes the
+  // oldest word, straight from the read data while the queue is empty. Only
+  // the output register, the read pointer and the count depend on llr_tready,
+  // each through one select on the port, so the port never reaches the queue
+  // entries.
+  logic [63:0]            queue_data [QUEUE_DEPTH];
+  logic [1:0]             queue_seq [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_last;
+  logic [1:0]             queue_write;
+  logic [1:0]             queue_read;
+  logic [1:0]             queue_count;
+  logic [1:0]             output_seq;
+  logic                   word_ready;
+  logic [63:0]            word_data;
+  logic                   word_last;
+  logic [1:0]             word_seq;
+  logic                   output_closed;
+  logic                   valid_loaded;
+  logic                   valid_waiting;
+  logic [1:0]             read_loaded;
+  logic [1:0]             read_waiting;
+  logic [1:0]             count_loaded;
+  logic [1:0]             count_waiting;
+  logic [63:0]            data_waiting;
+  logic                   last_waiting;
+  logic [1:0]             seq_waiting;
 
-  assign accept      = llr_tvalid & llr_tready;
-  assign load_output = ~output_valid | llr_tready;
-  assign skid_pop    = load_output & (skid_count != 2'd0);
-  assign skid_push   = read_valid[1] & ~(load_output & (skid_count == 2'd0));
-  assign push_index  = skid_count - {1'b0, skid_pop};
-  assign occupancy   = {2'b0, output_valid} + {1'b0, skid_count} + {2'b0, read_valid[0]} + {2'b0, read_valid[1]};
+  assign occupancy = {2'b0, output_valid} + {1'b0, queue_count} + {2'b0, read_valid[0]} + {2'b0, read_valid[1]};
+
+  function automatic logic [1:0] queue_step(input logic [1:0] index);
+    return (index == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  // Queue writes
+  always_ff @(posedge clk) begin
+    if (read_valid[1]) begin
+      queue_data[queue_write] <= arrival_data;
+      queue_seq[queue_write]  <= read_seq[1];
+      queue_last[queue_write] <= read_last[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_count <= '0;
+      queue_write <= '0;
+    end else if (read_valid[1]) begin
+      queue_write <= queue_step(queue_write);
+    end
+  end
+
+  // Next word for the output register
+  assign word_ready = (queue_count != 2'd0) | read_valid[1];
+  assign word_data  = (queue_count != 2'd0) ? queue_data[queue_read] : arrival_data;
+  assign word_last  = (queue_count != 2'd0) ? queue_last[queue_read] : read_valid[1] & read_last[1];
+  assign word_seq   = (queue_count != 2'd0) ? queue_seq[queue_read] : read_seq[1];
+
+  // State when the output register is loaded (llr_tready high, or the register
+  // empty) and when it waits. The reset terms close the port from the first
+  // reset cycle on.
+  assign output_closed = reset | reset_early;
+  assign valid_loaded  = ~output_closed & word_ready;
+  assign valid_waiting = ~output_closed & (output_valid | word_ready);
+  assign read_loaded   = reset ? 2'd0 : (word_ready ? queue_step(queue_read) : queue_read);
+  assign count_loaded  = reset ? 2'd0 : queue_count + {1'b0, read_valid[1]} - {1'b0, word_ready};
+  assign read_waiting  = output_valid ? (reset ? 2'd0 : queue_read) : read_loaded;
+  assign count_waiting = output_valid ? (reset ? 2'd0 : queue_count + {1'b0, read_valid[1]}) : count_loaded;
+  assign data_waiting  = output_valid ? llr_tdata : word_data;
+  assign last_waiting  = output_valid ? llr_tlast : word_last;
+  assign seq_waiting   = output_valid ? output_seq : word_seq;
+
+  always_ff @(posedge clk) begin
+    if (llr_tready) begin
+      output_valid <= valid_loaded;
+      queue_read   <= read_loaded;
+      queue_count  <= count_loaded;
+      llr_tdata    <= word_data;
+      llr_tlast    <= word_last;
+      output_seq   <= word_seq;
     end else begin
-      skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      for (int e = 0; e < SKID_DEPTH - 1; e++) begin
-        skid_data[e] <= skid_data[e + 1];
-        skid_seq[e]  <= skid_seq[e + 1];
-        skid_last[e] <= skid_last[e + 1];
-      end
-    end
-    if (skid_push) begin
-      skid_data[push_index] <= arrival_data;
-      skid_seq[push_index]  <= read_seq[1];
-      skid_last[push_index] <= read_last[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      output_valid <= 1'b0;
-      llr_tlast  <= 1'b0;
-    end else if (load_output) begin
-      if (skid_count != 2'd0) begin
-        output_valid <= 1'b1;
-        llr_tlast  <= skid_last[0];
-      end else begin
-        output_valid <= read_valid[1];
-        llr_tlast  <= read_valid[1] & read_last[1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_output) begin
-      if (skid_count != 2'd0) begin
-        llr_tdata  <= skid_data[0];
-        output_seq <= skid_seq[0];
-      end else begin
-        llr_tdata  <= arrival_data;
-        output_seq <= read_seq[1];
-      end
+      output_valid <= valid_waiting;
+      queue_read   <= read_waiting;
+      queue_count  <= count_waiting;
+      llr_tdata    <= data_waiting;
+      llr_tlast    <= last_waiting;
+      output_seq   <= seq_waiting;
     end
   end
 
@@ -245,16 +265,17 @@ module llr_out (
   // User done
   // ===========================================================================
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      out_done_valid <= 1'b0;
-    end else begin
-      out_done_valid <= (accept & llr_tlast) | reject_user;
-    end
-  end
+  logic       done_if_taken;
+  logic       done_reject;
+  logic [1:0] seq_if_taken;
+
+  assign done_if_taken = ~reset & output_valid & llr_tlast;
+  assign done_reject   = ~reset & reject_user;
+  assign seq_if_taken  = output_valid ? output_seq : next_seq;
 
   always_ff @(posedge clk) begin
-    out_done_seq <= accept ? output_seq : next_seq;
+    out_done_valid <= (llr_tready & done_if_taken) | done_reject;
+    out_done_seq   <= llr_tready ? seq_if_taken : next_seq;
   end
 
   // ===========================================================================
@@ -263,8 +284,8 @@ module llr_out (
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(skid_push & (push_index == 2'(SKID_DEPTH))))
-        else $error("llr_out: skid buffer overflow");
+      assert (!(read_valid[1] & (queue_count == 2'(QUEUE_DEPTH))))
+        else $error("llr_out: output queue overflow");
       assert (!(done_valid & ~user_pending[done_seq]))
         else $error("llr_out: done for a user that is not pending");
     end

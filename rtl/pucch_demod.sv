@@ -68,6 +68,7 @@ module pucch_demod #(
 
   logic                   clk;
   logic                   config_clk;
+  logic                   core_reset_early;
   logic [ResetCopies-1:0] core_reset;
   logic                   config_reset;
 
@@ -88,15 +89,17 @@ module pucch_demod #(
   reset_pipe #(
     .COPIES (ResetCopies)
   ) u_core_reset (
-    .clk     (clk),
-    .reset_n (rst_core_n),
-    .reset   (core_reset)
+    .clk         (clk),
+    .reset_n     (rst_core_n),
+    .reset_early (core_reset_early),
+    .reset       (core_reset)
   );
 
   reset_pipe u_cfg_reset (
-    .clk     (config_clk),
-    .reset_n (rst_cfg_n),
-    .reset   (config_reset)
+    .clk         (config_clk),
+    .reset_n     (rst_cfg_n),
+    .reset_early (),
+    .reset       (config_reset)
   );
 
   // Chains are stitched by the flow
@@ -261,6 +264,7 @@ module pucch_demod #(
   desc_queue u_desc_queue (
     .clk         (clk),
     .reset       (core_reset[ResetDescQueue]),
+    .reset_early (core_reset_early),
     .scan_en     (scan_en),
     .desc_tdata  (desc_tdata),
     .desc_tvalid (desc_tvalid),
@@ -310,6 +314,7 @@ module pucch_demod #(
   ingest u_ingest (
     .clk             (clk),
     .reset           (core_reset[ResetIngest]),
+    .reset_early     (core_reset_early),
     .start_valid     (start_valid),
     .start_ready     (start_ready),
     .start_seq       (start_seq),
@@ -545,6 +550,7 @@ module pucch_demod #(
   llr_out u_llr_out (
     .clk             (clk),
     .reset           (core_reset[ResetLlrOut]),
+    .reset_early     (core_reset_early),
     .scan_en         (scan_en),
     .lw_valid        (lw_valid),
     .lw_seq          (lw_seq),
@@ -570,6 +576,7 @@ module pucch_demod #(
   report_out u_report_out (
     .clk             (clk),
     .reset           (core_reset[ResetReportOut]),
+    .reset_early     (core_reset_early),
     .ctx_start_valid (ctx_start_valid),
     .ctx_start_seq   (ctx_start_seq),
     .ctx_tag         (ctx_tag),

@@ -5,6 +5,7 @@
 module report_out (
   input  logic            clk,
   input  logic            reset,
+  input  logic            reset_early,
 
   input  logic            ctx_start_valid,
   input  logic [1:0]      ctx_start_seq,
@@ -33,8 +34,7 @@ module report_out (
 
   logic report_valid;
 
-  // Held low from the first cycle of reset, as the port rules require
-  assign rpt_tvalid = report_valid & ~reset;
+  assign rpt_tvalid = report_valid;
 
   // ===========================================================================
   // Sums and flags per context
@@ -80,10 +80,13 @@ module report_out (
   logic [3:0] report_due;
   logic [1:0] report_seq;
   logic       report_load;
-  logic       report_accept;
+  logic       report_closed;
+  logic       valid_if_taken;
+  logic       valid_if_held;
+  logic [1:0] seq_if_taken;
+  logic [1:0] seq_if_held;
 
-  assign report_load   = ~report_valid & report_due[report_seq];
-  assign report_accept = rpt_tvalid & rpt_tready;
+  assign report_load = ~report_valid & report_due[report_seq];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -99,22 +102,18 @@ module report_out (
     end
   end
 
+  // rpt_tready reaches each register through one select. The reset terms
+  // close the port from the first reset cycle on.
+  assign report_closed  = reset | reset_early;
+  assign valid_if_taken = ~report_closed & report_load;
+  assign valid_if_held  = ~report_closed & (report_valid | report_load);
+  assign seq_if_taken   = reset ? 2'd0 : report_seq + 2'(report_valid);
+  assign seq_if_held    = reset ? 2'd0 : report_seq;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      report_valid  <= 1'b0;
-      report_seq  <= '0;
-      ctx_release <= 1'b0;
-    end else begin
-      if (report_load) begin
-        report_valid <= 1'b1;
-      end else if (report_accept) begin
-        report_valid <= 1'b0;
-      end
-      if (report_accept) begin
-        report_seq <= report_seq + 2'd1;
-      end
-      ctx_release <= report_accept;
-    end
+    report_valid <= rpt_tready ? valid_if_taken : valid_if_held;
+    report_seq   <= rpt_tready ? seq_if_taken : seq_if_held;
+    ctx_release  <= rpt_tready & report_valid & ~reset;
   end
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module reset_pipe #(
 ) (
   input  logic              clk,
   input  logic              reset_n,
+  output logic              reset_early,
   output logic [COPIES-1:0] reset
 );
 
@@ -18,6 +19,10 @@ module reset_pipe #(
   always_ff @(posedge clk) begin
     stage <= ~reset_n;
   end
+
+  // The port registers of the stream units clear on the first stage, so that
+  // their ready and valid outputs are already low in the first reset cycle.
+  assign reset_early = stage;
 
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
     logic copy_q;

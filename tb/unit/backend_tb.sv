@@ -65,6 +65,7 @@ module backend_tb;
   llr_out u_llr_out (
     .clk             (clk),
     .reset           (reset),
+    .reset_early     (reset),
     .scan_en         (scan_en),
     .lw_valid        (lw_valid),
     .lw_seq          (lw_seq),
@@ -90,6 +91,7 @@ module backend_tb;
   report_out u_report_out (
     .clk             (clk),
     .reset           (reset),
+    .reset_early     (reset),
     .ctx_start_valid (ctx_start_valid),
     .ctx_start_seq   (ctx_start_seq),
     .ctx_tag         (ctx_tag),

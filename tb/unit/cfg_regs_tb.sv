@@ -26,15 +26,17 @@ module cfg_regs_tb;
   logic cfg_reset;
 
   reset_pipe u_core_reset (
-    .clk     (clk_core),
-    .reset_n (rst_core_n),
-    .reset   (core_reset)
+    .clk         (clk_core),
+    .reset_n     (rst_core_n),
+    .reset_early (),
+    .reset       (core_reset)
   );
 
   reset_pipe u_cfg_reset (
-    .clk     (clk_cfg),
-    .reset_n (rst_cfg_n),
-    .reset   (cfg_reset)
+    .clk         (clk_cfg),
+    .reset_n     (rst_cfg_n),
+    .reset_early (),
+    .reset       (cfg_reset)
   );
 
   // ===========================================================================

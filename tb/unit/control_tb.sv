@@ -8,6 +8,7 @@ module control_tb;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic reset_early = 1'b1;
   logic scan_en = 1'b0;
 
   always #0.5 clk = ~clk;
@@ -60,6 +61,7 @@ module control_tb;
   desc_queue u_desc_queue (
     .clk         (clk),
     .reset       (reset),
+    .reset_early (reset_early),
     .scan_en     (scan_en),
     .desc_tdata  (desc_tdata),
     .desc_tvalid (desc_tvalid),
@@ -621,6 +623,7 @@ module control_tb;
     repeat (4) @(posedge clk);
     @(negedge clk);
     reset = 1'b0;
+    reset_early = 1'b0;
     @(posedge clk);
 
     // Boundary descriptors and random traffic
@@ -686,6 +689,9 @@ module control_tb;
       send_queue.push_back(random_descriptor());
     end
     repeat (60) @(posedge clk);
+    // The early reset leads by one cycle, as the first stage of reset_pipe does
+    @(negedge clk);
+    reset_early = 1'b1;
     @(negedge clk);
     reset = 1'b1;
     descriptor_flush = 1'b1;
@@ -701,6 +707,7 @@ module control_tb;
     // The first descriptor after reset is offered at once and must start first
     @(negedge clk);
     reset = 1'b0;
+    reset_early = 1'b0;
     descriptor_flush = 1'b0;
     valid_percent = 100;
     send_queue.push_back(make_descriptor(200, 1, 5, 0, 1, 0, 1, 2, 0, 0));

@@ -8,6 +8,7 @@ module ingest_tb;
 
   logic                  clk = 1'b0;
   logic                  reset = 1'b1;
+  logic                  reset_early;
 
   logic                  start_valid = 1'b0;
   logic                  start_ready;
@@ -48,6 +49,10 @@ module ingest_tb;
   logic [2:0]            est_bin;
   logic                  len_flag_valid;
   logic [1:0]            len_flag_seq;
+
+  // The port registers clear one cycle after the bench's reset, which the
+  // reset checks below allow for
+  assign reset_early = reset;
 
   ingest dut (.*);
 
