@@ -11,6 +11,7 @@ module backend_tb;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
+  logic reset_early = 1'b1;
   logic scan_en = 1'b0;
 
   always #0.5 clk = ~clk;
@@ -65,7 +66,7 @@ module backend_tb;
   llr_out u_llr_out (
     .clk             (clk),
     .reset           (reset),
-    .reset_early     (reset),
+    .reset_early     (reset_early),
     .scan_en         (scan_en),
     .lw_valid        (lw_valid),
     .lw_seq          (lw_seq),
@@ -91,7 +92,7 @@ module backend_tb;
   report_out u_report_out (
     .clk             (clk),
     .reset           (reset),
-    .reset_early     (reset),
+    .reset_early     (reset_early),
     .ctx_start_valid (ctx_start_valid),
     .ctx_start_seq   (ctx_start_seq),
     .ctx_tag         (ctx_tag),
@@ -189,6 +190,7 @@ module backend_tb;
   logic       stream_running;
   logic       report_open;
   int         reset_cycles;
+  int         reset_step = 0;
   int         words_accepted;
   int         words_expected;
   logic [6:0] address;
@@ -202,6 +204,29 @@ module backend_tb;
   endfunction
 
   always @(posedge clk) begin
+    // Mid-traffic reset while both streams hold a word. reset_early leads
+    // reset by one cycle, as the first stage of reset_pipe does.
+    case (reset_step)
+      0: ;
+      1: begin
+        if (llr_tvalid && !llr_tready && rpt_tvalid && !rpt_tready) begin
+          $display("INFO reset after %0d reports, with an LLR word and a report held", report_user);
+          reset_early <= 1'b1;
+          reset_step = 2;
+        end
+      end
+      2: begin
+        reset <= 1'b1;
+        reset_step = 3;
+      end
+      5: begin
+        reset       <= 1'b0;
+        reset_early <= 1'b0;
+        reset_step = 0;
+      end
+      default: reset_step++;
+    endcase
+
     if (reset) begin
       context_busy    = '0;
       start_user      = 0;
@@ -222,10 +247,11 @@ module backend_tb;
       len_flag_valid  <= 1'b0;
       llr_tready      <= 1'b0;
       rpt_tready      <= 1'b0;
-      // Reset is synchronous, so the outputs are low from its second cycle on
+      // reset_early leads reset, so the outputs are low in every reset cycle
+      // but the first of the run
       reset_cycles++;
-      if (reset_cycles > 1 && llr_tvalid !== 1'b0) fail("llr_tvalid high in reset");
-      if (reset_cycles > 1 && rpt_tvalid !== 1'b0) fail("rpt_tvalid high in reset");
+      if (cycle > 0 && llr_tvalid !== 1'b0) fail("llr_tvalid high in reset");
+      if (cycle > 0 && rpt_tvalid !== 1'b0) fail("rpt_tvalid high in reset");
       words_accepted = 0;
       stream_running = 1'b0;
       report_open    = 1'b0;
@@ -335,7 +361,7 @@ module backend_tb;
         end
       end
       stream_running = llr_tvalid && llr_tready;
-      llr_tready <= ($urandom_range(99) < ready_percent);
+      llr_tready <= ($urandom_range(99) < ready_percent) && reset_step != 2;
 
       // Report stream: order, contents, after the user's last LLR word
       if (report_open && !(rpt_tvalid && rpt_tdata === held_report)) begin
@@ -359,7 +385,7 @@ module backend_tb;
         end
         report_user++;
       end
-      rpt_tready <= ($urandom_range(99) < report_ready_percent);
+      rpt_tready <= ($urandom_range(99) < report_ready_percent) && reset_step != 2;
 
       if ((llr_tvalid && llr_tready) || (rpt_tvalid && rpt_tready) || lw_valid || ctx_start_valid) begin
         idle_cycles = 0;
@@ -385,15 +411,18 @@ module backend_tb;
     make_users();
     for (int u = 0; u < USERS; u++) words_expected += user_words[u];
     repeat (4) @(posedge clk);
-    reset <= 1'b0;
+    reset       <= 1'b0;
+    reset_early <= 1'b0;
 
     // Optional reset in mid-traffic, after which every user runs again
     if ($value$plusargs("reset_at=%d", reset_at)) begin
       repeat (reset_at) @(posedge clk);
-      $display("INFO reset after %0d reports", report_user);
-      reset <= 1'b1;
-      repeat (3) @(posedge clk);
-      reset <= 1'b0;
+      reset_step = 1;
+      for (int waited = 0; waited < 20000 && reset_step != 0; waited++) @(posedge clk);
+      if (reset_step != 0) begin
+        fail("no cycle with an LLR word and a report both held");
+        reset_step = 0;
+      end
     end
 
     wait (report_user >= USERS || idle_cycles > 5000);

@@ -689,12 +689,15 @@ module control_tb;
       send_queue.push_back(random_descriptor());
     end
     repeat (60) @(posedge clk);
-    // The early reset leads by one cycle, as the first stage of reset_pipe does
+    // The early reset leads by one cycle, as the first stage of reset_pipe does.
+    // Descriptors stop a cycle before it, so that desc_tready must close with
+    // desc_tvalid low.
+    @(negedge clk);
+    descriptor_flush = 1'b1;
     @(negedge clk);
     reset_early = 1'b1;
     @(negedge clk);
     reset = 1'b1;
-    descriptor_flush = 1'b1;
     @(posedge clk);
     send_queue.delete();
     repeat (15) @(posedge clk);
