@@ -231,14 +231,14 @@ module llr_out (
 
   // State when the output register is loaded (llr_tready high, or the register
   // empty) and when it waits. The reset terms close the port from the first
-  // reset cycle on.
+  // reset cycle on, so a waiting word never meets reset.
   assign output_closed = reset | reset_early;
   assign valid_loaded  = ~output_closed & word_ready;
   assign valid_waiting = ~output_closed & (output_valid | word_ready);
   assign read_loaded   = reset ? 2'd0 : (word_ready ? queue_step(queue_read) : queue_read);
   assign count_loaded  = reset ? 2'd0 : queue_count + {1'b0, read_valid[1]} - {1'b0, word_ready};
-  assign read_waiting  = output_valid ? (reset ? 2'd0 : queue_read) : read_loaded;
-  assign count_waiting = output_valid ? (reset ? 2'd0 : queue_count + {1'b0, read_valid[1]}) : count_loaded;
+  assign read_waiting  = output_valid ? queue_read : read_loaded;
+  assign count_waiting = output_valid ? queue_count + {1'b0, read_valid[1]} : count_loaded;
   assign data_waiting  = output_valid ? llr_tdata : word_data;
   assign last_waiting  = output_valid ? llr_tlast : word_last;
   assign seq_waiting   = output_valid ? output_seq : word_seq;
