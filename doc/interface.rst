@@ -14,6 +14,14 @@ Ports
 All data ports are AXI4-Stream or AXI4-Lite. A transfer happens on a rising edge of its clock with valid and
 ready both high.
 
+Every stream output (``re_tready``, ``desc_tready``, ``llr_tdata``, ``llr_tvalid``, ``llr_tlast``, ``rpt_tdata``,
+``rpt_tvalid``) is driven straight from a register. ``re_tready`` and ``desc_tready`` for a cycle are therefore set
+at the edge before it, counting the transfer made at that edge. ``re_tready`` is low in the cycle after the beat
+with ``re_tlast`` has been taken, and stays low until the next user starts. ``desc_tready`` is low in the first
+cycle after a reset ends, and from then on in a cycle exactly when 64 descriptors are queued after the edge before
+it. ``llr_tvalid`` and ``rpt_tvalid`` never depend on ``llr_tready`` or ``rpt_tready`` in the same cycle, and the
+word offered stays unchanged until it is taken.
+
 =============== ===== ===== ========== =====================================================
 Port            Dir   Width Clock      Function
 =============== ===== ===== ========== =====================================================

@@ -8,7 +8,9 @@ Conventions
 ===========
 
 Every unit runs on ``clk_core`` (port ``clk``) with the synchronous active-high ``reset`` from the clk_core
-``reset_pipe``, except ``cfg_regs`` (``clk_cfg`` and its own ``reset``). Handshakes named ``*_valid`` and
+``reset_pipe``, except ``cfg_regs`` (``clk_cfg`` and its own ``reset``). The four units at the stream ports
+(``desc_queue``, ``ingest``, ``llr_out`` and ``report_out``) also take ``reset_early``, the first stage of the
+same pipeline, which is high one cycle before ``reset``. Handshakes named ``*_valid`` and
 ``*_ready`` transfer on a rising edge with both high. A signal named ``*_valid`` without a ready is a one-cycle
 event that the receiver must take. Units that hold SRAM wrappers or clock gates also take ``scan_en``. Multi-
 dimensional ports are packed arrays, outer index first (for example ``logic [3:0][7:0] ctx_tag`` holds the tag of
@@ -170,6 +172,37 @@ next cycle. ingest issues an RE only while a registered flag shows room in the q
 queue in its own cycle and reaches ingest's pipeline enables one cycle later at the earliest. Two entries let
 ingest issue one RE per cycle while the port is free. The first write of a PRB still comes two cycles after its
 ``rel_valid`` at the earliest.
+
+Stream ports
+============
+
+Each stream port has its registers inside the unit that serves it, as listed below. An input reaches its first
+register through at most one gate, and an output comes straight from a register.
+
+============== ==================================================================================================
+Unit           Port registers
+============== ==================================================================================================
+ingest         Port register (``port_data``, ``port_last``, ``port_valid``) and one skid entry. The port
+               register takes the port in every cycle in which ``re_tready`` is high. When it holds a beat that
+               ingest does not take, the beat moves to the skid entry, which ingest reads first. ``re_tready``
+               is set when at most one entry will be held after the edge, so the beat taken at that edge
+               always finds room. At full rate the port register alone carries the stream.
+desc_queue     Port register loaded in every cycle, and ``input_valid``, which marks the word taken and writes
+               it to the register file one cycle later. ``desc_tready`` counts the queued words, the word in
+               the port register and, through one gate on ``desc_tvalid``, the word taken at the edge.
+llr_out        Three-entry circular queue written by every read that returns, and the output register. The
+               output register takes the oldest queued word, or the read data when the queue is empty.
+               ``llr_tready`` selects the next value of the output register, the read pointer and the count.
+               The queue's write side never depends on it.
+report_out     Output register loaded from the context sums when its word is due and the register is empty.
+               ``rpt_tready`` selects the next value of the valid and sequence registers only.
+============== ==================================================================================================
+
+``re_tready`` and ``desc_tready`` are computed for the next cycle as an AND-OR of registered terms with the
+inverted ``re_tvalid`` and ``re_tlast`` (or ``desc_tvalid``), so each input passes one gate. While ``re_tready``
+is high the user's stream is open and no user can start, so a beat with ``re_tlast`` closes the port. The stream
+state seen from the port register, the beat with ``re_tlast`` taken in the previous cycle, closes it for later
+cycles.
 
 Metrics
 =======

@@ -453,6 +453,12 @@ enabled again.
 
 SRAM contents are never cleared. Every valid bit lives in flip-flops.
 
+The ready and valid registers that drive ``re_tready``, ``desc_tready``, ``llr_tvalid`` and ``rpt_tvalid`` clear
+on the first pipeline stage (``reset_early``), one cycle ahead of the units, so they are already low in the first
+cycle of internal reset and stay low until the cycle after it ends, as the gated outputs before them did. Every
+other register of the stream ports (port registers, skid entries, queue pointers and counts) clears in one cycle
+of internal reset. The minimum lengths below therefore still hold.
+
 ================ ============== ===================================================================
 Reset            Minimum length Reason
 ================ ============== ===================================================================
@@ -491,6 +497,38 @@ Other ports, ``func``     clk_core    510 ps       south
 Every port, ``shift``     scan_clk    3.0 ns       south
 ========================= =========== ============ ==========================
 
+The stream ports are registered at the block edge, so each port delay covers little more than wire and
+buffers. The table below gives, for each stream port, the logic between the port and its first registers
+(inputs) or between its last register and the port (outputs), in the RTL and in the synthesized netlist of run
+027, with the number of registers that the port reaches. The time left is what remains of the 1,017.25 ps
+clk_core period after the port delay and 30 ps of setup uncertainty. For an input it covers the net with its
+buffers, the gates and the register's setup, and for an output the clock-to-output delay and the net.
+
+=============================== ===== ====================== ============================ ========= =========
+Port                            Dir   RTL gates              Netlist cells                Registers Time left
+=============================== ===== ====================== ============================ ========= =========
+``re_tdata``                    in    1 (load select)        1                            1 each    577 ps
+``re_tvalid``, ``re_tlast``     in    1 to each register     1 to the port register,      2 each    577 ps
+                                                             3 to ``re_tready``
+``re_tready``                   out   0                      1 (inverter)                           577 ps
+``desc_tdata``                  in    0                      0                            1 each    437 ps
+``desc_tvalid``                 in    1 to each register     1 to ``input_valid``,        2         437 ps
+                                                             2 to ``desc_tready``
+``desc_tready``                 out   0                      1 (inverter)                           437 ps
+``llr_tdata``, ``llr_tvalid``,  out   0                      1 (inverter)                           577 ps
+``llr_tlast``
+``llr_tready``                  in    1 select per register  2 to 3                       77        577 ps
+``rpt_tdata``, ``rpt_tvalid``   out   0                      1 (inverter)                           477 ps
+``rpt_tready``                  in    1 select per register  1 to 3                       4         477 ps
+=============================== ===== ====================== ============================ ========= =========
+
+The inverter at each output restores the QN output of the kit's flip-flop. Synthesis maps a port's single RTL
+gate into up to three small cells, because its delay mapping does not know the input delays, but no port drives
+more than its own few cones. An output-ready input cannot end in one register, because the source must offer
+its next word in the cycle after a transfer. ``llr_tready`` therefore selects the next value of the LLR output
+register (68 bits), its queue read pointer and count (4 bits) and the user-done event (3 bits), 75 register bits
+that the netlist holds in 77 flops, and placement buffers its net to those loads.
+
 The clock targets are 80 ps of skew or less over the clk_core flops and SRAM clock pins (with each macro's
 modeled internal clock delay, zero in the shipped views) and between clk_core and clk_cfg endpoints, and 350 ps
 of insertion delay or less. Hold buffers may take at most 10% of the standard-cell area and SLVT cells at most
@@ -526,7 +564,36 @@ Commit      Change and reason
 ac6386c     ``solver_norm`` keeps a copy of its shift distance register in each of its eight parts. In the sign-off
             of run 023 all 66 setup misses at SS (worst -34.3 ps) started at the single amount register, which
             reached the eight shifters of lane 0 through a tree of buffers.
+2945735     Registers at the stream ports: every input of the RE, descriptor and output-ready interfaces reaches
+            its first register through at most one gate, and every stream output comes straight from a register.
+            In run 024 the worst setup path at SS started at ``re_tvalid`` and ran through AND gates and a tree
+            of seven buffers to the 128 write enables of ingest's input buffer (Stream port registers below).
 =========== ===================================================================================================
+
+Stream port registers
+---------------------
+
+In run 024 the worst setup path at SS, read after the ECO repair on routed parasitics, missed by 44.1 ps (57.4 ps
+in that run's sign-off). It started at ``re_tvalid`` with its 410 ps input delay, passed an AND3, two hold buffers
+and an AND2 that formed the buffer's write enable, and fanned out through seven buffers to the 128 enables of
+``u_ingest.buffer_data``. An input with that budget cannot drive a 128-bit enable tree.
+
+The change keeps every existing buffer and moves the port side of each into registers. Ingest's two-entry input
+buffer becomes a port register, which takes the port in every cycle in which ``re_tready`` is high, and one skid
+entry. ``desc_queue`` loads its port register in every cycle and marks the word taken one cycle later.
+``llr_out`` replaces its three-entry shifting skid with a three-entry circular queue, so that ``llr_tready``
+selects only the output register, the queue's read pointer and count, and not the queue entries.
+``report_out`` already drove ``rpt_tdata`` from its own register, which is kept, and ``rpt_tready`` now selects
+the next value of its valid and sequence registers. The ready and valid outputs lose the AND gate with the unit
+reset, and their registers clear one cycle earlier instead (see Resets).
+
+The transfers seen at the pins are unchanged. The unit testbench runs of ingest, ``desc_queue``, ``llr_out`` and
+``report_out`` on commit 2945735 took the same number of cycles as on the frozen RTL, and the top-level bench's
+workload still measures 71.87 cycles per PRB. The synthesized netlist of run 027 has 147,049 cells and 19,825
+flip-flops, against 147,590 and 19,820 in run 024.
+
+Regions and power grid
+----------------------
 
 The regions follow the data flow. Ingest and ``dmrs_gen`` sit in the north arm's west, beside the RE pins. The
 smoother, ``cov_accum`` and the solver sit in the north arm's east and south, with the taps SRAM and the eight

@@ -78,8 +78,11 @@ three rows below. The fourth and fifth survived earlier draws (commit 1bc2353, a
 were rewritten) and are kept, the fifth with the runs that tried to catch it. The same run covered 2,358 of 2,362
 lines (99.8 %) and 982 of 1,010 branches (97.2 %). The sign-off run of run 017 caught 28 of 30 and 18 of 20, and
 its four survivors are the first four rows. So did the draw of ``make ci-function`` on commit ac6386c, with the same
-four survivors, covering 2,367 of 2,371 lines and 981 of 1,009 branches. The reasons below are arguments from the
-RTL, not proofs.
+four survivors, covering 2,367 of 2,371 lines and 981 of 1,009 branches. The draw of ``make ci-function`` on
+commit 22351a1, with the stream port registers, caught 27 of 30 and 18 of 20, with one and two more proved
+equivalent and two set aside, and covered 2,361 of 2,365 lines and 1,002 of 1,030 branches. Its survivors are
+the first four rows below and ``report_out``'s ``reset_early`` stuck at 0, which is not equivalent (see the end
+of this section). The reasons below are arguments from the RTL, not proofs.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +118,13 @@ RTL, not proofs.
        of the solver unit testbench (vector seeds 1 and 7), which compares the weights, shift and SINR
        exactly.
 
+The mutant with ``report_out``'s ``reset_early`` stuck at 0 keeps ``rpt_tvalid`` high in the first cycle of a
+clk_core reset when a report is held at that moment. The top-level bench never resets in such a cycle, so it
+survives there. The backend unit testbench run ``+reset_at=3000`` raises ``reset_early`` one cycle ahead of
+``reset`` in a cycle in which an LLR word and a report are both held, and fails on this mutant and on the same
+mutant in ``llr_out``. The control testbench fails on ``desc_queue``'s ``reset_early`` removed from either term of
+``desc_tready``.
+
 Weaknesses
 ==========
 
@@ -123,5 +133,11 @@ Weaknesses
 - The four-state reset simulation (``make reset-four-state``) runs on the synthesized netlist with zero-delay
   cells, so a flop behind a clock gate can race its gate. That can move the cycle in which a value is captured,
   not whether a reset value is known.
+- The top-level bench does not reset clk_core while a report is held, so the early clear of ``rpt_tvalid`` is
+  checked only by the backend unit testbench. The ingest testbench ties ``reset_early`` to ``reset`` and checks
+  the ports from the third reset cycle, so the early clear of ``re_tready`` is checked only by the top-level
+  ``core_reset`` run, which resets while ``re_tready`` is high.
+- The synthesized netlist keeps up to three cells between a stream input and its registers, against one gate in
+  the RTL (run 027).
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
   written again before the block can be enabled.
