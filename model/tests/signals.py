@@ -15,9 +15,12 @@ from pucch_model.taps import residual_scales, taps_table
 AMPLITUDE = 2048
 
 
-def designed_config(llr_scale=32):
-    taps = taps_table()
+def taps_config(taps, llr_scale=32):
     return Config(taps=taps, res_scale=residual_scales(taps), llr_scale=[llr_scale] * 16)
+
+
+def designed_config(llr_scale=32):
+    return taps_config(taps_table(), llr_scale)
 
 
 def user(irc, two_sym, prb_count=16, index=0):
