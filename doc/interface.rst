@@ -139,13 +139,17 @@ Address       Name          Access Reset    Contents
 0x008         TAPS_LOADED   RO     0        Bit r set once taps row r has been written
 0x00C         PIVOT_FLOOR   RW     16       Bits 17:0: Cholesky pivot floor in normalized units
 0x010         TAPS_LOW      RW     0        Bits 31:0 of the next taps row
-0x040 + 4b    RES_SCALE[b]  RW     4096     Bits 15:0, b = 0 to 7: residual scale of SNR bin b (4096 = 1.0)
 0x080 + 4c    LLR_SCALE[c]  RW     256      Bits 15:0, c = 0 to 15: LLR scale of cell c (256 = 1.0)
 0x100 + 4r    TAPS[r]       WO     none     Bits 13:0 are taps bits 45:32 of row r (r = 0 to 31), and TAPS_LOW
                                             gives bits 31:0. The write completes when clk_core has written the row
+0x180 + 4r    RES_GAIN[r]   RW     4096     Bits 15:0, r = 0 to 31: residual noise gain of taps row r, unsigned
+                                            (4096 = 1.0)
 ============= ============= ====== ======== ==================================================================
 
-Reads of TAPS[r] return SLVERR. A TAPS[r] write that is pending while ``rst_core_n`` is asserted, or while
+RES_GAIN[r] is a plain register beside the taps. It is written like every register but CTRL, only while the
+block is disabled and idle, and a read returns its 16 bits with zeros above. Software writes each row's gain
+with its taps, because the covariance normalization of the specification reads both. Reads of TAPS[r] return
+SLVERR. A TAPS[r] write that is pending while ``rst_core_n`` is asserted, or while
 clk_core is in reset, returns SLVERR and writes nothing. A write or read channel handshake that ``rst_cfg_n``
 cuts off is lost, and a taps write it withdraws is not written.
 

@@ -149,17 +149,25 @@ The 16 real terms are stored in this order: t0 to t3 = R00, R11, R22, R33; then 
 R12, R13, R23 (t4 to t15). For each PRB and symbol, S_s = sat_32(sum over its four pilots of Q) per term. With
 two symbols, S = sat_32(S_0 + S_1), else S = S_0.
 
-The sum is then normalized and loaded. N is 8 with two symbols and 4 with one, bin0 is the bin of symbol 0 of
-the PRB, and RES_SCALE is a register per bin (see Registers; 4096 = 1.0, the reciprocal of the taps' residual noise
-gain g)::
+The sum is then normalized by the residual noise gain of the taps that formed it, and loaded. A pilot filtered
+with taps row r = {bin, edge} has the residual noise gain g = (1 - t1)^2 + t0^2 + t2^2 of that row, which the
+register RES_GAIN[r] holds as an unsigned 16-bit value with 12 fractional bits (4096 = 1.0). G is the sum of
+RES_GAIN over the pilots that S holds, that is the four pilots of each symbol of the PRB, each with its own
+symbol's bin and its own edge class (19 bits, unsigned). C is the reciprocal of G with 14 fractional bits,
+limited to 16 bits, and the matrix is::
 
-    IRC:  R = sat_32((S x RES_SCALE[bin0]) >>> (12 + log2 N)) for every term,
+    C  = 65535                      if G <= 1024
+    C  = floor(2^26 / G)            otherwise
+    IRC:  R = sat_32((S x C) >>> 14) for every term (S x C exact, 48 bits),
           then R_aa = sat_32(R_aa + nf_prb) for the four diagonal terms
     MRC:  R_aa = sat_32(2 x nf_prb), every other term 0
 
-Under white noise both give about (sigma_H^2 / 8) I, so one LLR scale serves both modes. The diagonal terms are
-never negative. A full-scale interferer saturates terms, and the solver's pivot floor covers the matrix that
-results.
+Under white noise of variance sigma_H^2 per estimate, pilot i adds g_i x sigma_H^2 / 16 to the expected diagonal
+of S, so R is about (sigma_H^2 / 16) I before loading and (sigma_H^2 / 8) I after it, for every allocation and
+every mix of bins. MRC gives the same, so one LLR scale serves both modes. The diagonal terms are never negative.
+C reaches its limit only for G of 0.25 or less, and the smallest G of the designed taps is 0.40 (one symbol of a
+one-PRB user in bin 7). A full-scale interferer saturates terms, and the solver's pivot floor covers the matrix
+that results.
 
 Solver
 ------
