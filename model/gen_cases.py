@@ -18,7 +18,7 @@ from pucch_model.channel import (Channel, Interferer, complex_gaussian, pack_bea
 from pucch_model.config import Config
 from pucch_model.demodulator import demodulate
 from pucch_model.descriptor import Descriptor
-from pucch_model.taps import residual_scales, taps_table
+from pucch_model.taps import residual_gains, taps_table
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
@@ -41,7 +41,7 @@ STRESS_TAPS = (6144, -8192, 6144)
 
 def case_config():
     taps = taps_table()
-    return Config(taps=taps, res_scale=residual_scales(taps), llr_scale=list(LLR_SCALES),
+    return Config(taps=taps, res_gain=residual_gains(taps), llr_scale=list(LLR_SCALES),
                   pivot_floor=16)
 
 
@@ -49,12 +49,13 @@ def stress_config():
     """Case configuration with bin 0 set up to saturate the covariance terms.
 
     With the designed taps the residual sums stay below 2^31 even at full scale, so
-    bin 0 gets taps that amplify the residuals and the largest RES_SCALE.
+    bin 0 gets taps that amplify the residuals and a zero RES_GAIN, which takes
+    the reciprocal to its limit.
     """
     config = case_config()
     for edge in range(4):
         config.taps[edge] = STRESS_TAPS
-    config.res_scale[0] = 0xFFFF
+        config.res_gain[edge] = 0
     return config
 
 

@@ -9,9 +9,9 @@ from .arith import unsigned
 CTRL = 0x000
 PIVOT_FLOOR = 0x00C
 TAPS_LOW = 0x010
-RES_SCALE = 0x040
 LLR_SCALE = 0x080
 TAPS = 0x100
+RES_GAIN = 0x180
 
 
 def taps_word(row):
@@ -28,7 +28,7 @@ class Config:
     """Register contents that a user reads (Registers)."""
 
     taps: list = field(default_factory=lambda: [(0, 8192, 0)] * 32)
-    res_scale: list = field(default_factory=lambda: [4096] * 8)
+    res_gain: list = field(default_factory=lambda: [4096] * 32)
     llr_scale: list = field(default_factory=lambda: [256] * 16)
     pivot_floor: int = 16
 
@@ -39,8 +39,8 @@ class Config:
             word = taps_word(taps)
             sequence.append((TAPS_LOW, word & 0xFFFFFFFF))
             sequence.append((TAPS + 4 * row, word >> 32))
-        for index, value in enumerate(self.res_scale):
-            sequence.append((RES_SCALE + 4 * index, value))
+        for row, value in enumerate(self.res_gain):
+            sequence.append((RES_GAIN + 4 * row, value))
         for index, value in enumerate(self.llr_scale):
             sequence.append((LLR_SCALE + 4 * index, value))
         sequence.append((PIVOT_FLOOR, self.pivot_floor))
@@ -48,11 +48,11 @@ class Config:
         return sequence
 
     def check(self):
-        if len(self.taps) != 32 or len(self.res_scale) != 8 or len(self.llr_scale) != 16:
+        if len(self.taps) != 32 or len(self.res_gain) != 32 or len(self.llr_scale) != 16:
             raise ValueError("config tables have the wrong length")
-        for value in list(self.res_scale) + list(self.llr_scale):
+        for value in list(self.res_gain) + list(self.llr_scale):
             if not 0 <= value < 1 << 16:
-                raise ValueError(f"scale {value} does not fit 16 bits")
+                raise ValueError(f"gain or scale {value} does not fit 16 bits")
         if not 0 <= self.pivot_floor < 1 << 18:
             raise ValueError(f"pivot floor {self.pivot_floor} does not fit 18 bits")
         for row in self.taps:

@@ -5,7 +5,9 @@
 from .arith import sat
 
 PRODUCT_SHIFT = 4
-SCALE_SHIFT = 12
+RECIPROCAL_SHIFT = 14
+RECIPROCAL_DIVIDEND = 1 << 26
+RECIPROCAL_LIMIT = 0xFFFF
 PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
 
 
@@ -39,15 +41,24 @@ def prb_sum(symbol_sums):
     return list(symbol_sums[0])
 
 
-def load(total, nf_prb, res_scale, two_sym, irc):
-    """Normalized and loaded R of a PRB (Arithmetic, Covariance).
+def gain_sum(gains):
+    """G of a PRB, the residual gains of the pilots it accumulates (Arithmetic, Covariance)."""
+    return sum(gains)
 
-    res_scale is RES_SCALE of the bin of symbol 0 of the PRB.
-    """
+
+def reciprocal(total_gain):
+    """C = 2^26 / G, limited to 16 bits (Arithmetic, Covariance)."""
+    if total_gain <= RECIPROCAL_DIVIDEND // (RECIPROCAL_LIMIT + 1):
+        return RECIPROCAL_LIMIT
+    return RECIPROCAL_DIVIDEND // total_gain
+
+
+def load(total, nf_prb, total_gain, irc):
+    """Normalized and loaded R of a PRB (Arithmetic, Covariance)."""
     if not irc:
         return [sat(2 * nf_prb, 32)] * 4 + [0] * 12
-    shift = SCALE_SHIFT + (3 if two_sym else 2)
-    loaded = [sat((term * res_scale) >> shift, 32) for term in total]
+    scale = reciprocal(total_gain)
+    loaded = [sat((term * scale) >> RECIPROCAL_SHIFT, 32) for term in total]
     for a in range(4):
         loaded[a] = sat(loaded[a] + nf_prb, 32)
     return loaded

@@ -6,11 +6,11 @@ from dataclasses import dataclass, field
 
 from .arith import signed, usat
 from .combiner import energy, llr_words, prb_llrs
-from .covariance import load, prb_sum, symbol_sum
+from .covariance import gain_sum, load, prb_sum, symbol_sum
 from .descriptor import Descriptor
 from .dmrs import PILOT_SUBCARRIERS, pilot_signs
 from .estimate import least_squares, noise_figure, prb_noise, snr_bin
-from .smoother import channel_vector, smooth
+from .smoother import channel_vector, edge_class, smooth, taps_row
 from .solver import solve_prb
 
 ANTENNAS = 4
@@ -117,14 +117,16 @@ def prb_solution(states, descriptor, prb, config):
     pilots = slice(4 * prb, 4 * prb + 4)
     sums = [symbol_sum(state.residuals[pilots]) for state in states]
     nf_prb = prb_noise([state.noise[prb] for state in states])
-    matrix = load(prb_sum(sums), nf_prb, config.res_scale[states[0].bins[prb]],
-                  descriptor.two_sym, descriptor.irc)
+    length = 4 * descriptor.prb_count
+    gains = [config.res_gain[taps_row(state.bins[prb], edge_class(i, length))]
+             for state in states for i in range(4 * prb, 4 * prb + 4)]
+    matrix = load(prb_sum(sums), nf_prb, gain_sum(gains), descriptor.irc)
     hbar = [state.vectors[prb] for state in states]
     if len(hbar) == 1:
         hbar.append([(0, 0)] * ANTENNAS)
     solution = solve_prb(matrix, hbar, bool(descriptor.two_sym), config.pivot_floor)
     return dict(nf=[state.noise[prb] for state in states], bins=[state.bins[prb] for state in states],
-                nf_prb=nf_prb, matrix=matrix, hbar=hbar, solution=solution)
+                nf_prb=nf_prb, gain=gain_sum(gains), matrix=matrix, hbar=hbar, solution=solution)
 
 
 def demodulate_user(descriptor, stream, config):

@@ -6,7 +6,7 @@ SUBCARRIER_SPACING = 30e3
 PILOT_SPACING = 3
 DELAY_SPREAD = 300e-9
 TAP_ONE = 1 << 13
-SCALE_ONE = 1 << 12
+GAIN_ONE = 1 << 12
 
 
 def correlation(pilot_distance):
@@ -79,6 +79,6 @@ def taps_table():
     return table
 
 
-def residual_scales(table):
-    """RES_SCALE per bin, 4096 / g of the interior taps."""
-    return [min(0xFFFF, round(SCALE_ONE / residual_gain(table[4 * snr_bin]))) for snr_bin in range(8)]
+def residual_gains(table):
+    """RES_GAIN per taps row, g in units of 1/4096."""
+    return [min(0xFFFF, round(GAIN_ONE * residual_gain(row))) for row in table]

@@ -10,13 +10,13 @@ from pucch_model.channel import Channel, user_signal
 from pucch_model.config import Config
 from pucch_model.demodulator import demodulate_user
 from pucch_model.descriptor import Descriptor
-from pucch_model.taps import residual_scales, taps_table
+from pucch_model.taps import residual_gains, taps_table
 
 AMPLITUDE = 2048
 
 
 def taps_config(taps, llr_scale=32):
-    return Config(taps=taps, res_scale=residual_scales(taps), llr_scale=[llr_scale] * 16)
+    return Config(taps=taps, res_gain=residual_gains(taps), llr_scale=[llr_scale] * 16)
 
 
 def designed_config(llr_scale=32):

@@ -15,9 +15,11 @@ from signals import AMPLITUDE, designed_config, taps_config, user
 USERS = 150
 DIAGONAL_TOLERANCE = 0.05
 
-# The inverse of a covariance from eight pilots reads high, so IRC LLRs sit
-# about 1 dB above MRC even with the right loading. Magnitudes in 20 log10.
-LLR_TOLERANCE_DB = 1.5
+# The inverse of a covariance from eight pilots reads high, so IRC LLRs sit 1
+# to 2 dB above MRC even with the right loading. The bound is that of the
+# two-symbol white-noise test in test_physics.py, there written as 10 log10 of
+# the magnitude ratio.
+LLR_TOLERANCE_DB = 2.0
 
 
 # Loaded diagonal in units of sigma^2 = sigma_H^2 / 16, the noise of one

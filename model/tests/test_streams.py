@@ -161,15 +161,15 @@ def test_llr_word_layout():
 
 def test_register_writes():
     taps = [(row, -row, 8191 - row) for row in range(32)]
-    config = Config(taps=taps, res_scale=list(range(8)), llr_scale=list(range(100, 116)),
+    config = Config(taps=taps, res_gain=list(range(1000, 1032)), llr_scale=list(range(100, 116)),
                     pivot_floor=99)
     writes = config.writes()
-    assert len(writes) == 90
+    assert len(writes) == 114
     assert taps_word((-1, 0, -16384)) == 0x7FFF | 0x4000 << 30
     for row in range(32):
         word = taps_word(taps[row])
         assert writes[2 * row] == (0x010, word & 0xFFFFFFFF)
         assert writes[2 * row + 1] == (0x100 + 4 * row, word >> 32)
-    assert writes[64:72] == [(0x040 + 4 * index, index) for index in range(8)]
-    assert writes[72:88] == [(0x080 + 4 * index, 100 + index) for index in range(16)]
-    assert writes[88:] == [(0x00C, 99), (0x000, 1)]
+    assert writes[64:96] == [(0x180 + 4 * row, 1000 + row) for row in range(32)]
+    assert writes[96:112] == [(0x080 + 4 * index, 100 + index) for index in range(16)]
+    assert writes[112:] == [(0x00C, 99), (0x000, 1)]

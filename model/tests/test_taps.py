@@ -2,7 +2,7 @@
 # test_taps.py : designed smoothing taps and residual scales
 # ==============================================================================
 
-from pucch_model.taps import residual_gain, residual_scales, taps_table
+from pucch_model.taps import residual_gain, residual_gains, taps_table
 
 
 def test_taps_fit_and_smooth_less_at_high_snr():
@@ -21,12 +21,14 @@ def test_taps_fit_and_smooth_less_at_high_snr():
         assert near != interior
 
 
-def test_residual_scale_is_inverse_gain():
+def test_residual_gain_of_every_row():
     table = taps_table()
-    scales = residual_scales(table)
-    for snr_bin, value in enumerate(scales):
-        gain = residual_gain(table[4 * snr_bin])
-        assert abs(value * gain - 4096) <= 0.5 * gain + 1e-9
+    gains = residual_gains(table)
+    assert len(gains) == 32
+    for row, value in zip(table, gains):
+        assert abs(value - 4096 * residual_gain(row)) <= 0.5
     # bin 0 taps (1498, 1546, 1498): g = (1 - 0.1887)^2 + 2 x 0.1829^2 = 0.7251
     assert table[0] == (1498, 1546, 1498)
-    assert scales[0] == 5649
+    assert gains[0] == 2970
+    # bin 7 lower edge (0, 7502, 667): g = 0.0842^2 + 0.0814^2 = 0.0137
+    assert gains[29] == 56
