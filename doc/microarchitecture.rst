@@ -43,7 +43,7 @@ combiner         llr_out                     done_valid, done_seq[1:0] (all word
 combiner         report_out                  met_valid, met_seq[1:0], met_sinr[16:0], met_energy[19:0], met_clamped
 report_out       user_ctrl                   ctx_release, ctx_release_seq[1:0]
 llr_out          report_out                  out_done_valid, out_done_seq[1:0] (last LLR word accepted, or none)
-cfg_shadow       user_ctrl and datapath      cfg_enable, cfg_pivot_floor[17:0], cfg_res_scale[7:0][15:0], cfg_llr_scale[15:0][15:0]
+cfg_shadow       user_ctrl and datapath      cfg_enable, cfg_pivot_floor[17:0], cfg_res_gain[31:0][15:0], cfg_llr_scale[15:0][15:0]
 cfg_shadow       smoother                    taps_wr_valid, taps_wr_row[4:0], taps_wr_data[45:0]
 user_ctrl        cfg_shadow                  core_idle
 ================ =========================== ===============================================================
@@ -131,11 +131,11 @@ last sum is complete at the end of tail step 1. The steps of the two kinds of ta
 ====== ================================ ===============================================================
 Step   Symbol 0 tail of two symbols     Final tail
 ====== ================================ ===============================================================
-0                                       Waits for the channel row of symbol 0, loads scale and loading
-1      Last sum complete                Issues S_hi x scale of term L
-2      Writes S_0                       Issues S_lo x scale of term L
-3                                       Issues S_hi x scale of term L + 8
-4                                       Issues S_lo x scale of term L + 8; a head without a read may start
+0                                       Waits for the channel row of symbol 0 and for C, loads loading
+1      Last sum complete                Issues S_hi x C of term L
+2      Writes S_0                       Issues S_lo x C of term L
+3                                       Issues S_hi x C of term L + 8
+4                                       Issues S_lo x C of term L + 8; a head without a read may start
 5                                       The read of S_0 for a symbol 1 head may be granted
 7                                       Writes the final row and queues the PRB
 ====== ================================ ===============================================================
@@ -144,6 +144,14 @@ A head's first product is added in the third cycle after the head starts, so aft
 earlier than the row write at step 7, which reads the sums before they change. The read of S_0 lands two cycles
 after its grant and is loaded into the sums at once, in the cycle before the head's first product is added. A
 read is granted only after the symbol 0 tail has written S_0, and after a final tail no earlier than step 5.
+
+A final head also forms C for its tail. From the cycle after the head starts, ``cov_accum`` adds the RES_GAIN
+of one pilot per cycle, the four pilots of its own symbol first and then, for two symbols, the four of symbol 0
+with bin[0] from the channel row. A restoring divider then forms one bit of C per cycle over 16 cycles, or
+gives 65535 at once when G is below 1024. C is ready about 25 cycles after a symbol 1 head starts and 21 after a
+one-symbol head, so the final tail waits at step 0 for up to 8 cycles. In the unit bench's back-to-back run the
+unit takes 24.4 cycles per PRB and symbol against 20.6 before the divider (``make unit-cov_accum``, FIGURE
+cov_accum_cycles_per_prb_symbol), well inside the 36 that the PRB rate allows.
 
 Weights
 =======

@@ -24,8 +24,8 @@ module cfg_regs (
   input  logic             cfg_rready,
   output logic             reg_enable,
   output logic [17:0]      reg_pivot_floor,
-  output logic [7:0][15:0] reg_res_scale,
   output logic [15:0][15:0] reg_llr_scale,
+  output logic [31:0][15:0] reg_res_gain,
   output logic             taps_request,
   output logic [4:0]       taps_row,
   output logic [45:0]      taps_data,
@@ -37,7 +37,7 @@ module cfg_regs (
   localparam logic [1:0]  Okay        = 2'b00;
   localparam logic [1:0]  SlaveError  = 2'b10;
   localparam logic [17:0] FloorReset  = 18'd16;
-  localparam logic [15:0] ResReset    = 16'd4096;
+  localparam logic [15:0] GainReset   = 16'd4096;
   localparam logic [15:0] LlrReset    = 16'd256;
 
   // Address map, word addresses
@@ -46,9 +46,9 @@ module cfg_regs (
   localparam logic [9:0]  LoadedWord  = 10'h002;
   localparam logic [9:0]  FloorWord   = 10'h003;
   localparam logic [9:0]  TapsLowWord = 10'h004;
-  localparam logic [6:0]  ResBlock    = 7'h02;
   localparam logic [5:0]  LlrBlock    = 6'h02;
   localparam logic [4:0]  TapsBlock   = 5'h02;
+  localparam logic [4:0]  GainBlock   = 5'h03;
 
   logic        write_response_valid;
   logic        read_response_valid;
@@ -76,9 +76,9 @@ module cfg_regs (
   logic        write_ctrl;
   logic        write_floor;
   logic        write_taps_low;
-  logic        write_res;
   logic        write_llr;
   logic        write_taps;
+  logic        write_gain;
   logic        write_error;
   logic        taps_start;
 
@@ -136,16 +136,16 @@ module cfg_regs (
   assign write_ctrl      = write_word == CtrlWord;
   assign write_floor     = write_word == FloorWord;
   assign write_taps_low  = write_word == TapsLowWord;
-  assign write_res       = write_word[9:3] == ResBlock;
   assign write_llr       = write_word[9:4] == LlrBlock;
   assign write_taps      = write_word[9:5] == TapsBlock;
+  assign write_gain      = write_word[9:5] == GainBlock;
 
   always_comb begin
     write_error = 1'b1;
     if (write_format_ok) begin
       if (write_ctrl) begin
         write_error = write_data[0] & ~(&taps_loaded);
-      end else if (write_floor | write_taps_low | write_res | write_llr | write_taps) begin
+      end else if (write_floor | write_taps_low | write_llr | write_taps | write_gain) begin
         write_error = ~quiet;
       end
     end
@@ -160,8 +160,8 @@ module cfg_regs (
     if (reset) begin
       reg_enable      <= 1'b0;
       reg_pivot_floor <= FloorReset;
-      reg_res_scale   <= {8{ResReset}};
       reg_llr_scale   <= {16{LlrReset}};
+      reg_res_gain    <= {32{GainReset}};
       taps_low        <= '0;
     end else if (write_go & ~write_error) begin
       if (write_ctrl) begin
@@ -173,11 +173,11 @@ module cfg_regs (
       if (write_taps_low) begin
         taps_low <= write_data;
       end
-      if (write_res) begin
-        reg_res_scale[write_word[2:0]] <= write_data[15:0];
-      end
       if (write_llr) begin
         reg_llr_scale[write_word[3:0]] <= write_data[15:0];
+      end
+      if (write_gain) begin
+        reg_res_gain[write_word[4:0]] <= write_data[15:0];
       end
     end
   end
@@ -237,10 +237,10 @@ module cfg_regs (
       read_value = {14'd0, reg_pivot_floor};
     end else if (read_word == TapsLowWord) begin
       read_value = taps_low;
-    end else if (read_word[9:3] == ResBlock) begin
-      read_value = {16'd0, reg_res_scale[read_word[2:0]]};
     end else if (read_word[9:4] == LlrBlock) begin
       read_value = {16'd0, reg_llr_scale[read_word[3:0]]};
+    end else if (read_word[9:5] == GainBlock) begin
+      read_value = {16'd0, reg_res_gain[read_word[4:0]]};
     end else begin
       read_error = 1'b1;
     end

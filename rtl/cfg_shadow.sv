@@ -8,7 +8,7 @@ module cfg_shadow (
   input  logic              core_idle,
   input  logic              reg_enable,
   input  logic [17:0]       reg_pivot_floor,
-  input  logic [7:0][15:0]  reg_res_scale,
+  input  logic [31:0][15:0] reg_res_gain,
   input  logic [15:0][15:0] reg_llr_scale,
   input  logic              taps_request,
   input  logic [4:0]        taps_row,
@@ -18,7 +18,7 @@ module cfg_shadow (
   output logic              core_idle_status,
   output logic              cfg_enable,
   output logic [17:0]       cfg_pivot_floor,
-  output logic [7:0][15:0]  cfg_res_scale,
+  output logic [31:0][15:0] cfg_res_gain,
   output logic [15:0][15:0] cfg_llr_scale,
   output logic              taps_wr_valid,
   output logic [4:0]        taps_wr_row,
@@ -42,7 +42,7 @@ module cfg_shadow (
   always_ff @(posedge clk) begin
     if (core_idle) begin
       cfg_pivot_floor <= reg_pivot_floor;
-      cfg_res_scale   <= reg_res_scale;
+      cfg_res_gain    <= reg_res_gain;
       cfg_llr_scale   <= reg_llr_scale;
     end
   end

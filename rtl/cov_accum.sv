@@ -5,7 +5,7 @@
 module cov_accum (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic [7:0][15:0]      cfg_res_scale,
+  input  logic [31:0][15:0]     cfg_res_gain,
 
   input  logic                  res_valid,
   output logic                  res_ready,
@@ -150,7 +150,6 @@ module cov_accum (
   logic        tail_last_prb;
   logic        tail_irc;
   logic [30:0] tail_nf;
-  logic [2:0]  tail_bin;
   logic        tail_ready;
   logic        tail_write;
   logic        tail_write_next;
@@ -171,6 +170,8 @@ module cov_accum (
   logic        chan_have;
   logic [30:0] chan_nf;
   logic [2:0]  chan_bin;
+  logic        reciprocal_ready;
+  logic        reciprocal_taken;
 
   // The first sum of a head is written at the end of the tail's row write,
   // and a read's S_0 lands two cycles after its grant. A read of S_0 must
@@ -243,7 +244,7 @@ module cov_accum (
   end
 
   // Tail
-  assign tail_ready = !tail_two_sym || chan_have;
+  assign tail_ready = (!tail_two_sym || chan_have) && reciprocal_ready;
   assign tail_write = tail_valid && tail_step == (tail_final ? StepWrite : 3'd2);
 
   always_ff @(posedge clk) begin
@@ -251,10 +252,12 @@ module cov_accum (
       chan_have <= 1'b0;
     end else if (read_chan_pipe[1]) begin
       chan_have <= 1'b1;
-    end else if (tail_valid && tail_final && tail_step == 3'd0 && tail_ready) begin
+    end else if (reciprocal_taken) begin
       chan_have <= 1'b0;
     end
   end
+
+  assign reciprocal_taken = tail_valid && tail_final && tail_step == 3'd0 && tail_ready;
 
   always_comb begin
     tail_valid_next = tail_valid;
@@ -290,12 +293,10 @@ module cov_accum (
       tail_last_prb <= in_last_prb;
       tail_irc      <= in_irc;
       tail_nf       <= in_nf;
-      tail_bin      <= in_bin;
     end
   end
 
-  // Scale and loading of the PRB
-  logic [15:0] scale;
+  // Loading of the PRB
   logic [32:0] load_value;
   logic [30:0] noise_prb;
 
@@ -303,8 +304,115 @@ module cov_accum (
 
   always_ff @(posedge clk) begin
     if (tail_valid && tail_step == 3'd0) begin
-      scale      <= cfg_res_scale[tail_two_sym ? chan_bin : tail_bin];
       load_value <= tail_irc ? {2'b00, noise_prb} : {1'b0, noise_prb, 1'b0};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Residual gain sum and reciprocal
+  // ---------------------------------------------------------------------------
+  // A final head adds RES_GAIN of each pilot's taps row {bin, edge}, one pilot
+  // per cycle: its own symbol first, then symbol 0 once the channel row has
+  // brought bin[0]. A restoring divider then forms C = 2^26 / G one bit per
+  // cycle, and the tail waits for C at its step 0. The edge classes follow from
+  // the PRB's place in the user (Arithmetic, Smoother).
+  //
+  // The PRB's edge flags are kept from the start, because the bin of symbol
+  // 0 can land after the head has ended and the next PRB has been taken. C is
+  // taken at tail step 0 and read by the issue steps up to 4. The next head,
+  // and so the next division, starts only at step 4, and the division's first
+  // change comes four cycles later.
+
+  logic        gain_start;
+  logic        gain_busy;
+  logic [2:0]  gain_pilot;
+  logic        gain_step;
+  logic        gain_end;
+  logic [2:0]  gain_bin;
+  logic        gain_first;
+  logic        gain_last;
+  logic [1:0]  gain_edge;
+  logic [18:0] gain_total;
+  logic        gain_saturate;
+  logic        divide_busy;
+  logic [3:0]  divide_count;
+  logic [18:0] divide_remainder;
+  logic [19:0] divide_double;
+  logic [20:0] divide_difference;
+  logic [15:0] reciprocal;
+
+  assign gain_start = (head_start || (cov_request && grant)) && in_final;
+  assign gain_step  = gain_busy && (!gain_pilot[2] || chan_have);
+  assign gain_end   = gain_step && gain_pilot[1:0] == 2'd3 && (gain_pilot[2] || !in_two_sym);
+  assign gain_bin   = gain_pilot[2] ? chan_bin : in_bin;
+
+  always_comb begin
+    case (gain_pilot[1:0])
+      2'd0:    gain_edge = gain_first ? 2'd1 : 2'd0;
+      2'd1:    gain_edge = gain_first ? 2'd3 : 2'd0;
+      2'd2:    gain_edge = gain_last ? 2'd3 : 2'd0;
+      default: gain_edge = gain_last ? 2'd2 : 2'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gain_busy <= 1'b0;
+    end else if (gain_start) begin
+      gain_busy <= 1'b1;
+    end else if (gain_end) begin
+      gain_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gain_start) begin
+      gain_pilot <= 3'd0;
+      gain_total <= '0;
+      gain_first <= in_prb == 4'd0;
+      gain_last  <= in_last_prb;
+    end else if (gain_step) begin
+      gain_pilot <= gain_pilot + 3'd1;
+      gain_total <= gain_total + 19'(cfg_res_gain[{gain_bin, gain_edge}]);
+    end
+  end
+
+  // C = 65535 for G < 1024, whose quotient needs more than 16 bits. G = 1024
+  // is divided and sets every quotient bit, so it gives 65535 as well.
+  assign gain_saturate     = gain_total[18:10] == 9'd0;
+  assign divide_double     = {divide_remainder, 1'b0};
+  assign divide_difference = {1'b0, divide_double} - {2'b00, gain_total};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      divide_busy      <= 1'b0;
+      reciprocal_ready <= 1'b0;
+    end else begin
+      if (gain_end) begin
+        divide_busy <= 1'b1;
+      end else if (divide_busy && (gain_saturate || divide_count == 4'd15)) begin
+        divide_busy <= 1'b0;
+      end
+      if (divide_busy && (gain_saturate || divide_count == 4'd15)) begin
+        reciprocal_ready <= 1'b1;
+      end else if (reciprocal_taken) begin
+        reciprocal_ready <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gain_end) begin
+      divide_count     <= 4'd0;
+      divide_remainder <= 19'd1024;
+    end else if (divide_busy) begin
+      divide_count <= divide_count + 4'd1;
+      if (gain_saturate) begin
+        reciprocal <= 16'hffff;
+      end else begin
+        reciprocal       <= {reciprocal[14:0], !divide_difference[20]};
+        divide_remainder <= divide_difference[20] ? divide_double[18:0] : divide_difference[18:0];
+      end
     end
   end
 
@@ -316,8 +424,9 @@ module cov_accum (
   // rI_a rI_b (real), rQ_a rI_b (imaginary). Second product: rQ_a rQ_b
   // (real), -rI_a rQ_b (imaginary). Each product enters the sum shifted right
   // by 4 on its own; the carry of the two dropped nibbles of a pilot restores
-  // floor((p1 + p2) / 16). The normalization splits S into halves, S_hi x
-  // scale and S_lo x scale, in two cycles per term.
+  // floor((p1 + p2) / 16). The normalization splits S into halves, S_hi x C
+  // and S_lo x C, in two cycles per term, so that (S x C) >>> 14 is
+  // 4 S_hi C + ((S_lo C) >> 14).
   // Diagonal loading is added before the final saturation. A diagonal term is
   // never negative, so this equals saturating first.
   //
@@ -407,7 +516,7 @@ module cov_accum (
     localparam int LeftHighSecond = 6;
     localparam int LeftLowSecond  = 7;
 
-    // Right operand sources: rI_b, rQ_b (or -rQ_b) of each term, then scale
+    // Right operand sources: rI_b, rQ_b (or -rQ_b) of each term, then C
     localparam int RightRealFirst  = 0;
     localparam int RightImagFirst  = 1;
     localparam int RightRealSecond = 2;
@@ -432,12 +541,10 @@ module cov_accum (
     logic             write_second;
     logic             chosen_second;
     logic             augend_total;
-    logic             augend_double;
-    logic             augend_quadruple;
+    logic             augend_scaled;
     logic             addend_product;
     logic             addend_loading;
-    logic             addend_two_sym;
-    logic             addend_one_sym;
+    logic             addend_scaled;
     logic             carry_enable;
     logic             saturate;
     logic             remainder_load;
@@ -468,7 +575,7 @@ module cov_accum (
     assign right_source[RightImagFirst]  = FirstIm ? negated_q[17 * FirstB +: 17] : pilot[34 * FirstB + 17 +: 17];
     assign right_source[RightRealSecond] = pilot[34 * SecondB +: 17];
     assign right_source[RightImagSecond] = SecondIm ? negated_q[17 * SecondB +: 17] : pilot[34 * SecondB + 17 +: 17];
-    assign right_source[RightScale]      = {1'b0, scale};
+    assign right_source[RightScale]      = {1'b0, reciprocal};
 
     always_comb begin
       left_select_next  = '0;
@@ -536,12 +643,10 @@ module cov_accum (
         write_second     <= 1'b0;
         chosen_second    <= 1'b0;
         augend_total     <= 1'b0;
-        augend_double    <= 1'b0;
-        augend_quadruple <= 1'b0;
+        augend_scaled    <= 1'b0;
         addend_product   <= 1'b0;
         addend_loading   <= 1'b0;
-        addend_two_sym   <= 1'b0;
-        addend_one_sym   <= 1'b0;
+        addend_scaled    <= 1'b0;
         carry_enable     <= 1'b0;
         saturate         <= 1'b0;
         remainder_load   <= 1'b0;
@@ -553,12 +658,10 @@ module cov_accum (
         chosen_second    <= second_multiply;
         augend_total     <= (op_multiply == OpFirst && !clear_multiply) || op_multiply == OpSecond
                             || op_multiply == OpAdd;
-        augend_double    <= op_multiply == OpLoad && tail_irc && tail_two_sym;
-        augend_quadruple <= op_multiply == OpLoad && tail_irc && !tail_two_sym;
+        augend_scaled    <= op_multiply == OpLoad && tail_irc;
         addend_product   <= op_multiply == OpFirst || op_multiply == OpSecond;
         addend_loading   <= op_multiply == OpLoad && Diagonal && !second_multiply;
-        addend_two_sym   <= op_multiply == OpAdd && tail_irc && tail_two_sym;
-        addend_one_sym   <= op_multiply == OpAdd && tail_irc && !tail_two_sym;
+        addend_scaled    <= op_multiply == OpAdd && tail_irc;
         carry_enable     <= op_multiply == OpSecond;
         saturate         <= op_multiply == OpAdd;
         remainder_load   <= op_multiply == OpFirst;
@@ -573,12 +676,10 @@ module cov_accum (
       chosen  = chosen_second ? total[1] : total[0];
       widened = 35'($signed(product));
       augend  = ({35{augend_total}} & chosen)
-              | ({35{augend_double}} & (widened <<< 1))
-              | ({35{augend_quadruple}} & (widened <<< 2));
+              | ({35{augend_scaled}} & (widened <<< 2));
       addend  = ({35{addend_product}} & 35'($signed(product[33:4])))
               | ({35{addend_loading}} & {2'b00, load_value})
-              | ({35{addend_two_sym}} & {18'd0, product[31:15]})
-              | ({35{addend_one_sym}} & {17'd0, product[31:14]});
+              | ({35{addend_scaled}} & {17'd0, product[31:14]});
       carry   = carry_enable && ({1'b0, remainder} + {1'b0, product[3:0]}) > 5'd15;
       sum     = 35'(({augend, 1'b1} + {addend, carry}) >> 1);
       result  = saturate ? 35'($signed(saturate_32(sum))) : sum;
@@ -722,6 +823,12 @@ module cov_accum (
         else $error("cov_accum: PRB queue overflow");
       assert (!(head_done && tail_valid && !tail_write))
         else $error("cov_accum: tail still busy");
+      assert (!(gain_busy && !gain_pilot[2] && !head_busy))
+        else $error("cov_accum: gain of the own symbol after its head");
+      assert (!(gain_start && (gain_busy || divide_busy || reciprocal_ready)))
+        else $error("cov_accum: reciprocal replaced before use");
+      assert (!(divide_busy && tail_valid && tail_final && tail_step >= 3'd1 && tail_step <= StepLastIssue))
+        else $error("cov_accum: reciprocal changes under the issue steps");
     end
   end
 

@@ -238,7 +238,7 @@ module pucch_demod #(
   // Configuration
   logic                  reg_enable;
   logic [17:0]           reg_pivot_floor;
-  logic [7:0][15:0]      reg_res_scale;
+  logic [31:0][15:0]     reg_res_gain;
   logic [15:0][15:0]     reg_llr_scale;
   logic                  taps_request;
   logic [4:0]            taps_row;
@@ -248,7 +248,7 @@ module pucch_demod #(
   logic                  core_idle_status;
   logic                  cfg_enable;
   logic [17:0]           cfg_pivot_floor;
-  logic [7:0][15:0]      cfg_res_scale;
+  logic [31:0][15:0]     cfg_res_gain;
   logic [15:0][15:0]     cfg_llr_scale;
   logic                  taps_wr_valid;
   logic [4:0]            taps_wr_row;
@@ -414,7 +414,7 @@ module pucch_demod #(
   cov_accum u_cov_accum (
     .clk           (clk),
     .reset         (core_reset[ResetCovAccum]),
-    .cfg_res_scale (cfg_res_scale),
+    .cfg_res_gain  (cfg_res_gain),
     .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_seq       (res_seq),
@@ -617,7 +617,7 @@ module pucch_demod #(
     .cfg_rready        (cfg_rready),
     .reg_enable        (reg_enable),
     .reg_pivot_floor   (reg_pivot_floor),
-    .reg_res_scale     (reg_res_scale),
+    .reg_res_gain      (reg_res_gain),
     .reg_llr_scale     (reg_llr_scale),
     .taps_request      (taps_request),
     .taps_row          (taps_row),
@@ -633,7 +633,7 @@ module pucch_demod #(
     .core_idle         (core_idle),
     .reg_enable        (reg_enable),
     .reg_pivot_floor   (reg_pivot_floor),
-    .reg_res_scale     (reg_res_scale),
+    .reg_res_gain      (reg_res_gain),
     .reg_llr_scale     (reg_llr_scale),
     .taps_request      (taps_request),
     .taps_row          (taps_row),
@@ -643,7 +643,7 @@ module pucch_demod #(
     .core_idle_status  (core_idle_status),
     .cfg_enable        (cfg_enable),
     .cfg_pivot_floor   (cfg_pivot_floor),
-    .cfg_res_scale     (cfg_res_scale),
+    .cfg_res_gain      (cfg_res_gain),
     .cfg_llr_scale     (cfg_llr_scale),
     .taps_wr_valid     (taps_wr_valid),
     .taps_wr_row       (taps_wr_row),
