@@ -61,8 +61,8 @@ module cfg_regs_tb;
 
   logic              reg_enable;
   logic [17:0]       reg_pivot_floor;
-  logic [7:0][15:0]  reg_res_scale;
   logic [15:0][15:0] reg_llr_scale;
+  logic [31:0][15:0] reg_res_gain;
   logic              taps_request;
   logic [4:0]        taps_row;
   logic [45:0]       taps_data;
@@ -73,8 +73,8 @@ module cfg_regs_tb;
   logic              core_idle = 1'b1;
   logic              cfg_enable;
   logic [17:0]       cfg_pivot_floor;
-  logic [7:0][15:0]  cfg_res_scale;
   logic [15:0][15:0] cfg_llr_scale;
+  logic [31:0][15:0] cfg_res_gain;
   logic              taps_wr_valid;
   logic [4:0]        taps_wr_row;
   logic [45:0]       taps_wr_data;
@@ -101,7 +101,7 @@ module cfg_regs_tb;
     .cfg_rready        (cfg_rready),
     .reg_enable        (reg_enable),
     .reg_pivot_floor   (reg_pivot_floor),
-    .reg_res_scale     (reg_res_scale),
+    .reg_res_gain      (reg_res_gain),
     .reg_llr_scale     (reg_llr_scale),
     .taps_request      (taps_request),
     .taps_row          (taps_row),
@@ -117,7 +117,7 @@ module cfg_regs_tb;
     .core_idle         (core_idle),
     .reg_enable        (reg_enable),
     .reg_pivot_floor   (reg_pivot_floor),
-    .reg_res_scale     (reg_res_scale),
+    .reg_res_gain      (reg_res_gain),
     .reg_llr_scale     (reg_llr_scale),
     .taps_request      (taps_request),
     .taps_row          (taps_row),
@@ -127,7 +127,7 @@ module cfg_regs_tb;
     .core_idle_status  (core_idle_status),
     .cfg_enable        (cfg_enable),
     .cfg_pivot_floor   (cfg_pivot_floor),
-    .cfg_res_scale     (cfg_res_scale),
+    .cfg_res_gain      (cfg_res_gain),
     .cfg_llr_scale     (cfg_llr_scale),
     .taps_wr_valid     (taps_wr_valid),
     .taps_wr_row       (taps_wr_row),
@@ -195,10 +195,10 @@ module cfg_regs_tb;
   logic              previous_idle = 1'b1;
   logic              previous_enable = 1'b0;
   logic [17:0]       previous_floor;
-  logic [7:0][15:0]  previous_res;
+  logic [31:0][15:0] previous_gain;
   logic [15:0][15:0] previous_llr;
   logic [17:0]       held_floor;
-  logic [7:0][15:0]  held_res;
+  logic [31:0][15:0] held_gain;
   logic [15:0][15:0] held_llr;
   bit                shadow_checked = 1'b0;
 
@@ -208,10 +208,10 @@ module cfg_regs_tb;
         fail("cfg_enable does not follow the register");
       end
       if (previous_idle) begin
-        if (cfg_pivot_floor !== previous_floor || cfg_res_scale !== previous_res || cfg_llr_scale !== previous_llr) begin
+        if (cfg_pivot_floor !== previous_floor || cfg_res_gain !== previous_gain || cfg_llr_scale !== previous_llr) begin
           fail("shadow copy differs while idle");
         end
-      end else if (cfg_pivot_floor !== held_floor || cfg_res_scale !== held_res || cfg_llr_scale !== held_llr) begin
+      end else if (cfg_pivot_floor !== held_floor || cfg_res_gain !== held_gain || cfg_llr_scale !== held_llr) begin
         fail("shadow copy changed while a user is started");
       end
     end
@@ -219,14 +219,14 @@ module cfg_regs_tb;
     previous_idle   = core_idle;
     previous_enable = reg_enable;
     previous_floor  = reg_pivot_floor;
-    previous_res    = reg_res_scale;
+    previous_gain   = reg_res_gain;
     previous_llr    = reg_llr_scale;
     held_floor      = cfg_pivot_floor;
-    held_res        = cfg_res_scale;
+    held_gain       = cfg_res_gain;
     held_llr        = cfg_llr_scale;
     if (core_idle) begin
       held_floor = reg_pivot_floor;
-      held_res   = reg_res_scale;
+      held_gain  = reg_res_gain;
       held_llr   = reg_llr_scale;
     end
   end
@@ -381,7 +381,7 @@ module cfg_regs_tb;
   logic [31:0] model_loaded;
   logic [17:0] model_floor;
   logic [31:0] model_taps_low;
-  logic [15:0] model_res [8];
+  logic [15:0] model_gain [32];
   logic [15:0] model_llr [16];
 
   task automatic model_reset();
@@ -389,8 +389,8 @@ module cfg_regs_tb;
     model_loaded   = '0;
     model_floor    = 18'd16;
     model_taps_low = '0;
-    for (int b = 0; b < 8; b++) begin
-      model_res[b] = 16'd4096;
+    for (int r = 0; r < 32; r++) begin
+      model_gain[r] = 16'd4096;
     end
     for (int c = 0; c < 16; c++) begin
       model_llr[c] = 16'd256;
@@ -403,11 +403,11 @@ module cfg_regs_tb;
     read_expect(12'h008, model_loaded, Okay, what);
     read_expect(12'h00C, {14'd0, model_floor}, Okay, what);
     read_expect(12'h010, model_taps_low, Okay, what);
-    for (int b = 0; b < 8; b++) begin
-      read_expect(12'h040 + 12'(4 * b), {16'd0, model_res[b]}, Okay, what);
-    end
     for (int c = 0; c < 16; c++) begin
       read_expect(12'h080 + 12'(4 * c), {16'd0, model_llr[c]}, Okay, what);
+    end
+    for (int r = 0; r < 32; r++) begin
+      read_expect(12'h180 + 12'(4 * r), {16'd0, model_gain[r]}, Okay, what);
     end
   endtask
 
@@ -579,7 +579,8 @@ module cfg_regs_tb;
     logic [1:0]  read_response;
     logic [31:0] read_data;
     int          offsets;
-    logic [11:0] unmapped [9] = '{12'h014, 12'h03C, 12'h060, 12'h07C, 12'h0C0, 12'h0FC, 12'h180, 12'h400, 12'hFFC};
+    logic [11:0] unmapped [11] = '{12'h014, 12'h03C, 12'h040, 12'h05C, 12'h060, 12'h07C, 12'h0C0, 12'h0FC, 12'h200,
+                                   12'h400, 12'hFFC};
 
     model_reset();
     for (int r = 0; r < 32; r++) begin
@@ -600,18 +601,18 @@ module cfg_regs_tb;
     value = $urandom();
     write_expect(12'h010, value, 4'hF, Okay, "taps low");
     model_taps_low = value;
-    for (int b = 0; b < 8; b++) begin
-      value = $urandom();
-      write_expect(12'h040 + 12'(4 * b), value, 4'hF, Okay, "res scale");
-      model_res[b] = value[15:0];
-    end
     for (int c = 0; c < 16; c++) begin
       value = $urandom();
       write_expect(12'h080 + 12'(4 * c), value, 4'hF, Okay, "llr scale");
       model_llr[c] = value[15:0];
     end
+    for (int r = 0; r < 32; r++) begin
+      value = $urandom();
+      write_expect(12'h180 + 12'(4 * r), value, 4'hF, Okay, "res gain");
+      model_gain[r] = value[15:0];
+    end
     check_all("written values");
-    if (cfg_pivot_floor !== model_floor || cfg_res_scale[5] !== model_res[5] || cfg_llr_scale[11] !== model_llr[11]) begin
+    if (cfg_pivot_floor !== model_floor || cfg_res_gain[5] !== model_gain[5] || cfg_res_gain[31] !== model_gain[31] || cfg_llr_scale[11] !== model_llr[11]) begin
       fail("shadow copy not taken while idle");
     end
 
@@ -626,7 +627,7 @@ module cfg_regs_tb;
       read_expect(unmapped[i], 32'h0, SlaveError, "unmapped read");
     end
     read_expect(12'h002, 32'h0, SlaveError, "misaligned read");
-    read_expect(12'h041, 32'h0, SlaveError, "misaligned read");
+    read_expect(12'h181, 32'h0, SlaveError, "misaligned read");
     read_expect(12'h100, 32'h0, SlaveError, "taps read");
     read_expect(12'h17C, 32'h0, SlaveError, "taps read");
     write_expect(12'h000, 32'h1, 4'hF, SlaveError, "enable with no taps");
@@ -647,7 +648,7 @@ module cfg_regs_tb;
     // Writes refused while enabled
     write_expect(12'h00C, 32'h7, 4'hF, SlaveError, "floor while enabled");
     write_expect(12'h010, 32'h7, 4'hF, SlaveError, "taps low while enabled");
-    write_expect(12'h044, 32'h7, 4'hF, SlaveError, "res scale while enabled");
+    write_expect(12'h184, 32'h7, 4'hF, SlaveError, "res gain while enabled");
     write_expect(12'h0BC, 32'h7, 4'hF, SlaveError, "llr scale while enabled");
     write_expect(12'h104, 32'h7, 4'hF, SlaveError, "taps while enabled");
 
@@ -658,7 +659,7 @@ module cfg_regs_tb;
     write_expect(12'h000, 32'h0, 4'hF, Okay, "disable while busy");
     model_enable = 1'b0;
     write_expect(12'h00C, 32'h7, 4'hF, SlaveError, "floor while busy");
-    write_expect(12'h054, 32'h7, 4'hF, SlaveError, "res scale while busy");
+    write_expect(12'h1FC, 32'h7, 4'hF, SlaveError, "res gain while busy");
     write_expect(12'h108, 32'h7, 4'hF, SlaveError, "taps while busy");
     check_all("busy");
 

@@ -8,7 +8,7 @@ module cov_accum_tb;
 
   logic                  clk = 1'b0;
   logic                  reset = 1'b1;
-  logic [7:0][15:0]      cfg_res_scale = '0;
+  logic [31:0][15:0]     cfg_res_gain = '0;
   logic                  res_valid = 1'b0;
   logic                  res_ready;
   logic [1:0]            res_seq = '0;
@@ -58,7 +58,7 @@ module cov_accum_tb;
     int chan_writes;
     int handoffs;
     int burst;
-    logic [7:0][15:0] scales;
+    logic [31:0][15:0] gains;
   } segment_t;
 
   segment_t     segments[$];
@@ -100,9 +100,9 @@ module cov_accum_tb;
         void'($fscanf(file, "%d %d %d %d %d", segment.inputs, segment.cov_writes, segment.chan_writes,
                       segment.handoffs, segment.burst));
       end else if (kind == "C") begin
-        for (int b = 0; b < 8; b++) begin
+        for (int row = 0; row < 32; row++) begin
           void'($fscanf(file, "%d", values[0]));
-          segment.scales[b] = 16'(values[0]);
+          segment.gains[row] = 16'(values[0]);
         end
         segments.push_back(segment);
       end else if (kind == "I") begin
@@ -264,7 +264,7 @@ module cov_accum_tb;
       end
 
       if (!feeding) begin
-        // Scales change only while the unit is idle
+        // Gains change only while the unit is idle
         if (handoff_index == handoff_end && !res_valid) begin
           if (burst && segment_index > 0) begin
             $display("FIGURE cov_accum_cycles_per_prb_symbol %0.2f",
@@ -274,7 +274,7 @@ module cov_accum_tb;
             running  <= 1'b0;
             finished <= 1'b1;
           end else begin
-            cfg_res_scale <= segments[segment_index].scales;
+            cfg_res_gain  <= segments[segment_index].gains;
             input_end      = input_index + segments[segment_index].inputs;
             handoff_end    = handoff_index + segments[segment_index].handoffs;
             burst          = segments[segment_index].burst != 0;

@@ -12,6 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 from pucch_model import covariance, estimate, taps  # noqa: E402
 from pucch_model.arith import unsigned  # noqa: E402
+from pucch_model.smoother import edge_class, taps_row  # noqa: E402
 
 RESIDUAL_LIMIT = 65535
 NOISE_LIMIT = (1 << 31) - 1
@@ -80,7 +81,15 @@ def channel_row(symbol, channel, noise, snr_bin):
     return banks << (256 * symbol)
 
 
-def segment(generator, scales, user_count, state, burst=False):
+def prb_gain(gains, bins, prb, prb_count):
+    """G of a PRB from the bins of its symbols and the edge classes of its pilots."""
+    length = 4 * prb_count
+    return covariance.gain_sum([gains[taps_row(symbol_bins[prb], edge_class(i, length))]
+                                for symbol_bins in bins if symbol_bins
+                                for i in range(4 * prb, 4 * prb + 4)])
+
+
+def segment(generator, gains, user_count, state, burst=False):
     inputs = []
     cov_writes = []
     chan_writes = []
@@ -115,35 +124,39 @@ def segment(generator, scales, user_count, state, burst=False):
                     continue
                 sums = [symbol_sums[s][p] for s in range(1 + two_sym)]
                 noise_prb = estimate.prb_noise([noise[s][p] for s in range(1 + two_sym)])
-                loaded = covariance.load(covariance.prb_sum(sums), noise_prb, scales[bins[0][p]], two_sym, irc)
+                total_gain = prb_gain(gains, bins, p, prb_count)
+                loaded = covariance.load(covariance.prb_sum(sums), noise_prb, total_gain, irc)
                 cov_writes.append(f"W {cov_row} 255 {pack_terms(loaded):0128x}")
                 handoffs.append(f"P {seq} {slot} {p} {two_sym} {last} {len(cov_writes) - 1} "
                                 f"{len(chan_writes) - 1}")
     header = f"S {len(inputs)} {len(cov_writes)} {len(chan_writes)} {len(handoffs)} {int(burst)}"
-    scale_line = "C " + " ".join(str(value) for value in scales)
-    return [header, scale_line] + inputs + cov_writes + chan_writes + handoffs
+    gain_line = "C " + " ".join(str(value) for value in gains)
+    return [header, gain_line] + inputs + cov_writes + chan_writes + handoffs
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--users", type=int, default=40, help="users per scale table")
+    parser.add_argument("--users", type=int, default=40, help="users per gain table")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     generator = random.Random(args.seed)
     state = {"seq": 0, "slot": 0}
-    model_scales = taps.residual_scales(taps.taps_table())
+    model_gains = taps.residual_gains(taps.taps_table())
+    # Bins 0 to 3 of the boundary table give G = 1024 (C at its limit) for one
+    # symbol, bins 4 to 7 G = 1028, the smallest G that is divided
     tables = [
-        [generator.randint(0, 0xffff) for _ in range(8)],
-        model_scales,
-        [generator.choice((0, 0xffff, 4096, 1)) for _ in range(8)],
+        [generator.randint(0, 0xffff) for _ in range(32)],
+        model_gains,
+        [generator.choice((0, 0xffff, 4096, 1)) for _ in range(32)],
+        [256] * 16 + [257] * 16,
     ]
     lines = []
-    for scales in tables:
-        lines += segment(generator, scales, args.users, state)
+    for gains in tables:
+        lines += segment(generator, gains, args.users, state)
     # Back-to-back residuals with the ports ready measure the rate
-    lines += segment(generator, model_scales, 4, state, burst=True)
+    lines += segment(generator, model_gains, 4, state, burst=True)
     lines.append("X")
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
 
