@@ -147,11 +147,12 @@ read is granted only after the symbol 0 tail has written S_0, and after a final 
 
 A final head also forms C for its tail. From the cycle after the head starts, ``cov_accum`` adds the RES_GAIN
 of one pilot per cycle, the four pilots of its own symbol first and then, for two symbols, the four of symbol 0
-with bin[0] from the channel row. A restoring divider then forms one bit of C per cycle over 16 cycles, or
-gives 65535 at once when G is below 1024. C is ready about 25 cycles after a symbol 1 head starts and 21 after a
-one-symbol head, so the final tail waits at step 0 for up to 8 cycles. In the unit bench's back-to-back run the
-unit takes 24.4 cycles per PRB and symbol against 20.6 before the divider (``make unit-cov_accum``, FIGURE
-cov_accum_cycles_per_prb_symbol), well inside the 36 that the PRB rate allows.
+with bin[0] from the channel row. A restoring divider then forms two bits of C per cycle over eight cycles, by
+comparing four times the remainder with G, 2G and 3G, or gives 65535 at once when G is 1024 or less. C is ready
+17 cycles after a symbol 1 head starts and 13 after a one-symbol head, so the final tail finds it at step 0
+unless the solver has held off the channel row read. A divider of one bit per cycle made every two-symbol PRB
+wait eight cycles, which raised the bench's ``+test=workload`` run from 71.87 to 72.45 cycles per PRB, above the
+limit of 72 (both figures with the bench's register checks moved to RES_GAIN in a copy of the bench).
 
 Weights
 =======

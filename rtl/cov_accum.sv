@@ -313,9 +313,13 @@ module cov_accum (
   // ---------------------------------------------------------------------------
   // A final head adds RES_GAIN of each pilot's taps row {bin, edge}, one pilot
   // per cycle: its own symbol first, then symbol 0 once the channel row has
-  // brought bin[0]. A restoring divider then forms C = 2^26 / G one bit per
-  // cycle, and the tail waits for C at its step 0. The edge classes follow from
-  // the PRB's place in the user (Arithmetic, Smoother).
+  // brought bin[0]. A restoring divider then forms C = 2^26 / G two bits per
+  // cycle, and the tail waits for C at its step 0. The edge classes follow
+  // from the PRB's place in the user (Arithmetic, Smoother).
+  //
+  // Two bits per cycle keep C ready by step 0 unless the solver holds off the
+  // channel row read. With one bit per cycle every PRB waited eight cycles,
+  // and the workload run took 72.45 cycles per PRB.
   //
   // The PRB's edge flags are kept from the start, because the bin of symbol
   // 0 can land after the head has ended and the next PRB has been taken. C is
@@ -335,10 +339,13 @@ module cov_accum (
   logic [18:0] gain_total;
   logic        gain_saturate;
   logic        divide_busy;
-  logic [3:0]  divide_count;
+  logic        divide_end;
+  logic [2:0]  divide_count;
   logic [18:0] divide_remainder;
-  logic [19:0] divide_double;
-  logic [20:0] divide_difference;
+  logic [20:0] divide_quadruple;
+  logic [21:0] divide_less_one;
+  logic [21:0] divide_less_two;
+  logic [21:0] divide_less_three;
   logic [15:0] reciprocal;
 
   assign gain_start = (head_start || (cov_request && grant)) && in_final;
@@ -377,11 +384,15 @@ module cov_accum (
     end
   end
 
-  // C = 65535 for G < 1024, whose quotient needs more than 16 bits. G = 1024
-  // is divided and sets every quotient bit, so it gives 65535 as well.
-  assign gain_saturate     = gain_total[18:10] == 9'd0;
-  assign divide_double     = {divide_remainder, 1'b0};
-  assign divide_difference = {1'b0, divide_double} - {2'b00, gain_total};
+  // C = 65535 for G <= 1024, whose quotient needs more than 16 bits
+  assign gain_saturate     = gain_total <= 19'd1024;
+  assign divide_end        = divide_busy && (gain_saturate || divide_count == 3'd7);
+
+  // Quotient digit from 4P against G, 2G and 3G, with P < G throughout
+  assign divide_quadruple  = {divide_remainder, 2'b00};
+  assign divide_less_one   = {1'b0, divide_quadruple} - {3'b000, gain_total};
+  assign divide_less_two   = {1'b0, divide_quadruple} - {2'b00, gain_total, 1'b0};
+  assign divide_less_three = {1'b0, divide_quadruple} - {3'b000, gain_total} - {2'b00, gain_total, 1'b0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -390,10 +401,10 @@ module cov_accum (
     end else begin
       if (gain_end) begin
         divide_busy <= 1'b1;
-      end else if (divide_busy && (gain_saturate || divide_count == 4'd15)) begin
+      end else if (divide_end) begin
         divide_busy <= 1'b0;
       end
-      if (divide_busy && (gain_saturate || divide_count == 4'd15)) begin
+      if (divide_end) begin
         reciprocal_ready <= 1'b1;
       end else if (reciprocal_taken) begin
         reciprocal_ready <= 1'b0;
@@ -403,15 +414,24 @@ module cov_accum (
 
   always_ff @(posedge clk) begin
     if (gain_end) begin
-      divide_count     <= 4'd0;
+      divide_count     <= 3'd0;
       divide_remainder <= 19'd1024;
     end else if (divide_busy) begin
-      divide_count <= divide_count + 4'd1;
+      divide_count <= divide_count + 3'd1;
       if (gain_saturate) begin
         reciprocal <= 16'hffff;
+      end else if (!divide_less_three[21]) begin
+        reciprocal       <= {reciprocal[13:0], 2'd3};
+        divide_remainder <= divide_less_three[18:0];
+      end else if (!divide_less_two[21]) begin
+        reciprocal       <= {reciprocal[13:0], 2'd2};
+        divide_remainder <= divide_less_two[18:0];
+      end else if (!divide_less_one[21]) begin
+        reciprocal       <= {reciprocal[13:0], 2'd1};
+        divide_remainder <= divide_less_one[18:0];
       end else begin
-        reciprocal       <= {reciprocal[14:0], !divide_difference[20]};
-        divide_remainder <= divide_difference[20] ? divide_double[18:0] : divide_difference[18:0];
+        reciprocal       <= {reciprocal[13:0], 2'd0};
+        divide_remainder <= divide_quadruple[18:0];
       end
     end
   end
