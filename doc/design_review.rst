@@ -158,6 +158,11 @@ The changed specification was reviewed again in the same way, and its findings a
      - minor
      - The decoder must drop a partial packet cut off by the reset
      - Bench run ``core_reset``
+   * - RV-7
+     - IRC divided the residual sum by N g, with g the gain of the interior taps of symbol 0's bin, but edge pilots use other taps and the two symbols can fall in bins of other gains. Under white noise the loaded diagonal was 1.50 sigma^2 instead of 2 for one-PRB, two-symbol users at 13.5 dB, and 4.82 sigma^2 for users whose symbols fell in bins with g = 0.100 and 2/3, whose mean \|LLR\| was 2.3 dB below MRC on the same streams
+     - serious
+     - RES_GAIN holds g for each taps row, and ``cov_accum`` divides the sum by G, the sum of g over the pilots of both symbols, with a divider of two bits per cycle that keeps the PRB rate
+     - Model test ``test_irc_loading.py`` (2 sigma^2 within 5 %); ``cov_accum`` and ``cfg_regs`` unit benches; the twelve bench runs on the regenerated cases, which pass only once the bench's register model has RES_GAIN (see the Verification document, Bench runs)
 
 Architecture changes
 ====================

@@ -534,6 +534,11 @@ Commit      Change and reason
 ac6386c     ``solver_norm`` keeps a copy of its shift distance register in each of its eight parts. In the sign-off
             of run 023 all 66 setup misses at SS (worst -34.3 ps) started at the single amount register, which
             reached the eight shifters of lane 0 through a tree of buffers.
+d4ecd33     The IRC residual sum is divided by the summed residual gain of the pilots' own taps rows (RES_GAIN per
+            row in ``cfg_regs`` and ``cfg_shadow``, the sum and a serial divider in ``cov_accum``, two bits per
+            cycle from b9ef4ae), in place of RES_SCALE of symbol 0's bin. Under white noise the loaded diagonal
+            was 1.50 sigma^2 for one-PRB users and 4.82 sigma^2 for a mix of bins with g = 0.100 and 2/3
+            (review finding RV-7), and is 2 sigma^2 for every allocation now.
 =========== ===================================================================================================
 
 The regions follow the data flow. Ingest and ``dmrs_gen`` sit in the north arm's west, beside the RE pins. The

@@ -60,12 +60,23 @@ Run                                     Covers
 The bench cannot set COMB_LANES, so ``scripts/lane_rates.sh`` builds a copy of it that passes the parameter
 down and runs the workload at one, two and four lanes.
 
+The bench's register model still holds RES_SCALE at 0x040 to 0x05C, which RV-7 replaced with RES_GAIN at
+0x180 to 0x1FC, so every run fails on the RTL from commit d4ecd33 on. Its register checks read 0x040 to 0x05C
+and get SLVERR, each run stops at its tenth error, and ``basic`` also expects SLVERR from a write to 0x180. A
+copy of the bench with these seven places moved to RES_GAIN (the address, the model array, its reset and write,
+the read loop, the unmapped address in ``basic`` and the refused write in ``taps_resets``) passes all twelve
+runs, and its workload run measures 71.87 cycles per PRB, as before RV-7. The bench itself is unchanged until
+it is updated from the interface document.
+
 Model tests
 ===========
 
 ``model/tests`` checks what a bit-exact comparison cannot show. Under white noise, IRC and MRC agree within
 0.3 dB in SINR and mean LLR magnitude with two symbols (DR-8). A flat channel at 13 dB reports an SINR within
-0.8 dB of the truth (SR-4). Singular and saturated matrices clamp (DR-2). The solver's weights stay within the
+0.8 dB of the truth (SR-4). The loaded IRC diagonal is 2 sigma^2 within 5 % for one-PRB users, whose pilots all
+use edge taps, and for users whose symbols fall in bins of different residual gain (RV-7,
+``test_irc_loading.py``, which failed at 1.50 and 4.82 sigma^2 on the model before RV-7). Singular and saturated
+matrices clamp (DR-2). The solver's weights stay within the
 accuracy stated in the specification against a floating-point solve. Each of these tests was seen to fail on a
 deliberately wrong constant.
 
