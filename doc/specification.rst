@@ -538,7 +538,8 @@ d4ecd33     The IRC residual sum is divided by the summed residual gain of the p
             row in ``cfg_regs`` and ``cfg_shadow``, the sum and a serial divider in ``cov_accum``, two bits per
             cycle from b9ef4ae), in place of RES_SCALE of symbol 0's bin. Under white noise the loaded diagonal
             was 1.50 sigma^2 for one-PRB users and 4.82 sigma^2 for a mix of bins with g = 0.100 and 2/3
-            (review finding RV-7), and is 2 sigma^2 for every allocation now.
+            (review finding RV-7), and is 2 sigma^2 for every allocation now. Synthesis of b9ef4ae gives
+            151,057 cells and 20,618 flops against 147,590 and 19,820 of run 024, or 507 um2 more cell area.
 =========== ===================================================================================================
 
 The regions follow the data flow. Ingest and ``dmrs_gen`` sit in the north arm's west, beside the RE pins. The
