@@ -150,6 +150,12 @@ puts "eco: $ports_buffered ports buffered"
 # analysis is lifted for design repair, as at placement. Sign-off read a few
 # other pins up to 1% over the limit where this repair had seen none, so it
 # works to a margin of 5%.
+# Nets that the repair creates or changes get placement estimates, while every
+# other net keeps its extracted parasitics. With the extraction alone the new
+# nets had no wires, and the hold repair put two buffers into a setup-critical
+# input path (re_tvalid, -44.1 ps on routed parasitics, run 024).
+est::set_parasitics_src placement
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -168,7 +174,10 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $e
 # earliest arrival from the clk_core registers' mean, at each corner.
 set cfg_inputs [get_ports -filter "direction == input" {cfg_* rst_cfg_n}]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay $cfg_inputs
-repair_timing -hold -hold_margin $hold_margin_ps -skip_pin_swap
+
+# A hold buffer goes only where setup keeps this margin, which covers the
+# estimate of its new wires
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_hold_setup_margin_ps -skip_pin_swap
 
 # Only new and resized cells may move
 set locked {}

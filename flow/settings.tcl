@@ -109,6 +109,7 @@ set clock_min_layer       M4
 set place_density         0.60
 set setup_margin_ps       0
 set hold_margin_ps        10
+set place_repair_iterations 1500
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -164,6 +165,7 @@ set route_iterations      30
 set clock_ndr             0
 set antenna_margin        20
 set antenna_iterations    5
+set eco_hold_setup_margin_ps 15
 set droute_iterations     64
 
 # ------------------------------------------------------------------------------
