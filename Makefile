@@ -358,8 +358,14 @@ $(BUILD)/9_eco_repair.odb: $(STAMPS)/eco.sum
 	$(call run,$(OPENROAD) flow/eco.tcl,9_eco_repair)
 	@cat $(BUILD)/9_eco_repair.txt
 
+# The changed nets are routed first, and every net again only if that fails
 $(BUILD)/9_eco.odb: $(STAMPS)/eco_route.sum
-	$(call run,$(OPENROAD) flow/eco_route.tcl,9_eco)
+	@echo 9_eco
+	@ECO_ROUTE_SCOPE=changed $(OPENROAD) flow/eco_route.tcl > $(BUILD)/9_eco.log 2>&1 || { \
+	  grep -E 'ERROR' $(BUILD)/9_eco.log | tail -3; echo "9_eco: routing every net again"; \
+	  mv $(BUILD)/9_eco.log $(BUILD)/9_eco_changed.log; \
+	  ECO_ROUTE_SCOPE=all $(OPENROAD) flow/eco_route.tcl > $(BUILD)/9_eco.log 2>&1 \
+	  || { tail -25 $(BUILD)/9_eco.log; exit 1; }; }
 	@cat $(BUILD)/9_eco.txt
 
 $(BUILD)/10_final.odb $(BUILD)/10_final.def $(BUILD)/10_final.v &: $(STAMPS)/finish.sum

@@ -13,28 +13,37 @@ if {![grt::have_routes]} {
   utl::error FLW 54 "9_eco_repair.odb holds no global route"
 }
 
-# Every signal wire is destroyed and the router works from the guides of the
-# ECO's incremental global route, as the detailed route stage does. Routed
-# over the old wires, the router stopped on pins without an access point
-# (DRT-1231) on nets that the ECO had left alone, a new one on each attempt,
-# and a third attempt left 996 violations (run 022). Destroying the wires also
-# takes away the wires that extraction rewrites with references to their pins
-# (opcodes 9 and 10 of the wire encoding), which the router cannot break apart
-# (run 017).
-set destroyed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+# The ECO destroyed the wires of every net that it changed, and the router
+# first completes only those nets around the wires of the rest. Where that
+# fails, make runs this stage again with ECO_ROUTE_SCOPE=all, which destroys
+# every signal wire and routes from the guides of the ECO's incremental global
+# route, as the detailed route stage does. Routed over the old wires, the
+# router had stopped on pins without an access point (DRT-1231) on nets that
+# the ECO had left alone, a new one on each attempt, and a third attempt left
+# 996 violations (run 022). The full route took 36 minutes and left none
+# (run 024).
+set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "changed"}]
+if {$scope ni {changed all}} {
+  utl::error FLW 57 "ECO_ROUTE_SCOPE must be changed or all, not $scope"
 }
-puts "eco: $destroyed nets lose their wires and are routed again from their guides"
+if {$scope eq "all"} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $destroyed nets lose their wires and are routed again from their guides"
+}
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
 set drc_report $build_dir/9_eco_drc.rpt
-set result [route_with_antenna_repair $drc_report]
+if {[catch {route_with_antenna_repair $drc_report} result]} {
+  utl::error FLW 58 "ECO route of the $scope nets stopped: $result"
+}
 lassign $result drc_count antenna_nets
 check_antennas -report_file $build_dir/9_eco_antennas.txt
 check_supplies 0
@@ -56,6 +65,12 @@ close $report
 
 if {$unrouted} {
   utl::error FLW 56 "$unrouted nets have no wires after the ECO route"
+}
+
+# The full route reports its count for sign-off to judge, while the route of
+# the changed nets must be clean or give way to the full route
+if {$scope eq "changed" && ($drc_count || $antenna_nets)} {
+  utl::error FLW 59 "ECO route of the changed nets left $drc_count violations and $antenna_nets antenna nets"
 }
 
 save_stage 9_eco
