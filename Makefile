@@ -34,7 +34,7 @@ export VIEWS_DIR := $(VIEWS)
 
 .PHONY: all synth floorplan pdn taps scan place repair ci-flow check-floorplan picture gds-picture \
         cts groute droute eco finish gds views clean-flow ci ci-model ci-function lanes signoff scan-shift check-final \
-        clock-report cell-shares signoff-checks
+        clock-report cell-shares signoff-checks pin-table
 .DELETE_ON_ERROR:
 
 all: repair
@@ -191,7 +191,7 @@ clock-report:
 	  log=$(BUILD)/clock_report_$$corner.log; \
 	  CLOCK_DB=$(STAGE_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
 	    $(OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || failed=1; \
-	  grep -E '^(corner |clk_core latency|internal clock|PASS|FAIL|per-pin|clock_report:)' $$log \
+	  grep -E '^(corner |clk_core latency|mean latency|internal clock|PASS|FAIL|per-pin|clock_report:)' $$log \
 	    || tail -15 $$log; \
 	done; \
 	exit $$failed
@@ -370,11 +370,42 @@ $(BUILD)/10_final.gds: $(STAMPS)/gds.sum
 	  --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_FILES) \
 	  --allow-empty '$(GDS_EMPTY)' --out $@,10_gds)
 
-# Hand-off views: the abstract, parasitics and SDC in one session, then the
-# Liberty of each corner in a session of its own
-views: $(VIEWS)/pucch_demod.lef $(VIEWS)/pucch_demod.spef $(VIEWS)/pucch_demod.v \
-       $(VIEWS)/pucch_demod_func.sdc $(VIEWS)/pucch_demod_shift.sdc \
-       $(VIEWS)/pucch_demod_slow.lib $(VIEWS)/pucch_demod_fast.lib
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The routed GDS, netlist and chains, the abstract, parasitics and SDC of the
+# final database, then the Liberty of each corner and the clock latency
+# reports. The abstract and the boundary SDC are read back before the
+# manifest is written.
+VIEW_NAMES   := pucch_demod.gds pucch_demod.v pucch_demod_scan_chains.txt pucch_demod.lef \
+                pucch_demod_abstract.png pucch_demod.spef pucch_demod_func.sdc pucch_demod_shift.sdc \
+                pucch_demod_slow.lib pucch_demod_fast.lib \
+                pucch_demod_clock_ss.txt pucch_demod_clock_ff.txt pucch_demod_clock_tt.txt
+VIEW_CHECKS  := $(BUILD)/abstract_check.txt $(BUILD)/gds_macros.txt \
+                $(BUILD)/views_check_func.txt $(BUILD)/views_check_shift.txt
+
+views: $(VIEWS)/MANIFEST
+
+$(STAMPS)/chains.sum: $(BUILD)/10_final.odb scripts/scan_chain_file.tcl flow/scan_chains.tcl $(SETTINGS)/finish.tcl \
+                      $(FLOW_COMMON)
+	$(stamp)
+$(STAMPS)/clock_views.sum: $(BUILD)/10_final.odb $(VIEWS)/pucch_demod.spef scripts/clock_report.tcl \
+                           $(SETTINGS)/finish.tcl $(FLOW_COMMON)
+	$(stamp)
+
+$(VIEWS)/pucch_demod.gds: $(BUILD)/10_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/pucch_demod.v: $(BUILD)/10_final.v
+	@mkdir -p $(VIEWS)
+	@{ echo "// pucch_demod.v : scan-inserted netlist, written by flow/finish.tcl with $(BUILD)/10_final.odb"; \
+	   cat $<; } > $@
+
+$(VIEWS)/pucch_demod_scan_chains.txt: $(STAMPS)/chains.sum
+	@mkdir -p $(VIEWS)
+	$(call run,CHAIN_DB=$(BUILD)/10_final.odb CHAIN_FILE=$@ $(OPENROAD) scripts/scan_chain_file.tcl,views_chains)
 
 $(VIEWS)/pucch_demod.lef $(VIEWS)/pucch_demod.spef $(VIEWS)/pucch_demod_func.sdc &: $(STAMPS)/views.sum
 	@mkdir -p $(VIEWS)
@@ -383,12 +414,67 @@ $(VIEWS)/pucch_demod.lef $(VIEWS)/pucch_demod.spef $(VIEWS)/pucch_demod_func.sdc
 $(VIEWS)/pucch_demod_shift.sdc: $(VIEWS)/pucch_demod.spef
 	$(call run,VIEW=shift $(OPENROAD) flow/views.tcl,views_shift)
 
-$(VIEWS)/pucch_demod_%.lib: $(VIEWS)/pucch_demod.spef
+$(VIEWS)/pucch_demod_%.lib: $(VIEWS)/pucch_demod.spef $(VIEWS)/pucch_demod_func.sdc
 	$(call run,VIEW=$* $(OPENROAD) flow/views.tcl,views_$*)
 
-$(VIEWS)/pucch_demod.v: $(BUILD)/10_final.v
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# A clock report over its limits is still the hand-off report (exit status 2)
+# and fails only make clock-report; any other failure stops here
+$(VIEWS)/pucch_demod_clock_%.txt: $(STAMPS)/clock_views.sum
+	@echo views_clock_$*
+	@CLOCK_DB=$(BUILD)/10_final.odb CLOCK_SPEF=$(VIEWS)/pucch_demod.spef CLOCK_REPORT=$@ \
+	  CLOCK_CORNER=$$(echo $* | tr a-z A-Z) $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/views_clock_$*.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && [ $$status -ne 2 ]; then tail -15 $(BUILD)/views_clock_$*.log; rm -f $@; exit 1; fi
+	@grep -E '^(PASS|FAIL) ' $@
+
+# Read-back checks of the abstract (OpenROAD, then KLayout) and the SDC
+$(BUILD)/abstract_check.txt: $(VIEWS)/pucch_demod.lef $(BUILD)/10_final.odb scripts/check_abstract.tcl \
+                             scripts/check_abstract.py
+	$(call run,ABSTRACT_DB=$(BUILD)/10_final.odb ABSTRACT_LEF=$< ABSTRACT_PINS=$(BUILD)/abstract_pins.txt \
+	  $(OPENROAD) scripts/check_abstract.tcl,abstract_check)
+	@$(PYTHON_EXE) scripts/check_abstract.py $< $(BUILD)/abstract_pins.txt >> $(BUILD)/abstract_check.log 2>&1 \
+	  || { tail -25 $(BUILD)/abstract_check.log; exit 1; }
+	@grep -E '^(outline|klayout|PASS|FAIL|MISS|[a-z]+ M[0-9]) ' $(BUILD)/abstract_check.log > $@
+	@cat $@
+
+# Pin tables of the integration notes, named after the run of the database
+pin-table: $(BUILD)/10_final.odb
+	@test -n "$(RUN)" || { echo "pin-table: name the run of the database, as in RUN='run 024'" >&2; exit 1; }
+	$(ODB_PYTHON) scripts/pin_table.py $< "$(RUN)" doc/integration_pins.rst
+
+$(VIEWS)/pucch_demod_abstract.png: $(VIEWS)/pucch_demod.lef scripts/abstract_picture.py
+	$(PYTHON_EXE) scripts/abstract_picture.py $< $@
+
+$(BUILD)/views_check_%.txt: $(VIEWS)/pucch_demod_%.sdc
+	$(call run,VIEW=check_$* $(OPENROAD) flow/views.tcl,views_check_$*)
+	@grep -E '^($* slack of|PASS )' $(BUILD)/views_check_$*.log > $@
+
+# What stands in the macros' place in the GDS
+$(BUILD)/gds_macros.txt: $(VIEWS)/pucch_demod.gds $(BUILD)/10_final.def scripts/gds_macros.py
+	$(call run,$(PYTHON_EXE) scripts/gds_macros.py --def $(BUILD)/10_final.def --gds $< --top pucch_demod \
+	  --lyp $(KIT_DIR)/KLayout/asap7.lyp --lef $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef),gds_macros)
+	@cp $(BUILD)/gds_macros.log $@
+	@cat $@
+
+# Generator and source of every view, and the checks it passed
+$(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_NAMES)) $(VIEW_CHECKS) scripts/views_manifest.py
+	python3 scripts/views_manifest.py --out $@ --database $(BUILD)/10_final.odb \
+	  --commit "$$(git describe --always --dirty --exclude '*' 2>/dev/null || echo unknown)" \
+	  --view $(VIEWS)/pucch_demod.gds            scripts/gds_merge.py      $(BUILD)/10_final.def \
+	  --view $(VIEWS)/pucch_demod.v              flow/finish.tcl           $(BUILD)/10_final.odb \
+	  --view $(VIEWS)/pucch_demod_scan_chains.txt scripts/scan_chain_file.tcl $(BUILD)/10_final.odb \
+	  --view $(VIEWS)/pucch_demod.lef            flow/views.tcl            $(BUILD)/10_final.odb \
+	  --view $(VIEWS)/pucch_demod_abstract.png   scripts/abstract_picture.py $(VIEWS)/pucch_demod.lef \
+	  --view $(VIEWS)/pucch_demod.spef           flow/views.tcl            $(BUILD)/10_final.odb \
+	  --view $(VIEWS)/pucch_demod_func.sdc       flow/views.tcl            $(BUILD)/10_final.odb \
+	  --view $(VIEWS)/pucch_demod_shift.sdc      flow/views.tcl            $(BUILD)/10_final.odb \
+	  --view $(VIEWS)/pucch_demod_slow.lib       flow/views.tcl            $(BUILD)/10_final.odb \
+	  --view $(VIEWS)/pucch_demod_fast.lib       flow/views.tcl            $(BUILD)/10_final.odb \
+	  --view $(VIEWS)/pucch_demod_clock_ss.txt   scripts/clock_report.tcl  $(BUILD)/10_final.odb \
+	  --view $(VIEWS)/pucch_demod_clock_ff.txt   scripts/clock_report.tcl  $(BUILD)/10_final.odb \
+	  --view $(VIEWS)/pucch_demod_clock_tt.txt   scripts/clock_report.tcl  $(BUILD)/10_final.odb \
+	  --check $(VIEW_CHECKS)
+	@cat $@
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.log $(STAMPS)

@@ -4,6 +4,7 @@
 #
 # Run as: CLOCK_DB=DB.odb CLOCK_CORNER=SS|FF|TT [CLOCK_SPEF=FILE.spef]
 #         [CLOCK_REPORT=FILE.txt] openroad -no_init -no_splash -exit scripts/clock_report.tcl
+# Exits 1 when it cannot report, and 2 when a figure is over its limit.
 
 source flow/common.tcl
 
@@ -262,7 +263,9 @@ set figures [list \
 set summary [list \
   "corner $corner, [file tail $db_file], parasitics [expr {$spef_file eq "" ? "estimated from placement" : [file tail $spef_file]}]" \
   [format "clk_core latency %.1f to %.1f ps over %d pins, clk_cfg %.1f to %.1f ps over %d pins" \
-    $core_min $core_max [llength $core] $cfg_min $cfg_max [llength $cfg]]]
+    $core_min $core_max [llength $core] $cfg_min $cfg_max [llength $cfg]] \
+  [format "mean latency clk_core %.1f ps, clk_cfg %.1f ps" \
+    [expr {[tcl::mathop::+ {*}$core] / [llength $core]}] [expr {[tcl::mathop::+ {*}$cfg] / [llength $cfg]}]]]
 dict for {key value} $internal_seen {
   lassign $value inner_early inner_late file
   lappend summary [format "internal clock delay %-28s %.1f / %.1f ps (%s)" $key $inner_early $inner_late [file tail $file]]
@@ -275,6 +278,7 @@ foreach {figure value limit} $figures {
 }
 
 set report [open $report_file w]
+puts $report "# [file tail $report_file] : clock latency at every flop and SRAM clock pin, written by scripts/clock_report.tcl from $db_file"
 puts $report [join $summary \n]
 puts $report ""
 puts $report [format "%-72s %-9s %-6s %9s %9s %9s" pin clock kind early_ps late_ps internal]
@@ -285,4 +289,4 @@ close $report
 
 puts [join $summary \n]
 puts "per-pin list: $report_file"
-exit [expr {$misses ? 1 : 0}]
+exit [expr {$misses ? 2 : 0}]
