@@ -1,0 +1,324 @@
+============================
+Cassiopeia-Pucch Integration
+============================
+
+.. sectnum::
+
+``pucch_demod`` is delivered as one hard ASAP7 block with an L-shaped outline, 16 SRAM macros and two
+synchronous clocks (``clk_core`` at 983.04 MHz and ``clk_cfg`` at 491.52 MHz). It sits beside the PUSCH channel
+estimator, whose SRAM column fills the notch of the L.
+
+The figures come from run 024 (commit ac6386c), a clean ``make signoff`` of that commit, and from its views
+rebuilt by ``make views`` on run 024's final database. The block is not signed off, and the open items are listed
+at the end. Every SRAM view of the kit is typical-only, so every timing, clock and power figure that rests on the
+macros is an estimate.
+
+Outline
+=======
+
+The outline is the square bounding box with its northeast quarter removed. The notch is left for the PUSCH
+channel estimator's SRAM column, and its two edges carry no pins. The origin is the southwest corner.
+
+The outline was frozen with the RTL at a side of 280.26 um. Run 024's database has a side of 279.72 um, because
+its floorplan stage still sized the outline from the run's cells. The floorplan now takes the frozen side, so the
+next run's views will have the frozen figures in the first column below.
+
+==================== ============================== ==============================
+Figure               Frozen outline                 Run 024 database
+==================== ============================== ==============================
+Bounding box         280.26 x 280.26 um             279.72 x 279.72 um
+Corners of the L     (0, 0), (280.26, 0),           (0, 0), (279.72, 0),
+                     (280.26, 140.13),              (279.72, 139.86),
+                     (140.13, 140.13),              (139.86, 139.86),
+                     (140.13, 280.26), (0, 280.26)  (139.86, 279.72), (0, 279.72)
+Notch                (140.13, 140.13) to            (139.86, 139.86) to
+                     (280.26, 280.26)               (279.72, 279.72)
+Area of the L        58,909 um2                     58,682 um2
+Core inset           2.16 um                        2.16 um
+==================== ============================== ==============================
+
+The abstract (``pucch_demod.lef``) is drawn below from run 024's views. Obstructions (grey) cover the L on every
+layer and nothing in the notch. The supply pins are the M9 straps (yellow), the signal pins are on M4 at the west
+and east edges (red) and on M5 at the south edge (blue).
+
+.. image:: abstract.png
+   :width: 320
+
+LEF cannot give a macro a rectilinear outline that this kit reads. ``SIZE`` is always the bounding box, and the
+OVERLAP layer that LEF uses for rectilinear blocks is commented out in the kit's technology LEF. An ``OBS`` on
+OVERLAP then makes OpenROAD's LEF reader warn ``ODB-0176 undefined layer (OVERLAP)`` and drop the obstructions with
+it (in a test, the macro came back with none). The abstract therefore gives the L by its obstructions alone. Read
+back into OpenROAD and KLayout by ``make views``, the macro is a 279.72 um square whose obstructions cover exactly
+the L on M1 to M9 and stay out of the notch on every layer. KLayout draws the square as the outline. A parent that
+places a macro in the notch must therefore place it by script as fixed, because a placer that sees only the box
+will not use the notch. In a parent of run 024's abstract and one ``fakeram_256x128`` placed as FIRM at (160, 160)
+um in the notch, OpenROAD's ``check_placement`` reported nothing, and ``initialize_floorplan`` counted the block at
+its full box (79,648 um2 of instance area for the two). Global and detailed routing of such a parent were not
+tried.
+
+Pins
+====
+
+Every signal pin lies on the outer edges of the L, on the layer that the floorplan gave its edge, and the
+abstract holds exactly the pins and shapes of the final database. The RE input is on the west edge of the north
+arm, the LLR and report streams on the east edge below the notch, and the clocks, resets, descriptors, test ports
+and AXI4-Lite on the south edge, in that order from the west.
+
+.. include:: integration_pins.rst
+
+The functions of the ports are given in the Cassiopeia-Pucch Interface document, section Ports.
+
+Clocks
+======
+
+Clock entry
+-----------
+
+``clk_core`` and ``clk_cfg`` enter on M5 at the west end of the south edge. A root multiplexer behind each pin
+selects ``scan_clk`` when ``test_mode`` is high. From the entry the trees reach every flop and SRAM clock pin of
+both arms, so the parent's tree must end at the two pins and nowhere else.
+
+``clk_cfg`` must be ``clk_core`` divided by two at the parent, from the same source and with its rising edges
+aligned to every other rising edge of ``clk_core`` at the block's pins. Every transfer between the two clocks is
+a timed synchronous path and there are no synchronizers. The parent's SDC should therefore define ``clk_cfg`` as a
+generated clock of ``clk_core``'s source (``-divide_by 2``), so that the paths between the clocks stay timed.
+The skew that the parent allows between the two pins adds to the block's own ``clk_core`` to ``clk_cfg`` skew
+below.
+
+Insertion delay
+---------------
+
+The latencies from each clock pin to the clock pins of the registers and SRAMs are listed below at the three
+corners, read from run 024's final database with its extracted parasitics (``make views``, per-pin reports
+``pucch_demod_clock_ss.txt``, ``_ff`` and ``_tt``). The SRAM macros model no internal clock delay, so their
+figures are the delay to the macro's pin.
+
+====== ====================== ====================== =========== ===========
+Corner clk_core min, mean,    clk_cfg min, mean,     clk_core    clk_core to
+       max (ps)               max (ps)               skew (ps)   clk_cfg (ps)
+====== ====================== ====================== =========== ===========
+SS     452.9, 512.8, 552.1    540.8, 548.8, 555.7    99.2        102.9
+FF     307.3, 349.1, 387.8    348.7, 355.6, 361.7    80.5        54.4
+TT     358.0, 406.3, 442.0    416.9, 424.0, 429.8    84.0        71.8
+====== ====================== ====================== =========== ===========
+
+The ``clk_core`` figures cover 19,251 flops and 27 SRAM clock pins, and the ``clk_cfg`` figures 569 flops. The
+specification's limits are 80 ps of skew and 350 ps of insertion delay, and run 024 misses both (section Open
+items).
+
+The port budgets count from the mean arrival at the block's registers. The parent's registers that exchange
+data with the block must therefore be balanced to the mean ``clk_core`` latency of the corner at which the path is
+timed, and the parent's ``clk_cfg`` registers to the mean ``clk_cfg`` latency.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_cfg_n`` are active low and synchronous to their own clocks. Each passes two register
+stages before use, so a reset takes effect at the third rising edge of its clock after the port is first sampled
+low, and ends two edges after the port is released. Each port can be used in the first cycle after its reset has
+ended. Either reset may be asserted alone.
+
+The minimum lengths below are those of the specification, section Clocks, resets and modes.
+
+================ ================ ==================================================================
+Reset            Minimum length   Ports held while it is in effect
+================ ================ ==================================================================
+``rst_core_n``   16 ``clk_core``  ``re_tready``, ``desc_tready``, ``llr_tvalid`` and ``rpt_tvalid`` low;
+                 cycles           STATUS bit 2 set; TAPS[r] writes return SLVERR
+``rst_cfg_n``    8 ``clk_cfg``    ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
+                 cycles           ``cfg_rvalid`` low
+================ ================ ==================================================================
+
+Transfers accepted in the two edges before a reset takes effect are lost with the rest of the state, so the
+senders must treat them as not delivered. For a ``clk_core`` reset the parent must act in this order:
+
+1. The RE demapper and the uplink scheduler drop every transfer that has not completed, including the beats and
+   descriptors accepted in the two edges after ``rst_core_n`` was asserted.
+2. The UCI decoder drops a partial LLR packet (one without ``llr_tlast``) that the reset cuts off.
+3. After the reset ends, the scheduler sends the descriptors again. The first RE beat after the reset belongs to
+   the first descriptor accepted after it, so the RE demapper starts with that user's stream.
+
+A ``clk_core`` reset keeps the registers. A TAPS[r] write that is pending when ``rst_core_n`` is asserted, or
+that is issued while ``clk_core`` is in reset, returns SLVERR, and the configuration master must repeat it after
+the reset.
+
+For a ``clk_cfg`` reset the AXI4-Lite master drops every channel handshake that the reset cuts off, since a
+cut-off handshake is lost and a withdrawn taps write is not written. The registers return to their reset values
+(the block disabled, no taps rows loaded), so the master must write the configuration and the taps again and then
+enable the block. Users in flight complete with the configuration they started with, and queued descriptors wait
+until the block is enabled again.
+
+Port budgets and registers
+==========================
+
+Each port is timed against the external delay below, counted from the mean clock arrival at the block's
+registers, with 30 ps of setup and 8 ps of hold uncertainty. The block was timed with every input driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, so the parent's drivers must be no weaker and its loads
+no heavier.
+
+========================= =========== =============== ============ ===========================
+Interface                 Clock       External delay  Edge         Remaining in the block
+========================= =========== =============== ============ ===========================
+RE input (``re_*``)       clk_core    410 ps          west         577 ps
+Descriptors (``desc_*``)  clk_core    550 ps          south        437 ps
+LLR output (``llr_*``)    clk_core    410 ps          east         577 ps
+Reports (``rpt_*``)       clk_core    510 ps          east         477 ps
+AXI4-Lite (``cfg_*``)     clk_cfg     1,020 ps        south        984.5 ps
+``rst_core_n``            clk_core    510 ps          south        477 ps
+``rst_cfg_n``             clk_cfg     1,020 ps        south        984.5 ps
+Other ports, ``func``     clk_core    510 ps          south        477 ps
+Every port, ``shift``     scan_clk    3.0 ns          south        6.97 ns
+========================= =========== =============== ============ ===========================
+
+The remaining time is the period less the external delay and the setup uncertainty. The same figure applies
+to inputs and outputs, and the minimum external delay is zero.
+
+The specification fixes these budgets but does not yet name the registers behind each port or give their
+depth.
+
+**Port register depths: open.** The table of the registers behind each port and their depths is added here
+with the port registers.
+
+Scan
+====
+
+The block has eight scan chains, stitched after global placement in placement order, seven over the
+``clk_core`` flops and one over the ``clk_cfg`` flops. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1 at
+100 MHz on ``scan_clk``. In shift the root multiplexers pass ``scan_clk`` to both trees, the clock gates are open
+and the SRAM enables are held off. Every scan port is timed against ``scan_clk`` with the 3.0 ns budget above.
+
+The chains below are traced in run 024's final database, from each ``scan_in`` through the scan flops and any
+buffers to its ``scan_out`` (``pucch_demod_scan_chains.txt`` of ``make views``, which also lists the order of every
+chain). The order is the same as at placement. The scan flops (SDFH) have only an inverted output, so a chain
+with an odd number of flops and inverters returns the complement of the bit shifted in.
+
+======= ================ ================= ========== ======== ===========
+Chain   Input            Output            Clock      Length   Inverting
+======= ================ ================= ========== ======== ===========
+0       ``scan_in[0]``   ``scan_out[0]``   clk_core      2,750 no
+1       ``scan_in[1]``   ``scan_out[1]``   clk_core      2,750 no
+2       ``scan_in[2]``   ``scan_out[2]``   clk_core      2,750 no
+3       ``scan_in[3]``   ``scan_out[3]``   clk_core      2,750 no
+4       ``scan_in[4]``   ``scan_out[4]``   clk_core      2,750 no
+5       ``scan_in[5]``   ``scan_out[5]``   clk_core      2,750 no
+6       ``scan_in[6]``   ``scan_out[6]``   clk_core      2,751 yes
+7       ``scan_in[7]``   ``scan_out[7]``   clk_cfg         569 yes
+======= ================ ================= ========== ======== ===========
+
+Every chain was shifted in simulation on run 024's placed netlist (``make scan-shift``, 2,879 shift cycles, every
+bit as expected). The shift was not simulated on the final netlist.
+
+Power
+=====
+
+VDD and VSS are supplied through the M9 straps listed in section Pins, 1.6 um wide at a 10.8 um pitch and
+alternating, over both arms. The grid below them uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7,
+M8 and M9 straps at 10.8 um. Each SRAM has its own M5 straps over its M4 supply pins. M8 and M9 carry power only.
+
+The static drop of run 024's sign-off run is listed below, with ideal supplies at every M9 pin shape and the
+power of the ``workload`` bench at TT (188.2 mW in total, 139.5 mW of it in the SRAMs, which are modeled at 8 mW
+per 256x128, 3 mW per 64x64 and 128x64 and 1 mW per 32x46 macro). The figures are estimates because the SRAM
+power is assumed.
+
+====== ======= ======= ============================================ ======================
+Rail   Drop    Drop    Worst point                                  Share of the 3% limit
+====== ======= ======= ============================================ ======================
+VDD    1.63%   11.4 mV ``u_cov_store.g_bank[7].u_ram.u_macro``      54%
+                       at (133.51, 195.36)
+VSS    1.28%   8.99 mV ``u_cov_store.g_bank[5].u_ram.u_macro``      43%
+                       at (113.15, 195.36)
+====== ======= ======= ============================================ ======================
+
+The drops of the parent's grid and of the block add. With the 3% limit of the specification taken as the limit
+of the whole path, the parent's grid may drop at most 1.37% on VDD and 1.72% on VSS up to the block's M9 pins.
+The block draws about 269 mA at 0.7 V on the ``workload`` bench.
+
+Views
+=====
+
+``make views`` builds the views below into ``build/views`` from the final database of the flow
+(``build/flow/10_final.odb``, with its DEF, netlist and GDS). Each text view names its generator and source in its
+first lines, and ``build/views/MANIFEST`` lists every view with its generator, source, size and checksum, the
+commit and the checksum of the database, and the checks that passed.
+
+=============================== =================================================================================
+View                            Contents
+=============================== =================================================================================
+``pucch_demod.gds``             Routed GDS, merged with the kit's standard cells
+``pucch_demod.v``               Scan-inserted netlist of the final database, without fill and tap cells
+``pucch_demod_scan_chains.txt`` Scan ports, clock, length and order of each chain, traced in the final database
+``pucch_demod.lef``             Abstract of the L with its pins, supply pins and obstructions
+``pucch_demod_abstract.png``    Picture of the abstract, as drawn in section Outline
+``pucch_demod.spef``            Parasitics extracted from the routed database
+``pucch_demod_func.sdc``        Functional mode at the boundary
+``pucch_demod_shift.sdc``       Shift mode at the boundary
+``pucch_demod_slow.lib``        Timing model, functional mode at SS
+``pucch_demod_fast.lib``        Timing model, functional mode at FF
+``pucch_demod_clock_*.txt``     Clock latency at every flop and SRAM clock pin at SS, FF and TT, figures first
+=============================== =================================================================================
+
+``make views`` reads the abstract back into OpenROAD against the database (pins, layers, shapes, supply pins and
+obstructions) and into KLayout (outline, obstructions, pin shapes and labels). It reads each boundary SDC back
+on the routed database and requires the worst setup and hold slacks of its source at SS and FF. It fails when
+any of these checks fails.
+
+The limits of the views are these.
+
+* The boundary SDC files are those of the block's sign-off, with the register nearest the mean clock arrival
+  written in as the reference pin of each port budget. They apply to the block's netlist with its SPEF. With the
+  Liberty models the reference pins do not exist, and the parent times the ports from its own SDC.
+* The Liberty models cover the functional mode only, at SS and FF. They are written from the routed database
+  with its extracted parasitics, one corner a session, and without the input driving cell, which the parent's
+  netlist supplies. They include the block's clock insertion delay in their clock arcs. There is no TT model and
+  no shift-mode model.
+* Every SRAM view is typical-only and the sign-off adds 10% of OCV on the macros, so figures that rest on the
+  SRAMs (the timing models, clock latencies at SRAM pins and the power and IR figures) are estimates.
+* The netlist has no supply pins.
+
+SRAMs in the GDS
+================
+
+The kit has no layout for its SRAM macros. The GDS holds, for each of the four macro masters, an empty cell of the
+macro's name (no shapes and no child cells), placed at every instance of the DEF: 4 ``fakeram_256x128``, 9
+``fakeregfile_64x64`` (8 covariance banks and the descriptor FIFO), 2 ``fakeregfile_128x64`` and 1
+``fakeram_32x46``. The macros' LEF obstructions and pins are not in the GDS. Over each macro's area the GDS holds
+only the block's own wiring and grid on M4 to M9 with their vias. Over the first RE bank, for example, it holds
+3,662 M4, 4,069 M5 and 1,188 M6 shapes and 6,790 V4 vias (``build/flow/gds_macros.txt`` of ``make views``). The
+SRAM layout must be supplied by cell name at the chip level. ``make views`` checks this on every build
+(``scripts/gds_macros.py``), and the check fails when a macro cell holds anything or is placed a different number
+of times than in the DEF.
+
+Open items
+==========
+
+The items below are open in the sign-off of run 024 (commit ac6386c) or since. Each gives its figure and the run
+that made it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Figure
+   * - Setup
+     - -57.4 ps at SS on 405 endpoints, the worst from ``re_tvalid`` through two hold buffers of the ECO into
+       ``u_ingest.buffer_data`` (run 024)
+   * - Hold in shift mode
+     - -0.1 ps at FF on one path from ``cfg_rready`` (run 024). The ECO repairs it since c1a6130 (run 026, not
+       signed off)
+   * - Slew
+     - 43 pins over the limit at SS, worst 0.341 ns against 0.32 ns at ``_267832_/A1`` (run 024)
+   * - Clock slew
+     - 99.3 ps against 60 ps at TT on 159 of 19,820 clock pins (run 024). Smaller tree leaves since 744c3e8 took
+       the worst estimated clock-pin slew at SS from 123.6 to 62.1 ps at global route (run 025), not yet routed
+   * - Clock skew
+     - 99.2, 80.5 and 84.0 ps at SS, FF and TT over ``clk_core`` flops and SRAM pins, and 102.9 ps between
+       ``clk_core`` and ``clk_cfg`` endpoints at SS, against 80 ps (run 024)
+   * - Insertion delay
+     - 555.7, 387.8 and 442.0 ps at SS, FF and TT against 350 ps (run 024). Three tree designs missed it
+   * - Outline
+     - 279.72 um square in run 024 against the frozen 280.26 um. Fixed in 8ed4560, not yet run through the flow
+   * - Size
+     - 147,590 cells against the specification's estimate of about 50,000 (run 024)
+   * - Record
+     - No run is recorded in ``runs/signoff.csv`` yet (run 024)

@@ -101,7 +101,7 @@ figures.
 
 | Path | Contents |
 |---|---|
-| `doc/` | Specification, interface, unit interfaces, design review and verification (reStructuredText) |
+| `doc/` | Specification, interface, unit interfaces, integration notes, design review and verification (reStructuredText) |
 | `rtl/` | SystemVerilog, one module per file; `rtl/gen/` holds the generators of the two generated tables |
 | `sim/` | Behavioural models of the SRAM macros and the clock-gate cell |
 | `model/` | Python reference model (`pucch_model`), its tests and the case generator |
@@ -110,7 +110,7 @@ figures.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings by stage |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
-| `scripts/` | The project's own checks (floorplan and scan, clock latency, cell shares, scan shift, reset, solver latency), GDS merge, lane rates and layout picture |
+| `scripts/` | The project's own checks (floorplan and scan, clock latency, cell shares, scan shift, reset, solver latency), GDS merge, lane rates, layout picture, and the hand-off views' chain file, read-back checks, pin tables and manifest |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Tools and use
@@ -126,7 +126,7 @@ rebuilt by `make`.
 | `make ci` | Model tests, case check, unit benches, bench with coverage and mutants, and the flow to placement with its checks |
 | `make repair` | Synthesis, floorplan, power grid, taps, scan swap, placement with chain stitching, and timing repair |
 | `make cts` | Clock trees, then setup and hold repair at both corners |
-| `make groute droute eco finish gds views` | Routing, ECO repair on the routed database and its routing in a second session, fill, GDS and the hand-off views |
+| `make groute droute eco finish gds views` | Routing, ECO repair on the routed database and its routing in a second session, fill, GDS and the hand-off views in `build/views` with their read-back checks and manifest (see `doc/integration.rst`) |
 | `make picture`, `make gds-picture` | Pictures of the placed database and of the routed GDS |
 | `make signoff` | The flow to GDS, then `signoff run` in full with the own checks beside it (`make signoff-checks`), their logs in `build/flow/own_checks` |
 | `make unit`, `make solver-latency` | Unit benches; the solver's latency against 72 cycles |
