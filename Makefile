@@ -311,14 +311,18 @@ reset-four-state: $(BUILD)/synth.v
 # Sign-off
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS := clock-report cell-shares scan-shift reset-four-state solver-latency check-final
+OWN_CHECKS := views clock-report cell-shares scan-shift reset-four-state solver-latency check-final
 
-# The flow to GDS and its views, then the full sign-off run with the own checks
-# beside it. The own checks read only the final database and views, so they run
-# one after the other in the background, each to its own log. Every check runs
-# even after a failure, and the target fails at the end.
+# The flow to GDS, then the full sign-off run with the views and the own checks
+# beside it, since sign-off reads only the final database, GDS and netlists.
+# The views come first in the background, because the clock report reads their
+# parasitics, and the checks follow one after the other, each to its own log.
+# Every check runs even after a failure, and the target fails at the end.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
-	$(MAKE) --no-print-directory scan cts groute droute eco finish gds views
+	$(MAKE) --no-print-directory scan cts groute droute eco finish gds
 	$(MAKE) --no-print-directory signoff-checks
 
 OWN_LOGS := $(BUILD)/own_checks
@@ -331,7 +335,7 @@ signoff-checks:
 	    echo $$? > $(OWN_LOGS)/$$check.status; \
 	  done ) & \
 	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed="signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="signoff"; \
 	wait; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
