@@ -27,9 +27,9 @@ module pucch_demod_tb;
   localparam logic [11:0] ADDR_TAPS_LOADED = 12'h008;
   localparam logic [11:0] ADDR_PIVOT_FLOOR = 12'h00C;
   localparam logic [11:0] ADDR_TAPS_LOW    = 12'h010;
-  localparam logic [11:0] ADDR_RES_SCALE   = 12'h040;
   localparam logic [11:0] ADDR_LLR_SCALE   = 12'h080;
   localparam logic [11:0] ADDR_TAPS        = 12'h100;
+  localparam logic [11:0] ADDR_RES_GAIN    = 12'h180;
 
   localparam int RESP_OKAY   = 0;
   localparam int RESP_SLVERR = 2;
@@ -744,7 +744,7 @@ module pucch_demod_tb;
   logic [31:0] model_taps_loaded = '0;
   logic [17:0] model_pivot_floor = 18'd16;
   logic [31:0] model_taps_low = '0;
-  logic [15:0] model_res_scale [0:7];
+  logic [15:0] model_res_gain [0:31];
   logic [15:0] model_llr_scale [0:15];
   logic [45:0] model_taps [0:31];
 
@@ -753,7 +753,7 @@ module pucch_demod_tb;
     model_taps_loaded = '0;
     model_pivot_floor = 18'd16;
     model_taps_low = '0;
-    for (int b = 0; b < 8; b++) model_res_scale[b] = 16'd4096;
+    for (int r = 0; r < 32; r++) model_res_gain[r] = 16'd4096;
     for (int c = 0; c < 16; c++) model_llr_scale[c] = 16'd256;
   endfunction
 
@@ -764,13 +764,13 @@ module pucch_demod_tb;
       model_pivot_floor = data[17:0];
     end else if (address == ADDR_TAPS_LOW) begin
       model_taps_low = data;
-    end else if (address >= ADDR_RES_SCALE && address < ADDR_RES_SCALE + 32) begin
-      model_res_scale[address[4:2]] = data[15:0];
     end else if (address >= ADDR_LLR_SCALE && address < ADDR_LLR_SCALE + 64) begin
       model_llr_scale[address[5:2]] = data[15:0];
     end else if (address >= ADDR_TAPS && address < ADDR_TAPS + 128) begin
       model_taps[address[6:2]] = {data[13:0], model_taps_low};
       model_taps_loaded[address[6:2]] = 1'b1;
+    end else if (address >= ADDR_RES_GAIN && address < ADDR_RES_GAIN + 128) begin
+      model_res_gain[address[6:2]] = data[15:0];
     end
   endfunction
 
@@ -811,11 +811,11 @@ module pucch_demod_tb;
     read_expect(ADDR_TAPS_LOADED, model_taps_loaded, RESP_OKAY);
     read_expect(ADDR_PIVOT_FLOOR, {14'b0, model_pivot_floor}, RESP_OKAY);
     read_expect(ADDR_TAPS_LOW, model_taps_low, RESP_OKAY);
-    for (int b = 0; b < 8; b++) begin
-      read_expect(ADDR_RES_SCALE + 12'(4 * b), {16'b0, model_res_scale[b]}, RESP_OKAY);
-    end
     for (int c = 0; c < 16; c++) begin
       read_expect(ADDR_LLR_SCALE + 12'(4 * c), {16'b0, model_llr_scale[c]}, RESP_OKAY);
+    end
+    for (int r = 0; r < 32; r++) begin
+      read_expect(ADDR_RES_GAIN + 12'(4 * r), {16'b0, model_res_gain[r]}, RESP_OKAY);
     end
     read_status(status);
     if (status[1] != model_ctrl || status[2] || status[31:3] != 0) begin
@@ -854,9 +854,32 @@ module pucch_demod_tb;
         if (address != ADDR_CTRL || data != 32'd1) begin
           fail($sformatf("cfg.hex does not end with CTRL = 1 (%03x = %08x)", address, data));
         end
-        if (!enable) return;
+        if (!enable) break;
       end
       write_expect(address, data, RESP_OKAY);
+    end
+    check_res_gain_programmed();
+  endtask
+
+  // Every RES_GAIN row must read back the case's last value for it
+  task automatic check_res_gain_programmed();
+    logic [31:0] data;
+    int          response;
+    int          written;
+    for (int r = 0; r < 32; r++) begin
+      written = -1;
+      for (int i = 0; i < cfg_count; i++) begin
+        if (cfg_memory[i][43:32] == ADDR_RES_GAIN + 12'(4 * r)) written = i;
+      end
+      if (written < 0) begin
+        fail($sformatf("cfg.hex does not program RES_GAIN[%0d]", r));
+        continue;
+      end
+      axi_read(ADDR_RES_GAIN + 12'(4 * r), data, response);
+      if (response != RESP_OKAY || data != {16'b0, cfg_memory[written][15:0]}) begin
+        fail($sformatf("RES_GAIN[%0d] reads %08x (response %0d) after programming, the case wrote %08x",
+                       r, data, response, cfg_memory[written][31:0]));
+      end
     end
   endtask
 
@@ -1054,14 +1077,28 @@ module pucch_demod_tb;
       if (response != RESP_SLVERR) fail("empty write strobe not refused");
     end
     write_expect(ADDR_PIVOT_FLOOR + 12'd2, 32'h0000_0055, RESP_SLVERR);
+    write_expect(ADDR_RES_GAIN + 12'd6, 32'h0000_0055, RESP_SLVERR);
     write_expect(12'h014, 32'h0000_0001, RESP_SLVERR);
     write_expect(12'h0C0, 32'h0000_0001, RESP_SLVERR);
-    write_expect(12'h180, 32'h0000_0001, RESP_SLVERR);
+    write_expect(12'h200, 32'h0000_0001, RESP_SLVERR);
     write_expect(12'hFFC, 32'h0000_0001, RESP_SLVERR);
     read_expect(12'h014, 32'h0, RESP_SLVERR);
     read_expect(12'h0C0, 32'h0, RESP_SLVERR);
+    read_expect(12'h200, 32'h0, RESP_SLVERR);
     read_expect(12'h002, 32'h0, RESP_SLVERR);
+    read_expect(ADDR_RES_GAIN + 12'd2, 32'h0, RESP_SLVERR);
     read_expect(ADDR_TAPS + 12'd12, 32'h0, RESP_SLVERR);
+
+    // The former RES_SCALE block is unmapped
+    for (int b = 0; b < 8; b++) begin
+      write_expect(12'h040 + 12'(4 * b), 32'h0000_1000, RESP_SLVERR);
+      read_expect(12'h040 + 12'(4 * b), 32'h0, RESP_SLVERR);
+    end
+
+    // RES_GAIN keeps bits 15:0, and rows are written alone
+    write_expect(ADDR_RES_GAIN + 12'd20, 32'hFFFF_A5C3, RESP_OKAY);
+    write_expect(ADDR_RES_GAIN + 12'd124, 32'h8001_0000, RESP_OKAY);
+    write_expect(ADDR_RES_GAIN, 32'h0000_FFFF, RESP_OKAY);
     write_expect(ADDR_CTRL, 32'd1, RESP_SLVERR);
     check_registers();
 
@@ -1073,7 +1110,11 @@ module pucch_demod_tb;
     while (llr_seen == 0) cfg_cycles(1);
     write_expect(ADDR_LLR_SCALE + 12'd4, {16'b0, ~model_llr_scale[1]}, RESP_SLVERR);
     write_expect(ADDR_PIVOT_FLOOR, 32'd77, RESP_SLVERR);
+    write_expect(ADDR_RES_GAIN + 12'd36, {16'b0, ~model_res_gain[9]}, RESP_SLVERR);
+    write_expect(ADDR_RES_GAIN + 12'd124, 32'd0, RESP_SLVERR);
     read_expect(ADDR_LLR_SCALE + 12'd4, {16'b0, model_llr_scale[1]}, RESP_OKAY);
+    read_expect(ADDR_RES_GAIN + 12'd36, {16'b0, model_res_gain[9]}, RESP_OKAY);
+    read_expect(ADDR_RES_GAIN + 12'd124, {16'b0, model_res_gain[31]}, RESP_OKAY);
 
     finish_traffic();
     check_registers();
@@ -1384,7 +1425,7 @@ module pucch_demod_tb;
     end
     write_expect(ADDR_TAPS + 12'(4 * row), {18'b0, value[45:32]}, RESP_SLVERR);
     write_expect(ADDR_TAPS_LOW, ~model_taps_low, RESP_SLVERR);
-    write_expect(ADDR_RES_SCALE, {16'b0, ~model_res_scale[0]}, RESP_SLVERR);
+    write_expect(ADDR_RES_GAIN + 12'(4 * row), {16'b0, ~model_res_gain[row]}, RESP_SLVERR);
     write_expect(ADDR_CTRL, 32'd1, RESP_OKAY);
     llr_hold = 1'b0;
     finish_traffic();
