@@ -60,13 +60,19 @@ Run                                     Covers
 The bench cannot set COMB_LANES, so ``scripts/lane_rates.sh`` builds a copy of it that passes the parameter
 down and runs the workload at one, two and four lanes.
 
-The bench's register model still holds RES_SCALE at 0x040 to 0x05C, which RV-7 replaced with RES_GAIN at
-0x180 to 0x1FC, so every run fails on the RTL from commit d4ecd33 on. Its register checks read 0x040 to 0x05C
-and get SLVERR, each run stops at its tenth error, and ``basic`` also expects SLVERR from a write to 0x180. A
-copy of the bench with these seven places moved to RES_GAIN (the address, the model array, its reset and write,
-the read loop, the unmapped address in ``basic`` and the refused write in ``taps_resets``) passes all twelve
-runs, and its workload run measures 71.87 cycles per PRB, as before RV-7. The bench itself is unchanged until
-it is updated from the interface document.
+The bench keeps its own model of the registers of the interface document, including RES_GAIN[0] to RES_GAIN[31]
+at 0x180 to 0x1FC with their reset value of 4096, and every register check reads all 32 rows. ``basic`` expects
+SLVERR from writes and reads of the former RES_SCALE words at 0x040 to 0x05C, of 0x200 and of sub-word RES_GAIN
+addresses. It writes rows with bits above 15 set and reads back bits 15:0 alone, and a RES_GAIN write while the
+block is enabled returns SLVERR and leaves the row unchanged. ``taps_resets`` gets SLVERR for a RES_GAIN write
+while the block is disabled but busy. After every programming of a case, each RES_GAIN row must read back the
+last value that the case's ``cfg.hex`` wrote to it, and the case must write all 32 rows. That check failed on a
+copy of the cases with the RES_GAIN[31] line of ``basic`` removed, and on a copy of the bench that inverts bit 0
+of ``cfg_rdata`` for 0x1F8.
+
+The RES_GAIN values of the committed cases are 4096 g, with g = (1 - t1)^2 + t0^2 + t2^2 from each row's taps,
+except the four bin 0 rows of ``dr_cases``, which are 0 on purpose. ``model/gen_cases.py --check`` finds no
+difference from the committed files.
 
 Model tests
 ===========
@@ -83,14 +89,13 @@ deliberately wrong constant.
 Mutants
 =======
 
-The mutant draw of the sign-off run on commit e04573d (``make ci-function``) caught 28 of 30 mutants over all
-modules and 19 of 20 in control logic, with one and two more proved equivalent. Its three survivors are the first
-three rows below. The fourth and fifth survived earlier draws (commit 1bc2353, and the solver RTL before its sums
-were rewritten) and are kept, the fifth with the runs that tried to catch it. The same run covered 2,358 of 2,362
-lines (99.8 %) and 982 of 1,010 branches (97.2 %). The sign-off run of run 017 caught 28 of 30 and 18 of 20, and
-its four survivors are the first four rows. So did the draw of ``make ci-function`` on commit ac6386c, with the same
-four survivors, covering 2,367 of 2,371 lines and 981 of 1,009 branches. The reasons below are arguments from the
-RTL, not proofs.
+The draw of ``make ci-function`` on commit c473d25 caught 28 of 30 mutants over all modules and 18 of 20 in control
+logic, with one and two more proved equivalent and two set aside by rule. Its four survivors are the first four rows
+below, the same four as in the draws of run 017 and of commit ac6386c. The same run covered 2,416 of 2,421 lines
+(99.8 %) and 1,015 of 1,046 branches (97.0 %), and all twelve bench runs passed with 71.87 cycles per PRB. An
+earlier draw on commit e04573d caught 28 of 30 and 19 of 20, with the first three rows as its survivors. The fifth
+row survived the solver RTL before its sums were rewritten and is kept with the runs that tried to catch it. The
+reasons below are arguments from the RTL, not proofs.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +141,6 @@ Weaknesses
   not whether a reset value is known.
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
   written again before the block can be enabled.
+- Every case programs the same RES_GAIN values, except the four bin 0 rows of ``dr_cases``, and no run changes a
+  row between users. The copy of RES_GAIN to clk_core is therefore seen to change only from the reset value to
+  the programmed one, and a copy that kept the first programmed values would pass.
