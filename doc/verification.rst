@@ -49,7 +49,8 @@ Run                                     Covers
                                         PRBs (SR-2), 16-PRB IRC users (DR-10); prints the PRB rate
 ``+test=backpressure``, ``+seed=2``     Random output back-pressure and input gaps
 ``+test=reject``                        Rejected descriptors and length errors (DR-4); queue depth of 64
-``+test=dr_cases``                      DR-2, DR-8 and DR-9
+``+test=dr_cases``                      DR-2, DR-8 and DR-9, after ``reset_a`` traffic and a new setup
+                                        written while idle
 ``+test=long_user``                     A 16-PRB user from idle (SR-1)
 ``+test=core_reset``                    clk_core reset alone in mid-traffic at 16 cycles (SR-3, RV-6)
 ``+test=cfg_reset``                     clk_cfg reset alone in mid-traffic at 8 cycles (SR-5)
@@ -68,7 +69,9 @@ block is enabled returns SLVERR and leaves the row unchanged. ``taps_resets`` ge
 while the block is disabled but busy. After every programming of a case, each RES_GAIN row must read back the
 last value that the case's ``cfg.hex`` wrote to it, and the case must write all 32 rows. That check failed on a
 copy of the cases with the RES_GAIN[31] line of ``basic`` removed, and on a copy of the bench that inverts bit 0
-of ``cfg_rdata`` for 0x1F8.
+of ``cfg_rdata`` for 0x1F8. The ``dr_cases`` run first runs the traffic of ``reset_a``, then disables the block,
+waits for idle and writes the setup of ``dr_cases``, whose bin 0 rows of RES_GAIN (0) differ from those of
+``reset_a``. The run fails if both setups hold the same RES_GAIN values.
 
 The RES_GAIN values of the committed cases are 4096 g, with g = (1 - t1)^2 + t0^2 + t2^2 from each row's taps,
 except the four bin 0 rows of ``dr_cases``, which are 0 on purpose. ``model/gen_cases.py --check`` finds no
@@ -141,6 +144,7 @@ Weaknesses
   not whether a reset value is known.
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
   written again before the block can be enabled.
-- Every case programs the same RES_GAIN values, except the four bin 0 rows of ``dr_cases``, and no run changes a
-  row between users. The copy of RES_GAIN to clk_core is therefore seen to change only from the reset value to
-  the programmed one, and a copy that kept the first programmed values would pass.
+- Every case programs the same RES_GAIN values, except the four bin 0 rows of ``dr_cases``. So only those rows
+  are seen to change between users, in the ``dr_cases`` run, whose traffic after ``reset_a`` fails when rows 0 to
+  2 keep the values of ``reset_a`` (tried on a copy of the cases). Every other row is seen to change only from the
+  reset value to the programmed one.

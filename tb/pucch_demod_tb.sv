@@ -891,6 +891,23 @@ module pucch_demod_tb;
     return 1'b1;
   endfunction
 
+  // Compares the RES_GAIN writes of the loaded setup with those of another case
+  function automatic bit cfg_res_gain_same(input string name);
+    logic [44:0] other [0:MAX_CFG];
+    for (int i = 0; i <= MAX_CFG; i++) other[i] = {1'b1, 44'h0};
+    $readmemh(case_file(name, "cfg.hex"), other);
+    for (int i = 0; i < cfg_count; i++) begin
+      if (cfg_memory[i][43:32] >= ADDR_RES_GAIN && cfg_memory[i][43:32] < ADDR_RES_GAIN + 128) begin
+        for (int j = 0; j <= MAX_CFG; j++) begin
+          if (!other[j][44] && other[j][43:32] == cfg_memory[i][43:32] && other[j][15:0] != cfg_memory[i][15:0]) begin
+            return 1'b0;
+          end
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Case values of one taps row, from cfg.hex
   function automatic logic [45:0] cfg_taps_row(input int row);
     logic [31:0] low;
@@ -1116,6 +1133,24 @@ module pucch_demod_tb;
     read_expect(ADDR_RES_GAIN + 12'd36, {16'b0, model_res_gain[9]}, RESP_OKAY);
     read_expect(ADDR_RES_GAIN + 12'd124, {16'b0, model_res_gain[31]}, RESP_OKAY);
 
+    finish_traffic();
+    check_registers();
+  endtask
+
+  // dr_cases after other traffic, its setup written while idle between users
+  task automatic run_dr_cases();
+    run_plain("reset_a");
+    write_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+    wait_idle();
+
+    load_cfg("dr_cases", 1'b0);
+    load_traffic("dr_cases");
+    if (cfg_res_gain_same("reset_a")) begin
+      fail("dr_cases programs the same RES_GAIN values as reset_a");
+    end
+    program_cfg(1'b1);
+    check_registers();
+    start_traffic();
     finish_traffic();
     check_registers();
   endtask
@@ -1693,7 +1728,7 @@ module pucch_demod_tb;
       "workload":     run_workload();
       "backpressure": run_backpressure();
       "reject":       run_reject();
-      "dr_cases":     run_plain("dr_cases");
+      "dr_cases":     run_dr_cases();
       "long_user":    run_plain("long_user");
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
