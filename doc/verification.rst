@@ -93,13 +93,13 @@ Mutants
 =======
 
 The draw of ``make ci-function`` on commit 3fcb9d4 caught 28 of 30 mutants over all modules and 18 of 20 in control
-logic, with one and two more proved equivalent and two set aside by rule. Its four survivors are the first four rows
-below, the same four as in the draws of run 017 and of commit ac6386c. The same run covered 2,416 of 2,421 lines
-(99.8 %) and 1,015 of 1,046 branches (97.0 %), and all twelve bench runs passed with 71.87 cycles per PRB. The same command on commit c473d25,
-before ``dr_cases`` ran after other traffic, gave the same figures and survivors. An
-earlier draw on commit e04573d caught 28 of 30 and 19 of 20, with the first three rows as its survivors. The fifth
-row survived the solver RTL before its sums were rewritten and is kept with the runs that tried to catch it. The
-reasons below are arguments from the RTL, not proofs.
+logic, with one and two more proved equivalent and two set aside by rule. Its four survivors are the first four
+rows below, the same four as in the draws of run 017 and of commit ac6386c. The same run covered 2,416 of 2,421
+lines (99.8 %) and 1,015 of 1,046 branches (97.0 %), and all twelve bench runs passed with 71.87 cycles per PRB.
+The same command on commit c473d25, before ``dr_cases`` ran after other traffic, gave the same figures and
+survivors. An earlier draw on commit e04573d caught 28 of 30 and 19 of 20, with the first three rows as its
+survivors. The fifth row survived the solver RTL before its sums were rewritten and is kept with the runs that
+tried to catch it. The reasons below are arguments from the RTL, not proofs.
 
 .. list-table::
    :header-rows: 1
