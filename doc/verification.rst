@@ -49,7 +49,8 @@ Run                                     Covers
                                         PRBs (SR-2), 16-PRB IRC users (DR-10); prints the PRB rate
 ``+test=backpressure``, ``+seed=2``     Random output back-pressure and input gaps
 ``+test=reject``                        Rejected descriptors and length errors (DR-4); queue depth of 64
-``+test=dr_cases``                      DR-2, DR-8 and DR-9
+``+test=dr_cases``                      DR-2, DR-8 and DR-9, after ``reset_a`` traffic and a new setup
+                                        written while idle
 ``+test=long_user``                     A 16-PRB user from idle (SR-1)
 ``+test=core_reset``                    clk_core reset alone in mid-traffic at 16 cycles (SR-3, RV-6)
 ``+test=cfg_reset``                     clk_cfg reset alone in mid-traffic at 8 cycles (SR-5)
@@ -60,13 +61,21 @@ Run                                     Covers
 The bench cannot set COMB_LANES, so ``scripts/lane_rates.sh`` builds a copy of it that passes the parameter
 down and runs the workload at one, two and four lanes.
 
-The bench's register model still holds RES_SCALE at 0x040 to 0x05C, which RV-7 replaced with RES_GAIN at
-0x180 to 0x1FC, so every run fails on the RTL from commit d4ecd33 on. Its register checks read 0x040 to 0x05C
-and get SLVERR, each run stops at its tenth error, and ``basic`` also expects SLVERR from a write to 0x180. A
-copy of the bench with these seven places moved to RES_GAIN (the address, the model array, its reset and write,
-the read loop, the unmapped address in ``basic`` and the refused write in ``taps_resets``) passes all twelve
-runs, and its workload run measures 71.87 cycles per PRB, as before RV-7. The bench itself is unchanged until
-it is updated from the interface document.
+The bench keeps its own model of the registers of the interface document, including RES_GAIN[0] to RES_GAIN[31]
+at 0x180 to 0x1FC with their reset value of 4096, and every register check reads all 32 rows. ``basic`` expects
+SLVERR from writes and reads of the former RES_SCALE words at 0x040 to 0x05C, of 0x200 and of sub-word RES_GAIN
+addresses. It writes rows with bits above 15 set and reads back bits 15:0 alone, and a RES_GAIN write while the
+block is enabled returns SLVERR and leaves the row unchanged. ``taps_resets`` gets SLVERR for a RES_GAIN write
+while the block is disabled but busy. After every programming of a case, each RES_GAIN row must read back the
+last value that the case's ``cfg.hex`` wrote to it, and the case must write all 32 rows. That check failed on a
+copy of the cases with the RES_GAIN[31] line of ``basic`` removed, and on a copy of the bench that inverts bit 0
+of ``cfg_rdata`` for 0x1F8. The ``dr_cases`` run first runs the traffic of ``reset_a``, then disables the block,
+waits for idle and writes the setup of ``dr_cases``, whose bin 0 rows of RES_GAIN (0) differ from those of
+``reset_a``. The run fails if both setups hold the same RES_GAIN values.
+
+The RES_GAIN values of the committed cases are 4096 g, with g = (1 - t1)^2 + t0^2 + t2^2 from each row's taps,
+except the four bin 0 rows of ``dr_cases``, which are 0 on purpose. ``model/gen_cases.py --check`` finds no
+difference from the committed files.
 
 Model tests
 ===========
@@ -94,6 +103,15 @@ commit 22351a1, with the stream port registers, caught 27 of 30 and 18 of 20, wi
 equivalent and two set aside, and covered 2,361 of 2,365 lines and 1,002 of 1,030 branches. Its survivors are
 the first four rows below and ``report_out``'s ``reset_early`` stuck at 0, which is not equivalent (see the end
 of this section). The reasons below are arguments from the RTL, not proofs.
+
+The draw of ``make ci-function`` on commit 3fcb9d4 caught 28 of 30 mutants over all modules and 18 of 20 in control
+logic, with one and two more proved equivalent and two set aside by rule. Its four survivors are the first four
+rows below, the same four as in the draws of run 017 and of commit ac6386c. The same run covered 2,416 of 2,421
+lines (99.8 %) and 1,015 of 1,046 branches (97.0 %), and all twelve bench runs passed with 71.87 cycles per PRB.
+The same command on commit c473d25, before ``dr_cases`` ran after other traffic, gave the same figures and
+survivors. An earlier draw on commit e04573d caught 28 of 30 and 19 of 20, with the first three rows as its
+survivors. The fifth row survived the solver RTL before its sums were rewritten and is kept with the runs that
+tried to catch it. The reasons below are arguments from the RTL, not proofs.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +170,7 @@ Weaknesses
   the RTL (run 027).
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
   written again before the block can be enabled.
+- Every case programs the same RES_GAIN values, except the four bin 0 rows of ``dr_cases``. So only those rows
+  are seen to change between users, in the ``dr_cases`` run, whose traffic after ``reset_a`` fails when rows 0 to
+  2 keep the values of ``reset_a`` (tried on a copy of the cases). Every other row is seen to change only from the
+  reset value to the programmed one.
