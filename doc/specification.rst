@@ -14,10 +14,10 @@ the block returns 8-bit QPSK LLRs and one report per user to the UCI decoder.
 
 The requirements estimate about 50,000 cells. At COMB_LANES = 1, the setting nearest that figure, the full RTL
 synthesizes to 147,590 cells (run 024, commit ac6386c), so the estimate is corrected to about 150,000 and the
-sign-off ceiling is 300,000. Most of the cells are in the solver's multipliers: each of its lanes and its column
-unit multiply 18-bit operands every cycle of the 63-cycle schedule, because the factorization cannot be deepened
-within 72 cycles (run 012 found the solver and the covariance accumulator to hold most of the design). The
-requirements' figure stays listed as a miss.
+sign-off ceiling is 300,000. The difference lies mostly in the solver's arithmetic, which the 72-cycle bound on
+one PRB at a time does not let it spread over more cycles: the elaborated RTL of commit 7b92735 holds 34
+multipliers, 14 of them in the solver (9 in its shared multiply unit), and run 012 found the solver and the
+covariance accumulator to hold most of the cells. The requirements' figure stays listed as a miss.
 
 A user occupies 1 to 16 PRBs in one or two OFDM symbols. Each PRB and symbol carries 12 REs. Subcarriers 1, 4, 7
 and 10 hold DMRS pilots and the other eight hold data. The block sustains one PRB (both symbols) every 72
