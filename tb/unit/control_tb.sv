@@ -7,11 +7,29 @@
 module control_tb;
 
   logic clk = 1'b0;
-  logic reset = 1'b1;
-  logic reset_early = 1'b1;
   logic scan_en = 1'b0;
 
   always #0.5 clk = ~clk;
+
+  // Resets, from the bench or from reset_pipe
+  logic bench_reset = 1'b1;
+  logic bench_reset_early = 1'b1;
+  logic reset_n = 1'b1;
+  logic from_pipe = 1'b0;
+  logic pipe_reset_early;
+  logic pipe_reset;
+  logic reset;
+  logic reset_early;
+
+  reset_pipe u_reset_pipe (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .reset_early (pipe_reset_early),
+    .reset       (pipe_reset)
+  );
+
+  assign reset       = from_pipe ? pipe_reset : bench_reset;
+  assign reset_early = from_pipe ? pipe_reset_early : bench_reset_early;
 
   int errors = 0;
 
@@ -167,6 +185,7 @@ module control_tb;
   int          valid_percent = 80;
   bit          hold_release = 1'b0;
   bit          descriptor_flush = 1'b0;
+  bit          offer_in_reset = 1'b0;
 
   // Scoreboard at each edge, then the stimulus for the next cycle
   always @(posedge clk) begin
@@ -258,7 +277,7 @@ module control_tb;
     end
 
     // Stimulus
-    if (reset || descriptor_flush) begin
+    if ((reset && !offer_in_reset) || descriptor_flush) begin
       desc_tvalid <= 1'b0;
       ctx_release <= 1'b0;
       start_ready <= 1'b0;
@@ -622,8 +641,8 @@ module control_tb;
 
     repeat (4) @(posedge clk);
     @(negedge clk);
-    reset = 1'b0;
-    reset_early = 1'b0;
+    bench_reset = 1'b0;
+    bench_reset_early = 1'b0;
     @(posedge clk);
 
     // Boundary descriptors and random traffic
@@ -695,9 +714,9 @@ module control_tb;
     @(negedge clk);
     descriptor_flush = 1'b1;
     @(negedge clk);
-    reset_early = 1'b1;
+    bench_reset_early = 1'b1;
     @(negedge clk);
-    reset = 1'b1;
+    bench_reset = 1'b1;
     @(posedge clk);
     send_queue.delete();
     repeat (15) @(posedge clk);
@@ -709,8 +728,8 @@ module control_tb;
     end
     // The first descriptor after reset is offered at once and must start first
     @(negedge clk);
-    reset = 1'b0;
-    reset_early = 1'b0;
+    bench_reset = 1'b0;
+    bench_reset_early = 1'b0;
     descriptor_flush = 1'b0;
     valid_percent = 100;
     send_queue.push_back(make_descriptor(200, 1, 5, 0, 1, 0, 1, 2, 0, 0));
@@ -719,6 +738,37 @@ module control_tb;
     end
     wait_drained(20000);
     $display("phase reset: %0d started in all", start_count);
+
+    // Minimum reset through reset_pipe, with a descriptor offered in every cycle.
+    // rst_core_n is low in cycles 0 to 15, so it is sampled low at edges 1 to 16
+    // and high at edge 17. Descriptors are taken at edges 1 and 2, desc_tready
+    // is low in cycles 2 to 18, and the next descriptor is taken at edge 20.
+    @(negedge clk);
+    from_pipe = 1'b1;
+    offer_in_reset = 1'b1;
+    valid_percent = 100;
+    for (int i = 0; i < 100; i++) begin
+      send_queue.push_back(random_descriptor());
+    end
+    repeat (4) @(negedge clk);
+    reset_n = 1'b0;
+    for (int cycle = 0; cycle < 22; cycle++) begin
+      if (cycle > 0) begin
+        @(negedge clk);
+      end
+      if (cycle == 16) begin
+        reset_n = 1'b1;
+      end
+      if (desc_tvalid !== 1'b1) begin
+        fail($sformatf("minimum reset: no descriptor offered in cycle %0d", cycle));
+      end
+      if (desc_tready !== ((cycle < 2) || (cycle > 18))) begin
+        fail($sformatf("minimum reset: desc_tready %b in cycle %0d", desc_tready, cycle));
+      end
+    end
+    offer_in_reset = 1'b0;
+    wait_drained(20000);
+    $display("phase minimum reset: %0d started in all", start_count);
 
     // Results
     $display("RE buffer: %0d reads, %0d writes, %0d stalls, %0d claims, %0d releases", re_reads, re_writes, re_stalls,
