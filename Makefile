@@ -260,7 +260,7 @@ UNIT_VECTORS_solver_rsqrt := python3 tb/unit/solver_vectors.py rsqrt $(UNIT)/sol
 
 # Runs, one quoted set of plusargs each, from the bench's directory
 UNIT_RUNS_backend      := "" "+ready=100 +report_ready=100 +gap=0" "+ready=10 +report_ready=15 +gap=5" \
-                          "+reset_at=3000"
+                          "+reset_at=3000" "+reset_at=3000 +minimum_reset"
 UNIT_RUNS_cfg_regs     := ""
 UNIT_RUNS_combiner     := "+vectors=mixed" "+vectors=mixed +mode=solver +latency=63" \
                           "+vectors=single +mode=ingest +limit=72" "+vectors=one_symbol" \

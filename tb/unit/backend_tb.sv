@@ -10,11 +10,29 @@ module backend_tb;
   localparam int MAX_WORDS = 64;
 
   logic clk = 1'b0;
-  logic reset = 1'b1;
-  logic reset_early = 1'b1;
   logic scan_en = 1'b0;
 
   always #0.5 clk = ~clk;
+
+  // Resets, from the bench or from reset_pipe (+minimum_reset)
+  logic bench_reset = 1'b1;
+  logic bench_reset_early = 1'b1;
+  logic reset_n = 1'b1;
+  logic from_pipe = 1'b0;
+  logic pipe_reset_early;
+  logic pipe_reset;
+  logic reset;
+  logic reset_early;
+
+  reset_pipe u_reset_pipe (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .reset_early (pipe_reset_early),
+    .reset       (pipe_reset)
+  );
+
+  assign reset       = from_pipe ? pipe_reset : bench_reset;
+  assign reset_early = from_pipe ? pipe_reset_early : bench_reset_early;
 
   int errors = 0;
 
@@ -211,21 +229,44 @@ module backend_tb;
       1: begin
         if (llr_tvalid && !llr_tready && rpt_tvalid && !rpt_tready) begin
           $display("INFO reset after %0d reports, with an LLR word and a report held", report_user);
-          reset_early <= 1'b1;
-          reset_step = 2;
+          if (from_pipe) begin
+            reset_n <= 1'b0;
+            reset_step = 10;
+          end else begin
+            bench_reset_early <= 1'b1;
+            reset_step = 2;
+          end
         end
       end
       2: begin
-        reset <= 1'b1;
+        bench_reset <= 1'b1;
         reset_step = 3;
       end
       5: begin
-        reset       <= 1'b0;
-        reset_early <= 1'b0;
+        bench_reset       <= 1'b0;
+        bench_reset_early <= 1'b0;
         reset_step = 0;
       end
       default: reset_step++;
     endcase
+
+    // Minimum reset: rst_core_n low in cycles 0 to 15, step 10 + c seeing cycle
+    // c. The held words stay offered in cycles 0 and 1, both outputs are low in
+    // cycles 2 to 18, and the ready inputs stay low until cycle 20.
+    if (reset_step >= 11) begin
+      if (reset_step == 26) begin
+        reset_n <= 1'b1;
+      end
+      if (reset_step <= 29 && llr_tvalid !== (reset_step < 13)) begin
+        fail($sformatf("minimum reset: llr_tvalid %b in cycle %0d", llr_tvalid, reset_step - 11));
+      end
+      if (reset_step <= 29 && rpt_tvalid !== (reset_step < 13)) begin
+        fail($sformatf("minimum reset: rpt_tvalid %b in cycle %0d", rpt_tvalid, reset_step - 11));
+      end
+      if (reset_step == 31) begin
+        reset_step = 0;
+      end
+    end
 
     if (reset) begin
       context_busy    = '0;
@@ -361,7 +402,7 @@ module backend_tb;
         end
       end
       stream_running = llr_tvalid && llr_tready;
-      llr_tready <= ($urandom_range(99) < ready_percent) && reset_step != 2;
+      llr_tready <= ($urandom_range(99) < ready_percent) && reset_step != 2 && reset_step < 10;
 
       // Report stream: order, contents, after the user's last LLR word
       if (report_open && !(rpt_tvalid && rpt_tdata === held_report)) begin
@@ -385,7 +426,7 @@ module backend_tb;
         end
         report_user++;
       end
-      rpt_tready <= ($urandom_range(99) < report_ready_percent) && reset_step != 2;
+      rpt_tready <= ($urandom_range(99) < report_ready_percent) && reset_step != 2 && reset_step < 10;
 
       if ((llr_tvalid && llr_tready) || (rpt_tvalid && rpt_tready) || lw_valid || ctx_start_valid) begin
         idle_cycles = 0;
@@ -410,9 +451,10 @@ module backend_tb;
     if (!$value$plusargs("gap=%d", combiner_gap)) combiner_gap = 2;
     make_users();
     for (int u = 0; u < USERS; u++) words_expected += user_words[u];
+    from_pipe = $test$plusargs("minimum_reset");
     repeat (4) @(posedge clk);
-    reset       <= 1'b0;
-    reset_early <= 1'b0;
+    bench_reset       <= 1'b0;
+    bench_reset_early <= 1'b0;
 
     // Optional reset in mid-traffic, after which every user runs again
     if ($value$plusargs("reset_at=%d", reset_at)) begin
