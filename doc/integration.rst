@@ -114,9 +114,10 @@ Resets
 ======
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low and synchronous to their own clocks. Each passes two register
-stages before use, so a reset takes effect at the third rising edge of its clock after the port is first sampled
-low, and ends two edges after the port is released. Each port can be used in the first cycle after its reset has
-ended. Either reset may be asserted alone.
+stages before use. The cycles in which the ports are held, the transfers that can still happen and the first
+transfer after a reset are specified in the Interface document, section Resets at the ports. With ``rst_core_n``
+low in cycles 0 to 15, the stream ports are held low in cycles 2 to 18 and the first descriptor is taken at edge 20.
+Either reset may be asserted alone.
 
 The minimum lengths below are those of the specification, section Clocks, resets and modes.
 
@@ -129,12 +130,14 @@ Reset            Minimum length   Ports held while it is in effect
                  cycles           ``cfg_rvalid`` low
 ================ ================ ==================================================================
 
-Transfers accepted in the two edges before a reset takes effect are lost with the rest of the state, so the
-senders must treat them as not delivered. For a ``clk_core`` reset the parent must act in this order:
+Transfers accepted at the first two edges that sample a reset port low are lost with the rest of the state, so
+the senders must treat them as not delivered. For a ``clk_core`` reset the parent must act in this order:
 
 1. The RE demapper and the uplink scheduler drop every transfer that has not completed, including the beats and
-   descriptors accepted in the two edges after ``rst_core_n`` was asserted.
-2. The UCI decoder drops a partial LLR packet (one without ``llr_tlast``) that the reset cuts off.
+   descriptors accepted at the first two edges that sample ``rst_core_n`` low. Every descriptor whose report has
+   not arrived is lost.
+2. The UCI decoder discards every LLR packet whose report has not arrived, complete or not, since the reset can
+   drop the report of a complete packet.
 3. After the reset ends, the scheduler sends the descriptors again. The first RE beat after the reset belongs to
    the first descriptor accepted after it, so the RE demapper starts with that user's stream.
 

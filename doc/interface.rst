@@ -20,7 +20,7 @@ at the edge before it, counting the transfer made at that edge. ``re_tready`` is
 with ``re_tlast`` has been taken, and stays low until the next user starts. ``desc_tready`` is low in the first
 cycle after a reset ends, and from then on in a cycle exactly when 64 descriptors are queued after the edge before
 it. ``llr_tvalid`` and ``rpt_tvalid`` never depend on ``llr_tready`` or ``rpt_tready`` in the same cycle, and the
-word offered stays unchanged until it is taken.
+word offered stays unchanged until it is taken or a clk_core reset withdraws it (Resets at the ports).
 
 =============== ===== ===== ========== =====================================================
 Port            Dir   Width Clock      Function
@@ -227,18 +227,39 @@ free, the table says so, and a testbench must accept either order.
 Resets at the ports
 ===================
 
-A reset takes effect at the third rising edge of its clock after the port is first sampled low, and ends two
-edges after the port is released. While it is in effect, the ports behind it accept no transfer, as listed
-below. Transfers in the two edges before it takes effect may be accepted and are then lost with the rest of the
-state.
+Each reset port is sampled at the rising edges of its own clock, and cycle k is the cycle that follows edge k.
+If the port is first sampled low at edge n and first sampled high again at edge m, the reset is in effect in
+cycles n + 1 to m, and cycle m + 1 is the first cycle after the reset. At the minimum length of ``rst_core_n``
+(low in cycles 0 to 15), n = 1 and m = 17, so the reset is in effect in cycles 2 to 17 and cycle 18 is the first
+cycle after it.
 
-================ ===============================================================================
-Reset            Ports held
-================ ===============================================================================
-``rst_core_n``   ``re_tready``, ``desc_tready``, ``llr_tvalid`` and ``rpt_tvalid`` low; STATUS bit 2 set;
-                 TAPS[r] writes return SLVERR
-``rst_cfg_n``    ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` low
-================ ===============================================================================
+Transfers can still happen at edges n and n + 1. Descriptors and RE beats taken there are lost with the rest of
+the state, and so are register writes at a clk_cfg reset, while an LLR word, report or register response
+transferred there is delivered. An output that offers a transfer in cycle n can withdraw it at edge n + 1 without
+a transfer, which is the only case in which a valid output falls before it is taken. The ports held by each reset
+are listed below.
 
-A port can be used in the first cycle after its reset has ended. Register bits outside a register's width read
-as zero and are ignored on write. Writes to STATUS and TAPS_LOADED return SLVERR.
+================ ==================================================== ============== ===========================
+Reset            Ports held low                                       Low in cycles  First transfer after reset
+================ ==================================================== ============== ===========================
+``rst_core_n``   ``re_tready``, ``desc_tready``, ``llr_tvalid``,      n + 1 to m + 1 edge m + 3 or later
+                 ``rpt_tvalid``
+``rst_cfg_n``    ``cfg_awready``, ``cfg_wready``, ``cfg_arready``,    n + 1 to m     edge m + 2 or later
+                 ``cfg_bvalid``, ``cfg_rvalid``
+================ ==================================================== ============== ===========================
+
+A transfer can be offered in the first cycle after the reset and is then held until it is taken. At the minimum
+length of ``rst_core_n``, ``desc_tready`` is high from cycle 19, so a descriptor offered from cycle 18 on is taken
+at edge 20. ``re_tready`` rises only after a user has started. While clk_core is in reset, STATUS bit 2 is set and
+TAPS[r] writes return SLVERR.
+
+A clk_core reset drops every user whose report has not been transferred by edge n + 1, including a user whose LLR
+packet is complete. Because a report follows the last LLR word of its user, every report transferred before the
+reset belongs to a complete packet. When ``rst_core_n`` is asserted, the RE demapper must abandon every stream in
+progress, the UCI decoder must discard every LLR packet whose report it has not received, complete or not, and the
+scheduler must treat every descriptor without a report as lost. The first RE beat taken and the first report
+offered after the reset belong to the first descriptor accepted after it, and the first LLR word offered to the
+first such descriptor that is not rejected.
+
+Register bits outside a register's width read as zero and are ignored on write. Writes to STATUS and TAPS_LOADED
+return SLVERR.

@@ -446,29 +446,34 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low and synchronous to their own clocks. Each passes a two-stage
-pipeline (``reset_pipe``) before use, so a reset takes effect two cycles after the port changes, and ends two
-cycles after it is released. Transfers accepted in the two cycles after the port is asserted are lost with the
-rest of the state.
+pipeline (``reset_pipe``) before use. Cycles are counted in the reset's own clock, cycle k following edge k. If the
+port is first sampled low at edge n and first sampled high again at edge m, the first stage (``reset_early``) is
+asserted in cycles n to m - 1 and the second, which resets the units, in cycles n + 1 to m. The reset is in effect
+in cycles n + 1 to m, and cycle m + 1 is the first cycle after it. At the minimum length of ``rst_core_n`` (low in
+cycles 0 to 15), n = 1 and m = 17.
 
-A clk_core reset alone clears the descriptor queue, the contexts and slots, every pipeline and the output
-streams. While it lasts, ``re_tready`` and ``desc_tready`` are low and ``llr_tvalid`` and ``rpt_tvalid`` are
-low. Register contents survive, and a taps write returns SLVERR. When ``rst_core_n`` is asserted, the RE demapper
-and the scheduler must discard every transfer that has not completed, and the UCI decoder must drop a partial
-LLR packet (one without ``llr_tlast``) that the reset cuts off. The first RE beat after the reset
-belongs to the first descriptor accepted after it.
+The ready and valid registers that drive ``re_tready``, ``desc_tready``, ``llr_tvalid`` and ``rpt_tvalid`` load
+zero at every edge that follows a cycle in which either stage is asserted, so they are low in cycles n + 1 to
+m + 1. Both stages are internal registers, and the outputs come straight from their registers with no gate at
+the port. Every other register of the stream ports (port registers, skid entries, queue pointers and counts)
+clears under the second stage. The AXI4-Lite ready and valid outputs are gated by the second stage of the clk_cfg
+reset and are low in cycles n + 1 to m. Transfers can still happen at edges n and n + 1.
 
-A clk_cfg reset alone returns the registers to their reset values (the block disabled, no taps rows loaded)
-and holds ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` low. Users in
-flight complete with the configuration they started with, and queued descriptors wait until the block is
+A clk_core reset alone clears the descriptor queue, the contexts and slots, every pipeline and the output streams.
+Register contents survive, and a taps write returns SLVERR. Every user whose report has not been transferred by
+edge n + 1 is dropped. A report is offered one cycle after its user's last LLR word is taken at the earliest, so
+this includes users whose LLR packet is complete. The cycles seen at the ports, and what the RE demapper, the
+scheduler and the UCI decoder must discard, are specified in the Cassiopeia-Pucch Interface document, section
+Resets at the ports.
+
+A clk_cfg reset alone returns the registers to their reset values (the block disabled, no taps rows loaded).
+Users in flight complete with the configuration they started with, and queued descriptors wait until the block is
 enabled again.
 
 SRAM contents are never cleared. Every valid bit lives in flip-flops.
 
-The ready and valid registers that drive ``re_tready``, ``desc_tready``, ``llr_tvalid`` and ``rpt_tvalid`` clear
-on the first pipeline stage (``reset_early``), one cycle ahead of the units, so they are already low in the first
-cycle of internal reset and stay low until the cycle after it ends, as the gated outputs before them did. Every
-other register of the stream ports (port registers, skid entries, queue pointers and counts) clears in one cycle
-of internal reset. The minimum lengths below therefore still hold.
+The minimum lengths below cover the two pipeline stages, at least one cycle of internal reset for every register,
+and the handshakes between the clocks.
 
 ================ ============== ===================================================================
 Reset            Minimum length Reason
@@ -605,7 +610,7 @@ entry. ``desc_queue`` loads its port register in every cycle and marks the word 
 selects only the output register, the queue's read pointer and count, and not the queue entries.
 ``report_out`` already drove ``rpt_tdata`` from its own register, which is kept, and ``rpt_tready`` now selects
 the next value of its valid and sequence registers. The ready and valid outputs lose the AND gate with the unit
-reset, and their registers clear one cycle earlier instead (see Resets).
+reset, and their registers clear while either stage of the reset pipeline is asserted instead (see Resets).
 
 The transfers seen at the pins are unchanged. The unit testbench runs of ingest, ``desc_queue``, ``llr_out`` and
 ``report_out`` on commit 2945735 took the same number of cycles as on the frozen RTL, and the top-level bench's
