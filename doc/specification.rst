@@ -153,8 +153,18 @@ R12, R13, R23 (t4 to t15). For each PRB and symbol, S_s = sat_32(sum over its fo
 two symbols, S = sat_32(S_0 + S_1), else S = S_0.
 
 The sum is then normalized by the residual noise gain of the taps that formed it, and loaded. A pilot filtered
-with taps row r = {bin, edge} has the residual noise gain g = (1 - t1)^2 + t0^2 + t2^2 of that row, which the
-register RES_GAIN[r] holds as an unsigned 16-bit value with 12 fractional bits (4096 = 1.0). G is the sum of
+with taps row r = {bin, edge} has the residual noise gain g of that row given below. A missing neighbour adds no
+noise, so the tap that multiplies it is left out of g for the edge rows, whatever value it holds.
+
+===== ==========================
+edge  g
+===== ==========================
+0, 3  (1 - t1)^2 + t0^2 + t2^2
+1     (1 - t1)^2 + t2^2
+2     (1 - t1)^2 + t0^2
+===== ==========================
+
+The register RES_GAIN[r] holds g as an unsigned 16-bit value with 12 fractional bits (4096 = 1.0). G is the sum of
 RES_GAIN over the pilots that S holds, that is the four pilots of each symbol of the PRB, each with its own
 symbol's bin and its own edge class (19 bits, unsigned). C is the reciprocal of G with 14 fractional bits,
 limited to 16 bits, and the matrix is::

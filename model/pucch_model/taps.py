@@ -65,9 +65,17 @@ def bin_taps(snr_bin):
     return [tuple(quantize(tap) for tap in row) for row in rows]
 
 
-def residual_gain(row):
-    """Residual noise gain (1 - t1)^2 + t0^2 + t2^2 of quantized taps."""
+def residual_gain(row, edge):
+    """Residual noise gain of quantized taps in edge class 0 to 3 (Arithmetic, Covariance).
+
+    A missing neighbour adds no noise, so t0 of an edge-1 row and t2 of an
+    edge-2 row are left out whatever they hold.
+    """
     t0, t1, t2 = (tap / TAP_ONE for tap in row)
+    if edge == 1:
+        t0 = 0.0
+    if edge == 2:
+        t2 = 0.0
     return (1 - t1) ** 2 + t0 ** 2 + t2 ** 2
 
 
@@ -80,5 +88,5 @@ def taps_table():
 
 
 def residual_gains(table):
-    """RES_GAIN per taps row, g in units of 1/4096."""
-    return [min(0xFFFF, round(GAIN_ONE * residual_gain(row))) for row in table]
+    """RES_GAIN per taps row {bin, edge}, g in units of 1/4096."""
+    return [min(0xFFFF, round(GAIN_ONE * residual_gain(row, index % 4))) for index, row in enumerate(table)]

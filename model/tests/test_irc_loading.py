@@ -121,3 +121,31 @@ def test_symbols_in_different_bins():
                 assert prb["bins"][0] >= 4 and prb["bins"][1] < 4, f"bins {prb['bins']}"
             results[irc].append(result)
     check_loading(results[0], results[1], noise_power)
+
+
+# ------------------------------------------------------------------------------
+# Edge rows whose outer tap meets a missing neighbour
+# ------------------------------------------------------------------------------
+
+# Every row averages three pilots, the edge rows included, although t0 of an
+# edge-1 row and t2 of an edge-2 row multiply a missing neighbour. A one-PRB,
+# one-symbol user has pilots of edge classes 1, 3, 3 and 2, so G is 2.444 and
+# the normalized diagonal is sigma^2. A gain formula that counts the missing
+# tap gives 2.667 and 0.917 sigma^2.
+THIRD = 2731
+NORMALIZED_TOLERANCE = 0.03
+
+
+def test_edge_rows_with_outer_tap():
+    noise_power = AMPLITUDE * AMPLITUDE
+    config = taps_config([(THIRD, THIRD, THIRD)] * 32)
+    normalized = []
+    for index in range(12 * USERS):
+        rng = random.Random(11000 + index)
+        descriptor = user(1, 0, prb_count=1, index=index)
+        signal = user_signal(descriptor, rng, Channel.flat([0, 0, 0, 0]), AMPLITUDE, noise_power)
+        for prb in demodulate_user(descriptor, signal.beats, config).prbs:
+            normalized.extend(term - prb["nf_prb"] for term in prb["matrix"][:4])
+    diagonal = sum(normalized) / len(normalized) / noise_unit(noise_power)
+    print(f"normalized diagonal {diagonal:.3f} sigma^2")
+    assert abs(diagonal - 1.0) <= NORMALIZED_TOLERANCE, f"normalized diagonal {diagonal:.3f} sigma^2"

@@ -25,10 +25,16 @@ def test_residual_gain_of_every_row():
     table = taps_table()
     gains = residual_gains(table)
     assert len(gains) == 32
-    for row, value in zip(table, gains):
-        assert abs(value - 4096 * residual_gain(row)) <= 0.5
+    for index, (row, value) in enumerate(zip(table, gains)):
+        assert abs(value - 4096 * residual_gain(row, index % 4)) <= 0.5
     # bin 0 taps (1498, 1546, 1498): g = (1 - 0.1887)^2 + 2 x 0.1829^2 = 0.7251
     assert table[0] == (1498, 1546, 1498)
     assert gains[0] == 2970
     # bin 7 lower edge (0, 7502, 667): g = 0.0842^2 + 0.0814^2 = 0.0137
     assert gains[29] == 56
+
+
+def test_edge_rows_leave_out_the_missing_tap():
+    # (1/3, 1/3, 1/3) everywhere: g = 2/3 inside, 5/9 in edge classes 1 and 2
+    gains = residual_gains([(2731, 2731, 2731)] * 8)
+    assert gains == [2731, 2275, 2275, 2731] * 2
