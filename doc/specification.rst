@@ -414,9 +414,30 @@ behind the combiner's reads of the previous user of its slot.
 The combiner copies each PRB's data REs into a 16-RE stage, two per cycle (one from each symbol's bank, or one
 per cycle for a one-symbol user), and releases the PRB's rows when the copy ends, so the release does not wait
 for the multiply-accumulates. A stage entry is refilled with the next PRB's RE as soon as its RE has been
-combined, so copying overlaps combining. With back-to-back one-PRB, two-symbol users at one lane, a slot then
-turns over in about 24 + 12 + 63 + 2 + 8 + 2 = 111 cycles with the solver's latency of 63, within the 144 that two slots allow, and the solver
-sets the rate at every lane count.
+combined, so copying overlaps combining.
+
+A slot turns over from ingest's claim of a user's first PRB to the release of its rows. With back-to-back
+one-PRB, two-symbol users at one lane this takes 176 cycles, made up as listed below. C is ready at the final
+tail's step 0, so the divider adds no cycles. The 176 cycles exceed the 144 that two slots allow, and ingest's
+next claim of the slot follows the release by two cycles, so these users take 89 cycles each. Their rate is set
+by the slot turnover, and the solver waits between them. The workload as a whole, most of whose PRBs belong to
+16-PRB users, measures 71.87 cycles per PRB.
+
+============================================================= ======
+Step                                                          Cycles
+============================================================= ======
+Ingest, claim to the estimates of symbol 1                    64
+Smoother                                                      11
+``cov_accum``, symbol 1 head and final tail to the queued PRB 26
+Solver, PRB taken to weights (first read to weights 63)       64
+Combiner, weights to the release after the stage copy         11
+Total                                                         176
+============================================================= ======
+
+The cycles were taken from the one-PRB users at the start of the bench's ``+test=workload`` run on commit bc3d092,
+with an event probe bound to ``pucch_demod`` and the bench's register model moved to RES_GAIN as in the
+Verification document (Bench runs). Commit d438272, before the divider, gives the same 176 cycles with the bench
+unchanged.
 
 Covariance read port
 --------------------
