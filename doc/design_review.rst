@@ -163,6 +163,26 @@ The changed specification was reviewed again in the same way, and its findings a
      - serious
      - RES_GAIN holds g for each taps row, and ``cov_accum`` divides the sum by G, the sum of g over the pilots of both symbols, with a divider of two bits per cycle that keeps the PRB rate
      - Model test ``test_irc_loading.py`` (2 sigma^2 within 5 %); ``cov_accum`` and ``cfg_regs`` unit benches; the twelve bench runs on the regenerated cases, which pass only once the bench's register model has RES_GAIN (see the Verification document, Bench runs)
+   * - RV-8
+     - Read as clearing on ``reset_early`` alone, the ``desc_tready`` register leaves reset in cycle 17 of a minimum-length reset (port low in cycles 0 to 15) while ``desc_queue`` is still in reset, so ``desc_tready`` is high in cycle 18, the first cycle after the reset, and a descriptor is taken at edge 19 instead of 20
+     - minor
+     - The ready and valid registers of the four stream ports load zero while either reset stage is asserted. The RTL already did so in ``desc_queue``, ingest, ``llr_out`` and ``report_out``, and the Resets section now states it
+     - ``control_tb`` phase minimum reset (``desc_tready`` in cycles 0 to 21 through ``reset_pipe``, which fails at cycle 18 with ``reset`` dropped from the ready term); ``backend_tb`` run ``+reset_at=3000 +minimum_reset`` (``llr_tvalid`` and ``rpt_tvalid`` in cycles 0 to 18)
+   * - RV-9
+     - The reset edges could be counted from the third edge after the port is first sampled low (edge 3 or 4) or two edges after release (edge 18 or 19), so the first cycle after a reset was cycle 18 or 19
+     - minor
+     - Counted once from n, the first edge that samples the port low, and m, the first that samples it high again (n = 1 and m = 17 at the minimum length): transfers can still happen at edges n and n + 1, a valid output can be withdrawn at edge n + 1, the stream ports are low in cycles n + 1 to m + 1 and cycle m + 1 is the first after the reset
+     - The two unit-bench checks of RV-8, at n = 1 and m = 17
+   * - RV-10
+     - A user's ``llr_tlast`` word is taken at edge n and its report would rise at edge n + 1, but the reset clears it. The decoder, told to drop only packets without ``llr_tlast``, keeps a complete packet without a report and pairs packets and reports off by one after the reset
+     - serious
+     - A clk_core reset drops every report not transferred by edge n + 1, the decoder discards every LLR packet whose report has not arrived, and the first LLR word after the reset belongs to the first descriptor accepted after it that is not rejected
+     - To be added to bench run ``core_reset``: a reset whose first low sample takes a user's ``llr_tlast`` word
+   * - RV-11
+     - The residual gain (1 - t1)^2 + t0^2 + t2^2 counted t0 of edge-1 rows and t2 of edge-2 rows, which multiply a missing neighbour. A one-PRB, one-symbol user with (1/3, 1/3, 1/3) in every row got G = 2.667 against a true 2.444, and a loaded diagonal of 1.917 sigma^2 instead of 2
+     - minor
+     - g is defined per edge class without the missing tap, and the model's RES_GAIN values follow it. The designed taps hold zero there, so their gains and the cases are unchanged
+     - Model tests ``test_edge_rows_with_outer_tap`` (noise only, diagonal less loading 1.0 sigma^2 within 3 %, 0.901 on the old formula) and ``test_edge_rows_leave_out_the_missing_tap``
 
 Architecture changes
 ====================
