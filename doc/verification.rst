@@ -136,6 +136,13 @@ survives there. The backend unit testbench run ``+reset_at=3000`` raises ``reset
 mutant in ``llr_out``. The control testbench fails on ``desc_queue``'s ``reset_early`` removed from either term of
 ``desc_tready``.
 
+Two unit testbench checks drive the stream units from ``reset_pipe`` with the port low for the minimum 16 cycles
+(n = 1, m = 17 in the Interface document's terms). The control testbench offers a descriptor in every cycle and
+checks ``desc_tready`` in cycles 0 to 21 (high in 0 and 1, low in 2 to 18, high from 19). It fails at cycle 18
+when ``reset`` is dropped from ``desc_queue``'s ready term (RV-8). The backend run ``+reset_at=3000
++minimum_reset`` starts the reset with an LLR word and a report held and checks ``llr_tvalid`` and ``rpt_tvalid``
+in cycles 0 to 18, and fails at cycle 2 when ``reset_early`` is dropped from ``llr_out``.
+
 Weaknesses
 ==========
 
@@ -148,6 +155,13 @@ Weaknesses
   checked only by the backend unit testbench. The ingest testbench ties ``reset_early`` to ``reset`` and checks
   the ports from the third reset cycle, so the early clear of ``re_tready`` is checked only by the top-level
   ``core_reset`` run, which resets while ``re_tready`` is high.
+- With ``reset`` dropped from the closing term of ``llr_out`` or ``report_out``, leaving ``reset_early`` alone,
+  every backend run still passes, because the unit's own reset clears the words behind the valid register, so
+  nothing is offered in cycle m + 1 either way. ``re_tready`` is not checked cycle by cycle at the minimum
+  reset length by a unit testbench.
+- The ``workload`` run checks the PRB rate over the whole case only. Its back-to-back one-PRB, two-symbol users
+  take 89 cycles each, because their slot turns over in 176 cycles against 144 (specification, RE buffer port),
+  and the 16-PRB users bring the mean to 71.87.
 - The synthesized netlist keeps up to three cells between a stream input and its registers, against one gate in
   the RTL (run 027).
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
