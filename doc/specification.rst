@@ -153,8 +153,18 @@ R12, R13, R23 (t4 to t15). For each PRB and symbol, S_s = sat_32(sum over its fo
 two symbols, S = sat_32(S_0 + S_1), else S = S_0.
 
 The sum is then normalized by the residual noise gain of the taps that formed it, and loaded. A pilot filtered
-with taps row r = {bin, edge} has the residual noise gain g = (1 - t1)^2 + t0^2 + t2^2 of that row, which the
-register RES_GAIN[r] holds as an unsigned 16-bit value with 12 fractional bits (4096 = 1.0). G is the sum of
+with taps row r = {bin, edge} has the residual noise gain g of that row given below. A missing neighbour adds no
+noise, so the tap that multiplies it is left out of g for the edge rows, whatever value it holds.
+
+===== ==========================
+edge  g
+===== ==========================
+0, 3  (1 - t1)^2 + t0^2 + t2^2
+1     (1 - t1)^2 + t2^2
+2     (1 - t1)^2 + t0^2
+===== ==========================
+
+The register RES_GAIN[r] holds g as an unsigned 16-bit value with 12 fractional bits (4096 = 1.0). G is the sum of
 RES_GAIN over the pilots that S holds, that is the four pilots of each symbol of the PRB, each with its own
 symbol's bin and its own edge class (19 bits, unsigned). C is the reciprocal of G with 14 fractional bits,
 limited to 16 bits, and the matrix is::
@@ -404,9 +414,30 @@ behind the combiner's reads of the previous user of its slot.
 The combiner copies each PRB's data REs into a 16-RE stage, two per cycle (one from each symbol's bank, or one
 per cycle for a one-symbol user), and releases the PRB's rows when the copy ends, so the release does not wait
 for the multiply-accumulates. A stage entry is refilled with the next PRB's RE as soon as its RE has been
-combined, so copying overlaps combining. With back-to-back one-PRB, two-symbol users at one lane, a slot then
-turns over in about 24 + 12 + 63 + 2 + 8 + 2 = 111 cycles with the solver's latency of 63, within the 144 that two slots allow, and the solver
-sets the rate at every lane count.
+combined, so copying overlaps combining.
+
+A slot turns over from ingest's claim of a user's first PRB to the release of its rows. With back-to-back
+one-PRB, two-symbol users at one lane this takes 176 cycles, made up as listed below. C is ready at the final
+tail's step 0, so the divider adds no cycles. The 176 cycles exceed the 144 that two slots allow, and ingest's
+next claim of the slot follows the release by two cycles, so these users take 89 cycles each. Their rate is set
+by the slot turnover, and the solver waits between them. The workload as a whole, most of whose PRBs belong to
+16-PRB users, measures 71.87 cycles per PRB.
+
+============================================================= ======
+Step                                                          Cycles
+============================================================= ======
+Ingest, claim to the estimates of symbol 1                    64
+Smoother                                                      11
+``cov_accum``, symbol 1 head and final tail to the queued PRB 26
+Solver, PRB taken to weights (first read to weights 63)       64
+Combiner, weights to the release after the stage copy         11
+Total                                                         176
+============================================================= ======
+
+The cycles were taken from the one-PRB users at the start of the bench's ``+test=workload`` run on commit bc3d092,
+with an event probe bound to ``pucch_demod`` and the bench's register model moved to RES_GAIN as in the
+Verification document (Bench runs). Commit d438272, before the divider, gives the same 176 cycles with the bench
+unchanged.
 
 Covariance read port
 --------------------
@@ -446,29 +477,34 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low and synchronous to their own clocks. Each passes a two-stage
-pipeline (``reset_pipe``) before use, so a reset takes effect two cycles after the port changes, and ends two
-cycles after it is released. Transfers accepted in the two cycles after the port is asserted are lost with the
-rest of the state.
+pipeline (``reset_pipe``) before use. Cycles are counted in the reset's own clock, cycle k following edge k. If the
+port is first sampled low at edge n and first sampled high again at edge m, the first stage (``reset_early``) is
+asserted in cycles n to m - 1 and the second, which resets the units, in cycles n + 1 to m. The reset is in effect
+in cycles n + 1 to m, and cycle m + 1 is the first cycle after it. At the minimum length of ``rst_core_n`` (low in
+cycles 0 to 15), n = 1 and m = 17.
 
-A clk_core reset alone clears the descriptor queue, the contexts and slots, every pipeline and the output
-streams. While it lasts, ``re_tready`` and ``desc_tready`` are low and ``llr_tvalid`` and ``rpt_tvalid`` are
-low. Register contents survive, and a taps write returns SLVERR. When ``rst_core_n`` is asserted, the RE demapper
-and the scheduler must discard every transfer that has not completed, and the UCI decoder must drop a partial
-LLR packet (one without ``llr_tlast``) that the reset cuts off. The first RE beat after the reset
-belongs to the first descriptor accepted after it.
+The ready and valid registers that drive ``re_tready``, ``desc_tready``, ``llr_tvalid`` and ``rpt_tvalid`` load
+zero at every edge that follows a cycle in which either stage is asserted, so they are low in cycles n + 1 to
+m + 1. Both stages are internal registers, and the outputs come straight from their registers with no gate at
+the port. Every other register of the stream ports (port registers, skid entries, queue pointers and counts)
+clears under the second stage. The AXI4-Lite ready and valid outputs are gated by the second stage of the clk_cfg
+reset and are low in cycles n + 1 to m. Transfers can still happen at edges n and n + 1.
 
-A clk_cfg reset alone returns the registers to their reset values (the block disabled, no taps rows loaded)
-and holds ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and ``cfg_rvalid`` low. Users in
-flight complete with the configuration they started with, and queued descriptors wait until the block is
+A clk_core reset alone clears the descriptor queue, the contexts and slots, every pipeline and the output streams.
+Register contents survive, and a taps write returns SLVERR. Every user whose report has not been transferred by
+edge n + 1 is dropped. A report is offered one cycle after its user's last LLR word is taken at the earliest, so
+this includes users whose LLR packet is complete. The cycles seen at the ports, and what the RE demapper, the
+scheduler and the UCI decoder must discard, are specified in the Cassiopeia-Pucch Interface document, section
+Resets at the ports.
+
+A clk_cfg reset alone returns the registers to their reset values (the block disabled, no taps rows loaded).
+Users in flight complete with the configuration they started with, and queued descriptors wait until the block is
 enabled again.
 
 SRAM contents are never cleared. Every valid bit lives in flip-flops.
 
-The ready and valid registers that drive ``re_tready``, ``desc_tready``, ``llr_tvalid`` and ``rpt_tvalid`` clear
-on the first pipeline stage (``reset_early``), one cycle ahead of the units, so they are already low in the first
-cycle of internal reset and stay low until the cycle after it ends, as the gated outputs before them did. Every
-other register of the stream ports (port registers, skid entries, queue pointers and counts) clears in one cycle
-of internal reset. The minimum lengths below therefore still hold.
+The minimum lengths below cover the two pipeline stages, at least one cycle of internal reset for every register,
+and the handshakes between the clocks.
 
 ================ ============== ===================================================================
 Reset            Minimum length Reason
@@ -605,7 +641,7 @@ entry. ``desc_queue`` loads its port register in every cycle and marks the word 
 selects only the output register, the queue's read pointer and count, and not the queue entries.
 ``report_out`` already drove ``rpt_tdata`` from its own register, which is kept, and ``rpt_tready`` now selects
 the next value of its valid and sequence registers. The ready and valid outputs lose the AND gate with the unit
-reset, and their registers clear one cycle earlier instead (see Resets).
+reset, and their registers clear while either stage of the reset pipeline is asserted instead (see Resets).
 
 The transfers seen at the pins are unchanged. The unit testbench runs of ingest, ``desc_queue``, ``llr_out`` and
 ``report_out`` on commit 2945735 took the same number of cycles as on the frozen RTL, and the top-level bench's
