@@ -144,20 +144,20 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $ports_buffered ports buffered"
 
-# Design repair leaves constant nets alone, and the SDC holds scan_en and
-# test_mode constant, so the routed scan-enable tree and the clock gates'
-# test enables kept slews of up to 0.44 ns at SS (run 023). Their case
-# analysis is lifted for design repair, as at placement. Sign-off read a few
-# other pins up to 1% over the limit where this repair had seen none, so it
-# works to a margin of 5%.
 # Nets that the repair creates or changes get placement estimates, while every
 # other net keeps its extracted parasitics. With the extraction alone the new
 # nets had no wires, and the hold repair put two buffers into a setup-critical
 # input path (re_tvalid, -44.1 ps on routed parasitics, run 024).
 est::set_parasitics_src placement
 
+# Design repair leaves constant nets alone, and the SDC holds scan_en and
+# test_mode constant, so the routed scan-enable tree and the clock gates'
+# test enables kept slews of up to 0.44 ns at SS (run 023). Their case
+# analysis is lifted for design repair, as at placement. The repair works to
+# a margin, because routing its changes lengthens some wires: with 5 % it left
+# one pin at 0.331 ns against 0.32 in sign-off (run 029).
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 5
+repair_design -slew_margin $eco_slew_margin_percent
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The pass on the worst endpoint was still gaining at the tree stage's limit

@@ -166,6 +166,7 @@ set clock_ndr             0
 set antenna_margin        20
 set antenna_iterations    5
 set eco_hold_setup_margin_ps 15
+set eco_slew_margin_percent  10
 set droute_iterations     64
 
 # ------------------------------------------------------------------------------
