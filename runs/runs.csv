@@ -26,3 +26,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 025-clock-leaf-clusters,2026-12-25,groute,-40,-3328,5,0,,24395
 026-eco-reroute-and-shift-hold,2026-12-25,eco,-10,-13,10,,0,
 027-stream-port-registers,2026-12-25,synth,,,,,,19741
+029-eco-estimates-and-incremental-route,2026-12-25,signoff-timing,-47,-5308,0,,0,
