@@ -200,14 +200,21 @@ cell-shares:
 	@test -n "$(STAGE_DB)" || { echo "cell-shares: no stage database in $(BUILD)" >&2; exit 1; }
 	$(ODB_PYTHON) scripts/cell_shares.py $(STAGE_DB)
 
-picture: $(BUILD)/layout.png
+# Placed cells by unit, the macros by short name and a legend, from the final
+# database unless given another (PICTURE_DB)
+PICTURE_DB      ?= $(BUILD)/10_final.odb
+PICTURE         ?= $(BUILD)/layout.png
+PICTURE_CAPTION ?= $(notdir $(PICTURE_DB))
+
+picture:
+	@test -f $(PICTURE_DB) || { echo "picture: no database $(PICTURE_DB)" >&2; exit 1; }
+	$(ODB_PYTHON) scripts/layout_picture.py $(PICTURE_DB) $(BUILD)/layout_shapes.json
+	$(PYTHON_EXE) scripts/layout_render.py $(BUILD)/layout_shapes.json $(PICTURE) "$(PICTURE_CAPTION)"
+
 gds-picture: $(BUILD)/layout_gds.png
 
 $(BUILD)/layout_gds.png: $(BUILD)/10_final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $(KIT_DIR)/KLayout/asap7.lyp $@
-
-$(BUILD)/layout.png: $(BUILD)/6_repair.odb scripts/layout_picture.py
-	$(ODB_PYTHON) scripts/layout_picture.py $< $@
 
 # ------------------------------------------------------------------------------
 # Tests

@@ -1,88 +1,155 @@
 # ==============================================================================
-# layout_picture.py : PNG of a placed database
+# layout_picture.py : placed cells by unit, macros and pins
 # ==============================================================================
 #
-# Run as: openroad -no_init -no_splash -python scripts/layout_picture.py DB.odb PNG
+# Run as: openroad -no_init -no_splash -python scripts/layout_picture.py DB.odb SHAPES.json
+# scripts/layout_render.py draws the file.
 
+import collections
+import json
 import os
-import struct
+import re
 import sys
-import zlib
 
 import odb
 
-SIZE = 640
-BACKGROUND = (255, 255, 255)
-CORE = (232, 232, 232)
-CELL = (70, 120, 200)
-TAP = (150, 150, 150)
-MACRO = (220, 120, 40)
-STRAP = (120, 120, 120)
-PIN = (200, 30, 30)
+# Units by the top hierarchy prefix of an instance name
+UNITS = {
+    "u_ingest": "ingest",
+    "u_smoother": "smoother",
+    "u_cov_accum": "cov_accum",
+    "u_cov_store": "cov_store",
+    "u_re_buffer": "re_buffer",
+    "u_solver": "solver",
+    "u_combiner": "combiner",
+    "u_llr_out": "llr_out",
+    "u_report_out": "report_out",
+    "u_desc_queue": "control",
+    "u_user_ctrl": "control",
+    "u_cfg_regs": "control",
+    "u_cfg_shadow": "control",
+    "u_core_reset": "control",
+    "u_cfg_reset": "control",
+}
+
+# Cells added by the flow, by the names that its tools give them
+ADDED = [
+    (re.compile(r"^(clkbuf|clkload|clkbal)"), "clock tree"),
+    (re.compile(r"^hold\d"), "hold buffers"),
+    (re.compile(r"^(load_slew|wire|rebuffer|split|clone|port_buffer|scan_enable_buffer|max_cap|max_length)"),
+     "repair buffers"),
+]
+
+# Short macro names from the instance path
+MACRO_NAMES = [
+    (re.compile(r"^u_re_buffer\.g_bank\\?\[(\d+)\\?\]"), "re_bank{}"),
+    (re.compile(r"^u_cov_store\.g_bank\\?\[(\d+)\\?\]"), "cov_bank{}"),
+    (re.compile(r"^u_llr_out\.g_bank\\?\[(\d+)\\?\]"), "llr_bank{}"),
+    (re.compile(r"^u_smoother\.u_taps_ram"), "taps"),
+    (re.compile(r"^u_desc_queue\.u_ram"), "desc_fifo"),
+]
+
+# A net with more pins than this (resets, enables, scan) says nothing of a unit
+FANOUT_LIMIT = 40
 
 database = odb.read_db(odb.dbDatabase.create(), sys.argv[1])
 block = database.getChip().getBlock()
-die = block.getDieArea()
-scale = (SIZE - 1) / max(die.xMax(), die.yMax())
-pixels = [bytearray(BACKGROUND * SIZE) for _ in range(SIZE)]
+unit_length = block.getDbUnitsPerMicron()
 
 
-def fill(x0, y0, x1, y1, colour, frame=False):
-    left, right = int(x0 * scale), int(x1 * scale)
-    bottom, top = int(y0 * scale), int(y1 * scale)
-    for y in range(max(bottom, 0), min(top, SIZE - 1) + 1):
-        row = pixels[SIZE - 1 - y]
-        edge = y in (bottom, top)
-        for x in range(max(left, 0), min(right, SIZE - 1) + 1):
-            if frame and not edge and x not in (left, right):
-                continue
-            row[3 * x:3 * x + 3] = bytes(colour)
+def microns(box):
+    return [box.xMin() / unit_length, box.yMin() / unit_length, box.xMax() / unit_length, box.yMax() / unit_length]
 
 
-# Core L, then cells, macros, the M9 supply straps and the pins
-rows = block.getRows()
-for row in rows:
-    box = row.getBBox()
-    fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), CORE)
+def unit_of(name):
+    prefix = name.split(".", 1)[0]
+    return UNITS.get(prefix) if "." in name else None
+
+
+# ------------------------------------------------------------------------------
+# Cells and their first labels
+# ------------------------------------------------------------------------------
+
+cells = []
+kinds = []
+labels = []
+index_of = {}
+macros = []
 for inst in block.getInsts():
-    box = inst.getBBox()
     master = inst.getMaster()
+    name = inst.getName()
     if master.isBlock():
+        short = None
+        for pattern, form in MACRO_NAMES:
+            match = pattern.match(name)
+            if match:
+                short = form.format(*match.groups())
+                break
+        if short is None:
+            print(f"layout_picture: no short name for macro {name}", file=sys.stderr)
+            sys.exit(1)
+        macros.append(dict(name=short, unit=unit_of(name), box=microns(inst.getBBox())))
         continue
-    colour = TAP if master.getType() == "CORE_WELLTAP" else CELL
-    fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), colour)
-for inst in block.getInsts():
-    if inst.getMaster().isBlock():
-        box = inst.getBBox()
-        fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), MACRO)
+    if master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.isFiller():
+        continue
+    kind = None
+    for pattern, added in ADDED:
+        if pattern.match(name):
+            kind = added
+            break
+    index_of[inst.getId()] = len(cells)
+    cells.append(inst)
+    kinds.append(kind)
+    labels.append(unit_of(name))
+
+# ------------------------------------------------------------------------------
+# Labels through the netlist
+# ------------------------------------------------------------------------------
+
+# Synthesis flattened the design, so most gates have generated names. A gate
+# takes the unit that most of its labelled neighbours have, round by round.
+neighbours = [[] for _ in cells]
 for net in block.getNets():
-    for swire in net.getSWires():
-        for box in swire.getWires():
-            if not box.isVia() and box.getTechLayer().getName() == "M9":
-                fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), STRAP, frame=True)
+    if net.getSigType() not in ("SIGNAL", "RESET", "SCAN", "TIEOFF"):
+        continue
+    members = [index_of[iterm.getInst().getId()] for iterm in net.getITerms() if iterm.getInst().getId() in index_of]
+    if len(members) < 2 or len(members) > FANOUT_LIMIT:
+        continue
+    for member in members:
+        neighbours[member].extend(other for other in members if other != member)
+
+for _ in range(100):
+    updates = {}
+    for number, label in enumerate(labels):
+        if label is not None:
+            continue
+        votes = collections.Counter(labels[other] for other in neighbours[number] if labels[other] is not None)
+        if votes:
+            updates[number] = votes.most_common(1)[0][0]
+    if not updates:
+        break
+    for number, label in updates.items():
+        labels[number] = label
+
+# ------------------------------------------------------------------------------
+# Shapes
+# ------------------------------------------------------------------------------
+
+groups = collections.defaultdict(list)
+for inst, kind, label in zip(cells, kinds, labels):
+    groups[kind or label or "unassigned"].append(microns(inst.getBBox()))
+
+pins = []
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue
     for bpin in bterm.getBPins():
-        box = bpin.getBBox()
-        fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), PIN)
+        pins.append(microns(bpin.getBBox()))
 
-points = [(p.getX(), p.getY()) for p in block.getDieAreaPolygon().getPoints()]
-for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
-    fill(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1), (0, 0, 0))
-
-# PNG, 8-bit RGB, no filtering
-raw = b"".join(b"\x00" + bytes(row) for row in pixels)
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(sys.argv[2], "wb") as image:
-    image.write(b"\x89PNG\r\n\x1a\n")
-    image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", SIZE, SIZE, 8, 2, 0, 0, 0)))
-    image.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-    image.write(chunk(b"IEND", b""))
+outline = [[point.getX() / unit_length, point.getY() / unit_length] for point in block.getDieAreaPolygon().getPoints()]
+with open(sys.argv[2], "w") as output:
+    json.dump(dict(outline=outline, cells=groups, macros=macros, pins=pins), output)
+for group, boxes in sorted(groups.items(), key=lambda item: -len(item[1])):
+    print(f"{group:16s} {len(boxes):8d}")
 sys.stdout.flush()
 os._exit(0)
