@@ -280,7 +280,7 @@ UNIT_RUNS_smoother     := "+vectors=vectors.txt"
 UNIT_RUNS_solver       := "+vectors=vectors.txt"
 UNIT_RUNS_solver_rsqrt := "+vectors=vectors.txt"
 
-.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES)) solver-latency reset-four-state
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES)) solver-latency reset-four-state prove-zero-flag
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 
@@ -309,6 +309,18 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%: $(UNIT)/%/obj/sim
 # Solver latency, covariance read to weights, against 72 cycles
 solver-latency:
 	bash scripts/solver_latency.sh
+
+# Zero-flag mutant of lane 0's normalization unit, register and output forms,
+# against the solver as built over one PRB. Each proof is stopped after
+# ZERO_FLAG_SECONDS, and a stopped proof fails.
+ZERO_FLAG_SECONDS ?= 1800
+
+prove-zero-flag:
+	@failed=0; \
+	for mutant in register output; do \
+	  bash scripts/prove_zero_flag.sh --mutant $$mutant --seconds $(ZERO_FLAG_SECONDS) || failed=1; \
+	done; \
+	exit $$failed
 
 # Control outputs known after both resets, on the netlist with four-state cells
 reset-four-state: $(BUILD)/synth.v
