@@ -113,7 +113,47 @@ RTL, not proofs.
        the noiseless IRC user and two users whose symbol 0 is all zero, pilots included. Both the flag register and
        the flag output alone were stuck at 1 in a copy of the RTL. Each passed all twelve runs and 4,000 PRBs
        of the solver unit testbench (vector seeds 1 and 7), which compares the weights, shift and SINR
-       exactly.
+       exactly. The formal check below has not decided either form.
+
+Zero-flag formal check
+----------------------
+
+``make prove-zero-flag`` runs ``scripts/prove_zero_flag.sh`` once for each form of the zero-flag mutant. The miter
+``tb/formal/zero_flag_miter.sv`` holds the solver as built and a second copy of lane 0 on the same inputs, and
+the script mutates that copy's normalization unit in the Yosys netlist. ``scripts/ungate_clocks.py`` turns every
+flop behind a clock gate into a load-enable flop on the root clock. That is exact, because the gate's latch passes
+a rising edge only when the enable was high in the low phase before it. ABC unrolls one PRB into 68 frames and proves with
+``iprove`` that the weights, shift and SINR of the two copies agree once the PRB's w_valid has passed. The check
+passes only on a proof. A counterexample fails it, and so does a proof that is stopped after
+``ZERO_FLAG_SECONDS`` (1,800 s unless set).
+
+One PRB stands for every PRB because each lane register without a reset starts from a free value, chosen
+independently in the two copies. With no mutation the copies merge into one network, so no value that a lane
+register carries from one PRB into the next reaches its outputs. The control registers hold their reset values
+again once a PRB has ended, and a reset during a PRB only ends it early. The
+inputs are constrained as listed below, and every other input is free in every cycle.
+
+- Functional mode: scan_en is low.
+- Read data is valid two cycles after each solver read, as in cov_store, whose pipe is reset with the solver.
+- Reset is asserted in cycle 0 and one PRB is requested in cycle 1, with no credit returned.
+- The RTL's own assertions in solver.sv, which check its environment and latency, are left out.
+
+The repeated reads of one covariance row are not tied together, so the check also covers rows that change
+between reads. That can only add counterexamples, which would then need checking against the real store.
+
+The results below are from commit 51ff171, on a shared machine.
+
+======================= ======================================= ==========
+Mutation                Result                                  Time
+======================= ======================================= ==========
+None                    PASS, proved                            30 s
+Flag register at 0      FAIL, counterexample                    1 min 52 s
+Flag register at 1      FAIL, undecided when stopped            5,400 s
+Flag output at 1        FAIL, undecided when stopped            2,400 s
+======================= ======================================= ==========
+
+The register at 0 is not equivalent and shows that the check can fail. ``scripts/ungate_clocks.py`` was seen to
+fail on a netlist that still held memories.
 
 Weaknesses
 ==========
@@ -123,5 +163,8 @@ Weaknesses
 - The four-state reset simulation (``make reset-four-state``) runs on the synthesized netlist with zero-delay
   cells, so a flop behind a clock gate can race its gate. That can move the cycle in which a value is captured,
   not whether a reset value is known.
+- The zero-flag formal check has decided neither stuck-at-1 form, so the claim that the weight frame is all
+  zero only for an all-zero channel vector still rests on the argument and the bench. The check covers
+  functional mode only.
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
   written again before the block can be enabled.
