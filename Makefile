@@ -200,14 +200,21 @@ cell-shares:
 	@test -n "$(STAGE_DB)" || { echo "cell-shares: no stage database in $(BUILD)" >&2; exit 1; }
 	$(ODB_PYTHON) scripts/cell_shares.py $(STAGE_DB)
 
-picture: $(BUILD)/layout.png
+# Placed cells by unit, the macros by short name and a legend, from the final
+# database unless given another (PICTURE_DB)
+PICTURE_DB      ?= $(BUILD)/10_final.odb
+PICTURE         ?= $(BUILD)/layout.png
+PICTURE_CAPTION ?= $(notdir $(PICTURE_DB))
+
+picture:
+	@test -f $(PICTURE_DB) || { echo "picture: no database $(PICTURE_DB)" >&2; exit 1; }
+	$(ODB_PYTHON) scripts/layout_picture.py $(PICTURE_DB) $(BUILD)/layout_shapes.json
+	$(PYTHON_EXE) scripts/layout_render.py $(BUILD)/layout_shapes.json $(PICTURE) "$(PICTURE_CAPTION)"
+
 gds-picture: $(BUILD)/layout_gds.png
 
 $(BUILD)/layout_gds.png: $(BUILD)/10_final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $(KIT_DIR)/KLayout/asap7.lyp $@
-
-$(BUILD)/layout.png: $(BUILD)/6_repair.odb scripts/layout_picture.py
-	$(ODB_PYTHON) scripts/layout_picture.py $< $@
 
 # ------------------------------------------------------------------------------
 # Tests
@@ -273,7 +280,7 @@ UNIT_RUNS_smoother     := "+vectors=vectors.txt"
 UNIT_RUNS_solver       := "+vectors=vectors.txt"
 UNIT_RUNS_solver_rsqrt := "+vectors=vectors.txt"
 
-.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES)) solver-latency reset-four-state
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES)) solver-latency reset-four-state prove-zero-flag
 
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 
@@ -302,6 +309,18 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%: $(UNIT)/%/obj/sim
 # Solver latency, covariance read to weights, against 72 cycles
 solver-latency:
 	bash scripts/solver_latency.sh
+
+# Zero-flag mutant of lane 0's normalization unit, register and output forms,
+# against the solver as built over one PRB. Each proof is stopped after
+# ZERO_FLAG_SECONDS, and a stopped proof fails.
+ZERO_FLAG_SECONDS ?= 1800
+
+prove-zero-flag:
+	@failed=0; \
+	for mutant in register output; do \
+	  bash scripts/prove_zero_flag.sh --mutant $$mutant --seconds $(ZERO_FLAG_SECONDS) || failed=1; \
+	done; \
+	exit $$failed
 
 # Control outputs known after both resets, on the netlist with four-state cells
 reset-four-state: $(BUILD)/synth.v
