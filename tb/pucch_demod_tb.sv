@@ -377,6 +377,9 @@ module pucch_demod_tb;
   logic   stream_stop = 1'b0;
   logic   random_activity = 1'b0;
   logic   llr_hold = 1'b0;
+  logic   rpt_hold = 1'b0;
+  logic   desc_stray = 1'b0;
+  logic [63:0] stray_descriptor = '0;
   logic   pressure = 1'b0;
   int     restart_token = 0;
   int     desc_gap_percent = 0;
@@ -389,6 +392,7 @@ module pucch_demod_tb;
   int     desc_sent = 0;
   int     re_sent = 0;
   int     llr_seen = 0;
+  int     llr_seen_previous = 0;
   int     rpt_seen = 0;
   longint core_cycle = 0;
   longint first_re_cycle = -1;
@@ -398,10 +402,6 @@ module pucch_demod_tb;
   logic   core_history_1 = 1'b1;
   logic   core_history_2 = 1'b1;
   logic   core_armed = 1'b0;
-  logic   llr_stalled = 1'b0;
-  logic   rpt_stalled = 1'b0;
-  logic [64:0] llr_stalled_word = '0;
-  logic [63:0] rpt_stalled_word = '0;
 
   function automatic logic core_chance(input int percent);
     return int'(core_random() % 100) < percent;
@@ -431,7 +431,7 @@ module pucch_demod_tb;
 
     restart = restart_token != restart_seen;
     restart_seen <= restart_token;
-    checking = core_armed && !stream_stop && !random_activity;
+    checking = core_armed && !random_activity;
 
     desc_accept = desc_tvalid && desc_tready;
     re_accept = re_tvalid && re_tready;
@@ -441,34 +441,8 @@ module pucch_demod_tb;
       core_progress_cycle <= core_cycle;
     end
 
-    // Ports closed while the core logic is in reset
-    if (core_in_reset && (re_tready || desc_tready || llr_tvalid || rpt_tvalid)) begin
-      fail($sformatf("core in reset: re_tready %b desc_tready %b llr_tvalid %b rpt_tvalid %b",
-                     re_tready, desc_tready, llr_tvalid, rpt_tvalid));
-    end
-
-    // Output streams hold while stalled
-    llr_word = {llr_tlast, llr_tdata};
-    if (llr_stalled && !core_in_reset) begin
-      if (!llr_tvalid) begin
-        fail("llr_tvalid fell without a handshake");
-      end else if (llr_word != llr_stalled_word) begin
-        fail($sformatf("LLR word changed while stalled: %017x to %017x", llr_stalled_word, llr_word));
-      end
-    end
-    if (rpt_stalled && !core_in_reset) begin
-      if (!rpt_tvalid) begin
-        fail("rpt_tvalid fell without a handshake");
-      end else if (rpt_tdata != rpt_stalled_word) begin
-        fail($sformatf("report word changed while stalled: %016x to %016x", rpt_stalled_word, rpt_tdata));
-      end
-    end
-    llr_stalled <= core_armed && !core_in_reset && llr_tvalid && !llr_tready;
-    rpt_stalled <= core_armed && !core_in_reset && rpt_tvalid && !rpt_tready;
-    llr_stalled_word <= llr_word;
-    rpt_stalled_word <= rpt_tdata;
-
     // LLR and report words against the case
+    llr_word = {llr_tlast, llr_tdata};
     if (checking && llr_accept) begin
       if (llr_seen >= llr_count) begin
         fail($sformatf("LLR word %0d beyond the %0d expected: %017x", llr_seen, llr_count, llr_word));
@@ -478,9 +452,10 @@ module pucch_demod_tb;
       end
       last_llr_cycle <= core_cycle;
     end
-    if (checking && rpt_tvalid && rpt_seen < rpt_count && llr_seen < llr_before_report[rpt_seen]) begin
-      fail($sformatf("report %0d offered after %0d LLR words, its user ends at word %0d",
-                     rpt_seen, llr_seen, llr_before_report[rpt_seen]));
+    // A report rises at the earliest one edge after its user's last LLR word is taken
+    if (checking && rpt_tvalid && rpt_seen < rpt_count && llr_seen_previous < llr_before_report[rpt_seen]) begin
+      fail($sformatf("report %0d offered with %0d LLR words taken by the edge before, its user ends at word %0d",
+                     rpt_seen, llr_seen_previous, llr_before_report[rpt_seen]));
     end
     if (checking && rpt_accept) begin
       if (rpt_seen >= rpt_count) begin
@@ -496,6 +471,7 @@ module pucch_demod_tb;
       desc_next = 0;
       re_next = 0;
       llr_seen <= 0;
+      llr_seen_previous <= 0;
       rpt_seen <= 0;
       first_re_cycle <= -1;
       last_llr_cycle <= -1;
@@ -503,6 +479,7 @@ module pucch_demod_tb;
       desc_next = desc_sent + int'(desc_accept && stream_run);
       re_next = re_sent + int'(re_accept && stream_run);
       llr_seen <= llr_seen + int'(checking && llr_accept);
+      llr_seen_previous <= llr_seen;
       rpt_seen <= rpt_seen + int'(checking && rpt_accept);
       if (re_accept && stream_run && first_re_cycle < 0) begin
         first_re_cycle <= core_cycle;
@@ -515,6 +492,9 @@ module pucch_demod_tb;
     if (random_activity) begin
       desc_tvalid <= core_chance(50);
       desc_tdata <= {core_random(), core_random()};
+    end else if (desc_stray) begin
+      desc_tvalid <= 1'b1;
+      desc_tdata <= stray_descriptor;
     end else if (stream_stop || !stream_run) begin
       desc_tvalid <= 1'b0;
     end else if (desc_tvalid && !desc_tready && !restart) begin
@@ -556,7 +536,7 @@ module pucch_demod_tb;
       rpt_tready <= core_chance(50);
     end else begin
       llr_tready <= !llr_hold && core_chance(llr_ready_percent);
-      rpt_tready <= core_chance(rpt_ready_percent);
+      rpt_tready <= !rpt_hold && core_chance(rpt_ready_percent);
     end
 
     // Watchdogs
@@ -568,6 +548,101 @@ module pucch_demod_tb;
     if (core_cycle > CYCLE_LIMIT) begin
       fail($sformatf("watchdog: run exceeds %0d cycles", CYCLE_LIMIT));
       finish_run();
+    end
+  end
+
+  // ===========================================================================
+  // Stream ports around a clk_core reset
+  // ===========================================================================
+
+  // Edges are numbered by core_cycle. n is the first edge that samples
+  // rst_core_n low, m the first that samples it high again (-1 until then).
+  longint reset_low_edge = -1;
+  longint reset_high_edge = -1;
+  int     core_reset_count = 0;
+  logic   core_port_sample = 1'b1;
+  logic   core_ports_defined = 1'b0;
+
+  // Transfers that the reset runs place against n and m
+  longint last_tlast_edge = -1;
+  longint last_rpt_edge = -1;
+  longint last_desc_edge = -1;
+  longint first_desc_edge = -1;
+
+  logic        llr_stalled = 1'b0;
+  logic        rpt_stalled = 1'b0;
+  logic [64:0] llr_stalled_word = '0;
+  logic [63:0] rpt_stalled_word = '0;
+
+  always @(posedge clk_core) begin
+    longint edge_number;
+    logic   closed;
+    logic   withdraw_edge;
+    logic   desc_accept;
+    logic   re_accept;
+    logic   llr_accept;
+    logic   rpt_accept;
+
+    edge_number = core_cycle;
+    desc_accept = desc_tvalid && desc_tready;
+    re_accept = re_tvalid && re_tready;
+    llr_accept = llr_tvalid && llr_tready;
+    rpt_accept = rpt_tvalid && rpt_tready;
+
+    core_port_sample <= rst_core_n;
+    if (!rst_core_n && core_port_sample) begin
+      reset_low_edge <= edge_number;
+      reset_high_edge <= -1;
+      first_desc_edge <= -1;
+      core_reset_count <= core_reset_count + 1;
+    end
+    if (rst_core_n && !core_port_sample) begin
+      reset_high_edge <= edge_number;
+      core_ports_defined <= 1'b1;
+    end
+
+    // Low in cycles n + 1 to m + 1, so no transfer at edges n + 2 to m + 2
+    closed = reset_low_edge >= 0 && edge_number >= reset_low_edge + 2
+             && (reset_high_edge < 0 || edge_number <= reset_high_edge + 2);
+    if (closed && (re_tready || desc_tready || llr_tvalid || rpt_tvalid)) begin
+      fail($sformatf("cycle n + %0d of clk_core reset %0d: re_tready %b desc_tready %b llr_tvalid %b rpt_tvalid %b%s",
+                     edge_number - 1 - reset_low_edge, core_reset_count, re_tready, desc_tready, llr_tvalid,
+                     rpt_tvalid, (re_accept || desc_accept || llr_accept || rpt_accept) ? ", with a transfer" : ""));
+    end
+
+    // The queue is empty after the reset, so desc_tready is high in cycle m + 2
+    if (reset_high_edge >= 0 && edge_number == reset_high_edge + 3 && !desc_tready) begin
+      fail($sformatf("desc_tready low in cycle m + 2 of clk_core reset %0d", core_reset_count));
+    end
+
+    // A held output falls without a transfer only at edge n + 1
+    withdraw_edge = reset_low_edge >= 0 && edge_number - 1 == reset_low_edge + 1;
+    if (core_ports_defined && llr_stalled && !withdraw_edge) begin
+      if (!llr_tvalid) begin
+        fail("llr_tvalid fell without a handshake");
+      end else if ({llr_tlast, llr_tdata} != llr_stalled_word) begin
+        fail($sformatf("LLR word changed while stalled: %017x to %017x", llr_stalled_word, {llr_tlast, llr_tdata}));
+      end
+    end
+    if (core_ports_defined && rpt_stalled && !withdraw_edge) begin
+      if (!rpt_tvalid) begin
+        fail("rpt_tvalid fell without a handshake");
+      end else if (rpt_tdata != rpt_stalled_word) begin
+        fail($sformatf("report word changed while stalled: %016x to %016x", rpt_stalled_word, rpt_tdata));
+      end
+    end
+    llr_stalled <= llr_tvalid && !llr_tready;
+    rpt_stalled <= rpt_tvalid && !rpt_tready;
+    llr_stalled_word <= {llr_tlast, llr_tdata};
+    rpt_stalled_word <= rpt_tdata;
+
+    if (llr_accept && llr_tlast) last_tlast_edge <= edge_number;
+    if (rpt_accept) last_rpt_edge <= edge_number;
+    if (desc_accept) begin
+      last_desc_edge <= edge_number;
+      if (reset_high_edge >= 0 && edge_number > reset_high_edge && first_desc_edge < 0) begin
+        first_desc_edge <= edge_number;
+      end
     end
   end
 
@@ -1180,9 +1255,72 @@ module pucch_demod_tb;
     run_plain("backpressure");
   endtask
 
-  // Mid-traffic clk_core reset, then the second traffic set from the first cycle
+  // ---------------------------------------------------------------------------
+  // clk_core resets placed against transfers
+  // ---------------------------------------------------------------------------
+
+  // The UCI decoder keeps the packets whose reports arrived by edge n + 1 and
+  // discards every other LLR word, complete packet or not
+  int decoder_reports_kept = 0;
+  int decoder_packets_dropped = 0;
+  int decoder_words_dropped = 0;
+
+  // Last transfers before the reset, counted from n
+  longint placed_tlast_edge = 0;
+  longint placed_rpt_edge = 0;
+  longint placed_desc_edge = 0;
+
+  function automatic void decoder_reset();
+    int kept_words;
+    kept_words = rpt_seen > 0 ? llr_before_report[rpt_seen - 1] : 0;
+    decoder_reports_kept = rpt_seen;
+    decoder_words_dropped = llr_seen - kept_words;
+    decoder_packets_dropped = 0;
+    for (int j = rpt_seen; j < rpt_count; j++) begin
+      if (!rpt_memory[j][12] && llr_before_report[j] <= llr_seen) begin
+        decoder_packets_dropped++;
+      end
+    end
+    $display("decoder: %0d reports kept, %0d complete packets and %0d LLR words dropped",
+             decoder_reports_kept, decoder_packets_dropped, decoder_words_dropped);
+  endfunction
+
+  // Called at the drive point of cycle n - 1. The port is low for the minimum
+  // length, the drivers stop after cycle n, and the next case is offered from
+  // cycle m + 1, so its first descriptor must be taken at edge m + 3.
+  task automatic core_reset_placed(input string next_case);
+    rst_core_n = 1'b0;
+    core_cycles(1);
+    desc_stray = 1'b0;
+    stream_stop = 1'b1;
+    core_cycles(CORE_RESET_CYCLES - 1);
+    rst_core_n = 1'b1;
+    core_cycles(1);
+
+    decoder_reset();
+    placed_tlast_edge = last_tlast_edge - reset_low_edge;
+    placed_rpt_edge = last_rpt_edge - reset_low_edge;
+    placed_desc_edge = last_desc_edge - reset_low_edge;
+    load_traffic(next_case);
+    llr_hold = 1'b0;
+    rpt_hold = 1'b0;
+    restart_token = restart_token + 1;
+    stream_stop = 1'b0;
+    stream_run = 1'b1;
+    core_cycles(3);
+    if (reset_high_edge - reset_low_edge != longint'(CORE_RESET_CYCLES)) begin
+      fail($sformatf("reset placed with n = %0d and m = %0d", reset_low_edge, reset_high_edge));
+    end
+    if (first_desc_edge != reset_high_edge + 3) begin
+      fail($sformatf("first descriptor after the reset taken at edge m + %0d, expected m + 3",
+                     first_desc_edge - reset_high_edge));
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] status;
+    int          held_report;
+    int          last_word;
     load_cfg("reset_b", 1'b1);
     load_cfg("reset_a", 1'b0);
     if (!cfg_same()) begin
@@ -1193,29 +1331,20 @@ module pucch_demod_tb;
     program_cfg(1'b1);
     check_registers();
 
+    // Inside a user's RE stream with re_tready high, LLR words leaving and a report held
+    rpt_hold = 1'b1;
     start_traffic();
-    // Inside a user's RE stream, with LLR words of earlier users leaving
     while (re_sent < re_count / 2) core_cycles(1);
     core_cycles(sequence_range(0, 3));
     while (!re_tready) core_cycles(1);
-    if (traffic_done()) begin
-      fail("reset_a finished before the reset");
+    held_report = rpt_seen;
+    if (!rpt_tvalid || traffic_done()) begin
+      fail("reset 1: no report held, or reset_a finished before the reset");
     end
-    $display("core reset at %0t ps after %0d of %0d LLR words", $realtime, llr_seen, llr_count);
-
-    stream_stop = 1'b1;
-    core_cycles(1);
+    $display("core reset 1 at %0t ps after %0d of %0d LLR words, report %0d held",
+             $realtime, llr_seen, llr_count, held_report);
     fork
-      begin
-        rst_core_n = 1'b0;
-        core_cycles(CORE_RESET_CYCLES - 1);
-        load_traffic("reset_b");
-        restart_token = restart_token + 1;
-        stream_stop = 1'b0;
-        stream_run = 1'b1;
-        core_cycles(1);
-        rst_core_n = 1'b1;
-      end
+      core_reset_placed("reset_b");
       begin
         core_cycles(5);
         cfg_cycles(1);
@@ -1225,7 +1354,52 @@ module pucch_demod_tb;
         end
       end
     join
+    if (decoder_reports_kept != held_report || decoder_packets_dropped == 0) begin
+      fail("reset 1: the held report was not dropped with its packet");
+    end
+    finish_traffic();
 
+    // Edge n takes user 2's llr_tlast word, and edge n + 1 a descriptor
+    load_traffic("reset_a");
+    start_traffic();
+    last_word = llr_before_report[2] - 1;
+    while (llr_seen < last_word - 1) core_cycles(1);
+    llr_hold = 1'b1;
+    while (!(llr_tvalid && llr_tlast)) core_cycles(1);
+    if (llr_seen != last_word) begin
+      fail($sformatf("reset 2: llr_tlast offered after %0d words, user 2 ends at word %0d", llr_seen, last_word));
+    end
+    llr_hold = 1'b0;
+    core_cycles(1);
+    llr_hold = 1'b1;
+    stray_descriptor = desc_memory[0][63:0];
+    desc_stray = 1'b1;
+    $display("core reset 2 at %0t ps with user 2's llr_tlast word offered", $realtime);
+    core_reset_placed("reset_b");
+    if (placed_tlast_edge != 0 || placed_desc_edge != 1) begin
+      fail($sformatf("reset 2: llr_tlast taken at edge n + %0d and the descriptor at n + %0d, expected n and n + 1",
+                     placed_tlast_edge, placed_desc_edge));
+    end
+    if (decoder_reports_kept != 2 || decoder_packets_dropped != 1) begin
+      fail("reset 2: the decoder model did not keep two reports and drop user 2's complete packet");
+    end
+    finish_traffic();
+
+    // A report offered in cycle n and taken at edge n + 1, the next user's packet complete
+    load_traffic("reset_a");
+    rpt_hold = 1'b1;
+    start_traffic();
+    while (llr_seen < llr_before_report[1] || !rpt_tvalid) core_cycles(1);
+    held_report = rpt_seen;
+    rpt_hold = 1'b0;
+    $display("core reset 3 at %0t ps with report %0d held and %0d LLR words taken", $realtime, held_report, llr_seen);
+    core_reset_placed("reset_b");
+    if (placed_rpt_edge != 1) begin
+      fail($sformatf("reset 3: report taken at edge n + %0d, expected n + 1", placed_rpt_edge));
+    end
+    if (decoder_reports_kept != held_report + 1 || decoder_packets_dropped == 0) begin
+      fail("reset 3: the report taken at edge n + 1 was not kept, or no later packet was dropped");
+    end
     finish_traffic();
     check_registers();
   endtask
