@@ -1339,9 +1339,9 @@ module pucch_demod_tb;
     while (!re_tready) core_cycles(1);
     held_report = rpt_seen;
     if (!rpt_tvalid || traffic_done()) begin
-      fail("reset 1: no report held, or reset_a finished before the reset");
+      fail("placement 1: no report held, or reset_a finished before the reset");
     end
-    $display("core reset 1 at %0t ps after %0d of %0d LLR words, report %0d held",
+    $display("placement 1: core reset at %0t ps after %0d of %0d LLR words, report %0d held",
              $realtime, llr_seen, llr_count, held_report);
     fork
       core_reset_placed("reset_b");
@@ -1355,35 +1355,45 @@ module pucch_demod_tb;
       end
     join
     if (decoder_reports_kept != held_report || decoder_packets_dropped == 0) begin
-      fail("reset 1: the held report was not dropped with its packet");
+      fail("placement 1: the held report was not dropped with its packet");
     end
     finish_traffic();
 
-    // Edge n takes user 2's llr_tlast word, and edge n + 1 a descriptor
-    load_traffic("reset_a");
-    start_traffic();
-    last_word = llr_before_report[2] - 1;
-    while (llr_seen < last_word - 1) core_cycles(1);
-    llr_hold = 1'b1;
-    while (!(llr_tvalid && llr_tlast)) core_cycles(1);
-    if (llr_seen != last_word) begin
-      fail($sformatf("reset 2: llr_tlast offered after %0d words, user 2 ends at word %0d", llr_seen, last_word));
+    // Edge n, then edge n - 1, takes user 2's llr_tlast word, and edge n + 1 a
+    // descriptor. Its report can rise at edge n + 1 at the earliest in the first
+    // placement, so it is never offered. In the second it can rise at edge n and
+    // be taken at edge n + 1, so either outcome is accepted there.
+    for (int lead = 0; lead < 2; lead++) begin
+      load_traffic("reset_a");
+      start_traffic();
+      last_word = llr_before_report[2] - 1;
+      while (llr_seen < last_word - 1) core_cycles(1);
+      llr_hold = 1'b1;
+      while (!(llr_tvalid && llr_tlast)) core_cycles(1);
+      if (llr_seen != last_word) begin
+        fail($sformatf("placement %0d: llr_tlast offered after %0d words, user 2 ends at word %0d",
+                       2 + lead, llr_seen, last_word));
+      end
+      llr_hold = 1'b0;
+      core_cycles(1);
+      llr_hold = 1'b1;
+      core_cycles(lead);
+      stray_descriptor = desc_memory[0][63:0];
+      desc_stray = 1'b1;
+      $display("placement %0d: core reset at %0t ps with user 2's llr_tlast word taken at edge n - %0d",
+               2 + lead, $realtime, lead);
+      core_reset_placed("reset_b");
+      if (placed_tlast_edge != -longint'(lead) || placed_desc_edge != 1) begin
+        fail($sformatf("placement %0d: llr_tlast taken at edge n + %0d and the descriptor at n + %0d",
+                       2 + lead, placed_tlast_edge, placed_desc_edge));
+      end
+      if (decoder_reports_kept + decoder_packets_dropped != 3
+          || (decoder_reports_kept == 3) != (lead == 1 && placed_rpt_edge == 1)) begin
+        fail($sformatf("placement %0d: the decoder model kept %0d reports and dropped %0d complete packets",
+                       2 + lead, decoder_reports_kept, decoder_packets_dropped));
+      end
+      finish_traffic();
     end
-    llr_hold = 1'b0;
-    core_cycles(1);
-    llr_hold = 1'b1;
-    stray_descriptor = desc_memory[0][63:0];
-    desc_stray = 1'b1;
-    $display("core reset 2 at %0t ps with user 2's llr_tlast word offered", $realtime);
-    core_reset_placed("reset_b");
-    if (placed_tlast_edge != 0 || placed_desc_edge != 1) begin
-      fail($sformatf("reset 2: llr_tlast taken at edge n + %0d and the descriptor at n + %0d, expected n and n + 1",
-                     placed_tlast_edge, placed_desc_edge));
-    end
-    if (decoder_reports_kept != 2 || decoder_packets_dropped != 1) begin
-      fail("reset 2: the decoder model did not keep two reports and drop user 2's complete packet");
-    end
-    finish_traffic();
 
     // A report offered in cycle n and taken at edge n + 1, the next user's packet complete
     load_traffic("reset_a");
@@ -1392,13 +1402,14 @@ module pucch_demod_tb;
     while (llr_seen < llr_before_report[1] || !rpt_tvalid) core_cycles(1);
     held_report = rpt_seen;
     rpt_hold = 1'b0;
-    $display("core reset 3 at %0t ps with report %0d held and %0d LLR words taken", $realtime, held_report, llr_seen);
+    $display("placement 4: core reset at %0t ps with report %0d held and %0d LLR words taken",
+             $realtime, held_report, llr_seen);
     core_reset_placed("reset_b");
     if (placed_rpt_edge != 1) begin
-      fail($sformatf("reset 3: report taken at edge n + %0d, expected n + 1", placed_rpt_edge));
+      fail($sformatf("placement 4: report taken at edge n + %0d, expected n + 1", placed_rpt_edge));
     end
     if (decoder_reports_kept != held_report + 1 || decoder_packets_dropped == 0) begin
-      fail("reset 3: the report taken at edge n + 1 was not kept, or no later packet was dropped");
+      fail("placement 4: the report taken at edge n + 1 was not kept, or no later packet was dropped");
     end
     finish_traffic();
     check_registers();
