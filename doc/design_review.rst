@@ -31,7 +31,7 @@ The first review's findings are listed below.
      - One combiner lane with back-to-back one-PRB, two-symbol users: slot turnaround 171 cycles against 144 for two slots, 79.5 cycles per PRB with early release of one bank
      - serious
      - Slot rows are released as the combiner reads them, PRB by PRB, at any lane count (the stage register of the plan was replaced by SR-1 and SR-2's fixes)
-     - Bench run ``workload`` (one-PRB users) and ``scripts/lane_rates.sh`` at COMB_LANES 1, 2 and 4
+     - Not met for a stream of one-PRB users alone. Bench run ``workload`` checks only the mean of a mixed stream, in which 18 one-PRB users are followed by 16-PRB users (71.87 cycles per PRB at COMB_LANES 1). ``make lanes`` run ``one_prb``, 48 back-to-back one-PRB, two-symbol users, gives 88.49 cycles per PRB at COMB_LANES 1, 2 and 4 and fails, listed in ``signoff/pending`` as ``prb_rate_one_prb``
    * - DR-2
      - A zero-noise MRC user gives a zero diagonal, and a full-scale interferer wraps a 32-bit diagonal: the matrix is not positive definite
      - serious
@@ -132,7 +132,7 @@ The changed specification was reviewed again in the same way, and its findings a
      - One-PRB, two-symbol users at one combiner lane: without the stage, a PRB's rows are freed only after 64 cycles of multiply-accumulates, so a slot turns over in 165 cycles for two PRBs (82.5 cycles per PRB)
      - serious
      - A 16-RE stage is copied two REs per cycle and the PRB released when the copy ends; copying overlaps combining
-     - Combiner unit bench with ingest's claim wait at COMB_LANES 1, 2 and 4; bench run ``workload``
+     - Combiner unit bench with ingest's claim wait at COMB_LANES 1, 2 and 4. Bench run ``workload`` meets 72 only as the mean of a mixed stream. ``make lanes`` run ``one_prb`` shows that back-to-back one-PRB, two-symbol users still take 88.49 cycles per PRB at every lane count, because a slot turns over in about 176 cycles against 144, so the fix is not sufficient there (``prb_rate_one_prb`` in ``signoff/pending``)
    * - RV-2
      - CTRL.enable was held with the rest of the configuration while any user is started, so a busy block could not be disabled, and a clk_cfg reset did not stop queued users
      - serious
@@ -177,7 +177,7 @@ The changed specification was reviewed again in the same way, and its findings a
      - A user's ``llr_tlast`` word is taken at edge n and its report would rise at edge n + 1, but the reset clears it. The decoder, told to drop only packets without ``llr_tlast``, keeps a complete packet without a report and pairs packets and reports off by one after the reset
      - serious
      - A clk_core reset drops every report not transferred by edge n + 1, the decoder discards every LLR packet whose report has not arrived, and the first LLR word after the reset belongs to the first descriptor accepted after it that is not rejected
-     - To be added to bench run ``core_reset``: a reset whose first low sample takes a user's ``llr_tlast`` word
+     - Bench run ``core_reset``, placements 2 and 3: the ``llr_tlast`` word taken at edge n and at edge n - 1, with the bench's decoder model dropping the complete packet whose report did not arrive by edge n + 1
    * - RV-11
      - The residual gain (1 - t1)^2 + t0^2 + t2^2 counted t0 of edge-1 rows and t2 of edge-2 rows, which multiply a missing neighbour. A one-PRB, one-symbol user with (1/3, 1/3, 1/3) in every row got G = 2.667 against a true 2.444, and a loaded diagonal of 1.917 sigma^2 instead of 2
      - minor

@@ -272,6 +272,13 @@ def reset_case(seed):
     return traffic
 
 
+def one_prb_case():
+    traffic = Traffic(109)
+    for index in range(48):
+        traffic.random_user(nprb_m1=0, two_sym=1, irc=index % 2)
+    return traffic
+
+
 def backpressure_case():
     traffic = Traffic(108)
     for _ in range(10):
@@ -289,6 +296,7 @@ CASE_BUILDERS = {
     "reset_a": (lambda: reset_case(106), case_config),
     "reset_b": (lambda: reset_case(107), case_config),
     "backpressure": (backpressure_case, case_config),
+    "one_prb": (one_prb_case, case_config),
 }
 
 CASE_TEXT = {
@@ -300,6 +308,7 @@ CASE_TEXT = {
     "reset_a": "first traffic set of the reset runs",
     "reset_b": "second traffic set of the reset runs, same configuration",
     "backpressure": "ten mixed users for output back-pressure",
+    "one_prb": "48 back-to-back one-PRB two-symbol users for the rate at each lane count",
 }
 
 

@@ -397,6 +397,7 @@ module pucch_demod_tb;
   longint core_cycle = 0;
   longint first_re_cycle = -1;
   longint last_llr_cycle = -1;
+  longint first_tlast_cycle = -1;
   longint core_progress_cycle = 0;
   longint cfg_progress_cycle = 0;
   logic   core_history_1 = 1'b1;
@@ -451,6 +452,9 @@ module pucch_demod_tb;
                        llr_seen, llr_memory[llr_seen][64:0], llr_word));
       end
       last_llr_cycle <= core_cycle;
+      if (llr_tlast && first_tlast_cycle < 0) begin
+        first_tlast_cycle <= core_cycle;
+      end
     end
     // A report rises at the earliest one edge after its user's last LLR word is taken
     if (checking && rpt_tvalid && rpt_seen < rpt_count && llr_seen_previous < llr_before_report[rpt_seen]) begin
@@ -475,6 +479,7 @@ module pucch_demod_tb;
       rpt_seen <= 0;
       first_re_cycle <= -1;
       last_llr_cycle <= -1;
+      first_tlast_cycle <= -1;
     end else begin
       desc_next = desc_sent + int'(desc_accept && stream_run);
       re_next = re_sent + int'(re_accept && stream_run);
@@ -1247,6 +1252,24 @@ module pucch_demod_tb;
     end
   endtask
 
+  // Back-to-back one-PRB, two-symbol users, run by scripts/lane_rates.sh and not
+  // by sign-off. The rate is the spacing of the users' last LLR words.
+  task automatic run_one_prb();
+    real cycles_per_prb;
+    run_plain("one_prb");
+    if (first_tlast_cycle < 0 || last_llr_cycle <= first_tlast_cycle || prb_symbols != 2 * desc_count) begin
+      fail("one_prb: not a stream of one-PRB, two-symbol users, or its span not measured");
+      return;
+    end
+    cycles_per_prb = real'(last_llr_cycle - first_tlast_cycle) / real'(desc_count - 1);
+    $display("one_prb: %0d cycles between the last LLR words of the first and the last of %0d users",
+             last_llr_cycle - first_tlast_cycle, desc_count);
+    $display("FIGURE cycles_per_prb %0.2f", cycles_per_prb);
+    if (cycles_per_prb > 72.0) begin
+      fail($sformatf("%0.2f cycles per PRB exceeds 72", cycles_per_prb));
+    end
+  endtask
+
   task automatic run_backpressure();
     axi_delay_percent = 50;
     desc_gap_percent = 30;
@@ -1915,6 +1938,7 @@ module pucch_demod_tb;
       "reject":       run_reject();
       "dr_cases":     run_dr_cases();
       "long_user":    run_plain("long_user");
+      "one_prb":      run_one_prb();
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
       "both_reset":   run_both_reset();

@@ -28,6 +28,7 @@ views, so they are estimates.
 |---|---|---|---|
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.87 at COMB_LANES = 1 | sign-off `bench`, runs 017 and 023 |
 | PRB rate at 2 and 4 lanes (`make lanes`) | <= 72 | 71.74 and 71.67 | `scripts/lane_rates.sh` steps, 69b6ebf |
+| PRB rate of back-to-back one-PRB, two-symbol users (`make lanes`, run `one_prb`) | <= 72 | 88.49 at COMB_LANES 1, 2 and 4 (miss) | `make lanes`, `prb_rate_one_prb` in `signoff/pending` |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 024 |
 | Size | about 50,000 cells; sign-off allows 150,000 | 147,590 logic cells | run 024, ac6386c |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -57.4 ps on 405 endpoints, worst from `re_tvalid` through the ECO's hold buffers (run 024); run 023 had -34.3 ps on 66 | run 024, ac6386c |
@@ -132,7 +133,7 @@ rebuilt by `make`.
 | `make unit`, `make solver-latency` | Unit benches; the solver's latency against 72 cycles |
 | `make scan-shift`, `make reset-four-state` | Shift through every chain; control outputs known after reset |
 | `make clock-report`, `make cell-shares` | Clock latency at every flop and macro clock pin; hold-buffer and SLVT shares |
-| `make lanes` | Workload rate at COMB_LANES 1, 2 and 4 |
+| `make lanes` | Rates of the workload and of back-to-back one-PRB users at COMB_LANES 1, 2 and 4 |
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME) took 1,112 s on commit 79fda8d,
