@@ -52,14 +52,65 @@ Run                                     Covers
 ``+test=dr_cases``                      DR-2, DR-8 and DR-9, after ``reset_a`` traffic and a new setup
                                         written while idle
 ``+test=long_user``                     A 16-PRB user from idle (SR-1)
-``+test=core_reset``                    clk_core reset alone in mid-traffic at 16 cycles (SR-3, RV-6)
+``+test=core_reset``                    clk_core reset alone at 16 cycles in four placements against
+                                        transfers (SR-3, RV-6, RV-10)
 ``+test=cfg_reset``                     clk_cfg reset alone in mid-traffic at 8 cycles (SR-5)
 ``+test=both_reset``, ``+seed=2``       Both resets at their minimum lengths from a random start state
 ``+test=taps_resets``                   Each reset in each cycle of a taps write (DR-3, DR-5)
 ======================================= ===============================================================
 
-The bench cannot set COMB_LANES, so ``scripts/lane_rates.sh`` builds a copy of it that passes the parameter
-down and runs the workload at one, two and four lanes.
+Every clk_core reset that the bench applies is checked at the four stream ports, as counted in the Interface
+document, section Resets at the ports. With n the first edge that samples ``rst_core_n`` low and m the first
+that samples it high again, ``re_tready``, ``desc_tready``, ``llr_tvalid`` and ``rpt_tvalid`` must be low in
+cycles n + 1 to m + 1, so that no transfer happens at edges n + 2 to m + 2, and ``desc_tready`` must be high in
+cycle m + 2. A held LLR word or report may fall without a transfer only at edge n + 1. In every run a report may
+rise at the earliest one edge after its user's last LLR word is taken. The RTL offers it two edges after.
+
+``core_reset`` applies four resets of the minimum length. After each, ``reset_b`` is offered from cycle m + 1,
+and its first descriptor must be taken at edge m + 3. The bench's model of the UCI decoder keeps the LLR packets
+whose reports were transferred by edge n + 1 and drops every other LLR word, complete packet or not. The
+placements and their outcomes on the RTL are listed below.
+
+=========== =================================================== ====================================================
+Placement   Reset placed                                        Outcome checked
+=========== =================================================== ====================================================
+1           Inside a user's RE stream with ``re_tready`` high,  Report 0 withdrawn at edge n + 1. No report kept,
+            LLR words leaving and report 0 held                 two complete packets and 20 words dropped
+2           Edge n takes user 2's ``llr_tlast`` word, and       User 2's report never offered. Two reports kept,
+            edge n + 1 a descriptor                             user 2's packet (64 words) dropped, the descriptor
+                                                                lost
+3           As 2, with the ``llr_tlast`` word taken at edge     Either the report taken at edge n + 1 and kept, or
+            n - 1                                               never offered and the packet dropped. The RTL does
+                                                                the latter
+4           Report 0 offered in cycle n and taken at edge       Report 0 and its packet kept, user 1's complete
+            n + 1, user 1's packet complete                     packet (4 words) dropped
+=========== =================================================== ====================================================
+
+The port and placement checks were each seen to fail once. In throwaway copies of the RTL, ``report_out`` with
+``report_closed`` on ``reset`` alone fails placements 1 and 3 (``rpt_tvalid`` high in cycle n + 1),
+``desc_queue`` without ``reset`` in its room terms fails every run (``desc_tready`` high in cycle m + 1), and
+``report_out`` with ``report_due`` never cleared fails placement 1 on the report offered after the reset. Bench
+copies fail with the first descriptor expected at edge m + 4, with the withdrawal allowed at edge n instead of
+n + 1, with the closed window one edge longer, with ``desc_tready`` expected high in cycle m + 1, with no packet
+expected to drop in placement 2, and with a report required three edges after its last LLR word.
+
+The bench cannot set COMB_LANES, so ``scripts/lane_rates.sh`` (``make lanes``) builds a copy of it that passes
+the parameter down, and runs the workload and ``one_prb`` at one, two and four lanes. ``one_prb`` is not a
+sign-off run. It sends 48 back-to-back one-PRB, two-symbol users and takes the rate as the spacing of the first
+and the last users' last LLR words over 47 users. The script fails every figure above 72 cycles per PRB. The
+results on commit 939f2af are listed below.
+
+===== ============ =========== =====================
+Lanes ``workload`` ``one_prb`` Result
+===== ============ =========== =====================
+1     71.87        88.49       ``one_prb`` fails
+2     71.74        88.49       ``one_prb`` fails
+4     71.67        88.49       ``one_prb`` fails
+===== ============ =========== =====================
+
+A one-PRB, two-symbol user holds its RE buffer slot for about 176 cycles against the 144 that two slots give
+(specification, RE buffer port), so such a stream is set by the slot turnover and not by the solver, at every
+lane count. The miss stands in ``signoff/pending`` as ``prb_rate_one_prb``.
 
 The bench keeps its own model of the registers of the interface document, including RES_GAIN[0] to RES_GAIN[31]
 at 0x180 to 0x1FC with their reset value of 4096, and every register check reads all 32 rows. ``basic`` expects
@@ -169,17 +220,20 @@ Weaknesses
 - The four-state reset simulation (``make reset-four-state``) runs on the synthesized netlist with zero-delay
   cells, so a flop behind a clock gate can race its gate. That can move the cycle in which a value is captured,
   not whether a reset value is known.
-- The top-level bench does not reset clk_core while a report is held, so the early clear of ``rpt_tvalid`` is
-  checked only by the backend unit testbench. The ingest testbench ties ``reset_early`` to ``reset`` and checks
-  the ports from the third reset cycle, so the early clear of ``re_tready`` is checked only by the top-level
-  ``core_reset`` run, which resets while ``re_tready`` is high.
+- The ingest testbench ties ``reset_early`` to ``reset`` and checks the ports from the third reset cycle, so the
+  early clear of ``re_tready`` is checked only by the top-level ``core_reset`` run, whose first placement resets
+  while ``re_tready`` is high. No placement makes sure that an LLR word is held at edge n + 1. In placement 2
+  ``llr_tready`` is low in cycle n, so a word offered then must be withdrawn, but the run does not check that
+  one is offered.
 - With ``reset`` dropped from the closing term of ``llr_out`` or ``report_out``, leaving ``reset_early`` alone,
   every backend run still passes, because the unit's own reset clears the words behind the valid register, so
-  nothing is offered in cycle m + 1 either way. ``re_tready`` is not checked cycle by cycle at the minimum
-  reset length by a unit testbench.
+  nothing is offered in cycle m + 1 either way. ``re_tready`` is checked cycle by cycle at the minimum reset
+  length only by the top-level bench's port check, not by a unit testbench.
 - The ``workload`` run checks the PRB rate over the whole case only. Its back-to-back one-PRB, two-symbol users
-  take 89 cycles each, because their slot turns over in 176 cycles against 144 (specification, RE buffer port),
-  and the 16-PRB users bring the mean to 71.87.
+  take about 89 cycles each, and the 16-PRB users bring the mean to 71.87. ``make lanes`` measures such users
+  alone (``one_prb``, 88.49 cycles per PRB at every lane count), outside sign-off.
+- The RTL offers a report two edges after its user's last LLR word is taken, one edge later than the
+  specification's earliest, so no run sees a report rise at edge n + 1 after a last word taken at edge n.
 - The synthesized netlist keeps up to three cells between a stream input and its registers, against one gate in
   the RTL (run 027).
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
