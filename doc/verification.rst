@@ -143,26 +143,28 @@ deliberately wrong constant.
 Mutants
 =======
 
-The mutant draw of the sign-off run on commit e04573d (``make ci-function``) caught 28 of 30 mutants over all
-modules and 19 of 20 in control logic, with one and two more proved equivalent. Its three survivors are the first
-three rows below. The fourth and fifth survived earlier draws (commit 1bc2353, and the solver RTL before its sums
-were rewritten) and are kept, the fifth with the runs that tried to catch it. The same run covered 2,358 of 2,362
-lines (99.8 %) and 982 of 1,010 branches (97.2 %). The sign-off run of run 017 caught 28 of 30 and 18 of 20, and
-its four survivors are the first four rows. So did the draw of ``make ci-function`` on commit ac6386c, with the same
-four survivors, covering 2,367 of 2,371 lines and 981 of 1,009 branches. The draw of ``make ci-function`` on
-commit 22351a1, with the stream port registers, caught 27 of 30 and 18 of 20, with one and two more proved
-equivalent and two set aside, and covered 2,361 of 2,365 lines and 1,002 of 1,030 branches. Its survivors are
-the first four rows below and ``report_out``'s ``reset_early`` stuck at 0, which is not equivalent (see the end
-of this section). The reasons below are arguments from the RTL, not proofs.
+The mutant draw of ``make ci-function`` on commit 939f2af caught 28 of 30 mutants over all modules and 18 of 20
+in control logic, with one and two more proved equivalent and two set aside by rule. Its four survivors are the
+first four rows below. The same run covered 2,413 of 2,418 lines (99.8 %) and 1,036 of 1,067 branches (97.1 %),
+and all twelve bench runs passed, taking 46 s in the sign-off bench check, with 71.87 cycles per PRB. Before the
+reset placements of ``core_reset`` the same draw left a fifth survivor, ``report_out``'s ``reset_early`` stuck at 0
+(mutant 19), which ``core_reset`` now catches (see the end of this section). The fifth row below survived the
+solver RTL before its sums were rewritten and is kept with the runs that tried to catch it. The reasons below are
+arguments from the RTL, not proofs.
 
-The draw of ``make ci-function`` on commit 3fcb9d4 caught 28 of 30 mutants over all modules and 18 of 20 in control
-logic, with one and two more proved equivalent and two set aside by rule. Its four survivors are the first four
-rows below, the same four as in the draws of run 017 and of commit ac6386c. The same run covered 2,416 of 2,421
-lines (99.8 %) and 1,015 of 1,046 branches (97.0 %), and all twelve bench runs passed with 71.87 cycles per PRB.
-The same command on commit c473d25, before ``dr_cases`` ran after other traffic, gave the same figures and
-survivors. An earlier draw on commit e04573d caught 28 of 30 and 19 of 20, with the first three rows as its
-survivors. The fifth row survived the solver RTL before its sums were rewritten and is kept with the runs that
-tried to catch it. The reasons below are arguments from the RTL, not proofs.
+The draws of ``make ci-function`` and of sign-off on earlier commits are listed below, newest first.
+
+==================== ======== ======== ================ ================ ========================================
+Commit or run        All      Control  Lines            Branches         Survivors
+==================== ======== ======== ================ ================ ========================================
+939f2af              28 of 30 18 of 20 2,413 of 2,418   1,036 of 1,067   Rows 1 to 4
+3fcb9d4, c473d25     28 of 30 18 of 20 2,416 of 2,421   1,015 of 1,046   Rows 1 to 4
+22351a1              27 of 30 18 of 20 2,361 of 2,365   1,002 of 1,030   Rows 1 to 4 and ``report_out``'s
+                                                                         ``reset_early`` stuck at 0
+ac6386c              28 of 30 18 of 20 2,367 of 2,371   981 of 1,009     Rows 1 to 4
+Run 017 (sign-off)   28 of 30 18 of 20                                   Rows 1 to 4
+e04573d              28 of 30 19 of 20 2,358 of 2,362   982 of 1,010     Rows 1 to 3
+==================== ======== ======== ================ ================ ========================================
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +200,11 @@ tried to catch it. The reasons below are arguments from the RTL, not proofs.
        of the solver unit testbench (vector seeds 1 and 7), which compares the weights, shift and SINR
        exactly.
 
-The mutant with ``report_out``'s ``reset_early`` stuck at 0 keeps ``rpt_tvalid`` high in the first cycle of a
-clk_core reset when a report is held at that moment. The top-level bench never resets in such a cycle, so it
-survives there. The backend unit testbench run ``+reset_at=3000`` raises ``reset_early`` one cycle ahead of
-``reset`` in a cycle in which an LLR word and a report are both held, and fails on this mutant and on the same
-mutant in ``llr_out``. The control testbench fails on ``desc_queue``'s ``reset_early`` removed from either term of
+The mutant with ``report_out``'s ``reset_early`` stuck at 0 keeps ``rpt_tvalid`` high in cycle n + 1 when a
+report is held at edge n + 1 or loaded there. ``core_reset`` fails on it in placement 1, where report 0 is held
+through the reset, and in placement 3, where user 2's report is loaded at edge n + 1 and taken at edge n + 2. The
+backend unit testbench run ``+reset_at=3000`` raises ``reset_early`` one cycle ahead of ``reset`` in a cycle in
+which an LLR word and a report are both held, and fails on this mutant and on the same mutant in ``llr_out``. The control testbench fails on ``desc_queue``'s ``reset_early`` removed from either term of
 ``desc_tready``.
 
 Two unit testbench checks drive the stream units from ``reset_pipe`` with the port low for the minimum 16 cycles
