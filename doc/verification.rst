@@ -52,14 +52,65 @@ Run                                     Covers
 ``+test=dr_cases``                      DR-2, DR-8 and DR-9, after ``reset_a`` traffic and a new setup
                                         written while idle
 ``+test=long_user``                     A 16-PRB user from idle (SR-1)
-``+test=core_reset``                    clk_core reset alone in mid-traffic at 16 cycles (SR-3, RV-6)
+``+test=core_reset``                    clk_core reset alone at 16 cycles in four placements against
+                                        transfers (SR-3, RV-6, RV-10)
 ``+test=cfg_reset``                     clk_cfg reset alone in mid-traffic at 8 cycles (SR-5)
 ``+test=both_reset``, ``+seed=2``       Both resets at their minimum lengths from a random start state
 ``+test=taps_resets``                   Each reset in each cycle of a taps write (DR-3, DR-5)
 ======================================= ===============================================================
 
-The bench cannot set COMB_LANES, so ``scripts/lane_rates.sh`` builds a copy of it that passes the parameter
-down and runs the workload at one, two and four lanes.
+Every clk_core reset that the bench applies is checked at the four stream ports, as counted in the Interface
+document, section Resets at the ports. With n the first edge that samples ``rst_core_n`` low and m the first
+that samples it high again, ``re_tready``, ``desc_tready``, ``llr_tvalid`` and ``rpt_tvalid`` must be low in
+cycles n + 1 to m + 1, so that no transfer happens at edges n + 2 to m + 2, and ``desc_tready`` must be high in
+cycle m + 2. A held LLR word or report may fall without a transfer only at edge n + 1. In every run a report may
+rise at the earliest one edge after its user's last LLR word is taken. The RTL offers it two edges after.
+
+``core_reset`` applies four resets of the minimum length. After each, ``reset_b`` is offered from cycle m + 1,
+and its first descriptor must be taken at edge m + 3. The bench's model of the UCI decoder keeps the LLR packets
+whose reports were transferred by edge n + 1 and drops every other LLR word, complete packet or not. The
+placements and their outcomes on the RTL are listed below.
+
+=========== =================================================== ====================================================
+Placement   Reset placed                                        Outcome checked
+=========== =================================================== ====================================================
+1           Inside a user's RE stream with ``re_tready`` high,  Report 0 withdrawn at edge n + 1. No report kept,
+            LLR words leaving and report 0 held                 two complete packets and 20 words dropped
+2           Edge n takes user 2's ``llr_tlast`` word, and       User 2's report never offered. Two reports kept,
+            edge n + 1 a descriptor                             user 2's packet (64 words) dropped, the descriptor
+                                                                lost
+3           As 2, with the ``llr_tlast`` word taken at edge     Either the report taken at edge n + 1 and kept, or
+            n - 1                                               never offered and the packet dropped. The RTL does
+                                                                the latter
+4           Report 0 offered in cycle n and taken at edge       Report 0 and its packet kept, user 1's complete
+            n + 1, user 1's packet complete                     packet (4 words) dropped
+=========== =================================================== ====================================================
+
+The port and placement checks were each seen to fail once. In throwaway copies of the RTL, ``report_out`` with
+``report_closed`` on ``reset`` alone fails placements 1 and 3 (``rpt_tvalid`` high in cycle n + 1),
+``desc_queue`` without ``reset`` in its room terms fails every run (``desc_tready`` high in cycle m + 1), and
+``report_out`` with ``report_due`` never cleared fails placement 1 on the report offered after the reset. Bench
+copies fail with the first descriptor expected at edge m + 4, with the withdrawal allowed at edge n instead of
+n + 1, with the closed window one edge longer, with ``desc_tready`` expected high in cycle m + 1, with no packet
+expected to drop in placement 2, and with a report required three edges after its last LLR word.
+
+The bench cannot set COMB_LANES, so ``scripts/lane_rates.sh`` (``make lanes``) builds a copy of it that passes
+the parameter down, and runs the workload and ``one_prb`` at one, two and four lanes. ``one_prb`` is not a
+sign-off run. It sends 48 back-to-back one-PRB, two-symbol users and takes the rate as the spacing of the first
+and the last users' last LLR words over 47 users. The script fails every figure above 72 cycles per PRB. The
+results on commit 939f2af are listed below.
+
+===== ============ =========== =====================
+Lanes ``workload`` ``one_prb`` Result
+===== ============ =========== =====================
+1     71.87        88.49       ``one_prb`` fails
+2     71.74        88.49       ``one_prb`` fails
+4     71.67        88.49       ``one_prb`` fails
+===== ============ =========== =====================
+
+A one-PRB, two-symbol user holds its RE buffer slot for about 176 cycles against the 144 that two slots give
+(specification, RE buffer port), so such a stream is set by the slot turnover and not by the solver, at every
+lane count. The miss stands in ``signoff/pending`` as ``prb_rate_one_prb``.
 
 The bench keeps its own model of the registers of the interface document, including RES_GAIN[0] to RES_GAIN[31]
 at 0x180 to 0x1FC with their reset value of 4096, and every register check reads all 32 rows. ``basic`` expects
@@ -92,26 +143,28 @@ deliberately wrong constant.
 Mutants
 =======
 
-The mutant draw of the sign-off run on commit e04573d (``make ci-function``) caught 28 of 30 mutants over all
-modules and 19 of 20 in control logic, with one and two more proved equivalent. Its three survivors are the first
-three rows below. The fourth and fifth survived earlier draws (commit 1bc2353, and the solver RTL before its sums
-were rewritten) and are kept, the fifth with the runs that tried to catch it. The same run covered 2,358 of 2,362
-lines (99.8 %) and 982 of 1,010 branches (97.2 %). The sign-off run of run 017 caught 28 of 30 and 18 of 20, and
-its four survivors are the first four rows. So did the draw of ``make ci-function`` on commit ac6386c, with the same
-four survivors, covering 2,367 of 2,371 lines and 981 of 1,009 branches. The draw of ``make ci-function`` on
-commit 22351a1, with the stream port registers, caught 27 of 30 and 18 of 20, with one and two more proved
-equivalent and two set aside, and covered 2,361 of 2,365 lines and 1,002 of 1,030 branches. Its survivors are
-the first four rows below and ``report_out``'s ``reset_early`` stuck at 0, which is not equivalent (see the end
-of this section). The reasons below are arguments from the RTL, not proofs.
+The mutant draw of ``make ci-function`` on commit 939f2af caught 28 of 30 mutants over all modules and 18 of 20
+in control logic, with one and two more proved equivalent and two set aside by rule. Its four survivors are the
+first four rows below. The same run covered 2,413 of 2,418 lines (99.8 %) and 1,036 of 1,067 branches (97.1 %),
+and all twelve bench runs passed, taking 46 s in the sign-off bench check, with 71.87 cycles per PRB. Before the
+reset placements of ``core_reset`` the same draw left a fifth survivor, ``report_out``'s ``reset_early`` stuck at 0
+(mutant 19), which ``core_reset`` now catches (see the end of this section). The fifth row below survived the
+solver RTL before its sums were rewritten and is kept with the runs that tried to catch it. The reasons below are
+arguments from the RTL, not proofs.
 
-The draw of ``make ci-function`` on commit 3fcb9d4 caught 28 of 30 mutants over all modules and 18 of 20 in control
-logic, with one and two more proved equivalent and two set aside by rule. Its four survivors are the first four
-rows below, the same four as in the draws of run 017 and of commit ac6386c. The same run covered 2,416 of 2,421
-lines (99.8 %) and 1,015 of 1,046 branches (97.0 %), and all twelve bench runs passed with 71.87 cycles per PRB.
-The same command on commit c473d25, before ``dr_cases`` ran after other traffic, gave the same figures and
-survivors. An earlier draw on commit e04573d caught 28 of 30 and 19 of 20, with the first three rows as its
-survivors. The fifth row survived the solver RTL before its sums were rewritten and is kept with the runs that
-tried to catch it. The reasons below are arguments from the RTL, not proofs.
+The draws of ``make ci-function`` and of sign-off on earlier commits are listed below, newest first.
+
+==================== ======== ======== ================ ================ ========================================
+Commit or run        All      Control  Lines            Branches         Survivors
+==================== ======== ======== ================ ================ ========================================
+939f2af              28 of 30 18 of 20 2,413 of 2,418   1,036 of 1,067   Rows 1 to 4
+3fcb9d4, c473d25     28 of 30 18 of 20 2,416 of 2,421   1,015 of 1,046   Rows 1 to 4
+22351a1              27 of 30 18 of 20 2,361 of 2,365   1,002 of 1,030   Rows 1 to 4 and ``report_out``'s
+                                                                         ``reset_early`` stuck at 0
+ac6386c              28 of 30 18 of 20 2,367 of 2,371   981 of 1,009     Rows 1 to 4
+Run 017 (sign-off)   28 of 30 18 of 20                                   Rows 1 to 4
+e04573d              28 of 30 19 of 20 2,358 of 2,362   982 of 1,010     Rows 1 to 3
+==================== ======== ======== ================ ================ ========================================
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +240,11 @@ Flag output at 1        FAIL, undecided when stopped            2,400 s
 The register at 0 is not equivalent and shows that the check can fail. ``scripts/ungate_clocks.py`` was seen to
 fail on a netlist that still held memories.
 
-The mutant with ``report_out``'s ``reset_early`` stuck at 0 keeps ``rpt_tvalid`` high in the first cycle of a
-clk_core reset when a report is held at that moment. The top-level bench never resets in such a cycle, so it
-survives there. The backend unit testbench run ``+reset_at=3000`` raises ``reset_early`` one cycle ahead of
-``reset`` in a cycle in which an LLR word and a report are both held, and fails on this mutant and on the same
-mutant in ``llr_out``. The control testbench fails on ``desc_queue``'s ``reset_early`` removed from either term of
+The mutant with ``report_out``'s ``reset_early`` stuck at 0 keeps ``rpt_tvalid`` high in cycle n + 1 when a
+report is held at edge n + 1 or loaded there. ``core_reset`` fails on it in placement 1, where report 0 is held
+through the reset, and in placement 3, where user 2's report is loaded at edge n + 1 and taken at edge n + 2. The
+backend unit testbench run ``+reset_at=3000`` raises ``reset_early`` one cycle ahead of ``reset`` in a cycle in
+which an LLR word and a report are both held, and fails on this mutant and on the same mutant in ``llr_out``. The control testbench fails on ``desc_queue``'s ``reset_early`` removed from either term of
 ``desc_tready``.
 
 Two unit testbench checks drive the stream units from ``reset_pipe`` with the port low for the minimum 16 cycles
@@ -209,17 +262,20 @@ Weaknesses
 - The four-state reset simulation (``make reset-four-state``) runs on the synthesized netlist with zero-delay
   cells, so a flop behind a clock gate can race its gate. That can move the cycle in which a value is captured,
   not whether a reset value is known.
-- The top-level bench does not reset clk_core while a report is held, so the early clear of ``rpt_tvalid`` is
-  checked only by the backend unit testbench. The ingest testbench ties ``reset_early`` to ``reset`` and checks
-  the ports from the third reset cycle, so the early clear of ``re_tready`` is checked only by the top-level
-  ``core_reset`` run, which resets while ``re_tready`` is high.
+- The ingest testbench ties ``reset_early`` to ``reset`` and checks the ports from the third reset cycle, so the
+  early clear of ``re_tready`` is checked only by the top-level ``core_reset`` run, whose first placement resets
+  while ``re_tready`` is high. No placement makes sure that an LLR word is held at edge n + 1. In placement 2
+  ``llr_tready`` is low in cycle n, so a word offered then must be withdrawn, but the run does not check that
+  one is offered.
 - With ``reset`` dropped from the closing term of ``llr_out`` or ``report_out``, leaving ``reset_early`` alone,
   every backend run still passes, because the unit's own reset clears the words behind the valid register, so
-  nothing is offered in cycle m + 1 either way. ``re_tready`` is not checked cycle by cycle at the minimum
-  reset length by a unit testbench.
+  nothing is offered in cycle m + 1 either way. ``re_tready`` is checked cycle by cycle at the minimum reset
+  length only by the top-level bench's port check, not by a unit testbench.
 - The ``workload`` run checks the PRB rate over the whole case only. Its back-to-back one-PRB, two-symbol users
-  take 89 cycles each, because their slot turns over in 176 cycles against 144 (specification, RE buffer port),
-  and the 16-PRB users bring the mean to 71.87.
+  take about 89 cycles each, and the 16-PRB users bring the mean to 71.87. ``make lanes`` measures such users
+  alone (``one_prb``, 88.49 cycles per PRB at every lane count), outside sign-off.
+- The RTL offers a report two edges after its user's last LLR word is taken, one edge later than the
+  specification's earliest, so no run sees a report rise at edge n + 1 after a last word taken at edge n.
 - The synthesized netlist keeps up to three cells between a stream input and its registers, against one gate in
   the RTL (run 027).
 - The zero-flag formal check has decided neither stuck-at-1 form, so the claim that the weight frame is all
