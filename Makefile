@@ -96,7 +96,8 @@ $(STAMPS)/gds.sum: $(BUILD)/10_final.def scripts/gds_merge.py $(GDS_LEFS) $(GDS_
 	$(stamp)
 $(STAMPS)/views.sum: $(BUILD)/10_final.odb flow/views.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON) constraints/shift.sdc
 	$(stamp)
-$(STAMPS)/cts.sum: $(BUILD)/6_repair.odb flow/cts.tcl $(SETTINGS)/cts.tcl $(FLOW_COMMON)
+$(STAMPS)/cts.sum: $(BUILD)/6_repair.odb flow/cts.tcl flow/scan_order.tcl flow/scan_chains.tcl $(SETTINGS)/cts.tcl \
+                   $(FLOW_COMMON)
 	$(stamp)
 
 # ------------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/scan_order.tcl
 open_stage $build_dir/6_repair.odb
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
@@ -999,6 +1000,7 @@ puts "$added balance buffers"
 
 detailed_placement
 estimate_parasitics -placement
+order_scan_chains_by_leaf $build_dir/scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
