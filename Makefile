@@ -164,19 +164,21 @@ ci-flow:
 	echo "flow to placement: $$(( $$(date +%s) - start )) s" && \
 	signoff run signoff/pucch_demod.toml --early $(BUILD)/5_place.odb
 
-# Shift through every chain of the placed netlist
+# Shift through every chain of the final netlist. The clock tree stage
+# restitches the chains and rewrites the list, which the later stages keep.
 SCAN_SHIFT_FILES := scripts/scan_shift.sh tb/scan_shift_tb.sv sim/ICGx1_ASAP7_75t_R.v $(wildcard sim/fake*.v)
+SCAN_DB          ?= $(BUILD)/10_final.odb
 
-$(BUILD)/scan_chains.txt: $(BUILD)/5_place.odb ;
+$(BUILD)/scan_chains.txt: $(BUILD)/7_cts.odb ;
 
-$(STAMPS)/scan_shift.sum: $(BUILD)/5_place.odb $(BUILD)/scan_chains.txt $(SCAN_SHIFT_FILES)
+$(STAMPS)/scan_shift.sum: $(SCAN_DB) $(BUILD)/scan_chains.txt $(SCAN_SHIFT_FILES)
 	$(stamp)
 
 scan-shift: $(BUILD)/scan_shift.txt
 	@cat $<
 
 $(BUILD)/scan_shift.txt: $(STAMPS)/scan_shift.sum
-	$(call run,bash scripts/scan_shift.sh $(BUILD)/5_place.odb $(BUILD)/scan_chains.txt,scan_shift)
+	$(call run,bash scripts/scan_shift.sh $(SCAN_DB) $(BUILD)/scan_chains.txt,scan_shift)
 	@grep -E '^(chain|SCAN) ' $(BUILD)/scan_shift.log > $@
 
 # Clock and cell-share checks read the newest stage database unless given

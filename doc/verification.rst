@@ -28,9 +28,9 @@ Target                      Check
                             at their minimum lengths, then the ten control outputs known in every
                             sampled cycle (``re_tready``, ``desc_tready``, ``llr_tvalid``,
                             ``llr_tlast``, ``rpt_tvalid`` and the AXI4-Lite handshakes)
-``make scan-shift``         Icarus on the placed scan netlist: a pattern through each of the eight
-                            chains, out after exactly the chain's length, with the inversion of
-                            every SDFH
+``make scan-shift``         Icarus on the final netlist (``10_final.odb``): a pattern through each
+                            of the eight chains, out after exactly the chain's length in the list
+                            that the clock tree stage wrote, with the inversion of every SDFH
 ``make solver-latency``     The solver unit testbench's measured latency against 72 cycles
 =========================== ==========================================================================
 

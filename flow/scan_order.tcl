@@ -8,8 +8,8 @@ source flow/scan_chains.tcl
 # Netlist walks
 # ------------------------------------------------------------------------------
 
-# Hold and design repair put buffers, and now and then inverter pairs, between
-# a flop's QN and the next SI, so these single-stage cells are walked through
+# Hold and design repair put buffers between a flop's QN and the next SI, so
+# single-stage cells are walked through
 proc scan_single_stage {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
@@ -32,7 +32,8 @@ proc scan_stage_input {inst} {
   return ""
 }
 
-# SI pins and scan_out ports that a net reaches through single-stage cells
+# SI pins and scan_out ports that a net reaches through single-stage cells,
+# each as a kind (pin or port) and the object
 proc scan_successors {net} {
   set found {}
   set frontier [list $net]
@@ -41,14 +42,14 @@ proc scan_successors {net} {
     set frontier [lassign $frontier current]
     foreach bterm [$current getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
-        lappend found $bterm
+        lappend found [list port $bterm]
       }
     }
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $iterm
+        lappend found [list pin $iterm]
       } elseif {[scan_single_stage $inst]} {
         foreach output [$inst getITerms] {
           if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
@@ -73,11 +74,14 @@ proc scan_trace_chain {index} {
   while {1} {
     set found [scan_successors $net]
     if {[llength $found] != 1} {
-      set names [lmap pin $found {expr {[string match *dbBTerm* $pin] ? [$pin getName] : "[[$pin getInst] getName]/SI"}}]
+      set names [lmap entry $found {
+        lassign $entry kind object
+        expr {$kind eq "port" ? [$object getName] : "[[$object getInst] getName]/SI"}
+      }]
       utl::error FLW 40 "scan chain $index: net [$net getName] reaches [llength $found] scan pins, not one: [join $names {, }]"
     }
-    set sink [lindex $found 0]
-    if {[string match *dbBTerm* $sink]} {
+    lassign [lindex $found 0] kind sink
+    if {$kind eq "port"} {
       if {[$sink getName] ne "scan_out\[$index\]"} {
         utl::error FLW 41 "scan chain $index ends at [$sink getName]"
       }
@@ -422,4 +426,54 @@ proc order_scan_chains_by_leaf {chain_file} {
   }
   puts [format "scan chains by leaf: %d flops, %d SI pins moved, %.1f to %.1f um, %d to %d hops within a leaf, %d buffers removed" \
     $total $moved $length_before $length_after $shared_before $shared_after $dropped]
+}
+
+# ------------------------------------------------------------------------------
+# Chain list against a database
+# ------------------------------------------------------------------------------
+
+# Every chain of the database, traced from its port, must hold the listed
+# flops in the listed order
+proc scan_check_list {chain_file} {
+  set block [ord::get_db_block]
+  set listed {}
+  set file [open $chain_file]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    set fields [regexp -all -inline {\S+} $line]
+    lassign $fields chain clock order name
+    if {[llength $fields] != 4 || ![string is digit -strict $chain] || ![string is digit -strict $order]
+        || $order != [llength [expr {[dict exists $listed $chain] ? [dict get $listed $chain] : {}}]]} {
+      close $file
+      utl::error FLW 45 "$chain_file:$number: unparsed line or order out of turn"
+    }
+    dict lappend listed $chain $name
+  }
+  close $file
+
+  set chain_count 0
+  while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+    incr chain_count
+  }
+  if {$chain_count == 0 || [dict size $listed] != $chain_count} {
+    utl::error FLW 46 "$chain_file lists [dict size $listed] chains, the database has $chain_count"
+  }
+  for {set index 0} {$index < $chain_count} {incr index} {
+    if {![dict exists $listed $index]} {
+      utl::error FLW 47 "$chain_file lists no chain $index"
+    }
+    set traced [lmap flop [scan_trace_chain $index] {$flop getName}]
+    set expected [dict get $listed $index]
+    if {$traced ne $expected} {
+      set position 0
+      while {[lindex $traced $position] eq [lindex $expected $position]} {
+        incr position
+      }
+      utl::error FLW 48 "scan chain $index differs from $chain_file at position $position:\
+        [lindex $traced $position] in the database, [lindex $expected $position] in the list"
+    }
+  }
+  puts "chain trace: $chain_count chains in the database as listed"
 }

@@ -1,10 +1,11 @@
 #!/bin/bash
 # ==============================================================================
-# scan_shift.sh : scan shift simulation of the placed netlist
+# scan_shift.sh : scan shift simulation of a stage's netlist
 # ==============================================================================
 #
 # Run as: bash scripts/scan_shift.sh DB.odb CHAINS.txt
-# The chain list is the stitching step's scan_chains.txt.
+# The chain list is the scan_chains.txt of the stage that last stitched the
+# chains: placement for 5_place and 6_repair, the clock tree for the rest.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -30,10 +31,19 @@ mkdir -p "$work"
 # Netlist
 # ------------------------------------------------------------------------------
 
-echo "read_db $odb" > "$work/netlist.tcl"
-echo "write_verilog $work/netlist.v" >> "$work/netlist.tcl"
-openroad -no_init -no_splash -exit -threads 1 "$work/netlist.tcl" > "$work/netlist.log" 2>&1 \
-  || fail "write_verilog failed, see $work/netlist.log"
+# The chain list must trace in the database flop by flop before the netlist
+# is written
+cat > "$work/netlist.tcl" << END
+read_db $odb
+source flow/scan_order.tcl
+scan_check_list $chain_list
+write_verilog $work/netlist.v
+END
+if ! openroad -no_init -no_splash -exit -threads 1 "$work/netlist.tcl" > "$work/netlist.log" 2>&1; then
+  grep -m 1 'ERROR' "$work/netlist.log"
+  fail "chain check or write_verilog failed, see $work/netlist.log"
+fi
+grep -m 1 '^chain trace:' "$work/netlist.log" || fail "no chain trace in $work/netlist.log"
 flops=$(grep -cE '^ *SDFH' "$work/netlist.v")
 echo "netlist: $flops scan flops"
 
