@@ -166,7 +166,8 @@ ci-flow:
 
 # Shift through every chain of the final netlist. The clock tree stage
 # restitches the chains and rewrites the list, which the later stages keep.
-SCAN_SHIFT_FILES := scripts/scan_shift.sh tb/scan_shift_tb.sv sim/ICGx1_ASAP7_75t_R.v $(wildcard sim/fake*.v)
+SCAN_SHIFT_FILES := scripts/scan_shift.sh flow/scan_order.tcl flow/scan_chains.tcl tb/scan_shift_tb.sv \
+                    sim/ICGx1_ASAP7_75t_R.v $(wildcard sim/fake*.v)
 SCAN_DB          ?= $(BUILD)/10_final.odb
 
 $(BUILD)/scan_chains.txt: $(BUILD)/7_cts.odb ;

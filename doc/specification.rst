@@ -468,6 +468,8 @@ Modes
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1).
 In shift, a clock mux at each root selects ``scan_clk``, SRAM enables are held off, and clock gates are open.
 Eight scan chains (seven of clk_core flops, one of clk_cfg flops) start and end at the south edge.
+Each chain is ordered along its clock tree once the tree is built, so that neighbouring flops share a leaf
+buffer or the nearest branch.
 
 Timing
 ======
