@@ -184,7 +184,7 @@ $(BUILD)/scan_shift.txt: $(STAMPS)/scan_shift.sum
 
 # Clock and cell-share checks read the newest stage database unless given
 # another (STAGE_DB, and CLOCK_SPEF once there is one)
-STAGE_DB      ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.odb)))
+STAGE_DB      ?= $(lastword $(sort $(wildcard $(BUILD)/[0-9]_*.odb)) $(wildcard $(BUILD)/10_final.odb))
 CLOCK_SPEF    ?=
 CLOCK_CORNERS ?= SS FF TT
 
