@@ -26,12 +26,12 @@ report_checks -path_delay max -scenes slow -format full -fields {slew cap fanout
 
 # Setup is repaired over both corners at once. Hold waits for the clock tree,
 # because the SRAM inputs' 50 ps hold depends on where their clock pins join it.
-# The pass stops after a fixed number of moves and leaves the rest to the
-# tree and global routing stages, which repair setup again. Over all 3,857
-# violating endpoints it took 4,300 iterations and most of the stage's 104
-# minutes (run 024). Limiting it to the worst 10 % of the endpoints ran the
-# same 4,300 iterations to the same figures, so the limit is on iterations.
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations $place_repair_iterations
+# The pass over all violating endpoints is most of the stage's time (about 40
+# minutes on the new netlist), and three ways to shorten it gave nothing. With
+# 10 % of the endpoints it ran the same 4,300 iterations to the same figures as
+# with all (run 029), with a limit of 1,500 iterations it still ran 4,200, and
+# the worst-endpoint pass alone had not finished after 45 minutes (run 031).
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 
 # The pass over every violating endpoint stops with the worst paths behind
 # (-59.9 ps in run 017, a scan flop of size 1 driving 19 multiplier inputs), so

@@ -109,7 +109,6 @@ set clock_min_layer       M4
 set place_density         0.60
 set setup_margin_ps       0
 set hold_margin_ps        10
-set place_repair_iterations 1500
 
 # ------------------------------------------------------------------------------
 # Clock tree
