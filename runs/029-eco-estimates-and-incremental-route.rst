@@ -77,8 +77,8 @@ Placement repair
 
 Run 024's placement repair spent most of its 104 minutes in one TNS pass over all 3,857 violating endpoints. With
 ``-repair_tns 10`` the pass reported "Repairing 385 out of 3857" and still ran the same 4,300 iterations to the
-same figures (-577.6 to -44.9 ps, then -40.2 ps after its sizing step), in about 60 minutes. Commit 1f001ab limits
-the pass to 1,500 iterations instead. That limit was not tried on this placement; run 031 uses it.
+same figures (-577.6 to -44.9 ps, then -40.2 ps after its sizing step), in about 60 minutes. Commit 1f001ab limited
+the pass to 1,500 iterations instead, which run 031 did not honour, and commit 0868e13 took it out again.
 
 The finished database, drawn by ``scripts/layout_picture.py``, is ``029-eco-estimates-and-incremental-route.png``.
 
