@@ -336,6 +336,9 @@ module cov_accum (
   logic        gain_first;
   logic        gain_last;
   logic [1:0]  gain_edge;
+  logic [15:0] gain_value;
+  logic        gain_add;
+  logic        gain_done;
   logic [18:0] gain_total;
   logic        gain_saturate;
   logic        divide_busy;
@@ -365,22 +368,36 @@ module cov_accum (
   always_ff @(posedge clk) begin
     if (reset) begin
       gain_busy <= 1'b0;
-    end else if (gain_start) begin
-      gain_busy <= 1'b1;
-    end else if (gain_end) begin
-      gain_busy <= 1'b0;
+      gain_add  <= 1'b0;
+      gain_done <= 1'b0;
+    end else begin
+      if (gain_start) begin
+        gain_busy <= 1'b1;
+      end else if (gain_end) begin
+        gain_busy <= 1'b0;
+      end
+      gain_add  <= gain_step;
+      gain_done <= gain_end;
     end
   end
 
+  // The row's gain is registered before it is added. Selected and added in
+  // one cycle, it set the worst setup path at global route (-47.9 ps, run 031).
   always_ff @(posedge clk) begin
     if (gain_start) begin
       gain_pilot <= 3'd0;
-      gain_total <= '0;
       gain_first <= in_prb == 4'd0;
       gain_last  <= in_last_prb;
     end else if (gain_step) begin
       gain_pilot <= gain_pilot + 3'd1;
-      gain_total <= gain_total + 19'(cfg_res_gain[{gain_bin, gain_edge}]);
+    end
+    if (gain_step) begin
+      gain_value <= cfg_res_gain[{gain_bin, gain_edge}];
+    end
+    if (gain_start) begin
+      gain_total <= '0;
+    end else if (gain_add) begin
+      gain_total <= gain_total + 19'(gain_value);
     end
   end
 
@@ -399,7 +416,7 @@ module cov_accum (
       divide_busy      <= 1'b0;
       reciprocal_ready <= 1'b0;
     end else begin
-      if (gain_end) begin
+      if (gain_done) begin
         divide_busy <= 1'b1;
       end else if (divide_end) begin
         divide_busy <= 1'b0;
@@ -413,7 +430,7 @@ module cov_accum (
   end
 
   always_ff @(posedge clk) begin
-    if (gain_end) begin
+    if (gain_done) begin
       divide_count     <= 3'd0;
       divide_remainder <= 19'd1024;
     end else if (divide_busy) begin
@@ -845,7 +862,7 @@ module cov_accum (
         else $error("cov_accum: tail still busy");
       assert (!(gain_busy && !gain_pilot[2] && !head_busy))
         else $error("cov_accum: gain of the own symbol after its head");
-      assert (!(gain_start && (gain_busy || divide_busy || reciprocal_ready)))
+      assert (!(gain_start && (gain_busy || gain_add || gain_done || divide_busy || reciprocal_ready)))
         else $error("cov_accum: reciprocal replaced before use");
       assert (!(divide_busy && tail_valid && tail_final && tail_step >= 3'd1 && tail_step <= StepLastIssue))
         else $error("cov_accum: reciprocal changes under the issue steps");
