@@ -626,6 +626,9 @@ d4ecd33     The IRC residual sum is divided by the summed residual gain of the p
             was 1.50 sigma^2 for one-PRB users and 4.82 sigma^2 for a mix of bins with g = 0.100 and 2/3
             (review finding RV-7), and is 2 sigma^2 for every allocation now. Synthesis of b9ef4ae gives
             151,057 cells and 20,618 flops against 147,590 and 19,820 of run 024, or 507 um2 more cell area.
+1bf8946     ``cov_accum`` registers the taps row's gain before adding it to G, and starts the division one cycle
+            later. At global route of run 031 the selection and the addition in one cycle set the worst setup
+            path (-47.9 ps at SS). The bench's workload then measures 71.94 cycles per PRB (71.87 before).
 =========== ===================================================================================================
 
 Stream port registers
