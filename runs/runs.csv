@@ -28,3 +28,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 027-stream-port-registers,2026-12-25,synth,,,,,,19741
 028-scan-order,2026-12-25,groute,-44,-7486,8,0,,23805
 029-eco-estimates-and-incremental-route,2026-12-25,signoff-timing,-47,-5308,0,,0,
+031-new-rtl-to-global-route,2026-12-25,groute,-48,-2560,10,0,,24655
