@@ -184,6 +184,62 @@ The changed specification was reviewed again in the same way, and its findings a
      - g is defined per edge class without the missing tap, and the model's RES_GAIN values follow it. The designed taps hold zero there, so their gains and the cases are unchanged
      - Model tests ``test_edge_rows_with_outer_tap`` (noise only, diagonal less loading 1.0 sigma^2 within 3 %, 0.901 on the old formula) and ``test_edge_rows_leave_out_the_missing_tap``
 
+RV-7 comes from the review of the first full pass below. RV-8 to RV-11 come from a review of the specification
+with the stream port registers and the normalization by RES_GAIN, by a reviewer who was given only the
+requirements and that specification and worked the stream handshakes at full rate and under back-pressure, a
+clk_core reset in mid-beat and the normalization at one and two symbols.
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (run 024, a clean ``make signoff`` of ac6386c) was read from its reports, run records and
+pictures, with no flow run for the review. Its findings, the fixes and what covers them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP-1
+     - The normalization by N g used the interior taps of symbol 0's bin for every pilot (RV-7)
+     - serious
+     - RES_GAIN per taps row, summed over the pilots of both symbols (d4ecd33, b9ef4ae, 1bf8946)
+     - As RV-7
+   * - FP-2
+     - ``re_tvalid``, with a 410 ps input delay, drove the 128 write enables of ingest's input buffer through gates and seven buffers (-44.1 ps routed, run 024)
+     - serious
+     - Every stream input reaches a register through at most one gate in the RTL, and every stream output leaves a register (2945735)
+     - Synthesized port depth (run 027); no stream port is on a worst path at placement, tree or global route (run 031); sign-off ``slack`` of the next full run
+   * - FP-3
+     - The ECO's hold repair put two buffers into that path, because the nets it created had no parasitics
+     - serious
+     - Placement estimates for the nets that the ECO changes, under the extracted parasitics of the rest, and a 15 ps setup margin on hold repair (8a65449)
+     - Run 029: sign-off ``slack`` on run 024's database after the new ECO, -46.6 ps with no port path among the worst (-57.4 ps before)
+   * - FP-4
+     - Insertion delay of 555.7 / 442.0 / 387.8 ps at SS / TT / FF against 350, with no limiting cause shown
+     - serious
+     - The latency of the latest register stage by stage and the lower bound on the outline in the specification (Clock tree); a tree with a driver per trunk, a head buffer per tile with clock gates and fewer delay buffers (29b7002, 9c19ce5)
+     - ``make clock-report`` at global route of runs 030 and 031 (522.2 / 403.9 / 346.4 ps on estimated parasitics in run 031); the routed figure of the next full run
+   * - FP-5
+     - ``make signoff`` took 7 h 15 min
+     - serious
+     - The ECO routes only the nets it changed and falls back to a full route (6652a2a), the views are built beside the sign-off run (a2a3397); three ways to shorten placement repair gave nothing (runs 029 and 031)
+     - Stage times of the next full run's record
+   * - FP-6
+     - Global routing's hold repair met 2,849 endpoints, nearly all scan inputs
+     - minor
+     - Chains reordered along the tree's leaves at the end of the tree stage (b4ff922)
+     - Run 028 (2,849 to 1,886 endpoints on run 024's tree, 642 to 611 buffers) and run 031 (79 endpoints and 90 buffers at global route); ``make scan-shift`` on the final database
+   * - FP-7
+     - The planned size of about 50,000 cells was three times too small
+     - minor
+     - The specification gives about 150,000 cells with its cause, and the sign-off ceiling is 300,000
+     - Sign-off ``size``; the ``cells_estimate`` row of the pending list keeps the requirements' figure as a miss
+
 Architecture changes
 ====================
 
