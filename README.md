@@ -26,8 +26,8 @@ SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 at 2 lanes | `make ci-function` and `make lanes`, 1bf8946 |
-| Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1 and 2 lanes (miss) | `make lanes`, run `one_prb`, 1bf8946 |
+| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | `make ci-function` and `make lanes`, 1bf8946 |
+| Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, run `one_prb`, 1bf8946 |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 1bf8946 |
 | Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,210 cells, 20,643 flops | synthesis of run 031 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -57.4 ps, routed and signed (run 024); -46.6 ps after the new ECO on run 024's database (run 029); -47.8 ps at global route on the new RTL (run 031) | runs 024, 029, 031 |
