@@ -366,12 +366,19 @@ proc buffer_loads {net iterms cell location name} {
 }
 
 # The registers of each tile move to a tap buffer at the centre of their
-# bounding box, where the tree builder will start the tile's tree. The taps and
-# clock gates of an arm hang on a hub at the centre of the arm's sinks, which is
-# fed from the root driver at the clock pin by repeaters spaced evenly on the
-# straight line between the two. Each tile so gets a short tree of its own
-# instead of one tree for the whole die, rooted at the inside corner, and a
-# gate starts its branch one stage after the hub, as a tap does.
+# bounding box, where the tree builder will start the tile's tree. A tile that
+# holds clock gates gets a head buffer at the centre of its sinks, which drives
+# the tap and the gates. The heads and the taps of the other tiles hang on a hub
+# at the centre of the arm's sinks, which is fed from the root driver at the
+# clock pin by repeaters spaced evenly on the straight line between the two.
+# Each tile so gets a short tree of its own instead of one tree for the whole
+# die, and a gate starts its branch one stage after its tile's head, as the
+# tap does.
+#
+# In run 024 the south hub drove its 4 taps and 24 gates over the whole arm,
+# and the wire to the farthest of them took 25 ps at SS after routing, with a
+# slew that slowed the next stage by another 15 ps. A head keeps the hub's
+# wires to one per tile and each gate's wire within its tile.
 set tree_nets {}
 set hubs {}
 foreach port {clk_core clk_cfg} {
@@ -394,33 +401,45 @@ foreach port {clk_core clk_cfg} {
     set hub_loads {}
     set all {}
     foreach tile $tiles {
+      set tile_sinks [dict get $by_tile $tile]
       set registers {}
-      foreach iterm [dict get $by_tile $tile] {
+      set tile_loads {}
+      foreach iterm $tile_sinks {
         lappend all $iterm
         if {[is_clock_gate [$iterm getInst]]} {
-          lappend hub_loads $iterm
+          lappend tile_loads $iterm
         } else {
           lappend registers $iterm
         }
       }
-      if {![llength $registers]} continue
-      set tap [buffer_loads $root_net $registers $clock_tap_buffer [bbox_center $registers] clkbuf_tap_${port}_$tile]
-      lappend tree_nets [[output_net $tap] getName]
-      lappend hub_loads [clock_input $tap]
-      puts [format "%-8s %-10s tap at (%6.1f, %6.1f) for %5d registers" $port $tile {*}[microns [$tap getLocation]] \
-        [llength $registers]]
+      set gate_count [llength $tile_loads]
+      if {[llength $registers]} {
+        set tap [buffer_loads $root_net $registers $clock_tap_buffer [bbox_center $registers] clkbuf_tap_${port}_$tile]
+        lappend tree_nets [[output_net $tap] getName]
+        lappend tile_loads [clock_input $tap]
+        puts [format "%-8s %-10s tap at (%6.1f, %6.1f) for %5d registers" $port $tile {*}[microns [$tap getLocation]] \
+          [llength $registers]]
+      }
+      if {!$gate_count} {
+        lappend hub_loads {*}$tile_loads
+        continue
+      }
+      set tile_head [buffer_loads $root_net $tile_loads $clock_trunk_buffer [bbox_center $tile_sinks] \
+        clkbuf_head_${port}_$tile]
+      lappend hub_loads [clock_input $tile_head]
+      puts [format "%-8s %-10s head at (%6.1f, %6.1f) for %d clock gates" $port $tile \
+        {*}[microns [$tile_head getLocation]] $gate_count]
     }
     set head [buffer_loads $root_net $hub_loads $clock_trunk_buffer [bbox_center $all] clkbuf_hub_${port}_$arm]
     lappend hubs $head
 
-    # A gate far from its hub gets repeaters spaced as the trunk's, so that its
-    # clock pin does not end an unbuffered wire as long as the arm (170 ps at
-    # FF in run 014)
+    # A head or tap far from its hub gets repeaters spaced as the trunk's, so
+    # that it does not end an unbuffered wire as long as the arm (170 ps at FF
+    # on a clock gate in run 014)
     set hub_net [output_net $head]
     lassign [$head getLocation] hub_x hub_y
     set gate_repeaters 0
     foreach iterm $hub_loads {
-      if {![is_clock_gate [$iterm getInst]]} continue
       lassign [iterm_center $iterm] gate_x gate_y
       set length [expr {abs($gate_x - $hub_x) + abs($gate_y - $hub_y)}]
       set segments [expr {int(ceil($length / double($clock_trunk_step_um * $dbu)))}]
@@ -435,7 +454,7 @@ foreach port {clk_core clk_cfg} {
         incr gate_repeaters
       }
     }
-    puts [format "%-8s %-10s %d repeaters toward clock gates" $port $arm $gate_repeaters]
+    puts [format "%-8s %-10s %d repeaters toward heads and taps" $port $arm $gate_repeaters]
 
     # Repeaters from the arm's head back to the root
     lassign [$head getLocation] head_x head_y
@@ -452,12 +471,49 @@ foreach port {clk_core clk_cfg} {
   }
 }
 
-# Gated branches get trees of their own
+# Gated branches get trees of their own. A gate that clocks other gates drives
+# them directly, with the inner gates moved beside it, and its own registers
+# through a tap. Left as sinks of the outer gate's tree, the inner gates of the
+# solver lanes started their trees two buffers below it, and those branches
+# set the latest latency of run 024 (552.8 ps at SS in the tree stage, against
+# 311 ps for the nearest taps), up to which every other branch was padded.
+set outer_first {}
 foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst] && [output_net $inst] ne ""} {
-    lappend tree_nets [[output_net $inst] getName]
+  if {[is_clock_gate $inst]} {
+    lappend outer_first [list [gate_depth $inst] $inst]
   }
 }
+set gate_taps 0
+foreach entry [lsort -integer -index 0 $outer_first] {
+  set inst [lindex $entry 1]
+  set net [output_net $inst]
+  if {$net eq ""} continue
+  set inner {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_clock_gate [$iterm getInst]]} {
+      lappend inner [$iterm getInst]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $inner]} {
+    lappend tree_nets [$net getName]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach gate $inner {
+    $gate setLocation $x $y
+  }
+  if {[llength $registers]} {
+    set tap [buffer_loads $net $registers $clock_tap_buffer [bbox_center $registers] clkbuf_gate_tap_$gate_taps]
+    lappend tree_nets [[output_net $tap] getName]
+    incr gate_taps
+  }
+  puts [format "%-56s drives %d inner gates beside it" [$inst getName] [llength $inner]]
+}
+puts "$gate_taps taps for the registers of gates that clock other gates"
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -893,9 +949,9 @@ proc tree_sinks {root} {
   return $sinks
 }
 
-# Each tap and clock gate on a hub is brought to within one step of the
-# latest one, over both clocks, by delay buffers ahead of it, so that the
-# tiles start level before the branches inside them are balanced
+# Each head and tap on a hub is brought to within one step of the latest one,
+# over both clocks, by delay buffers ahead of it, so that the tiles start level
+# before the branches inside them are balanced
 sta::worst_slack_cmd max
 set unit_latest {}
 foreach hub $hubs {

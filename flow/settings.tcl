@@ -124,7 +124,9 @@ set clock_buffers              {BUFx12_ASAP7_75t_SL}
 # Trunk cells must differ from the tree's, or the tree builder skips their nets
 set clock_tap_buffer           BUFx16f_ASAP7_75t_SL
 set clock_trunk_buffer         BUFx16f_ASAP7_75t_SL
-set clock_trunk_step_um        80
+# A BUFx16f repeating an M5 wire is fastest per micron at 100 to 120 um
+# spacing at SS (0.43 ps/um, against 0.45 at 80 um), and on M6 or M7 at 150 um
+set clock_trunk_step_um        120
 set clock_tile_um              75
 set clock_gate_cell            ICGx4_ASAP7_75t_SL
 # A gate gets a copy in each tile that holds at least this many of its
