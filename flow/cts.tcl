@@ -109,7 +109,7 @@ proc root_cells {port} {
 # The placer leaves each root mux (an AO21x1) wherever its other inputs pull
 # it, and its long output wire cost 150 ps of latency. The mux and the port's
 # buffers are moved beside the clock pin, in faster cells, and a strong buffer
-# takes the load.
+# takes the load until each arm of the trunk gets a driver of its own.
 # The tree builder skips a net whose driver is one of its own buffers, so this
 # one is of another size.
 set dbu [$block getDbUnitsPerMicron]
@@ -467,8 +467,23 @@ foreach port {clk_core clk_cfg} {
       set head [buffer_loads $root_net [list [clock_input $head]] $clock_trunk_buffer $point \
         clkbuf_trunk_${port}_${arm}_$index]
     }
+    buffer_loads $root_net [list [clock_input $head]] $clock_root_driver [list $root_x $root_y] \
+      root_driver_${port}_$arm
     puts [format "%-8s %-10s %5.1f um from the root in %d segments" $port $arm [expr {$length / double($dbu)}] $segments]
   }
+
+  # Each arm has a driver of its own at the pin. In the tree stage of 29b7002
+  # one root driver carried the first segment of all three arms (36 fF), and
+  # that stage took 73 to 84 ps at SS. The shared driver is removed and the mux
+  # drives the clock's own net, which must stay because the SRAM clock pins
+  # are joined to its leaves later.
+  set mux [lindex [root_cells $port] end]
+  set mux_net [output_net $mux]
+  set mux_output [$mux findITerm Y]
+  odb::dbInst_destroy $driver
+  $mux_output disconnect
+  $mux_output connect $root_net
+  odb::dbNet_destroy $mux_net
 }
 
 # Gated branches get trees of their own. A gate that clocks other gates drives
