@@ -431,6 +431,101 @@ between them is a timed synchronous path, and there are no synchronizers. A clk_
 held for two clk_core cycles, and clk_cfg events are edge-detected in clk_core, so no event is lost or doubled.
 The taps write uses a level request, with address and data stable until a level acknowledge.
 
+Clock tree
+----------
+
+Each clock enters at its pin on the south edge and passes its root mux (``clock_mux``, an AO21x2 SLVT cell that
+selects ``scan_clk`` in shift), which stands beside the pin. The mux drives one BUFx16f per arm of the L, and each
+of these starts a trunk of BUFx16f repeaters, spaced evenly and at most 120 um apart, to a hub at the centre of
+the arm's clock pins. Each arm is cut into tiles of at most 75 um. The ungated registers of a tile hang on a tap
+buffer, and a tile that holds clock gates has a head buffer that drives its tap and its gates. A clock gate is
+copied into every tile that holds at least 150 of its registers, or a group more than 100 um from the rest, and a
+gate that clocks other gates drives them from beside it. The tree builder adds the levels below each tap and
+gate, with leaves of at most 30 registers within 35 um. Each SRAM clock pin has a buffer of its own beside the
+macro, fed from the input of a leaf buffer that clocks registers driving it. Delay buffers (BUFx4, about 20 ps at
+SS) ahead of heads, taps and subtrees bring every branch to within 10 ps of the latest one.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay is the latest arrival at any clock pin with the late derate of 5 %, so a nominal latency of
+333 ps is the most that meets the 350 ps limit at any corner.
+
+The table below follows the latest and the earliest ``clk_core`` register of run 024 at SS, on the sign-off
+extraction of its routed database, stage by stage. Each entry gives the delay of the cells and of the wires they
+drive, in ps with the late derate.
+
+=============================== ============================== ===============================
+Stage                           ``u_solver.u_column``          ``u_solver.g_lane[1].u_lane``
+                                ``.product[11]``, cell / wire  ``.last_exponent[2]``, cell / wire
+=============================== ============================== ===============================
+Port and root mux (AO21x2)      27.5 / 0.1                     27.5 / 0.1
+Root driver (BUFx16f)           20.6 / 15.7                    20.6 / 15.1
+Trunk repeaters (BUFx16f)       25.3 / 7.3 (one)               70.7 / 22.9 (three)
+Hub (BUFx16f)                   26.2 / 13.4 (8 loads)          28.5 / 24.9 (28 loads)
+Tap delay buffers (BUFx4)       255.2 / 0.3 (twelve)           38.3 / 0.2 (one)
+Clock gate copy (ICGx4)         16.7 / 0.1                     26.6 / 5.3
+Tree levels to the inner gate                                  52.1 / 2.2 (two)
+Inner clock gate (ICGx4)                                       17.7 / 0.0
+Branch delay buffers (BUFx4)    22.6 / 0.3 (one)               44.2 / 0.3 (two)
+Tree levels (BUFx12)            49.8 / 5.2 (two)               25.1 / 2.7 (one)
+Leaf (BUFx12)                   35.1 / 30.6 (78 pins)          26.8 / 1.1
+Latency                         552.0                          452.9
+=============================== ============================== ===============================
+
+Delay buffers make up 278 ps of the latest register's latency and 83 ps of the earliest's. Without them the two
+branches would arrive at 274 ps and 370 ps. The insertion delay was therefore set by the latest branch at the
+tree stage, the solver's gate copy in the south arm, whose inner gates started their trees two levels below it
+(552.8 ps at SS on the stage's estimated parasitics), and every other branch was padded up to it. The skew comes
+from the difference between those estimated parasitics and the routed ones. A branch made of delay buffers keeps
+its latency after routing, while a branch made of long wires gets faster: from the root driver to the south
+hub's output the estimate gave 178.4 ps and the routed extraction 137.2 ps.
+
+The lower bound on this outline is the sum of four parts. The clock must cross the rectilinear distance from its
+pin to the farthest clock pin on a repeated wire, and 19,847 clock pins (19,820 flops and 27 SRAM pins) need
+several buffer stages below it. The root mux and one clock gate add a stage each. The repeated-wire figures
+below were measured in OpenSTA on a chain of BUFx16f SLVT repeaters with the platform's resistance and capacitance
+per micron (run 027), and the best spacing is given for each.
+
+================ ================= ================= =================
+Layer            SS                TT                FF
+================ ================= ================= =================
+M5               0.426 at 120 um   0.365 at 100 um   0.331 at 100 um
+M6               0.345 at 150 um   0.293 at 120 um   0.263 at 120 um
+M7               0.320 at 150 um   0.273 at 150 um   0.248 at 120 um
+================ ================= ================= =================
+
+The figures are in ps/um. BUFx12 is 10 to 15 % slower per micron on each layer. A double-width wire, estimated
+as half the resistance and a quarter more capacitance, gains about 0.05 ps/um on M6 and M7 at 200 um spacing.
+
+The clock-pin slew limit of 60 ps at TT allows a BUFx12 about 85 fF of lumped load. With leaves of 30 registers
+(14 fF of clock pins and the cluster's wire) and up to 40 buffers per stage above them, three stages are the
+fewest that reach 19,847 pins, but at that load each takes about 53 ps at SS. Four stages of about 30 fF each
+(31.8 ps at SS, 23.7 ps at TT, 19.0 ps at FF) are faster and give the bound. The table below adds up the parts,
+without derate, and gives the bound with the late derate on the last row. The clock gate is run 024's routed
+ICGx4 at SS, scaled to TT and FF by the root mux's ratio.
+
+==================================== =========== =========== ===========
+Part                                 SS          TT          FF
+==================================== =========== =========== ===========
+Port and root mux (AO21x2)           23.8        17.6        14.1
+Repeated wire on M7, 396.5 um        126.9       108.2       98.3
+Four buffer stages (BUFx12, 30 fF)   127.2       94.8        76.0
+Clock gate (ICGx4)                   15.9        11.8        9.5
+Sum                                  293.8       232.4       197.9
+Bound with the late derate           308.5       244.0       207.8
+==================================== =========== =========== ===========
+
+The bound counts the trunk's repeaters and the tree's stages apart, as in a trunk that feeds a local tree. It is
+under the limit at every corner when the trunk runs on M7. The flow's estimated parasitics charge clock wires at
+M5's resistance, and there the same sum is 352.6 ps at SS, over the limit, so on those parasitics the limit cannot
+be met from today's pins.
+
+The farthest clock pin is 396.5 um from the clock pins at x = 16 um on the south edge (run 024's placement). On the
+outer edges, away from the notch, the distance is smallest at x = 71 um on the south edge (a quarter of the
+side) or at y = 70.5 um on the west edge, where it is 341.8 um. That position saves 54.7 um, or 17.5 ps at SS on
+M7 and 23.3 ps on M5, and brings the bound to 290.1 ps at SS (328.1 ps on M5's resistance).
+
 Resets
 ------
 
@@ -532,9 +627,9 @@ The regions follow the data flow. Ingest and ``dmrs_gen`` sit in the north arm's
 smoother, ``cov_accum`` and the solver sit in the north arm's east and south, with the taps SRAM and the eight
 covariance banks as four columns of two in two facing pairs. The four RE banks stand in a row below the inside
 corner, the descriptor FIFO and the control units in the southwest, and the combiner, ``llr_out`` and
-``report_out`` with the LLR banks in the east arm. Macros stand upright (R0 or MY) with their pin edge toward
-their logic. Clock pins sit at the west end of the south edge. From there the farthest register of either arm is about 290 um
-away, against 404 um from under the L's centroid, where the first clock trees were rooted (run 011).
+``report_out`` with the LLR banks in the east arm. Macros stand upright (R0 or MY) with their pin edge toward their
+logic. Clock pins sit at the west end of the south edge, 396.5 um in rectilinear distance from the farthest clock
+pin of the core (run 027). The clock tree section gives the position on the edge that shortens this to 341.8 um.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch that also cross the macros, and M7, M8
 and M9 straps at 10.8 um, whose M9 straps are the block's supply pins. Each macro has its own M5 straps at 1.08 um
