@@ -526,6 +526,10 @@ outer edges, away from the notch, the distance is smallest at x = 71 um on the s
 side) or at y = 70.5 um on the west edge, where it is 341.8 um. That position saves 54.7 um, or 17.5 ps at SS on
 M7 and 23.3 ps on M5, and brings the bound to 290.1 ps at SS (328.1 ps on M5's resistance).
 
+The tree described above reaches 518.4 ps at SS, 401.6 ps at TT and 346.3 ps at FF on run 024's placement after
+global routing, on estimated parasitics (run 027), so the limit is met at FF only. Its latest clock pin still
+carries 180 ps of delay buffers, which pad its branch up to the latest one of the tree stage.
+
 Resets
 ------
 
