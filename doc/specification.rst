@@ -495,8 +495,9 @@ M6               0.345 at 150 um   0.293 at 120 um   0.263 at 120 um
 M7               0.320 at 150 um   0.273 at 150 um   0.248 at 120 um
 ================ ================= ================= =================
 
-The figures are in ps/um. BUFx12 is 10 to 15 % slower per micron on each layer. A double-width wire, estimated
-as half the resistance and a quarter more capacitance, gains about 0.05 ps/um on M6 and M7 at 200 um spacing.
+The figures are in ps/um. BUFx12 is 5 to 15 % slower per micron on each layer. A double-width wire, estimated
+as half the resistance and a quarter more capacitance, gains about 0.05 ps/um on M6 and M7 at 150 to 200 um
+spacing.
 
 The clock-pin slew limit of 60 ps at TT allows a BUFx12 about 85 fF of lumped load. With leaves of 30 registers
 (14 fF of clock pins and the cluster's wire) and up to 40 buffers per stage above them, three stages are the
