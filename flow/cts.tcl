@@ -487,11 +487,12 @@ foreach port {clk_core clk_cfg} {
 }
 
 # Gated branches get trees of their own. A gate that clocks other gates drives
-# them directly, with the inner gates moved beside it, and its own registers
-# through a tap. Left as sinks of the outer gate's tree, the inner gates of the
-# solver lanes started their trees two buffers below it, and those branches
-# set the latest latency of run 024 (552.8 ps at SS in the tree stage, against
-# 311 ps for the nearest taps), up to which every other branch was padded.
+# them directly, in a stronger cell, with the inner gates moved beside it, and
+# its own registers through a tap. Left as sinks of the outer gate's tree, the
+# inner gates of the solver lanes started their trees two buffers below it,
+# and those branches set the latest latency of run 024 (552.8 ps at SS in the
+# tree stage, against 311 ps for the nearest taps), up to which every other
+# branch was padded.
 set outer_first {}
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
@@ -517,6 +518,7 @@ foreach entry [lsort -integer -index 0 $outer_first] {
     lappend tree_nets [$net getName]
     continue
   }
+  $inst swapMaster [[ord::get_db] findMaster $clock_outer_gate_cell]
   lassign [$inst getLocation] x y
   foreach gate $inner {
     $gate setLocation $x $y
