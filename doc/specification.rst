@@ -440,7 +440,7 @@ of these starts a trunk of BUFx16f repeaters, spaced evenly and at most 120 um a
 the arm's clock pins. Each arm is cut into tiles of at most 75 um. The ungated registers of a tile hang on a tap
 buffer, and a tile that holds clock gates has a head buffer that drives its tap and its gates. A clock gate is
 copied into every tile that holds at least 150 of its registers, or a group more than 100 um from the rest, and a
-gate that clocks other gates drives them from beside it. The tree builder adds the levels below each tap and
+gate that clocks other gates is an ICGx8DC and drives them from beside it. The tree builder adds the levels below each tap and
 gate, with leaves of at most 30 registers within 35 um. Each SRAM clock pin has a buffer of its own beside the
 macro, fed from the input of a leaf buffer that clocks registers driving it. Delay buffers (BUFx4, about 20 ps at
 SS) ahead of heads, taps and subtrees bring every branch to within 10 ps of the latest one.
@@ -527,9 +527,9 @@ outer edges, away from the notch, the distance is smallest at x = 71 um on the s
 side) or at y = 70.5 um on the west edge, where it is 341.8 um. That position saves 54.7 um, or 17.5 ps at SS on
 M7 and 23.3 ps on M5, and brings the bound to 290.1 ps at SS (328.1 ps on M5's resistance).
 
-The tree described above reaches 518.4 ps at SS, 401.6 ps at TT and 346.3 ps at FF on run 024's placement after
-global routing, on estimated parasitics (run 027), so the limit is met at FF only. Its latest clock pin still
-carries 180 ps of delay buffers, which pad its branch up to the latest one of the tree stage.
+The tree described above reaches 493.0 ps at SS, 380.7 ps at TT and 329.5 ps at FF on run 024's placement after
+global routing, on estimated parasitics (run 027), so the limit is met at FF only. Delay buffers still pad most
+branches up to the latest one of the tree stage, the branch behind the solver's nested gates.
 
 Resets
 ------
