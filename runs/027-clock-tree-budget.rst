@@ -140,8 +140,8 @@ Not checked
 Detailed routing, the sign-off extraction and the sign-off ``clocks`` check (TT clock-pin slew) were not run on
 this tree, so every clock figure above rests on estimated parasitics, and the slew row is not sign-off's figure.
 Run 024's sign-off figures (555.7 ps insertion and 99.2 ps skew at SS) come from the routed extraction and are not
-comparable with them. The slew of 4febc25's tree was not read for lack of time. Shift mode was not timed. The ICGx4 delay at TT and FF in the bound is scaled from SS,
-because the test harness found no clock arrival at the gate's output. The double-width wire figures assume half
-the resistance and a quarter more capacitance and were not extracted. The clock pin move was not tried, because
-it needs a new floorplan and placement. The tree ran on run 024's repaired placement without the scan-chain
-reordering that follows the tree.
+comparable with them. The slew of 4febc25's tree was not read for lack of time. Shift mode was not timed. The
+ICGx4 delay at TT and FF in the bound is scaled from SS, because the test harness found no clock arrival at the
+gate's output. The double-width wire figures assume half the resistance and a quarter more capacitance and were
+not extracted. The clock pin move was not tried, because it needs a new floorplan and placement. The tree ran on
+run 024's repaired placement without the scan-chain reordering that follows the tree.
