@@ -485,7 +485,7 @@ The lower bound on this outline is the sum of four parts. The clock must cross t
 pin to the farthest clock pin on a repeated wire, and 19,847 clock pins (19,820 flops and 27 SRAM pins) need
 several buffer stages below it. The root mux and one clock gate add a stage each. The repeated-wire figures
 below were measured in OpenSTA on a chain of BUFx16f SLVT repeaters with the platform's resistance and capacitance
-per micron (run 027), and the best spacing is given for each.
+per micron (run 030), and the best spacing is given for each.
 
 ================ ================= ================= =================
 Layer            SS                TT                FF
@@ -528,7 +528,7 @@ side) or at y = 70.5 um on the west edge, where it is 341.8 um. That position sa
 M7 and 23.3 ps on M5, and brings the bound to 290.1 ps at SS (328.1 ps on M5's resistance).
 
 The tree described above reaches 493.0 ps at SS, 380.7 ps at TT and 329.5 ps at FF on run 024's placement after
-global routing, on estimated parasitics (run 027), so the limit is met at FF only. Delay buffers still pad most
+global routing, on estimated parasitics (run 030), so the limit is met at FF only. Delay buffers still pad most
 branches up to the latest one of the tree stage, the branch behind the solver's nested gates.
 
 Resets
@@ -634,7 +634,7 @@ covariance banks as four columns of two in two facing pairs. The four RE banks s
 corner, the descriptor FIFO and the control units in the southwest, and the combiner, ``llr_out`` and
 ``report_out`` with the LLR banks in the east arm. Macros stand upright (R0 or MY) with their pin edge toward their
 logic. Clock pins sit at the west end of the south edge, 396.5 um in rectilinear distance from the farthest clock
-pin of the core (run 027). The clock tree section gives the position on the edge that shortens this to 341.8 um.
+pin of the core (run 030). The clock tree section gives the position on the edge that shortens this to 341.8 um.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch that also cross the macros, and M7, M8
 and M9 straps at 10.8 um, whose M9 straps are the block's supply pins. Each macro has its own M5 straps at 1.08 um

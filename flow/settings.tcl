@@ -130,7 +130,7 @@ set clock_trunk_step_um        120
 set clock_tile_um              75
 set clock_gate_cell            ICGx4_ASAP7_75t_SL
 # A gate that drove seven inner gates and a tap took 38.8 ps as ICGx4 at SS,
-# and such branches were the latest of the tree (run 027)
+# and such branches were the latest of the tree (run 030)
 set clock_outer_gate_cell      ICGx8DC_ASAP7_75t_SL
 # A gate gets a copy in each tile that holds at least this many of its
 # registers, or whose registers lie this far from the gate's main group

@@ -25,4 +25,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 024-clean-flow-distance-copies,2026-12-25,signoff,-57,-6018,0,0,0,24690
 025-clock-leaf-clusters,2026-12-25,groute,-40,-3328,5,0,,24395
 026-eco-reroute-and-shift-hold,2026-12-25,eco,-10,-13,10,,0,
-027-clock-tree-budget,2026-12-25,groute,-37,-828,10,0,,24120
+030-clock-tree-budget,2026-12-25,groute,-37,-828,10,0,,24120

@@ -1,8 +1,8 @@
 =============================================
-027 Clock tree to the insertion budget
+030 Clock tree to the insertion budget
 =============================================
 
-Run 027 traces run 024's insertion delay and skew to their stages, measures the fastest repeated clock wire of the
+Run 030 traces run 024's insertion delay and skew to their stages, measures the fastest repeated clock wire of the
 kit, and tries a tree built to that budget on run 024's repaired placement. The trial ran the tree stage and
 global routing of commits 9c19ce5 and 4febc25 outside make, from a copy of run 024's ``6_repair.odb``, at 4
 threads:
