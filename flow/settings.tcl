@@ -124,9 +124,14 @@ set clock_buffers              {BUFx12_ASAP7_75t_SL}
 # Trunk cells must differ from the tree's, or the tree builder skips their nets
 set clock_tap_buffer           BUFx16f_ASAP7_75t_SL
 set clock_trunk_buffer         BUFx16f_ASAP7_75t_SL
-set clock_trunk_step_um        80
+# A BUFx16f repeating an M5 wire is fastest per micron at 100 to 120 um
+# spacing at SS (0.43 ps/um, against 0.45 at 80 um), and on M6 or M7 at 150 um
+set clock_trunk_step_um        120
 set clock_tile_um              75
 set clock_gate_cell            ICGx4_ASAP7_75t_SL
+# A gate that drove seven inner gates and a tap took 38.8 ps as ICGx4 at SS,
+# and such branches were the latest of the tree (run 030)
+set clock_outer_gate_cell      ICGx8DC_ASAP7_75t_SL
 # A gate gets a copy in each tile that holds at least this many of its
 # registers, or whose registers lie this far from the gate's main group
 set clock_gate_split_min       150
