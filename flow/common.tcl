@@ -103,6 +103,20 @@ proc check_supplies {{grid 1}} {
 }
 
 # ------------------------------------------------------------------------------
+# Netlist queries
+# ------------------------------------------------------------------------------
+
+# The first connected input pin of a cell, such as a buffer's A
+proc first_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# ------------------------------------------------------------------------------
 # Stage reports
 # ------------------------------------------------------------------------------
 

@@ -73,15 +73,6 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc clock_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -417,7 +408,7 @@ foreach port {clk_core clk_cfg} {
       if {[llength $registers]} {
         set tap [buffer_loads $root_net $registers $clock_tap_buffer [bbox_center $registers] clkbuf_tap_${port}_$tile]
         lappend tree_nets [[output_net $tap] getName]
-        lappend tile_loads [clock_input $tap]
+        lappend tile_loads [first_input $tap]
         puts [format "%-8s %-10s tap at (%6.1f, %6.1f) for %5d registers" $port $tile {*}[microns [$tap getLocation]] \
           [llength $registers]]
       }
@@ -427,7 +418,7 @@ foreach port {clk_core clk_cfg} {
       }
       set tile_head [buffer_loads $root_net $tile_loads $clock_trunk_buffer [bbox_center $tile_sinks] \
         clkbuf_head_${port}_$tile]
-      lappend hub_loads [clock_input $tile_head]
+      lappend hub_loads [first_input $tile_head]
       puts [format "%-8s %-10s head at (%6.1f, %6.1f) for %d clock gates" $port $tile \
         {*}[microns [$tile_head getLocation]] $gate_count]
     }
@@ -451,7 +442,7 @@ foreach port {clk_core clk_cfg} {
                         [expr {round($hub_y + $share * ($gate_y - $hub_y))}]]
         set repeater [buffer_loads $hub_net [list $load] $clock_trunk_buffer $point \
           clkbuf_gate_${port}_${arm}_$gate_repeaters]
-        set load [clock_input $repeater]
+        set load [first_input $repeater]
         incr gate_repeaters
       }
     }
@@ -465,10 +456,10 @@ foreach port {clk_core clk_cfg} {
       set share [expr {double($index) / $segments}]
       set point [list [expr {round($root_x + $share * ($head_x - $root_x))}] \
                       [expr {round($root_y + $share * ($head_y - $root_y))}]]
-      set head [buffer_loads $root_net [list [clock_input $head]] $clock_trunk_buffer $point \
+      set head [buffer_loads $root_net [list [first_input $head]] $clock_trunk_buffer $point \
         clkbuf_trunk_${port}_${arm}_$index]
     }
-    buffer_loads $root_net [list [clock_input $head]] $clock_root_driver [list $root_x $root_y] \
+    buffer_loads $root_net [list [first_input $head]] $clock_root_driver [list $root_x $root_y] \
       root_driver_${port}_$arm
     puts [format "%-8s %-10s %5.1f um from the root in %d segments" $port $arm [expr {$length / double($dbu)}] $segments]
   }
@@ -1058,7 +1049,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     set driver [[driver_iterm $net] getInst]
     for {set index 0} {$index < $count} {incr index} {
       if {[is_buffer $driver]} {
-        set input [clock_input $driver]
+        set input [first_input $driver]
         insert_buffer -net [[$input getNet] getName] -load_pins [get_pins [iterm_name $input]] \
           -buffer_cell $clock_balance_buffer -buffer_name clkbal_$added -net_name clkbal_net_$added
       } else {

@@ -23,15 +23,6 @@ proc scan_driver {net} {
   return ""
 }
 
-proc scan_stage_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # SI pins and scan_out ports that a net reaches through single-stage cells,
 # each as a kind (pin or port) and the object
 proc scan_successors {net} {
@@ -284,7 +275,7 @@ proc scan_drop_unloaded {net} {
     set driver [scan_driver $net]
     if {$driver eq "" || ![scan_single_stage [$driver getInst]]} break
     set inst [$driver getInst]
-    set input [scan_stage_input $inst]
+    set input [first_input $inst]
     set above [expr {$input eq "" ? "NULL" : [$input getNet]}]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
@@ -345,7 +336,7 @@ proc order_scan_chains_by_leaf {chain_file} {
     while {1} {
       set driver [scan_driver $net]
       if {$driver eq "" || ![scan_single_stage [$driver getInst]]} break
-      set tail [scan_stage_input [$driver getInst]]
+      set tail [first_input [$driver getInst]]
       set net [$tail getNet]
     }
     dict set ends $index [list $head $tail]
