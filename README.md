@@ -30,11 +30,11 @@ SRAM views, so they are estimates.
 | Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, run `one_prb`, 1bf8946 |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 1bf8946 |
 | Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,210 cells, 20,643 flops | synthesis of run 031 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -57.4 ps, routed and signed (run 024); -46.6 ps after the new ECO on run 024's database (run 029); -47.8 ps at global route on the new RTL (run 031) | runs 024, 029, 031 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -57.4 ps, routed, in sign-off (run 024); -46.6 ps after the new ECO on run 024's database (run 029); -37.0 ps at global route with the tree of 4febc25 (run 030); -47.8 ps at global route on the new RTL (run 031) | runs 024, 029, 030, 031 |
 | Hold at SS and FF, 8 ps | >= 0 | -0.1 ps in shift mode at FF (run 024); met in both modes after the new ECO (run 029) | runs 024, 029 |
 | Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 99.2 / 80.5 / 84.0 ps at SS / FF / TT, routed (run 024); 65.3 / 37.8 / 31.9 ps at global route (run 031) | `make clock-report` |
 | Skew between clk_core and clk_cfg endpoints | <= 80 ps | 102.9 ps at SS, routed (run 024); 70.8 / 30.3 / 37.1 ps at global route (run 031) | `make clock-report` |
-| Insertion delay | <= 350 ps | 555.7 / 387.8 / 442.0 ps at SS / FF / TT, routed (run 024); 522.2 / 346.4 / 403.9 ps at global route (run 031) | `make clock-report` |
+| Insertion delay | <= 350 ps | 555.7 / 387.8 / 442.0 ps at SS / FF / TT, routed (run 024); 493.0 / 329.5 / 380.7 ps at global route with the tree of 4febc25 on run 024's placement (run 030) | `make clock-report` |
 | Clock-pin slew at TT | <= 60 ps | 99.3 ps on 159 pins (run 024) | sign-off `clocks`, run 024 |
 | Data slew | <= 0.32 ns | 43 pins over, worst 0.341 ns (run 024); 1 pin, 0.331 ns, after the new ECO (run 029) | sign-off `electrical` |
 | Hold-buffer share of cell area | <= 10% | 5.22% routed (run 024); 2.21% at global route (run 031) | `make cell-shares` |
@@ -55,7 +55,9 @@ The open sign-off checks and the misses of the project's own checks are in `sign
   buffers) and of run 031 (RES_GAIN selection and addition in one cycle) have RTL or flow fixes that have not yet
   run through a full flow.
 - **Insertion delay** misses 350 ps at SS and TT. The specification gives the latency of run 024's latest register
-  stage by stage and a lower bound of about 308.5 ps at SS on this outline with the trunk on M7 (Clock tree).
+  stage by stage and a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5
+  resistance that the flow's estimates use (Clock tree). Clock pins a quarter of the way along the south edge
+  would lower the bound to 290.1 ps; they have not been tried.
 - **Rate of one-PRB users.** Back-to-back one-PRB, two-symbol users take about 89 cycles each, because each holds
   its RE buffer slot for about 176 cycles against the 144 that two slots give. The mixed workload meets 72.
 - **Clock-pin slew** at TT and **data slew** have fixes (smaller leaves, the ECO's slew margin) not yet signed off.
