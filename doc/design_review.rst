@@ -222,8 +222,8 @@ pictures, with no flow run for the review. Its findings, the fixes and what cove
    * - FP-4
      - Insertion delay of 555.7 / 442.0 / 387.8 ps at SS / TT / FF against 350, with no limiting cause shown
      - serious
-     - The latency of the latest register stage by stage and the lower bound on the outline in the specification (Clock tree); a tree with a driver per trunk, a head buffer per tile with clock gates and fewer delay buffers (29b7002, 9c19ce5)
-     - ``make clock-report`` at global route of runs 030 and 031 (522.2 / 403.9 / 346.4 ps on estimated parasitics in run 031); the routed figure of the next full run
+     - The latency of the latest register stage by stage and the lower bound on the outline in the specification (Clock tree); a tree with a driver per trunk, a head buffer per tile with clock gates and fewer delay buffers (29b7002, 9c19ce5, 4febc25)
+     - ``make clock-report`` at global route of runs 030 and 031 (493.0 / 380.7 / 329.5 ps at SS / TT / FF on estimated parasitics in run 030); the routed figure of the next full run
    * - FP-5
      - ``make signoff`` took 7 h 15 min
      - serious
