@@ -10,15 +10,15 @@ L-shaped outline.
 
 **Status: not signed off.** The last `make signoff` from an empty build, run 024 of commit ac6386c, ended in
 SIGNOFF FAIL with 23 checks passed, among them DRC, LVS, routing, equivalence, gate-level simulation, crossings
-and IR drop. Since then the RTL has four more changes after the freeze, each with its reason in the
+and IR drop. Since then the RTL has three more changes after the freeze, each with its reason in the
 specification (Floorplan): registers at every stream port (2945735), the IRC normalization by the summed
 residual gain of each pilot's taps row (d4ecd33, b9ef4ae, 1bf8946), and copies of the solver column's exponent
 shift (5da49b6). The clock tree has a driver per trunk, a head buffer per tile with clock gates and fewer delay
 buffers (29b7002, 9c19ce5, 4febc25), the scan chains follow its leaves (b4ff922), and the ECO estimates the nets
-it changes and routes only those (8a65449, 6652a2a). The changed specification was reviewed again (doc/design_review.rst, RV-7 to RV-11 and FP-1 to
-FP-7). The new RTL has been taken to global route (run 031), and the new ECO to sign-off timing on run 024's
-database (run 029); neither is signed off. No release has been made: release 1.0 waits for a `make signoff` of
-one commit.
+it changes and routes only those (8a65449, 6652a2a). The changed specification was reviewed again
+(doc/design_review.rst, RV-7 to RV-11 and FP-1 to FP-7). The new RTL has been taken to global route (run 031),
+and the new ECO to sign-off timing on run 024's database (run 029); neither is signed off. No release has been
+made: release 1.0 waits for a `make signoff` of one commit.
 
 ## Targets
 
