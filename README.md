@@ -119,5 +119,5 @@ rebuilt by `make`.
 | `make prove-zero-flag` | Formal check of the zero-flag mutant of the solver normalization (undecided as committed) |
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
-continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME) took 1,112 s on commit 79fda8d,
-within its 20-minute aim; the flow to placement is 632 s of it.
+continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
+on the PATH) took 1,094 s on commit d376a5e, within its 20-minute aim; the flow to placement is 543 s of it.
