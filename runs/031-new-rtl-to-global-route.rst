@@ -58,8 +58,30 @@ to 1,500, and the worst-endpoint pass alone, tried on the same placement in anot
 
 The placed and globally routed database, coloured by unit, is ``031-new-rtl-to-global-route.png``.
 
+Final tree stage
+================
+
+The tree and scan order as merged (commit 6cf6ebe, with the outer gates as ICGx8DC of 4febc25) were then run on
+run 031's repaired database, outside make at 6 and 8 threads, through the tree stage and global routing:
+
+.. code-block:: text
+
+                               routed     repaired
+   setup_wns_slow              -155.0 ps     -45.3 ps
+   setup_tns_slow            -60629.0 ps   -3174.2 ps
+   hold_wns_fast                -12.5 ps      10.0 ps
+   corner SS  PASS core_skew 77.0 ps  FAIL core_cfg_skew 85.7 ps  FAIL insertion 522.2 ps
+   corner FF  PASS core_skew 37.4 ps  PASS core_cfg_skew 29.3 ps  PASS insertion 347.1 ps
+   corner TT  PASS core_skew 41.7 ps  PASS core_cfg_skew 47.2 ps  FAIL insertion 403.9 ps
+
+The tree stage ended at -34.9 ps with 6,770 hold buffers (7,383 with 9c19ce5), and global routing's hold repair
+met 157 endpoints. The latest clock pin at SS is a clk_cfg register (495.1 to 522.2 ps, the same as with 9c19ce5),
+as it was in run 024 (540.8 to 555.7 ps routed), while the latest clk_core pin fell only from 516.7 to 513.5 ps.
+The clk_cfg tree, whose 953 registers include 384 more for RES_GAIN than RES_SCALE had (569 in run 024), sets the
+insertion delay, and the skew between the clocks misses at SS.
+
 Not checked
 ===========
 
-No detailed route, ECO, extraction or sign-off. The RTL change of 1bf8946 and the tree of later commits were not
-run through the flow. The clock figures use estimated parasitics.
+No detailed route, ECO, extraction or sign-off. The RTL change of 1bf8946 was not run through the flow. The clock
+figures use estimated parasitics.
