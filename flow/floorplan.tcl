@@ -279,10 +279,9 @@ proc spread_pins {names edge from to} {
 }
 
 # West: RE input beside ingest in the north arm. East: LLR and report streams
-# below the notch. South: the clock pins at the west end, where the farthest
-# register of either arm is 290 um away against 404 um from under the L's
-# centroid, then the descriptor, test and configuration ports up to 5/12 of the
-# side, over the corner quadrant's control logic.
+# below the notch. South: the clock pins at the west end, 396.5 um from the
+# farthest clock pin (run 030), then the descriptor, test and configuration
+# ports up to 5/12 of the side, over the corner quadrant's control logic.
 set clock_end  [expr {$c + 8}]
 set south_end  [expr {5.0 * $side / 12}]
 set desc_end   [expr {$clock_end + ($south_end - $clock_end) / 3}]
