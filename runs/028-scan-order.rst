@@ -133,6 +133,8 @@ With two neighbours of chain 0 swapped in trial A's list, the command failed bef
    [ERROR FLW-0048] scan chain 0 differs from build/flow/scan_chains.txt at position 10: desc_data\[61\]$_DFFE_PP_ in the database, desc_data\[60\]$_DFFE_PP_ in the list
    SCAN FAIL: chain check or write_verilog failed, see build/flow/scan_shift/netlist.log
 
+Trial B's globally routed database, coloured by unit, is ``028-scan-order.png``.
+
 Not checked
 ===========
 

@@ -134,6 +134,8 @@ best figures reached. The next steps, by expected gain: clock pins at x = 71 um 
 floorplan and placement), fewer stages behind the solver's nested gates, and a trunk held to M6 and M7, which
 the estimate cannot show.
 
+The globally routed database of the tree of 4febc25, coloured by unit, is ``030-clock-tree-budget.png``.
+
 Not checked
 ===========
 
