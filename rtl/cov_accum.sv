@@ -381,13 +381,22 @@ module cov_accum (
     end
   end
 
+  // The edge flags follow the head's PRB while the gain is idle and hold once
+  // it starts, so they take the start cycle's values without gain_start, whose
+  // request and credit logic set the worst path at placement (-146.1 ps, run
+  // 032). The checks below assert that no start comes while the gain is busy.
+  always_ff @(posedge clk) begin
+    if (!gain_busy) begin
+      gain_first <= in_prb == 4'd0;
+      gain_last  <= in_last_prb;
+    end
+  end
+
   // The row's gain is registered before it is added. Selected and added in
   // one cycle, it set the worst setup path at global route (-47.9 ps, run 031).
   always_ff @(posedge clk) begin
     if (gain_start) begin
       gain_pilot <= 3'd0;
-      gain_first <= in_prb == 4'd0;
-      gain_last  <= in_last_prb;
     end else if (gain_step) begin
       gain_pilot <= gain_pilot + 3'd1;
     end
