@@ -98,7 +98,7 @@ at SS, FF and TT, with a manifest. doc/integration.rst gives the integration not
 
 ## Tools and use
 
-The project needs the tools installed on this machine kind: `signoff` (the sign-off command), Yosys with
+The project needs the tools installed on this machine: `signoff` (the sign-off command), Yosys with
 `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3.11
 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds every result and is
 rebuilt by `make`.
