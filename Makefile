@@ -336,16 +336,19 @@ reset-four-state: $(BUILD)/synth.v
 
 OWN_CHECKS := views clock-report cell-shares scan-shift reset-four-state solver-latency check-final
 
-# The flow to GDS, then the full sign-off run with the views and the own checks
-# beside it, since sign-off reads only the final database, GDS and netlists.
-# The views come first in the background, because the clock report reads their
-# parasitics, and the checks follow one after the other, each to its own log.
-# Every check runs even after a failure, and the target fails at the end.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The flow to GDS, the abstract and the timing models, then the full sign-off
+# run with the other views and the own checks beside it. Sign-off compares the
+# committed abstract and models with the ones just built, so those come first.
+# The rest of the views lead the background checks, because the clock report
+# reads their parasitics, and the checks follow one after the other, each to
+# its own log. Every check runs even after a failure, and the target fails at
+# the end. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+REBUILT_VIEWS := $(VIEWS)/pucch_demod.lef $(VIEWS)/pucch_demod_slow.lib $(VIEWS)/pucch_demod_fast.lib
 
 signoff:
 	$(MAKE) --no-print-directory scan cts groute droute eco finish gds
+	$(MAKE) --no-print-directory $(REBUILT_VIEWS)
 	$(MAKE) --no-print-directory signoff-checks
 
 OWN_LOGS := $(BUILD)/own_checks
