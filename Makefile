@@ -315,14 +315,18 @@ solver-latency:
 	bash scripts/solver_latency.sh
 
 # Zero-flag mutant of lane 0's normalization unit, register and output forms,
-# against the solver as built over one PRB. Each proof is stopped after
-# ZERO_FLAG_SECONDS, and a stopped proof fails.
+# proved in parts: the unit, the column bounds, the lane in 15 steps, and the
+# two residual conditions on the solver that the lane steps assume. Each proof
+# is stopped after ZERO_FLAG_SECONDS, and a stopped proof fails.
 ZERO_FLAG_SECONDS ?= 1800
+ZERO_FLAG_CHECKS = norm-register norm-output column lane-zero-register lane-zero-output \
+                   $(foreach step,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,lane-register-$(step)) \
+                   lane-output residual-weight residual-last
 
 prove-zero-flag:
 	@failed=0; \
-	for mutant in register output; do \
-	  bash scripts/prove_zero_flag.sh --mutant $$mutant --seconds $(ZERO_FLAG_SECONDS) || failed=1; \
+	for check in $(ZERO_FLAG_CHECKS); do \
+	  bash scripts/prove_zero_flag.sh $$check --seconds $(ZERO_FLAG_SECONDS) || failed=1; \
 	done; \
 	exit $$failed
 

@@ -1,8 +1,10 @@
 // =============================================================================
-// zero_flag_miter.sv : solver lane 0 against its zero-flag mutant
+// zero_flag_residual.sv : lane 0 conditions that the lane check assumes
 // =============================================================================
 
-module zero_flag_miter (
+module zero_flag_residual #(
+  parameter int Condition = 1
+) (
   input  logic         clk,
   input  logic [17:0]  cfg_pivot_floor,
   input  logic [1:0]   pr_seq,
@@ -28,15 +30,9 @@ module zero_flag_miter (
   logic [1:0][3:0][31:0] w_weight;
   logic [1:0][5:0]       w_shift;
   logic [1:0][15:0]      w_sinr;
-  logic [3:0][31:0]      mutant_weight;
-  logic [5:0]            mutant_shift;
-  logic [15:0]           mutant_sinr;
 
-  // One PRB: reset in cycle 0, the request in cycle 1. Every register without
-  // a reset starts from a free value, independently in the two lane copies, so
-  // this PRB stands for any later one. That holds only while no lane register
-  // carries a value from one PRB into the next, which the unmutated copy shows
-  // (--mutant none).
+  // One PRB: reset in cycle 0, the request in cycle 1, every register without
+  // a reset free at the start
   logic [1:0] count = 2'd0;
   logic       reset;
   logic       pr_valid;
@@ -93,48 +89,53 @@ module zero_flag_miter (
 
   assign sr_data_valid = read_pipe[1];
 
-  // Second copy of lane 0 on the same inputs. scripts/prove_zero_flag.sh
-  // mutates its normalization unit in the netlist.
-  solver_lane u_mutant (
-    .clk                  (u_solver.gated_clk),
-    .reset                (reset),
-    .scan_en              (1'b0),
-    .start                (u_solver.accept),
-    .data_valid           (sr_data_valid),
-    .active               (1'b1),
-    .channel              (u_solver.g_lane[0].channel),
-    .ratio_i              (u_solver.ratio_i),
-    .ratio_q              (u_solver.ratio_q),
-    .ratio_fresh_i        (u_solver.ratio_next_i),
-    .ratio_fresh_q        (u_solver.ratio_next_q),
-    .inverse              (u_solver.inverse),
-    .shifts               (u_solver.shifts),
-    .exponent             (u_solver.exponent),
-    .border_i             (u_solver.border_i),
-    .border_q             (u_solver.border_q),
-    .border_exponent      (u_solver.border_exponent),
-    .border_exponent_next (u_solver.border_exponent_next),
-    .weight               (mutant_weight),
-    .weight_shift         (mutant_shift),
-    .sinr                 (mutant_sinr)
-  );
+  // Conditions on lane 0 of the design
+  logic               frame_zero;
+  logic               channel_zero;
+  logic               last_zero;
+  logic signed [15:0] alpha_top;
+  logic signed [15:0] border_top;
+  logic signed [15:0] spurious_top;
 
-  // Outputs compared once both lanes have given a result. The weight, shift and
-  // SINR registers have no reset and all load before the first w_valid after
-  // the first reset.
-  logic loaded = 1'b0;
+  always_comb begin
+    frame_zero = 1'b1;
+    for (int part = 0; part < 8; part++) begin
+      if (u_solver.g_lane[0].u_lane.frame[part] != '0) begin
+        frame_zero = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (w_valid && !reset) begin
-      loaded <= 1'b1;
+    if (u_solver.g_lane[0].u_lane.step[4]) begin
+      channel_zero <= frame_zero;
+    end
+    if (u_solver.g_lane[0].u_lane.step[40]) begin
+      last_zero <= frame_zero;
     end
   end
 
   always_comb begin
-    if (loaded) begin
-      assert (mutant_weight == w_weight[0]);
-      assert (mutant_shift == w_shift[0]);
-      assert (mutant_sinr == w_sinr[0]);
+    alpha_top = 16'(u_solver.g_lane[0].u_lane.back_exponent) + 16'(u_solver.g_lane[0].u_lane.widest) - 16'sd18;
+    border_top = 16'(u_solver.border_exponent_next) + 16'(u_solver.g_lane[0].u_lane.widest);
+    if (border_top < -16'sd18) begin
+      border_top = -16'sd18;
+    end
+    spurious_top = 16'(u_solver.g_lane[0].u_lane.vector_exponent) + 16'(u_solver.shifts[2])
+                   + 16'({u_solver.shifts[3], 1'b0}) - 16'sd81 + border_top;
+  end
+
+  // 1: the weight frame is all zero only for an all-zero channel vector.
+  // 2: with the y_3 frame all zero, the alpha term is at or over the exponent
+  // that the mutant gives the w_3 term.
+  always_comb begin
+    if (!reset) begin
+      if (Condition == 1 && u_solver.g_lane[0].u_lane.step[57] && frame_zero) begin
+        assert (channel_zero);
+      end
+      if (Condition == 2 && u_solver.g_lane[0].u_lane.step[49] && last_zero) begin
+        assert (alpha_top >= spurious_top);
+      end
     end
   end
 
