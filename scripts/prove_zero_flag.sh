@@ -64,6 +64,8 @@ case "$check" in
   lane-output)
     top=zero_flag_lane; sources=$lane_sources; params="-G Channel=2 -G Target=0"; change=$output_high
     engine=dsat ;;
+  lane-none)
+    top=zero_flag_lane; sources=$lane_sources; params="-G Channel=0 -G Target=0"; change="" ;;
   lane-low)
     top=zero_flag_lane; sources=$lane_sources; params="-G Channel=2 -G Target=1"; change=$register_low ;;
   residual-weight)
