@@ -188,57 +188,118 @@ e04573d              28 of 30 19 of 20 2,358 of 2,362   982 of 1,010     Rows 1 
      - Pilot 0 starts only after its taps row was fetched, which needs ``est_valid``, and ingest drops
        ``est_valid`` only on the handshake in pilot 2, so the dropped term is always 1 where it is read.
    * - Zero flag of lane 0's normalization unit stuck at 1
-     - The flag is low only for an all-zero frame, where it gives the exponent -512 and the clamped weight
-       shift. The weight frame is all zero only when the channel vector is, and then q is clamped to 63 by
-       either select, so the flag output alone changes nothing at the solver's ports. With the flag register
-       stuck, a zero list instead takes the exponent of a value below its frame's least significant bit.
-       That exponent reaches the outputs only through the maxima that align the SINR terms and the weight
-       frame, where it competes with a nonzero element's exponent and has not been seen to win. Lane 0 gets
-       zero lists from the zero-padded one-beat stream of ``reject``, and in ``dr_cases`` from the zero y_3 of
-       the noiseless IRC user and two users whose symbol 0 is all zero, pilots included. Both the flag register and
-       the flag output alone were stuck at 1 in a copy of the RTL. Each passed all twelve runs and 4,000 PRBs
-       of the solver unit testbench (vector seeds 1 and 7), which compares the weights, shift and SINR
-       exactly. The formal check below has not decided either form.
+     - The flag is low only after an all-zero frame, where it gives the exponent -512 and the clamped weight
+       shift. With the flag register stuck, a zero frame instead takes the exponent of a leading one at bit -1,
+       which reaches the outputs only through the maxima that align the SINR terms and the weight frame. With
+       the flag output alone stuck, only the shift of an all-zero weight frame can change. Lane 0 gets zero
+       frames from the zero-padded one-beat stream of ``reject``, and in ``dr_cases`` from the zero y_3 of the
+       noiseless IRC user and two users whose symbol 0 is all zero, pilots included. Both forms were stuck at 1
+       in a copy of the RTL, and each passed all twelve runs and 4,000 PRBs of the solver unit testbench
+       (vector seeds 1 and 7), which compares the weights, shift and SINR exactly. The formal check below
+       proves both forms equivalent for an all-zero channel vector, and the rest only in part.
 
 Zero-flag formal check
 ----------------------
 
-``make prove-zero-flag`` runs ``scripts/prove_zero_flag.sh`` once for each form of the zero-flag mutant. The miter
-``tb/formal/zero_flag_miter.sv`` holds the solver as built and a second copy of lane 0 on the same inputs, and
-the script mutates that copy's normalization unit in the Yosys netlist. ``scripts/ungate_clocks.py`` turns every
-flop behind a clock gate into a load-enable flop on the root clock. That is exact, because the gate's latch passes
-a rising edge only when the enable was high in the low phase before it. ABC unrolls one PRB into 68 frames and proves with
-``iprove`` that the weights, shift and SINR of the two copies agree once the PRB's w_valid has passed. The check
-passes only on a proof. A counterexample fails it, and so does a proof that is stopped after
+The mutant is checked in four parts, each a proof of its own, and it counts as decided only when every part
+passes. ``scripts/prove_zero_flag.sh`` takes one part by name, and ``make prove-zero-flag`` runs the parts listed
+in ``ZERO_FLAG_CHECKS``. The script mutates the copy named ``u_mutant`` in the Yosys netlist, and
+``scripts/ungate_clocks.py`` turns every flop behind a clock gate into a load-enable flop on the root clock. That
+is exact, because the gate's latch passes a rising edge only when the enable was high in the low phase before it.
+A part passes only on a proof. A counterexample fails it, and so does a proof that is stopped after
 ``ZERO_FLAG_SECONDS`` (1,800 s unless set).
 
-One PRB stands for every PRB because each lane register without a reset starts from a free value, chosen
-independently in the two copies. With no mutation the copies merge into one network, so no value that a lane
-register carries from one PRB into the next reaches its outputs. The control registers hold their reset values
-again once a PRB has ended, and a reset during a PRB only ends it early. The
-inputs are constrained as listed below, and every other input is free in every cycle.
+1. The normalization unit (``tb/formal/zero_flag_norm.sv``) is compared with its mutant in every cycle by ABC's
+   ``pdr``. With the flag stuck at 1 the result and the amount never change. After an all-zero frame the unit
+   as built gives the exponent -512 with the flag low, and the mutant raises the flag. In the register form it
+   also gives the exponent base + amount, which is base - 17 (base - 15 with ``top_14``), the exponent of a
+   leading one at bit -1. After any other frame both outputs agree.
+2. The column (``tb/formal/zero_flag_column.sv``) is shown to write the bounds that part 3 assumes. The
+   block exponent E is at least -16 from step 3, each s_k is at most 8 from steps 12, 23, 34 and 45, and each
+   C_k is at least 2^15 from steps 13, 24, 35 and 46. Each holds its value to the end of the PRB, and the
+   border exponent on ``border_exponent_next`` is at most 31 in step 49.
+3. Lane 0 (``tb/formal/zero_flag_lane.sv``) is compared with a mutated copy on the same inputs. The column
+   outputs are free in every cycle within the bounds of part 2. A PRB with an all-zero channel vector is one
+   proof of the outputs. A PRB with a nonzero channel vector is proved in the 15 steps listed below, each of
+   which assumes the relations of the steps before it and two residual conditions on the lane as built.
+4. The residual conditions (``tb/formal/zero_flag_residual.sv``) are checked on the solver as built, with lane
+   0 in its place:
+
+   - W: the weight frame of step 57 is all zero only if the channel vector was all zero.
+   - Y: if the y_3 frame of step 40 is all zero, then in step 49 the alpha term e_alpha + w - 18 is at least
+     the mutant's w_3 term, e_v + s_2 + 2 s_3 - 81 + max(e_beta + w, -18).
+
+Part 1 is a proof for every cycle. Parts 2 to 4 unroll one PRB in ABC (68 frames, 54 for the column), with
+reset in cycle 0 and the start in cycle 1, and prove the unrolled network with ``iprove``. Steps 11 to 15 use
+``dsat``, one SAT call without the sweep, because the sweep stalled on step 11. One PRB stands for every PRB
+because each register without a reset starts from a free value, chosen independently in the two lane copies,
+and ``lane-none`` (no mutation, channel free) proves that no lane register carries a value from one PRB into
+the outputs of the next. The inputs are constrained as listed below, and every other input is free in every
+cycle.
 
 - Functional mode: scan_en is low.
-- Read data is valid two cycles after each solver read, as in cov_store, whose pipe is reset with the solver.
-- Reset is asserted in cycle 0 and one PRB is requested in cycle 1, with no credit returned.
+- The channel row is valid in step 3, where the solver's read of cycle 1 returns it, and lane 0 is active.
+- In part 3 the column outputs are free in every cycle, apart from the bounds of part 2 in the steps given
+  there, so ``border_exponent`` is not tied to ``border_exponent_next``. That can only add counterexamples.
 - The RTL's own assertions in solver.sv, which check its environment and latency, are left out.
 
-The repeated reads of one covariance row are not tied together, so the check also covers rows that change
-between reads. That can only add counterexamples, which would then need checking against the real store.
+An assumption of an unrolled proof constrains only the cycles up to the one that is checked, so W (cycle 57)
+can serve steps 14 and 15 only, and Y (cycle 49) only the steps checked in cycle 49 or later. The relations name only exponents up to
+step 10, because no exponent reaches a mantissa register before step 47, so the two copies compute the same
+mantissas up to there. The steps of part 3 are listed below, with the cycle in which each is checked.
 
-The results below are from commit 51ff171, on a shared machine.
+==== ===== ==========================================================================================
+Step Cycle Relation between the copies
+==== ===== ==========================================================================================
+1    32    Equal vector exponent e_v, and -100 <= e_v <= 100
+2    40    Equal exponent of x, or x all zero
+3    45    Equal exponent after the first back step, or that vector all zero
+4    49    Equal exponent of alpha, or alpha all zero
+5    42    Equal exponent of y_3, or y_3 all zero
+6    49    The frame of w_3 (y_3 C_3) is all zero only if y_3 is
+7    51    Equal exponent of w_3, or w_3 all zero
+8    51    Equal weight frame exponent, or alpha and w_3 all zero (case: alpha all zero)
+9    51    As step 8 (case: alpha not all zero, y_3 frame all zero)
+10   51    As step 8 (case: alpha and the y_3 frame not all zero)
+11   50    Equal SINR common exponent and scale, and equal term shifts wherever a term is nonzero
+12   63    Equal SINR
+13   53    Equal output base, and equal lifts and drops wherever their operand is nonzero
+14   57    Equal weight frame
+15   63    Equal weights, shift and SINR
+==== ===== ==========================================================================================
 
-======================= ======================================= ==========
-Mutation                Result                                  Time
-======================= ======================================= ==========
-None                    PASS, proved                            30 s
-Flag register at 0      FAIL, counterexample                    1 min 52 s
-Flag register at 1      FAIL, undecided when stopped            5,400 s
-Flag output at 1        FAIL, undecided when stopped            2,400 s
-======================= ======================================= ==========
+The results below are from commit c04c0d0, and from 51cdfdc for ``lane-none`` and ``lane-register-1`` (the
+same miters). Each part was stopped after 300 s (``--seconds 300``) on one core of a shared machine.
 
-The register at 0 is not equivalent and shows that the check can fail. ``scripts/ungate_clocks.py`` was seen to
-fail on a netlist that still held memories.
+========================== ========================================= ==========
+Check                      Result                                    Time
+========================== ========================================= ==========
+``norm-register``          PASS, proved                              1 s
+``norm-output``            PASS, proved                              0 s
+``column``                 PASS, proved                              59 s
+``lane-zero-register``     PASS, proved                              3 s
+``lane-zero-output``       PASS, proved                              3 s
+``lane-none``              PASS, proved                              4 s
+``lane-register-1``        PASS, proved                              7 s
+``lane-register-2`` to 11  PASS, proved                              8 to 100 s
+``lane-register-12`` to 15 FAIL, undecided when stopped              300 s each
+``lane-output``            FAIL, undecided when stopped              300 s
+``residual-weight``        FAIL, undecided when stopped              300 s
+``residual-last``          FAIL, undecided when stopped              300 s
+========================== ========================================= ==========
+
+Steps 2 to 11 took 8, 25, 29, 7, 83, 49, 56, 61, 100 and 26 s. The mutant is therefore proved equivalent for
+an all-zero channel vector in both forms. For a nonzero channel vector the register form is proved up to the
+aligned SINR terms and the weight frame exponent (steps 1 to 11), under W and Y, and the outputs themselves
+(steps 12 to 15), the output form and both residual conditions are undecided. The flag register stuck at 0 is not
+equivalent and shows that the checks can fail: ``norm-low`` and ``lane-low`` end in counterexamples in under a
+minute each. A first version of the lane miter, whose output check was not held off during reset, failed in
+frame 0. ``scripts/ungate_clocks.py`` was seen to fail on a netlist that still held memories, and on the unit's
+netlist, which has no clock gate. The column part fails with a counterexample when its shift bound is lowered
+to 7 (tried on a copy).
+
+The single miter used before, of the solver as built and a copy of lane 0 over one PRB, stopped undecided after
+5,400 s on the register form and 2,400 s on the output form (commit 51ff171).
 
 The mutant with ``report_out``'s ``reset_early`` stuck at 0 keeps ``rpt_tvalid`` high in cycle n + 1 when a
 report is held at edge n + 1 or loaded there. ``core_reset`` fails on it in placement 1, where report 0 is held
@@ -278,9 +339,11 @@ Weaknesses
   specification's earliest, so no run sees a report rise at edge n + 1 after a last word taken at edge n.
 - The synthesized netlist keeps up to three cells between a stream input and its registers, against one gate in
   the RTL (run 027).
-- The zero-flag formal check has decided neither stuck-at-1 form, so the claim that the weight frame is all
-  zero only for an all-zero channel vector still rests on the argument and the bench. The check covers
-  functional mode only.
+- The zero-flag formal check decides neither stuck-at-1 form for a nonzero channel vector. Steps 12 to 15 of
+  the lane, the output form and the residual conditions W and Y stopped undecided after 300 s each, so the claims
+  that the weight frame is all zero only for an all-zero channel vector, and that alpha outweighs the mutant's
+  w_3 term when y_3 is zero, still rest on the argument and the bench. The lane part takes the column outputs as
+  free within proved bounds, and the check covers functional mode only.
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
   written again before the block can be enabled.
 - Every case programs the same RES_GAIN values, except the four bin 0 rows of ``dr_cases``. So only those rows

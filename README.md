@@ -65,8 +65,10 @@ The open sign-off checks and the misses of the project's own checks are in `sign
 - **Clock-pin slew** at TT and **data slew** have fixes (smaller leaves, the ECO's slew margin) not yet signed off.
 - **Size.** The requirements' estimate of about 50,000 cells stays listed as a miss; the specification gives the
   corrected estimate and its cause.
-- **Zero-flag mutant.** `make prove-zero-flag` proves the unmutated lane equal and finds the stuck-at-0 form, but
-  leaves both stuck-at-1 forms undecided.
+- **Zero-flag mutant.** `make prove-zero-flag` proves the normalization unit, the column bounds and both
+  stuck-at-1 forms for an all-zero channel vector. For a nonzero one it proves the register form only up to the
+  aligned SINR terms and the weight frame exponent, and leaves the outputs, the output form and two residual
+  conditions undecided.
 - **Run time.** Run 024 took 7 h 15 min beside other runs. Placement repair is most of the flow's time, and three
   ways to shorten it gave nothing (runs 029 and 031); the ECO route of the changed nets took 43 minutes where the
   full route took 94 at the same thread count (runs 026 and 029).
@@ -116,7 +118,7 @@ rebuilt by `make`.
 | `make scan-shift`, `make reset-four-state` | Shift through every chain; control outputs known after reset |
 | `make clock-report`, `make cell-shares` | Clock latency at every flop and macro clock pin; hold-buffer and SLVT shares |
 | `make lanes` | Rates of the workload and of back-to-back one-PRB users at COMB_LANES 1, 2 and 4 |
-| `make prove-zero-flag` | Formal check of the zero-flag mutant of the solver normalization (undecided as committed) |
+| `make prove-zero-flag` | Formal check of the zero-flag mutant of the solver normalization, in parts (fails as committed, with parts undecided) |
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
