@@ -56,6 +56,49 @@ proc scan_successors {net} {
   return $found
 }
 
+# Loads of a net other than scan pins, reached through single-stage cells
+proc scan_functional_loads {net} {
+  set found {}
+  set frontier [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier current]
+    foreach bterm [$current getBTerms] {
+      if {![string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} continue
+      if {![scan_single_stage $inst]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set next [$output getNet]
+        if {![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend frontier $next
+        }
+      }
+    }
+  }
+  return [lsort $found]
+}
+
+proc scan_load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Flops of one chain in shift order, traced from its scan_in port
 proc scan_trace_chain {index} {
   set block [ord::get_db_block]
@@ -325,15 +368,19 @@ proc order_scan_chains_by_leaf {chain_file} {
   }
 
   # Ends of the present chains, taken before any pin moves, and each flop's
-  # present predecessor
+  # present predecessor and functional loads. The walk back from scan_out
+  # stops at a net with other loads. Repair can buffer the last flop's wire to
+  # the port and hang the flop's own loads on the port's net, and in run 034
+  # moving that buffer moved them to the new last flop as well.
   set ends {}
   set before {}
+  set functional {}
   foreach {index root order} $chains {
     set previous_flops [dict get $old $index]
     set head [[[lindex $previous_flops 0] findITerm SI] getNet]
     set tail [$block findBTerm "scan_out\[$index\]"]
     set net [$tail getNet]
-    while {1} {
+    while {[scan_load_count $net] == 1} {
       set driver [scan_driver $net]
       if {$driver eq "" || ![scan_single_stage [$driver getInst]]} break
       set tail [first_input [$driver getInst]]
@@ -343,6 +390,7 @@ proc order_scan_chains_by_leaf {chain_file} {
     set previous "scan_in $index"
     foreach flop $previous_flops {
       dict set before [$flop getName] $previous
+      dict set functional [$flop getName] [scan_functional_loads [[$flop findITerm QN] getNet]]
       set previous [$flop getName]
     }
   }
@@ -382,10 +430,17 @@ proc order_scan_chains_by_leaf {chain_file} {
     }
   }
 
-  # Check against a fresh trace
+  # Check against a fresh trace, and every flop against its functional loads
   foreach {index root order} $chains {
     if {[scan_trace_chain $index] ne $order} {
       utl::error FLW 44 "scan chain $index does not trace in the order written"
+    }
+    foreach flop $order {
+      set loads [scan_functional_loads [[$flop findITerm QN] getNet]]
+      if {$loads ne [dict get $functional [$flop getName]]} {
+        utl::error FLW 60 "[$flop getName] drives other functional loads after the restitch:\
+          [llength $loads] against [llength [dict get $functional [$flop getName]]]"
+      }
     }
   }
 
