@@ -8,9 +8,9 @@ Cassiopeia-Pucch Integration
 synchronous clocks (``clk_core`` at 983.04 MHz and ``clk_cfg`` at 491.52 MHz). It sits beside the PUSCH channel
 estimator, whose SRAM column fills the notch of the L.
 
-The figures come from run 024 (commit ac6386c), a clean ``make signoff`` of that commit, and from its views
-rebuilt by ``make views`` on run 024's final database. The block is not signed off, and the open items are listed
-at the end. Every SRAM view of the kit is typical-only, so every timing, clock and power figure that rests on the
+The figures come from run 034 (commit b8123ab), a ``make signoff`` of that commit from an empty build, and from
+the views that it built from its final database. The block is not signed off, and the open items are listed at
+the end. Every SRAM view of the kit is typical-only, so every timing, clock and power figure that rests on the
 macros is an estimate.
 
 Outline
@@ -19,23 +19,22 @@ Outline
 The outline is the square bounding box with its northeast quarter removed. The notch is left for the PUSCH
 channel estimator's SRAM column, and its two edges carry no pins. The origin is the southwest corner.
 
-The outline was frozen with the RTL at a side of 280.26 um. Run 024's database has a side of 279.72 um, because
-its floorplan stage still sized the outline from the run's cells. The floorplan now takes the frozen side, so the
-next run's views will have the frozen figures in the first column below.
+The outline was frozen with the RTL at a side of 280.26 um. Run 034's final database has that side (its die area
+and die polygon), and so has its abstract (``SIZE 280.26 BY 280.26``). The figures of the L are listed below.
 
-==================== ============================== ==============================
-Figure               Frozen outline                 Run 024 database
-==================== ============================== ==============================
-Bounding box         280.26 x 280.26 um             279.72 x 279.72 um
-Corners of the L     (0, 0), (280.26, 0),           (0, 0), (279.72, 0),
-                     (280.26, 140.13),              (279.72, 139.86),
-                     (140.13, 140.13),              (139.86, 139.86),
-                     (140.13, 280.26), (0, 280.26)  (139.86, 279.72), (0, 279.72)
-Notch                (140.13, 140.13) to            (139.86, 139.86) to
-                     (280.26, 280.26)               (279.72, 279.72)
-Area of the L        58,909 um2                     58,682 um2
-Core inset           2.16 um                        2.16 um
-==================== ============================== ==============================
+==================== ==============================
+Figure               Run 034
+==================== ==============================
+Bounding box         280.26 x 280.26 um
+Corners of the L     (0, 0), (280.26, 0),
+                     (280.26, 140.13),
+                     (140.13, 140.13),
+                     (140.13, 280.26), (0, 280.26)
+Notch                (140.13, 140.13) to
+                     (280.26, 280.26)
+Area of the L        58,909 um2
+Core inset           2.16 um
+==================== ==============================
 
 The abstract (``pucch_demod.lef``) is drawn below from run 024's views. Obstructions (grey) cover the L on every
 layer and nothing in the notch. The supply pins are the M9 straps (yellow), the signal pins are on M4 at the west
