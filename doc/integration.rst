@@ -184,28 +184,31 @@ with the port registers.
 Scan
 ====
 
-The block has eight scan chains, stitched after global placement in placement order, seven over the
-``clk_core`` flops and one over the ``clk_cfg`` flops. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1 at
-100 MHz on ``scan_clk``. In shift the root multiplexers pass ``scan_clk`` to both trees, the clock gates are open
+The block has eight scan chains, seven over the ``clk_core`` flops and one over the ``clk_cfg`` flops. They are
+stitched after global placement and stitched again along the clock tree's leaves at the end of the tree build, so
+that neighbours in a chain share a leaf or the nearest branch. Shift mode is ``test_mode`` = 1 and ``scan_en`` = 1
+at 100 MHz on ``scan_clk``. In shift the root multiplexers pass ``scan_clk`` to both trees, the clock gates are open
 and the SRAM enables are held off. Every scan port is timed against ``scan_clk`` with the 3.0 ns budget above.
 
-The chains below are traced in run 024's final database, from each ``scan_in`` through the scan flops and any
+The chains below are traced in run 034's final database, from each ``scan_in`` through the scan flops and any
 buffers to its ``scan_out`` (``pucch_demod_scan_chains.txt`` of ``make views``, which also lists the order of every
-chain). The order is the same as at placement. The scan flops (SDFH) have only an inverted output, so a chain
-with an odd number of flops and inverters returns the complement of the bit shifted in.
+chain). The order is the one that the tree stage wrote. The scan flops (SDFH) have only an inverted output, so a
+chain with an odd number of flops and inverters returns the complement of the bit shifted in.
 
 ======= ================ ================= ========== ======== ===========
 Chain   Input            Output            Clock      Length   Inverting
 ======= ================ ================= ========== ======== ===========
-0       ``scan_in[0]``   ``scan_out[0]``   clk_core      2,750 no
-1       ``scan_in[1]``   ``scan_out[1]``   clk_core      2,750 no
-2       ``scan_in[2]``   ``scan_out[2]``   clk_core      2,750 no
-3       ``scan_in[3]``   ``scan_out[3]``   clk_core      2,750 no
-4       ``scan_in[4]``   ``scan_out[4]``   clk_core      2,750 no
-5       ``scan_in[5]``   ``scan_out[5]``   clk_core      2,750 no
-6       ``scan_in[6]``   ``scan_out[6]``   clk_core      2,751 yes
-7       ``scan_in[7]``   ``scan_out[7]``   clk_cfg         569 yes
+0       ``scan_in[0]``   ``scan_out[0]``   clk_core      2,815 yes
+1       ``scan_in[1]``   ``scan_out[1]``   clk_core      2,815 yes
+2       ``scan_in[2]``   ``scan_out[2]``   clk_core      2,816 no
+3       ``scan_in[3]``   ``scan_out[3]``   clk_core      2,815 yes
+4       ``scan_in[4]``   ``scan_out[4]``   clk_core      2,816 no
+5       ``scan_in[5]``   ``scan_out[5]``   clk_core      2,815 yes
+6       ``scan_in[6]``   ``scan_out[6]``   clk_core      2,816 no
+7       ``scan_in[7]``   ``scan_out[7]``   clk_cfg         953 yes
 ======= ================ ================= ========== ======== ===========
+
+The chains hold all 20,661 flops of run 034's netlist.
 
 Every chain was shifted in simulation on run 024's placed netlist (``make scan-shift``, 2,879 shift cycles, every
 bit as expected). The shift was not simulated on the final netlist.
