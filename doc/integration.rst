@@ -36,7 +36,7 @@ Area of the L        58,909 um2
 Core inset           2.16 um
 ==================== ==============================
 
-The abstract (``pucch_demod.lef``) is drawn below from run 024's views. Obstructions (grey) cover the L on every
+The abstract (``pucch_demod.lef``) is drawn below from run 034's views. Obstructions (grey) cover the L on every
 layer and nothing in the notch. The supply pins are the M9 straps (yellow), the signal pins are on M4 at the west
 and east edges (red) and on M5 at the south edge (blue).
 
@@ -46,11 +46,15 @@ and east edges (red) and on M5 at the south edge (blue).
 LEF cannot give a macro a rectilinear outline that this kit reads. ``SIZE`` is always the bounding box, and the
 OVERLAP layer that LEF uses for rectilinear blocks is commented out in the kit's technology LEF. An ``OBS`` on
 OVERLAP then makes OpenROAD's LEF reader warn ``ODB-0176 undefined layer (OVERLAP)`` and drop the obstructions with
-it (in a test, the macro came back with none). The abstract therefore gives the L by its obstructions alone. Read
-back into OpenROAD and KLayout by ``make views``, the macro is a 279.72 um square whose obstructions cover exactly
-the L on M1 to M9 and stay out of the notch on every layer. KLayout draws the square as the outline. A parent that
-places a macro in the notch must therefore place it by script as fixed, because a placer that sees only the box
-will not use the notch. In a parent of run 024's abstract and one ``fakeram_256x128`` placed as FIRM at (160, 160)
+it (in a test, the macro came back with none). The abstract therefore gives the L by its obstructions alone.
+
+Run 034's ``make views`` read the abstract back into OpenROAD and KLayout (``build/flow/abstract_check.txt``,
+both checks passed). In OpenROAD the macro is a 280.26 um square whose obstructions cover exactly the L (58,909.3
+um2) on M1 to M9 and stay out of the notch on all 20 obstructed layers. It has 459 signal pins (131 on M4 at the
+west edge, 133 on M4 at the east edge and 195 on M5 at the south edge) and 51 supply shapes on M9, the same as
+the final database. KLayout reads the same outline, 510 of 510 pin shapes and 461 labels, and draws the square as
+the outline. A parent that places a macro in the notch must therefore place it by script as fixed, because a
+placer that sees only the box will not use the notch. In a parent of run 024's abstract and one ``fakeram_256x128`` placed as FIRM at (160, 160)
 um in the notch, OpenROAD's ``check_placement`` reported nothing, and ``initialize_floorplan`` counted the block at
 its full box (79,648 um2 of instance area for the two). Global and detailed routing of such a parent were not
 tried.
@@ -88,7 +92,7 @@ Insertion delay
 ---------------
 
 The latencies from each clock pin to the clock pins of the registers and SRAMs are listed below at the three
-corners, read from run 024's final database with its extracted parasitics (``make views``, per-pin reports
+corners, read from run 034's final database with its extracted parasitics (``make views``, per-pin reports
 ``pucch_demod_clock_ss.txt``, ``_ff`` and ``_tt``). The SRAM macros model no internal clock delay, so their
 figures are the delay to the macro's pin.
 
@@ -96,14 +100,15 @@ figures are the delay to the macro's pin.
 Corner clk_core min, mean,    clk_cfg min, mean,     clk_core    clk_core to
        max (ps)               max (ps)               skew (ps)   clk_cfg (ps)
 ====== ====================== ====================== =========== ===========
-SS     452.9, 512.8, 552.1    540.8, 548.8, 555.7    99.2        102.9
-FF     307.3, 349.1, 387.8    348.7, 355.6, 361.7    80.5        54.4
-TT     358.0, 406.3, 442.0    416.9, 424.0, 429.8    84.0        71.8
+SS     413.5, 432.7, 458.1    449.9, 460.3, 476.7    44.6        63.1
+FF     273.3, 292.4, 333.6    292.2, 300.2, 312.4    60.3        41.4
+TT     325.7, 341.2, 374.6    348.0, 356.8, 370.2    48.9        44.6
 ====== ====================== ====================== =========== ===========
 
-The ``clk_core`` figures cover 19,251 flops and 27 SRAM clock pins, and the ``clk_cfg`` figures 569 flops. The
-specification's limits are 80 ps of skew and 350 ps of insertion delay, and run 024 misses both (section Open
-items).
+The ``clk_core`` figures cover 19,708 flops and 27 SRAM clock pins, and the ``clk_cfg`` figures 953 flops. The
+specification's limits are 80 ps of skew and 350 ps of insertion delay. Run 034 meets the skew limit at the three
+corners and misses the insertion limit at SS and TT, where the latest pin is a ``clk_cfg`` flop at SS and a
+``clk_core`` pin at TT (section Open items).
 
 The port budgets count from the mean arrival at the block's registers. The parent's registers that exchange
 data with the block must therefore be balanced to the mean ``clk_core`` latency of the corner at which the path is
@@ -287,8 +292,8 @@ The kit has no layout for its SRAM macros. The GDS holds, for each of the four m
 macro's name (no shapes and no child cells), placed at every instance of the DEF: 4 ``fakeram_256x128``, 9
 ``fakeregfile_64x64`` (8 covariance banks and the descriptor FIFO), 2 ``fakeregfile_128x64`` and 1
 ``fakeram_32x46``. The macros' LEF obstructions and pins are not in the GDS. Over each macro's area the GDS holds
-only the block's own wiring and grid on M4 to M9 with their vias. Over the first RE bank, for example, it holds
-3,662 M4, 4,069 M5 and 1,188 M6 shapes and 6,790 V4 vias (``build/flow/gds_macros.txt`` of ``make views``). The
+only the block's own wiring and grid on M4 to M9 with their vias. Over the first RE bank, for example, run 034's GDS holds
+3,662 M4, 4,074 M5 and 1,233 M6 shapes and 6,790 V4 vias (``build/flow/gds_macros.txt`` of ``make views``). The
 SRAM layout must be supplied by cell name at the chip level. ``make views`` checks this on every build
 (``scripts/gds_macros.py``), and the check fails when a macro cell holds anything or is placed a different number
 of times than in the DEF.
