@@ -301,8 +301,9 @@ of times than in the DEF.
 Open items
 ==========
 
-The items below are open in the sign-off of run 024 (commit ac6386c) or since. Each gives its figure and the run
-that made it.
+The items below are open in run 034 (commit b8123ab) or since. Each gives its figure and the run that made it.
+The figures of run 034 come from its flow and its views, because its sign-off run had not ended when they were
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -311,24 +312,32 @@ that made it.
    * - Item
      - Figure
    * - Setup
-     - -57.4 ps at SS on 405 endpoints, the worst from ``re_tvalid`` through two hold buffers of the ECO into
-       ``u_ingest.buffer_data`` (run 024)
-   * - Hold in shift mode
-     - -0.1 ps at FF on one path from ``cfg_rready`` (run 024). The ECO repairs it since c1a6130 (run 026, not
-       signed off)
+     - -57.4 ps at SS on 405 endpoints, the worst from ``re_tvalid`` through two hold buffers of the ECO, in the
+       sign-off of run 024. In run 034 the repair after global route took setup at SS from -110.3 to -37.0 ps
+       (estimated parasitics), and the ECO's repair from -58.5 ps on 228 endpoints (extracted) to -2.9 ps with
+       estimated new nets, worst from ``u_solver.g_lane[0].u_lane.tail`` to ``u_solver.g_lane[0].u_lane.frame[293]``.
+       ``make views`` reads -25.4 ps at SS on the final database with its extracted parasitics (run 034)
+   * - Hold
+     - -0.1 ps at FF in shift mode on one path from ``cfg_rready`` in the sign-off of run 024. In run 034 the
+       ECO's repair took hold at FF from -4.4 to 10.0 ps, and ``make views`` reads 2.6 ps in functional mode and
+       1.0 ps in shift mode at FF on the final database (run 034)
    * - Slew
-     - 43 pins over the limit at SS, worst 0.341 ns against 0.32 ns at ``_267832_/A1`` (run 024)
+     - 43 pins over the limit at SS, worst 0.341 ns against 0.32 ns at ``_267832_/A1`` (run 024). The ECO repairs
+       to a 10% slew margin since fcd6966, which run 034 includes and whose sign-off has not measured it yet
    * - Clock slew
      - 99.3 ps against 60 ps at TT on 159 of 19,820 clock pins (run 024). Smaller tree leaves since 744c3e8 took
-       the worst estimated clock-pin slew at SS from 123.6 to 62.1 ps at global route (run 025), not yet routed
-   * - Clock skew
-     - 99.2, 80.5 and 84.0 ps at SS, FF and TT over ``clk_core`` flops and SRAM pins, and 102.9 ps between
-       ``clk_core`` and ``clk_cfg`` endpoints at SS, against 80 ps (run 024)
+       the worst estimated clock-pin slew at SS from 123.6 to 62.1 ps at global route (run 025). Run 034 is routed
+       with them, and its sign-off has not measured it yet
    * - Insertion delay
-     - 555.7, 387.8 and 442.0 ps at SS, FF and TT against 350 ps (run 024). Three tree designs missed it
-   * - Outline
-     - 279.72 um square in run 024 against the frozen 280.26 um. Fixed in 8ed4560, not yet run through the flow
+     - 476.7, 374.6 and 333.6 ps at SS, TT and FF against 350 ps (run 034, routed, estimate). The limit is met at
+       FF only. Four tree designs have missed it at SS
+   * - PRB rate
+     - 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72,
+       because each user holds its RE buffer slot for about 176 cycles (``make lanes``, 1bf8946). Repeating users
+       of 1, 1, 1 and 16 PRBs take 95.11, 94.11 and 94.11 cycles per PRB at COMB_LANES 1, 2 and 4 (``make lanes``
+       on 073ac6f). The mixed workload run gives 71.94
    * - Size
-     - 147,590 cells against the specification's estimate of about 50,000 (run 024)
+     - 151,079 cells after synthesis (run 034) against the requirements' estimate of about 50,000. The
+       specification corrects it to about 150,000
    * - Record
-     - No run is recorded in ``runs/signoff.csv`` yet (run 024)
+     - No run is recorded in ``runs/signoff.csv`` yet. Run 034's sign-off run records its figures when it ends
