@@ -215,8 +215,9 @@ Chain   Input            Output            Clock      Length   Inverting
 
 The chains hold all 20,661 flops of run 034's netlist.
 
-Every chain was shifted in simulation on run 024's placed netlist (``make scan-shift``, 2,879 shift cycles, every
-bit as expected). The shift was not simulated on the final netlist.
+Every chain was shifted in simulation on the netlist of run 034's final database (``make scan-shift`` of its
+``make signoff``, 2,944 shift cycles). Every bit that reached a ``scan_out`` was as expected, 129 or 130 bits on
+each ``clk_core`` chain and 1,992 on the ``clk_cfg`` chain.
 
 Power
 =====
