@@ -226,9 +226,10 @@ VDD and VSS are supplied through the M9 straps listed in section Pins, 1.6 um wi
 alternating, over both arms. The grid below them uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7,
 M8 and M9 straps at 10.8 um. Each SRAM has its own M5 straps over its M4 supply pins. M8 and M9 carry power only.
 
-The static drop of run 024's sign-off run is listed below, with ideal supplies at every M9 pin shape and the
-power of the ``workload`` bench at TT (188.2 mW in total, 139.5 mW of it in the SRAMs, which are modeled at 8 mW
-per 256x128, 3 mW per 64x64 and 128x64 and 1 mW per 32x46 macro). The figures are estimates because the SRAM
+The static drop below is that of run 024's sign-off run, because run 034's sign-off run had not ended when these
+figures were taken. It was computed with ideal supplies at every M9 pin shape and the power of the ``workload``
+bench at TT (188.2 mW in total, 139.5 mW of it in the SRAMs, which are modeled at 8 mW per 256x128, 3 mW per 64x64
+and 128x64 and 1 mW per 32x46 macro). The figures are estimates because the SRAM
 power is assumed.
 
 ====== ======= ======= ============================================ ======================
@@ -241,8 +242,8 @@ VSS    1.28%   8.99 mV ``u_cov_store.g_bank[5].u_ram.u_macro``      43%
 ====== ======= ======= ============================================ ======================
 
 The drops of the parent's grid and of the block add. With the 3% limit of the specification taken as the limit
-of the whole path, the parent's grid may drop at most 1.37% on VDD and 1.72% on VSS up to the block's M9 pins.
-The block draws about 269 mA at 0.7 V on the ``workload`` bench.
+of the whole path, the parent's grid may drop at most 1.37% on VDD and 1.72% on VSS up to the block's M9 pins (run 024).
+The block draws about 269 mA at 0.7 V on the ``workload`` bench (run 024).
 
 Views
 =====
