@@ -48,16 +48,16 @@ OVERLAP layer that LEF uses for rectilinear blocks is commented out in the kit's
 OVERLAP then makes OpenROAD's LEF reader warn ``ODB-0176 undefined layer (OVERLAP)`` and drop the obstructions with
 it (in a test, the macro came back with none). The abstract therefore gives the L by its obstructions alone.
 
-Run 034's ``make views`` read the abstract back into OpenROAD and KLayout (``build/flow/abstract_check.txt``,
-both checks passed). In OpenROAD the macro is a 280.26 um square whose obstructions cover exactly the L (58,909.3
-um2) on M1 to M9 and stay out of the notch on all 20 obstructed layers. It has 459 signal pins (131 on M4 at the
-west edge, 133 on M4 at the east edge and 195 on M5 at the south edge) and 51 supply shapes on M9, the same as
-the final database. KLayout reads the same outline, 510 of 510 pin shapes and 461 labels, and draws the square as
-the outline. A parent that places a macro in the notch must therefore place it by script as fixed, because a
-placer that sees only the box will not use the notch. In a parent of run 024's abstract and one ``fakeram_256x128`` placed as FIRM at (160, 160)
-um in the notch, OpenROAD's ``check_placement`` reported nothing, and ``initialize_floorplan`` counted the block at
-its full box (79,648 um2 of instance area for the two). Global and detailed routing of such a parent were not
-tried.
+Run 034's ``make views`` read the abstract back into OpenROAD and KLayout (``build/flow/abstract_check.txt``, both
+checks passed). In OpenROAD the macro is a 280.26 um square whose obstructions cover exactly the L (58,909.3 um2)
+on M1 to M9 and stay out of the notch on all 20 obstructed layers. It has 459 signal pins (131 on M4 at the west
+edge, 133 on M4 at the east edge and 195 on M5 at the south edge) and 51 supply shapes on M9, the same as the final
+database. KLayout reads the same outline, 510 of 510 pin shapes and 461 labels, and draws the square as the
+outline. A parent that places a macro in the notch must therefore place it by script as fixed, because a placer
+that sees only the box will not use the notch. In a parent of run 024's abstract and one ``fakeram_256x128`` placed
+as FIRM at (160, 160) um in the notch, OpenROAD's ``check_placement`` reported nothing, and
+``initialize_floorplan`` counted the block at its full box (79,648 um2 of instance area for the two). Global and
+detailed routing of such a parent were not tried.
 
 Pins
 ====
@@ -241,9 +241,9 @@ VSS    1.28%   8.99 mV ``u_cov_store.g_bank[5].u_ram.u_macro``      43%
                        at (113.15, 195.36)
 ====== ======= ======= ============================================ ======================
 
-The drops of the parent's grid and of the block add. With the 3% limit of the specification taken as the limit
-of the whole path, the parent's grid may drop at most 1.37% on VDD and 1.72% on VSS up to the block's M9 pins (run 024).
-The block draws about 269 mA at 0.7 V on the ``workload`` bench (run 024).
+The drops of the parent's grid and of the block add. With the 3% limit of the specification taken as the limit of
+the whole path, the parent's grid may drop at most 1.37% on VDD and 1.72% on VSS up to the block's M9 pins (run
+024). The block draws about 269 mA at 0.7 V on the ``workload`` bench (run 024).
 
 Views
 =====
@@ -294,11 +294,11 @@ The kit has no layout for its SRAM macros. The GDS holds, for each of the four m
 macro's name (no shapes and no child cells), placed at every instance of the DEF: 4 ``fakeram_256x128``, 9
 ``fakeregfile_64x64`` (8 covariance banks and the descriptor FIFO), 2 ``fakeregfile_128x64`` and 1
 ``fakeram_32x46``. The macros' LEF obstructions and pins are not in the GDS. Over each macro's area the GDS holds
-only the block's own wiring and grid on M4 to M9 with their vias. Over the first RE bank, for example, run 034's GDS holds
-3,662 M4, 4,074 M5 and 1,233 M6 shapes and 6,790 V4 vias (``build/flow/gds_macros.txt`` of ``make views``). The
-SRAM layout must be supplied by cell name at the chip level. ``make views`` checks this on every build
-(``scripts/gds_macros.py``), and the check fails when a macro cell holds anything or is placed a different number
-of times than in the DEF.
+only the block's own wiring and grid on M4 to M9 with their vias. Over the first RE bank, for example, run 034's
+GDS holds 3,662 M4, 4,074 M5 and 1,233 M6 shapes and 6,790 V4 vias (``build/flow/gds_macros.txt`` of ``make
+views``). The SRAM layout must be supplied by cell name at the chip level. ``make views`` checks this on every
+build (``scripts/gds_macros.py``), and the check fails when a macro cell holds anything or is placed a different
+number of times than in the DEF.
 
 Open items
 ==========
@@ -317,7 +317,8 @@ taken.
      - -57.4 ps at SS on 405 endpoints, the worst from ``re_tvalid`` through two hold buffers of the ECO, in the
        sign-off of run 024. In run 034 the repair after global route took setup at SS from -110.3 to -37.0 ps
        (estimated parasitics), and the ECO's repair from -58.5 ps on 228 endpoints (extracted) to -2.9 ps with
-       estimated new nets, worst from ``u_solver.g_lane[0].u_lane.tail`` to ``u_solver.g_lane[0].u_lane.frame[293]``.
+       estimated new nets, worst from ``u_solver.g_lane[0].u_lane.tail`` to
+       ``u_solver.g_lane[0].u_lane.frame[293]``.
        ``make views`` reads -25.4 ps at SS on the final database with its extracted parasitics (run 034)
    * - Hold
      - -0.1 ps at FF in shift mode on one path from ``cfg_rready`` in the sign-off of run 024. In run 034 the
