@@ -415,10 +415,17 @@ proc order_scan_chains_by_leaf {chain_file} {
       set previous_name [$flop getName]
     }
     if {[$tail getNet] ne $previous} {
-      lappend touched [[$tail getNet] getName]
+      set left [$tail getNet]
       $tail disconnect
       $tail connect $previous
       incr moved
+
+      # A net that the port leaves keeps its loads, and loses the port's name
+      # so that the written netlist holds one net of that name
+      if {[string match *dbBTerm $tail] && [$left getName] eq [$tail getName]} {
+        $left rename "[$tail getName]_restitched"
+      }
+      lappend touched [$left getName]
     }
     lappend figures $index $root [scan_chain_figures $index [dict get $old $index]] [scan_chain_figures $index $order]
   }
