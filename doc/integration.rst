@@ -9,8 +9,10 @@ synchronous clocks (``clk_core`` at 983.04 MHz and ``clk_cfg`` at 491.52 MHz). I
 estimator, whose SRAM column fills the notch of the L.
 
 The figures come from run 034 (commit b8123ab), a ``make signoff`` of that commit from an empty build, and from
-the views that it built from its final database. The block is not signed off, and the open items are listed at
-the end. Every SRAM view of the kit is typical-only, so every timing, clock and power figure that rests on the
+the views that it built from its final database. The block is not signed off and not released, and the open items
+are listed at the end. Run 034's final netlist differs from the RTL in 33 registers, because the scan restitch of
+its tree stage moved one flop's loads to another flop (fixed in 7b4366b, not yet run), so its views serve to
+read the outline, pins, clocks and chains but are not a deliverable. Every SRAM view of the kit is typical-only, so every timing, clock and power figure that rests on the
 macros is an estimate.
 
 Outline
@@ -226,8 +228,8 @@ VDD and VSS are supplied through the M9 straps listed in section Pins, 1.6 um wi
 alternating, over both arms. The grid below them uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7,
 M8 and M9 straps at 10.8 um. Each SRAM has its own M5 straps over its M4 supply pins. M8 and M9 carry power only.
 
-The static drop below is that of run 024's sign-off run, because run 034's sign-off run had not ended when these
-figures were taken. It was computed with ideal supplies at every M9 pin shape and the power of the ``workload``
+The static drop below is that of run 024's sign-off run, because run 034's sign-off run could not measure it: the
+workload run that gives its activity fails on run 034's netlist. It was computed with ideal supplies at every M9 pin shape and the power of the ``workload``
 bench at TT (188.2 mW in total, 139.5 mW of it in the SRAMs, which are modeled at 8 mW per 256x128, 3 mW per 64x64
 and 128x64 and 1 mW per 32x46 macro). The figures are estimates because the SRAM
 power is assumed.
@@ -304,8 +306,7 @@ Open items
 ==========
 
 The items below are open in run 034 (commit b8123ab) or since. Each gives its figure and the run that made it.
-The figures of run 034 come from its flow and its views, because its sign-off run had not ended when they were
-taken.
+The figures of run 034 come from its sign-off run, its flow and its views.
 
 .. list-table::
    :header-rows: 1
@@ -313,24 +314,18 @@ taken.
 
    * - Item
      - Figure
+   * - Equivalence
+     - The final netlist of run 034 differs from the RTL in 33 registers, so gate-level simulation, power and
+       IR drop fail with it. The cause is the scan restitch of the tree stage, fixed in 7b4366b (run 034 record)
    * - Setup
-     - -57.4 ps at SS on 405 endpoints, the worst from ``re_tvalid`` through two hold buffers of the ECO, in the
-       sign-off of run 024. In run 034 the repair after global route took setup at SS from -110.3 to -37.0 ps
-       (estimated parasitics), and the ECO's repair from -58.5 ps on 228 endpoints (extracted) to -2.9 ps with
-       estimated new nets, worst from ``u_solver.g_lane[0].u_lane.tail`` to
-       ``u_solver.g_lane[0].u_lane.frame[293]``.
-       ``make views`` reads -25.4 ps at SS on the final database with its extracted parasitics (run 034)
+     - -25.4 ps at SS on 98 of 42,851 endpoints in the sign-off of run 034, the worst from
+       ``u_solver.g_lane[0].u_lane.step[40]`` to ``u_solver.g_lane[0].u_lane.lifted_minuend_i[21]``. The ECO had
+       reached -2.9 ps on the flow's own extraction (run 034)
    * - Hold
-     - -0.1 ps at FF in shift mode on one path from ``cfg_rready`` in the sign-off of run 024. In run 034 the
-       ECO's repair took hold at FF from -4.4 to 10.0 ps, and ``make views`` reads 2.6 ps in functional mode and
-       1.0 ps in shift mode at FF on the final database (run 034)
+     - Met in both modes in the sign-off of run 034, with 1.8 ps of slack in shift mode at FF
    * - Slew
-     - 43 pins over the limit at SS, worst 0.341 ns against 0.32 ns at ``_267832_/A1`` (run 024). The ECO repairs
-       to a 10% slew margin since fcd6966, which run 034 includes and whose sign-off has not measured it yet
-   * - Clock slew
-     - 99.3 ps against 60 ps at TT on 159 of 19,820 clock pins (run 024). Smaller tree leaves since 744c3e8 took
-       the worst estimated clock-pin slew at SS from 123.6 to 62.1 ps at global route (run 025). Run 034 is routed
-       with them, and its sign-off has not measured it yet
+     - 3 pins over the limit at SS, worst 0.3201 ns against 0.32 ns at ``_270977_/A1`` (run 034). The clock-pin
+       slew at TT is 47.7 ps, within its 60 ps limit (run 034)
    * - Insertion delay
      - 476.7, 374.6 and 333.6 ps at SS, TT and FF against 350 ps (run 034, routed, estimate). The limit is met at
        FF only. Four tree designs have missed it at SS
@@ -342,5 +337,3 @@ taken.
    * - Size
      - 151,079 cells after synthesis (run 034) against the requirements' estimate of about 50,000. The
        specification corrects it to about 150,000
-   * - Record
-     - No run is recorded in ``runs/signoff.csv`` yet. Run 034's sign-off run records its figures when it ends
