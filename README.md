@@ -127,4 +127,4 @@ rebuilt by `make`.
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
-on the PATH) took 1,094 s on commit d376a5e, within its 20-minute aim; the flow to placement is 543 s of it.
+on the PATH) took 786 s on commit 5b1ce9b, within its 20-minute aim.
