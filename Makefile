@@ -86,11 +86,13 @@ $(STAMPS)/groute.sum: $(BUILD)/7_cts.odb flow/groute.tcl $(SETTINGS)/route.tcl $
 	$(stamp)
 $(STAMPS)/droute.sum: $(BUILD)/8_groute.odb flow/droute.tcl flow/detail_route.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
+$(STAMPS)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl flow/extract.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
 	$(stamp)
 $(STAMPS)/eco_route.sum: $(BUILD)/9_eco_repair.odb flow/eco_route.tcl flow/detail_route.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/finish.sum: $(BUILD)/9_eco.odb flow/finish.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON)
+$(STAMPS)/eco_swap.sum: $(BUILD)/9_eco.odb flow/eco_swap.tcl flow/extract.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON)
+	$(stamp)
+$(STAMPS)/finish.sum: $(BUILD)/9_eco_swap.odb flow/finish.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON)
 	$(stamp)
 $(STAMPS)/gds.sum: $(BUILD)/10_final.def scripts/gds_merge.py $(GDS_LEFS) $(GDS_FILES)
 	$(stamp)
@@ -376,7 +378,7 @@ signoff-checks:
 
 groute: $(BUILD)/8_groute.odb
 droute: $(BUILD)/9_route.odb
-eco: $(BUILD)/9_eco.odb
+eco: $(BUILD)/9_eco_swap.odb
 finish: $(BUILD)/10_final.odb
 gds: $(BUILD)/10_final.gds
 
@@ -401,6 +403,10 @@ $(BUILD)/9_eco.odb: $(STAMPS)/eco_route.sum
 	  ECO_ROUTE_SCOPE=all $(OPENROAD) flow/eco_route.tcl > $(BUILD)/9_eco.log 2>&1 \
 	  || { tail -25 $(BUILD)/9_eco.log; exit 1; }; }
 	@cat $(BUILD)/9_eco.txt
+
+$(BUILD)/9_eco_swap.odb: $(STAMPS)/eco_swap.sum
+	$(call run,$(OPENROAD) flow/eco_swap.tcl,9_eco_swap)
+	@cat $(BUILD)/9_eco_swap.txt
 
 $(BUILD)/10_final.odb $(BUILD)/10_final.def $(BUILD)/10_final.v &: $(STAMPS)/finish.sum
 	$(call run,$(OPENROAD) flow/finish.tcl,10_final)

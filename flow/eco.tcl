@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
+source flow/extract.tcl
 
 foreach input [list $build_dir/9_route.odb $rcx_rules] {
   if {![file readable $input]} {
@@ -14,28 +15,8 @@ foreach input [list $build_dir/9_route.odb $rcx_rules] {
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
-# Extraction runs in a session of its own, before this one reads the database.
-# It rewrites every wire as a tree from the driver, drops the router's patches
-# and leaves zero-length segments, and the detailed router cannot continue
-# from such wires (run 017: 19,808 nets broken after its first iteration).
-# The repaired database therefore keeps the wires of 9_route.odb as the router
-# wrote them.
 set spef $build_dir/9_eco_routed.spef
-file delete $spef
-set extraction "
-  read_db $build_dir/9_route.odb
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
-"
-# A session that reads its commands from standard input carries on after an
-# error, so the commands are caught and the session exits with a failure
-exec openroad -no_init -no_splash -exit -threads [thread_count] \
-  << "if {\[catch {$extraction} message\]} { puts stderr \$message; exit 1 }" >@ stdout 2>@ stderr
-file delete $design_name.totCap
-if {![file exists $spef] || [file size $spef] == 0} {
-  utl::error FLW 50 "no parasitics were extracted from 9_route.odb"
-}
+extract_routed $build_dir/9_route.odb $spef
 
 # ------------------------------------------------------------------------------
 # Routed database

@@ -177,6 +177,11 @@ set droute_iterations     64
 # Finishing
 # ------------------------------------------------------------------------------
 
+# Threshold-voltage swap after the ECO route. The stage times the wires that
+# sign-off reads, and the margin covers only the sign-off run's own models.
+set eco_swap_setup_margin_ps 3
+set eco_swap_passes          100
+
 # No decap after routing: its M1 obstructions can break spacing to wires
 set fill_cells            {FILLER FILLERxp5}
 set rcx_rules             $platform_dir/rcx_patterns.rules
