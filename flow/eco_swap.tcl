@@ -16,12 +16,21 @@ foreach input [list $build_dir/9_eco.odb $rcx_rules] {
 # -2.9 ps after the ECO repair, -25.4 ps at sign-off), and this stage times the
 # wires that sign-off reads and changes none of them.
 
+# The swaps are chosen in a session of its own and applied here to the database
+# as read, because the timer's route callbacks dropped the wires of every net on
+# a swapped cell (run 035: 264 nets open).
+set spef $build_dir/9_eco_swap_input.spef
+set swap_file $build_dir/9_eco_swap_cells.txt
+set choosing [info exists ::env(ECO_SWAP_CHOOSE)]
+
 # ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
-set spef $build_dir/9_eco_swap_input.spef
-extract_routed $build_dir/9_eco.odb $spef
+if {!$choosing} {
+  extract_routed $build_dir/9_eco.odb $spef
+  file delete $swap_file
+}
 
 set clock_tree_built 1
 open_stage $build_dir/9_eco.odb
@@ -43,10 +52,16 @@ proc swap_figures {} {
 }
 set routed [swap_figures]
 
-# Masters and connections before the swaps
+# Masters, connections and routed nets before the swaps
 set block [ord::get_db_block]
 set masters {}
 set connections {}
+set routed_nets {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend routed_nets $net
+  }
+}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   foreach iterm [$inst getITerms] {
@@ -57,54 +72,77 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ------------------------------------------------------------------------------
-# Setup
-# ------------------------------------------------------------------------------
+# Choice of the swaps, for setup and then for slew
+if {$choosing} {
+  # A swap marks its nets for the global router, which must hold the routes.
+  # The last pass of the repair sizes cells and swaps pins even when the
+  # sequence names swaps alone (run 034's database: 6 cells sized), so it is
+  # left out.
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -repair_tns 100 \
+    -setup_margin $eco_swap_setup_margin_ps -max_passes $eco_swap_passes
 
-# A swap marks its nets for the global router, which must hold the routes.
-# The last pass of the repair sizes cells and swaps pins even when the
-# sequence names swaps alone (run 034's database: 6 cells sized), so it is
-# left out.
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -repair_tns 100 \
-  -setup_margin $eco_swap_setup_margin_ps -max_passes $eco_swap_passes
-
-# ------------------------------------------------------------------------------
-# Slew
-# ------------------------------------------------------------------------------
-
-# Each pin over the slew limit gets a faster driver. The stage reads the wires
-# that sign-off extracts, so the limit needs no margin. Tie cells are left
-# alone, because their nets are constant and sign-off reads no slew there.
-proc slew_violators {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set log [utl::teeStringEnd]
-  set pins {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $log] {
-    lappend pins $pin
+  # Each pin over the slew limit gets a faster driver. The stage reads the wires
+  # that sign-off extracts, so the limit needs no margin. Tie cells are left
+  # alone, because their nets are constant and sign-off reads no slew there.
+  proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set log [utl::teeStringEnd]
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $log] {
+      lappend pins $pin
+    }
+    return [lsort -unique $pins]
   }
-  return [lsort -unique $pins]
+
+  set slew_swaps 0
+  foreach pin_name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      set inst [[sta::sta_to_db_inst [$driver instance]] getName]
+      set master [[[$block findInst $inst] getMaster] getName]
+      if {[string match TIE* $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster eq "NULL"} continue
+      [$block findInst $inst] swapMaster $faster
+      incr slew_swaps
+    }
+  }
+  set slew_left [llength [slew_violators]]
+
+  # The chosen flavours, with the figures and counts of this session
+  set channel [open $swap_file w]
+  puts $channel [list figures [swap_figures] slew_swaps $slew_swaps slew_left $slew_left]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] ne $master} {
+      puts $channel [list [$inst getName] $master]
+    }
+  }
+  close $channel
+  exit
 }
 
-set slew_swaps 0
-foreach pin_name [slew_violators] {
-  set net [get_nets -of_objects [get_pins $pin_name]]
-  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    set inst [[sta::sta_to_db_inst [$driver instance]] getName]
-    set master [[[$block findInst $inst] getMaster] getName]
-    if {[string match TIE* $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
-    set faster [[ord::get_db] findMaster ${stem}SL]
-    if {$faster eq "NULL"} continue
-    [$block findInst $inst] swapMaster $faster
-    incr slew_swaps
-  }
-}
-set slew_left [slew_violators]
+# ------------------------------------------------------------------------------
+# Swaps
+# ------------------------------------------------------------------------------
 
-# The guides of the swapped cells' nets are routed again, while their wires
-# stay as they are
-global_route -end_incremental
+set ::env(ECO_SWAP_CHOOSE) 1
+exec openroad -no_init -no_splash -exit -threads [thread_count] flow/eco_swap.tcl >@ stdout 2>@ stderr
+unset ::env(ECO_SWAP_CHOOSE)
+if {![file readable $swap_file]} {
+  utl::error FLW 70 "the session that chooses the swaps wrote no $swap_file"
+}
+set channel [open $swap_file]
+set chosen [split [string trim [read $channel]] \n]
+close $channel
+set counts [lindex $chosen 0]
+dict with counts {}
+foreach line [lrange $chosen 1 end] {
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
 
 # ------------------------------------------------------------------------------
 # Results
@@ -138,6 +176,15 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $masters]} {
   utl::error FLW 67 "the swap stage removed cells"
 }
+set unrouted 0
+foreach net $routed_nets {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  utl::error FLW 64 "$unrouted nets lost their wires in the swap stage"
+}
 set result [swap_figures]
 
 set report [open $build_dir/9_eco_swap.txt w]
@@ -148,7 +195,7 @@ foreach name {setup_wns_slow setup_tns_slow hold_wns_slow hold_wns_fast slew_vio
 }
 puts $report [format "%-24s %12d" "cells_swapped" $swapped]
 puts $report [format "%-24s %12d" "slew_swaps" $slew_swaps]
-puts $report [format "%-24s %12d" "slew_pins_left" [llength $slew_left]]
+puts $report [format "%-24s %12d" "slew_pins_left" $slew_left]
 close $report
 
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
