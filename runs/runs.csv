@@ -33,4 +33,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 032-stopped-full-run-gain-flags,2026-12-25,cts,-203,-99347,8,,,24410
 033-clk-cfg-centred,2026-12-25,groute,-38,-2580,10,0,,
 034-full-run,2026-12-25,signoff,-25,-642,2,0,0,24581
+035-release-run,2026-12-25,signoff,-14,-75,6,0,0,24602
 036-threshold-voltage-swap,2026-12-25,eco,-13,-150,7,,,

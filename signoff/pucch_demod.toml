@@ -70,3 +70,15 @@ max    = 280.26
 figure = "die_height_um"
 min    = 280.26
 max    = 280.26
+
+# ------------------------------------------------------------------------------
+# Hand-off views committed at release
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"

@@ -6,60 +6,75 @@ covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and r
 report per user. It is one flat ASAP7 block of about 150,000 cells with 16 SRAMs, clocked at 983.04 MHz, in an
 L-shaped outline.
 
-![Run 034's final database, cells coloured by unit](runs/034-units.png)
+![Run 035's final database, cells coloured by unit](runs/035-units.png)
 
-**Status: not signed off, and not released.** The last `make signoff` from an empty build, run 034 of commit
-b8123ab, ended in SIGNOFF FAIL with 18 checks passed. It routed the design with no DRC violation and passed LVS,
-DRC, the power grid, the crossings and clock-pin slew. Sign-off
-setup at SS is -25.4 ps on 98 endpoints (run 024: -57.4 ps on 405), hold is met in both modes, and the skew
-within and between the clocks is met at every corner. But its final netlist differs from the RTL in 33
-registers, so equivalence and gate-level simulation fail, and IR drop could not be measured. The cause was the
-scan restitch of the tree stage, which moved a flop's functional loads to another flop (runs/034-full-run.rst);
-commit 7b4366b fixes it and checks every flop's loads after the restitch, and it has not yet run through a full
-flow. Release 1.0 therefore waits for the next full run.
+**Status: not signed off. Release 1.0 is made from the best routed database, with its open items.** The last
+`make signoff` from an empty build, run 035 of commit a5e83a0, ended in SIGNOFF FAIL with 20 checks passed and
+`slack` open. The six failed checks (`equiv`, `rtl`, `gatesim`, `power`, `ir`, `electrical`) failed only because
+signoff/pending still listed run 034's misses there, which run 035 no longer had; the release removes those rows.
+Run 035 routed the design with no DRC violation and passed LVS, DRC, equivalence of the final netlist to the RTL,
+gate-level simulation, the power grid, the crossings and the slew, capacitance and fanout limits. Setup at SS
+misses by 13.6 ps on 13 endpoints, hold is met in both modes, and the skew within and between the clocks is met
+at every corner. The insertion delay misses at SS and TT.
 
 ## Targets
 
-The table compares each target of the specification with the latest measurement and names the run. Figures from
-placement, clock-tree or global-route databases use estimated parasitics, and every figure rests on typical-only
-SRAM views, so they are estimates. Run 034 is `make signoff` of b8123ab; its netlist is not equivalent to the RTL
-(see Status), and its timing and clock figures are those of that netlist.
+The table compares each target of the specification with the latest measurement and names the run. Every figure
+rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 035 is `make signoff`
+of a5e83a0 from an empty build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | `make ci-function`, 9ba2b4c, and `make lanes`, 073ac6f |
 | Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, 073ac6f |
 | Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes`, 073ac6f (cases not yet on main) |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, 1bf8946 |
-| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,079 cells after synthesis, 168,679 routed | run 034 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -25.4 ps on 98 of 42,851 endpoints, TNS -641.9 ps, in sign-off (miss) | sign-off `slack`, run 034 |
-| Hold at SS and FF, 8 ps | >= 0 | met in both modes | sign-off `slack`, run 034 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 44.6 / 60.3 / 48.9 ps at SS / FF / TT, routed | `make clock-report`, run 034 |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 63.1 / 41.4 / 44.6 ps at SS / FF / TT, routed | `make clock-report`, run 034 |
-| Insertion delay | <= 350 ps | 476.7 / 333.6 / 374.6 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 034 |
-| Clock-pin slew at TT | <= 60 ps | 47.7 ps, met | sign-off `clocks`, run 034 |
-| Data slew | <= 0.32 ns | 3 pins over, worst 0.3201 ns (miss) | sign-off `electrical`, run 034 |
-| Hold-buffer share of cell area | <= 10% | 1.78% | `make cell-shares`, run 034 |
-| SLVT share of cells | <= 32% | 6.44% | `make cell-shares`, run 034 |
-| Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, die area 78,545.7 um2, met | sign-off `goals`, run 034 |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,944 shift cycles) | `make scan-shift`, run 034 |
-| Control outputs known after reset (four-state) | all known | 10 of 10 known from cycle 2 (RESET PASS) | `make reset-four-state`, run 034 |
-| Line and branch coverage | >= 90% | 99.79% of lines, 97.12% of branches | sign-off `coverage`, run 034 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the four survivors are argued in doc/verification.rst | sign-off `mutants`, run 034 |
-| Equivalence of the final netlist to the RTL | equal | 33 of 20,661 registers differ (miss; fixed in 7b4366b, not yet run) | sign-off `equiv`, `rtl`, `gatesim`, run 034 |
-| Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 034 |
-| Static IR drop | <= 3% per rail | not measured in run 034 (the activity run fails on its netlist); 1.63% on VDD and 1.28% on VSS in run 024 | sign-off `ir`, runs 034 and 024 |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 035 |
+| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,079 cells after synthesis, 168,859 routed | run 035 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -13.6 ps on 13 of 42,851 endpoints, TNS -75.2 ps, in sign-off (miss) | sign-off `slack`, run 035 |
+| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 6.4 ps | sign-off `slack`, run 035 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 60.6 / 55.3 / 51.1 ps at SS / FF / TT, routed | `make clock-report`, run 035 |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 74.8 / 40.9 / 52.8 ps at SS / FF / TT, routed | `make clock-report`, run 035 |
+| Insertion delay | <= 350 ps | 478.2 / 328.4 / 371.8 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 035 |
+| Clock-pin slew at TT | <= 60 ps | 54.8 ps, met | sign-off `clocks`, run 035 |
+| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | met: no pin over a limit (the three slew pins of run 034 were swapped to SLVT drivers) | sign-off `electrical`, run 035 |
+| Hold-buffer share of cell area | <= 10% | 1.82% | `make cell-shares`, run 035 |
+| SLVT share of cells | <= 32% | 6.52% | `make cell-shares`, run 035 |
+| Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 035 |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,944 shift cycles) | `make scan-shift`, run 035 |
+| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 035 |
+| Line and branch coverage | >= 90% | 99.79% of lines, 97.12% of branches | sign-off `coverage`, run 035 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 035 |
+| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 035 |
+| Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 035 |
+| Static IR drop | <= 3% per rail | 1.26% on VDD and 1.30% on VSS (189 mW on the workload bench, estimate) | sign-off `ir`, run 035 |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `release-1.0`. Its design and flow are those of commit a5e83a0, and it adds the
+committed views in `views/` (the abstract and the Liberty models of run 035, with the `[[rebuilt]]` entries that
+compare them with the ones a build makes), run 035's record and these documents. The figures come from run 035,
+`make signoff THREADS=14 SIGNOFF_FLAGS=--record` from an empty build, alone on the machine (runs/035-release-run.rst).
+Its stages took 4 h 47 min in all; make ran 5 h 27 min (19:33 to 01:01) from start to end, because it was stopped twice and
+continued in the same build when the threshold-voltage swap stage was added and then fixed, and the stages redone
+for the fix are counted once. The sign-off run gave SIGNOFF FAIL with 20 checks passed. On the release commit, in run 035's build,
+`signoff run --only rebuilt,record` gave RELCHECK.
+
+The release is not signed off. Its open items, as `signoff/pending` gives them:
+
+- `pucch_demod:slack`: setup at SS -13.6 ps on 13 of 42,851 endpoints, 75.2 ps in all (run 035, a5e83a0), the worst from u_solver.g_lane[0].u_lane.tail to u_solver.g_lane[0].u_lane.frame[293] and the rest from u_ingest.skid_valid to u_ingest.g_diff[3].current_q, both through SLVT cells only after the threshold-voltage swap; hold met in both modes. Both start at one flag that selects a whole data word (fix for the skid flag on branch skid-copies, not yet run through a flow)
+- `prb_rate_one_prb`: 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72, because each user holds its RE buffer slot for about 176 cycles against the 144 of two slots (make lanes, run one_prb, 1bf8946; 88.49 at 939f2af); the mixed workload run gives 71.94
+- `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on 073ac6f, which is this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added; the cases land after release 1.0 with the PRB ring on branch next, where they give 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
+- `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
+- `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), but lane steps 12 to 15, the output form and the residual conditions W and Y stopped undecided, so both forms stay argued equivalent, not proved
+- `insertion_delay`: 478.2 ps at SS, 371.8 ps at TT and 328.4 ps at FF, routed, against 350 ps (run 035, a5e83a0; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS
 
 ## Open items
 
-The open sign-off checks and the misses of the project's own checks are in `signoff/pending`, with their figures.
-
-- **Equivalence.** Run 034's final netlist is not the design, because the scan restitch moved the loads of
-  `cfg_llr_scale[87]` to chain 4's new last flop. The fix (7b4366b) stops the restitch at shared nets and checks
-  every flop's loads; it has not yet run through a full flow.
-- **Setup** misses at SS by 25.4 ps on 98 endpoints in run 034, the worst in solver lane 0's back substitution.
-  The ECO on the flow's own extraction had reached -2.9 ps. The data slew misses by 0.1 ps on 3 pins.
-- **Insertion delay** misses 350 ps at SS and TT (476.7 and 374.6 ps in run 034). The specification gives the
+- **Setup** misses at SS by 13.6 ps. The worst endpoints end at solver lane 0's `frame` register, on paths from
+  the lane's `tail` flag, and at `u_ingest.g_diff[3].current_q`, on paths from the RE input's skid flag. Every cell
+  on them is SLVT after the swap stage. The skid flag gets one copy per antenna on branch `skid-copies`, and the
+  solver's clock leaf has 136.7 ps of launch slack for a later clock; neither has run through a flow.
+- **Insertion delay** misses 350 ps at SS and TT (478.2 and 371.8 ps in run 035). The specification gives the
   latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS on this outline with
   the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock tree). Clock pins a
   quarter of the way along the south edge would lower the bound to 290.1 ps; they have not been tried.
@@ -74,9 +89,9 @@ The open sign-off checks and the misses of the project's own checks are in `sign
   stuck-at-1 forms for an all-zero channel vector. For a nonzero one it proves the register form only up to the
   aligned SINR terms and the weight frame exponent, and leaves the outputs, the output form and two residual
   conditions undecided.
-- **Run time.** Run 034 wrote its GDS 3 h 50 min after make started and make ended 4 h 57 min after it started, the sign-off run taking 66 minutes,
-  with placement repair at 86.5 minutes and an ECO route of every net (50.5 minutes) after the route of the
-  changed nets failed on a pin without an access point. Its first stages shared the machine.
+- **ECO route.** The route of the changed nets stops on a pin without an access point in its second optimization
+  iteration (runs 034, 035 and 036), on cells that the ECO left alone, so the ECO routes every net again (28.7
+  minutes in run 035).
 
 ## Hand-off views
 
@@ -84,8 +99,9 @@ The open sign-off checks and the misses of the project's own checks are in `sign
 cells of their names, since the kit ships no SRAM layout), the scan-inserted netlist and its chain file, the
 abstract LEF of the L with its pins and a picture of it, the SPEF, the SDC of each mode at the block's boundary,
 Liberty models of the functional mode at SS and FF, and the clock latency report at every flop and SRAM clock pin
-at SS, FF and TT, with a manifest. doc/integration.rst gives the integration notes. Run 034 built every view, but
-none is released, because its netlist is not the design.
+at SS, FF and TT, with a manifest. `views/` holds run 035's abstract (`pucch_demod.lef`) and models
+(`pucch_demod_slow.lib`, `pucch_demod_fast.lib`), and sign-off compares them with the ones just built.
+doc/integration.rst gives the integration notes.
 
 ## Layout of the repository
 
@@ -102,6 +118,7 @@ none is released, because its netlist is not the design.
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `scripts/` | The project's own checks (floorplan and scan, clock latency, cell shares, scan shift, reset, solver latency), GDS merge, lane rates, layout picture, and the hand-off views' chain file, read-back checks, pin tables and manifest |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `views/` | The abstract and Liberty models of the release run (generated by `flow/views.tcl`) |
 
 ## Tools and use
 
@@ -127,4 +144,4 @@ rebuilt by `make`.
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
-on the PATH) took 786 s on commit 5b1ce9b, within its 20-minute aim.
+on the PATH) took 775 s on commit 7e35bc8, within its 20-minute aim.
