@@ -157,6 +157,20 @@ Make ran 5 h 27 min from 19:33:47 to 01:00:58, because the first swap stage, its
 sign-off (about 35 minutes) were done again after the fix. The ECO route cost 42.5 minutes, 13.8 of them in the
 route of the changed nets that stopped.
 
+Release check
+=============
+
+On the release commit 03d67e4, checked out in run 035's build, ``signoff run --only rebuilt,record,goals``:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed
+   ERROR goals        ... this run measured no figure die_area_um2; it has none
+   ERROR record       run: the checks that ran gave no figure
+
+The committed views equal the built ones. ``goals`` and ``record`` judge figures of other checks and cannot run
+alone; in the full run above ``goals`` passed and ``record`` wrote runs/signoff.csv.
+
 Not run or not met
 ==================
 

@@ -57,7 +57,9 @@ compare them with the ones a build makes), run 035's record and these documents.
 Its stages took 4 h 47 min in all; make ran 5 h 27 min (19:33 to 01:01) from start to end, because it was stopped twice and
 continued in the same build when the threshold-voltage swap stage was added and then fixed, and the stages redone
 for the fix are counted once. The sign-off run gave SIGNOFF FAIL with 20 checks passed. On the release commit, in run 035's build,
-`signoff run --only rebuilt,record` gave RELCHECK.
+`signoff run --only rebuilt,record,goals` gave `rebuilt` PASS (the committed abstract and both models equal the ones
+run 035 built); `record` and `goals` ended in ERROR there, because they judge figures that only the other checks
+measure, so they stand on run 035's full run (goals passed, and record wrote runs/signoff.csv).
 
 The release is not signed off. Its open items, as `signoff/pending` gives them:
 
