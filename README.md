@@ -146,4 +146,4 @@ rebuilt by `make`.
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
-on the PATH) took 775 s on commit 7e35bc8, within its 20-minute aim.
+on the PATH) took 790 s on commit 6a99147 (tag release-1.0), within its 20-minute aim.
