@@ -77,6 +77,8 @@ module ingest (
   logic [127:0] skid_data;
   logic         skid_last;
   logic         skid_valid;
+  logic         skid_next;
+  logic [3:0]   skid_select;
   logic         skid_pop;
   logic [1:0]   buffer_level;
   logic         buffer_pop;
@@ -97,11 +99,15 @@ module ingest (
 
   // Skid entry first, as it holds the older beat
   assign head_valid = skid_valid || port_valid;
-  assign head_data  = skid_valid ? skid_data : port_data;
   assign head_last  = skid_valid ? skid_last : port_last;
   assign skid_pop   = buffer_pop && skid_valid;
   assign port_pop   = buffer_pop && !skid_valid;
   assign port_keep  = port_valid && !port_pop;
+
+  // Head data, one antenna per select copy
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_head
+    assign head_data[32*antenna+:32] = skid_select[antenna] ? skid_data[32*antenna+:32] : port_data[32*antenna+:32];
+  end
 
   always_ff @(posedge clk) begin
     if (input_open) begin
@@ -122,14 +128,34 @@ module ingest (
     port_valid <= input_open ? re_tvalid : (port_keep && !reset);
   end
 
+  assign skid_next = (skid_valid && !skid_pop) || (input_open && port_keep);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_valid  <= 1'b0;
       port_loaded <= 1'b0;
     end else begin
-      skid_valid  <= (skid_valid && !skid_pop) || (input_open && port_keep);
+      skid_valid  <= skid_next;
       port_loaded <= input_open;
     end
+  end
+
+  // One copy of skid_valid for each antenna selects that antenna's 32 bits of
+  // head_data, so the flag itself drives only the control terms. The copies
+  // are kept in synthesis, which would otherwise merge them.
+  for (genvar antenna = 0; antenna < 4; antenna++) begin : g_skid_select
+    logic select;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        select <= 1'b0;
+      end else begin
+        select <= skid_next;
+      end
+    end
+
+    assign skid_select[antenna] = select;
   end
 
   // Stream of the started user, open until its re_tlast beat is taken. The
@@ -824,6 +850,8 @@ module ingest (
         else $error("ingest: user start with beats left in the input buffer");
       assert (!(input_open && port_keep && skid_valid && !skid_pop))
         else $error("ingest: input buffer overflow");
+      assert (skid_select == {4{skid_valid}})
+        else $error("ingest: skid select copies differ from skid_valid");
       assert (!(issue && queue_count == 2'd2))
         else $error("ingest: RE write queue overflow");
       assert (!(estimate_handshake && written_ahead == 2'd0))
