@@ -195,7 +195,8 @@ ingest         Port register (``port_data``, ``port_last``, ``port_valid``) and 
                register takes the port in every cycle in which ``re_tready`` is high. When it holds a beat that
                ingest does not take, the beat moves to the skid entry, which ingest reads first. ``re_tready``
                is set when at most one entry will be held after the edge, so the beat taken at that edge
-               always finds room. At full rate the port register alone carries the stream.
+               always finds room. At full rate the port register alone carries the stream. Four copies of
+               the skid flag, one per antenna, select the head's data, and the flag itself its control bits.
 desc_queue     Port register loaded in every cycle, and ``input_valid``, which marks the word taken and writes
                it to the register file one cycle later. ``desc_tready`` counts the queued words, the word in
                the port register and, through one gate on ``desc_tvalid``, the word taken at the edge.
