@@ -130,19 +130,18 @@ module ingest (
 
   assign skid_next = (skid_valid && !skid_pop) || (input_open && port_keep);
 
+  // The flag drives the control terms and one copy of it each antenna's 32
+  // bits of head_data, so that no register drives all 130 selects. Flag and
+  // copies are kept in synthesis, which would otherwise merge them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_valid  <= 1'b0;
-      port_loaded <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      skid_valid  <= skid_next;
-      port_loaded <= input_open;
+      skid_valid <= skid_next;
     end
   end
 
-  // One copy of skid_valid for each antenna selects that antenna's 32 bits of
-  // head_data, so the flag itself drives only the control terms. The copies
-  // are kept in synthesis, which would otherwise merge them.
   for (genvar antenna = 0; antenna < 4; antenna++) begin : g_skid_select
     logic select;
 
@@ -156,6 +155,14 @@ module ingest (
     end
 
     assign skid_select[antenna] = select;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_loaded <= 1'b0;
+    end else begin
+      port_loaded <= input_open;
+    end
   end
 
   // Stream of the started user, open until its re_tlast beat is taken. The
