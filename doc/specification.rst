@@ -729,12 +729,14 @@ d4ecd33     The IRC residual sum is divided by the summed residual gain of the p
 1bf8946     ``cov_accum`` registers the taps row's gain before adding it to G, and starts the division one cycle
             later. At global route of run 031 the selection and the addition in one cycle set the worst setup
             path (-47.9 ps at SS). The bench's workload then measures 71.94 cycles per PRB (71.87 before).
-2a565c3     ``ingest`` keeps four copies of its skid flag (``skid_valid``), loaded with the flag's next value, and
+2123063     ``ingest`` keeps four copies of its skid flag (``skid_valid``), loaded with the flag's next value, and
             copy a selects antenna a's 32 bits of the input buffer's head. The flag itself drives only the head's
-            last bit, the pops and the buffer level. In the sign-off of run 034, 21 of the setup endpoints that
-            missed at SS ran from ``skid_valid``, which drove about 140 selects through four buffer levels, into
-            the pilot estimate registers (``g_diff[*].current_q``). With every cell on that path swapped to SLVT
-            (run 036) it still missed by 13.3 ps.
+            last bit, the pops and the buffer level, and the flag and its copies are kept in synthesis. In the
+            sign-off of run 034, 21 of the setup endpoints that missed at SS ran from ``skid_valid``, which drove
+            about 140 selects through four buffer levels, into the pilot estimate registers
+            (``g_diff[*].current_q``). With every cell on that path swapped to SLVT (run 036) it still missed by
+            13.3 ps. The twelve top-level bench runs print the same lines as on b8123ab, and the workload still
+            measures 71.94 cycles per PRB.
 =========== ===================================================================================================
 
 Stream port registers
