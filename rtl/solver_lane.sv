@@ -58,7 +58,9 @@ module solver_lane (
   logic signed [37:0]       lifted_i [4];
   logic signed [37:0]       lifted_q [4];
   logic                     tail;
+  logic                     tail_q;
   logic                     tail_first;
+  logic                     tail_first_q;
   logic signed [37:0]       lifted_minuend_i;
   logic signed [37:0]       lifted_minuend_q;
   logic signed [37:0]       minuend_i;
@@ -394,8 +396,15 @@ module solver_lane (
     lift_shift <= shift_next;
     target <= target_next;
     use_conjugate <= conjugate_next;
+    // The in-phase and quadrature adders each take their own copy of the
+    // tail selects, so that no register drives both 38-bit operand rows
+    // (run 035: 'tail' drove about 230 selects through nine buffers, -13.6 ps
+    // at SS into frame[293]). Synthesis keeps every solver register, so the
+    // copies are not merged.
     tail <= step[52] || step[53] || step[54] || step[55];
+    tail_q <= step[52] || step[53] || step[54] || step[55];
     tail_first <= step[52];
+    tail_first_q <= step[52];
     if (back_next) begin
       minuend_source_i = (target_next == 2'd3) ? 18'sd0 : back_i[target_next];
       minuend_source_q = (target_next == 2'd3) ? 18'sd0 : back_q[target_next];
@@ -426,21 +435,24 @@ module solver_lane (
     // register in series
     if (tail) begin
       minuend_i = aligned_i;
-      minuend_q = aligned_q;
       first_i = tail_first ? 38'sd0 : 38'(dropped_i);
-      first_q = tail_first ? 38'sd0 : 38'(dropped_q);
       second_i = '0;
-      second_q = '0;
       carry_i = 1'b0;
-      carry_q = 1'b0;
     end else begin
       minuend_i = lifted_minuend_i;
-      minuend_q = lifted_minuend_q;
       first_i = 38'(product[0]);
-      first_q = 38'(product[2]);
       second_i = use_conjugate ? 38'(product[1]) : ~38'(product[1]);
-      second_q = use_conjugate ? ~38'(product[3]) : 38'(product[3]);
       carry_i = !use_conjugate;
+    end
+    if (tail_q) begin
+      minuend_q = aligned_q;
+      first_q = tail_first_q ? 38'sd0 : 38'(dropped_q);
+      second_q = '0;
+      carry_q = 1'b0;
+    end else begin
+      minuend_q = lifted_minuend_q;
+      first_q = 38'(product[2]);
+      second_q = use_conjugate ? ~38'(product[3]) : 38'(product[3]);
       carry_q = use_conjugate;
     end
     difference_i = ~add_three(~minuend_i, first_i, second_i, carry_i);
@@ -795,6 +807,17 @@ module solver_lane (
 
   always_ff @(posedge weight_clk[0]) begin
     weight_shift <= active ? shift_out : 6'd0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (tail_q == tail && tail_first_q == tail_first)
+        else $error("solver_lane: quadrature tail selects differ from tail");
+    end
   end
 
 endmodule
