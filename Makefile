@@ -90,7 +90,8 @@ $(STAMPS)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl flow/extract.tcl $(SETTINGS
 	$(stamp)
 $(STAMPS)/eco_route.sum: $(BUILD)/9_eco_repair.odb flow/eco_route.tcl flow/detail_route.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/eco_swap.sum: $(BUILD)/9_eco.odb flow/eco_swap.tcl flow/extract.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON)
+$(STAMPS)/eco_swap.sum: $(BUILD)/9_eco.odb flow/eco_swap.tcl flow/extract.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON) \
+                        constraints/shift.sdc
 	$(stamp)
 $(STAMPS)/finish.sum: $(BUILD)/9_eco_swap.odb flow/finish.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON)
 	$(stamp)

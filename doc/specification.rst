@@ -737,6 +737,13 @@ d4ecd33     The IRC residual sum is divided by the summed residual gain of the p
             (``g_diff[*].current_q``). With every cell on that path swapped to SLVT (run 036) it still missed by
             13.3 ps. The twelve top-level bench runs print the same lines as on b8123ab, and the workload still
             measures 71.94 cycles per PRB.
+cc42186     Each solver lane's quadrature adder takes its own copies of the tail selects (``tail_q``,
+            ``tail_first_q``), and ``tail`` and ``tail_first`` drive the in-phase adder only. In the sign-off of
+            run 035 the worst setup path at SS (-13.6 ps) ran from lane 0's ``tail``, which drove about 230
+            operand selects of both adders through nine buffers, into ``frame[293]``. Every solver register is
+            kept in synthesis, so the copies stay apart. ``make ci-function`` on cc42186 passed bench, coverage
+            and mutants (17 of 17, 3 of 3 and 2 of 2 items, workload 71.94 cycles per PRB); synthesis gives
+            151,084 cells and 20,669 flops.
 =========== ===================================================================================================
 
 Stream port registers

@@ -21,15 +21,17 @@ foreach input [list $build_dir/9_eco.odb $rcx_rules] {
 # a swapped cell (run 035: 264 nets open).
 set spef $build_dir/9_eco_swap_input.spef
 set swap_file $build_dir/9_eco_swap_cells.txt
+set shift_file $build_dir/9_eco_swap_shift_hold.txt
 set choosing [info exists ::env(ECO_SWAP_CHOOSE)]
+set measuring [info exists ::env(ECO_SWAP_SHIFT)]
 
 # ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
-if {!$choosing} {
+if {!$choosing && !$measuring} {
   extract_routed $build_dir/9_eco.odb $spef
-  file delete $swap_file
+  file delete $swap_file $shift_file
 }
 
 set clock_tree_built 1
@@ -39,6 +41,43 @@ open_stage $build_dir/9_eco.odb
 set_dont_use {ICG*}
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+
+# Shift-mode hold of each register, the least over its data and scan inputs at
+# either corner, for the later capture clocks below. This session reads the
+# shift-mode constraints. OpenSTA passes no clock edge through a clock gate
+# whose SE is held at 1, which would leave the gated registers untimed, so
+# scan_en is left free here: the gates then pass the clock, and the scan
+# inputs are timed as in shift mode. A register with no figure is written as
+# 'none', and its leaf is left alone.
+if {$measuring} {
+  unset_case_analysis [get_ports scan_en]
+  set channel [open $shift_file.part w]
+  set registers 0
+  set timed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set least none
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock] || [get_property $pin lib_pin_name] eq "SE"} continue
+      set hold [get_property $pin slack_min]
+      if {[string is double -strict $hold] && abs($hold) < 1e9 && ($least eq "none" || $hold < $least)} {
+        set least $hold
+      }
+    }
+    puts $channel [list [$inst getName] $least]
+    incr registers
+    if {$least ne "none"} {
+      incr timed
+    }
+  }
+  close $channel
+  if {!$timed} {
+    utl::error FLW 71 "no register of $registers has a shift-mode hold figure"
+  }
+  puts "shift-mode hold figures for $timed of $registers registers"
+  file rename -force $shift_file.part $shift_file
+  exit
+}
 
 proc swap_figures {} {
   set figures [list [slack slow max] [negative_total slow max] [slack slow min] [slack fast min] \
@@ -111,9 +150,109 @@ if {$choosing} {
   }
   set slew_left [llength [slew_violators]]
 
+  # Later capture clocks. Where a failing path's capture register hangs on a
+  # clock leaf buffer, the buffer's next slower flavour (SL to L to R) delays
+  # the clock at that leaf's registers. It stays only if the total and worst
+  # setup slack improve, hold in the functional mode stays at its margin or
+  # where it was, the leaf's output slew stays within its bound, and each of
+  # the leaf's registers keeps its shift-mode hold beyond the delay added
+  # there, which is read as the gain at the failing endpoint.
+  set shift_hold {}
+  set channel [open $shift_file]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name hold
+    dict set shift_hold $name $hold
+  }
+  close $channel
+  proc later_flavour {master} {
+    if {![regexp {^(BUFx\w+_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+      return NULL
+    }
+    return [[ord::get_db] findMaster $stem[dict get {SL L L R} $flavour]]
+  }
+  set leaf_delay {}
+  set leaf_swaps 0
+  for {set round 0} {$round < $eco_skew_rounds && [slack slow max] < 0} {incr round} {
+    # Names only, since a swap frees the paths that the timer found
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $eco_skew_endpoints \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set clock_pin [get_property $path_end endpoint_clock_pin]
+      if {$clock_pin eq ""} continue
+      lappend candidates [list [get_full_name [get_property $path_end endpoint]] [get_full_name $clock_pin]]
+    }
+    set tried {}
+    foreach candidate $candidates {
+      lassign $candidate endpoint_name clock_pin_name
+      set endpoint [get_pins $endpoint_name]
+      set clock_net [get_nets -of_objects [get_pins $clock_pin_name]]
+      set driver [get_pins -of_objects $clock_net -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      # Database names, whose brackets are escaped
+      set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set leaf_name [$leaf getName]
+      if {[dict exists $tried $leaf_name]} continue
+      dict set tried $leaf_name 1
+      set later [later_flavour [[$leaf getMaster] getName]]
+      if {$later eq "NULL"} continue
+      # Only a leaf of registers whose shift-mode hold is known, and of the
+      # tree builder's dummy loads, whose outputs are open
+      set known 1
+      set least_shift 1e30
+      foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
+        set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[dict exists $shift_hold [$sink getName]]} {
+          set hold [dict get $shift_hold [$sink getName]]
+          if {$hold eq "none"} {
+            set known 0
+          } else {
+            set least_shift [expr {min($least_shift, $hold)}]
+          }
+          continue
+        }
+        foreach iterm [$sink getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set known 0
+          }
+        }
+      }
+      if {!$known} continue
+
+      set before [list [slack slow max] [negative_total slow max] [slack slow min] [slack fast min] \
+                    [get_property $endpoint slack_max]]
+      set old_master [$leaf getMaster]
+      $leaf swapMaster $later
+      set after [list [slack slow max] [negative_total slow max] [slack slow min] [slack fast min] \
+                   [get_property $endpoint slack_max]]
+      lassign $before wns tns hold_slow hold_fast end_slack
+      lassign $after new_wns new_tns new_hold_slow new_hold_fast new_end_slack
+      set delay [expr {$new_end_slack - $end_slack}]
+      if {[dict exists $leaf_delay $leaf_name]} {
+        set delay [expr {$delay + [dict get $leaf_delay $leaf_name]}]
+      }
+      set slew [get_property $driver slew_max]
+      set keep [expr {$new_end_slack > $end_slack + 0.5
+                      && $new_wns >= $wns - 0.01 && $new_tns > $tns + 0.5
+                      && $new_hold_slow >= min($hold_slow, $hold_margin_ps)
+                      && $new_hold_fast >= min($hold_fast, $hold_margin_ps)
+                      && $slew <= $eco_skew_max_slew_ps
+                      && $least_shift >= $delay + $eco_skew_hold_margin_ps}]
+      puts [format "later clock %s %s: end %.1f to %.1f, worst %.1f to %.1f, total %.1f to %.1f, hold %.1f/%.1f to %.1f/%.1f, slew %.1f, shift hold %.1f for %.1f added: %s" \
+              $leaf_name [$later getName] $end_slack $new_end_slack $wns $new_wns $tns $new_tns \
+              $hold_slow $hold_fast $new_hold_slow $new_hold_fast $slew $least_shift $delay \
+              [expr {$keep ? "kept" : "undone"}]]
+      if {$keep} {
+        dict set leaf_delay $leaf_name $delay
+        incr leaf_swaps
+      } else {
+        $leaf swapMaster $old_master
+      }
+    }
+  }
+
   # The chosen flavours, with the figures and counts of this session
   set channel [open $swap_file w]
-  puts $channel [list figures [swap_figures] slew_swaps $slew_swaps slew_left $slew_left]
+  puts $channel [list figures [swap_figures] slew_swaps $slew_swaps slew_left $slew_left leaf_swaps $leaf_swaps]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict get $masters [$inst getName]] ne $master} {
@@ -127,6 +266,16 @@ if {$choosing} {
 # ------------------------------------------------------------------------------
 # Swaps
 # ------------------------------------------------------------------------------
+
+set ::env(ECO_SWAP_SHIFT) 1
+set func_sdc $::env(SDC_FILE)
+set ::env(SDC_FILE) constraints/shift.sdc
+exec openroad -no_init -no_splash -exit -threads [thread_count] flow/eco_swap.tcl >@ stdout 2>@ stderr
+set ::env(SDC_FILE) $func_sdc
+unset ::env(ECO_SWAP_SHIFT)
+if {![file readable $shift_file]} {
+  utl::error FLW 72 "the shift-mode session wrote no $shift_file"
+}
 
 set ::env(ECO_SWAP_CHOOSE) 1
 exec openroad -no_init -no_splash -exit -threads [thread_count] flow/eco_swap.tcl >@ stdout 2>@ stderr
@@ -196,6 +345,7 @@ foreach name {setup_wns_slow setup_tns_slow hold_wns_slow hold_wns_fast slew_vio
 puts $report [format "%-24s %12d" "cells_swapped" $swapped]
 puts $report [format "%-24s %12d" "slew_swaps" $slew_swaps]
 puts $report [format "%-24s %12d" "slew_pins_left" $slew_left]
+puts $report [format "%-24s %12d" "later_clock_leaves" $leaf_swaps]
 close $report
 
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1

@@ -182,6 +182,16 @@ set droute_iterations     64
 set eco_swap_setup_margin_ps 3
 set eco_swap_passes          100
 
+# Later capture clocks after the swaps: a clock leaf buffer whose flops capture
+# a failing path may take a slower flavour, which keeps its pins and wires.
+# Its flops must keep this much shift-mode hold beyond the added delay (hold at
+# sign-off: 6.4 ps at FF in shift, run 035), and its output this slew at SS
+# (clock-pin limit 60 ps at TT; leaf outputs 14 to 34 ps at SS in run 035).
+set eco_skew_rounds          3
+set eco_skew_endpoints       50
+set eco_skew_hold_margin_ps  5
+set eco_skew_max_slew_ps     40
+
 # No decap after routing: its M1 obstructions can break spacing to wires
 set fill_cells            {FILLER FILLERxp5}
 set rcx_rules             $platform_dir/rcx_patterns.rules
