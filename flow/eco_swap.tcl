@@ -170,6 +170,44 @@ if {$choosing} {
     }
     return [[ord::get_db] findMaster $stem[dict get {SL L L R} $flavour]]
   }
+  # Latest clock arrival of a clock pin in ps, over the clock paths of every
+  # loaded corner, which is the slow corner's
+  proc clock_late {pin} {
+    set late ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+      set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+      if {$late eq "" || $time > $late} {
+        set late $time
+      }
+    }
+    $paths finish
+    return $late
+  }
+
+  # A later leaf must stay within the skew limit of the earliest register or
+  # macro clock pin of either clock. The macros' internal delay is left out,
+  # which makes the bound tighter.
+  sta::worst_slack_cmd max
+  set earliest ""
+  set unclocked 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set late [clock_late $pin]
+    if {$late eq ""} {
+      incr unclocked
+    } elseif {$earliest eq "" || $late < $earliest} {
+      set earliest $late
+    }
+  }
+  if {$earliest eq ""} {
+    utl::error FLW 73 "no register clock pin has a clock arrival"
+  }
+  set latest_bound [expr {$earliest + $clock_skew_max_ps - $eco_skew_skew_margin_ps}]
+  puts [format "later clocks: earliest clock pin %.1f ps at SS, leaves bound to %.1f ps, %d pins without a clock" \
+          $earliest $latest_bound $unclocked]
+
   set leaf_delay {}
   set leaf_swaps 0
   for {set round 0} {$round < $eco_skew_rounds && [slack slow max] < 0} {incr round} {
@@ -199,9 +237,11 @@ if {$choosing} {
       # tree builder's dummy loads, whose outputs are open
       set known 1
       set least_shift 1e30
+      set register_pins {}
       foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
         set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         if {[dict exists $shift_hold [$sink getName]]} {
+          lappend register_pins $pin
           set hold [dict get $shift_hold [$sink getName]]
           if {$hold eq "none"} {
             set known 0
@@ -231,15 +271,26 @@ if {$choosing} {
         set delay [expr {$delay + [dict get $leaf_delay $leaf_name]}]
       }
       set slew [get_property $driver slew_max]
+      set latest ""
+      foreach pin $register_pins {
+        set late [clock_late $pin]
+        if {$late ne "" && ($latest eq "" || $late > $latest)} {
+          set latest $late
+        }
+      }
+      if {$latest eq ""} {
+        set latest 1e30
+      }
       set keep [expr {$new_end_slack > $end_slack + 0.5
                       && $new_wns >= $wns - 0.01 && $new_tns > $tns + 0.5
                       && $new_hold_slow >= min($hold_slow, $hold_margin_ps)
                       && $new_hold_fast >= min($hold_fast, $hold_margin_ps)
                       && $slew <= $eco_skew_max_slew_ps
-                      && $least_shift >= $delay + $eco_skew_hold_margin_ps}]
-      puts [format "later clock %s %s: end %.1f to %.1f, worst %.1f to %.1f, total %.1f to %.1f, hold %.1f/%.1f to %.1f/%.1f, slew %.1f, shift hold %.1f for %.1f added: %s" \
+                      && $least_shift >= $delay + $eco_skew_hold_margin_ps
+                      && $latest <= $latest_bound}]
+      puts [format "later clock %s %s: end %.1f to %.1f, worst %.1f to %.1f, total %.1f to %.1f, hold %.1f/%.1f to %.1f/%.1f, slew %.1f, shift hold %.1f for %.1f added, latest clock %.1f: %s" \
               $leaf_name [$later getName] $end_slack $new_end_slack $wns $new_wns $tns $new_tns \
-              $hold_slow $hold_fast $new_hold_slow $new_hold_fast $slew $least_shift $delay \
+              $hold_slow $hold_fast $new_hold_slow $new_hold_fast $slew $least_shift $delay $latest \
               [expr {$keep ? "kept" : "undone"}]]
       if {$keep} {
         dict set leaf_delay $leaf_name $delay

@@ -191,6 +191,9 @@ set eco_skew_rounds          3
 set eco_skew_endpoints       50
 set eco_skew_hold_margin_ps  5
 set eco_skew_max_slew_ps     40
+# A later leaf keeps this margin to the skew limit at SS, the corner with the
+# least room in run 035 (74.8 ps between the clocks, 55.3 at FF, 52.8 at TT)
+set eco_skew_skew_margin_ps  5
 
 # No decap after routing: its M1 obstructions can break spacing to wires
 set fill_cells            {FILLER FILLERxp5}

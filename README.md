@@ -135,7 +135,7 @@ rebuilt by `make`.
 | `make ci` | Model tests, case check, unit benches, bench with coverage and mutants, and the flow to placement with its checks |
 | `make repair` | Synthesis, floorplan, power grid, taps, scan swap, placement with chain stitching, and timing repair |
 | `make cts` | Clock trees, scan chains reordered along the leaves, then setup and hold repair at both corners |
-| `make groute droute eco finish gds views` | Routing, ECO repair on the routed database and its routing in a second session, a threshold-voltage swap on the final wires (with slower flavours of the clock leaf buffers whose registers capture a failing path, where hold in both modes and the leaf's slew allow), fill, GDS and the hand-off views in `build/views` with their read-back checks and manifest (see `doc/integration.rst`) |
+| `make groute droute eco finish gds views` | Routing, ECO repair on the routed database and its routing in a second session, a threshold-voltage swap on the final wires (with slower flavours of the clock leaf buffers whose registers capture a failing path, where hold in both modes, the leaf's slew and the skew limit allow), fill, GDS and the hand-off views in `build/views` with their read-back checks and manifest (see `doc/integration.rst`) |
 | `make picture`, `make gds-picture` | Cells coloured by unit on a stage database (`PICTURE_DB`), and the routed GDS |
 | `make signoff` | The flow to GDS, then `signoff run` in full with the views and the own checks beside it (`make signoff-checks`), their logs in `build/flow/own_checks`; `SIGNOFF_FLAGS=--record` records runs/signoff.csv |
 | `make unit`, `make solver-latency` | Unit benches; the solver's latency against 72 cycles |
