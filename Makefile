@@ -215,6 +215,7 @@ PICTURE_CAPTION ?= $(notdir $(PICTURE_DB))
 
 picture:
 	@test -f $(PICTURE_DB) || { echo "picture: no database $(PICTURE_DB)" >&2; exit 1; }
+	@mkdir -p $(BUILD)
 	$(ODB_PYTHON) scripts/layout_picture.py $(PICTURE_DB) $(BUILD)/layout_shapes.json
 	$(PYTHON_EXE) scripts/layout_render.py $(BUILD)/layout_shapes.json $(PICTURE) "$(PICTURE_CAPTION)"
 
