@@ -8,8 +8,8 @@ Cassiopeia-Pucch Integration
 synchronous clocks (``clk_core`` at 983.04 MHz and ``clk_cfg`` at 491.52 MHz). It sits beside the PUSCH channel
 estimator, whose SRAM column fills the notch of the L.
 
-The figures come from run 035, a ``make signoff`` from an empty build of commit a5e83a0, and from the views that
-it built from its final database. Release 1.0 carries that database's abstract and timing models in ``views/``.
+The figures come from run 038, a ``make signoff`` from an empty build of commit af91237, and from the views that
+it built from its final database. Release 1.1 carries that database's abstract and timing models in ``views/``.
 The block is not signed off, and the open items are listed at the end. Every SRAM view of the kit is
 typical-only, so every timing, clock and power figure that rests on the macros is an estimate.
 
@@ -19,11 +19,11 @@ Outline
 The outline is the square bounding box with its northeast quarter removed. The notch is left for the PUSCH
 channel estimator's SRAM column, and its two edges carry no pins. The origin is the southwest corner.
 
-The outline was frozen with the RTL at a side of 280.26 um. Run 035's final database has that side (its die area
+The outline was frozen with the RTL at a side of 280.26 um. Run 038's final database has that side (its die area
 and die polygon), and so has its abstract (``SIZE 280.26 BY 280.26``). The figures of the L are listed below.
 
 ==================== ==============================
-Figure               Run 035
+Figure               Run 038
 ==================== ==============================
 Bounding box         280.26 x 280.26 um
 Corners of the L     (0, 0), (280.26, 0),
@@ -36,9 +36,9 @@ Area of the L        58,909 um2
 Core inset           2.16 um
 ==================== ==============================
 
-The abstract (``pucch_demod.lef``) is drawn below from run 035's views. Obstructions (grey) cover the L on every
-layer and nothing in the notch. The supply pins are the M9 straps (yellow), the signal pins are on M4 at the west
-and east edges (red) and on M5 at the south edge (blue).
+The abstract (``pucch_demod.lef``) is drawn below from run 035's views, and run 038 built the same file.
+Obstructions (grey) cover the L on every layer and nothing in the notch. The supply pins are the M9 straps
+(yellow), the signal pins are on M4 at the west and east edges (red) and on M5 at the south edge (blue).
 
 .. image:: abstract.png
    :width: 320
@@ -48,7 +48,7 @@ OVERLAP layer that LEF uses for rectilinear blocks is commented out in the kit's
 OVERLAP then makes OpenROAD's LEF reader warn ``ODB-0176 undefined layer (OVERLAP)`` and drop the obstructions with
 it (in a test, the macro came back with none). The abstract therefore gives the L by its obstructions alone.
 
-Run 035's ``make views`` read the abstract back into OpenROAD and KLayout (``build/flow/abstract_check.txt``, both
+Run 038's ``make views`` read the abstract back into OpenROAD and KLayout (``build/flow/abstract_check.txt``, both
 checks passed). In OpenROAD the macro is a 280.26 um square whose obstructions cover exactly the L (58,909.3 um2)
 on M1 to M9 and stay out of the notch on all 20 obstructed layers. It has 459 signal pins (131 on M4 at the west
 edge, 133 on M4 at the east edge and 195 on M5 at the south edge) and 51 supply shapes on M9, the same as the final
@@ -92,7 +92,7 @@ Insertion delay
 ---------------
 
 The latencies from each clock pin to the clock pins of the registers and SRAMs are listed below at the three
-corners, read from run 035's final database with its extracted parasitics (``make views``, per-pin reports
+corners, read from run 038's final database with its extracted parasitics (``make views``, per-pin reports
 ``pucch_demod_clock_ss.txt``, ``_ff`` and ``_tt``). The SRAM macros model no internal clock delay, so their
 figures are the delay to the macro's pin.
 
@@ -100,15 +100,15 @@ figures are the delay to the macro's pin.
 Corner clk_core min, mean,    clk_cfg min, mean,     clk_core    clk_core to
        max (ps)               max (ps)               skew (ps)   clk_cfg (ps)
 ====== ====================== ====================== =========== ===========
-SS     403.4, 429.1, 464.0    451.6, 461.8, 478.2    60.6        74.8
-FF     273.0, 288.9, 328.4    293.6, 301.5, 314.0    55.3        40.9
-TT     319.0, 337.6, 370.1    349.6, 358.2, 371.8    51.1        52.8
+SS     399.5, 432.9, 464.9    446.5, 462.2, 474.9    65.4        75.4
+FF     266.8, 293.6, 337.5    288.2, 300.8, 313.2    70.7        49.3
+TT     313.3, 342.0, 378.0    344.3, 357.8, 370.4    64.7        57.1
 ====== ====================== ====================== =========== ===========
 
-The ``clk_core`` figures cover 19,735 clock pins of flops and SRAMs, and the ``clk_cfg`` figures 953 flops. The
-specification's limits are 80 ps of skew and 350 ps of insertion delay. Run 035 meets the skew limit at the three
-corners and misses the insertion limit at SS and TT, where the latest pin is a ``clk_cfg`` flop (section Open
-items).
+The ``clk_core`` figures cover 19,743 clock pins of flops and SRAMs, and the ``clk_cfg`` figures 953 flops. The
+specification's limits are 80 ps of skew and 350 ps of insertion delay. Run 038 meets the skew limit at the three
+corners and misses the insertion limit at SS and TT. The latest pin is a ``clk_cfg`` flop at SS and a ``clk_core``
+pin at TT (section Open items).
 
 The port budgets count from the mean arrival at the block's registers. The parent's registers that exchange
 data with the block must therefore be balanced to the mean ``clk_core`` latency of the corner at which the path is
@@ -195,7 +195,7 @@ that neighbours in a chain share a leaf or the nearest branch. Shift mode is ``t
 at 100 MHz on ``scan_clk``. In shift the root multiplexers pass ``scan_clk`` to both trees, the clock gates are open
 and the SRAM enables are held off. Every scan port is timed against ``scan_clk`` with the 3.0 ns budget above.
 
-The chains below are traced in run 035's final database, from each ``scan_in`` through the scan flops and any
+The chains below are traced in run 038's final database, from each ``scan_in`` through the scan flops and any
 buffers to its ``scan_out`` (``pucch_demod_scan_chains.txt`` of ``make views``, which also lists the order of every
 chain). The order is the one that the tree stage wrote. The scan flops (SDFH) have only an inverted output, so a
 chain with an odd number of flops and inverters returns the complement of the bit shifted in.
@@ -203,21 +203,21 @@ chain with an odd number of flops and inverters returns the complement of the bi
 ======= ================ ================= ========== ======== ===========
 Chain   Input            Output            Clock      Length   Inverting
 ======= ================ ================= ========== ======== ===========
-0       ``scan_in[0]``   ``scan_out[0]``   clk_core      2,815 yes
-1       ``scan_in[1]``   ``scan_out[1]``   clk_core      2,815 yes
+0       ``scan_in[0]``   ``scan_out[0]``   clk_core      2,816 no
+1       ``scan_in[1]``   ``scan_out[1]``   clk_core      2,817 yes
 2       ``scan_in[2]``   ``scan_out[2]``   clk_core      2,816 no
-3       ``scan_in[3]``   ``scan_out[3]``   clk_core      2,815 yes
+3       ``scan_in[3]``   ``scan_out[3]``   clk_core      2,817 yes
 4       ``scan_in[4]``   ``scan_out[4]``   clk_core      2,816 no
-5       ``scan_in[5]``   ``scan_out[5]``   clk_core      2,815 yes
-6       ``scan_in[6]``   ``scan_out[6]``   clk_core      2,816 no
+5       ``scan_in[5]``   ``scan_out[5]``   clk_core      2,817 yes
+6       ``scan_in[6]``   ``scan_out[6]``   clk_core      2,817 yes
 7       ``scan_in[7]``   ``scan_out[7]``   clk_cfg         953 yes
 ======= ================ ================= ========== ======== ===========
 
-The chains hold all 20,661 flops of run 035's netlist.
+The chains hold all 20,669 flops of run 038's netlist.
 
-Every chain was shifted in simulation on the netlist of run 035's final database (``make scan-shift`` of its
-``make signoff``, 2,944 shift cycles). Every bit that reached a ``scan_out`` was as expected, 129 or 130 bits on
-each ``clk_core`` chain and 1,992 on the ``clk_cfg`` chain.
+Every chain was shifted in simulation on the netlist of run 038's final database (``make scan-shift`` of its
+``make signoff``, 2,945 shift cycles). Every bit that reached a ``scan_out`` was as expected, 129 or 130 bits on
+each ``clk_core`` chain and 1,993 on the ``clk_cfg`` chain.
 
 Power
 =====
@@ -226,7 +226,7 @@ VDD and VSS are supplied through the M9 straps listed in section Pins, 1.6 um wi
 alternating, over both arms. The grid below them uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7,
 M8 and M9 straps at 10.8 um. Each SRAM has its own M5 straps over its M4 supply pins. M8 and M9 carry power only.
 
-The static drop below is that of run 035's sign-off run, computed with ideal supplies at every M9 pin shape and
+The static drop below is that of run 038's sign-off run, computed with ideal supplies at every M9 pin shape and
 the power of the ``workload`` bench at TT (189 mW in total, with the SRAMs modeled at 8 mW per 256x128, 3 mW per
 64x64 and 128x64 and 1 mW per 32x46 macro). The activity comes from a run without cell delays, so glitch power is
 left out, and the figures are estimates because the SRAM power is assumed.
@@ -236,13 +236,13 @@ Rail   Drop    Drop    Worst point                                  Share of the
 ====== ======= ======= ============================================ ======================
 VDD    1.26%   8.80 mV ``u_cov_store.g_bank[3].u_ram.u_macro``      42%
                        at (101.06, 195.36)
-VSS    1.30%   9.13 mV ``u_cov_store.g_bank[5].u_ram.u_macro``      43%
+VSS    1.31%   9.14 mV ``u_cov_store.g_bank[5].u_ram.u_macro``      44%
                        at (113.42, 195.36)
 ====== ======= ======= ============================================ ======================
 
 The drops of the parent's grid and of the block add. With the 3% limit of the specification taken as the limit of
-the whole path, the parent's grid may drop at most 1.74% on VDD and 1.70% on VSS up to the block's M9 pins (run
-035). The block draws about 270 mA at 0.7 V on the ``workload`` bench (run 035).
+the whole path, the parent's grid may drop at most 1.74% on VDD and 1.69% on VSS up to the block's M9 pins (run
+038). The block draws about 270 mA at 0.7 V on the ``workload`` bench (run 038).
 
 Views
 =====
@@ -293,7 +293,7 @@ The kit has no layout for its SRAM macros. The GDS holds, for each of the four m
 macro's name (no shapes and no child cells), placed at every instance of the DEF: 4 ``fakeram_256x128``, 9
 ``fakeregfile_64x64`` (8 covariance banks and the descriptor FIFO), 2 ``fakeregfile_128x64`` and 1
 ``fakeram_32x46``. The macros' LEF obstructions and pins are not in the GDS. Over each macro's area the GDS holds
-only the block's own wiring and grid on M4 to M9 with their vias. Over the first RE bank, for example, run 035's
+only the block's own wiring and grid on M4 to M9 with their vias. Over the first RE bank, for example, run 038's
 GDS holds 3,662 M4, 4,075 M5 and 1,229 M6 shapes and 6,790 V4 vias (``build/flow/gds_macros.txt`` of ``make
 views``). The SRAM layout must be supplied by cell name at the chip level. ``make views`` checks this on every
 build (``scripts/gds_macros.py``), and the check fails when a macro cell holds anything or is placed a different
@@ -302,8 +302,8 @@ number of times than in the DEF.
 Open items
 ==========
 
-The items below are open in run 035 (commit a5e83a0) or since. Each gives its figure and the run that made it.
-The figures of run 035 come from its sign-off run, its flow and its views.
+The items below are open in run 038 (commit af91237) or since. Each gives its figure and the run that made it.
+The figures of run 038 come from its sign-off run, its flow and its views.
 
 .. list-table::
    :header-rows: 1
@@ -312,13 +312,13 @@ The figures of run 035 come from its sign-off run, its flow and its views.
    * - Item
      - Figure
    * - Setup
-     - -13.6 ps at SS on 13 of 42,851 endpoints in the sign-off of run 035, 75.2 ps in all, the worst from
-       ``u_solver.g_lane[0].u_lane.tail`` to ``u_solver.g_lane[0].u_lane.frame[293]`` and the rest into
-       ``u_ingest.g_diff[3].current_q``. Every cell on those paths is SLVT after the flow's swap stage
+     - -16.6 ps at SS on 5 of 42,864 endpoints in the sign-off of run 038, 49.7 ps in all. Four start at
+       ``u_solver.g_lane[1].u_lane.use_conjugate`` (worst into ``frame[188]``) and one at lane 0's ``tail``
+       (-0.3 ps)
    * - Hold
-     - Met in both modes in the sign-off of run 035, with 6.4 ps of slack in shift mode at FF
+     - Met in both modes in the sign-off of run 038, with 4.6 ps of slack in shift mode at FF
    * - Insertion delay
-     - 478.2, 371.8 and 328.4 ps at SS, TT and FF against 350 ps (run 035, routed, estimate). The limit is met at
+     - 474.9, 378.0 and 337.5 ps at SS, TT and FF against 350 ps (run 038, routed, estimate). The limit is met at
        FF only. Four tree designs have missed it at SS
    * - PRB rate
      - 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72,
@@ -326,5 +326,5 @@ The figures of run 035 come from its sign-off run, its flow and its views.
        of 1, 1, 1 and 16 PRBs take 95.11, 94.11 and 94.11 cycles per PRB at COMB_LANES 1, 2 and 4 (``make lanes``
        on 073ac6f). The mixed workload run gives 71.94
    * - Size
-     - 151,079 cells after synthesis (run 035) against the requirements' estimate of about 50,000. The
+     - 151,068 cells after synthesis (run 038) against the requirements' estimate of about 50,000. The
        specification corrects it to about 150,000
