@@ -16,8 +16,10 @@ nothing to do up to the views, because every stamp held the same checksums, and 
 checks. The build is therefore the one that ``make signoff`` of af91237 makes from an empty build.
 
 Four zero-flag proofs (``scripts/prove_zero_flag.sh``, one core each) ran beside the flow at the lowest
-priority, and a solver unit bench and ``make ci-function`` of branch ``conjugate-copies`` ran at low priority
-during the sign-off. Nothing else ran on the machine.
+priority. During global routing, single-threaded OpenROAD sessions on a copy of the tree database checked the
+arrival figures of the skew bound against the clock report (about two minutes each), and during the sign-off a
+solver unit bench, ``make ci-function`` of branch ``conjugate-copies`` and the two pictures ran at low priority.
+Nothing else ran on the machine.
 
 Stages
 ======
