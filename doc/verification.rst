@@ -288,6 +288,13 @@ Check                      Result                                    Time
 ``residual-last``          FAIL, undecided when stopped              300 s
 ========================== ========================================= ==========
 
+Longer limits were tried on commit 8d8a472, whose solver RTL is that of cc42186, one part to a core at the lowest
+priority beside a flow run (``--seconds`` as given). ``lane-register-13`` was proved in 5,067 s.
+``lane-register-12``, ``lane-output`` and ``residual-weight`` stopped undecided after 7,200 s each, and
+``lane-register-14`` and ``lane-register-15`` after 10,800 s each. A second run of ``lane-register-12`` with a
+limit of 14,400 s was stopped undecided after 10,824 s. ``make
+prove-zero-flag`` keeps its limit of 1,800 s a part, under which step 13 does not finish either.
+
 Steps 2 to 11 took 8, 25, 29, 7, 83, 49, 56, 61, 100 and 26 s. The mutant is therefore proved equivalent for
 an all-zero channel vector in both forms. For a nonzero channel vector the register form is proved up to the
 aligned SINR terms and the weight frame exponent (steps 1 to 11), under W and Y, and the outputs themselves
@@ -339,8 +346,10 @@ Weaknesses
   specification's earliest, so no run sees a report rise at edge n + 1 after a last word taken at edge n.
 - The synthesized netlist keeps up to three cells between a stream input and its registers, against one gate in
   the RTL (run 027).
-- The zero-flag formal check decides neither stuck-at-1 form for a nonzero channel vector. Steps 12 to 15 of
-  the lane, the output form and the residual conditions W and Y stopped undecided after 300 s each, so the claims
+- The zero-flag formal check decides neither stuck-at-1 form for a nonzero channel vector. Steps 12, 14 and 15
+  of the lane, the output form and the residual conditions W and Y stopped undecided (after 300 s each, steps
+  12, 14 and 15, the output form and W again after 7,200 to 10,824 s), and only step 13 was proved with a longer
+  limit, so the claims
   that the weight frame is all zero only for an all-zero channel vector, and that alpha outweighs the mutant's
   w_3 term when y_3 is zero, still rest on the argument and the bench. The lane part takes the column outputs as
   free within proved bounds, and the check covers functional mode only.

@@ -6,77 +6,81 @@ covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and r
 report per user. It is one flat ASAP7 block of about 150,000 cells with 16 SRAMs, clocked at 983.04 MHz, in an
 L-shaped outline.
 
-![Run 035's final database, cells coloured by unit](runs/035-units.png)
+![Run 038's final database, cells coloured by unit](runs/038-units.png)
 
-**Status: not signed off. Release 1.0 is made from the best routed database, with its open items.** The last
-`make signoff` from an empty build, run 035 of commit a5e83a0, ended in SIGNOFF FAIL with 20 checks passed and
-`slack` open. The six failed checks (`equiv`, `rtl`, `gatesim`, `power`, `ir`, `electrical`) failed only because
-signoff/pending still listed run 034's misses there, which run 035 no longer had; the release removes those rows.
-Run 035 routed the design with no DRC violation and passed LVS, DRC, equivalence of the final netlist to the RTL,
-gate-level simulation, the power grid, the crossings and the slew, capacitance and fanout limits. Setup at SS
-misses by 13.6 ps on 13 endpoints, hold is met in both modes, and the skew within and between the clocks is met
-at every corner. The insertion delay misses at SS and TT.
+**Status: not signed off. Release 1.1 is made from the best routed database, with its open items.** The last
+`make signoff` from an empty build, run 038 of commit af91237, ended in SIGNOFF OPEN with 27 checks passed and
+only `slack` open. Run 038 routed the design with no DRC violation and passed LVS, DRC, equivalence of the final
+netlist to the RTL, gate-level simulation, the power grid and static IR drop, the crossings, the clock checks and
+the slew, capacitance and fanout limits. Setup at SS misses by 16.6 ps on 5 endpoints, hold is met in both modes,
+and the skew within and between the clocks is met at every corner. The insertion delay misses at SS and TT.
 
 ## Targets
 
 The table compares each target of the specification with the latest measurement and names the run. Every figure
-rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 035 is `make signoff`
-of a5e83a0 from an empty build.
+rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 038 is `make signoff`
+of af91237 from an empty build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | `make ci-function`, 9ba2b4c, and `make lanes`, 073ac6f |
 | Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, 073ac6f |
 | Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes`, 073ac6f (cases not yet on main) |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 035 |
-| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,079 cells after synthesis, 168,859 routed | run 035 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -13.6 ps on 13 of 42,851 endpoints, TNS -75.2 ps, in sign-off (miss) | sign-off `slack`, run 035 |
-| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 6.4 ps | sign-off `slack`, run 035 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 60.6 / 55.3 / 51.1 ps at SS / FF / TT, routed | `make clock-report`, run 035 |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 74.8 / 40.9 / 52.8 ps at SS / FF / TT, routed | `make clock-report`, run 035 |
-| Insertion delay | <= 350 ps | 478.2 / 328.4 / 371.8 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 035 |
-| Clock-pin slew at TT | <= 60 ps | 54.8 ps, met | sign-off `clocks`, run 035 |
-| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | met: no pin over a limit (the three slew pins of run 034 were swapped to SLVT drivers) | sign-off `electrical`, run 035 |
-| Hold-buffer share of cell area | <= 10% | 1.82% | `make cell-shares`, run 035 |
-| SLVT share of cells | <= 32% | 6.52% | `make cell-shares`, run 035 |
-| Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 035 |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,944 shift cycles) | `make scan-shift`, run 035 |
-| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 035 |
-| Line and branch coverage | >= 90% | 99.79% of lines, 97.12% of branches | sign-off `coverage`, run 035 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 035 |
-| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 035 |
-| Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 035 |
-| Static IR drop | <= 3% per rail | 1.26% on VDD and 1.30% on VSS (189 mW on the workload bench, estimate) | sign-off `ir`, run 035 |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 038 |
+| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,068 cells after synthesis, 168,050 routed | run 038 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -16.6 ps on 5 of 42,864 endpoints, TNS -49.7 ps, in sign-off (miss) | sign-off `slack`, run 038 |
+| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 4.6 ps | sign-off `slack`, run 038 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 65.4 / 70.7 / 64.7 ps at SS / FF / TT, routed | `make clock-report`, run 038 |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 75.4 / 49.3 / 57.1 ps at SS / FF / TT, routed | `make clock-report`, run 038 |
+| Insertion delay | <= 350 ps | 474.9 / 337.5 / 378.0 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 038 |
+| Clock-pin slew at TT | <= 60 ps | 52.6 ps, met | sign-off `clocks`, run 038 |
+| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | met: no pin over a limit, worst slew 0.2966 ns | sign-off `electrical`, run 038 |
+| Hold-buffer share of cell area | <= 10% | 1.64% | `make cell-shares`, run 038 |
+| SLVT share of cells | <= 32% | 7.62% | `make cell-shares`, run 038 |
+| Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 038 |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 038 |
+| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 038 |
+| Line and branch coverage | >= 90% | 99.80% of lines, 97.14% of branches | sign-off `coverage`, run 038 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 038 |
+| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 038 |
+| Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 038 |
+| Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS (189 mW on the workload bench, estimate) | sign-off `ir`, run 038 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `release-1.0`. Its design and flow are those of commit a5e83a0, and it adds the
-committed views in `views/` (the abstract and the Liberty models of run 035, with the `[[rebuilt]]` entries that
-compare them with the ones a build makes), run 035's record and these documents. The figures come from run 035,
-`make signoff THREADS=14 SIGNOFF_FLAGS=--record` from an empty build, alone on the machine (runs/035-release-run.rst).
-Its stages took 4 h 47 min in all; make ran 5 h 27 min (19:33 to 01:01) from start to end, because it was stopped twice and
-continued in the same build when the threshold-voltage swap stage was added and then fixed, and the stages redone
-for the fix are counted once. The sign-off run gave SIGNOFF FAIL with 20 checks passed. On the release commit, in run 035's build,
-`signoff run --only rebuilt,record,goals` gave `rebuilt` PASS (the committed abstract and both models equal the ones
-run 035 built); `record` and `goals` ended in ERROR there, because they judge figures that only the other checks
-measure, so they stand on run 035's full run (goals passed, and record wrote runs/signoff.csv).
+Release 1.1 is the commit tagged `release-1.1`. Its design, flow, constraints and committed views (`views/`, the
+abstract and the Liberty models that run 038 built, compared by the `[[rebuilt]]` entries) are those of commit
+af91237. The commits after af91237 change only the documents, the run records, `signoff/pending`, runs/signoff.csv
+and the Makefile's picture target, so `make signoff` of the release commit rebuilds the same database. The figures
+come from run 038, `make signoff THREADS=14 SIGNOFF_FLAGS=--record` from an empty build, alone on the machine but
+for four single-core formal proofs at the lowest priority (runs/038-release-run.rst). Make ran 4 h 59 min 54 s.
+It was started on 8d8a472, moved to 0b3c65d during global routing (a change to the swap stage, which had not yet
+run), and stopped as sign-off began, so that the timing models it had just built could be committed (af91237).
+It was then started again in the same build, found every stage up to date and ran only the sign-off. The sign-off
+run gave SIGNOFF OPEN with 27 checks passed and `slack` open, and it recorded runs/signoff.csv. `signoff run
+--release` was not run, because the release bars allow nothing open.
+
+Release 1.0 (tag `release-1.0`, commit 6a99147) came from run 035 of a5e83a0, which ended in SIGNOFF FAIL with 20
+checks passed, setup at -13.6 ps on 13 endpoints, and six checks failing only on pending rows that the run no
+longer needed.
 
 The release is not signed off. Its open items, as `signoff/pending` gives them:
 
-- `pucch_demod:slack`: setup at SS -13.6 ps on 13 of 42,851 endpoints, 75.2 ps in all (run 035, a5e83a0), the worst from u_solver.g_lane[0].u_lane.tail to u_solver.g_lane[0].u_lane.frame[293] and the rest from u_ingest.skid_valid to u_ingest.g_diff[3].current_q, both through SLVT cells only after the threshold-voltage swap; hold met in both modes. Both start at one flag that selects a whole data word (fix for the skid flag on branch skid-copies, not yet run through a flow)
+- `pucch_demod:slack`: setup at SS -16.6 ps on 5 of 42,864 endpoints, 49.7 ps in all (run 038, af91237), four of them from u_solver.g_lane[1].u_lane.use_conjugate to lane 1's frame register (worst frame[188]) and one from lane 0's tail (-0.3 ps); use_conjugate sets the sign of two 38-bit products for both adders, the form that cc42186 removed for the tail selects (its copy is on branch conjugate-copies, 87faa18, not yet run through a flow); hold met in both modes
 - `prb_rate_one_prb`: 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72, because each user holds its RE buffer slot for about 176 cycles against the 144 of two slots (make lanes, run one_prb, 1bf8946; 88.49 at 939f2af); the mixed workload run gives 71.94
 - `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on 073ac6f, which is this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added; the cases land after release 1.0 with the PRB ring on branch next, where they give 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
-- `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
-- `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), but lane steps 12 to 15, the output form and the residual conditions W and Y stopped undecided, so both forms stay argued equivalent, not proved
-- `insertion_delay`: 478.2 ps at SS, 371.8 ps at TT and 328.4 ps at FF, routed, against 350 ps (run 035, a5e83a0; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS
+- `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
+- `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
+- `insertion_delay`: 474.9 ps at SS, 378.0 ps at TT and 337.5 ps at FF, routed, against 350 ps (run 038, af91237; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS
 
 ## Open items
 
-- **Setup** misses at SS by 13.6 ps. The worst endpoints end at solver lane 0's `frame` register, on paths from
-  the lane's `tail` flag, and at `u_ingest.g_diff[3].current_q`, on paths from the RE input's skid flag. Every cell
-  on them is SLVT after the swap stage. The skid flag gets one copy per antenna on branch `skid-copies`, and the
-  solver's clock leaf has 136.7 ps of launch slack for a later clock; neither has run through a flow.
-- **Insertion delay** misses 350 ps at SS and TT (478.2 and 371.8 ps in run 035). The specification gives the
+- **Setup** misses at SS by 16.6 ps on 5 endpoints. Four start at solver lane 1's `use_conjugate`, which sets
+  the sign of two 38-bit products for both adders of the lane, and one at lane 0's `tail` (-0.3 ps). The tail
+  selects got their own copies for the quadrature adder in cc42186, which removed run 035's worst path. Branch
+  `conjugate-copies` does the same for the conjugate select (87faa18, `make ci-function` passed); it has not run
+  through a flow.
+- **Insertion delay** misses 350 ps at SS and TT (474.9 and 378.0 ps in run 038). The specification gives the
   latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS on this outline with
   the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock tree). Clock pins a
   quarter of the way along the south edge would lower the bound to 290.1 ps; they have not been tried.
@@ -88,12 +92,15 @@ The release is not signed off. Its open items, as `signoff/pending` gives them:
 - **Size.** The requirements' estimate of about 50,000 cells stays listed as a miss; the specification gives the
   corrected estimate and its cause.
 - **Zero-flag mutant.** `make prove-zero-flag` proves the normalization unit, the column bounds and both
-  stuck-at-1 forms for an all-zero channel vector. For a nonzero one it proves the register form only up to the
-  aligned SINR terms and the weight frame exponent, and leaves the outputs, the output form and two residual
-  conditions undecided.
-- **ECO route.** The route of the changed nets stops on a pin without an access point in its second optimization
-  iteration (runs 034, 035 and 036), on cells that the ECO left alone, so the ECO routes every net again (28.7
-  minutes in run 035).
+  stuck-at-1 forms for an all-zero channel vector. For a nonzero one it proves the register form up to the
+  aligned SINR terms and the weight frame exponent (lane steps 1 to 11), and lane step 13 with a longer limit
+  (5,067 s). Steps 12, 14 and 15, the output form and the two residual conditions stay undecided, after up to
+  10,824 s a part.
+- **Run time.** Run 038's make took 4 h 59 min 54 s, within the five hours by seconds. Placement repair (84
+  minutes) and detailed routing (41 minutes) are the longest stages.
+- **ECO route.** In runs 034, 035 and 036 the route of the changed nets stopped on a pin without an access point
+  (DRT-1231) in its second optimization iteration, and the ECO routed every net again. In run 038 it finished
+  (22.8 minutes); the cause of the earlier stops is not known.
 
 ## Hand-off views
 
@@ -101,7 +108,7 @@ The release is not signed off. Its open items, as `signoff/pending` gives them:
 cells of their names, since the kit ships no SRAM layout), the scan-inserted netlist and its chain file, the
 abstract LEF of the L with its pins and a picture of it, the SPEF, the SDC of each mode at the block's boundary,
 Liberty models of the functional mode at SS and FF, and the clock latency report at every flop and SRAM clock pin
-at SS, FF and TT, with a manifest. `views/` holds run 035's abstract (`pucch_demod.lef`) and models
+at SS, FF and TT, with a manifest. `views/` holds run 038's abstract (`pucch_demod.lef`) and models
 (`pucch_demod_slow.lib`, `pucch_demod_fast.lib`), and sign-off compares them with the ones just built.
 doc/integration.rst gives the integration notes.
 
@@ -146,4 +153,5 @@ rebuilt by `make`.
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
-on the PATH) took 790 s on commit 6a99147 (tag release-1.0), within its 20-minute aim.
+on the PATH) took 809 s on commit 7869cd2, whose code is that of release 1.1, and passed, within its 20-minute
+aim.
