@@ -353,6 +353,10 @@ Weaknesses
   that the weight frame is all zero only for an all-zero channel vector, and that alpha outweighs the mutant's
   w_3 term when y_3 is zero, still rest on the argument and the bench. The lane part takes the column outputs as
   free within proved bounds, and the check covers functional mode only.
+- The assertions that kept copies equal their originals (ingest's ``skid_select``, the solver lanes' ``tail_q``
+  and ``tail_first_q``) are held off only while ``reset`` is high. With a random initial state they can fire in
+  the cycles before the first reset, because each copy starts from a value of its own, and this was seen for the
+  skid copies.
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
   written again before the block can be enabled.
 - Every case programs the same RES_GAIN values, except the four bin 0 rows of ``dr_cases``. So only those rows

@@ -8,7 +8,7 @@ L-shaped outline.
 
 ![Run 038's final database, cells coloured by unit](runs/038-units.png)
 
-**Status: not signed off. Release 1.1 is made from the best routed database, with its open items.** The last
+**Status: not signed off. Release 1.1 is made from run 038's routed database, with its open items.** The last
 `make signoff` from an empty build, run 038 of commit af91237, ended in SIGNOFF OPEN with 27 checks passed and
 only `slack` open. Run 038 routed the design with no DRC violation and passed LVS, DRC, equivalence of the final
 netlist to the RTL, gate-level simulation, the power grid and static IR drop, the crossings, the clock checks and
