@@ -113,6 +113,18 @@ The project's own checks ran beside it on the same database and the views' extra
    SCAN PASS: 8 chains, 2945 shift cycles
    RESET PASS, solver latency 63 cycles, floorplan check PASS, views' read-back checks PASS
 
+The 27 SRAM clock pins lie between 404.8 and 454.7 ps at SS (late arrival), 269.8 and 307.3 ps at FF and 317.0 and
+358.4 ps at TT, inside the register spread. The SS report (``pucch_demod_clock_ss.txt`` of ``make views``) gives
+the earliest and latest of them as follows, with no modeled internal delay in any SRAM view:
+
+.. code-block:: text
+
+   pin                                          clock     kind    early_ps   late_ps  internal
+   u_smoother.u_taps_ram.u_macro/clk            clk_core  macro      351.7     404.8       0.0
+   u_cov_store.g_bank[3].u_ram.u_macro/wclk     clk_core  macro      368.0     423.2       0.0
+   u_re_buffer.g_bank[2].u_ram.u_macro/clk      clk_core  macro      394.1     452.9       0.0
+   u_re_buffer.g_bank[1].u_ram.u_macro/clk      clk_core  macro      397.5     454.7       0.0
+
 The table compares run 038 with run 035.
 
 =========================== ============================= =============================
