@@ -5,7 +5,7 @@
 Run 032 is ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` from an empty build in a clone of commit e2c57b3, the
 first full run of the RTL changes after the freeze (stream port registers, IRC normalization by RES_GAIN with the
 gain registered before its addition, the column's exponent copies) with the tree of 4febc25 and the scan order
-along the leaves. Two analysis-only helpers and a tree trial at 2 threads (run 033) shared the machine, pinned to
+along the leaves. Two analysis-only jobs and a tree trial at 2 threads (run 033) shared the machine, pinned to
 other cores. The run was stopped by hand during global routing, because one path held every worst-endpoint repair.
 
 Stages

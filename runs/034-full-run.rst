@@ -7,7 +7,7 @@ clone of commit b8123ab, from an empty build. Make redoes a stage only when the 
 the two calls build exactly what one ``make signoff`` does. The run was meant as the release run of release 1.0.
 It was started as a trial of b8123ab after run 032 stopped, and it was continued once placement repair had passed, so its first stages did not have the machine to
 themselves: synthesis and placement ran on three cores, run 032 ran until 14:17 and run 033's global route until
-14:21, and two helpers ran benches, ``make lanes`` and formal checks on two other cores throughout. ``make
+14:21, and two other jobs ran benches, ``make lanes`` and formal checks on two other cores throughout. ``make
 ci-function`` ran on two cores from 17:28 to 17:45.
 
 Stages
