@@ -55,6 +55,7 @@ module solver_lane (
   logic        [3:0]        lift_shift;
   logic        [1:0]        target;
   logic                     use_conjugate;
+  logic                     use_conjugate_q;
   logic signed [37:0]       lifted_i [4];
   logic signed [37:0]       lifted_q [4];
   logic                     tail;
@@ -395,12 +396,14 @@ module solver_lane (
     lift_back <= back_next;
     lift_shift <= shift_next;
     target <= target_next;
-    use_conjugate <= conjugate_next;
     // The in-phase and quadrature adders each take their own copy of the
-    // tail selects, so that no register drives both 38-bit operand rows
-    // (run 035: 'tail' drove about 230 selects through nine buffers, -13.6 ps
-    // at SS into frame[293]). Synthesis keeps every solver register, so the
-    // copies are not merged.
+    // tail and conjugate selects, so that no register drives both 38-bit
+    // operand rows (run 035: 'tail' drove about 230 selects through nine
+    // buffers, -13.6 ps at SS into frame[293]; run 038: 'use_conjugate',
+    // -16.6 ps into frame[188]). Synthesis keeps every solver register, so
+    // the copies are not merged.
+    use_conjugate <= conjugate_next;
+    use_conjugate_q <= conjugate_next;
     tail <= step[52] || step[53] || step[54] || step[55];
     tail_q <= step[52] || step[53] || step[54] || step[55];
     tail_first <= step[52];
@@ -452,8 +455,8 @@ module solver_lane (
     end else begin
       minuend_q = lifted_minuend_q;
       first_q = 38'(product[2]);
-      second_q = use_conjugate ? ~38'(product[3]) : 38'(product[3]);
-      carry_q = use_conjugate;
+      second_q = use_conjugate_q ? ~38'(product[3]) : 38'(product[3]);
+      carry_q = use_conjugate_q;
     end
     difference_i = ~add_three(~minuend_i, first_i, second_i, carry_i);
     difference_q = ~add_three(~minuend_q, first_q, second_q, carry_q);
@@ -815,8 +818,8 @@ module solver_lane (
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (tail_q == tail && tail_first_q == tail_first)
-        else $error("solver_lane: quadrature tail selects differ from tail");
+      assert (tail_q == tail && tail_first_q == tail_first && use_conjugate_q == use_conjugate)
+        else $error("solver_lane: quadrature selects differ from their in-phase copies");
     end
   end
 
