@@ -744,6 +744,11 @@ cc42186     Each solver lane's quadrature adder takes its own copies of the tail
             kept in synthesis, so the copies stay apart. ``make ci-function`` on cc42186 passed bench, coverage
             and mutants (17 of 17, 3 of 3 and 2 of 2 items, workload 71.94 cycles per PRB); synthesis gives
             151,084 cells and 20,669 flops.
+87faa18     The quadrature adder also takes its own copy of the conjugate select (``use_conjugate_q``). After the
+            swap stage of run 038 the worst setup path at SS (-16.6 ps) ran from lane 1's ``use_conjugate``,
+            which set the sign of both 38-bit products of the two adders through four buffers and an inverter,
+            into ``frame[188]``. ``make ci-function`` on 87faa18 passed design, bench, coverage and mutants (14 of
+            14, 17 of 17, 3 of 3 and 2 of 2 items, workload 71.94 cycles per PRB). Not yet run through a flow.
 =========== ===================================================================================================
 
 Stream port registers
