@@ -324,7 +324,7 @@ The figures of run 038 come from its sign-off run, its flow and its views.
      - 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72,
        because each user holds its RE buffer slot for about 176 cycles (``make lanes``, 1bf8946). Repeating users
        of 1, 1, 1 and 16 PRBs take 95.11, 94.11 and 94.11 cycles per PRB at COMB_LANES 1, 2 and 4 (``make lanes``
-       on 073ac6f). The mixed workload run gives 71.94
+       with the two cases added, in a copy not kept). The mixed workload run gives 71.94
    * - Size
      - 151,068 cells after synthesis (run 038) against the requirements' estimate of about 50,000. The
        specification corrects it to about 150,000

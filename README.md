@@ -23,9 +23,9 @@ of af91237 from an empty build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | `make ci-function`, 9ba2b4c, and `make lanes`, 073ac6f |
-| Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, 073ac6f |
-| Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes`, 073ac6f (cases not yet on main) |
+| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | `make ci-function`, 9ba2b4c, and `make lanes` on this design with two bench cases added (a copy not kept) |
+| Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, 1bf8946 |
+| Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes` on this design with the cases mix_1_1_1_16 and mix_1x7_16 added (a copy not kept; the cases are on branch ring-on-main, 13110f1) |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 038 |
 | Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,068 cells after synthesis, 168,050 routed | run 038 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -16.6 ps on 5 of 42,864 endpoints, TNS -49.7 ps, in sign-off (miss) | sign-off `slack`, run 038 |
@@ -68,7 +68,7 @@ The release is not signed off. Its open items, as `signoff/pending` gives them:
 
 - `pucch_demod:slack`: setup at SS -16.6 ps on 5 of 42,864 endpoints, 49.7 ps in all (run 038, af91237), four of them from u_solver.g_lane[1].u_lane.use_conjugate to lane 1's frame register (worst frame[188]) and one from lane 0's tail (-0.3 ps); use_conjugate sets the sign of two 38-bit products for both adders, the form that cc42186 removed for the tail selects (its copy is on branch conjugate-copies, 87faa18, not yet run through a flow); hold met in both modes
 - `prb_rate_one_prb`: 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72, because each user holds its RE buffer slot for about 176 cycles against the 144 of two slots (make lanes, run one_prb, 1bf8946; 88.49 at 939f2af); the mixed workload run gives 71.94
-- `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on 073ac6f, which is this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added; the cases land after release 1.0 with the PRB ring on branch next, where they give 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
+- `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; the cases land after release 1.0 with the PRB ring on branch next, where they give 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
 - `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
 - `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
 - `insertion_delay`: 474.9 ps at SS, 378.0 ps at TT and 337.5 ps at FF, routed, against 350 ps (run 038, af91237; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS
