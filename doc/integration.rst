@@ -8,8 +8,9 @@ Cassiopeia-Pucch Integration
 synchronous clocks (``clk_core`` at 983.04 MHz and ``clk_cfg`` at 491.52 MHz). It sits beside the PUSCH channel
 estimator, whose SRAM column fills the notch of the L.
 
-The figures come from run 038, a ``make signoff`` from an empty build of commit af91237, and from the views that
-it built from its final database. Release 1.1 carries that database's abstract and timing models in ``views/``.
+The figures come from run 039, a ``make signoff`` from an empty build of commit 1fdce53, and from the views that
+it built from its final database, except where a section names run 038 (af91237), the release run before it, with
+the same outline, grid and abstract. Release 1.2 carries run 039's abstract and timing models in ``views/``.
 The block is not signed off, and the open items are listed at the end. Every SRAM view of the kit is
 typical-only, so every timing, clock and power figure that rests on the macros is an estimate.
 
@@ -19,11 +20,11 @@ Outline
 The outline is the square bounding box with its northeast quarter removed. The notch is left for the PUSCH
 channel estimator's SRAM column, and its two edges carry no pins. The origin is the southwest corner.
 
-The outline was frozen with the RTL at a side of 280.26 um. Run 038's final database has that side (its die area
+The outline was frozen with the RTL at a side of 280.26 um. Run 039's final database has that side (its die area
 and die polygon), and so has its abstract (``SIZE 280.26 BY 280.26``). The figures of the L are listed below.
 
 ==================== ==============================
-Figure               Run 038
+Figure               Run 039
 ==================== ==============================
 Bounding box         280.26 x 280.26 um
 Corners of the L     (0, 0), (280.26, 0),
@@ -36,7 +37,7 @@ Area of the L        58,909 um2
 Core inset           2.16 um
 ==================== ==============================
 
-The abstract (``pucch_demod.lef``) is drawn below from run 035's views, and run 038 built the same file.
+The abstract (``pucch_demod.lef``) is drawn below from run 035's views, and runs 038 and 039 built the same file.
 Obstructions (grey) cover the L on every layer and nothing in the notch. The supply pins are the M9 straps
 (yellow), the signal pins are on M4 at the west and east edges (red) and on M5 at the south edge (blue).
 
@@ -92,7 +93,7 @@ Insertion delay
 ---------------
 
 The latencies from each clock pin to the clock pins of the registers and SRAMs are listed below at the three
-corners, read from run 038's final database with its extracted parasitics (``make views``, per-pin reports
+corners, read from run 039's final database with its extracted parasitics (``make views``, per-pin reports
 ``pucch_demod_clock_ss.txt``, ``_ff`` and ``_tt``). The SRAM macros model no internal clock delay, so their
 figures are the delay to the macro's pin.
 
@@ -100,15 +101,15 @@ figures are the delay to the macro's pin.
 Corner clk_core min, mean,    clk_cfg min, mean,     clk_core    clk_core to
        max (ps)               max (ps)               skew (ps)   clk_cfg (ps)
 ====== ====================== ====================== =========== ===========
-SS     399.5, 432.9, 464.9    446.5, 462.2, 474.9    65.4        75.4
-FF     266.8, 293.6, 337.5    288.2, 300.8, 313.2    70.7        49.3
-TT     313.3, 342.0, 378.0    344.3, 357.8, 370.4    64.7        57.1
+SS     410.1, 438.8, 486.9    452.2, 465.7, 480.2    76.8        70.1
+FF     277.9, 297.5, 328.4    296.4, 305.1, 315.2    50.5        37.4
+TT     324.5, 346.6, 384.1    352.6, 362.0, 373.6    59.6        49.1
 ====== ====================== ====================== =========== ===========
 
-The ``clk_core`` figures cover 19,743 clock pins of flops and SRAMs, and the ``clk_cfg`` figures 953 flops. The
-specification's limits are 80 ps of skew and 350 ps of insertion delay. Run 038 meets the skew limit at the three
-corners and misses the insertion limit at SS and TT. The latest pin is a ``clk_cfg`` flop at SS and a ``clk_core``
-pin at TT (section Open items).
+The ``clk_core`` figures cover 19,745 clock pins of flops and SRAMs, and the ``clk_cfg`` figures 953 flops. The
+specification's limits are 80 ps of skew and 350 ps of insertion delay. Run 039 meets the skew limit at the three
+corners and misses the insertion limit at SS and TT. The latest pin is a ``clk_core`` pin at SS and TT, on one of
+the two clock leaves that the swap stage made later (section Open items).
 
 The port budgets count from the mean arrival at the block's registers. The parent's registers that exchange
 data with the block must therefore be balanced to the mean ``clk_core`` latency of the corner at which the path is
@@ -195,7 +196,7 @@ that neighbours in a chain share a leaf or the nearest branch. Shift mode is ``t
 at 100 MHz on ``scan_clk``. In shift the root multiplexers pass ``scan_clk`` to both trees, the clock gates are open
 and the SRAM enables are held off. Every scan port is timed against ``scan_clk`` with the 3.0 ns budget above.
 
-The chains below are traced in run 038's final database, from each ``scan_in`` through the scan flops and any
+The chains below are traced in run 039's final database, from each ``scan_in`` through the scan flops and any
 buffers to its ``scan_out`` (``pucch_demod_scan_chains.txt`` of ``make views``, which also lists the order of every
 chain). The order is the one that the tree stage wrote. The scan flops (SDFH) have only an inverted output, so a
 chain with an odd number of flops and inverters returns the complement of the bit shifted in.
@@ -205,17 +206,17 @@ Chain   Input            Output            Clock      Length   Inverting
 ======= ================ ================= ========== ======== ===========
 0       ``scan_in[0]``   ``scan_out[0]``   clk_core      2,816 no
 1       ``scan_in[1]``   ``scan_out[1]``   clk_core      2,817 yes
-2       ``scan_in[2]``   ``scan_out[2]``   clk_core      2,816 no
+2       ``scan_in[2]``   ``scan_out[2]``   clk_core      2,817 yes
 3       ``scan_in[3]``   ``scan_out[3]``   clk_core      2,817 yes
-4       ``scan_in[4]``   ``scan_out[4]``   clk_core      2,816 no
+4       ``scan_in[4]``   ``scan_out[4]``   clk_core      2,817 yes
 5       ``scan_in[5]``   ``scan_out[5]``   clk_core      2,817 yes
 6       ``scan_in[6]``   ``scan_out[6]``   clk_core      2,817 yes
 7       ``scan_in[7]``   ``scan_out[7]``   clk_cfg         953 yes
 ======= ================ ================= ========== ======== ===========
 
-The chains hold all 20,669 flops of run 038's netlist.
+The chains hold all 20,671 flops of run 039's netlist.
 
-Every chain was shifted in simulation on the netlist of run 038's final database (``make scan-shift`` of its
+Every chain was shifted in simulation on the netlist of run 039's final database (``make scan-shift`` of its
 ``make signoff``, 2,945 shift cycles). Every bit that reached a ``scan_out`` was as expected, 129 or 130 bits on
 each ``clk_core`` chain and 1,993 on the ``clk_cfg`` chain.
 
@@ -302,8 +303,8 @@ number of times than in the DEF.
 Open items
 ==========
 
-The items below are open in run 038 (commit af91237) or since. Each gives its figure and the run that made it.
-The figures of run 038 come from its sign-off run, its flow and its views.
+The items below are open in run 039 (commit 1fdce53) or since. Each gives its figure and the run that made it.
+The figures of run 039 come from its sign-off run, its flow and its views.
 
 .. list-table::
    :header-rows: 1
@@ -311,14 +312,13 @@ The figures of run 038 come from its sign-off run, its flow and its views.
 
    * - Item
      - Figure
-   * - Setup
-     - -16.6 ps at SS on 5 of 42,864 endpoints in the sign-off of run 038, 49.7 ps in all. Four start at
-       ``u_solver.g_lane[1].u_lane.use_conjugate`` (worst into ``frame[188]``) and one at lane 0's ``tail``
-       (-0.3 ps)
-   * - Hold
-     - Met in both modes in the sign-off of run 038, with 4.6 ps of slack in shift mode at FF
+   * - Slew
+     - 12 data pins at SS (worst 327.8 ps), 21 at TT (345.0 ps) and 32 at FF (377.9 ps) over the 320 ps limit in
+       both modes, in the sign-off of run 039. All are on one net of the buffer tree that drives the covariance
+       write data select of ``cov_accum`` (``cw_row[5]``, the inverse of ``tail_write``). Setup is met at SS with
+       +1.0 ps and hold in both modes with 5.6 ps at FF
    * - Insertion delay
-     - 474.9, 378.0 and 337.5 ps at SS, TT and FF against 350 ps (run 038, routed, estimate). The limit is met at
+     - 486.9, 384.1 and 328.4 ps at SS, TT and FF against 350 ps (run 039, routed, estimate). The limit is met at
        FF only. Four tree designs have missed it at SS
    * - PRB rate
      - 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72,
@@ -326,5 +326,5 @@ The figures of run 038 come from its sign-off run, its flow and its views.
        of 1, 1, 1 and 16 PRBs take 95.11, 94.11 and 94.11 cycles per PRB at COMB_LANES 1, 2 and 4 (``make lanes``
        with the two cases added, in a copy not kept). The mixed workload run gives 71.94
    * - Size
-     - 151,068 cells after synthesis (run 038) against the requirements' estimate of about 50,000. The
+     - 151,056 cells after synthesis (run 039) against the requirements' estimate of about 50,000. The
        specification corrects it to about 150,000

@@ -748,7 +748,8 @@ cc42186     Each solver lane's quadrature adder takes its own copies of the tail
             swap stage of run 038 the worst setup path at SS (-16.6 ps) ran from lane 1's ``use_conjugate``,
             which set the sign of both 38-bit products of the two adders through four buffers and an inverter,
             into ``frame[188]``. ``make ci-function`` on 87faa18 passed design, bench, coverage and mutants (14 of
-            14, 17 of 17, 3 of 3 and 2 of 2 items, workload 71.94 cycles per PRB). Not yet run through a flow.
+            14, 17 of 17, 3 of 3 and 2 of 2 items, workload 71.94 cycles per PRB). In the sign-off of run 039
+            (1fdce53) setup at SS is met with +1.0 ps.
 =========== ===================================================================================================
 
 Stream port registers

@@ -6,89 +6,94 @@ covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and r
 report per user. It is one flat ASAP7 block of about 150,000 cells with 16 SRAMs, clocked at 983.04 MHz, in an
 L-shaped outline.
 
-![Run 038's final database, cells coloured by unit](runs/038-units.png)
+![Run 039's final database, cells coloured by unit](runs/039-units.png)
 
 **Status: not signed off. Release 1.1 is made from run 038's routed database, with its open items.** The last
-`make signoff` from an empty build, run 038 of commit af91237, ended in SIGNOFF OPEN with 27 checks passed and
-only `slack` open. Run 038 routed the design with no DRC violation and passed LVS, DRC, equivalence of the final
-netlist to the RTL, gate-level simulation, the power grid and static IR drop, the crossings, the clock checks and
-the slew, capacitance and fanout limits. Setup at SS misses by 16.6 ps on 5 endpoints, hold is met in both modes,
-and the skew within and between the clocks is met at every corner. The insertion delay misses at SS and TT.
+`make signoff` from an empty build, run 039 of commit 1fdce53, ended in SIGNOFF FAIL with 26 checks passed,
+`clocks` failed and `electrical` open (listed). Setup is met at SS for the first time (+1.0 ps), and hold in both
+modes. Run 039 routed the design with no DRC violation and passed LVS, DRC, equivalence of the final netlist to
+the RTL, gate-level simulation, the power grid and static IR drop and the crossings. Two slew limits are missed.
+The clock-pin slew at TT is 65.3 ps on 15 pins of one clock leaf against 60 ps, a check that the pending list did
+not name, and 12 data pins at SS, 21 at TT and 32 at FF are over the 320 ps data slew limit, all on one net of
+`cov_accum`'s covariance write select. In run 039 the ECO route stopped on DRT-1231 and then routed every net
+again, clock nets included. In run 038, whose ECO route kept the wires of the nets it had not changed, neither
+limit was missed. The skew within and between the clocks is met at every corner, and the insertion delay misses
+at SS and TT.
 
 ## Targets
 
 The table compares each target of the specification with the latest measurement and names the run. Every figure
-rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 038 is `make signoff`
-of af91237 from an empty build.
+rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 039 is `make signoff`
+of 1fdce53 from an empty build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | `make ci-function`, 9ba2b4c, and `make lanes` on this design with two bench cases added (a copy not kept) |
 | Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, 1bf8946 |
 | Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes` on this design with the cases mix_1_1_1_16 and mix_1x7_16 added (a copy not kept; the cases are on branch ring-on-main, 13110f1) |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 038 |
-| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,068 cells after synthesis, 168,050 routed | run 038 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | -16.6 ps on 5 of 42,864 endpoints, TNS -49.7 ps, in sign-off (miss) | sign-off `slack`, run 038 |
-| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 4.6 ps | sign-off `slack`, run 038 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 65.4 / 70.7 / 64.7 ps at SS / FF / TT, routed | `make clock-report`, run 038 |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 75.4 / 49.3 / 57.1 ps at SS / FF / TT, routed | `make clock-report`, run 038 |
-| Insertion delay | <= 350 ps | 474.9 / 337.5 / 378.0 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 038 |
-| Clock-pin slew at TT | <= 60 ps | 52.6 ps, met | sign-off `clocks`, run 038 |
-| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | met: no pin over a limit, worst slew 0.2966 ns | sign-off `electrical`, run 038 |
-| Hold-buffer share of cell area | <= 10% | 1.64% | `make cell-shares`, run 038 |
-| SLVT share of cells | <= 32% | 7.62% | `make cell-shares`, run 038 |
-| Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 038 |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 038 |
-| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 038 |
-| Line and branch coverage | >= 90% | 99.80% of lines, 97.14% of branches | sign-off `coverage`, run 038 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 038 |
-| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 038 |
-| Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 038 |
-| Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS (189 mW on the workload bench, estimate) | sign-off `ir`, run 038 |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 039 |
+| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,056 cells after synthesis, 168,860 routed | run 039 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +1.0 ps | sign-off `slack`, run 039 |
+| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 5.6 ps | sign-off `slack`, run 039 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 76.8 / 50.5 / 59.6 ps at SS / FF / TT, routed | `make clock-report`, run 039 |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 70.1 / 37.4 / 49.1 ps at SS / FF / TT, routed | `make clock-report`, run 039 |
+| Insertion delay | <= 350 ps | 486.9 / 328.4 / 384.1 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 039 |
+| Clock-pin slew at TT | <= 60 ps | 65.3 ps on 15 pins of one leaf (miss) | sign-off `clocks`, run 039 |
+| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | slew over the limit on one net: 12 pins at SS (worst 0.3278 ns), 21 at TT (0.345 ns), 32 at FF (0.3779 ns) (miss); capacitance and fanout met | sign-off `electrical`, run 039 |
+| Hold-buffer share of cell area | <= 10% | 1.87% | `make cell-shares`, run 039 |
+| SLVT share of cells | <= 32% | 7.94% | `make cell-shares`, run 039 |
+| Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 039 |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 039 |
+| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 039 |
+| Line and branch coverage | >= 90% | 99.80% of lines, 97.14% of branches | sign-off `coverage`, run 039 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 039 |
+| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 039 |
+| Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 039 |
+| Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS (189 mW on the workload bench, estimate) | sign-off `ir`, run 039 |
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `release-1.1`. Its design, flow, constraints and committed views (`views/`, the
-abstract and the Liberty models that run 038 built, compared by the `[[rebuilt]]` entries) are those of commit
-af91237. The commits after af91237 change only the documents, the run records, `signoff/pending`, runs/signoff.csv
-and the Makefile's picture target, so `make signoff` of the release commit rebuilds the same database. The figures
-come from run 038, `make signoff THREADS=14 SIGNOFF_FLAGS=--record` from an empty build, alone on the machine but
-for four single-core formal proofs at the lowest priority (runs/038-release-run.rst). Make ran 4 h 59 min 54 s.
-It was started on 8d8a472, moved to 0b3c65d during global routing (a change to the swap stage, which had not yet
-run), and stopped as sign-off began, so that the timing models it had just built could be committed (af91237).
-It was then started again in the same build, found every stage up to date and ran only the sign-off. The sign-off
-run gave SIGNOFF OPEN with 27 checks passed and `slack` open, and it recorded runs/signoff.csv. `signoff run
---release` was not run, because the release bars allow nothing open.
+Release 1.1 is the commit tagged `release-1.1` (7165b3d). Its design, flow, constraints and committed views are
+those of commit af91237, and its figures come from run 038, `make signoff THREADS=14 SIGNOFF_FLAGS=--record` from
+an empty build (runs/038-release-run.rst), which ended in SIGNOFF OPEN with 27 checks passed and only `slack`
+open: setup at SS -16.6 ps on 5 of 42,864 endpoints, 49.7 ps in all. Its other open items were those below
+except `pucch_demod:electrical` and `pucch_demod:clocks`, with run 038's figures. Release 1.0 (tag `release-1.0`,
+commit 6a99147) came from run 035.
 
-Release 1.0 (tag `release-1.0`, commit 6a99147) came from run 035 of a5e83a0, which ended in SIGNOFF FAIL with 20
-checks passed, setup at -13.6 ps on 13 endpoints, and six checks failing only on pending rows that the run no
-longer needed.
+Run 039 made no release, because its sign-off failed on a check that the pending list did not name. Main now
+holds run 039's views (`views/`), and `make signoff` of main rebuilds run 039's database.
 
-The release is not signed off. Its open items, as `signoff/pending` gives them:
+Neither the release nor main is signed off. The open items of main, as `signoff/pending` gives them after run 039:
 
-- `pucch_demod:slack`: setup at SS -16.6 ps on 5 of 42,864 endpoints, 49.7 ps in all (run 038, af91237), four of them from u_solver.g_lane[1].u_lane.use_conjugate to lane 1's frame register (worst frame[188]) and one from lane 0's tail (-0.3 ps); use_conjugate sets the sign of two 38-bit products for both adders, the form that cc42186 removed for the tail selects (its copy is on branch conjugate-copies, 87faa18, not yet run through a flow); hold met in both modes
+- `pucch_demod:electrical`: data pins over the 320 ps slew limit in both modes: 12 at SS (worst 327.8 ps), 21 at TT (345.0 ps) and 32 at FF (377.9 ps), all at _208514_/B and the other inputs on net14325 (68 loads) of the buffer wire14335 (BUFx24, SL flavour), the last net of the tree of cw_row[5], which synthesis drives as the inverse of cov_accum's tail_write, the select of the 512 bits of covariance write data (run 039, 1fdce53). The ECO repair judged that tree on estimated wires; the ECO route of the changed nets then stopped on DRT-1231, the full route that followed lengthened the wires, and the swap stage can only change flavours, which these drivers already have at the fastest
 - `prb_rate_one_prb`: 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72, because each user holds its RE buffer slot for about 176 cycles against the 144 of two slots (make lanes, run one_prb, 1bf8946; 88.49 at 939f2af); the mixed workload run gives 71.94
 - `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; the cases land after release 1.0 with the PRB ring on branch next, where they give 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
-- `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
+- `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038 and 151,056 in run 039), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
 - `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
-- `insertion_delay`: 474.9 ps at SS, 378.0 ps at TT and 337.5 ps at FF, routed, against 350 ps (run 038, af91237; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS
+- `insertion_delay`: 486.9 ps at SS, 384.1 ps at TT and 328.4 ps at FF, routed, against 350 ps (run 039, 1fdce53, where the swap stage made two clock leaves later; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS
 
 ## Open items
 
-- **Setup** misses at SS by 16.6 ps on 5 endpoints. Four start at solver lane 1's `use_conjugate`, which sets
-  the sign of two 38-bit products for both adders of the lane, and one at lane 0's `tail` (-0.3 ps). The tail
-  selects got their own copies for the quadrature adder in cc42186, which removed run 035's worst path. Branch
-  `conjugate-copies` does the same for the conjugate select (87faa18, `make ci-function` passed); it has not run
-  through a flow.
-- **Insertion delay** misses 350 ps at SS and TT (474.9 and 378.0 ps in run 038). The specification gives the
-  latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS on this outline with
-  the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock tree). Clock pins a
-  quarter of the way along the south edge would lower the bound to 290.1 ps; they have not been tried.
+- **Slew** on one net misses the 320 ps limit in both modes: 12 data pins at SS (worst 327.8 ps), 21 at TT
+  (345.0 ps) and 32 at FF (377.9 ps), all on `net14325` of the buffer tree of `cw_row[5]`. Synthesis drives that
+  bit as the inverse of `cov_accum`'s `tail_write`, a flag decoded from the tail's step counter that also selects
+  the 512 bits of covariance write data. The ECO repair judged the tree on estimated wires, and the full route
+  that followed DRT-1231 in the ECO route lengthened them. Registered copies of the select for each covariance
+  bank, in the form of the solver lanes' select copies, are the next step; they have not been written.
+- **Insertion delay** misses 350 ps at SS and TT (486.9 and 384.1 ps in run 039, 474.9 and 378.0 in run 038). The
+  specification gives the latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS
+  on this outline with the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock
+  tree). Clock pins a quarter of the way along the south edge would lower the bound to 290.1 ps; they have not
+  been tried.
 - **PRB rate of one-PRB users and of mixed sizes.** Back-to-back one-PRB, two-symbol users take about 89 cycles
   each, because each holds its RE buffer slot for about 176 cycles against the 144 that two slots give. Repeating
   users of 1, 1, 1 and 16 PRBs take about 95 cycles per PRB, because four contexts free in report order and ingest
-  waits for the smoother at each PRB. The mixed workload meets 72. The PRB ring on branch `next` brings one-PRB
-  users to 66.91 cycles; it has had its review (RV-12 to RV-14) but not its coverage, mutant and flow runs.
+  waits for the smoother at each PRB. The mixed workload meets 72. Branch `nine-contexts` (1bc1996) adds the PRB
+  ring of each RE buffer slot, nine user contexts and four LLR areas taken in user order. On that branch `make
+  lanes` gives 65.00 cycles per PRB for one-PRB users, 68.32 for 1, 1, 1, 16, 67.74 for seven 1s and a 16, 68.71
+  for 16, 1 and 69.54 for the workload at one lane, and `make ci-function` passes (28 of 30 and 18 of 20
+  mutants). Its design review rows are answered with tests. It has not been through a place-and-route flow,
+  and synthesis gives 155,363 cells.
 - **Size.** The requirements' estimate of about 50,000 cells stays listed as a miss; the specification gives the
   corrected estimate and its cause.
 - **Zero-flag mutant.** `make prove-zero-flag` proves the normalization unit, the column bounds and both
@@ -96,11 +101,13 @@ The release is not signed off. Its open items, as `signoff/pending` gives them:
   aligned SINR terms and the weight frame exponent (lane steps 1 to 11), and lane step 13 with a longer limit
   (5,067 s). Steps 12, 14 and 15, the output form and the two residual conditions stay undecided, after up to
   10,824 s a part.
-- **Run time.** Run 038's make took 4 h 59 min 54 s, within the five hours by seconds. Placement repair (84
-  minutes) and detailed routing (41 minutes) are the longest stages.
-- **ECO route.** In runs 034, 035 and 036 the route of the changed nets stopped on a pin without an access point
-  (DRT-1231) in its second optimization iteration, and the ECO routed every net again. In run 038 it finished
-  (22.8 minutes); the cause of the earlier stops is not known.
+- **Run time.** Run 039's make took 6 h 22 min 39 s against the five hours of the closure (miss), 4 h 53 min 50 s up
+  to the views and 88 min 49 s for the sign-off run. Placement repair
+  (97.9 minutes), the ECO route (59.9 minutes, of which the full route after DRT-1231 took most) and detailed
+  routing (51.4 minutes) are the longest stages. Run 038 took 4 h 59 min 54 s.
+- **ECO route.** In runs 034, 035, 036 and 039 the route of the changed nets stopped on a pin without an access
+  point (DRT-1231), and the ECO routed every net again. In run 038 it finished (22.8 minutes). The cause of the
+  stops is not known.
 
 ## Hand-off views
 
@@ -108,7 +115,7 @@ The release is not signed off. Its open items, as `signoff/pending` gives them:
 cells of their names, since the kit ships no SRAM layout), the scan-inserted netlist and its chain file, the
 abstract LEF of the L with its pins and a picture of it, the SPEF, the SDC of each mode at the block's boundary,
 Liberty models of the functional mode at SS and FF, and the clock latency report at every flop and SRAM clock pin
-at SS, FF and TT, with a manifest. `views/` holds run 038's abstract (`pucch_demod.lef`) and models
+at SS, FF and TT, with a manifest. `views/` holds run 039's abstract (`pucch_demod.lef`) and models
 (`pucch_demod_slow.lib`, `pucch_demod_fast.lib`), and sign-off compares them with the ones just built.
 doc/integration.rst gives the integration notes.
 
