@@ -317,6 +317,9 @@ The figures of run 039 come from its sign-off run, its flow and its views.
        both modes, in the sign-off of run 039. All are on one net of the buffer tree that drives the covariance
        write data select of ``cov_accum`` (``cw_row[5]``, the inverse of ``tail_write``). Setup is met at SS with
        +1.0 ps and hold in both modes with 5.6 ps at FF
+   * - Clock slew
+     - 65.3 ps at TT against 60 ps on 15 clock pins in both modes, in the sign-off of run 039 (52.6 ps at most in
+       run 038)
    * - Insertion delay
      - 486.9, 384.1 and 328.4 ps at SS, TT and FF against 350 ps (run 039, routed, estimate). The limit is met at
        FF only. Four tree designs have missed it at SS

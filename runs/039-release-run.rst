@@ -134,8 +134,9 @@ flow's extraction, and hold with 5.6 ps at FF in both modes. The shift mode repe
 ``electrical``. The pending row for ``electrical`` was written from the swap stage's report before sign-off,
 and ``clocks`` had no row, so the verdict is FAIL. Both rows are in signoff/pending now.
 
-The 15 clock pins over 60 ps at TT all hang on ``clkbuf_leaf_12_clkbuf_tap_clk_core_corner_0_1_net7864``
-(BUFx12 of the SL flavour, 31 sinks), a leaf that the swap stage did not touch. Run 038's worst clock-pin slew at
+The worst of the 15 clock pins over 60 ps at TT hangs on ``clkbuf_leaf_12_clkbuf_tap_clk_core_corner_0_1_net7864``
+(BUFx12 of the SL flavour, 31 sinks), a leaf that the swap stage did not touch. The leaves of the other 14 were
+not traced. Run 038's worst clock-pin slew at
 TT was 52.6 ps. The full ECO route destroys and routes again every signal net, the clock nets included, after the
 tree's slew was judged. That is the likely cause of both slew misses, but no session compared the leaf's wires
 with run 038's.

@@ -13,7 +13,7 @@ L-shaped outline.
 `clocks` failed and `electrical` open (listed). Setup is met at SS for the first time (+1.0 ps), and hold in both
 modes. Run 039 routed the design with no DRC violation and passed LVS, DRC, equivalence of the final netlist to
 the RTL, gate-level simulation, the power grid and static IR drop and the crossings. Two slew limits are missed.
-The clock-pin slew at TT is 65.3 ps on 15 pins of one clock leaf against 60 ps, a check that the pending list did
+The clock-pin slew at TT is 65.3 ps against 60 ps, with 15 pins over, a check that the pending list did
 not name, and 12 data pins at SS, 21 at TT and 32 at FF are over the 320 ps data slew limit, all on one net of
 `cov_accum`'s covariance write select. In run 039 the ECO route stopped on DRT-1231 and then routed every net
 again, clock nets included. In run 038, whose ECO route kept the wires of the nets it had not changed, neither
@@ -38,7 +38,7 @@ of 1fdce53 from an empty build.
 | Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 76.8 / 50.5 / 59.6 ps at SS / FF / TT, routed | `make clock-report`, run 039 |
 | Skew between clk_core and clk_cfg endpoints | <= 80 ps | 70.1 / 37.4 / 49.1 ps at SS / FF / TT, routed | `make clock-report`, run 039 |
 | Insertion delay | <= 350 ps | 486.9 / 328.4 / 384.1 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 039 |
-| Clock-pin slew at TT | <= 60 ps | 65.3 ps on 15 pins of one leaf (miss) | sign-off `clocks`, run 039 |
+| Clock-pin slew at TT | <= 60 ps | 65.3 ps, 15 pins over (miss) | sign-off `clocks`, run 039 |
 | Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | slew over the limit on one net: 12 pins at SS (worst 0.3278 ns), 21 at TT (0.345 ns), 32 at FF (0.3779 ns) (miss); capacitance and fanout met | sign-off `electrical`, run 039 |
 | Hold-buffer share of cell area | <= 10% | 1.87% | `make cell-shares`, run 039 |
 | SLVT share of cells | <= 32% | 7.94% | `make cell-shares`, run 039 |
@@ -74,12 +74,16 @@ Neither the release nor main is signed off. The open items of main, as `signoff/
 
 ## Open items
 
-- **Slew** on one net misses the 320 ps limit in both modes: 12 data pins at SS (worst 327.8 ps), 21 at TT
+- **Data slew** on one net misses the 320 ps limit in both modes: 12 data pins at SS (worst 327.8 ps), 21 at TT
   (345.0 ps) and 32 at FF (377.9 ps), all on `net14325` of the buffer tree of `cw_row[5]`. Synthesis drives that
   bit as the inverse of `cov_accum`'s `tail_write`, a flag decoded from the tail's step counter that also selects
   the 512 bits of covariance write data. The ECO repair judged the tree on estimated wires, and the full route
-  that followed DRT-1231 in the ECO route lengthened them. Registered copies of the select for each covariance
-  bank, in the form of the solver lanes' select copies, are the next step; they have not been written.
+  that followed DRT-1231 in the ECO route moved them. Registered copies of the select for each covariance bank,
+  in the form of the solver lanes' select copies, are the next step. They have not been written.
+- **Clock-pin slew** at TT is 65.3 ps against 60 ps on 15 clock pins in run 039, worst on a sink of the leaf
+  `clkbuf_leaf_12_clkbuf_tap_clk_core_corner_0_1_net7864` (the other 14 were not traced), and 52.6 ps at most in run 038. The full
+  ECO route also routes the clock nets again, after the tree's slew was judged. Keeping the clock nets out of
+  that route, and repairing slew after it, are the next steps.
 - **Insertion delay** misses 350 ps at SS and TT (486.9 and 384.1 ps in run 039, 474.9 and 378.0 in run 038). The
   specification gives the latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS
   on this outline with the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock
