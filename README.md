@@ -164,5 +164,4 @@ rebuilt by `make`.
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
-on the PATH) took 809 s on commit 7869cd2, whose code is that of release 1.1, and passed, within its 20-minute
-aim.
+on the PATH) took 980 s on commit d01223f, whose code is that of run 039, and passed, within its 20-minute aim.
