@@ -88,7 +88,7 @@ $(STAMPS)/droute.sum: $(BUILD)/8_groute.odb flow/droute.tcl flow/detail_route.tc
 	$(stamp)
 $(STAMPS)/eco.sum: $(BUILD)/9_route.odb flow/eco.tcl flow/extract.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
 	$(stamp)
-$(STAMPS)/eco_route.sum: $(BUILD)/9_eco_repair.odb flow/eco_route.tcl flow/detail_route.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
+$(STAMPS)/eco_route.sum: $(BUILD)/9_eco_repair.odb flow/eco_route.tcl flow/eco_route.sh flow/detail_route.tcl $(SETTINGS)/route.tcl $(FLOW_COMMON)
 	$(stamp)
 $(STAMPS)/eco_swap.sum: $(BUILD)/9_eco.odb flow/eco_swap.tcl flow/extract.tcl $(SETTINGS)/finish.tcl $(FLOW_COMMON) \
                         constraints/shift.sdc
@@ -396,14 +396,11 @@ $(BUILD)/9_eco_repair.odb: $(STAMPS)/eco.sum
 	$(call run,$(OPENROAD) flow/eco.tcl,9_eco_repair)
 	@cat $(BUILD)/9_eco_repair.txt
 
-# The changed nets are routed first, and every net again only if that fails
+# The changed nets are routed first, and every signal net again only if
+# that fails (flow/eco_route.sh)
 $(BUILD)/9_eco.odb: $(STAMPS)/eco_route.sum
 	@echo 9_eco
-	@ECO_ROUTE_SCOPE=changed $(OPENROAD) flow/eco_route.tcl > $(BUILD)/9_eco.log 2>&1 || { \
-	  grep -E 'ERROR' $(BUILD)/9_eco.log | tail -3; echo "9_eco: routing every net again"; \
-	  mv $(BUILD)/9_eco.log $(BUILD)/9_eco_changed.log; \
-	  ECO_ROUTE_SCOPE=all $(OPENROAD) flow/eco_route.tcl > $(BUILD)/9_eco.log 2>&1 \
-	  || { tail -25 $(BUILD)/9_eco.log; exit 1; }; }
+	@bash flow/eco_route.sh $(OPENROAD)
 	@cat $(BUILD)/9_eco.txt
 
 $(BUILD)/9_eco_swap.odb: $(STAMPS)/eco_swap.sum

@@ -137,6 +137,18 @@ est::set_parasitics_src placement
 # analysis is lifted for design repair, as at placement. The repair works to
 # a margin, because routing its changes lengthens some wires: with 5 % it left
 # one pin at 0.331 ns against 0.32 in sign-off (run 029).
+#
+# A net of many loads gets a long tree on the lower layers, whose routed
+# resistance the placement estimate misses by more than the margin: the
+# repair put a BUFx24 ahead of 68 loads of the covariance write select in a
+# 26 x 18 um box, estimated within the limit, and the routed net had 7.0 kOhm
+# of wire and vias and 0.378 ns of slew at FF against 0.32 (run 039, net14325,
+# the only net over the limit at sign-off). Above this fanout the repair
+# splits the net, so that no estimated tree spans that many pins. 57 signal
+# nets of run 039's routed design had more loads, 12 more than 64. The limit
+# is the flow's own and is not in the sign-off constraints.
+set eco_max_fanout 48
+set_max_fanout $eco_max_fanout [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin_percent
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -14,29 +14,71 @@ if {![grt::have_routes]} {
 }
 
 # The ECO destroyed the wires of every net that it changed, and the router
-# first completes only those nets around the wires of the rest. Where that
-# fails, make runs this stage again with ECO_ROUTE_SCOPE=all, which destroys
-# every signal wire and routes from the guides of the ECO's incremental global
-# route, as the detailed route stage does. Routed over the old wires, the
-# router had stopped on pins without an access point (DRT-1231) on nets that
-# the ECO had left alone, a new one on each attempt, and a third attempt left
-# 996 violations (run 022). The full route took 36 minutes and left none
-# (run 024).
+# first completes only those nets around the wires of the rest. Routed over
+# the old wires, the router can stop on a pin without an access point
+# (DRT-1231) on a net that the ECO left alone (run 022; run 039 on
+# u_solver.u_column.u_norm.g_part[3].distance_q[4]/SI, ten minutes in). Make
+# then runs this stage again with the pins that stopped it in ECO_ROUTE_PINS,
+# whose cells' nets lose their wires too, up to three times.
+#
+# Where that fails as well, make runs the stage with ECO_ROUTE_SCOPE=all,
+# which destroys every signal wire and routes from the guides of the ECO's
+# incremental global route, as the detailed route stage does (36 minutes and
+# no violations in run 024, 60 minutes in run 039). The clock nets keep their
+# wires there: the ECO changes no clock net, and in run 039, where the full
+# route rerouted them too, 15 clock pins of one leaf came out at 65.3 ps of
+# slew at TT against 60; in run 038, whose route of the changed nets
+# succeeded, every clock pin met the limit.
 set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "changed"}]
 if {$scope ni {changed all}} {
   utl::error FLW 57 "ECO_ROUTE_SCOPE must be changed or all, not $scope"
 }
-if {$scope eq "all"} {
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+set block [ord::get_db_block]
+set pins [expr {[info exists ::env(ECO_ROUTE_PINS)] ? $::env(ECO_ROUTE_PINS) : ""}]
+set destroyed 0
+# The router names a pin as instance/terminal with the instance's brackets
+# escaped, as the database holds the name, so the words are not read as a
+# Tcl list
+set pins [regexp -all -inline {\S+} $pins]
+foreach pin $pins {
+  if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
+    utl::error FLW 74 "ECO_ROUTE_PINS: $pin is not instance/terminal"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 75 "ECO_ROUTE_PINS: no instance $inst_name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  puts "eco: $destroyed nets lose their wires and are routed again from their guides"
+}
+if {[llength $pins]} {
+  puts "eco: the nets of [llength $pins] stopping pins' cells lose $destroyed wires"
+}
+if {$scope eq "all"} {
+  set destroyed 0
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+  if {!$kept} {
+    utl::error FLW 76 "no clock net keeps its wires in the full ECO route"
+  }
+  puts "eco: $destroyed nets lose their wires and are routed again from their guides, $kept clock nets keep theirs"
 }
 
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
