@@ -71,7 +71,7 @@ The swap stage met setup on the flow's extraction. It swapped 28 cells and made 
    later_clock_leaves                  2
 
 Its worst path after the swaps starts at ``u_user_ctrl.ctx_valid[1]`` and ends at ``cfg_res_gain[228]``, one of
-the configuration shadow registers. Those registers copy their sources while ``core_idle`` (the NOR of the nine
+the configuration shadow registers. Those registers copy their sources while ``core_idle`` (the NOR of the four
 context valid flags, ``~|ctx_valid``) is high, so the flag drives a load-enable tree of several hundred
 registers across the die. On that path 877 ps of the 1,017 ps period are spent in one OR4 and 16 wire and slew
 buffers (``wire14410`` drives 58 loads).
