@@ -722,6 +722,73 @@ foreach entry $sram_pins {
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Wide leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder's clusters can exceed their diameter: in runs 039 and 040
+# one leaf of 31 registers of ingest's DMRS generator spanned 52 by 11 um
+# (half-perimeter 63.6 um, against 52.8 for the next widest of 562 leaves),
+# and its far registers had 65 to 66 ps of clock slew at TT against 60. A leaf
+# whose registers' half-perimeter exceeds clock_leaf_span_um is cut in two
+# along its longer side, and the far half gets a buffer of the same cell fed
+# from the leaf buffer's input, so that both halves keep the same number of
+# stages. The relocation below then puts each buffer at its half's centre.
+proc register_loads {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return {}
+    }
+    if {[output_net $inst] ne ""} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+set leaf_span [expr {$clock_leaf_span_um * $dbu}]
+set split 0
+foreach root_name $tree_nets {
+  foreach leaf [branch_leaves [$block findNet $root_name]] {
+    set driver [net_driver $leaf]
+    if {$driver eq "" || ![is_buffer $driver]} continue
+    set registers [register_loads $leaf]
+    if {[llength $registers] < 2} continue
+    set points {}
+    foreach iterm $registers {
+      lappend points [list $iterm {*}[iterm_center $iterm]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $leaf_span} continue
+    set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set far [lrange $points [expr {[llength $points] / 2}] end]
+    set name [$driver getName]_half
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set half_net [odb::dbNet_create $block ${name}_net]
+    $half_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $half_net
+    foreach point $far {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $half_net
+    }
+    $buffer setLocation {*}[clear_of_macros {*}[bbox_center [lmap point $far {lindex $point 0}]]]
+    $buffer setPlacementStatus PLACED
+    puts [format "leaf %s split: %d registers over %.1f um, %d to %s" [$leaf getName] [llength $points] \
+      [expr {($width + $height) / double($dbu)}] [llength $far] $name]
+    incr split
+  }
+}
+puts "$split wide leaves split"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Leaf buffers beside their registers
 # ------------------------------------------------------------------------------
 
