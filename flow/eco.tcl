@@ -168,6 +168,21 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 0 -max_passes $e
 set cfg_inputs [get_ports -filter "direction == input" {cfg_* rst_cfg_n}]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 -add_delay $cfg_inputs
 
+# The path from scan_in[5] to the first register of chain 5 was the worst hold
+# path at FF after the ECO route in runs 039 and 040, at 4.5 and -4.0 ps,
+# where this repair had left every path at +10.0 ps or more on estimated
+# wires: the hold buffers between a port and its register came out faster
+# once routed. For the hold repair every data input arrives this much earlier
+# than the SDC says, at each corner, which the route may then take back.
+set eco_port_hold_margin_ps 10
+set data_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_full_name $port] ni {clk_core clk_cfg scan_clk}} {
+    lappend data_inputs $port
+  }
+}
+set_input_delay {*}[at_mean_arrival clk_core] -min -$eco_port_hold_margin_ps -add_delay $data_inputs
+
 # A hold buffer goes only where setup keeps this margin, which covers the
 # estimate of its new wires
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $eco_hold_setup_margin_ps -skip_pin_swap

@@ -38,3 +38,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 037-later-capture-clocks,2026-12-26,eco,-3,-12,7,,,
 038-release-run,2026-12-26,signoff,-17,-50,5,0,0,24534
 039-release-run,2026-12-26,signoff,1,0,6,0,0,24604
+040-eco-restart,2026-12-26,eco,-18,-125,-4,,0,
