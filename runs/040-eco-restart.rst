@@ -113,7 +113,9 @@ same miss, so the full route was not its cause. The leaf ``clkbuf_leaf_12_clkbuf
 562 leaves spans 52.8 um, and its pins met the limit. The tree builder's clusters were asked for 35 um of
 diameter. Commit 0e42d8c cuts every leaf wider than 55 um in two, each half on a buffer of the same cell fed
 from the leaf buffer's input. On run 039's placement the tree stage split that leaf (30 registers, 15 to the
-new buffer) and a combiner entry leaf of 7 registers over 58.7 um.
+new buffer) and a combiner entry leaf of 7 registers over 58.7 um. That tree stage, run on its own at four
+threads, gave the same figures as run 039's: setup -12.9 ps and -152.9 ps at SS, hold 8.8 ps at FF, and 5,587
+hold buffers against 5,585.
 
 Pictures
 ========
@@ -127,4 +129,6 @@ Next steps
 - Route the next full run with d96520a, 0e42d8c and this run's ECO changes; judge the busy copies and the split
   leaves at global route first.
 - The ECO's hold repair now gives every data input 10 ps more than the SDC's earliest arrival (flow/eco.tcl),
-  for the port paths that the route made faster in both runs.
+  for the port paths that the route made faster in both runs. Run on its own on this run's detailed route, the
+  ECO repair with that margin added 774 cells against 724, with the same setup estimate (-13.9 ps); it was not
+  routed.
