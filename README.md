@@ -20,6 +20,14 @@ again, clock nets included. In run 038, whose ECO route kept the wires of the ne
 limit was missed. The skew within and between the clocks is met at every corner, and the insertion delay misses
 at SS and TT.
 
+Run 040 restarted run 039's build at the ECO stages with d0c5115 and stopped in the swap stage
+(runs/040-eco-restart.rst): no data pin was over the slew limit after its ECO route, whose changed nets routed
+clean on the second attempt, but setup at SS was -18.5 ps on the configuration shadow's idle chain and hold at
+FF -4.0 ps on one scan input's path. Its clock wires, which the ECO route kept, still put 16 clock pins over 60
+ps at TT, so that miss comes from one leaf 63.6 um wide, not from the full route. Main since gives the shadow
+registered copies of its enable (d96520a), splits wide clock leaves (0e42d8c) and gives port paths 10 ps more
+hold in the ECO (9208e65). No `make signoff` has run on those changes.
+
 ## Targets
 
 The table compares each target of the specification with the latest measurement and names the run. Every figure
@@ -74,16 +82,25 @@ Neither the release nor main is signed off. The open items of main, as `signoff/
 
 ## Open items
 
-- **Data slew** on one net misses the 320 ps limit in both modes: 12 data pins at SS (worst 327.8 ps), 21 at TT
-  (345.0 ps) and 32 at FF (377.9 ps), all on `net14325` of the buffer tree of `cw_row[5]`. Synthesis drives that
-  bit as the inverse of `cov_accum`'s `tail_write`, a flag decoded from the tail's step counter that also selects
-  the 512 bits of covariance write data. The ECO repair judged the tree on estimated wires, and the full route
-  that followed DRT-1231 in the ECO route moved them. Registered copies of the select for each covariance bank,
-  in the form of the solver lanes' select copies, are the next step. They have not been written.
-- **Clock-pin slew** at TT is 65.3 ps against 60 ps on 15 clock pins in run 039, worst on a sink of the leaf
-  `clkbuf_leaf_12_clkbuf_tap_clk_core_corner_0_1_net7864` (the other 14 were not traced), and 52.6 ps at most in run 038. The full
-  ECO route also routes the clock nets again, after the tree's slew was judged. Keeping the clock nets out of
-  that route, and repairing slew after it, are the next steps.
+- **Data slew** on one net misses the 320 ps limit in both modes in run 039: 12 data pins at SS (worst 327.8
+  ps), 21 at TT (345.0 ps) and 32 at FF (377.9 ps), all on `net14325` of the buffer tree of `cw_row[5]`.
+  Synthesis drives that bit as the inverse of `cov_accum`'s `tail_write`, a flag decoded from the tail's step
+  counter that also selects the 512 bits of covariance write data. The ECO repair put one BUFx24 ahead of 68 of
+  those loads on estimated wires, and the routed net had 7.0 kOhm of wire and vias. Since d0c5115 the ECO's
+  design repair splits nets of more than 48 loads, and after run 040's ECO route no data pin was over the limit
+  on the flow's extraction; sign-off has not read such a database. Registered copies of the select for each
+  covariance bank were not written.
+- **Clock-pin slew** at TT is 65.3 ps against 60 ps on 15 clock pins in run 039, all on the leaf
+  `clkbuf_leaf_12_clkbuf_tap_clk_core_corner_0_1_net7864`, whose 31 registers span 52 by 11 um (half-perimeter
+  63.6 um; the next widest of 562 leaves spans 52.8 um). Run 040's clock wires, left by the detailed route, give
+  66.1 ps on 16 pins, so the full ECO route was not the cause. Since 0e42d8c the tree stage cuts every leaf wider
+  than 55 um in two; on run 039's placement it split that leaf and one other with the same tree figures.
+- **Setup at SS** after run 040's ECO and swap stages is -18.5 ps, on the path from the context flags through
+  the NOR of `core_idle` and a chain of 16 buffers to the configuration shadow's load enables, the path that
+  run 039 met by 1.0 ps. Since d96520a thirteen registered copies of the busy flag drive those enables.
+- **Hold at FF** after run 040's ECO route is -4.0 ps on `scan_in[5]`'s path to the first register of chain 5,
+  the worst hold path of run 039 too (4.5 ps); the ECO had estimated +10.0 ps. Since 9208e65 the ECO's hold
+  repair gives every data input 10 ps more than the SDC's earliest arrival.
 - **Insertion delay** misses 350 ps at SS and TT (486.9 and 384.1 ps in run 039, 474.9 and 378.0 in run 038). The
   specification gives the latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS
   on this outline with the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock
@@ -110,8 +127,11 @@ Neither the release nor main is signed off. The open items of main, as `signoff/
   (97.9 minutes), the ECO route (59.9 minutes, of which the full route after DRT-1231 took most) and detailed
   routing (51.4 minutes) are the longest stages. Run 038 took 4 h 59 min 54 s.
 - **ECO route.** In runs 034, 035, 036 and 039 the route of the changed nets stopped on a pin without an access
-  point (DRT-1231), and the ECO routed every net again. In run 038 it finished (22.8 minutes). The cause of the
-  stops is not known.
+  point (DRT-1231), and the ECO routed every net again. In run 038 it finished (22.8 minutes). Since d0c5115
+  the stage routes the changed nets again with the wires of the stopping pin's cell destroyed (up to three
+  pins) before it falls back to the full route, which keeps the clock wires. In run 040 the first attempt
+  stopped on run 039's pin and the second routed clean, 26.7 minutes in all. Why the pin lost its access point
+  is not known: its neighbours did not move.
 
 ## Hand-off views
 
