@@ -1,16 +1,14 @@
 #!/bin/bash
 # ==============================================================================
-# eco_route.sh : the ECO route stage's attempts (see flow/eco_route.tcl)
+# eco_route.sh : attempts of the ECO route stage
 # ==============================================================================
-# Usage: flow/eco_route.sh OPENROAD-COMMAND...
-# Routes the ECO's changed nets. Where the router stops on a pin without an
-# access point (DRT-1231), the next attempt also destroys the wires of that
-# pin's cell, up to three attempts with pins; then every signal net but the
-# clock nets is routed again. Each attempt's log is kept as 9_eco_try<N>.log.
+
 set -u
 build=${BUILD_DIR:?BUILD_DIR is not set}
 log=$build/9_eco.log
 pins=""
+
+# Changed nets first, with the cells of the pins that stopped earlier attempts
 rm -f "$build"/9_eco_try*.log
 for attempt in 1 2 3 4; do
   echo "9_eco: attempt $attempt, changed nets${pins:+ and the nets of$pins}"
@@ -29,5 +27,7 @@ for attempt in 1 2 3 4; do
   esac
   pins="$pins $pin"
 done
+
+# Every signal net
 echo "9_eco: routing every signal net again, clock nets kept"
 ECO_ROUTE_SCOPE=all ECO_ROUTE_PINS="" "$@" flow/eco_route.tcl > "$log" 2>&1 || { tail -25 "$log"; exit 1; }

@@ -13,22 +13,12 @@ if {![grt::have_routes]} {
   utl::error FLW 54 "9_eco_repair.odb holds no global route"
 }
 
-# The ECO destroyed the wires of every net that it changed, and the router
-# first completes only those nets around the wires of the rest. Routed over
-# the old wires, the router can stop on a pin without an access point
-# (DRT-1231) on a net that the ECO left alone (run 022; run 039 on
-# u_solver.u_column.u_norm.g_part[3].distance_q[4]/SI, ten minutes in). Make
-# then runs this stage again with the pins that stopped it in ECO_ROUTE_PINS,
-# whose cells' nets lose their wires too, up to three times.
-#
-# Where that fails as well, make runs the stage with ECO_ROUTE_SCOPE=all,
-# which destroys every signal wire and routes from the guides of the ECO's
-# incremental global route, as the detailed route stage does (36 minutes and
-# no violations in run 024, 60 minutes in run 039). The clock nets keep their
-# wires there: the ECO changes no clock net, and in run 039, where the full
-# route rerouted them too, 15 clock pins of one leaf came out at 65.3 ps of
-# slew at TT against 60; in run 038, whose route of the changed nets
-# succeeded, every clock pin met the limit.
+# Changed nets are routed around the old wires. Where the router stops on a
+# pin without an access point (DRT-1231), make runs the stage again with that
+# pin in ECO_ROUTE_PINS, and its cell's nets lose their wires too (run 040: the
+# second attempt routed clean). The fallback, ECO_ROUTE_SCOPE=all, routes every
+# signal net from the guides and keeps the clock wires, which the ECO does not
+# change.
 set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "changed"}]
 if {$scope ni {changed all}} {
   utl::error FLW 57 "ECO_ROUTE_SCOPE must be changed or all, not $scope"
@@ -36,9 +26,7 @@ if {$scope ni {changed all}} {
 set block [ord::get_db_block]
 set pins [expr {[info exists ::env(ECO_ROUTE_PINS)] ? $::env(ECO_ROUTE_PINS) : ""}]
 set destroyed 0
-# The router names a pin as instance/terminal with the instance's brackets
-# escaped, as the database holds the name, so the words are not read as a
-# Tcl list
+# Pin names keep the router's escaped brackets, as the database has them
 set pins [regexp -all -inline {\S+} $pins]
 foreach pin $pins {
   if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
