@@ -403,9 +403,18 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 report_check_types -max_slew -violators
 
-# A swap may shorten a hold path, and this stage has no hold repair
-if {[lindex $result 2] < 0 || [lindex $result 3] < 0} {
-  utl::error FLW 66 "the swaps broke hold: [lindex $result 2] ps at SS, [lindex $result 3] ps at FF"
+# A swap may shorten a hold path, and this stage has no hold repair. A hold
+# miss that the route left, and the swaps did not deepen, goes on to sign-off
+# (run 040 stopped here on -4.0 ps at FF that its ECO route had left).
+foreach index {2 3} corner {SS FF} {
+  set before [lindex $routed $index]
+  set after  [lindex $result $index]
+  if {$after < 0 && $after < $before} {
+    utl::error FLW 66 [format "the swaps broke hold at %s: %.1f ps routed, %.1f ps after the swaps" $corner $before $after]
+  }
+  if {$after < 0} {
+    utl::warn FLW 77 [format "hold at %s is %.1f ps, missed before the swaps (%.1f ps routed)" $corner $after $before]
+  }
 }
 
 save_stage 9_eco_swap
