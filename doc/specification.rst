@@ -750,15 +750,6 @@ cc42186     Each solver lane's quadrature adder takes its own copies of the tail
             into ``frame[188]``. ``make ci-function`` on 87faa18 passed design, bench, coverage and mutants (14 of
             14, 17 of 17, 3 of 3 and 2 of 2 items, workload 71.94 cycles per PRB). In the sign-off of run 039
             (1fdce53) setup at SS is met with +1.0 ps.
-d96520a     The configuration shadow's load enables come from thirteen kept copies of the busy flag in
-            ``user_ctrl`` (``core_busy_copy``), loaded with the OR of the context flags' next value: one for the
-            pivot floor, eight for four residual gains each and four for four LLR scales each. ``core_idle``
-            itself, the NOR of the four context flags, drove about 790 enables through one OR4 and a chain of
-            16 buffers, the worst setup path at SS after the swap stage of run 039 (+1.0 ps, 877 ps in those
-            cells) and of run 040 (-18.5 ps). The copies equal ``~core_idle`` in every cycle, which an assertion
-            and the control unit bench check. ``make ci-function`` on d96520a passed lock, design, bench,
-            coverage and mutants (2, 14, 17, 3 and 2 items, workload 71.94 cycles per PRB); synthesis gives
-            151,505 cells and 20,684 flops.
 =========== ===================================================================================================
 
 Stream port registers

@@ -6,7 +6,6 @@ module cfg_shadow (
   input  logic              clk,
   input  logic              reset,
   input  logic              core_idle,
-  input  logic [12:0]       core_busy_copy,
   input  logic              reg_enable,
   input  logic [17:0]       reg_pivot_floor,
   input  logic [31:0][15:0] reg_res_gain,
@@ -39,29 +38,12 @@ module cfg_shadow (
     end
   end
 
-  // Copy while idle, held while a user is started. Each group of registers
-  // takes its own copy of the inverted idle flag (user_ctrl): copy 0 the pivot
-  // floor, copies 1 to 8 four residual gains each, copies 9 to 12 four LLR
-  // scales each.
+  // Copy while idle, held while a user is started
   always_ff @(posedge clk) begin
-    if (!core_busy_copy[0]) begin
+    if (core_idle) begin
       cfg_pivot_floor <= reg_pivot_floor;
-    end
-  end
-
-  for (genvar group = 0; group < 8; group++) begin : g_res_gain
-    always_ff @(posedge clk) begin
-      if (!core_busy_copy[1 + group]) begin
-        cfg_res_gain[4*group +: 4] <= reg_res_gain[4*group +: 4];
-      end
-    end
-  end
-
-  for (genvar group = 0; group < 4; group++) begin : g_llr_scale
-    always_ff @(posedge clk) begin
-      if (!core_busy_copy[9 + group]) begin
-        cfg_llr_scale[4*group +: 4] <= reg_llr_scale[4*group +: 4];
-      end
+      cfg_res_gain    <= reg_res_gain;
+      cfg_llr_scale   <= reg_llr_scale;
     end
   end
 

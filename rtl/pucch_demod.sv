@@ -135,7 +135,6 @@ module pucch_demod #(
   logic                  ctx_release;
   logic [1:0]            ctx_release_seq;
   logic                  core_idle;
-  logic [12:0]           core_busy_copy;
 
   // RE buffer
   logic                  re_wr_valid;
@@ -305,8 +304,7 @@ module pucch_demod #(
     .ctx_start_seq   (ctx_start_seq),
     .ctx_release     (ctx_release),
     .ctx_release_seq (ctx_release_seq),
-    .core_idle       (core_idle),
-    .core_busy_copy  (core_busy_copy)
+    .core_idle       (core_idle)
   );
 
   // ---------------------------------------------------------------------------
@@ -640,7 +638,6 @@ module pucch_demod #(
     .clk               (clk),
     .reset             (core_reset[ResetCfgShadow]),
     .core_idle         (core_idle),
-    .core_busy_copy    (core_busy_copy),
     .reg_enable        (reg_enable),
     .reg_pivot_floor   (reg_pivot_floor),
     .reg_res_gain      (reg_res_gain),

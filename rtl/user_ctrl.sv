@@ -32,8 +32,7 @@ module user_ctrl (
   output logic [1:0]      ctx_start_seq,
   input  logic            ctx_release,
   input  logic [1:0]      ctx_release_seq,
-  output logic            core_idle,
-  output logic [12:0]     core_busy_copy
+  output logic            core_idle
 );
 
   logic [7:0]  tag;
@@ -94,20 +93,6 @@ module user_ctrl (
   end
 
   // Context table
-  logic [3:0] ctx_valid_next;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      if (fire && sequence_number == 2'(c)) begin
-        ctx_valid_next[c] = 1'b1;
-      end else if (ctx_release && ctx_release_seq == 2'(c)) begin
-        ctx_valid_next[c] = 1'b0;
-      end else begin
-        ctx_valid_next[c] = ctx_valid[c];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       ctx_valid   <= '0;
@@ -118,15 +103,17 @@ module user_ctrl (
       ctx_nprb_m1 <= '0;
       ctx_reject  <= '0;
     end else begin
-      ctx_valid <= ctx_valid_next;
       for (int c = 0; c < 4; c++) begin
         if (fire && sequence_number == 2'(c)) begin
+          ctx_valid[c]   <= 1'b1;
           ctx_tag[c]     <= tag;
           ctx_cell[c]    <= cell_number;
           ctx_irc[c]     <= start_irc;
           ctx_two_sym[c] <= start_two_sym;
           ctx_nprb_m1[c] <= start_nprb_m1;
           ctx_reject[c]  <= reject;
+        end else if (ctx_release && ctx_release_seq == 2'(c)) begin
+          ctx_valid[c] <= 1'b0;
         end
       end
     end
@@ -134,31 +121,11 @@ module user_ctrl (
 
   assign core_idle = ~|ctx_valid;
 
-  // Inverted copies of core_idle, loaded with its next value, for the load
-  // enables of the configuration shadow: one for the pivot floor, eight for
-  // the residual gains and four for the LLR scales. The single NOR drove about
-  // 790 enables through a chain of 16 buffers (877 ps at SS in run 039, -18.5
-  // ps after the swap stage of run 040). The copies are kept in synthesis,
-  // which would otherwise merge them, and are low after reset like the context
-  // flags.
-  for (genvar copy = 0; copy < 13; copy++) begin : g_busy_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        core_busy_copy[copy] <= 1'b0;
-      end else begin
-        core_busy_copy[copy] <= |ctx_valid_next;
-      end
-    end
-  end
-
   // Checks
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(ctx_release & ~ctx_valid[ctx_release_seq]))
         else $error("user_ctrl: release of a free context");
-      assert (core_busy_copy == {13{~core_idle}})
-        else $error("user_ctrl: busy copies differ from ~core_idle");
     end
   end
 

@@ -117,7 +117,6 @@ module cfg_regs_tb;
     .clk               (clk_core),
     .reset             (core_reset),
     .core_idle         (core_idle),
-    .core_busy_copy    ({13{!core_idle}}),
     .reg_enable        (reg_enable),
     .reg_pivot_floor   (reg_pivot_floor),
     .reg_res_gain      (reg_res_gain),

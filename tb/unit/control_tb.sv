@@ -75,7 +75,6 @@ module control_tb;
   logic             ctx_release = 1'b0;
   logic [1:0]       ctx_release_seq = '0;
   logic             core_idle;
-  logic [12:0]      core_busy_copy;
 
   desc_queue u_desc_queue (
     .clk         (clk),
@@ -120,8 +119,7 @@ module control_tb;
     .ctx_start_seq   (ctx_start_seq),
     .ctx_release     (ctx_release),
     .ctx_release_seq (ctx_release_seq),
-    .core_idle       (core_idle),
-    .core_busy_copy  (core_busy_copy)
+    .core_idle       (core_idle)
   );
 
   // Reference descriptor check
@@ -219,9 +217,6 @@ module control_tb;
       end
       if (core_idle !== !(context_model[0] || context_model[1] || context_model[2] || context_model[3])) begin
         fail("core_idle differs from the context table");
-      end
-      if (core_busy_copy !== {13{context_model[0] || context_model[1] || context_model[2] || context_model[3]}}) begin
-        fail("a busy copy differs from the context table");
       end
 
       // Start offer
