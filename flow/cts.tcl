@@ -729,10 +729,13 @@ estimate_parasitics -placement
 # one leaf of 31 registers of ingest's DMRS generator spanned 52 by 11 um
 # (half-perimeter 63.6 um, against 52.8 for the next widest of 562 leaves),
 # and its far registers had 65 to 66 ps of clock slew at TT against 60. A leaf
-# whose registers' half-perimeter exceeds clock_leaf_span_um is cut in two
-# along its longer side, and the far half gets a buffer of the same cell fed
-# from the leaf buffer's input, so that both halves keep the same number of
-# stages. The relocation below then puts each buffer at its half's centre.
+# of at least clock_leaf_split_registers registers whose half-perimeter exceeds
+# clock_leaf_span_um is cut in two along its longer side, and the far half gets
+# a buffer of the same cell fed from the leaf buffer's input, so that both
+# halves keep the same number of stages. The relocation below then puts each
+# buffer at its half's centre. Smaller leaves are left alone, because their
+# load is light: a leaf of 7 registers over 58.7 um met the limit in run 039,
+# and run 041's tree split 19 such leaves of 4 to 17 registers.
 proc register_loads {net} {
   set registers {}
   foreach iterm [$net getITerms] {
@@ -755,7 +758,7 @@ foreach root_name $tree_nets {
     set driver [net_driver $leaf]
     if {$driver eq "" || ![is_buffer $driver]} continue
     set registers [register_loads $leaf]
-    if {[llength $registers] < 2} continue
+    if {[llength $registers] < $clock_leaf_split_registers} continue
     set points {}
     foreach iterm $registers {
       lappend points [list $iterm {*}[iterm_center $iterm]]

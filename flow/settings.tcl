@@ -149,8 +149,9 @@ set clock_point_spread_ps      30
 set sram_leaf_reach_um         30
 set clock_sram_buffer          BUFx12_ASAP7_75t_SL
 set clock_leaf_reach_um        25
-# A leaf whose registers span a wider half-perimeter is cut in two
+# A leaf of this many registers or more over a wider half-perimeter is cut in two
 set clock_leaf_span_um         55
+set clock_leaf_split_registers 20
 set clock_skew_max_ps          80
 set clock_insertion_max_ps     350
 set hold_area_share_max        0.10

@@ -24,9 +24,11 @@ Run 040 restarted run 039's build at the ECO stages with d0c5115 and stopped in 
 (runs/040-eco-restart.rst): no data pin was over the slew limit after its ECO route, whose changed nets routed
 clean on the second attempt, but setup at SS was -18.5 ps on the configuration shadow's idle chain and hold at
 FF -4.0 ps on one scan input's path. Its clock wires, which the ECO route kept, still put 16 clock pins over 60
-ps at TT, so that miss comes from one leaf 63.6 um wide, not from the full route. Main since gives the shadow
-registered copies of its enable (d96520a), splits wide clock leaves (0e42d8c) and gives port paths 10 ps more
-hold in the ECO (9208e65). No `make signoff` has run on those changes.
+ps at TT, so that miss comes from one leaf 63.6 um wide, not from the full route. Main since splits wide clock
+leaves (0e42d8c), gives port paths 10 ps more hold in the ECO (9208e65) and lets a hold miss that the route
+left go on to sign-off (11bcef9). Registered copies of the shadow's enable (d96520a) made placement repair and
+the tree worse in run 041 (runs/041-busy-copies.rst) and were reverted. No `make signoff` has run on main's
+changes.
 
 ## Targets
 
@@ -98,7 +100,9 @@ Neither the release nor main is signed off. The open items of main, as `signoff/
   than 55 um in two; on run 039's placement it split that leaf and one other with the same tree figures.
 - **Setup at SS** after run 040's ECO and swap stages is -18.5 ps, on the path from the context flags through
   the NOR of `core_idle` and a chain of 16 buffers to the configuration shadow's load enables, the path that
-  run 039 met by 1.0 ps. Since d96520a thirteen registered copies of the busy flag drive those enables.
+  run 039 met by 1.0 ps. Thirteen copies of the busy flag loaded with its next value (d96520a) took the start
+  decision across the die instead, and in run 041 placement repair ended at -35.8 ps and the tree at -82.0 ps
+  (run 039: -5.4 and -12.9 ps), so main reverted them. Copies loaded a cycle late have not been written.
 - **Hold at FF** after run 040's ECO route is -4.0 ps on `scan_in[5]`'s path to the first register of chain 5,
   the worst hold path of run 039 too (4.5 ps); the ECO had estimated +10.0 ps. Since 9208e65 the ECO's hold
   repair gives every data input 10 ps more than the SDC's earliest arrival.
@@ -126,7 +130,11 @@ Neither the release nor main is signed off. The open items of main, as `signoff/
 - **Run time.** Run 039's make took 6 h 22 min 39 s against the five hours of the closure (miss), 4 h 53 min 50 s up
   to the views and 88 min 49 s for the sign-off run. Placement repair
   (97.9 minutes), the ECO route (59.9 minutes, of which the full route after DRT-1231 took most) and detailed
-  routing (51.4 minutes) are the longest stages. Run 038 took 4 h 59 min 54 s.
+  routing (51.4 minutes) are the longest stages. Run 038 took 4 h 59 min 54 s. In run 040 the ECO route of the
+  changed nets took 26.7 minutes where run 039's full route took 59.9. Within placement repair the pass over
+  all violating endpoints takes about three quarters of the stage (73.7 of 104.5 minutes in a probe at two
+  threads), and a pass on the worst endpoint alone left -240.5 ps where the full stage reaches -5.4 ps
+  (runs/041-busy-copies.rst).
 - **ECO route.** In runs 034, 035, 036 and 039 the route of the changed nets stopped on a pin without an access
   point (DRT-1231), and the ECO routed every net again. In run 038 it finished (22.8 minutes). Since d0c5115
   the stage routes the changed nets again with the wires of the stopping pin's cell destroyed (up to three
