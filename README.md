@@ -25,7 +25,7 @@ Run 040 restarted run 039's build at the ECO stages with d0c5115 and stopped in 
 clean on the second attempt, but setup at SS was -18.5 ps on the configuration shadow's idle chain and hold at
 FF -4.0 ps on one scan input's path. Its clock wires, which the ECO route kept, still put 16 clock pins over 60
 ps at TT, so that miss comes from one leaf 63.6 um wide, not from the full route. Main since splits wide clock
-leaves (0e42d8c), gives port paths 10 ps more hold in the ECO (9208e65) and lets a hold miss that the route
+leaves (0e42d8c, c076cd3), gives port paths 10 ps more hold in the ECO (9208e65) and lets a hold miss that the route
 left go on to sign-off (11bcef9). Registered copies of the shadow's enable (d96520a) made placement repair and
 the tree worse in run 041 (runs/041-busy-copies.rst) and were reverted. No `make signoff` has run on main's
 changes.
@@ -75,7 +75,7 @@ holds run 039's views (`views/`), and `make signoff` of main rebuilds run 039's 
 
 Neither the release nor main is signed off. The open items of main, as `signoff/pending` gives them after run 039:
 
-- `pucch_demod:clocks`: clock-pin slew at TT 65.3 ps against 60 ps on 15 of 20,671 pins in both modes, worst u_ingest.u_dmrs_gen.jump_x2[43]$_DFF_P_/CLK on the leaf clkbuf_leaf_12_clkbuf_tap_clk_core_corner_0_1_net7864 (BUFx12, SL flavour, 31 sinks), which the swap stage left alone; the leaves of the other 14 pins were not traced (run 039, 1fdce53; 52.6 ps at most in run 038); the leaf's 31 registers span 52 by 11 um (63.6 um of half-perimeter, against 52.8 um for the next widest of 562 leaves), and the detailed route's clock wires gave the same miss (66.1 ps on 16 pins, run 040), so the full ECO route was not the cause; the tree stage cuts leaves wider than 55 um in two since 0e42d8c, which no make signoff has routed
+- `pucch_demod:clocks`: clock-pin slew at TT 65.3 ps against 60 ps on 15 of 20,671 pins in both modes, worst u_ingest.u_dmrs_gen.jump_x2[43]$_DFF_P_/CLK on the leaf clkbuf_leaf_12_clkbuf_tap_clk_core_corner_0_1_net7864 (BUFx12, SL flavour, 31 sinks), which the swap stage left alone; the leaves of the other 14 pins were not traced (run 039, 1fdce53; 52.6 ps at most in run 038); the leaf's 31 registers span 52 by 11 um (63.6 um of half-perimeter, against 52.8 um for the next widest of 562 leaves), and the detailed route's clock wires gave the same miss (66.1 ps on 16 pins, run 040), so the full ECO route was not the cause; the tree stage cuts a leaf of 20 registers or more wider than 55 um in two since c076cd3 (0e42d8c without the register count), which no make signoff has routed
 - `pucch_demod:electrical`: data pins over the 320 ps slew limit in both modes: 12 at SS (worst 327.8 ps), 21 at TT (345.0 ps) and 32 at FF (377.9 ps), all at _208514_/B and the other inputs on net14325 (68 loads) of the buffer wire14335 (BUFx24, SL flavour), the last net of the tree of cw_row[5], which synthesis drives as the inverse of cov_accum's tail_write, the select of the 512 bits of covariance write data (run 039, 1fdce53). The ECO repair put wire14335 ahead of those 68 loads on estimated wires, and the routed net had 7.0 kOhm of wire and vias; the swap stage can only change flavours, which these drivers already have at the fastest. Since d0c5115 the ECO's design repair splits nets of more than 48 loads, and after run 040's ECO route no data pin was over the limit on the flow's extraction; sign-off has not read such a database
 - `prb_rate_one_prb`: 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72, because each user holds its RE buffer slot for about 176 cycles against the 144 of two slots (make lanes, run one_prb, 1bf8946; 88.49 at 939f2af); the mixed workload run gives 71.94
 - `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; the cases land after release 1.0 with the PRB ring on branch next, where they give 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
@@ -96,8 +96,9 @@ Neither the release nor main is signed off. The open items of main, as `signoff/
 - **Clock-pin slew** at TT is 65.3 ps against 60 ps on 15 clock pins in run 039, all on the leaf
   `clkbuf_leaf_12_clkbuf_tap_clk_core_corner_0_1_net7864`, whose 31 registers span 52 by 11 um (half-perimeter
   63.6 um; the next widest of 562 leaves spans 52.8 um). Run 040's clock wires, left by the detailed route, give
-  66.1 ps on 16 pins, so the full ECO route was not the cause. Since 0e42d8c the tree stage cuts every leaf wider
-  than 55 um in two; on run 039's placement it split that leaf and one other with the same tree figures.
+  66.1 ps on 16 pins, so the full ECO route was not the cause. Since c076cd3 the tree stage cuts a leaf of 20
+  registers or more wider than 55 um in two; on run 039's placement it split only that leaf, with the same tree
+  figures.
 - **Setup at SS** after run 040's ECO and swap stages is -18.5 ps, on the path from the context flags through
   the NOR of `core_idle` and a chain of 16 buffers to the configuration shadow's load enables, the path that
   run 039 met by 1.0 ps. Thirteen copies of the busy flag loaded with its next value (d96520a) took the start
