@@ -751,42 +751,52 @@ proc register_loads {net} {
   return $registers
 }
 
+# Leaf nets of the trees with the buffers that drive them
+proc buffered_leaves {} {
+  set found {}
+  foreach root_name $::tree_nets {
+    foreach leaf [branch_leaves [$::block findNet $root_name]] {
+      set driver [net_driver $leaf]
+      if {$driver ne "" && [is_buffer $driver]} {
+        lappend found $leaf $driver
+      }
+    }
+  }
+  return $found
+}
+
 set leaf_span [expr {$clock_leaf_span_um * $dbu}]
 set split 0
-foreach root_name $tree_nets {
-  foreach leaf [branch_leaves [$block findNet $root_name]] {
-    set driver [net_driver $leaf]
-    if {$driver eq "" || ![is_buffer $driver]} continue
-    set registers [register_loads $leaf]
-    if {[llength $registers] < $clock_leaf_split_registers} continue
-    set points {}
-    foreach iterm $registers {
-      lappend points [list $iterm {*}[iterm_center $iterm]]
-    }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $leaf_span} continue
-    set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-    set far [lrange $points [expr {[llength $points] / 2}] end]
-    set name [$driver getName]_half
-    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-    set half_net [odb::dbNet_create $block ${name}_net]
-    $half_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $half_net
-    foreach point $far {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $half_net
-    }
-    $buffer setLocation {*}[clear_of_macros {*}[bbox_center [lmap point $far {lindex $point 0}]]]
-    $buffer setPlacementStatus PLACED
-    puts [format "leaf %s split: %d registers over %.1f um, %d to %s" [$leaf getName] [llength $points] \
-      [expr {($width + $height) / double($dbu)}] [llength $far] $name]
-    incr split
+foreach {leaf driver} [buffered_leaves] {
+  set registers [register_loads $leaf]
+  if {[llength $registers] < $clock_leaf_split_registers} continue
+  set points {}
+  foreach iterm $registers {
+    lappend points [list $iterm {*}[iterm_center $iterm]]
   }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_span} continue
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set far [lrange $points [expr {[llength $points] / 2}] end]
+  set name [$driver getName]_half
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set half_net [odb::dbNet_create $block ${name}_net]
+  $half_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $half_net
+  foreach point $far {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $half_net
+  }
+  $buffer setLocation {*}[clear_of_macros {*}[bbox_center [lmap point $far {lindex $point 0}]]]
+  $buffer setPlacementStatus PLACED
+  puts [format "leaf %s split: %d registers over %.1f um, %d to %s" [$leaf getName] [llength $points] \
+    [expr {($width + $height) / double($dbu)}] [llength $far] $name]
+  incr split
 }
 puts "$split wide leaves split"
 estimate_parasitics -placement
@@ -803,34 +813,30 @@ estimate_parasitics -placement
 # SRAMs' own buffers stay beside their clock pins.
 set leaf_reach [expr {$clock_leaf_reach_um * $dbu}]
 set relocated 0
-foreach root_name $tree_nets {
-  foreach leaf [branch_leaves [$block findNet $root_name]] {
-    set driver [net_driver $leaf]
-    if {$driver eq "" || ![is_buffer $driver]} continue
-    set registers {}
-    set dummies {}
-    set macro 0
-    foreach iterm [$leaf getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        set macro 1
-      } elseif {[output_net $inst] eq ""} {
-        lappend dummies $inst
-      } else {
-        lappend registers $iterm
-      }
+foreach {leaf driver} [buffered_leaves] {
+  set registers {}
+  set dummies {}
+  set macro 0
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set macro 1
+    } elseif {[output_net $inst] eq ""} {
+      lappend dummies $inst
+    } else {
+      lappend registers $iterm
     }
-    if {$macro || ![llength $registers]} continue
-    lassign [bbox_center $registers] x y
-    lassign [$driver getLocation] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} continue
-    lassign [clear_of_macros $x $y] x y
-    foreach inst [concat $driver $dummies] {
-      $inst setLocation $x $y
-    }
-    incr relocated
   }
+  if {$macro || ![llength $registers]} continue
+  lassign [bbox_center $registers] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} continue
+  lassign [clear_of_macros $x $y] x y
+  foreach inst [concat $driver $dummies] {
+    $inst setLocation $x $y
+  }
+  incr relocated
 }
 puts "$relocated leaf buffers moved to their registers"
 estimate_parasitics -placement
