@@ -71,7 +71,8 @@ except `pucch_demod:electrical` and `pucch_demod:clocks`, with run 038's figures
 commit 6a99147) came from run 035.
 
 Run 039 made no release, because its sign-off failed on a check that the pending list did not name. Main now
-holds run 039's views (`views/`), and `make signoff` of main rebuilds run 039's database.
+holds run 039's views (`views/`). Its tree, ECO and swap stages have changed since (d0c5115 to ac6d9f7), so `make signoff`
+of main builds another database, whose views must be committed before sign-off compares them.
 
 Neither the release nor main is signed off. The open items of main, as `signoff/pending` gives them after run 039:
 
