@@ -483,7 +483,10 @@ the arm's clock pins. Each arm is cut into tiles of at most 75 um. The ungated r
 buffer, and a tile that holds clock gates has a head buffer that drives its tap and its gates. A clock gate is
 copied into every tile that holds at least 150 of its registers, or a group more than 100 um from the rest, and a
 gate that clocks other gates is an ICGx8DC and drives them from beside it. The tree builder adds the levels below each tap and
-gate, with leaves of at most 30 registers within 35 um. Each SRAM clock pin has a buffer of its own beside the
+gate, with leaves of at most 30 registers within 35 um. The builder can exceed that diameter, so a leaf of 20
+registers or more whose registers span more than 55 um of half-perimeter is cut in two, each half on a BUFx12
+fed from the same net (one leaf of 31 registers over 63.6 um had 65.3 ps of clock-pin slew at TT in run 039).
+Each SRAM clock pin has a buffer of its own beside the
 macro, fed from the input of a leaf buffer that clocks registers driving it. Delay buffers (BUFx4, about 20 ps at
 SS) ahead of heads, taps and subtrees bring every branch to within 10 ps of the latest one.
 
