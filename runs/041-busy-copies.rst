@@ -83,4 +83,7 @@ Next steps
 
 - The full run of main (0e42d8c's tree, the ECO changes of d0c5115 and 9208e65, the swap stage's hold check
   of 11bcef9, and run 039's RTL) from an empty build.
-- Judge branch late-copies at placement repair against run 039's -5.4 ps.
+- Judge branch late-copies at placement repair against run 039's -5.4 ps. Run 042, ``make repair THREADS=12``
+  of 7ec99fd from an empty build, started at 19:11 and was stopped in placement repair before the session
+  ended; after the design repair it stood at -540.3 ps on 3,985 endpoints (worst ``u_desc_queue.ram_count[6]``),
+  against -670.3 ps on 4,836 for run 039 and -492.8 ps on 3,862 for run 041.

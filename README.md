@@ -195,4 +195,5 @@ rebuilt by `make`.
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
-on the PATH) took 980 s on commit d01223f, whose code is that of run 039, and passed, within its 20-minute aim.
+on the PATH) took 1,063 s on commit ac6d9f7 and passed, within its 20-minute aim. The commits after it change
+only documents.
