@@ -301,9 +301,114 @@ if {$choosing} {
     }
   }
 
+  # Faster capture registers. The swaps above change the cells of a failing
+  # path but never its capture register, whose setup time is shorter in a
+  # faster flavour (run 043: cfg_res_gain[228] from -2.1 to +1.7 ps as SL). A
+  # swap stays on the terms of the later clocks, and each register input whose
+  # hold it shortens, its own and those that its outputs reach through buffers
+  # and inverters (the scan path), must keep its shift-mode hold beyond that
+  # loss by the margin.
+  proc hold_inputs {cell} {
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        lappend inputs $pin
+      }
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    for {set depth 0} {$depth < 8 && [llength $outputs]} {incr depth} {
+      set next {}
+      foreach output $outputs {
+        foreach net [get_nets -quiet -of_objects $output] {
+          foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set sink [get_cells -of_objects $load]
+            if {[[[sta::sta_to_db_inst $sink] getMaster] isSequential]} {
+              lappend inputs $load
+            } elseif {[regexp {^(BUF|INV|HB)} [get_property $sink ref_name]]} {
+              lappend next {*}[get_pins -of_objects $sink -filter "direction == output"]
+            }
+          }
+        }
+      }
+      set outputs $next
+    }
+    return $inputs
+  }
+
+  set capture_swaps 0
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $eco_skew_endpoints \
+                      -endpoint_path_count 1 -slack_max 0] {
+    lappend candidates [get_full_name [get_property $path_end endpoint]]
+  }
+  foreach endpoint_name $candidates {
+    set endpoint [get_pins $endpoint_name]
+    set cell [get_cells -of_objects $endpoint]
+    set inst [sta::sta_to_db_inst $cell]
+    set old_master [$inst getMaster]
+    if {![$old_master isSequential] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$old_master getName] -> stem]} continue
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    if {$faster eq "NULL"} continue
+
+    # Inputs without a finite hold figure, such as SE, are left out
+    set inputs {}
+    set hold_before {}
+    foreach pin [hold_inputs $cell] {
+      set hold [get_property $pin slack_min]
+      if {[string is double -strict $hold] && abs($hold) < 1e9} {
+        lappend inputs $pin
+        lappend hold_before $hold
+      }
+    }
+    set before [list [slack slow max] [negative_total slow max] [slack slow min] [slack fast min] \
+                  [get_property $endpoint slack_max]]
+    $inst swapMaster $faster
+    set after [list [slack slow max] [negative_total slow max] [slack slow min] [slack fast min] \
+                 [get_property $endpoint slack_max]]
+    lassign $before wns tns hold_slow hold_fast end_slack
+    lassign $after new_wns new_tns new_hold_slow new_hold_fast new_end_slack
+
+    set shift_kept 1
+    set least_shift 1e30
+    foreach pin $inputs old $hold_before {
+      set register [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold] || abs($hold) >= 1e9} {
+        set shift_kept 0
+        continue
+      }
+      set loss [expr {$old - $hold}]
+      if {$loss <= 0} continue
+      if {![dict exists $shift_hold $register] || [dict get $shift_hold $register] eq "none"} {
+        set shift_kept 0
+        continue
+      }
+      set left [expr {[dict get $shift_hold $register] - $loss}]
+      set least_shift [expr {min($least_shift, $left)}]
+      if {$left < $eco_skew_hold_margin_ps} {
+        set shift_kept 0
+      }
+    }
+    set keep [expr {$new_end_slack > $end_slack + 0.5
+                    && $new_wns >= $wns - 0.01 && $new_tns > $tns + 0.5
+                    && $new_hold_slow >= min($hold_slow, $hold_margin_ps)
+                    && $new_hold_fast >= min($hold_fast, $hold_margin_ps)
+                    && $shift_kept}]
+    puts [format "faster capture %s %s: end %.1f to %.1f, worst %.1f to %.1f, total %.1f to %.1f, hold %.1f/%.1f to %.1f/%.1f, least shift hold left %.1f on %d inputs: %s" \
+            [$inst getName] [$faster getName] $end_slack $new_end_slack $wns $new_wns $tns $new_tns \
+            $hold_slow $hold_fast $new_hold_slow $new_hold_fast $least_shift [llength $inputs] \
+            [expr {$keep ? "kept" : "undone"}]]
+    if {$keep} {
+      incr capture_swaps
+    } else {
+      $inst swapMaster $old_master
+    }
+  }
+
   # The chosen flavours, with the figures and counts of this session
   set channel [open $swap_file w]
-  puts $channel [list figures [swap_figures] slew_swaps $slew_swaps slew_left $slew_left leaf_swaps $leaf_swaps]
+  puts $channel [list figures [swap_figures] slew_swaps $slew_swaps slew_left $slew_left leaf_swaps $leaf_swaps \
+                         capture_swaps $capture_swaps]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict get $masters [$inst getName]] ne $master} {
@@ -397,6 +502,7 @@ puts $report [format "%-24s %12d" "cells_swapped" $swapped]
 puts $report [format "%-24s %12d" "slew_swaps" $slew_swaps]
 puts $report [format "%-24s %12d" "slew_pins_left" $slew_left]
 puts $report [format "%-24s %12d" "later_clock_leaves" $leaf_swaps]
+puts $report [format "%-24s %12d" "faster_captures" $capture_swaps]
 close $report
 
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
