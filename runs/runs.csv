@@ -41,3 +41,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 040-eco-restart,2026-12-26,eco,-18,-125,-4,,0,
 041-busy-copies,2026-12-26,groute,-34,-2414,10,0,,
 042-late-copies,2026-12-26,repair,-56,-10211,-10,,,23614
+044-nine-contexts-placement,2026-12-27,repair,-95,-13479,-10,,,24162
