@@ -42,3 +42,5 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 041-busy-copies,2026-12-26,groute,-34,-2414,10,0,,
 042-late-copies,2026-12-26,repair,-56,-10211,-10,,,23614
 044-nine-contexts-placement,2026-12-27,repair,-95,-13479,-10,,,24162
+043-release-run,2026-12-27,signoff,-2,-4,8,0,0,24598
+045-faster-captures,2026-12-27,signoff,2,0,8,0,0,

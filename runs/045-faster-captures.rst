@@ -1,0 +1,65 @@
+=============================================
+045 Faster capture registers, from the swap stage
+=============================================
+
+Run 045 restarts run 043's build at the swap stage with 9d22425, in a fresh clone holding a copy of run 043's
+build/flow and build/views, by ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` from 00:38. Make was stopped
+when sign-off began (01:04:28) and started again at 01:08, since the views equalled those committed in
+c28f4a0.
+
+Cause and fix
+=============
+
+Run 043's swap stage left -2.1 ps at SS on ``cfg_res_gain[228]`` and -1.9 ps on ``cfg_res_gain[212]``. The
+stage's flavour swaps (``repair_timing -sequence vt_swap``) change the cells of a failing path but never its
+capture register, and both registers were of L flavour. A probe on run 043's swapped database swapped each to
+SL and read +1.7 and +1.8 ps with hold unchanged. The swap stage now does this for every failing endpoint
+register of L or R flavour, on the terms of the later clocks, and also asks that each register input whose hold
+it shortens, its own and those its outputs reach through buffers and inverters, keep its shift-mode hold beyond
+the loss by 5 ps.
+
+.. code-block:: text
+
+   faster capture cfg_res_gain\[228\]$_DFFE_PN_ SDFHx1_ASAP7_75t_SL: end -2.1 to 1.7, worst -2.1 to -1.9,
+     total -4.0 to -1.9, hold 25.3/7.7 to 25.3/7.7, least shift hold left 12.0 on 3 inputs: kept
+   faster capture cfg_res_gain\[212\]$_DFFE_PN_ SDFHx1_ASAP7_75t_SL: end -1.9 to 1.8, worst -1.9 to 1.7,
+     total -1.9 to 0.0, hold 25.3/7.7 to 25.3/7.7, least shift hold left 12.5 on 3 inputs: kept
+
+The swap stage took 12 min beside run 043's sign-off. Its report:
+
+.. code-block:: text
+
+                               routed      swapped
+   setup_wns_slow                  -44.5          1.7
+   setup_tns_slow                -2752.5          0.0
+   hold_wns_slow                    25.3         25.3
+   hold_wns_fast                     7.7          7.7
+   later_clock_leaves                  1
+   faster_captures                     2
+
+Sign-off
+========
+
+The sign-off run started at 01:08 beside run 043's. The sign-off read the pending list of 9d22425, which still
+held the electrical and clocks rows. The clone was moved to ad2d53c, which removes the electrical row, at about
+01:55, before the electrical check reported, but the check still named the row, so the list is read when the run
+starts:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 3269 s
+         fail pending/*: nothing fails under the pending row pucch_demod:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 3292 s
+
+Setup at SS is met by 1.7 ps in the functional mode, and hold by 25.3 ps at SS and 7.7 ps at FF (read from the
+run's setup and hold reports). Size, structure, design, bench, coverage, equivalence, placement, mutants,
+gatesim, grid, RTL, power, crossings, IR drop, LVS, parasitics, corners and DRC passed. The clocks check, the
+summary line and the own checks had not reported when this record was written. The run's verdict must be FAIL,
+because the electrical row and, by run 043's result, the clocks row name nothing that fails. Both rows are
+removed on main (ad2d53c, 0c2523b), and the next step is a sign-off of this database with that pending list.
+
+Not run
+=======
+
+No sign-off has read this database with the corrected pending list, and no make signoff from an empty build has
+run on 9d22425 or later.

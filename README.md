@@ -9,32 +9,24 @@ L-shaped outline.
 ![Run 039's final database, cells coloured by unit](runs/039-units.png)
 
 **Status: not signed off. Release 1.1 is made from run 038's routed database, with its open items.** The last
-`make signoff` from an empty build, run 039 of commit 1fdce53, ended in SIGNOFF FAIL with 26 checks passed,
-`clocks` failed and `electrical` open (listed). Setup is met at SS for the first time (+1.0 ps), and hold in both
-modes. Run 039 routed the design with no DRC violation and passed LVS, DRC, equivalence of the final netlist to
-the RTL, gate-level simulation, the power grid and static IR drop and the crossings. Two slew limits are missed.
-The clock-pin slew at TT is 65.3 ps against 60 ps, with 15 pins over, a check that the pending list did
-not name, and 12 data pins at SS, 21 at TT and 32 at FF are over the 320 ps data slew limit, all on one net of
-`cov_accum`'s covariance write select. In run 039 the ECO route stopped on DRT-1231 and then routed every net
-again, clock nets included. In run 038, whose ECO route kept the wires of the nets it had not changed, neither
-limit was missed. The skew within and between the clocks is met at every corner, and the insertion delay misses
-at SS and TT.
+`make signoff` from an empty build, run 043 of commit 79f4334, ended with two checks failed
+(runs/043-release-run.rst). Setup at SS missed by 2.1 ps on two endpoints of the configuration shadow's idle
+chain, and the electrical and clocks checks failed only because the pending list still named their misses of run
+039, which run 043 no longer has: every slew, capacitance and fanout item and every clock item passed. The skew
+within and between the clocks is met at every corner, and the insertion delay misses at SS and TT.
 
-Run 040 restarted run 039's build at the ECO stages with d0c5115 and stopped in the swap stage
-(runs/040-eco-restart.rst): no data pin was over the slew limit after its ECO route, whose changed nets routed
-clean on the second attempt, but setup at SS was -18.5 ps on the configuration shadow's idle chain and hold at
-FF -4.0 ps on one scan input's path. Its clock wires, which the ECO route kept, still put 16 clock pins over 60
-ps at TT, so that miss comes from one leaf 63.6 um wide, not from the full route. Main since splits wide clock
-leaves (0e42d8c, c076cd3), gives port paths 10 ps more hold in the ECO (9208e65) and lets a hold miss that the route
-left go on to sign-off (11bcef9). Registered copies of the shadow's enable (d96520a) made placement repair and
-the tree worse in run 041 (runs/041-busy-copies.rst) and were reverted. No `make signoff` has run on main's
-changes.
+Run 045 restarted run 043's build at the swap stage with 9d22425, which also swaps a failing path's capture
+register to the fastest flavour (runs/045-faster-captures.rst). Its sign-off met setup at SS by 1.7 ps and hold
+by 7.7 ps at FF, and passed every other check that had reported when this was written, except the electrical
+check, which failed on the same stale pending row. Main has since removed the electrical and clocks rows
+(ad2d53c, 0c2523b). No sign-off has read run 045's database with that pending list, and no `make signoff` from an
+empty build has run on 9d22425 or later.
 
 ## Targets
 
 The table compares each target of the specification with the latest measurement and names the run. Every figure
 rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 039 is `make signoff`
-of 1fdce53 from an empty build.
+of 1fdce53 and run 043 of 79f4334 from an empty build, and run 045 restarts run 043 at the swap stage with 9d22425.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -42,16 +34,16 @@ of 1fdce53 from an empty build.
 | Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, 1bf8946 |
 | Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes` on this design with the cases mix_1_1_1_16 and mix_1x7_16 added (a copy not kept; the cases are on branch ring-on-main, 13110f1) |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 039 |
-| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,056 cells after synthesis, 168,860 routed | run 039 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +1.0 ps | sign-off `slack`, run 039 |
-| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 5.6 ps | sign-off `slack`, run 039 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 76.8 / 50.5 / 59.6 ps at SS / FF / TT, routed | `make clock-report`, run 039 |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 70.1 / 37.4 / 49.1 ps at SS / FF / TT, routed | `make clock-report`, run 039 |
-| Insertion delay | <= 350 ps | 486.9 / 328.4 / 384.1 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 039 |
-| Clock-pin slew at TT | <= 60 ps | 65.3 ps, 15 pins over (miss) | sign-off `clocks`, run 039 |
-| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | slew over the limit on one net: 12 pins at SS (worst 0.3278 ns), 21 at TT (0.345 ns), 32 at FF (0.3779 ns) (miss); capacitance and fanout met | sign-off `electrical`, run 039 |
-| Hold-buffer share of cell area | <= 10% | 1.87% | `make cell-shares`, run 039 |
-| SLVT share of cells | <= 32% | 7.94% | `make cell-shares`, run 039 |
+| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,056 cells after synthesis, 168,833 routed | run 043 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +1.7 ps (run 043: -2.1 ps on 2 endpoints) | sign-off `slack`, run 045 |
+| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 7.7 ps at FF | sign-off `slack`, run 045 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 72.4 / 48.7 / 53.9 ps at SS / FF / TT, routed | `make clock-report`, run 043 |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 61.8 / 39.1 / 39.6 ps at SS / FF / TT, routed | `make clock-report`, run 043 |
+| Insertion delay | <= 350 ps | 490.2 / 334.0 / 387.2 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 043 |
+| Clock-pin slew at TT | <= 60 ps | met, every clock item passed | sign-off `clocks`, run 043 |
+| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | met, every item passed in both modes | sign-off `electrical`, runs 043 and 045 |
+| Hold-buffer share of cell area | <= 10% | 1.85% | `make cell-shares`, run 043 |
+| SLVT share of cells | <= 32% | 8.14% | `make cell-shares`, run 043 |
 | Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 039 |
 | Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 039 |
 | Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 039 |
@@ -70,45 +62,28 @@ open: setup at SS -16.6 ps on 5 of 42,864 endpoints, 49.7 ps in all. Its other o
 except `pucch_demod:electrical` and `pucch_demod:clocks`, with run 038's figures. Release 1.0 (tag `release-1.0`,
 commit 6a99147) came from run 035.
 
-Run 039 made no release, because its sign-off failed on a check that the pending list did not name. Main now
-holds run 039's views (`views/`). Its tree, ECO and swap stages have changed since (d0c5115 to ac6d9f7), so `make signoff`
-of main builds another database, whose views must be committed before sign-off compares them.
+Runs 039 and 043 made no release. Main holds run 043's views (`views/`), which run 045 rebuilt unchanged.
 
-Neither the release nor main is signed off. The open items of main, as `signoff/pending` gives them after run 039:
+Neither the release nor main is signed off. The open items of main, as `signoff/pending` gives them after run 043:
 
-- `pucch_demod:clocks`: clock-pin slew at TT 65.3 ps against 60 ps on 15 of 20,671 pins in both modes, worst u_ingest.u_dmrs_gen.jump_x2[43]$_DFF_P_/CLK on the leaf clkbuf_leaf_12_clkbuf_tap_clk_core_corner_0_1_net7864 (BUFx12, SL flavour, 31 sinks), which the swap stage left alone; the leaves of the other 14 pins were not traced (run 039, 1fdce53; 52.6 ps at most in run 038); the leaf's 31 registers span 52 by 11 um (63.6 um of half-perimeter, against 52.8 um for the next widest of 562 leaves), and the detailed route's clock wires gave the same miss (66.1 ps on 16 pins, run 040), so the full ECO route was not the cause; the tree stage cuts a leaf of 20 registers or more wider than 55 um in two since c076cd3 (0e42d8c without the register count), which no make signoff has routed
-- `pucch_demod:electrical`: data pins over the 320 ps slew limit in both modes: 12 at SS (worst 327.8 ps), 21 at TT (345.0 ps) and 32 at FF (377.9 ps), all at _208514_/B and the other inputs on net14325 (68 loads) of the buffer wire14335 (BUFx24, SL flavour), the last net of the tree of cw_row[5], which synthesis drives as the inverse of cov_accum's tail_write, the select of the 512 bits of covariance write data (run 039, 1fdce53). The ECO repair put wire14335 ahead of those 68 loads on estimated wires, and the routed net had 7.0 kOhm of wire and vias; the swap stage can only change flavours, which these drivers already have at the fastest. Since d0c5115 the ECO's design repair splits nets of more than 48 loads, and after run 040's ECO route no data pin was over the limit on the flow's extraction; sign-off has not read such a database
 - `prb_rate_one_prb`: 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72, because each user holds its RE buffer slot for about 176 cycles against the 144 of two slots (make lanes, run one_prb, 1bf8946; 88.49 at 939f2af); the mixed workload run gives 71.94
 - `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; the cases land after release 1.0 with the PRB ring on branch next, where they give 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
 - `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038 and 151,056 in run 039), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
 - `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
-- `insertion_delay`: 486.9 ps at SS, 384.1 ps at TT and 328.4 ps at FF, routed, against 350 ps (run 039, 1fdce53, where the swap stage made two clock leaves later; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS
+- `insertion_delay`: 490.2 ps at SS, 387.2 ps at TT and 334.0 ps at FF, routed, against 350 ps (run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS
 
 ## Open items
 
-- **Data slew** on one net misses the 320 ps limit in both modes in run 039: 12 data pins at SS (worst 327.8
-  ps), 21 at TT (345.0 ps) and 32 at FF (377.9 ps), all on `net14325` of the buffer tree of `cw_row[5]`.
-  Synthesis drives that bit as the inverse of `cov_accum`'s `tail_write`, a flag decoded from the tail's step
-  counter that also selects the 512 bits of covariance write data. The ECO repair put one BUFx24 ahead of 68 of
-  those loads on estimated wires, and the routed net had 7.0 kOhm of wire and vias. Since d0c5115 the ECO's
-  design repair splits nets of more than 48 loads, and after run 040's ECO route no data pin was over the limit
-  on the flow's extraction; sign-off has not read such a database. Registered copies of the select for each
-  covariance bank were not written.
-- **Clock-pin slew** at TT is 65.3 ps against 60 ps on 15 clock pins in run 039, all on the leaf
-  `clkbuf_leaf_12_clkbuf_tap_clk_core_corner_0_1_net7864`, whose 31 registers span 52 by 11 um (half-perimeter
-  63.6 um; the next widest of 562 leaves spans 52.8 um). Run 040's clock wires, left by the detailed route, give
-  66.1 ps on 16 pins, so the full ECO route was not the cause. Since c076cd3 the tree stage cuts a leaf of 20
-  registers or more wider than 55 um in two; on run 039's placement it split only that leaf, with the same tree
-  figures.
-- **Setup at SS** after run 040's ECO and swap stages is -18.5 ps, on the path from the context flags through
-  the NOR of `core_idle` and a chain of 16 buffers to the configuration shadow's load enables, the path that
-  run 039 met by 1.0 ps. Thirteen copies of the busy flag loaded with its next value (d96520a) took the start
-  decision across the die instead, and in run 041 placement repair ended at -35.8 ps and the tree at -82.0 ps
-  (run 039: -5.4 and -12.9 ps), so main reverted them. Copies loaded a cycle late have not been written.
-- **Hold at FF** after run 040's ECO route is -4.0 ps on `scan_in[5]`'s path to the first register of chain 5,
-  the worst hold path of run 039 too (4.5 ps); the ECO had estimated +10.0 ps. Since 9208e65 the ECO's hold
-  repair gives every data input 10 ps more than the SDC's earliest arrival.
-- **Insertion delay** misses 350 ps at SS and TT (486.9 and 384.1 ps in run 039, 474.9 and 378.0 in run 038). The
+- **Sign-off with the corrected pending list.** Run 045's database met every check that had reported, but its
+  sign-off read the pending rows of run 039's clock and data slew misses, which nothing fails under now. A sign-off
+  of that database with main's pending list, and then a `make signoff` from an empty build, are still to run.
+- **Setup margin on the idle chain.** The configuration shadow's load enables are reached from the context flags
+  through the NOR of `core_idle` and a chain of 16 buffers. Run 039 met that path by 1.0 ps, run 040 missed it by
+  18.5 ps and run 043 by 2.1 ps, and run 045 meets it by 1.7 ps only with faster capture registers. Branch
+  `late-copies` loads the shadow from thirteen copies of the busy flag a cycle behind `core_idle`, which gave the
+  path +598.8 ps at placement repair in run 042, but that run's placement repair ended at -55.9 ps on data paths
+  elsewhere (runs/042-late-copies.rst).
+- **Insertion delay** misses 350 ps at SS and TT (490.2 and 387.2 ps in run 043, 486.9 and 384.1 in run 039). The
   specification gives the latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS
   on this outline with the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock
   tree). Clock pins a quarter of the way along the south edge would lower the bound to 290.1 ps; they have not
@@ -120,8 +95,9 @@ Neither the release nor main is signed off. The open items of main, as `signoff/
   ring of each RE buffer slot, nine user contexts and four LLR areas taken in user order. On that branch `make
   lanes` gives 65.00 cycles per PRB for one-PRB users, 68.32 for 1, 1, 1, 16, 67.74 for seven 1s and a 16, 68.71
   for 16, 1 and 69.54 for the workload at one lane, and `make ci-function` passes (28 of 30 and 18 of 20
-  mutants). Its design review rows are answered with tests. It has not been through a place-and-route flow,
-  and synthesis gives 155,363 cells.
+  mutants). Its design review rows are answered with tests. Run 044 took it, with the late busy copies (branch
+  `contexts-late`, 0d92900), to placement repair, which ended at -94.7 ps at SS on `report_out`'s running SINR
+  sums, whose addition and saturation fill more than a cycle (runs/044-nine-contexts-placement.rst).
 - **Size.** The requirements' estimate of about 50,000 cells stays listed as a miss; the specification gives the
   corrected estimate and its cause.
 - **Zero-flag mutant.** `make prove-zero-flag` proves the normalization unit, the column bounds and both
@@ -129,7 +105,8 @@ Neither the release nor main is signed off. The open items of main, as `signoff/
   aligned SINR terms and the weight frame exponent (lane steps 1 to 11), and lane step 13 with a longer limit
   (5,067 s). Steps 12, 14 and 15, the output form and the two residual conditions stay undecided, after up to
   10,824 s a part.
-- **Run time.** Run 039's make took 6 h 22 min 39 s against the five hours of the closure (miss), 4 h 53 min 50 s up
+- **Run time.** Run 043's make took 4 h 18 min 56 s up to the views (placement repair 99.3 minutes, detailed
+  routing 50.4, the ECO route 33.1 with its retry), and its sign-off ran beside another. Run 039's make took 6 h 22 min 39 s against the five hours of the closure (miss), 4 h 53 min 50 s up
   to the views and 88 min 49 s for the sign-off run. Placement repair
   (97.9 minutes), the ECO route (59.9 minutes, of which the full route after DRT-1231 took most) and detailed
   routing (51.4 minutes) are the longest stages. Run 038 took 4 h 59 min 54 s. In run 040 the ECO route of the
@@ -184,7 +161,7 @@ rebuilt by `make`.
 | `make ci` | Model tests, case check, unit benches, bench with coverage and mutants, and the flow to placement with its checks |
 | `make repair` | Synthesis, floorplan, power grid, taps, scan swap, placement with chain stitching, and timing repair |
 | `make cts` | Clock trees, scan chains reordered along the leaves, then setup and hold repair at both corners |
-| `make groute droute eco finish gds views` | Routing, ECO repair on the routed database and its routing in a second session, a threshold-voltage swap on the final wires (with slower flavours of the clock leaf buffers whose registers capture a failing path, where hold in both modes, the leaf's slew and the skew limit allow), fill, GDS and the hand-off views in `build/views` with their read-back checks and manifest (see `doc/integration.rst`) |
+| `make groute droute eco finish gds views` | Routing, ECO repair on the routed database and its routing in a second session, a threshold-voltage swap on the final wires (with slower flavours of the clock leaf buffers whose registers capture a failing path, where hold in both modes, the leaf's slew and the skew limit allow, and the fastest flavour of those capture registers where hold in both modes allows), fill, GDS and the hand-off views in `build/views` with their read-back checks and manifest (see `doc/integration.rst`) |
 | `make picture`, `make gds-picture` | Cells coloured by unit on a stage database (`PICTURE_DB`), and the routed GDS |
 | `make signoff` | The flow to GDS, then `signoff run` in full with the views and the own checks beside it (`make signoff-checks`), their logs in `build/flow/own_checks`; `SIGNOFF_FLAGS=--record` records runs/signoff.csv |
 | `make unit`, `make solver-latency` | Unit benches; the solver's latency against 72 cycles |
