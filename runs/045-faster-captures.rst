@@ -58,6 +58,10 @@ summary line and the own checks had not reported when this record was written. T
 because the electrical row and, by run 043's result, the clocks row name nothing that fails. Both rows are
 removed on main (ad2d53c, 0c2523b), and the next step is a sign-off of this database with that pending list.
 
+The final database, cells coloured by unit (``make picture``):
+
+.. image:: 045-units.png
+
 Not run
 =======
 

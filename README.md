@@ -6,7 +6,7 @@ covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and r
 report per user. It is one flat ASAP7 block of about 150,000 cells with 16 SRAMs, clocked at 983.04 MHz, in an
 L-shaped outline.
 
-![Run 039's final database, cells coloured by unit](runs/039-units.png)
+![Run 045's final database, cells coloured by unit](runs/045-units.png)
 
 **Status: not signed off. Release 1.1 is made from run 038's routed database, with its open items.** The last
 `make signoff` from an empty build, run 043 of commit 79f4334, ended with two checks failed
