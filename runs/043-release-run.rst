@@ -64,8 +64,15 @@ The sign-off run started at 00:38 beside run 045's. Its failures:
 Size, structure, bench, design, placement, coverage, equivalence, mutants, crossings, grid, gatesim, DRC, RTL,
 LVS, power, parasitics, corners and IR drop passed. Every slew, capacitance and fanout item passed in both modes,
 so the ECO's fanout limit removed run 039's data slew miss, and the electrical row was removed from the pending
-list (ad2d53c). The clocks check had not reported when this record was written, and the run's summary line and
-its row in runs/signoff.csv were not read.
+list (ad2d53c). Every clock item passed as well, and the clocks check failed only on its pending row in the same
+way, so that row was removed too (0c2523b). The summary line, and the run's figures in runs/signoff.csv:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 14 items passed, 5421 s
+         fail pending/*: nothing fails under the pending row pucch_demod:clocks: remove the row
+   SIGNOFF FAIL pucch_demod (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable:
+   lock, frozen, antenna, levels, faults, record
 
 The project's own checks ran beside it. The clock report, on the views' parasitics:
 
@@ -77,7 +84,8 @@ The project's own checks ran beside it. The clock report, on the views' parasiti
    PASS  hold_area_share    1.85 %   limit  10.0 %   (6246 hold buffers, 455.3 of 24,597.6 um2)
    PASS  slvt_cell_share    8.14 %   limit  32.0 %   (13,735 of 168,833 cells)
 
-The views check passed. The scan shift, four-state reset, solver latency and final checks had not reported.
+The views, scan shift (SCAN PASS, 8 chains, 2,945 shift cycles), four-state reset (RESET PASS), solver latency
+and final checks passed, so make ended with ``sign-off failed: signoff clock-report``.
 
 Before and after
 ================
