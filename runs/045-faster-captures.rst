@@ -62,6 +62,25 @@ The final database, cells coloured by unit (``make picture``):
 
 .. image:: 045-units.png
 
+Sign-off with the corrected pending list
+========================================
+
+That sign-off was stopped at 02:12, the clone was moved to 17b6bfc (pending list without the clocks and
+electrical rows, no flow change), and ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` started again at 02:13
+on the same database. Its checks as they reported:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2827 s
+   PASS  slack        36 of 36 items passed, 2835 s
+   PASS  clocks       13 of 13 items passed, 4649 s
+   PASS  sdc          22 of 22 items passed, 4649 s
+
+Rebuilt, size, structure, design, bench, coverage, equivalence, placement, mutants, gatesim, crossings, RTL,
+DRC, power, LVS, parasitics, corners, grid, exceptions and constrained passed as well. The IR drop check, the
+summary line and the own checks had not reported at 03:36, when this record was written, so the run's verdict
+was not read.
+
 Not run
 =======
 
