@@ -76,10 +76,16 @@ on the same database. Its checks as they reported:
    PASS  clocks       13 of 13 items passed, 4649 s
    PASS  sdc          22 of 22 items passed, 4649 s
 
-Rebuilt, size, structure, design, bench, coverage, equivalence, placement, mutants, gatesim, crossings, RTL,
-DRC, power, LVS, parasitics, corners, grid, exceptions and constrained passed as well. The IR drop check, the
-summary line and the own checks had not reported at 03:36, when this record was written, so the run's verdict
-was not read.
+Every other check passed as well, and the summary line is:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 5196 s
+   SIGNOFF PASS pucch_demod: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The own checks passed (views, cell shares, SCAN PASS, RESET PASS, solver latency 63 cycles, final check) except
+the clock report, whose insertion delay misses at SS and TT (490.2 and 387.2 ps), so make ended with
+``sign-off failed:  clock-report``. The run's figures are in runs/signoff.csv.
 
 Not run
 =======

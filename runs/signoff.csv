@@ -8,7 +8,7 @@ pucch_demod,exceptions,4
 pucch_demod,hold_slack_ns,0.007744
 pucch_demod,period_ns,1.01725
 pucch_demod,power_mw,189.251
-pucch_demod,setup_slack_ns,-0.002082
+pucch_demod,setup_slack_ns,0.0017
 pucch_demod,synth_cells,151056
 pucch_demod,timed_endpoints,86075
 pucch_demod,wire_length_um,1.18625e+06

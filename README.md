@@ -8,7 +8,7 @@ L-shaped outline.
 
 ![Run 045's final database, cells coloured by unit](runs/045-units.png)
 
-**Status: not signed off. Release 1.1 is made from run 038's routed database, with its open items.** The last
+**Status: not signed off. The sign-off command gives SIGNOFF PASS (28 passed) on run 045's database with main's pending list (runs/045-faster-captures.rst), but the own clock report misses the 350 ps insertion delay at SS and TT, and that database comes from a restart at the swap stage, not from an empty build. Release 1.1 is made from run 038's routed database, with its open items.** The last
 `make signoff` from an empty build, run 043 of commit 79f4334, ended with two checks failed
 (runs/043-release-run.rst). Setup at SS missed by 2.1 ps on two endpoints of the configuration shadow's idle
 chain, and the electrical and clocks checks failed only because the pending list still named their misses of run
