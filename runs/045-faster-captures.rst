@@ -90,5 +90,5 @@ the clock report, whose insertion delay misses at SS and TT (490.2 and 387.2 ps)
 Not run
 =======
 
-No sign-off has read this database with the corrected pending list, and no make signoff from an empty build has
-run on 9d22425 or later.
+No ``make signoff`` from an empty build has run on 9d22425 or later, so this pass rests on a restart at the swap
+stage. The faster-capture rule has acted on two endpoints only.
