@@ -576,6 +576,40 @@ The tree described above reaches 493.0 ps at SS, 380.7 ps at TT and 329.5 ps at 
 global routing, on estimated parasitics (run 030), so the limit is met at FF only. Delay buffers still pad most
 branches up to the latest one of the tree stage, the branch behind the solver's nested gates.
 
+On run 045's routed database (the tree of run 043) the balance target is set at the tree stage by the south arm's
+tile head ``south_0_0``, whose latest sink was 470.4 ps on the stage's estimated parasitics with no delay buffer.
+That head drives the combiner's two 288-register buffer gates, its sixteen 128-register entry gates and the
+solver's weight gates. Every other branch was padded to within 10 ps of 477.6 ps, among them the corner arm's
+solver branch with seven tap delay buffers. After routing the order is reversed. The table below follows both
+registers at SS on the views' extraction, with early arrivals in ps as ``report_checks -format
+full_clock_expanded`` to each register's data pin gives them for the capture clock (an OpenROAD session on the
+final database, not a make target). The clock report gives them 490.2 ps and 417.8 ps of late latency, the latest
+and earliest of ``clk_core``.
+
+=============================== ============================== ===============================
+Stage                           ``u_solver.u_column``          ``u_combiner.g_entry[6]``
+                                ``.scale_shift[0]`` (corner)   ``.entry[56]`` (south)
+=============================== ============================== ===============================
+Port and root mux (AO21x2)      32.4                           32.4
+Root driver (BUFx16f)           21.4                           21.6
+Trunk repeaters (BUFx16f)                                      77.0 (two)
+Hub (BUFx16f)                   56.1                           40.1
+Tap delay buffers (BUFx4)       159.7 (seven)
+Head (BUFx16f)                  16.6 (2 loads)                 41.5 (21 loads, 57 fF)
+Clock gate (ICGx4)              14.5                           46.9
+Branch delay buffer (BUFx4)     20.1                           21.4
+Tree levels (BUFx12)            99.4 (three)                   73.2 (three)
+Pin wire                        7.5                            0.4
+Latency                         427.6                          354.1
+=============================== ============================== ===============================
+
+The south register's early arrival of 354.1 ps lies far below the 470.4 ps estimated at the tree stage for the
+latest sink of its head, so the trunk and the loaded head routed faster than estimated, while the seven delay
+buffers of the corner branch kept their delay. Without them the corner register would arrive near 268 ps. The
+insertion delay is therefore set by the estimate of the south arm's slowest branch, and a tree that meets the limit
+must shorten that branch (fewer loads on its head and a stronger gate ahead of the 288 registers) and balance on
+parasitics closer to the routed ones.
+
 Resets
 ------
 
