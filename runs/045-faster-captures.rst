@@ -87,6 +87,23 @@ The own checks passed (views, cell shares, SCAN PASS, RESET PASS, solver latency
 the clock report, whose insertion delay misses at SS and TT (490.2 and 387.2 ps), so make ended with
 ``sign-off failed:  clock-report``. The run's figures are in runs/signoff.csv.
 
+Release run
+===========
+
+``signoff run signoff/pucch_demod.toml --release`` read the same database from 04:09 on 27 December, in the same
+clone moved to 4caced1 (run records and README only since 17b6bfc), on eleven cores beside run 046. A release run
+takes every check and also compares the run's figures with runs/signoff.csv, which holds this run's --record:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 7544 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS pucch_demod: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The clone holds no copy of the lock, so ``lock`` had nothing to compare, as in CI. The project's own checks were
+not run again for the release. Their results above stand, with the insertion-delay miss.
+
 Not run
 =======
 

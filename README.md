@@ -8,19 +8,13 @@ L-shaped outline.
 
 ![Run 045's final database, cells coloured by unit](runs/045-units.png)
 
-**Status: not signed off. The sign-off command gives SIGNOFF PASS (28 passed) on run 045's database with main's pending list (runs/045-faster-captures.rst), but the own clock report misses the 350 ps insertion delay at SS and TT, and that database comes from a restart at the swap stage, not from an empty build. Release 1.1 is made from run 038's routed database, with its open items.** The last
-`make signoff` from an empty build, run 043 of commit 79f4334, ended with two checks failed
-(runs/043-release-run.rst). Setup at SS missed by 2.1 ps on two endpoints of the configuration shadow's idle
-chain, and the electrical and clocks checks failed only because the pending list still named their misses of run
-039, which run 043 no longer has: every slew, capacitance and fanout item and every clock item passed. The skew
-within and between the clocks is met at every corner, and the insertion delay misses at SS and TT.
-
-Run 045 restarted run 043's build at the swap stage with 9d22425, which also swaps a failing path's capture
-register to the fastest flavour (runs/045-faster-captures.rst). Its sign-off met setup at SS by 1.7 ps and hold
-by 7.7 ps at FF, and passed every other check that had reported when this was written, except the electrical
-check, which failed on the same stale pending row. Main has since removed the electrical and clocks rows
-(ad2d53c, 0c2523b). No sign-off has read run 045's database with that pending list, and no `make signoff` from an
-empty build has run on 9d22425 or later.
+**Status: release 1.2 (tag `release-1.2`) passes the sign-off command's release run (SIGNOFF PASS, 29 passed) on
+run 045's database, but the own clock report misses the 350 ps insertion delay at SS and TT (490.2 and 387.2 ps),
+so the requirements' hand-over condition is not met.** Run 045 restarted the build of run 043 (`make signoff` of
+79f4334 from an empty build) at the swap stage with 9d22425, which also swaps a failing path's capture register to
+the fastest flavour (runs/045-faster-captures.rst). Setup at SS is met by 1.7 ps and hold by 7.7 ps at FF, and the
+skew within and between the clocks is met at every corner. No `make signoff` from an empty build has yet run on
+9d22425 or later, so the pass rests on that restart.
 
 ## Targets
 
@@ -53,30 +47,30 @@ of 1fdce53 and run 043 of 79f4334 from an empty build, and run 045 restarts run 
 | Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 039 |
 | Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS (189 mW on the workload bench, estimate) | sign-off `ir`, run 039 |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `release-1.1` (7165b3d). Its design, flow, constraints and committed views are
-those of commit af91237, and its figures come from run 038, `make signoff THREADS=14 SIGNOFF_FLAGS=--record` from
-an empty build (runs/038-release-run.rst), which ended in SIGNOFF OPEN with 27 checks passed and only `slack`
-open: setup at SS -16.6 ps on 5 of 42,864 endpoints, 49.7 ps in all. Its other open items were those below
-except `pucch_demod:electrical` and `pucch_demod:clocks`, with run 038's figures. Release 1.0 (tag `release-1.0`,
-commit 6a99147) came from run 035.
+Release 1.2 is the commit tagged `release-1.2`. Its design, flow, constraints and committed views are those of
+commit 4caced1, and its figures come from run 045 (runs/045-faster-captures.rst): `make signoff THREADS=14
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with 28 checks passed, and `signoff run signoff/pucch_demod.toml
+--release` on the same database gave SIGNOFF PASS with 29 passed, `record` included. The own checks passed except
+the clock report's insertion delay. The database is run 043's build restarted at the swap stage, not a build
+from empty.
 
-Runs 039 and 043 made no release. Main holds run 043's views (`views/`), which run 045 rebuilt unchanged.
+Release 1.1 (tag `release-1.1`, 7165b3d) came from run 038, which ended in SIGNOFF OPEN with only `slack` open
+(setup at SS -16.6 ps on 5 endpoints), and release 1.0 (tag `release-1.0`, 6a99147) from run 035.
 
-Neither the release nor main is signed off. The open items of main, as `signoff/pending` gives them after run 043:
+The open items of main and of release 1.2, as `signoff/pending` gives them:
 
 - `prb_rate_one_prb`: 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72, because each user holds its RE buffer slot for about 176 cycles against the 144 of two slots (make lanes, run one_prb, 1bf8946; 88.49 at 939f2af); the mixed workload run gives 71.94
 - `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; the cases land after release 1.0 with the PRB ring on branch next, where they give 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
 - `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038 and 151,056 in run 039), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
 - `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
-- `insertion_delay`: 490.2 ps at SS, 387.2 ps at TT and 334.0 ps at FF, routed, against 350 ps (run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS
+- `insertion_delay`: 490.2 ps at SS, 387.2 ps at TT and 334.0 ps at FF, routed, against 350 ps (run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS; on run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as estimated at the tree stage (470.4 ps), which routed faster, so the latest register is a corner branch behind seven delay buffers (specification, Clock tree)
 
 ## Open items
 
-- **Sign-off with the corrected pending list.** Run 045's database met every check that had reported, but its
-  sign-off read the pending rows of run 039's clock and data slew misses, which nothing fails under now. A sign-off
-  of that database with main's pending list, and then a `make signoff` from an empty build, are still to run.
+- **Sign-off from an empty build.** Release 1.2's pass rests on run 043's build restarted at the swap stage.
+  Run 046, `make signoff` of main from an empty build, is to show that it reproduces.
 - **Setup margin on the idle chain.** The configuration shadow's load enables are reached from the context flags
   through the NOR of `core_idle` and a chain of 16 buffers. Run 039 met that path by 1.0 ps, run 040 missed it by
   18.5 ps and run 043 by 2.1 ps, and run 045 meets it by 1.7 ps only with faster capture registers. Branch
@@ -87,7 +81,10 @@ Neither the release nor main is signed off. The open items of main, as `signoff/
   specification gives the latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS
   on this outline with the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock
   tree). Clock pins a quarter of the way along the south edge would lower the bound to 290.1 ps; they have not
-  been tried.
+  been tried. On run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as
+  the tree stage estimated it (470.4 ps), which then routed faster, so the latest register is a corner-arm
+  register behind seven delay buffers (159.7 ps). A fifth tree must shorten that south branch and balance on
+  parasitics closer to the routed ones.
 - **PRB rate of one-PRB users and of mixed sizes.** Back-to-back one-PRB, two-symbol users take about 89 cycles
   each, because each holds its RE buffer slot for about 176 cycles against the 144 that two slots give. Repeating
   users of 1, 1, 1 and 16 PRBs take about 95 cycles per PRB, because four contexts free in report order and ingest
