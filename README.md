@@ -94,7 +94,9 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
   for 16, 1 and 69.54 for the workload at one lane, and `make ci-function` passes (28 of 30 and 18 of 20
   mutants). Its design review rows are answered with tests. Run 044 took it, with the late busy copies (branch
   `contexts-late`, 0d92900), to placement repair, which ended at -94.7 ps at SS on `report_out`'s running SINR
-  sums, whose addition and saturation fill more than a cycle (runs/044-nine-contexts-placement.rst).
+  sums, whose addition and saturation fill more than a cycle (runs/044-nine-contexts-placement.rst). With the
+  sums added in two halves (801ad5f), run 047's placement repair ended at -2.6 ps and -20.1 ps at SS, against
+  main's -5.4 ps and -13.8 ps (runs/047-report-split-placement.rst). No later stage has run on the branch.
 - **Size.** The requirements' estimate of about 50,000 cells stays listed as a miss; the specification gives the
   corrected estimate and its cause.
 - **Zero-flag mutant.** `make prove-zero-flag` proves the normalization unit, the column bounds and both
