@@ -10,9 +10,11 @@ estimator, whose SRAM column fills the notch of the L.
 
 The figures come from run 039, a ``make signoff`` from an empty build of commit 1fdce53, and from the views that
 it built from its final database, except where a section names run 038 (af91237), the release run before it, with
-the same outline, grid and abstract. Release 1.2 carries run 039's abstract and timing models in ``views/``.
-The block is not signed off, and the open items are listed at the end. Every SRAM view of the kit is
-typical-only, so every timing, clock and power figure that rests on the macros is an estimate.
+the same outline, grid and abstract. ``views/`` holds run 039's abstract, which run 043 (``make signoff`` of
+79f4334) left unchanged, and run 043's timing models, as release 1.2 carries them. Release 1.2 passes the sign-off
+command, but the clock report misses the insertion-delay limit, and the open items are listed at the end. Every
+SRAM view of the kit is typical-only, so every timing, clock and power figure that rests on the macros is an
+estimate.
 
 Outline
 =======
@@ -109,7 +111,7 @@ TT     324.5, 346.6, 384.1    352.6, 362.0, 373.6    59.6        49.1
 The ``clk_core`` figures cover 19,745 clock pins of flops and SRAMs, and the ``clk_cfg`` figures 953 flops. The
 specification's limits are 80 ps of skew and 350 ps of insertion delay. Run 039 meets the skew limit at the three
 corners and misses the insertion limit at SS and TT. The latest pin is a ``clk_core`` pin at SS and TT, on one of
-the two clock leaves that the swap stage made later (section Open items).
+the two clock leaves that the swap stage made later.
 
 The port budgets count from the mean arrival at the block's registers. The parent's registers that exchange
 data with the block must therefore be balanced to the mean ``clk_core`` latency of the corner at which the path is
@@ -303,8 +305,9 @@ number of times than in the DEF.
 Open items
 ==========
 
-The items below are open in run 039 (commit 1fdce53) or since. Each gives its figure and the run that made it.
-The figures of run 039 come from its sign-off run, its flow and its views.
+The items below are open in run 043 (commit 79f4334) or since. Each gives its figure and the run that made it.
+Run 039's data slew and clock-pin slew misses were removed in run 043, whose sign-off passed every slew,
+capacitance, fanout and clock item, and run 045's sign-off of the same tree passed them as well.
 
 .. list-table::
    :header-rows: 1
@@ -312,17 +315,9 @@ The figures of run 039 come from its sign-off run, its flow and its views.
 
    * - Item
      - Figure
-   * - Slew
-     - 12 data pins at SS (worst 327.8 ps), 21 at TT (345.0 ps) and 32 at FF (377.9 ps) over the 320 ps limit in
-       both modes, in the sign-off of run 039. All are on one net of the buffer tree that drives the covariance
-       write data select of ``cov_accum`` (``cw_row[5]``, the inverse of ``tail_write``). Setup is met at SS with
-       +1.0 ps and hold in both modes with 5.6 ps at FF
-   * - Clock slew
-     - 65.3 ps at TT against 60 ps on 15 clock pins in both modes, in the sign-off of run 039 (52.6 ps at most in
-       run 038)
    * - Insertion delay
-     - 486.9, 384.1 and 328.4 ps at SS, TT and FF against 350 ps (run 039, routed, estimate). The limit is met at
-       FF only. Four tree designs have missed it at SS
+     - 490.2, 387.2 and 334.0 ps at SS, TT and FF against 350 ps (run 043, routed, estimate; 486.9, 384.1 and
+       328.4 ps in run 039). The limit is met at FF only. Four tree designs have missed it at SS
    * - PRB rate
      - 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72,
        because each user holds its RE buffer slot for about 176 cycles (``make lanes``, 1bf8946). Repeating users

@@ -126,8 +126,8 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
 cells of their names, since the kit ships no SRAM layout), the scan-inserted netlist and its chain file, the
 abstract LEF of the L with its pins and a picture of it, the SPEF, the SDC of each mode at the block's boundary,
 Liberty models of the functional mode at SS and FF, and the clock latency report at every flop and SRAM clock pin
-at SS, FF and TT, with a manifest. `views/` holds run 039's abstract (`pucch_demod.lef`) and models
-(`pucch_demod_slow.lib`, `pucch_demod_fast.lib`), and sign-off compares them with the ones just built.
+at SS, FF and TT, with a manifest. `views/` holds run 039's abstract (`pucch_demod.lef`), which runs 043 and 045 rebuilt unchanged, and run 043's
+models (`pucch_demod_slow.lib`, `pucch_demod_fast.lib`), and sign-off compares them with the ones just built.
 doc/integration.rst gives the integration notes.
 
 ## Layout of the repository
