@@ -13,8 +13,9 @@ run 045's database, but the own clock report misses the 350 ps insertion delay a
 so the requirements' hand-over condition is not met.** Run 045 restarted the build of run 043 (`make signoff` of
 79f4334 from an empty build) at the swap stage with 9d22425, which also swaps a failing path's capture register to
 the fastest flavour (runs/045-faster-captures.rst). Setup at SS is met by 1.7 ps and hold by 7.7 ps at FF, and the
-skew within and between the clocks is met at every corner. No `make signoff` from an empty build has yet run on
-9d22425 or later, so the pass rests on that restart.
+skew within and between the clocks is met at every corner. Run 046, `make signoff` of 4caced1 from an empty
+build, repeated every stage report of runs 043 and 045 and built the same views (runs/046-empty-build.rst). Its
+sign-off had not ended when this was written, so the pass still rests on the restart.
 
 ## Targets
 
@@ -70,7 +71,8 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
 ## Open items
 
 - **Sign-off from an empty build.** Release 1.2's pass rests on run 043's build restarted at the swap stage.
-  Run 046, `make signoff` of main from an empty build, is to show that it reproduces.
+  Run 046, `make signoff` of 4caced1 from an empty build, reached the views with every stage report equal to runs
+  043 and 045, and its sign-off had not ended when this was written.
 - **Setup margin on the idle chain.** The configuration shadow's load enables are reached from the context flags
   through the NOR of `core_idle` and a chain of 16 buffers. Run 039 met that path by 1.0 ps, run 040 missed it by
   18.5 ps and run 043 by 2.1 ps, and run 045 meets it by 1.7 ps only with faster capture registers. Branch
