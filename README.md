@@ -107,8 +107,10 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
   (5,067 s). Steps 12, 14 and 15, the output form and the two residual conditions stay undecided, after up to
   10,824 s a part.
 - **Run time.** Run 043's make took 4 h 18 min 56 s up to the views (placement repair 99.3 minutes, detailed
-  routing 50.4, the ECO route 33.1 with its retry), and its sign-off ran beside another. Run 039's make took 6 h 22 min 39 s against the five hours of the closure (miss), 4 h 53 min 50 s up
-  to the views and 88 min 49 s for the sign-off run. Placement repair
+  routing 50.4, the ECO route 33.1 with its retry), and its sign-off ran beside another. Run 045's sign-off alone
+  took 96 minutes, so a run like run 043 takes about 5 h 55 min against the five hours of the closure (miss). Run
+  046 took 5 h 39 min 28 s up to the views with other runs beside it. Run 039's make took 6 h 22 min 39 s, 4 h 53
+  min 50 s up to the views and 88 min 49 s for the sign-off run. Placement repair
   (97.9 minutes), the ECO route (59.9 minutes, of which the full route after DRT-1231 took most) and detailed
   routing (51.4 minutes) are the longest stages. Run 038 took 4 h 59 min 54 s. In run 040 the ECO route of the
   changed nets took 26.7 minutes where run 039's full route took 59.9. Within placement repair the pass over
