@@ -8,13 +8,13 @@ Cassiopeia-Pucch Integration
 synchronous clocks (``clk_core`` at 983.04 MHz and ``clk_cfg`` at 491.52 MHz). It sits beside the PUSCH channel
 estimator, whose SRAM column fills the notch of the L.
 
-The figures come from run 039, a ``make signoff`` from an empty build of commit 1fdce53, and from the views that
-it built from its final database, except where a section names run 038 (af91237), the release run before it, with
-the same outline, grid and abstract. ``views/`` holds run 039's abstract, which run 043 (``make signoff`` of
-79f4334) left unchanged, and run 043's timing models, as release 1.2 carries them. Release 1.2 passes the sign-off
-command, but the clock report misses the insertion-delay limit, and the open items are listed at the end. Every
-SRAM view of the kit is typical-only, so every timing, clock and power figure that rests on the macros is an
-estimate.
+The clock and scan figures come from run 046, a ``make signoff`` from an empty build of commit 4caced1 that gave
+SIGNOFF PASS, and from the views that it built from its final database. The other figures come from run 039
+(1fdce53) or from the run that a section names, with the same outline, grid and abstract. ``views/`` holds run
+039's abstract, which runs 043 and 046 rebuilt unchanged, and run 043's timing models, which run 046 rebuilt
+unchanged, as release 1.2 carries them. The clock report misses the insertion-delay limit, and the open items are
+listed at the end. Every SRAM view of the kit is typical-only, so every timing, clock and power figure that
+rests on the macros is an estimate.
 
 Outline
 =======
@@ -95,23 +95,24 @@ Insertion delay
 ---------------
 
 The latencies from each clock pin to the clock pins of the registers and SRAMs are listed below at the three
-corners, read from run 039's final database with its extracted parasitics (``make views``, per-pin reports
-``pucch_demod_clock_ss.txt``, ``_ff`` and ``_tt``). The SRAM macros model no internal clock delay, so their
-figures are the delay to the macro's pin.
+corners, read from run 046's final database with its extracted parasitics (``make views``, per-pin reports
+``pucch_demod_clock_ss.txt``, ``_ff`` and ``_tt``). Run 045, whose database release 1.2 comes from, gave the same
+reports. The SRAM macros model no internal clock delay, so their figures are the delay to the macro's pin.
 
 ====== ====================== ====================== =========== ===========
 Corner clk_core min, mean,    clk_cfg min, mean,     clk_core    clk_core to
        max (ps)               max (ps)               skew (ps)   clk_cfg (ps)
 ====== ====================== ====================== =========== ===========
-SS     410.1, 438.8, 486.9    452.2, 465.7, 480.2    76.8        70.1
-FF     277.9, 297.5, 328.4    296.4, 305.1, 315.2    50.5        37.4
-TT     324.5, 346.6, 384.1    352.6, 362.0, 373.6    59.6        49.1
+SS     417.8, 443.3, 490.2    448.8, 464.7, 479.6    72.4        61.8
+FF     285.3, 301.8, 334.0    294.9, 304.4, 314.4    48.7        39.1
+TT     333.3, 351.0, 387.2    349.4, 361.2, 372.8    53.9        39.6
 ====== ====================== ====================== =========== ===========
 
 The ``clk_core`` figures cover 19,745 clock pins of flops and SRAMs, and the ``clk_cfg`` figures 953 flops. The
-specification's limits are 80 ps of skew and 350 ps of insertion delay. Run 039 meets the skew limit at the three
-corners and misses the insertion limit at SS and TT. The latest pin is a ``clk_core`` pin at SS and TT, on one of
-the two clock leaves that the swap stage made later.
+specification's limits are 80 ps of skew and 350 ps of insertion delay. Run 046 meets the skew limit at the three
+corners and misses the insertion limit at SS and TT. The latest pin at SS and TT is a register of the solver's
+column unit in the corner of the L (``u_solver.u_column.scale_shift``), whose branch holds seven delay buffers
+(specification, section Clock tree), and at FF a register of the combiner.
 
 The port budgets count from the mean arrival at the block's registers. The parent's registers that exchange
 data with the block must therefore be balanced to the mean ``clk_core`` latency of the corner at which the path is
@@ -198,7 +199,7 @@ that neighbours in a chain share a leaf or the nearest branch. Shift mode is ``t
 at 100 MHz on ``scan_clk``. In shift the root multiplexers pass ``scan_clk`` to both trees, the clock gates are open
 and the SRAM enables are held off. Every scan port is timed against ``scan_clk`` with the 3.0 ns budget above.
 
-The chains below are traced in run 039's final database, from each ``scan_in`` through the scan flops and any
+The chains below are traced in run 046's final database, from each ``scan_in`` through the scan flops and any
 buffers to its ``scan_out`` (``pucch_demod_scan_chains.txt`` of ``make views``, which also lists the order of every
 chain). The order is the one that the tree stage wrote. The scan flops (SDFH) have only an inverted output, so a
 chain with an odd number of flops and inverters returns the complement of the bit shifted in.
@@ -216,9 +217,10 @@ Chain   Input            Output            Clock      Length   Inverting
 7       ``scan_in[7]``   ``scan_out[7]``   clk_cfg         953 yes
 ======= ================ ================= ========== ======== ===========
 
-The chains hold all 20,671 flops of run 039's netlist.
+The chains hold all 20,671 flops of run 046's netlist. Run 045's chain file is the same, and run 039's chains had the
+same lengths.
 
-Every chain was shifted in simulation on the netlist of run 039's final database (``make scan-shift`` of its
+Every chain was shifted in simulation on the netlist of run 046's final database (``make scan-shift`` of its
 ``make signoff``, 2,945 shift cycles). Every bit that reached a ``scan_out`` was as expected, 129 or 130 bits on
 each ``clk_core`` chain and 1,993 on the ``clk_cfg`` chain.
 
@@ -305,7 +307,7 @@ number of times than in the DEF.
 Open items
 ==========
 
-The items below are open in run 043 (commit 79f4334) or since. Each gives its figure and the run that made it.
+The items below are open in run 046 (commit 4caced1) or since. Each gives its figure and the run that made it.
 Run 039's data slew and clock-pin slew misses were removed in run 043, whose sign-off passed every slew,
 capacitance, fanout and clock item, and run 045's sign-off of the same tree passed them as well.
 
@@ -316,8 +318,8 @@ capacitance, fanout and clock item, and run 045's sign-off of the same tree pass
    * - Item
      - Figure
    * - Insertion delay
-     - 490.2, 387.2 and 334.0 ps at SS, TT and FF against 350 ps (run 043, routed, estimate; 486.9, 384.1 and
-       328.4 ps in run 039). The limit is met at FF only. Four tree designs have missed it at SS
+     - 490.2, 387.2 and 334.0 ps at SS, TT and FF against 350 ps (runs 043 and 046, routed, estimate; 486.9,
+       384.1 and 328.4 ps in run 039). The limit is met at FF only. Four tree designs have missed it at SS
    * - PRB rate
      - 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72,
        because each user holds its RE buffer slot for about 176 cycles (``make lanes``, 1bf8946). Repeating users

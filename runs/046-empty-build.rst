@@ -38,10 +38,42 @@ Make ran 5 h 39 min 28 s up to the views, against 4 h 18 min 56 s in run 043. Ev
 Sign-off
 ========
 
-The views equalled those committed, so make went on into sign-off at 09:46:21 without a stop. The sign-off
-and the own checks had not ended when this record was first written.
+The views equalled those committed, so make went on into sign-off at 09:46:21 without a stop. The sign-off took
+87.5 minutes, with the own checks beside it, and make ended at 11:14:10, 7 h 7 min 19 s after its start:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 3038 s
+   PASS  ir           2 of 2 items passed, 4918 s
+   PASS  routing      6 of 6 items passed, 5249 s
+   SIGNOFF PASS pucch_demod: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Setup at SS is met by 1.7 ps and hold by 25.3 ps at SS and 7.7 ps at FF. Lines 99.80% and branches 97.13% are
+covered, 28 of 30 and 18 of 20 mutants are caught, and the IR drop is 1.26% on VDD and 1.31% on VSS. The run's
+--record wrote runs/signoff.csv exactly as run 045's had written it. The own checks, on the final database:
+
+.. code-block:: text
+
+   corner SS:  PASS core_skew 72.4 ps   PASS core_cfg_skew 61.8 ps   FAIL insertion 490.2 ps
+   corner FF:  PASS core_skew 48.7 ps   PASS core_cfg_skew 39.1 ps   PASS insertion 334.0 ps
+   corner TT:  PASS core_skew 53.9 ps   PASS core_cfg_skew 39.6 ps   FAIL insertion 387.2 ps
+   PASS  hold_area_share    1.85 %   limit  10.0 %   (6246 hold buffers, 455.3 of 24,597.6 um2)
+   PASS  slvt_cell_share    8.14 %   limit  32.0 %   (13,737 of 168,833 cells)
+   SCAN PASS: 8 chains, 2945 shift cycles
+   RESET PASS
+   solver latency: 63 cycles, limit 72, pass
+   FLOORPLAN CHECK PASS
+   sign-off failed:  clock-report
+
+The three clock reports equal run 045's byte for byte. The views check passed as well. So one ``make signoff``
+from an empty build of one commit gives SIGNOFF PASS, and every own check passes except the insertion delay,
+which stays in the pending list after four tree designs (specification, Clock tree).
 
 Not run
 =======
 
-The sign-off's result and the own checks are still to be read.
+The run is not a measurement of run time alone: the release run and run 047 ran beside it up to 07:43, and its
+stages from placement to global routing took 38 to 64 % longer than run 043's. Make from an empty build took 7 h 7 min here,
+and about 5 h 55 min alone by runs 043 and 045, so the five hours of the closure are missed. No release run
+(``--release``) read this database; release 1.2's release run read run 045's, whose views and clock reports are
+the same.

@@ -8,45 +8,44 @@ L-shaped outline.
 
 ![Run 045's final database, cells coloured by unit](runs/045-units.png)
 
-**Status: release 1.2 (tag `release-1.2`) passes the sign-off command's release run (SIGNOFF PASS, 29 passed) on
-run 045's database, but the own clock report misses the 350 ps insertion delay at SS and TT (490.2 and 387.2 ps),
-so the requirements' hand-over condition is not met.** Run 045 restarted the build of run 043 (`make signoff` of
-79f4334 from an empty build) at the swap stage with 9d22425, which also swaps a failing path's capture register to
-the fastest flavour (runs/045-faster-captures.rst). Setup at SS is met by 1.7 ps and hold by 7.7 ps at FF, and the
-skew within and between the clocks is met at every corner. Run 046, `make signoff` of 4caced1 from an empty
-build, repeated every stage report of runs 043 and 045 and built the same views (runs/046-empty-build.rst). Its
-sign-off had not ended when this was written, so the pass still rests on the restart.
+**Status: `make signoff` of 4caced1 from an empty build (run 046) gives SIGNOFF PASS (28 passed), and release 1.2
+(tag `release-1.2`) passes the sign-off command's release run (29 passed) on run 045's database, which run 046
+repeats in every stage report, view and clock report. The own clock report misses the 350 ps insertion delay at
+SS and TT (490.2 and 387.2 ps), a listed miss after four tree designs, so the requirements' hand-over condition is
+not met.** Setup at SS is met by 1.7 ps and hold by 7.7 ps at FF, and the skew within and between the clocks is
+met at every corner (runs/046-empty-build.rst). The swap stage of 9d22425 swaps a failing path's capture register
+to the fastest flavour, which met the last two setup endpoints (runs/045-faster-captures.rst).
 
 ## Targets
 
 The table compares each target of the specification with the latest measurement and names the run. Every figure
-rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 039 is `make signoff`
-of 1fdce53 and run 043 of 79f4334 from an empty build, and run 045 restarts run 043 at the swap stage with 9d22425.
+rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 046 is `make signoff`
+of 4caced1 from an empty build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | `make ci-function`, 9ba2b4c, and `make lanes` on this design with two bench cases added (a copy not kept) |
+| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | sign-off `goals`, run 046; `make lanes` on this design with two bench cases added (a copy not kept) |
 | Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, 1bf8946 |
 | Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes` on this design with the cases mix_1_1_1_16 and mix_1x7_16 added (a copy not kept; the cases are on branch ring-on-main, 13110f1) |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 039 |
-| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,056 cells after synthesis, 168,833 routed | run 043 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +1.7 ps (run 043: -2.1 ps on 2 endpoints) | sign-off `slack`, run 045 |
-| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 7.7 ps at FF | sign-off `slack`, run 045 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 72.4 / 48.7 / 53.9 ps at SS / FF / TT, routed | `make clock-report`, run 043 |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 61.8 / 39.1 / 39.6 ps at SS / FF / TT, routed | `make clock-report`, run 043 |
-| Insertion delay | <= 350 ps | 490.2 / 334.0 / 387.2 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 043 |
-| Clock-pin slew at TT | <= 60 ps | met, every clock item passed | sign-off `clocks`, run 043 |
-| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | met, every item passed in both modes | sign-off `electrical`, runs 043 and 045 |
-| Hold-buffer share of cell area | <= 10% | 1.85% | `make cell-shares`, run 043 |
-| SLVT share of cells | <= 32% | 8.14% | `make cell-shares`, run 043 |
-| Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 039 |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 039 |
-| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 039 |
-| Line and branch coverage | >= 90% | 99.80% of lines, 97.14% of branches | sign-off `coverage`, run 039 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 039 |
-| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 039 |
-| Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 039 |
-| Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS (189 mW on the workload bench, estimate) | sign-off `ir`, run 039 |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 046, 4caced1 |
+| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,056 cells after synthesis, 168,833 routed | sign-off `size`, run 046, 4caced1 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +1.7 ps | sign-off `slack`, run 046, 4caced1 |
+| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 25.3 ps at SS and 7.7 ps at FF | sign-off `slack`, run 046, 4caced1 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 72.4 / 48.7 / 53.9 ps at SS / FF / TT, routed | `make clock-report`, run 046, 4caced1 |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 61.8 / 39.1 / 39.6 ps at SS / FF / TT, routed | `make clock-report`, run 046, 4caced1 |
+| Insertion delay | <= 350 ps | 490.2 / 334.0 / 387.2 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 046, 4caced1 |
+| Clock-pin slew at TT | <= 60 ps | met, every clock item passed | sign-off `clocks`, run 046, 4caced1 |
+| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | met, every item passed in both modes | sign-off `electrical`, run 046, 4caced1 |
+| Hold-buffer share of cell area | <= 10% | 1.85% | `make cell-shares`, run 046, 4caced1 |
+| SLVT share of cells | <= 32% | 8.14% | `make cell-shares`, run 046, 4caced1 |
+| Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 046, 4caced1 |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 046, 4caced1 |
+| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 046, 4caced1 |
+| Line and branch coverage | >= 90% | 99.80% of lines, 97.13% of branches | sign-off `coverage`, run 046, 4caced1 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 046, 4caced1 |
+| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 046, 4caced1 |
+| Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 046, 4caced1 |
+| Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS (189 mW on the workload bench, estimate) | sign-off `ir`, run 046, 4caced1 |
 
 ## Release 1.2
 
@@ -66,13 +65,10 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
 - `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; the cases land after release 1.0 with the PRB ring on branch next, where they give 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
 - `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038 and 151,056 in run 039), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
 - `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
-- `insertion_delay`: 490.2 ps at SS, 387.2 ps at TT and 334.0 ps at FF, routed, against 350 ps (run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS; on run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as estimated at the tree stage (470.4 ps), which routed faster, so the latest register is a corner branch behind seven delay buffers (specification, Clock tree)
+- `insertion_delay`: 490.2 ps at SS, 387.2 ps at TT and 334.0 ps at FF, routed, against 350 ps (run 046, 4caced1, from an empty build, as run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS; on run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as estimated at the tree stage (470.4 ps), which routed faster, so the latest register is a corner branch behind seven delay buffers (specification, Clock tree)
 
 ## Open items
 
-- **Sign-off from an empty build.** Release 1.2's pass rests on run 043's build restarted at the swap stage.
-  Run 046, `make signoff` of 4caced1 from an empty build, reached the views with every stage report equal to runs
-  043 and 045, and its sign-off had not ended when this was written.
 - **Setup margin on the idle chain.** The configuration shadow's load enables are reached from the context flags
   through the NOR of `core_idle` and a chain of 16 buffers. Run 039 met that path by 1.0 ps, run 040 missed it by
   18.5 ps and run 043 by 2.1 ps, and run 045 meets it by 1.7 ps only with faster capture registers. Branch
