@@ -4,6 +4,7 @@
 
 module cfg_regs (
   input  logic             clk,
+  input  logic             reset_early,
   input  logic             reset,
   input  logic [11:0]      cfg_awaddr,
   input  logic             cfg_awvalid,
@@ -125,8 +126,11 @@ module cfg_regs (
   end
 
   // One transaction at a time, a write ahead of a read
+  // A write is stopped from the first reset stage on. The second stage alone
+  // would let a write taken at the reset's first edge land for one cycle, and
+  // clk_core would see it.
   assign busy     = write_response_valid | read_response_valid | taps_request;
-  assign write_go = write_address_held & write_data_held & ~busy;
+  assign write_go = write_address_held & write_data_held & ~busy & ~reset_early;
   assign read_go  = read_address_held & ~write_go & ~busy;
   assign quiet    = ~reg_enable & core_idle_status;
 
@@ -155,18 +159,25 @@ module cfg_regs (
   // long before the next write can be accepted
   assign taps_start = write_go & write_taps & ~write_error;
 
+  // Enable
+  // Cleared on the first reset stage, so that clk_core stops new users before
+  // its configuration copy can see the reset values
+  always_ff @(posedge clk) begin
+    if (reset_early | reset) begin
+      reg_enable <= 1'b0;
+    end else if (write_go & ~write_error & write_ctrl) begin
+      reg_enable <= write_data[0];
+    end
+  end
+
   // Registers
   always_ff @(posedge clk) begin
     if (reset) begin
-      reg_enable      <= 1'b0;
       reg_pivot_floor <= FloorReset;
       reg_llr_scale   <= {16{LlrReset}};
       reg_res_gain    <= {32{GainReset}};
       taps_low        <= '0;
     end else if (write_go & ~write_error) begin
-      if (write_ctrl) begin
-        reg_enable <= write_data[0];
-      end
       if (write_floor) begin
         reg_pivot_floor <= write_data[17:0];
       end

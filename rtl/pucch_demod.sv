@@ -70,6 +70,7 @@ module pucch_demod #(
   logic                   config_clk;
   logic                   core_reset_early;
   logic [ResetCopies-1:0] core_reset;
+  logic                   config_reset_early;
   logic                   config_reset;
 
   clock_mux u_clk_core_mux (
@@ -98,7 +99,7 @@ module pucch_demod #(
   reset_pipe u_cfg_reset (
     .clk         (config_clk),
     .reset_n     (rst_cfg_n),
-    .reset_early (),
+    .reset_early (config_reset_early),
     .reset       (config_reset)
   );
 
@@ -604,6 +605,7 @@ module pucch_demod #(
 
   cfg_regs u_cfg_regs (
     .clk               (config_clk),
+    .reset_early       (config_reset_early),
     .reset             (config_reset),
     .cfg_awaddr        (cfg_awaddr),
     .cfg_awvalid       (cfg_awvalid),

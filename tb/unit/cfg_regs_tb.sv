@@ -23,6 +23,7 @@ module cfg_regs_tb;
   logic rst_core_n = 1'b0;
   logic rst_cfg_n = 1'b0;
   logic core_reset;
+  logic cfg_reset_early;
   logic cfg_reset;
 
   reset_pipe u_core_reset (
@@ -35,7 +36,7 @@ module cfg_regs_tb;
   reset_pipe u_cfg_reset (
     .clk         (clk_cfg),
     .reset_n     (rst_cfg_n),
-    .reset_early (),
+    .reset_early (cfg_reset_early),
     .reset       (cfg_reset)
   );
 
@@ -83,6 +84,7 @@ module cfg_regs_tb;
 
   cfg_regs u_cfg_regs (
     .clk               (clk_cfg),
+    .reset_early       (cfg_reset_early),
     .reset             (cfg_reset),
     .cfg_awaddr        (cfg_awaddr),
     .cfg_awvalid       (cfg_awvalid),
