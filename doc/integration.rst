@@ -133,7 +133,7 @@ The minimum lengths below are those of the specification, section Clocks, resets
 Reset            Minimum length   Ports held while it is in effect
 ================ ================ ==================================================================
 ``rst_core_n``   16 ``clk_core``  ``re_tready``, ``desc_tready``, ``llr_tvalid`` and ``rpt_tvalid`` low;
-                 cycles           STATUS bit 2 set; TAPS[r] writes return SLVERR
+                 cycles           STATUS bit 2 set; TAPS[r] writes refused as below
 ``rst_cfg_n``    8 ``clk_cfg``    ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
                  cycles           ``cfg_rvalid`` low
 ================ ================ ==================================================================
@@ -149,9 +149,9 @@ the senders must treat them as not delivered. For a ``clk_core`` reset the paren
 3. After the reset ends, the scheduler sends the descriptors again. The first RE beat after the reset belongs to
    the first descriptor accepted after it, so the RE demapper starts with that user's stream.
 
-A ``clk_core`` reset keeps the registers. A TAPS[r] write that is pending when ``rst_core_n`` is asserted, or
-that is issued while ``clk_core`` is in reset, returns SLVERR, and the configuration master must repeat it after
-the reset.
+A ``clk_core`` reset keeps the registers. A TAPS[r] write that meets it returns OKAY exactly when its row was
+written and SLVERR when it was refused, by the edges that the Interface document gives in section Registers. The
+configuration master must repeat a refused write after the reset.
 
 For a ``clk_cfg`` reset the AXI4-Lite master drops every channel handshake that the reset cuts off, since a
 cut-off handshake is lost and a withdrawn taps write is not written. The registers return to their reset values

@@ -157,8 +157,10 @@ Address       Name          Access Reset    Contents
 RES_GAIN[r] is a plain register beside the taps. It is written like every register but CTRL, only while the
 block is disabled and idle, and a read returns its 16 bits with zeros above. Software writes each row's gain
 with its taps, because the covariance normalization of the specification reads both. Reads of TAPS[r] return
-SLVERR. A TAPS[r] write that is pending while ``rst_core_n`` is asserted, or while
-clk_core is in reset, returns SLVERR and writes nothing. A write or read channel handshake that ``rst_cfg_n``
+SLVERR. A TAPS[r] write that meets a clk_core reset returns OKAY exactly when the row was written, and SLVERR
+otherwise. With ``rst_core_n`` first sampled low at clk_core edge n and high again at edge m, one whose address
+and data are taken from edge n - 1 to edge m - 2 is refused, and one taken before or after is written, even when
+its response comes during the reset. A write or read channel handshake that ``rst_cfg_n``
 cuts off is lost, and a taps write it withdraws is not written.
 
 CTRL.enable reaches clk_core through one register stage in every cycle, so disabling stops new users at once.
@@ -218,8 +220,7 @@ free, the table says so, and a testbench must accept either order.
      - SLVERR, and the block stays disabled
    * - TAPS[r] and resets
      - a TAPS[r] write and a clk_core reset
-     - OKAY exactly when the row was written, SLVERR otherwise; a write requested while clk_core is in reset is
-       never taken and returns SLVERR
+     - OKAY exactly when the row was written, SLVERR otherwise, by the edges that section Registers gives
    * - TAPS[r] and resets
      - a TAPS[r] write and a clk_cfg reset
      - The response is lost with the reset; a request withdrawn by it is never written
@@ -250,8 +251,8 @@ Reset            Ports held low                                       Low in cyc
 
 A transfer can be offered in the first cycle after the reset and is then held until it is taken. At the minimum
 length of ``rst_core_n``, ``desc_tready`` is high from cycle 19, so a descriptor offered from cycle 18 on is taken
-at edge 20. ``re_tready`` rises only after a user has started. While clk_core is in reset, STATUS bit 2 is set and
-TAPS[r] writes return SLVERR.
+at edge 20. ``re_tready`` rises only after a user has started. While clk_core is in reset, STATUS bit 2 is set, and a
+TAPS[r] write is refused or written as section Registers gives.
 
 A clk_core reset drops every user whose report has not been transferred by edge n + 1, including a user whose LLR
 packet is complete. Because a report follows the last LLR word of its user, every report transferred before the

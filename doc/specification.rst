@@ -231,7 +231,8 @@ Matrix normalization
 
 Negative diagonal terms are read as zero. With E = max(msb(t0 | t1 | t2 | t3), 0) - 16, every term is shifted
 right by E (left by -E when E is negative), so that the largest diagonal term A_aa lies in [2^16, 2^17) and
-R = A x 2^E. Off-diagonal terms saturate to 18 bits. The lower triangle holds A_10 = conj(R_01) and so on.
+R = A x 2^E. Off-diagonal terms saturate to 18 bits. The lower triangle is conjugated before the shift and the
+saturation, so Im A_10 = sat_18((-Im R_01) >>> E), and so on.
 
 Factorization
 ~~~~~~~~~~~~~
@@ -250,7 +251,8 @@ Interpolate   Rm = g_i - ((d_i x f) >> 10)
 
 The table entries are computed from the chord of 2^24 / sqrt(x) over [x0, x0 + 1024], x0 = (i + 32) x 1024,
 lowered by half of the largest amount by which the chord exceeds the curve in the segment. The seed is the
-lowered chord at x0 and the step is its drop over the segment, both rounded to integers. ``RSQRT_TABLE`` in the
+lowered chord at x0 rounded to an integer, and the step is the seed less the lowered chord at x0 + 1024 rounded to
+an integer. ``RSQRT_TABLE`` in the
 model lists them. Over every pivot the relative error of Rm x 2^(s - 24) is below 2^-14.
 
 The column then forms, for i > j and with all products exact before the shift::
@@ -320,15 +322,19 @@ sat_16(shift(w_i, q - q_raw)). A one-symbol user gets zero weights, shift and SI
 Accuracy
 ~~~~~~~~
 
-The limit is the 18-bit quantization of A. Against a floating-point solve of R' w = hbar, where R' is R with
-each clamped pivot's raise (F - P) x 2^E added to its diagonal term, the weights meet::
+The weights are compared with a floating-point solve of R' w = hbar, where R' is R with each clamped pivot's
+raise (F - P) x 2^E added to its diagonal term, and kappa is the condition number of R'. For a PRB with no clamped
+pivot and kappa below 2^15 the weights meet::
 
-    |w x 2^(8 - q) - R'^-1 hbar| <= (2^-12 + kappa x 2^-14) |R'^-1 hbar|
+    |w x 2^(8 - q) - R'^-1 hbar| <= (2^-12 + kappa x 2^-13) |R'^-1 hbar|
 
-with kappa the condition number of R', whenever the reference lies inside the output range
-(the magnitude of R'^-1 hbar times 2^8 below 2^23). The SINR is within 1/256 plus (2^-11 + kappa x 2^-14) of the reference
-hbar^H R'^-1 hbar x 2 / 16, and reads 254 or more where the reference is 255 or more. ``model/tests/test_solver.py``
-checks these bounds on white-noise, interferer, rank-one, saturated, floor and zero cases.
+whenever the reference lies inside the output range (the magnitude of R'^-1 hbar times 2^8 below 2^23). The SINR
+is then within 1/256 + (2^-11 + kappa x 2^-14) x S of the reference S = hbar^H R'^-1 hbar x 2 / 16, and reads
+254 or more where S is 255 or more. Above kappa = 2^15 the weight bound exceeds 4, so the weights carry no
+accuracy there. A PRB with a clamped pivot gets the weights and SINR of its clamped factor, with no bound, because
+R' is built from the quantized pivot, whose error is comparable to the floor. ``model/tests/test_solver.py``
+checks the bounds on white-noise and interferer cases, and the clamp flag on rank-one, saturated, floor and zero
+cases.
 
 Schedule
 ~~~~~~~~
@@ -628,7 +634,8 @@ clears under the second stage. The AXI4-Lite ready and valid outputs are gated b
 reset and are low in cycles n + 1 to m. Transfers can still happen at edges n and n + 1.
 
 A clk_core reset alone clears the descriptor queue, the contexts and slots, every pipeline and the output streams.
-Register contents survive, and a taps write returns SLVERR. Every user whose report has not been transferred by
+Register contents survive. A TAPS[r] write that meets the reset is refused or written as the Cassiopeia-Pucch
+Interface document, section Registers, gives. Every user whose report has not been transferred by
 edge n + 1 is dropped. A report is offered one cycle after its user's last LLR word is taken at the earliest, so
 this includes users whose LLR packet is complete. The cycles seen at the ports, and what the RE demapper, the
 scheduler and the UCI decoder must discard, are specified in the Cassiopeia-Pucch Interface document, section

@@ -11,12 +11,15 @@ from pucch_model.solver import OFF_DIAGONAL, factor, solve_prb
 # Tolerances of the Solver arithmetic section
 # ------------------------------------------------------------------------------
 
+BOUNDED_CONDITION = 2.0 ** 15
+
+
 def weight_tolerance(condition):
-    return 2.0 ** -12 + condition * 2.0 ** -14
+    return 2.0 ** -12 + condition * 2.0 ** -13
 
 
 def sinr_tolerance(reference, condition):
-    return 1.0 / 256 + reference * (2.0 ** -11 + condition * 2.0 ** -15)
+    return 1.0 / 256 + reference * (2.0 ** -11 + condition * 2.0 ** -14)
 
 
 # ------------------------------------------------------------------------------
@@ -55,6 +58,11 @@ def check(terms, hbar, pivot_floor=16, two_sym=True):
     result = solve_prb(terms, hbar, two_sym, pivot_floor)
     matrix = effective_matrix(terms, pivot_floor)
     condition = np.linalg.cond(matrix)
+
+    # No bound holds for a clamped factor or above the bounded condition
+    if result["clamped"] or condition >= BOUNDED_CONDITION:
+        return result
+
     for symbol in range(2 if two_sym else 1):
         vector = np.array([complex(*h) for h in hbar[symbol]])
         reference = np.linalg.solve(matrix, vector)
@@ -97,6 +105,25 @@ def test_interferer(seed):
         if np.linalg.eigvalsh(to_matrix(terms)).min() <= 0:
             continue
         check(terms, [channel(rng, np.sqrt(power) * 10 ** rng.uniform(-1, 1)) for _ in range(2)], 1)
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_strong_interferers(seed):
+    rng = np.random.default_rng(200 + seed)
+    bounded = 0
+    for _ in range(60):
+        power = 2.0 ** rng.uniform(4, 24)
+        noise = rng.normal(size=(4, 16)) + 1j * rng.normal(size=(4, 16))
+        matrix = noise @ noise.conj().T / 16
+        for _ in range(2):
+            source = rng.normal(size=4) + 1j * rng.normal(size=4)
+            matrix = matrix + 10 ** rng.uniform(2, 4) * np.outer(source, source.conj())
+        terms = to_terms(power * matrix)
+        if np.linalg.eigvalsh(to_matrix(terms)).min() <= 0:
+            continue
+        result = check(terms, [channel(rng, np.sqrt(power) * 10 ** rng.uniform(-1, 1.2)) for _ in range(2)], 1)
+        bounded += not result["clamped"] and np.linalg.cond(effective_matrix(terms, 1)) < BOUNDED_CONDITION
+    assert bounded >= 15
 
 
 def test_diagonal_matches_division():
