@@ -54,9 +54,12 @@ Run                                     Covers
 ``+test=long_user``                     A 16-PRB user from idle (SR-1)
 ``+test=core_reset``                    clk_core reset alone at 16 cycles in four placements against
                                         transfers (SR-3, RV-6, RV-10)
-``+test=cfg_reset``                     clk_cfg reset alone in mid-traffic at 8 cycles (SR-5)
+``+test=cfg_reset``                     clk_cfg reset alone in mid-traffic at 8 cycles (SR-5), then a
+                                        descriptor at each edge from N - 12 to N + 12 of the reset
 ``+test=both_reset``, ``+seed=2``       Both resets at their minimum lengths from a random start state
-``+test=taps_resets``                   Each reset in each cycle of a taps write (DR-3, DR-5)
+``+test=taps_resets``                   Each reset in each cycle of a taps write (DR-3, DR-5), then
+                                        CTRL at each clk_cfg edge from N - 8 to N + 8 of a clk_cfg reset
+                                        and TAPS[r] at N and N + 2
 ======================================= ===============================================================
 
 Every clk_core reset that the bench applies is checked at the four stream ports, as counted in the Interface
@@ -93,6 +96,48 @@ The port and placement checks were each seen to fail once. In throwaway copies o
 copies fail with the first descriptor expected at edge m + 4, with the withdrawal allowed at edge n instead of
 n + 1, with the closed window one edge longer, with ``desc_tready`` expected high in cycle m + 1, with no packet
 expected to drop in placement 2, and with a report required three edges after its last LLR word.
+
+The clk_cfg reset window is checked at the end of ``cfg_reset`` and ``taps_resets``. N is the clk_core edge at
+which a clk_cfg edge first samples ``rst_cfg_n`` low, and the port is low for the minimum 8 clk_cfg cycles, so
+the Interface document's n and n + 1 are edges N and N + 2. Both runs use the single 2-PRB, two-symbol IRC user
+of the cases ``window_a`` and ``window_b``, whose two setups change every LLR word and the report, and the block
+starts on ``window_a`` (PIVOT_FLOOR 100,000, every LLR_SCALE 40, every RES_GAIN 500, all 32 taps rows). After
+each reset every register must read its reset value. The bench waits for idle and 1,000 cycles more, writes the
+other setup and enables the block, and no RE beat may be taken meanwhile. A user whose first RE beat was taken
+before that wait must complete on the setup in force before the reset, and a user that waited is checked against
+the setup written after it.
+
+``cfg_reset`` has the descriptor taken at each edge from N - 12 to N + 12, with the block enabled and idle and
+the RE beats offered at full rate. Once one descriptor has waited, no later one may start, and the loop must
+reach both outcomes. ``taps_resets`` queues the user with the block disabled, then places a CTRL = 1 write with
+AW and W at the same clk_cfg edge, from N - 8 to N + 8, and a TAPS[r] write at N and at N + 2 for a row that the
+user reads. The master withdraws AW and W after that edge. Writes taken up to N - 4 must be answered OKAY, the one
+at N - 2 may be answered or lost, and those at N and later must get no response and must not start the user.
+The handshakes must happen at N and N + 2, and none may happen at N + 4 or later. The outcomes on the RTL of
+d85e31d are listed below.
+
+============================= ===================================================================================
+Placement                     Outcome
+============================= ===================================================================================
+Descriptor at N - 12 to N - 2 Started on the setup before the reset, first RE beat at N - 6 to N + 4
+Descriptor at N - 1 to N + 12 Waited, and ran on the setup written after the reset
+CTRL at N - 8 to N - 2        OKAY, and the user started on the setup before the reset, first RE beat at N - 3 to
+                              N + 3
+CTRL at N to N + 8            No response, CTRL 0 after the reset, and the user waited
+TAPS[20] at N and N + 2       No response, TAPS_LOADED 0 after the reset, and the user waited and ran on the rows
+                              written again
+============================= ===================================================================================
+
+On the RTL of e65a6cc, where the enable and the register writes followed only the second reset stage, both runs
+fail. In ``cfg_reset`` the descriptor taken at N starts with its first RE beat at N + 6 and runs on the reset
+values, so every LLR word and the report differ (``LLR word 0: expected 0d237cc39cc353831, received
+0807f807f807f7f7f``). In ``taps_resets`` the CTRL write at N lands, and the queued user starts with its first RE
+beat at N + 5 (``CTRL write at edge N: the queued user started before the block was enabled again``). On that RTL
+the descriptor at N - 1 also starts, with its first RE beat at N + 5 and on the setup before the reset, which the
+documents allow. The TAPS[r] writes pass there as well (see Weaknesses).
+
+A copy of the bench that passes COMB_LANES = 4 down, made as ``make lanes`` makes its copies, passes both runs
+with the same outcomes and the same edges of the first RE beats.
 
 The bench cannot set COMB_LANES, so ``scripts/lane_rates.sh`` (``make lanes``) builds a copy of it that passes
 the parameter down, and runs the workload and ``one_prb`` at one, two and four lanes. ``one_prb`` is not a
@@ -358,7 +403,12 @@ Weaknesses
   the cycles before the first reset, because each copy starts from a value of its own, and this was seen for the
   skid copies.
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
-  written again before the block can be enabled.
+  written again before the block can be enabled. This holds for the TAPS[r] writes at edges N and N + 2 of
+  ``taps_resets`` too. The bench cannot see the taps memory, and the user that follows reads the row written
+  again, so a write that reached the memory at N passes, as it does on the RTL of e65a6cc.
+- The clk_cfg window runs accept either outcome at every edge, started before the reset or waiting, because the
+  documents give no latency from a descriptor or a CTRL write to the start of a user. A user counts as started
+  when an RE beat is taken before the block is enabled again.
 - Every case programs the same RES_GAIN values, except the four bin 0 rows of ``dr_cases``. So only those rows
   are seen to change between users, in the ``dr_cases`` run, whose traffic after ``reset_a`` fails when rows 0 to
   2 keep the values of ``reset_a`` (tried on a copy of the cases). Every other row is seen to change only from the

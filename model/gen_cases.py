@@ -279,6 +279,20 @@ def one_prb_case():
     return traffic
 
 
+def window_case():
+    traffic = Traffic(113)
+    descriptor = traffic.descriptor(nprb_m1=1, two_sym=1, irc=1, start_prb=traffic.rng.randrange(274),
+                                    first_sym=traffic.rng.randrange(13))
+    traffic.user(descriptor, snr_db=14.0, amplitude=2048)
+    return traffic
+
+
+def window_config(res_gain, llr_scale, pivot_floor):
+    """Case taps with one RES_GAIN for every row and one LLR_SCALE for every cell."""
+    return Config(taps=taps_table(), res_gain=[res_gain] * 32, llr_scale=[llr_scale] * 16,
+                  pivot_floor=pivot_floor)
+
+
 def backpressure_case():
     traffic = Traffic(108)
     for _ in range(10):
@@ -297,6 +311,8 @@ CASE_BUILDERS = {
     "reset_b": (lambda: reset_case(107), case_config),
     "backpressure": (backpressure_case, case_config),
     "one_prb": (one_prb_case, case_config),
+    "window_a": (window_case, lambda: window_config(500, 40, 100000)),
+    "window_b": (window_case, lambda: window_config(3000, 12, 2000)),
 }
 
 CASE_TEXT = {
@@ -309,6 +325,8 @@ CASE_TEXT = {
     "reset_b": "second traffic set of the reset runs, same configuration",
     "backpressure": "ten mixed users for output back-pressure",
     "one_prb": "48 back-to-back one-PRB two-symbol users for the rate at each lane count",
+    "window_a": "one 2-PRB two-symbol IRC user, first setup of the clk_cfg reset window",
+    "window_b": "the user of window_a under a second setup that differs in every register but the taps",
 }
 
 

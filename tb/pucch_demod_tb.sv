@@ -719,6 +719,47 @@ module pucch_demod_tb;
   end
 
   // ===========================================================================
+  // Transfers around a clk_cfg reset
+  // ===========================================================================
+
+  // Edges are numbered by core_cycle, as for the clk_core reset. cfg_low_edge is
+  // N, the clk_cfg edge that first samples rst_cfg_n low, and cfg_high_edge the
+  // first that samples it high again (-1 until then).
+  longint cfg_low_edge = -1;
+  longint cfg_high_edge = -1;
+  logic   cfg_port_sample = 1'b1;
+  int     aw_taken = 0;
+  int     w_taken = 0;
+  int     b_taken = 0;
+  longint last_aw_edge = -1;
+  longint last_w_edge = -1;
+  int     last_b_response = RESP_LOST;
+
+  always @(posedge clk_cfg) begin
+    cfg_port_sample <= rst_cfg_n;
+    if (!rst_cfg_n && cfg_port_sample) begin
+      cfg_low_edge <= core_cycle;
+      cfg_high_edge <= -1;
+    end
+    if (rst_cfg_n && !cfg_port_sample) begin
+      cfg_high_edge <= core_cycle;
+    end
+
+    if (cfg_awvalid && cfg_awready) begin
+      aw_taken <= aw_taken + 1;
+      last_aw_edge <= core_cycle;
+    end
+    if (cfg_wvalid && cfg_wready) begin
+      w_taken <= w_taken + 1;
+      last_w_edge <= core_cycle;
+    end
+    if (cfg_bvalid && cfg_bready) begin
+      b_taken <= b_taken + 1;
+      last_b_response <= int'(cfg_bresp);
+    end
+  end
+
+  // ===========================================================================
   // AXI4-Lite master
   // ===========================================================================
 
@@ -1439,6 +1480,7 @@ module pucch_demod_tb;
   endtask
 
   // Mid-traffic clk_cfg reset: started users finish, queued users wait for the new setup
+  // Then the reset window, with a descriptor at each edge around the reset
   task automatic run_cfg_reset();
     int frozen_llr;
     int frozen_rpt;
@@ -1481,6 +1523,9 @@ module pucch_demod_tb;
     load_traffic("reset_b");
     start_traffic();
     finish_traffic();
+    check_registers();
+
+    descriptor_window();
     check_registers();
   endtask
 
@@ -1746,6 +1791,285 @@ module pucch_demod_tb;
     start_traffic();
     finish_traffic();
     check_registers();
+
+    write_window();
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Descriptors and writes at the edges of a clk_cfg reset
+  // ---------------------------------------------------------------------------
+
+  // The window user runs under two setups. After each clk_cfg reset the bench
+  // writes the other one, so the setup that a user took shows in its LLR words.
+  localparam int CFG_RESET_LEAD = 16;
+
+  string setup_name = "";
+  string other_setup_name = "";
+
+  function automatic string edge_text(input int offset);
+    if (offset == 0) return "N";
+    return offset < 0 ? $sformatf("N - %0d", -offset) : $sformatf("N + %0d", offset);
+  endfunction
+
+  function automatic void swap_setups();
+    logic [44:0] entry;
+    int          count;
+    string       name;
+    for (int i = 0; i <= MAX_CFG; i++) begin
+      entry = cfg_memory[i];
+      cfg_memory[i] = cfg_other_memory[i];
+      cfg_other_memory[i] = entry;
+    end
+    count = cfg_count;
+    cfg_count = cfg_other_count;
+    cfg_other_count = count;
+    name = setup_name;
+    setup_name = other_setup_name;
+    other_setup_name = name;
+  endfunction
+
+  // Every LLR word and the report must differ between the two setups
+  task automatic check_window_outputs();
+    logic [65:0] other_llr [0:MAX_LLR];
+    logic [64:0] other_rpt [0:MAX_RPT];
+    for (int i = 0; i <= MAX_LLR; i++) other_llr[i] = {1'b1, 65'h0};
+    for (int i = 0; i <= MAX_RPT; i++) other_rpt[i] = {1'b1, 64'h0};
+    $readmemh(case_file(other_setup_name, "llr.hex"), other_llr);
+    $readmemh(case_file(other_setup_name, "rpt.hex"), other_rpt);
+    for (int i = 0; i < llr_count; i++) begin
+      if (other_llr[i] == llr_memory[i]) begin
+        fail($sformatf("%s and %s give the same LLR word %0d", setup_name, other_setup_name, i));
+      end
+    end
+    for (int j = 0; j < rpt_count; j++) begin
+      if (other_rpt[j] == rpt_memory[j]) begin
+        fail($sformatf("%s and %s give the same report %0d", setup_name, other_setup_name, j));
+      end
+    end
+  endtask
+
+  task automatic load_window_setups(input bit enable);
+    load_cfg("window_b", 1'b1);
+    load_cfg("window_a", 1'b0);
+    setup_name = "window_a";
+    other_setup_name = "window_b";
+    if (cfg_same()) begin
+      fail("window_a and window_b program the same setup");
+    end
+    load_traffic(setup_name);
+    check_window_outputs();
+    program_cfg(enable);
+    check_registers();
+  endtask
+
+  // Called at the drive point of a clk_cfg cycle c, so N = c + CFG_RESET_LEAD + 2
+  task automatic cfg_reset_placed();
+    core_cycles(CFG_RESET_LEAD);
+    cfg_reset_pulse();
+  endtask
+
+  // Called in the first clk_cfg cycle after the reset, with the window user
+  // queued or started. A user that started before the reset completes on the
+  // setup it took, and one that waits must start only once the other setup is
+  // written and enabled. The outcome is S (started) or W (waited).
+  task automatic settle_window_user(input string placement, input int errors_before, output string outcome);
+    int frozen;
+    if (cfg_high_edge - cfg_low_edge != longint'(2 * CFG_RESET_CYCLES)) begin
+      fail($sformatf("%s: clk_cfg reset placed from edge %0d to %0d", placement, cfg_low_edge, cfg_high_edge));
+    end
+    model_reset();
+    check_registers();
+    wait_idle();
+    frozen = re_sent;
+    core_cycles(1000);
+    swap_setups();
+    program_cfg(1'b0);
+    if (re_sent != frozen) begin
+      fail($sformatf("%s: %0d RE beats taken with the block disabled after the reset", placement, re_sent - frozen));
+    end
+
+    // A waiting user is checked against the setup written now
+    if (frozen == 0) begin
+      load_traffic(setup_name);
+      outcome = "W";
+    end else begin
+      outcome = "S";
+      $display("%s: the user started on %s, first RE beat taken at edge %s", placement, other_setup_name,
+               edge_text(int'(first_re_cycle - cfg_low_edge)));
+    end
+    write_expect(ADDR_CTRL, 32'd1, RESP_OKAY);
+    finish_traffic();
+    if (error_count > errors_before) begin
+      $display("%s: %0d errors", placement, error_count - errors_before);
+    end
+  endtask
+
+  // Descriptor taken at each edge from N - 12 to N + 12, with the block enabled
+  // and idle, and its RE beats offered at full rate
+  task automatic descriptor_window();
+    string outcome;
+    string outcomes;
+    string placement;
+    int    errors_before;
+    int    waited;
+    int    started;
+    write_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+    wait_idle();
+    load_window_setups(1'b1);
+
+    outcomes = "";
+    waited = 0;
+    started = 0;
+    for (int offset = -12; offset <= 12; offset++) begin
+      placement = $sformatf("descriptor at edge %s", edge_text(offset));
+      errors_before = error_count;
+      load_traffic(setup_name);
+      cfg_cycles(1);
+      fork
+        cfg_reset_placed();
+        begin
+          core_cycles(CFG_RESET_LEAD + offset);
+          start_traffic();
+        end
+      join
+      cfg_cycles(1);
+      if (desc_sent != 1 || last_desc_edge - cfg_low_edge != longint'(offset)) begin
+        fail($sformatf("%s: %0d taken, the last at edge N + %0d", placement, desc_sent, last_desc_edge - cfg_low_edge));
+      end
+      settle_window_user(placement, errors_before, outcome);
+
+      // Once the enable has fallen, a later descriptor cannot start
+      if (outcome == "S" && waited > 0) begin
+        fail($sformatf("%s: started on the setup before the reset, after an earlier descriptor waited", placement));
+      end
+      if (outcome == "S") started++;
+      if (outcome == "W") waited++;
+      outcomes = {outcomes, " ", outcome};
+    end
+    $display("cfg_reset: descriptor at edges N - 12 to N + 12, S started before the reset, W waited:%s", outcomes);
+    if (started == 0 || waited == 0) begin
+      fail("the descriptor loop did not reach both a started and a waiting user");
+    end
+  endtask
+
+  // AW and W offered in the clk_cfg cycle before edge N + offset and withdrawn
+  // after it, as by a master that its own reset stops. A response is taken up
+  // to edge M + 6.
+  task automatic write_at_cfg_reset(input string placement, input logic [11:0] address, input logic [31:0] data,
+                                    input int offset, output int response);
+    int aw_before;
+    int w_before;
+    int b_before;
+    aw_before = aw_taken;
+    w_before = w_taken;
+    b_before = b_taken;
+    cfg_cycles(1);
+    fork
+      cfg_reset_placed();
+      begin
+        core_cycles(CFG_RESET_LEAD + offset);
+        cfg_awaddr = address;
+        cfg_wdata = data;
+        cfg_wstrb = 4'hF;
+        cfg_awvalid = 1'b1;
+        cfg_wvalid = 1'b1;
+        cfg_bready = 1'b1;
+        cfg_cycles(1);
+        cfg_awvalid = 1'b0;
+        cfg_wvalid = 1'b0;
+      end
+    join
+    cfg_cycles(4);
+    cfg_bready = 1'b0;
+
+    // Edges N and N + 2 can still take a transfer, the reset's later edges none
+    if (offset <= 2) begin
+      if (aw_taken - aw_before != 1 || w_taken - w_before != 1
+          || last_aw_edge - cfg_low_edge != longint'(offset) || last_w_edge - cfg_low_edge != longint'(offset)) begin
+        fail($sformatf("%s: AW and W not both taken at that edge (%0d and %0d taken, the last at N + %0d and N + %0d)",
+                       placement, aw_taken - aw_before, w_taken - w_before, last_aw_edge - cfg_low_edge,
+                       last_w_edge - cfg_low_edge));
+      end
+    end else if (aw_taken != aw_before || w_taken != w_before) begin
+      fail($sformatf("%s: a write channel handshake inside the reset", placement));
+    end
+    if (b_taken - b_before > 1) begin
+      fail($sformatf("%s: %0d write responses to one write", placement, b_taken - b_before));
+    end
+    response = b_taken != b_before ? last_b_response : RESP_LOST;
+  endtask
+
+  // CTRL = 1 at each clk_cfg edge from N - 8 to N + 8, then TAPS[r] at N and
+  // N + 2, each with the block disabled and idle and the window user queued
+  task automatic write_window();
+    string       outcome;
+    string       outcomes;
+    string       placement;
+    int          offset;
+    int          response;
+    int          errors_before;
+    int          waited;
+    int          started;
+    int          row;
+    logic [31:0] rows;
+    logic [45:0] value;
+    write_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+    wait_idle();
+    load_window_setups(1'b0);
+    rows = taps_rows_read();
+    row = 0;
+    while (row < 31 && !rows[row]) row++;
+
+    outcomes = "";
+    waited = 0;
+    started = 0;
+    for (int index = 0; index < 11; index++) begin
+      errors_before = error_count;
+      load_traffic(setup_name);
+      start_traffic();
+      core_cycles(8);
+      if (desc_sent != 1 || re_sent != 0) begin
+        fail($sformatf("window user not queued: %0d descriptors and %0d RE beats taken", desc_sent, re_sent));
+      end
+
+      if (index < 9) begin
+        offset = 2 * (index - 4);
+        placement = $sformatf("CTRL write at edge %s", edge_text(offset));
+        write_at_cfg_reset(placement, ADDR_CTRL, 32'd1, offset, response);
+      end else begin
+        offset = 2 * (index - 9);
+        placement = $sformatf("TAPS[%0d] write at edge %s", row, edge_text(offset));
+        value = other_taps(model_taps[row]);
+        write_expect(ADDR_TAPS_LOW, value[31:0], RESP_OKAY);
+        write_at_cfg_reset(placement, ADDR_TAPS + 12'(4 * row), {18'b0, value[45:32]}, offset, response);
+      end
+
+      // A write before the reset is answered, and one that the reset cuts off is not
+      if (offset <= -4 && response != RESP_OKAY) begin
+        fail($sformatf("%s: response %0d, expected OKAY", placement, response));
+      end else if (offset == -2 && response != RESP_OKAY && response != RESP_LOST) begin
+        fail($sformatf("%s: response %0d", placement, response));
+      end else if (offset >= 0 && response != RESP_LOST) begin
+        fail($sformatf("%s: response %0d to a write that the reset cuts off", placement, response));
+      end
+
+      settle_window_user(placement, errors_before, outcome);
+      if (offset >= 0 && outcome == "S") begin
+        fail($sformatf("%s: the queued user started before the block was enabled again", placement));
+      end
+      if (outcome == "S") started++;
+      if (outcome == "W") waited++;
+      outcomes = {outcomes, " ", response == RESP_OKAY ? "O" : "-", outcome};
+
+      write_expect(ADDR_CTRL, 32'd0, RESP_OKAY);
+      wait_idle();
+    end
+    $display("taps_resets: CTRL at edges N - 8 to N + 8, TAPS[%0d] at N and N + 2, O answered, S started before the reset, W waited:%s",
+             row, outcomes);
+    if (started == 0 || waited == 0) begin
+      fail("the write loop did not reach both a started and a waiting user");
+    end
   endtask
 
   // ===========================================================================
