@@ -8,9 +8,10 @@ Conventions
 ===========
 
 Every unit runs on ``clk_core`` (port ``clk``) with the synchronous active-high ``reset`` from the clk_core
-``reset_pipe``, except ``cfg_regs`` (``clk_cfg`` and its own ``reset``). The four units at the stream ports
-(``desc_queue``, ``ingest``, ``llr_out`` and ``report_out``) also take ``reset_early``, the first stage of the
-same pipeline, which is high one cycle before ``reset``. Handshakes named ``*_valid`` and
+``reset_pipe``, except ``cfg_regs`` (``clk_cfg`` and the ``reset`` and ``reset_early`` of its own
+``reset_pipe``, the first stage clearing CTRL.enable and stopping register writes). The four units at the stream
+ports (``desc_queue``, ``ingest``, ``llr_out`` and ``report_out``) also take ``reset_early``, the first stage of
+the same pipeline, which is high one cycle before ``reset``. Handshakes named ``*_valid`` and
 ``*_ready`` transfer on a rising edge with both high. A signal named ``*_valid`` without a ready is a one-cycle
 event that the receiver must take. Units that hold SRAM wrappers or clock gates also take ``scan_en``. Multi-
 dimensional ports are packed arrays, outer index first (for example ``logic [3:0][7:0] ctx_tag`` holds the tag of

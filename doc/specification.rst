@@ -633,6 +633,11 @@ the port. Every other register of the stream ports (port registers, skid entries
 clears under the second stage. The AXI4-Lite ready and valid outputs are gated by the second stage of the clk_cfg
 reset and are low in cycles n + 1 to m. Transfers can still happen at edges n and n + 1.
 
+CTRL.enable clears, and no register write starts, while the first stage of the clk_cfg reset is asserted. The
+enable that clk_core sees therefore falls one clk_core cycle before the registers take their reset values, so no
+user starts on a copy of the reset values, and a register or TAPS[r] write whose handshakes complete at edge n or
+n + 1 changes nothing.
+
 A clk_core reset alone clears the descriptor queue, the contexts and slots, every pipeline and the output streams.
 Register contents survive. A TAPS[r] write that meets the reset is refused or written as the Cassiopeia-Pucch
 Interface document, section Registers, gives. Every user whose report has not been transferred by

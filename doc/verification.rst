@@ -13,7 +13,7 @@ specification and the interface document, not from the RTL, and compares every L
 the cases, in order. Each RTL unit also has a unit testbench in ``tb/unit/`` that compares it with the model's
 functions for that stage. Sign-off runs the top-level bench on the RTL with coverage and mutants.
 
-``make unit`` builds the ten unit testbenches in Verilator and runs their 18 runs, with vectors written afresh by
+``make unit`` builds the ten unit testbenches in Verilator and runs their 19 runs, with vectors written afresh by
 the model, and CI runs it. A run passes only with exit status 0, ``BENCH PASS`` as its last line and no error or
 warning line. The solver's testbench prints the measured latency, which ``make solver-latency`` holds to 72
 cycles. The negative run of the DMRS generator (``+early_load``), which trips an RTL assertion on purpose, is
@@ -405,7 +405,11 @@ Weaknesses
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
   written again before the block can be enabled. This holds for the TAPS[r] writes at edges N and N + 2 of
   ``taps_resets`` too. The bench cannot see the taps memory, and the user that follows reads the row written
-  again, so a write that reached the memory at N passes, as it does on the RTL of e65a6cc.
+  again, so a write that reached the memory at N passes, as it does on the RTL of e65a6cc. The ``cfg_regs`` unit
+  testbench sees the taps write port. There a CTRL = 1, PIVOT_FLOOR or TAPS[r] write whose handshakes complete
+  at the first or the second clk_cfg edge of a reset must get no response, must not enable the block, must not
+  reach the configuration copy and must not request or write a taps row. On the RTL of e65a6cc all three writes
+  fail at the first edge.
 - The clk_cfg window runs accept either outcome at every edge, started before the reset or waiting, because the
   documents give no latency from a descriptor or a CTRL write to the start of a user. A user counts as started
   when an RE beat is taken before the block is enabled again.

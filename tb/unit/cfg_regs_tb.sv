@@ -571,6 +571,78 @@ module cfg_regs_tb;
   endtask
 
   // ===========================================================================
+  // Writes at the first edges of a clk_cfg reset
+  // ===========================================================================
+
+  // A write whose handshakes complete at the first or second edge that
+  // samples rst_cfg_n low must change nothing, in clk_cfg or in clk_core.
+  bit          edge_watch = 1'b0;
+  bit          edge_enable_seen = 1'b0;
+  bit          edge_floor_seen = 1'b0;
+  bit          edge_request_seen = 1'b0;
+  logic [17:0] edge_floor_value = '0;
+
+  always @(posedge clk_core) begin
+    if (edge_watch) begin
+      edge_enable_seen  |= reg_enable | cfg_enable;
+      edge_floor_seen   |= (reg_pivot_floor == edge_floor_value) | (cfg_pivot_floor == edge_floor_value);
+      edge_request_seen |= taps_request;
+    end
+  end
+
+  task automatic write_at_reset_edge(input int edge_index, input logic [11:0] address, input logic [31:0] data,
+                                     input string what);
+    int writes_before;
+    bit response_seen;
+    writes_before = taps_writes_total;
+    response_seen = 1'b0;
+    edge_enable_seen  = 1'b0;
+    edge_floor_seen   = 1'b0;
+    edge_request_seen = 1'b0;
+    edge_watch = 1'b1;
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    repeat (edge_index) @(negedge clk_cfg);
+    if (!(cfg_awready && cfg_wready)) begin
+      fail($sformatf("%s at reset edge %0d: slave not ready", what, edge_index));
+    end
+    cfg_awaddr  = address;
+    cfg_wdata   = data;
+    cfg_wstrb   = 4'hF;
+    cfg_awvalid = 1'b1;
+    cfg_wvalid  = 1'b1;
+    cfg_bready  = 1'b1;
+    @(negedge clk_cfg);
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    repeat (8 - edge_index - 1) begin
+      response_seen |= cfg_bvalid;
+      @(negedge clk_cfg);
+    end
+    rst_cfg_n = 1'b1;
+    repeat (6) begin
+      response_seen |= cfg_bvalid;
+      @(negedge clk_cfg);
+    end
+    cfg_bready = 1'b0;
+    edge_watch = 1'b0;
+    model_reset();
+    if (response_seen) begin
+      fail($sformatf("%s at reset edge %0d: a response came", what, edge_index));
+    end
+    if (edge_enable_seen) begin
+      fail($sformatf("%s at reset edge %0d: the block was enabled", what, edge_index));
+    end
+    if (edge_floor_seen) begin
+      fail($sformatf("%s at reset edge %0d: the floor took the written value", what, edge_index));
+    end
+    if (edge_request_seen || taps_writes_total != writes_before) begin
+      fail($sformatf("%s at reset edge %0d: a taps row was requested or written", what, edge_index));
+    end
+    check_all($sformatf("%s at reset edge %0d", what, edge_index));
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
 
@@ -761,6 +833,20 @@ module cfg_regs_tb;
       fail("taps response does not tell whether the row was written");
     end
     check_all("after reset cases");
+
+    // Writes at the first two edges of a clk_cfg reset
+    for (int edge_index = 0; edge_index < 2; edge_index++) begin
+      for (int r = 0; r < 32; r++) begin
+        taps_write(r, {$urandom(), $urandom()}, Okay, "taps row before edge write");
+      end
+      write_at_reset_edge(edge_index, 12'h000, 32'h1, "CTRL write");
+      edge_floor_value = 18'h2_5A5A;
+      write_at_reset_edge(edge_index, 12'h00C, {14'd0, edge_floor_value}, "PIVOT_FLOOR write");
+      write_expect(12'h010, 32'h1357_9BDF, 4'hF, Okay, "taps low before edge write");
+      model_taps_low = 32'h1357_9BDF;
+      write_at_reset_edge(edge_index, 12'h100 + 12'(4 * (20 + edge_index)), 32'h2AAA, "TAPS write");
+    end
+    $display("writes at the first two edges of a clk_cfg reset: CTRL, PIVOT_FLOOR and TAPS checked");
 
     // Taps memory holds every expected row
     for (int r = 0; r < 32; r++) begin
