@@ -8,25 +8,34 @@ L-shaped outline.
 
 ![Run 045's final database, cells coloured by unit](runs/045-units.png)
 
-**Status: `make signoff` of 4caced1 from an empty build (run 046) gives SIGNOFF PASS (28 passed), and release 1.2
+**Status: main is not signed off, because its RTL changed after the last signed-off layout.** Commit d85e31d
+clears CTRL.enable and stops register writes on the first stage of the clk_cfg reset. Before it, a descriptor
+taken at the first edge of a clk_cfg reset started on the reset configuration, and a CTRL or TAPS[r] write taken
+at that edge landed. Run 048, the layout of d85e31d, placed the start decision across the die and was stopped at
+global routing, 187.3 ps short after the clock tree (runs/048-cfg-reset-layout.rst). Commit 8dfafb6 holds
+`user_ctrl`'s context flags between the descriptor queue and ingest during global placement. Run 049 took it from
+run 048's scan database, and its placement repair ended at -2.1 ps and -5.9 ps at SS, against -5.4 and -13.8 ps
+in run 046 (runs/049-context-flags-held.rst). No later stage of run 049 had ended when this was written, and no
+sign-off has run on main's RTL.
+
+The last signed-off layout is run 046, `make signoff` of 4caced1 from an empty build: SIGNOFF PASS (28 passed),
+with every own check passing except the insertion delay (490.2 and 387.2 ps at SS and TT against 350 ps, a listed
+miss after four tree designs), so the requirements' hand-over condition was not met there either. Release 1.2
 (tag `release-1.2`) passes the sign-off command's release run (29 passed) on run 045's database, which run 046
-repeats in every stage report, view and clock report. The own clock report misses the 350 ps insertion delay at
-SS and TT (490.2 and 387.2 ps), a listed miss after four tree designs, so the requirements' hand-over condition is
-not met.** Setup at SS is met by 1.7 ps and hold by 7.7 ps at FF, and the skew within and between the clocks is
-met at every corner (runs/046-empty-build.rst). The swap stage of 9d22425 swaps a failing path's capture register
-to the fastest flavour, which met the last two setup endpoints (runs/045-faster-captures.rst).
+repeats in every stage report, view and clock report. Both have the clk_cfg reset fault.
 
 ## Targets
 
-The table compares each target of the specification with the latest measurement and names the run. Every figure
-rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 046 is `make signoff`
-of 4caced1 from an empty build.
+The table compares each target of the specification with the latest signed-off measurement and names the run.
+Every figure rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 046 is
+`make signoff` of 4caced1 from an empty build, whose RTL lacks the clk_cfg reset fix of d85e31d. On main
+(eb5aa25), `make ci-function` gives the same coverage and mutant figures and the same workload rate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | sign-off `goals`, run 046; `make lanes` on this design with two bench cases added (a copy not kept) |
 | Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, 1bf8946 |
-| Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes` on this design with the cases mix_1_1_1_16 and mix_1x7_16 added (a copy not kept; the cases are on branch ring-on-main, 13110f1) |
+| Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes` on this design with the cases mix_1_1_1_16 and mix_1x7_16 added (a copy not kept, as are the branches that held the cases) |
 | Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 046, 4caced1 |
 | Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,056 cells after synthesis, 168,833 routed | sign-off `size`, run 046, 4caced1 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +1.7 ps | sign-off `slack`, run 046, 4caced1 |
@@ -56,25 +65,37 @@ SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with 28 checks passed, and `signoff ru
 the clock report's insertion delay. The database is run 043's build restarted at the swap stage, not a build
 from empty.
 
+Release 1.2 has the clk_cfg reset fault that d85e31d mends. A descriptor taken at the first clk_core edge that
+samples `rst_cfg_n` low can start on the reset values of PIVOT_FLOOR, LLR_SCALE and RES_GAIN, with the taps
+programmed before the reset and no status to show it, and a CTRL or TAPS[r] write taken at that edge can land
+for one clk_cfg cycle, which can start a queued user on the configuration from before the reset. A parent of
+release 1.2 must therefore offer no descriptor and no register write at the edge at which it asserts `rst_cfg_n`.
+
 Release 1.1 (tag `release-1.1`, 7165b3d) came from run 038, which ended in SIGNOFF OPEN with only `slack` open
 (setup at SS -16.6 ps on 5 endpoints), and release 1.0 (tag `release-1.0`, 6a99147) from run 035.
 
 The open items of main and of release 1.2, as `signoff/pending` gives them:
 
 - `prb_rate_one_prb`: 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72, because each user holds its RE buffer slot for about 176 cycles against the 144 of two slots (make lanes, run one_prb, 1bf8946; 88.49 at 939f2af); the mixed workload run gives 71.94
-- `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; the cases land after release 1.0 with the PRB ring on branch next, where they give 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
+- `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; with the PRB ring of a branch that is not in this repository the cases gave 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
 - `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038 and 151,056 in run 039), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
 - `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
 - `insertion_delay`: 490.2 ps at SS, 387.2 ps at TT and 334.0 ps at FF, routed, against 350 ps (run 046, 4caced1, from an empty build, as run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS; on run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as estimated at the tree stage (470.4 ps), which routed faster, so the latest register is a corner branch behind seven delay buffers (specification, Clock tree)
 
 ## Open items
 
+- **Layout of main's RTL.** Main's RTL (from d85e31d) has no signed-off layout. Run 048
+  placed the context flags at the east edge, and the start decision from the descriptor queue to ingest crossed
+  the die four times (-187.3 ps after the clock tree). Run 049 holds the flags in the southwest during global
+  placement (8dfafb6) and ended placement repair at -2.1 ps, but did not reach the later stages within the
+  session. The next run is `make signoff` of main from an empty build, with the views committed before its
+  sign-off, since they will differ from those of run 046.
 - **Setup margin on the idle chain.** The configuration shadow's load enables are reached from the context flags
   through the NOR of `core_idle` and a chain of 16 buffers. Run 039 met that path by 1.0 ps, run 040 missed it by
-  18.5 ps and run 043 by 2.1 ps, and run 045 meets it by 1.7 ps only with faster capture registers. Branch
-  `late-copies` loads the shadow from thirteen copies of the busy flag a cycle behind `core_idle`, which gave the
-  path +598.8 ps at placement repair in run 042, but that run's placement repair ended at -55.9 ps on data paths
-  elsewhere (runs/042-late-copies.rst).
+  18.5 ps and run 043 by 2.1 ps, and run 045 meets it by 1.7 ps only with faster capture registers. Loading the
+  shadow from thirteen copies of the busy flag a cycle behind `core_idle` gave the path +598.8 ps at placement
+  repair in run 042, but that run's placement repair ended at -55.9 ps on data paths elsewhere
+  (runs/042-late-copies.rst). The commit of run 042 is not in this repository.
 - **Insertion delay** misses 350 ps at SS and TT (490.2 and 387.2 ps in run 043, 486.9 and 384.1 in run 039). The
   specification gives the latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS
   on this outline with the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock
@@ -86,15 +107,14 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
 - **PRB rate of one-PRB users and of mixed sizes.** Back-to-back one-PRB, two-symbol users take about 89 cycles
   each, because each holds its RE buffer slot for about 176 cycles against the 144 that two slots give. Repeating
   users of 1, 1, 1 and 16 PRBs take about 95 cycles per PRB, because four contexts free in report order and ingest
-  waits for the smoother at each PRB. The mixed workload meets 72. Branch `nine-contexts` (1bc1996) adds the PRB
-  ring of each RE buffer slot, nine user contexts and four LLR areas taken in user order. On that branch `make
-  lanes` gives 65.00 cycles per PRB for one-PRB users, 68.32 for 1, 1, 1, 16, 67.74 for seven 1s and a 16, 68.71
-  for 16, 1 and 69.54 for the workload at one lane, and `make ci-function` passes (28 of 30 and 18 of 20
-  mutants). Its design review rows are answered with tests. Run 044 took it, with the late busy copies (branch
-  `contexts-late`, 0d92900), to placement repair, which ended at -94.7 ps at SS on `report_out`'s running SINR
+  waits for the smoother at each PRB. The mixed workload meets 72. A design with the PRB ring of each RE buffer
+  slot, nine user contexts and four LLR areas taken in user order was built on branches that did not land and are
+  not in this repository, so it must be written again from its records. On it `make lanes` gave 65.00 cycles per PRB for one-PRB users, 68.32 for 1, 1, 1, 16, 67.74 for seven 1s and a 16, 68.71
+  for 16, 1 and 69.54 for the workload at one lane, and `make ci-function` passed (28 of 30 and 18 of 20
+  mutants). Run 044 took it, with the late busy copies, to placement repair, which ended at -94.7 ps at SS on `report_out`'s running SINR
   sums, whose addition and saturation fill more than a cycle (runs/044-nine-contexts-placement.rst). With the
-  sums added in two halves (801ad5f), run 047's placement repair ended at -2.6 ps and -20.1 ps at SS, against
-  main's -5.4 ps and -13.8 ps (runs/047-report-split-placement.rst). No later stage has run on the branch.
+  sums added in two halves, run 047's placement repair ended at -2.6 ps and -20.1 ps at SS, against
+  run 046's -5.4 ps and -13.8 ps (runs/047-report-split-placement.rst). No later stage ran on that design.
 - **Size.** The requirements' estimate of about 50,000 cells stays listed as a miss; the specification gives the
   corrected estimate and its cause.
 - **Zero-flag mutant.** `make prove-zero-flag` proves the normalization unit, the column bounds and both
