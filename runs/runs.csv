@@ -48,3 +48,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 046-empty-build,2026-12-27,signoff,2,0,8,0,0,24598
 048-cfg-reset-layout,2026-12-27,cts,-187,-46578,5,,,24558
 049-context-flags-held,2026-12-27,repair,-2,-6,-7,,,23653
+050-main-layout,2026-12-28,signoff,3,0,7,0,0,24782

@@ -6,53 +6,46 @@ covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and r
 report per user. It is one flat ASAP7 block of about 150,000 cells with 16 SRAMs, clocked at 983.04 MHz, in an
 L-shaped outline.
 
-![Run 045's final database, cells coloured by unit](runs/045-units.png)
+![Run 050's final database, cells coloured by unit](runs/050-units.png)
 
-**Status: main is not signed off, because its RTL changed after the last signed-off layout.** Commit d85e31d
-clears CTRL.enable and stops register writes on the first stage of the clk_cfg reset. Before it, a descriptor
-taken at the first edge of a clk_cfg reset started on the reset configuration, and a CTRL or TAPS[r] write taken
-at that edge landed. Run 048, the layout of d85e31d, placed the start decision across the die and was stopped at
-global routing, 187.3 ps short after the clock tree (runs/048-cfg-reset-layout.rst). Commit 8dfafb6 holds
-`user_ctrl`'s context flags between the descriptor queue and ingest during global placement. Run 049 took it from
-run 048's scan database, and its placement repair ended at -2.1 ps and -5.9 ps at SS, against -5.4 and -13.8 ps
-in run 046 (runs/049-context-flags-held.rst). No later stage of run 049 had ended when this was written, and no
-sign-off has run on main's RTL.
-
-The last signed-off layout is run 046, `make signoff` of 4caced1 from an empty build: SIGNOFF PASS (28 passed),
-with every own check passing except the insertion delay (490.2 and 387.2 ps at SS and TT against 350 ps, a listed
-miss after four tree designs), so the requirements' hand-over condition was not met there either. Release 1.2
-(tag `release-1.2`) passes the sign-off command's release run (29 passed) on run 045's database, which run 046
-repeats in every stage report, view and clock report. Both have the clk_cfg reset fault.
+**Status: main is not signed off.** The sign-off of run 050, the layout of main's RTL, fails on one item: one gate
+output (`_271556_/Y`, an AOI21x1) carries 23.2 fF against its 23.04 fF limit at FF, in both modes. The other 19
+checks that had reported when this was written passed (three were not applicable), and the sign-off was still
+running `ir`, `routing`, `clocks`, `goals` and the remaining checks. Every own check passed except the clock
+report, which misses the insertion-delay limit at SS, TT and FF. The capacitance miss stands in the pending list
+until an ECO resizes the gate. Run 050 is `make signoff THREADS=14 SIGNOFF_FLAGS=--record` of 9cf85f3 on a build
+whose synthesis and scan insertion come from run 048 and whose placement and repair come from run 049, all by the
+committed scripts, so it is not one build from empty (runs/050-main-layout.rst). The other open items are listed
+below, with the PRB rates of one-PRB users and of mixed sizes the largest.
 
 ## Targets
 
-The table compares each target of the specification with the latest signed-off measurement and names the run.
-Every figure rests on typical-only SRAM views, so the timing, clock and power figures are estimates. Run 046 is
-`make signoff` of 4caced1 from an empty build, whose RTL lacks the clk_cfg reset fix of d85e31d. On main
-(eb5aa25), `make ci-function` gives the same coverage and mutant figures and the same workload rate.
+The table compares each target of the specification with run 050, `make signoff` of 9cf85f3, unless a row names
+another source. Every figure rests on typical-only SRAM views, so the timing, clock and power figures are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | sign-off `goals`, run 046; `make lanes` on this design with two bench cases added (a copy not kept) |
+| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | sign-off `goals`, run 050; `make lanes` on this design with two bench cases added (a copy not kept) |
 | Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, 1bf8946 |
 | Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes` on this design with the cases mix_1_1_1_16 and mix_1x7_16 added (a copy not kept, as are the branches that held the cases) |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 046, 4caced1 |
-| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,056 cells after synthesis, 168,833 routed | sign-off `size`, run 046, 4caced1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +1.7 ps | sign-off `slack`, run 046, 4caced1 |
-| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 25.3 ps at SS and 7.7 ps at FF | sign-off `slack`, run 046, 4caced1 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 72.4 / 48.7 / 53.9 ps at SS / FF / TT, routed | `make clock-report`, run 046, 4caced1 |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 61.8 / 39.1 / 39.6 ps at SS / FF / TT, routed | `make clock-report`, run 046, 4caced1 |
-| Insertion delay | <= 350 ps | 490.2 / 334.0 / 387.2 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 046, 4caced1 |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 050 |
+| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,324 cells after synthesis, 170,755 routed | sign-off `size`, run 050 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +3.0 ps | sign-off `slack`, run 050 |
+| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 21.9 ps at SS and 7.3 ps at FF | sign-off `slack`, run 050 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 67.6 / 64.3 / 57.2 ps at SS / FF / TT, routed | `make clock-report`, run 050 |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 78.3 / 46.1 / 57.0 ps at SS / FF / TT, routed | `make clock-report`, run 050 |
+| Insertion delay | <= 350 ps | 523.6 / 360.6 / 405.5 ps at SS / FF / TT, routed (miss at all three) | `make clock-report`, run 050 |
 | Clock-pin slew at TT | <= 60 ps | met, every clock item passed | sign-off `clocks`, run 046, 4caced1 |
-| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | met, every item passed in both modes | sign-off `electrical`, run 046, 4caced1 |
-| Hold-buffer share of cell area | <= 10% | 1.85% | `make cell-shares`, run 046, 4caced1 |
-| SLVT share of cells | <= 32% | 8.14% | `make cell-shares`, run 046, 4caced1 |
+| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | slew and fanout met; one pin over its capacitance limit at FF, 23.2 against 23.04 fF (miss) | sign-off `electrical`, run 050 |
+| Hold-buffer share of cell area | <= 10% | 2.21% | `make cell-shares`, run 050 |
+| SLVT share of cells | <= 32% | 7.29% | `make cell-shares`, run 050 |
 | Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 046, 4caced1 |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 046, 4caced1 |
-| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 046, 4caced1 |
-| Line and branch coverage | >= 90% | 99.80% of lines, 97.13% of branches | sign-off `coverage`, run 046, 4caced1 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 046, 4caced1 |
-| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 046, 4caced1 |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 050 |
+| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 050 |
+| Line and branch coverage | >= 90% | 99.80% of lines, 97.13% of branches | sign-off `coverage`, run 046, 4caced1; passed in run 050 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 050 |
+| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 046, 4caced1; passed in run 050 |
 | Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 046, 4caced1 |
 | Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS (189 mW on the workload bench, estimate) | sign-off `ir`, run 046, 4caced1 |
 
@@ -80,23 +73,23 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
 - `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; with the PRB ring of a branch that is not in this repository the cases gave 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
 - `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038 and 151,056 in run 039), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
 - `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
-- `insertion_delay`: 490.2 ps at SS, 387.2 ps at TT and 334.0 ps at FF, routed, against 350 ps (run 046, 4caced1, from an empty build, as run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS; on run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as estimated at the tree stage (470.4 ps), which routed faster, so the latest register is a corner branch behind seven delay buffers (specification, Clock tree)
+- `insertion_delay`: 523.6 ps at SS, 405.5 ps at TT and 360.6 ps at FF, routed, against 350 ps (run 050, 9cf85f3, the layout of main's RTL, whose latest pins are clk_cfg registers of cfg_regs at SS and combiner registers at TT and FF; run 046, 4caced1: 490.2 / 387.2 / 334.0 ps, as run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS; on run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as estimated at the tree stage (470.4 ps), which routed faster, so the latest register is a corner branch behind seven delay buffers (specification, Clock tree)
 
 ## Open items
 
-- **Layout of main's RTL.** Main's RTL (from d85e31d) has no signed-off layout. Run 048
-  placed the context flags at the east edge, and the start decision from the descriptor queue to ingest crossed
-  the die four times (-187.3 ps after the clock tree). Run 049 holds the flags in the southwest during global
-  placement (8dfafb6) and ended placement repair at -2.1 ps, but did not reach the later stages within the
-  session. The next run is `make signoff` of main from an empty build, with the views committed before its
-  sign-off, since they will differ from those of run 046.
+- **Capacitance at FF.** In run 050 one gate output, `_271556_/Y` (AOI21x1, SLVT), carries 23.2 fF against
+  its 23.04 fF limit at FF, in both modes. The swap stage repairs slew but not capacitance. The fix
+  is an ECO on the routed database that resizes the gate, and then sign-off again.
 - **Setup margin on the idle chain.** The configuration shadow's load enables are reached from the context flags
   through the NOR of `core_idle` and a chain of 16 buffers. Run 039 met that path by 1.0 ps, run 040 missed it by
   18.5 ps and run 043 by 2.1 ps, and run 045 meets it by 1.7 ps only with faster capture registers. Loading the
   shadow from thirteen copies of the busy flag a cycle behind `core_idle` gave the path +598.8 ps at placement
   repair in run 042, but that run's placement repair ended at -55.9 ps on data paths elsewhere
-  (runs/042-late-copies.rst). The commit of run 042 is not in this repository.
-- **Insertion delay** misses 350 ps at SS and TT (490.2 and 387.2 ps in run 043, 486.9 and 384.1 in run 039). The
+  (runs/042-late-copies.rst). The commit of run 042 is not in this repository. The path's slack in run 050 was
+  not read.
+- **Insertion delay** misses 350 ps at SS, TT and FF in run 050 (523.6, 405.5 and 360.6 ps), and at SS and TT in
+  run 046 (490.2 and 387.2 ps). In run 050 every branch came out about 30 ps later than in run 046, and the cause
+  was not read. The
   specification gives the latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS
   on this outline with the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock
   tree). Clock pins a quarter of the way along the south edge would lower the bound to 290.1 ps; they have not
@@ -122,7 +115,8 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
   aligned SINR terms and the weight frame exponent (lane steps 1 to 11), and lane step 13 with a longer limit
   (5,067 s). Steps 12, 14 and 15, the output form and the two residual conditions stay undecided, after up to
   10,824 s a part.
-- **Run time.** Run 043's make took 4 h 18 min 56 s up to the views (placement repair 99.3 minutes, detailed
+- **Run time.** Run 050 took 4 h 12 min from the clock tree to the views (detailed routing 89.2 minutes, 33
+  more than in run 046) and began from run 049's placement repair. Run 043's make took 4 h 18 min 56 s up to the views (placement repair 99.3 minutes, detailed
   routing 50.4, the ECO route 33.1 with its retry), and its sign-off ran beside another. Run 045's sign-off alone
   took 96 minutes, so a run like run 043 takes about 5 h 55 min against the five hours of the closure (miss). Run
   046 took 5 h 39 min 28 s up to the views with other runs beside it. Run 039's make took 6 h 22 min 39 s, 4 h 53
@@ -146,8 +140,9 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
 cells of their names, since the kit ships no SRAM layout), the scan-inserted netlist and its chain file, the
 abstract LEF of the L with its pins and a picture of it, the SPEF, the SDC of each mode at the block's boundary,
 Liberty models of the functional mode at SS and FF, and the clock latency report at every flop and SRAM clock pin
-at SS, FF and TT, with a manifest. `views/` holds run 039's abstract (`pucch_demod.lef`), which runs 043 and 045 rebuilt unchanged, and run 043's
-models (`pucch_demod_slow.lib`, `pucch_demod_fast.lib`), and sign-off compares them with the ones just built.
+at SS, FF and TT, with a manifest. `views/` holds run 039's abstract (`pucch_demod.lef`), which runs 043, 045 and 050 rebuilt unchanged, and run
+050's models (`pucch_demod_slow.lib`, `pucch_demod_fast.lib`), and sign-off compares them with the ones just
+built.
 doc/integration.rst gives the integration notes.
 
 ## Layout of the repository
@@ -191,5 +186,5 @@ rebuilt by `make`.
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
-on the PATH) took 1,063 s on commit ac6d9f7 and passed, within its 20-minute aim. The commits after it change
-only documents.
+on the PATH) took 1,063 s on commit ac6d9f7 and passed, within its 20-minute aim. On the landing of 73cff8e it
+passed in 1,690 s, over that aim; the load on the machine during that run is not known.
