@@ -149,8 +149,14 @@ est::set_parasitics_src placement
 # is the flow's own and is not in the sign-off constraints.
 set eco_max_fanout 48
 set_max_fanout $eco_max_fanout [current_design]
+
+# The capacitance limit gets a margin for the same reason. An AOI21x1 with 17
+# loads had 23.01 fF at FF against the kit's 23.04 before this stage, left
+# alone, and 23.20 fF once the ECO route had moved its wire (run 050, net
+# _084061_, wire 8.61 to 8.80 fF, the only pin over a limit at sign-off).
+set eco_cap_margin_percent 5
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $eco_slew_margin_percent
+repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_cap_margin_percent
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # The pass on the worst endpoint was still gaining at the tree stage's limit

@@ -492,6 +492,21 @@ if {$unrouted} {
 }
 set result [swap_figures]
 
+# Worst capacitance slack over both corners. The violator count and the
+# violator list of report_check_types miss a pin at the fast corner that the
+# plain report shows over its limit (run 050: _271556_/Y, 23.20 fF at FF
+# against 23.04, count 0), so the plain report's one line is read.
+proc capacitance_slack {} {
+  utl::teeStringBegin
+  report_check_types -max_capacitance
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((MET|VIOLATED)\)$} $log -> pin slack]} {
+    utl::error FLW 78 "no capacitance figure in the report:\n$log"
+  }
+  return [list $pin $slack]
+}
+lassign [capacitance_slack] cap_pin cap_slack
+
 set report [open $build_dir/9_eco_swap.txt w]
 puts $report [format "%-24s %12s %12s" "" "routed" "swapped"]
 foreach name {setup_wns_slow setup_tns_slow hold_wns_slow hold_wns_fast slew_violations} \
@@ -503,6 +518,7 @@ puts $report [format "%-24s %12d" "slew_swaps" $slew_swaps]
 puts $report [format "%-24s %12d" "slew_pins_left" $slew_left]
 puts $report [format "%-24s %12d" "later_clock_leaves" $leaf_swaps]
 puts $report [format "%-24s %12d" "faster_captures" $capture_swaps]
+puts $report [format "%-24s %12.2f fF at %s" "capacitance_slack" $cap_slack $cap_pin]
 close $report
 
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
@@ -521,6 +537,10 @@ foreach index {2 3} corner {SS FF} {
   if {$after < 0} {
     utl::warn FLW 77 [format "hold at %s is %.1f ps, missed before the swaps (%.1f ps routed)" $corner $after $before]
   }
+}
+if {$cap_slack < 0} {
+  utl::warn FLW 79 [format "%s is %.2f fF over its capacitance limit, which the ECO repair's margin did not cover" \
+                      $cap_pin [expr {-$cap_slack}]]
 }
 
 save_stage 9_eco_swap
