@@ -107,9 +107,11 @@ The ``electrical`` check failed on one pin at FF, in both modes:
            fail capacitance/func/FF: 1 pins over; worst _271556_/Y 23.2 fF (at most 23.04)
            fail capacitance/shift/FF: 1 pins over; worst _271556_/Y 23.2 fF (at most 23.04)
 
-``_271556_`` is an AOI21x1_ASAP7_75t_SL in the final netlist. Neither the ECO repair nor the swap stage repairs
-capacitance, and run 046 had no such pin. The fix is a resize of that gate by ECO on run 050's routed database,
-followed by sign-off again. It was not run in this session, and the two items stand in the pending list.
+``_271556_`` is an AOI21x1_ASAP7_75t_SL in the final netlist, driving 17 loads. The ECO repair works to the
+capacitance limit with no margin, and the pin had 23.01 fF at FF on the routed extraction before it, so it was
+left alone. The ECO route then moved the net's wire from 8.61 to 8.80 fF. The swap stage changes only flavours,
+whose limit is the same 23.04 fF. Run 051 repeated the ECO stages with a capacitance margin
+(runs/051-capacitance-margin.rst).
 
 Not run
 =======

@@ -49,3 +49,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 048-cfg-reset-layout,2026-12-27,cts,-187,-46578,5,,,24558
 049-context-flags-held,2026-12-27,repair,-2,-6,-7,,,23653
 050-main-layout,2026-12-28,signoff,3,0,7,0,0,24782
+051-capacitance-margin,2026-12-28,views,3,0,7,0,0,24782

@@ -8,15 +8,17 @@ L-shaped outline.
 
 ![Run 050's final database, cells coloured by unit](runs/050-units.png)
 
-**Status: main is not signed off.** The sign-off of run 050, the layout of main's RTL, fails on one item: one gate
+**Status: main is not signed off.** The sign-off of run 050, the layout of main's RTL, failed on one item: one gate
 output (`_271556_/Y`, an AOI21x1) carries 23.2 fF against its 23.04 fF limit at FF, in both modes. The other 19
-checks that had reported when this was written passed (three were not applicable), and the sign-off was still
-running `ir`, `routing`, `clocks`, `goals` and the remaining checks. Every own check passed except the clock
-report, which misses the insertion-delay limit at SS, TT and FF. The capacitance miss stands in the pending list
-until an ECO resizes the gate. Run 050 is `make signoff THREADS=14 SIGNOFF_FLAGS=--record` of 9cf85f3 on a build
-whose synthesis and scan insertion come from run 048 and whose placement and repair come from run 049, all by the
-committed scripts, so it is not one build from empty (runs/050-main-layout.rst). The other open items are listed
-below, with the PRB rates of one-PRB users and of mixed sizes the largest.
+checks that had reported when the record was written passed (three were not applicable), and the rest of that
+sign-off was not read. Every own check passed except the clock report, which misses the insertion-delay limit at
+SS, TT and FF. Run 050 is `make signoff THREADS=14 SIGNOFF_FLAGS=--record` of 9cf85f3 on a build whose synthesis
+and scan insertion come from run 048 and whose placement and repair come from run 049, all by the committed
+scripts, so it is not one build from empty (runs/050-main-layout.rst). Run 051 repeated its ECO stages with a
+capacitance margin, and the flow's own extraction then gave 4.28 fF of slack at the worst pin, but the machine
+that held run 051 was replaced before its sign-off ended, so no sign-off has read the pin again
+(runs/051-capacitance-margin.rst). The other open items are listed below, with the PRB rates of one-PRB users and
+of mixed sizes the largest.
 
 ## Targets
 
@@ -78,15 +80,16 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
 ## Open items
 
 - **Capacitance at FF.** In run 050 one gate output, `_271556_/Y` (AOI21x1, SLVT), carries 23.2 fF against
-  its 23.04 fF limit at FF, in both modes. The swap stage repairs slew but not capacitance. The fix
-  is an ECO on the routed database that resizes the gate, and then sign-off again.
+  its 23.04 fF limit at FF, in both modes. The ECO repair now works to a 5% capacitance margin (run 051), but no
+  sign-off has read the result.
 - **Setup margin on the idle chain.** The configuration shadow's load enables are reached from the context flags
   through the NOR of `core_idle` and a chain of 16 buffers. Run 039 met that path by 1.0 ps, run 040 missed it by
   18.5 ps and run 043 by 2.1 ps, and run 045 meets it by 1.7 ps only with faster capture registers. Loading the
   shadow from thirteen copies of the busy flag a cycle behind `core_idle` gave the path +598.8 ps at placement
   repair in run 042, but that run's placement repair ended at -55.9 ps on data paths elsewhere
-  (runs/042-late-copies.rst). The commit of run 042 is not in this repository. The path's slack in run 050 was
-  not read.
+  (runs/042-late-copies.rst). The commit of run 042 is not in this repository. In run 050's sign-off the worst
+  configuration-shadow endpoint reached from the context flags, `cfg_res_gain[457]` from
+  `u_user_ctrl.ctx_valid[3]`, had +79.0 ps at SS in func mode.
 - **Insertion delay** misses 350 ps at SS, TT and FF in run 050 (523.6, 405.5 and 360.6 ps), and at SS and TT in
   run 046 (490.2 and 387.2 ps). In run 050 every branch came out about 30 ps later than in run 046, and the cause
   was not read. The
@@ -186,5 +189,5 @@ rebuilt by `make`.
 
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
-on the PATH) took 1,063 s on commit ac6d9f7 and passed, within its 20-minute aim. On the landing of 73cff8e it
-passed in 1,690 s, over that aim; the load on the machine during that run is not known.
+on the PATH) took 1,063 s on commit ac6d9f7 and passed, within its 20-minute aim. On the landings of 73cff8e and
+4b882ea it passed in 1,690 s and 1,260 s, over that aim; the load on the machine during those runs is not known.
