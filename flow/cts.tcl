@@ -421,6 +421,38 @@ foreach port {clk_core clk_cfg} {
       lappend hub_loads [first_input $tile_head]
       puts [format "%-8s %-10s head at (%6.1f, %6.1f) for %d clock gates" $port $tile \
         {*}[microns [$tile_head getLocation]] $gate_count]
+
+      # Gates that stand together share a buffer beside them. In run 052 the
+      # south arm's head drove the combiner's sixteen entry gates 50 um away
+      # with 19 other loads (61 fF), and the slow edge at the gates gave them
+      # 77 ps at SS, against 47 ps in run 045. That branch set the balance
+      # target, so every other branch was padded 30 ps later.
+      set groups {}
+      foreach iterm $tile_loads {
+        if {![is_clock_gate [$iterm getInst]]} continue
+        lassign [iterm_center $iterm] x y
+        set group ""
+        foreach key [dict keys $groups] {
+          lassign [split $key ,] group_x group_y
+          if {abs($x - $group_x) + abs($y - $group_y) <= $clock_gate_group_um * $dbu} {
+            set group $key
+            break
+          }
+        }
+        if {$group eq ""} {
+          set group $x,$y
+        }
+        dict lappend groups $group $iterm
+      }
+      set group_index 0
+      dict for {key iterms} $groups {
+        if {[llength $iterms] < $clock_gate_group_min} continue
+        set group_buffer [buffer_loads [output_net $tile_head] $iterms $clock_trunk_buffer [centroid $iterms] \
+          clkbuf_group_${port}_${tile}_$group_index]
+        puts [format "%-8s %-10s group buffer at (%6.1f, %6.1f) for %d clock gates" $port $tile \
+          {*}[microns [$group_buffer getLocation]] [llength $iterms]]
+        incr group_index
+      }
     }
     set head [buffer_loads $root_net $hub_loads $clock_trunk_buffer [bbox_center $all] clkbuf_hub_${port}_$arm]
     lappend hubs $head

@@ -136,6 +136,10 @@ set clock_outer_gate_cell      ICGx8DC_ASAP7_75t_SL
 # registers, or whose registers lie this far from the gate's main group
 set clock_gate_split_min       150
 set clock_gate_split_reach_um  100
+# Clock gates of one tile within this distance of each other, this many or
+# more, get a buffer of their own below the tile's head
+set clock_gate_group_um        10
+set clock_gate_group_min       4
 # Leaves of 40 registers over 50 um left 27 clock pins over the 60 ps slew
 # limit at TT after routing (run 023)
 set clock_cluster_size         30
