@@ -486,7 +486,9 @@ Each clock enters at its pin on the south edge and passes its root mux (``clock_
 selects ``scan_clk`` in shift), which stands beside the pin. The mux drives one BUFx16f per arm of the L, and each
 of these starts a trunk of BUFx16f repeaters, spaced evenly and at most 120 um apart, to a hub at the centre of
 the arm's clock pins. Each arm is cut into tiles of at most 75 um. The ungated registers of a tile hang on a tap
-buffer, and a tile that holds clock gates has a head buffer that drives its tap and its gates. A clock gate is
+buffer, and a tile that holds clock gates has a head buffer that drives its tap and its gates. Four or more gates
+of a tile that stand within 10 um of each other, such as the combiner's sixteen entry gates, share a BUFx16f
+beside them, so that the head drives one short wire to the group and the gates see a sharp edge. A clock gate is
 copied into every tile that holds at least 150 of its registers, or a group more than 100 um from the rest, and a
 gate that clocks other gates is an ICGx8DC and drives them from beside it. The tree builder adds the levels below each tap and
 gate, with leaves of at most 30 registers within 35 um. The builder can exceed that diameter, so a leaf of 20
@@ -615,6 +617,12 @@ buffers of the corner branch kept their delay. Without them the corner register 
 insertion delay is therefore set by the estimate of the south arm's slowest branch, and a tree that meets the limit
 must shorten that branch (fewer loads on its head and a stronger gate ahead of the 288 registers) and balance on
 parasitics closer to the routed ones.
+
+On the placement of runs 049 to 052 the same head took its tap and 20 gates (61.3 fF), with the sixteen entry gates
+stacked about 50 um from it, and its latest sink was 502.4 ps at the tree stage (run 052 before the gate groups).
+The entry gates then took 76.9 ps at SS, the wire from the head included. The buffer that the gate groups add
+beside them brings that head's latest sink to 475.0 ps and the balance target from 518.4 to 490.4 ps on the same
+placement (run 052).
 
 Resets
 ------

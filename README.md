@@ -17,7 +17,10 @@ and scan insertion come from run 048 and whose placement and repair come from ru
 scripts, so it is not one build from empty (runs/050-main-layout.rst). Run 051 repeated its ECO stages with a
 capacitance margin, and the flow's own extraction then gave 4.28 fF of slack at the worst pin, but the machine
 that held run 051 was replaced before its sign-off ended, so no sign-off has read the pin again
-(runs/051-capacitance-margin.rst). The other open items are listed below, with the PRB rates of one-PRB users and
+(runs/051-capacitance-margin.rst). The clock tree stage has changed since those runs (clock gate groups,
+919d720), and run 052 took main from an empty build to global routing with it, 32 ps earlier at SS on the
+estimates, but that layout has not been routed or signed off (runs/052-clock-gate-groups.rst). The other open
+items are listed below, with the PRB rates of one-PRB users and
 of mixed sizes the largest.
 
 ## Targets
@@ -75,7 +78,9 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
 - `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; with the PRB ring of a branch that is not in this repository the cases gave 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
 - `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038 and 151,056 in run 039), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
 - `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
-- `insertion_delay`: 523.6 ps at SS, 405.5 ps at TT and 360.6 ps at FF, routed, against 350 ps (run 050, 9cf85f3, the layout of main's RTL, whose latest pins are clk_cfg registers of cfg_regs at SS and combiner registers at TT and FF; run 046, 4caced1: 490.2 / 387.2 / 334.0 ps, as run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS; on run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as estimated at the tree stage (470.4 ps), which routed faster, so the latest register is a corner branch behind seven delay buffers (specification, Clock tree)
+- `insertion_delay`: 523.6 ps at SS, 405.5 ps at TT and 360.6 ps at FF, routed, against 350 ps (runs 050 and 051, 9cf85f3 and 51c0002, the layouts of main's RTL, whose latest pins are clk_cfg registers of cfg_regs at SS and combiner registers at TT and FF; the balance target of that tree was set by the combiner's entry gates at the end of a loaded 50 um wire, and the gate groups of 919d720 moved it 28 ps earlier at the tree stage of run 052, which was not routed; run 046, 4caced1: 490.2 / 387.2 / 334.0 ps, as run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS; on run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as estimated at the tree stage (470.4 ps), which routed faster, so the latest register is a corner branch behind seven delay buffers (specification, Clock tree)
+- `pucch_demod:electrical:capacitance/func/FF`: run 050 (9cf85f3): one pin over its capacitance limit at FF, _271556_/Y with 23.2 fF against 23.04 fF, in both modes; run 051 repeated the ECO stages with a 5% capacitance margin in the ECO repair (de1d28d), and its swap stage read 4.28 fF of slack at the worst pin on the flow's extraction, but its sign-off did not finish, so no sign-off has read the pin since
+- `pucch_demod:electrical:capacitance/shift/FF`: the same pin as capacitance/func/FF, in shift mode
 
 ## Open items
 
@@ -91,8 +96,11 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
   configuration-shadow endpoint reached from the context flags, `cfg_res_gain[457]` from
   `u_user_ctrl.ctx_valid[3]`, had +79.0 ps at SS in func mode.
 - **Insertion delay** misses 350 ps at SS, TT and FF in run 050 (523.6, 405.5 and 360.6 ps), and at SS and TT in
-  run 046 (490.2 and 387.2 ps). In run 050 every branch came out about 30 ps later than in run 046, and the cause
-  was not read. The
+  run 046 (490.2 and 387.2 ps). In run 050 every branch came out about 30 ps later than in run 046, because the
+  south arm's head drove the combiner's sixteen entry gates over a 50 um wire with 20 other loads, and their slow
+  edge set the tree's balance target. Since 919d720 such a group of gates has a buffer beside it, which moved the
+  target 28 ps earlier at the tree stage of run 052 (runs/052-clock-gate-groups.rst). That tree has not been
+  routed. The
   specification gives the latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS
   on this outline with the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock
   tree). Clock pins a quarter of the way along the south edge would lower the bound to 290.1 ps; they have not
