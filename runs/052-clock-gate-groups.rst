@@ -99,7 +99,8 @@ The fix also took the tree stage's setup from -14.3 to -9.4 ps and its hold buff
 Not run
 =======
 
-Detailed routing and the ECO stages of 919d720 were started at 15:55 and had not ended when this record was
-written. The views and sign-off did not run, so the routed insertion delay and skew of the fix and the sign-off of
+Detailed routing and the ECO stages of 4e6e97b were started at 15:55 (``make gds THREADS=14``) and had not ended
+when this record was written. Detailed routing had 48,806 violations after its first iteration and 6,520 after
+its second (run 050: 49,966 after the first). The views and sign-off did not run, so the routed insertion delay and skew of the fix and the sign-off of
 main are not known. The south arm's head still sets the target, 36.9 ps after the
 next latest head, and its latest branch was not traced after the fix.
