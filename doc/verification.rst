@@ -128,14 +128,6 @@ TAPS[20] at N and N + 2       No response, TAPS_LOADED 0 after the reset, and th
                               written again
 ============================= ===================================================================================
 
-On the RTL of e65a6cc, where the enable and the register writes followed only the second reset stage, both runs
-fail. In ``cfg_reset`` the descriptor taken at N starts with its first RE beat at N + 6 and runs on the reset
-values, so every LLR word and the report differ (``LLR word 0: expected 0d237cc39cc353831, received
-0807f807f807f7f7f``). In ``taps_resets`` the CTRL write at N lands, and the queued user starts with its first RE
-beat at N + 5 (``CTRL write at edge N: the queued user started before the block was enabled again``). On that RTL
-the descriptor at N - 1 also starts, with its first RE beat at N + 5 and on the setup before the reset, which the
-documents allow. The TAPS[r] writes pass there as well (see Weaknesses).
-
 A copy of the bench that passes COMB_LANES = 4 down, made as ``make lanes`` makes its copies, passes both runs
 with the same outcomes and the same edges of the first RE beats.
 
@@ -405,11 +397,10 @@ Weaknesses
 - The taps write interrupted by a clk_cfg reset is checked for its response only, because every row must be
   written again before the block can be enabled. This holds for the TAPS[r] writes at edges N and N + 2 of
   ``taps_resets`` too. The bench cannot see the taps memory, and the user that follows reads the row written
-  again, so a write that reached the memory at N passes, as it does on the RTL of e65a6cc. The ``cfg_regs`` unit
+  again, so a write that reached the memory at N would pass. The ``cfg_regs`` unit
   testbench sees the taps write port. There a CTRL = 1, PIVOT_FLOOR or TAPS[r] write whose handshakes complete
   at the first or the second clk_cfg edge of a reset must get no response, must not enable the block, must not
-  reach the configuration copy and must not request or write a taps row. On the RTL of e65a6cc all three writes
-  fail at the first edge.
+  reach the configuration copy and must not request or write a taps row.
 - The clk_cfg window runs accept either outcome at every edge, started before the reset or waiting, because the
   documents give no latency from a descriptor or a CTRL write to the start of a user. A user counts as started
   when an RE beat is taken before the block is enabled again.
