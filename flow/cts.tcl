@@ -1066,38 +1066,82 @@ proc tree_sinks {root} {
   return $sinks
 }
 
-# Each head and tap on a hub is brought to within one step of the latest one,
-# over both clocks, by delay buffers ahead of it, so that the tiles start level
-# before the branches inside them are balanced
+# Each head and tap on a hub is brought to within one delay buffer of the
+# latest one, over both clocks, by delay buffers ahead of it, so that the tiles
+# start level before the branches inside them are balanced
+proc unit_latest {iterm} {
+  set latest ""
+  foreach pin [tree_sinks [output_net [$iterm getInst]]] {
+    set latency [clock_latency $pin]
+    if {$latency ne "" && ($latest eq "" || $latency > $latest)} {
+      set latest $latency
+    }
+  }
+  return $latest
+}
+
+proc add_tap_delay {iterm count} {
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins [iterm_name $iterm]] \
+      -buffer_cell $::clock_balance_buffer -buffer_name clkbal_tap_$::tap_added \
+      -net_name clkbal_tap_net_$::tap_added
+    incr ::tap_added
+  }
+}
+
 sta::worst_slack_cmd max
 set unit_latest {}
 foreach hub $hubs {
   foreach iterm [[output_net $hub] getITerms] {
     if {![$iterm isInputSignal]} continue
-    set latest ""
-    foreach pin [tree_sinks [output_net [$iterm getInst]]] {
-      set latency [clock_latency $pin]
-      if {$latency ne "" && ($latest eq "" || $latency > $latest)} {
-        set latest $latency
-      }
-    }
+    set latest [unit_latest $iterm]
     if {$latest ne ""} {
       dict set unit_latest $iterm $latest
     }
   }
 }
 set target [tcl::mathfunc::max {*}[dict values $unit_latest]]
-set added 0
+
+# A delay buffer takes about 23 ps at SS here, against its nominal step of
+# 20 ps. In run 053 the chains of 11 to 13 ahead of the clk_cfg taps ended
+# 25 ps after the target, and that tree then set the balance target of every
+# other point. Each chain is built one buffer short, measured, and completed
+# with the measured delay, which the balance rounds below use too.
+set tap_added 0
+set first_count {}
 dict for {iterm latest} $unit_latest {
-  set count [expr {int(($target - $latest) / $clock_balance_step_ps)}]
-  puts [format "%-56s latest sink %6.1f ps, %d delay buffers" [iterm_name $iterm] $latest $count]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -net [[$iterm getNet] getName] -load_pins [get_pins [iterm_name $iterm]] \
-      -buffer_cell $clock_balance_buffer -buffer_name clkbal_tap_$added -net_name clkbal_tap_net_$added
-    incr added
+  set count [expr {max(0, int(($target - $latest) / $clock_balance_step_ps) - 1)}]
+  add_tap_delay $iterm $count
+  dict set first_count $iterm $count
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+set measured {}
+set delay_sum 0.0
+set delay_count 0
+dict for {iterm count} $first_count {
+  set latest [unit_latest $iterm]
+  dict set measured $iterm $latest
+  if {$count} {
+    set delay_sum [expr {$delay_sum + $latest - [dict get $unit_latest $iterm]}]
+    incr delay_count $count
   }
 }
-puts "$added tap delay buffers"
+set balance_delay [expr {$delay_count ? $delay_sum / $delay_count : $clock_balance_step_ps}]
+if {$balance_delay <= 0} {
+  utl::error FLW 81 "delay buffers measured at $balance_delay ps each"
+}
+puts [format "delay buffer %.1f ps at SS, measured over %d" $balance_delay $delay_count]
+
+dict for {iterm latest} $measured {
+  set count [expr {max(0, int(($target - $latest) / $balance_delay))}]
+  add_tap_delay $iterm $count
+  puts [format "%-56s latest sink %6.1f ps, %d delay buffers, %6.1f ps after the first %d" [iterm_name $iterm] \
+    [dict get $unit_latest $iterm] [expr {[dict get $first_count $iterm] + $count}] $latest \
+    [dict get $first_count $iterm]]
+}
+puts "$tap_added tap delay buffers for a target of [format %.1f $target] ps"
 estimate_parasitics -placement
 
 # Balance points: the root of every branch without gates below it, clk_cfg's
@@ -1142,7 +1186,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   }
   set moving {}
   dict for {net middle} $middles {
-    set count [expr {int(($target - $middle) / $clock_balance_step_ps)}]
+    set count [expr {int(($target - $middle) / $balance_delay)}]
     if {$target - $middle > $clock_balance_tolerance_ps} {
       dict set moving $net [expr {max(1, $count)}]
     }
