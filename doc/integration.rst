@@ -8,13 +8,13 @@ Cassiopeia-Pucch Integration
 synchronous clocks (``clk_core`` at 983.04 MHz and ``clk_cfg`` at 491.52 MHz). It sits beside the PUSCH channel
 estimator, whose SRAM column fills the notch of the L.
 
-The clock and scan figures come from run 050, the layout of the current RTL, whose ``make signoff`` of 9cf85f3
-fails on one capacitance item, and from the views that it built from its final database. The other
-figures come from run 039 (1fdce53) or from the run that a section names, with the same outline, grid and
-abstract. ``views/`` holds run 039's abstract, which runs 043, 046 and 050 rebuilt unchanged, and run 050's
-timing models. Release 1.2 carries run 043's models. The clock report misses the insertion-delay limit, and the
-open items are listed at the end. Every SRAM view of the kit is typical-only, so every timing, clock and power figure that
-rests on the macros is an estimate.
+The clock and scan figures come from run 053, the layout of the current RTL and flow from an empty build, and
+from the views that it built from its final database. The other figures come from run 039 (1fdce53) or from the
+run that a section names, with the same outline, grid and abstract. ``views/`` holds run 039's abstract, which
+runs 043, 046, 050 and 053 rebuilt unchanged, and run 053's timing models. Release 1.2 carries run 043's models.
+The clock report misses the insertion-delay limit at SS and TT, and the open items are listed at the end. Every
+SRAM view of the kit is typical-only, so every timing, clock and power figure that rests on the macros is an
+estimate.
 
 Outline
 =======
@@ -95,23 +95,23 @@ Insertion delay
 ---------------
 
 The latencies from each clock pin to the clock pins of the registers and SRAMs are listed below at the three
-corners, read from run 050's final database with its extracted parasitics (``make views``, per-pin reports
+corners, read from run 053's final database with its extracted parasitics (``make views``, per-pin reports
 ``pucch_demod_clock_ss.txt``, ``_ff`` and ``_tt``). The SRAM macros model no internal clock delay, so their figures are the delay to the macro's pin.
 
 ====== ====================== ====================== =========== ===========
 Corner clk_core min, mean,    clk_cfg min, mean,     clk_core    clk_core to
        max (ps)               max (ps)               skew (ps)   clk_cfg (ps)
 ====== ====================== ====================== =========== ===========
-SS     445.3, 475.5, 512.9    488.5, 500.4, 523.6    67.6        78.3
-FF     296.4, 319.4, 360.6    314.6, 325.1, 340.5    64.3        46.1
-TT     348.3, 373.8, 405.5    376.2, 387.1, 405.3    57.2        57.0
+SS     397.4, 425.6, 470.6    443.6, 453.9, 465.7    73.1        68.2
+FF     267.5, 286.9, 333.9    285.7, 295.6, 303.8    66.4        48.2
+TT     313.1, 335.2, 380.5    341.7, 351.6, 360.9    67.4        47.8
 ====== ====================== ====================== =========== ===========
 
 The ``clk_core`` figures cover 19,745 clock pins of flops and SRAMs, and the ``clk_cfg`` figures 953 flops. The
-specification's limits are 80 ps of skew and 350 ps of insertion delay. Run 050 meets the skew limit at the three
-corners and misses the insertion limit at all three. The latest pin at SS is a ``clk_cfg`` register of the taps
-staging in ``cfg_regs`` (the latest ``clk_core`` pin is the clock pin of RE bank 2, at 512.9 ps), and at FF and TT
-a register of the combiner's RE stage. Run 046, of release 1.2's RTL, gave 490.2, 334.0 and 387.2 ps.
+specification's limits are 80 ps of skew and 350 ps of insertion delay. Run 053 meets the skew limit at the three
+corners and the insertion limit at FF, and misses the insertion limit at SS and TT. The latest pin at every corner
+is a register of the combiner's RE stage (``u_combiner.g_entry[9].entry[26]``), and the earliest an ingest
+register.
 
 The port budgets count from the mean arrival at the block's registers. The parent's registers that exchange
 data with the block must therefore be balanced to the mean ``clk_core`` latency of the corner at which the path is
@@ -198,7 +198,7 @@ that neighbours in a chain share a leaf or the nearest branch. Shift mode is ``t
 at 100 MHz on ``scan_clk``. In shift the root multiplexers pass ``scan_clk`` to both trees, the clock gates are open
 and the SRAM enables are held off. Every scan port is timed against ``scan_clk`` with the 3.0 ns budget above.
 
-The chains below are traced in run 050's final database, from each ``scan_in`` through the scan flops and any
+The chains below are traced in run 053's final database, from each ``scan_in`` through the scan flops and any
 buffers to its ``scan_out`` (``pucch_demod_scan_chains.txt`` of ``make views``, which also lists the order of every
 chain). The order is the one that the tree stage wrote. The scan flops (SDFH) have only an inverted output, so a
 chain with an odd number of flops and inverters returns the complement of the bit shifted in.
@@ -216,7 +216,7 @@ Chain   Input            Output            Clock      Length   Inverting
 7       ``scan_in[7]``   ``scan_out[7]``   clk_cfg         953 yes
 ======= ================ ================= ========== ======== ===========
 
-The chains hold all 20,671 flops of run 050's netlist. Runs 039, 045 and 046 had chains of the same lengths.
+The chains hold all 20,671 flops of run 053's netlist. Runs 039, 045, 046 and 050 had chains of the same lengths.
 
 Every chain was shifted in simulation on the netlist of run 050's final database (``make scan-shift`` of its
 ``make signoff``, 2,945 shift cycles). Every bit that reached a ``scan_out`` was as expected, 129 or 130 bits on
@@ -305,7 +305,7 @@ number of times than in the DEF.
 Open items
 ==========
 
-The items below are open in run 050 (commit 9cf85f3) or since. Each gives its figure and the run that made it.
+The items below are open in run 053 (commit 62416d0) or since. Each gives its figure and the run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -314,17 +314,14 @@ The items below are open in run 050 (commit 9cf85f3) or since. Each gives its fi
    * - Item
      - Figure
    * - Insertion delay
-     - 523.6, 405.5 and 360.6 ps at SS, TT and FF against 350 ps (run 050, routed, estimate; 490.2, 387.2 and
-       334.0 ps in runs 043 and 046). Four tree designs have missed it at SS
-   * - Capacitance
-     - One gate output (``_271556_/Y``) carries 23.2 fF against its 23.04 fF limit at FF (run 050, sign-off
-       ``electrical``). An ECO on the routed database must resize the gate
+     - 470.6 and 380.5 ps at SS and TT against 350 ps, and 333.9 ps at FF (run 053, routed, estimate). Every tree so
+       far has missed the limit at SS and TT
    * - PRB rate
      - 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72,
        because each user holds its RE buffer slot for about 176 cycles (``make lanes``, 1bf8946). Repeating users
        of 1, 1, 1 and 16 PRBs take 95.11, 94.11 and 94.11 cycles per PRB at COMB_LANES 1, 2 and 4 (``make lanes``
        with the two cases added, in a copy not kept). The mixed workload run gives 71.94
    * - Size
-     - 151,324 cells after synthesis (run 048, whose netlist run 050 laid out) against the requirements'
+     - 151,324 cells after synthesis (runs 048 and 053) against the requirements'
        estimate of about 50,000. The
        specification corrects it to about 150,000

@@ -495,8 +495,12 @@ gate, with leaves of at most 30 registers within 35 um. The builder can exceed t
 registers or more whose registers span more than 55 um of half-perimeter is cut in two, each half on a BUFx12
 fed from the same net (one leaf of 31 registers over 63.6 um had 65.3 ps of clock-pin slew at TT in run 039).
 Each SRAM clock pin has a buffer of its own beside the
-macro, fed from the input of a leaf buffer that clocks registers driving it. Delay buffers (BUFx4, about 20 ps at
-SS) ahead of heads, taps and subtrees bring every branch to within 10 ps of the latest one.
+macro, fed from the input of a leaf buffer that clocks registers driving it. Delay buffers (BUFx4) ahead of the
+heads and taps bring every tile to within one buffer of the tile whose latest clock pin is the latest. Their
+count is set by the delay of one buffer as measured on the tree's own chains, about 22 ps at SS on the estimated
+parasitics against a nominal 20 ps, so that no chain ends after that tile. Further delay buffers ahead of the
+gated branches and the subtrees then bring the middle of every balance point to within 10 ps of the latest
+middle.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -618,11 +622,11 @@ insertion delay is therefore set by the estimate of the south arm's slowest bran
 must shorten that branch (fewer loads on its head and a stronger gate ahead of the 288 registers) and balance on
 parasitics closer to the routed ones.
 
-On the placement of runs 049 to 052 the same head took its tap and 20 gates (61.3 fF), with the sixteen entry gates
-stacked about 50 um from it, and its latest sink was 502.4 ps at the tree stage (run 052 before the gate groups).
-The entry gates then took 76.9 ps at SS, the wire from the head included. The buffer that the gate groups add
-beside them brings that head's latest sink to 475.0 ps and the balance target from 518.4 to 490.4 ps on the same
-placement (run 052).
+On the placement of runs 049 to 053 the same head drives its tap, the solver's weight gates and a buffer beside
+the combiner's sixteen entry gates. With the chain lengths set from the measured buffer delay, the latest tile
+stays that head's at 475.0 ps at SS on the tree stage's estimates, and the latest balance middle is 468.3 ps
+(run 053). After routing the insertion delay of that tree is 470.6, 380.5 and 333.9 ps at SS, TT and FF, and its
+latest pin at every corner is an entry register at the end of a leaf whose buffer stands 48.9 um from it.
 
 Resets
 ------

@@ -6,27 +6,21 @@ covariance of each PRB, factors it by Cholesky to form MRC or IRC weights, and r
 report per user. It is one flat ASAP7 block of about 150,000 cells with 16 SRAMs, clocked at 983.04 MHz, in an
 L-shaped outline.
 
-![Run 050's final database, cells coloured by unit](runs/050-units.png)
+![Run 053's final database, cells coloured by unit](runs/053-units.png)
 
-**Status: main is not signed off.** The sign-off of run 050, the layout of main's RTL, failed on one item: one gate
-output (`_271556_/Y`, an AOI21x1) carries 23.2 fF against its 23.04 fF limit at FF, in both modes. The other 19
-checks that had reported when the record was written passed (three were not applicable), and the rest of that
-sign-off was not read. Every own check passed except the clock report, which misses the insertion-delay limit at
-SS, TT and FF. Run 050 is `make signoff THREADS=14 SIGNOFF_FLAGS=--record` of 9cf85f3 on a build whose synthesis
-and scan insertion come from run 048 and whose placement and repair come from run 049, all by the committed
-scripts, so it is not one build from empty (runs/050-main-layout.rst). Run 051 repeated its ECO stages with a
-capacitance margin, and the flow's own extraction then gave 4.28 fF of slack at the worst pin, but the machine
-that held run 051 was replaced before its sign-off ended, so no sign-off has read the pin again
-(runs/051-capacitance-margin.rst). The clock tree stage has changed since those runs (clock gate groups,
-919d720), and run 052 took main from an empty build to global routing with it, 32 ps earlier at SS on the
-estimates, but that layout has not been routed or signed off (runs/052-clock-gate-groups.rst). The other open
-items are listed below, with the PRB rates of one-PRB users and
-of mixed sizes the largest.
+**Status: main is not signed off.** Run 053 laid out main from an empty build with the clock tree of 35c6295,
+whose delay buffers are counted by their measured delay (runs/053-measured-delay-buffers.rst). Its sign-off,
+`make signoff-checks SIGNOFF_FLAGS=--record` of 62416d0 on that build, had not ended when this was written. The 20
+checks that had reported passed, among them `electrical`, `slack`, `drc`, `lvs` and `power`, and `ir`, `routing`,
+`clocks` and `goals` were still running, so the rows of the table below that name sign-off checks of run 050 or
+run 046 are not yet replaced. On the routed database the insertion delay is 470.6, 380.5 and 333.9 ps at SS, TT and FF, so the limit of
+350 ps is met at FF and missed at SS and TT, and both skew limits are met at every corner. The other open items
+are listed below, with the PRB rates of one-PRB users and of mixed sizes the largest.
 
 ## Targets
 
-The table compares each target of the specification with run 050, `make signoff` of 9cf85f3, unless a row names
-another source. Every figure rests on typical-only SRAM views, so the timing, clock and power figures are
+The table compares each target of the specification with run 053, the layout of 35c6295 from an empty build and its
+sign-off of 62416d0, unless a row names another source. Every figure rests on typical-only SRAM views, so the timing, clock and power figures are
 estimates.
 
 | Target | Limit | Measured | Run, commit |
@@ -38,13 +32,13 @@ estimates.
 | Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,324 cells after synthesis, 170,755 routed | sign-off `size`, run 050 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +3.0 ps | sign-off `slack`, run 050 |
 | Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 21.9 ps at SS and 7.3 ps at FF | sign-off `slack`, run 050 |
-| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 67.6 / 64.3 / 57.2 ps at SS / FF / TT, routed | `make clock-report`, run 050 |
-| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 78.3 / 46.1 / 57.0 ps at SS / FF / TT, routed | `make clock-report`, run 050 |
-| Insertion delay | <= 350 ps | 523.6 / 360.6 / 405.5 ps at SS / FF / TT, routed (miss at all three) | `make clock-report`, run 050 |
+| Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 73.1 / 66.4 / 67.4 ps at SS / FF / TT, routed | `make clock-report`, run 053 |
+| Skew between clk_core and clk_cfg endpoints | <= 80 ps | 68.2 / 48.2 / 47.8 ps at SS / FF / TT, routed | `make clock-report`, run 053 |
+| Insertion delay | <= 350 ps | 470.6 / 333.9 / 380.5 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 053 |
 | Clock-pin slew at TT | <= 60 ps | met, every clock item passed | sign-off `clocks`, run 046, 4caced1 |
 | Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | slew and fanout met; one pin over its capacitance limit at FF, 23.2 against 23.04 fF (miss) | sign-off `electrical`, run 050 |
-| Hold-buffer share of cell area | <= 10% | 2.21% | `make cell-shares`, run 050 |
-| SLVT share of cells | <= 32% | 7.29% | `make cell-shares`, run 050 |
+| Hold-buffer share of cell area | <= 10% | 1.81% | `make cell-shares`, run 053 |
+| SLVT share of cells | <= 32% | 7.21% | `make cell-shares`, run 053 |
 | Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 046, 4caced1 |
 | Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 050 |
 | Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 050 |
@@ -72,21 +66,16 @@ release 1.2 must therefore offer no descriptor and no register write at the edge
 Release 1.1 (tag `release-1.1`, 7165b3d) came from run 038, which ended in SIGNOFF OPEN with only `slack` open
 (setup at SS -16.6 ps on 5 endpoints), and release 1.0 (tag `release-1.0`, 6a99147) from run 035.
 
-The open items of main and of release 1.2, as `signoff/pending` gives them:
+The open items of main, as `signoff/pending` gives them:
 
 - `prb_rate_one_prb`: 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72, because each user holds its RE buffer slot for about 176 cycles against the 144 of two slots (make lanes, run one_prb, 1bf8946; 88.49 at 939f2af); the mixed workload run gives 71.94
 - `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; with the PRB ring of a branch that is not in this repository the cases gave 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
 - `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038 and 151,056 in run 039), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
 - `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
-- `insertion_delay`: 523.6 ps at SS, 405.5 ps at TT and 360.6 ps at FF, routed, against 350 ps (runs 050 and 051, 9cf85f3 and 51c0002, the layouts of main's RTL, whose latest pins are clk_cfg registers of cfg_regs at SS and combiner registers at TT and FF; the balance target of that tree was set by the combiner's entry gates at the end of a loaded 50 um wire, and the gate groups of 919d720 moved it 28 ps earlier at the tree stage of run 052, which was not routed; run 046, 4caced1: 490.2 / 387.2 / 334.0 ps, as run 043, 79f4334, with one wide leaf split and one leaf made later by the swap stage; run 039: 486.9 / 384.1 / 328.4 ps; run 038: 474.9 / 378.0 / 337.5 ps; run 035: 478.2 / 371.8 / 328.4 ps; run 024: 555.7 / 442.0 / 387.8 ps); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); four tree designs have missed the limit at SS; on run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as estimated at the tree stage (470.4 ps), which routed faster, so the latest register is a corner branch behind seven delay buffers (specification, Clock tree)
-- `pucch_demod:electrical:capacitance/func/FF`: run 050 (9cf85f3): one pin over its capacitance limit at FF, _271556_/Y with 23.2 fF against 23.04 fF, in both modes; run 051 repeated the ECO stages with a 5% capacitance margin in the ECO repair (de1d28d), and its swap stage read 4.28 fF of slack at the worst pin on the flow's extraction, but its sign-off did not finish, so no sign-off has read the pin since
-- `pucch_demod:electrical:capacitance/shift/FF`: the same pin as capacitance/func/FF, in shift mode
+- `insertion_delay`: 470.6 ps at SS and 380.5 ps at TT, routed, against 350 ps, met at FF with 333.9 ps (run 053, 35c6295, the views' extraction; run 046, release 1.2: 490.2 / 387.2 / 334.0 ps; run 050: 523.6 / 405.5 / 360.6 ps); the latest pin at every corner is a combiner entry register at the end of a 48.9 um leaf wire, and the tree pads every branch to the latest balance middle of the tree stage (468.3 ps at SS on estimated parasitics); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); every tree so far has missed the limit at SS and TT
 
 ## Open items
 
-- **Capacitance at FF.** In run 050 one gate output, `_271556_/Y` (AOI21x1, SLVT), carries 23.2 fF against
-  its 23.04 fF limit at FF, in both modes. The ECO repair now works to a 5% capacitance margin (run 051), but no
-  sign-off has read the result.
 - **Setup margin on the idle chain.** The configuration shadow's load enables are reached from the context flags
   through the NOR of `core_idle` and a chain of 16 buffers. Run 039 met that path by 1.0 ps, run 040 missed it by
   18.5 ps and run 043 by 2.1 ps, and run 045 meets it by 1.7 ps only with faster capture registers. Loading the
@@ -95,19 +84,13 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
   (runs/042-late-copies.rst). The commit of run 042 is not in this repository. In run 050's sign-off the worst
   configuration-shadow endpoint reached from the context flags, `cfg_res_gain[457]` from
   `u_user_ctrl.ctx_valid[3]`, had +79.0 ps at SS in func mode.
-- **Insertion delay** misses 350 ps at SS, TT and FF in run 050 (523.6, 405.5 and 360.6 ps), and at SS and TT in
-  run 046 (490.2 and 387.2 ps). In run 050 every branch came out about 30 ps later than in run 046, because the
-  south arm's head drove the combiner's sixteen entry gates over a 50 um wire with 20 other loads, and their slow
-  edge set the tree's balance target. Since 919d720 such a group of gates has a buffer beside it, which moved the
-  target 28 ps earlier at the tree stage of run 052 (runs/052-clock-gate-groups.rst). That tree has not been
-  routed. The
-  specification gives the latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at SS
-  on this outline with the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock
-  tree). Clock pins a quarter of the way along the south edge would lower the bound to 290.1 ps; they have not
-  been tried. On run 045's routed tree the delay buffers pad every branch to the south arm's slowest branch as
-  the tree stage estimated it (470.4 ps), which then routed faster, so the latest register is a corner-arm
-  register behind seven delay buffers (159.7 ps). A fifth tree must shorten that south branch and balance on
-  parasitics closer to the routed ones.
+- **Insertion delay** misses 350 ps at SS and TT in run 053 (470.6 and 380.5 ps) and meets it at FF (333.9 ps),
+  routed. The tree stage pads every branch to the latest balance middle (468.3 ps at SS on the estimates), and the
+  latest pin at every corner is a combiner entry register at the end of a leaf whose buffer stands 48.9 um away.
+  The specification gives the latency of run 024's latest register stage by stage and a lower bound of 308.5 ps at
+  SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance that the flow's estimates use (Clock
+  tree). Clock pins a quarter of the way along the south edge would lower the bound to 290.1 ps; they have not been
+  tried.
 - **PRB rate of one-PRB users and of mixed sizes.** Back-to-back one-PRB, two-symbol users take about 89 cycles
   each, because each holds its RE buffer slot for about 176 cycles against the 144 that two slots give. Repeating
   users of 1, 1, 1 and 16 PRBs take about 95 cycles per PRB, because four contexts free in report order and ingest
@@ -126,24 +109,20 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
   aligned SINR terms and the weight frame exponent (lane steps 1 to 11), and lane step 13 with a longer limit
   (5,067 s). Steps 12, 14 and 15, the output form and the two residual conditions stay undecided, after up to
   10,824 s a part.
-- **Run time.** Run 050 took 4 h 12 min from the clock tree to the views (detailed routing 89.2 minutes, 33
-  more than in run 046) and began from run 049's placement repair. Run 043's make took 4 h 18 min 56 s up to the views (placement repair 99.3 minutes, detailed
-  routing 50.4, the ECO route 33.1 with its retry), and its sign-off ran beside another. Run 045's sign-off alone
-  took 96 minutes, so a run like run 043 takes about 5 h 55 min against the five hours of the closure (miss). Run
-  046 took 5 h 39 min 28 s up to the views with other runs beside it. Run 039's make took 6 h 22 min 39 s, 4 h 53
-  min 50 s up to the views and 88 min 49 s for the sign-off run. Placement repair
-  (97.9 minutes), the ECO route (59.9 minutes, of which the full route after DRT-1231 took most) and detailed
-  routing (51.4 minutes) are the longest stages. Run 038 took 4 h 59 min 54 s. In run 040 the ECO route of the
-  changed nets took 26.7 minutes where run 039's full route took 59.9. Within placement repair the pass over
-  all violating endpoints takes about three quarters of the stage (73.7 of 104.5 minutes in a probe at two
-  threads), and a pass on the worst endpoint alone left -240.5 ps where the full stage reaches -5.4 ps
-  (runs/041-busy-copies.rst).
+- **Run time.** Run 053 went from an empty build to the views in 4 h 25 min, of which about 26 minutes were a
+  first tree stage that was discarded once its cause had been read. The longest stages were placement repair
+  (100.3 minutes), the ECO route (41.0 minutes, three attempts) and detailed routing (31.0 minutes). Run 045's
+  sign-off alone took 96 minutes, so a build from empty with its sign-off takes about 5 h 35 min against the five
+  hours of the closure (miss). Within placement repair the pass over all violating endpoints takes about three
+  quarters of the stage (73.7 of 104.5 minutes in a probe at two threads), and a pass on the worst endpoint alone
+  left -240.5 ps where the full stage reaches -5.4 ps (runs/041-busy-copies.rst).
 - **ECO route.** In runs 034, 035, 036 and 039 the route of the changed nets stopped on a pin without an access
   point (DRT-1231), and the ECO routed every net again. In run 038 it finished (22.8 minutes). Since d0c5115
   the stage routes the changed nets again with the wires of the stopping pin's cell destroyed (up to three
   pins) before it falls back to the full route, which keeps the clock wires. In run 040 the first attempt
-  stopped on run 039's pin and the second routed clean, 26.7 minutes in all. Why the pin lost its access point
-  is not known: its neighbours did not move.
+  stopped on run 039's pin and the second routed clean, 26.7 minutes in all. In run 053 the first two attempts
+  stopped on the scan pins of two registers that the ECO had not touched, and the third routed clean, 41.0 minutes
+  in all. Why such a pin loses its access point is not known.
 
 ## Hand-off views
 
@@ -151,8 +130,8 @@ The open items of main and of release 1.2, as `signoff/pending` gives them:
 cells of their names, since the kit ships no SRAM layout), the scan-inserted netlist and its chain file, the
 abstract LEF of the L with its pins and a picture of it, the SPEF, the SDC of each mode at the block's boundary,
 Liberty models of the functional mode at SS and FF, and the clock latency report at every flop and SRAM clock pin
-at SS, FF and TT, with a manifest. `views/` holds run 039's abstract (`pucch_demod.lef`), which runs 043, 045 and 050 rebuilt unchanged, and run
-050's models (`pucch_demod_slow.lib`, `pucch_demod_fast.lib`), and sign-off compares them with the ones just
+at SS, FF and TT, with a manifest. `views/` holds run 039's abstract (`pucch_demod.lef`), which runs 043, 045, 050 and 053 rebuilt unchanged, and run
+053's models (`pucch_demod_slow.lib`, `pucch_demod_fast.lib`), and sign-off compares them with the ones just
 built.
 doc/integration.rst gives the integration notes.
 
@@ -198,4 +177,4 @@ rebuilt by `make`.
 A stage runs again only when the content of its inputs changed, including its part of `flow/settings.tcl`. The
 continuous integration run (`bash .ci/run` from a fresh clone with an empty HOME and only the system's directories
 on the PATH) took 1,063 s on commit ac6d9f7 and passed, within its 20-minute aim. On the landings of 73cff8e and
-4b882ea it passed in 1,690 s and 1,260 s, over that aim; the load on the machine during those runs is not known.
+4b882ea it passed in 1,690 s and 1,260 s, over that aim; the load on the machine during those runs is not known. On the landing of ccd49f4 it passed in 917 s.
