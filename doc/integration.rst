@@ -218,8 +218,8 @@ Chain   Input            Output            Clock      Length   Inverting
 
 The chains hold all 20,671 flops of run 053's netlist. Runs 039, 045, 046 and 050 had chains of the same lengths.
 
-Every chain was shifted in simulation on the netlist of run 050's final database (``make scan-shift`` of its
-``make signoff``, 2,945 shift cycles). Every bit that reached a ``scan_out`` was as expected, 129 or 130 bits on
+Every chain was shifted in simulation on the netlist of run 053's final database (``make scan-shift`` beside
+its sign-off, 2,945 shift cycles). Every bit that reached a ``scan_out`` was as expected, 129 or 130 bits on
 each ``clk_core`` chain and 1,993 on the ``clk_cfg`` chain.
 
 Power
