@@ -305,7 +305,7 @@ number of times than in the DEF.
 Open items
 ==========
 
-The items below are open in run 053 (commit 62416d0) or since. Each gives its figure and the run that made it.
+The items below are open in run 053 (commit 62416d0, SIGNOFF FAIL on ``clocks``) or since. Each gives its figure and the run that made it.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +316,9 @@ The items below are open in run 053 (commit 62416d0) or since. Each gives its fi
    * - Insertion delay
      - 470.6 and 380.5 ps at SS and TT against 350 ps, and 333.9 ps at FF (run 053, routed, estimate). Every tree so
        far has missed the limit at SS and TT
+   * - Clock-pin slew
+     - 45 register clock pins on seven leaves of the combiner's entry branches over 60 ps at TT, 83.1 ps at worst
+       (run 053, sign-off ``clocks``)
    * - PRB rate
      - 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72,
        because each user holds its RE buffer slot for about 176 cycles (``make lanes``, 1bf8946). Repeating users

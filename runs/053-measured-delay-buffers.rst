@@ -128,8 +128,8 @@ Sign-off
 
 The sign-off ran as ``make signoff-checks THREADS=14 SIGNOFF_FLAGS=--record`` of 62416d0, which commits run
 053's two timing models (0d7bbb5) and removes the two capacitance rows from the pending list because the swap
-stage read 1.45 fF of slack, on the same build, from 21:12:59, with the own checks beside it. When this record
-was written it had reported these checks and was still running ``ir``, ``routing``, ``clocks`` and ``goals``:
+stage read 1.45 fF of slack, on the same build, from 21:12:59 to 22:37:53 (85 minutes), with the own checks beside
+it. It ended in SIGNOFF FAIL with 27 checks passed and one failed:
 
 .. code-block:: text
 
@@ -153,8 +153,21 @@ was written it had reported these checks and was still running ``ir``, ``routing
    PASS  slack        36 of 36 items passed, 2724 s
    PASS  corners      11 of 11 items passed, 2726 s
    PASS  power        4 of 4 items passed, 2881 s
+   PASS  exceptions   3 of 3 items passed, 4408 s
+   PASS  constrained  19 of 19 items passed, 4409 s
+   FAIL  clocks       11 of 13 items passed, 4409 s
+           fail slew/func/TT: 83.075 ps (at most 60), u_combiner.g_entry[3].entry[7]$_DFF_P_/CLK; 45 of 20671 pins over
+           fail slew/shift/TT: 83.075 ps (at most 60), u_combiner.g_entry[3].entry[7]$_DFF_P_/CLK; 45 of 20671 pins over
+   PASS  sdc          22 of 22 items passed, 4409 s
+   PASS  ir           2 of 2 items passed, 4530 s
+   PASS  macros       19 of 19 items passed, 4532 s
+   PASS  routing      6 of 6 items passed, 5086 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL pucch_demod (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, levels, faults, record
 
-``lock`` and ``frozen`` were not applicable, and so was ``antenna``, because the kit has no antenna rules. The
+``lock`` was not applicable because the clone had no lock folder beside it, ``antenna`` because the kit has no
+antenna rules. The recorded figures (runs/signoff.csv) give setup slack +3.3 ps, hold slack +8.3 ps, 189.9 mW on
+the workload and 71.94 cycles per PRB. ``electrical`` passed, so the capacitance pin of run 050 is mended. The
 own checks on the final database:
 
 .. code-block:: text
@@ -171,3 +184,34 @@ own checks on the final database:
 
 The views check (abstract, GDS macros and both boundary SDCs) passed as well. The clock report fails on the
 insertion delay at SS and TT, which stays in the pending list.
+
+Clock-pin slew miss
+===================
+
+An OpenROAD session on the final database with the views' SPEF at TT listed the 45 clock pins over 60 ps by
+their leaf. All are on seven leaves of the combiner's entry branches below the south arm's head:
+
+.. code-block:: text
+
+   clkbuf_3_1__f_u_combiner.g_entry[3].entry_clk   BUFx12  loads 16, 12 over, span 20.9 x 31.9 um, worst 83.1 ps
+   clkbuf_3_1__f_u_combiner.g_entry[6].entry_clk   BUFx12  loads 16, 10 over, span 18.7 x 27.0 um, worst 70.6 ps
+   clkbuf_3_3__f_u_combiner.g_entry[5].entry_clk   BUFx12  loads 22,  8 over, span 28.1 x 20.0 um, worst 62.3 ps
+   clkbuf_3_3__f_u_combiner.g_entry[8].entry_clk   BUFx12  loads 19,  5 over, span 30.6 x 11.9 um, worst 60.5 ps
+   clkbuf_3_1__f_u_combiner.g_entry[2].entry_clk   BUFx12  loads 16,  5 over, span 20.2 x 31.3 um, worst 63.9 ps
+   clkbuf_3_1__f_u_combiner.g_entry[13].entry_clk  BUFx12  loads 16,  4 over, span 15.5 x 37.0 um, worst 61.7 ps
+   clkbuf_3_1__f_u_combiner.g_entry[5].entry_clk   BUFx12  loads 16,  1 over, span 13.0 x 34.0 um, worst 60.5 ps
+
+The flow splits a leaf only from 20 registers and 55 um of half-perimeter (``clock_leaf_split_registers``,
+``clock_leaf_span_um``), and these leaves of 16 to 22 loads span 42.5 to 52.8 um. The tree builder builds these
+leaves before any delay buffer is placed, so the fix of 35c6295 does not change them, but whether run 050's
+layout had the same miss is not known, because its sign-off did not reach ``clocks``. The two items are in the
+pending list. The next layout must split such leaves, which changes the tree from the tree stage on.
+
+Not run
+=======
+
+No ECO was tried for the clock-pin slew, and no layout after this one ran. The ``make signoff`` target itself
+was not used as one command: the flow, the rebuilt views and ``make signoff-checks`` ran as three make commands
+in one build, with the views committed between them. The formal check ``make prove-zero-flag`` part
+``lane-register-12`` ran on the fifteenth core beside the run with a limit of 21,000 s and stopped undecided
+(``zero flag (lane-register-12): FAIL (undecided after 21000 s)``).

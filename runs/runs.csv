@@ -51,4 +51,4 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 050-main-layout,2026-12-28,signoff,3,0,7,0,0,24782
 051-capacitance-margin,2026-12-28,views,3,0,7,0,0,24782
 052-clock-gate-groups,2026-12-28,groute,-13,-89,10,0,,
-053-measured-delay-buffers,2026-12-28,views,3,0,8,0,0,24659
+053-measured-delay-buffers,2026-12-28,signoff,3,0,8,0,0,24659

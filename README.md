@@ -9,13 +9,14 @@ L-shaped outline.
 ![Run 053's final database, cells coloured by unit](runs/053-units.png)
 
 **Status: main is not signed off.** Run 053 laid out main from an empty build with the clock tree of 35c6295,
-whose delay buffers are counted by their measured delay (runs/053-measured-delay-buffers.rst). Its sign-off,
-`make signoff-checks SIGNOFF_FLAGS=--record` of 62416d0 on that build, had not ended when this was written. The 20
-checks that had reported passed, among them `electrical`, `slack`, `drc`, `lvs` and `power`, and `ir`, `routing`,
-`clocks` and `goals` were still running, so the rows of the table below that name sign-off checks of run 050 or
-run 046 are not yet replaced. On the routed database the insertion delay is 470.6, 380.5 and 333.9 ps at SS, TT and FF, so the limit of
-350 ps is met at FF and missed at SS and TT, and both skew limits are met at every corner. The other open items
-are listed below, with the PRB rates of one-PRB users and of mixed sizes the largest.
+whose delay buffers are counted by their measured delay, and its sign-off (`make signoff-checks
+SIGNOFF_FLAGS=--record` of 62416d0 on that build) gave SIGNOFF FAIL with 27 checks passed and one failed:
+`clocks`, with 45 register clock pins over the 60 ps clock-pin slew limit at TT (worst 83.1 ps), all on seven
+leaves of the combiner's entry branches (runs/053-measured-delay-buffers.rst). `electrical` passed, so the
+capacitance pin of run 050 is mended. On the routed database the insertion delay is 470.6, 380.5 and 333.9 ps at
+SS, TT and FF, so the limit of 350 ps is met at FF and missed at SS and TT, and both skew limits are met at every
+corner. Every other own check passed. The other open items are listed below, with the PRB rates of one-PRB users
+and of mixed sizes the largest.
 
 ## Targets
 
@@ -25,26 +26,26 @@ estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | sign-off `goals`, run 050; `make lanes` on this design with two bench cases added (a copy not kept) |
+| Sustained PRB rate (bench `workload`) | <= 72 cycles per PRB | 71.94 at COMB_LANES = 1; 71.81 and 71.74 at 2 and 4 lanes | sign-off `goals`, run 053; `make lanes` on this design with two bench cases added (a copy not kept) |
 | Rate of back-to-back one-PRB users | <= 72 cycles per PRB | 88.98 at 1, 2 and 4 lanes (miss) | `make lanes`, 1bf8946 |
 | Rate of mixed user sizes (1, 1, 1, 16 PRBs repeating) | <= 72 cycles per PRB | 95.11 / 94.11 / 94.11 at 1 / 2 / 4 lanes (miss) | `make lanes` on this design with the cases mix_1_1_1_16 and mix_1x7_16 added (a copy not kept, as are the branches that held the cases) |
-| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 050 |
-| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,324 cells after synthesis, 170,755 routed | sign-off `size`, run 050 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +3.0 ps | sign-off `slack`, run 050 |
-| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst 21.9 ps at SS and 7.3 ps at FF | sign-off `slack`, run 050 |
+| Solver latency, covariance read to weights | <= 72 cycles | 63 (fixed) | `make solver-latency`, run 053 |
+| Size | about 50,000 cells (corrected to about 150,000); sign-off allows 300,000 | 151,324 cells after synthesis, 169,196 routed | sign-off `size`, `make cell-shares`, run 053 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | >= 0 | met, worst +3.3 ps | sign-off `slack`, run 053 |
+| Hold at SS and FF, 8 ps | >= 0 | met in both modes, worst +8.3 ps | sign-off `slack`, run 053 |
 | Clock skew over clk_core flops and SRAM clock pins | <= 80 ps | 73.1 / 66.4 / 67.4 ps at SS / FF / TT, routed | `make clock-report`, run 053 |
 | Skew between clk_core and clk_cfg endpoints | <= 80 ps | 68.2 / 48.2 / 47.8 ps at SS / FF / TT, routed | `make clock-report`, run 053 |
 | Insertion delay | <= 350 ps | 470.6 / 333.9 / 380.5 ps at SS / FF / TT, routed (miss at SS and TT) | `make clock-report`, run 053 |
-| Clock-pin slew at TT | <= 60 ps | met, every clock item passed | sign-off `clocks`, run 046, 4caced1 |
-| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | slew and fanout met; one pin over its capacitance limit at FF, 23.2 against 23.04 fF (miss) | sign-off `electrical`, run 050 |
+| Clock-pin slew at TT | <= 60 ps | 83.1 ps, 45 of 20,671 pins over, on seven combiner entry leaves (miss) | sign-off `clocks`, run 053 |
+| Data slew, capacitance and fanout | Liberty's limits (0.32 ns slew at SS) | met, every item passed in both modes | sign-off `electrical`, run 053 |
 | Hold-buffer share of cell area | <= 10% | 1.81% | `make cell-shares`, run 053 |
 | SLVT share of cells | <= 32% | 7.21% | `make cell-shares`, run 053 |
 | Outline | frozen 280.26 um box less its northeast quarter | 280.26 um, met | sign-off `goals`, run 046, 4caced1 |
-| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 050 |
-| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 050 |
-| Line and branch coverage | >= 90% | 99.80% of lines, 97.13% of branches | sign-off `coverage`, run 046, 4caced1; passed in run 050 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 050 |
-| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 046, 4caced1; passed in run 050 |
+| Scan chains | 7 on clk_core, 1 on clk_cfg, south edge | every chain shifts (SCAN PASS, 8 chains, 2,945 shift cycles) | `make scan-shift`, run 053 |
+| Control outputs known after reset (four-state) | all known | RESET PASS, every control output known | `make reset-four-state`, run 053 |
+| Line and branch coverage | >= 90% | 99.80% of lines, 97.13% of branches | sign-off `coverage`, run 046, 4caced1; passed in run 053 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20; the survivors are argued in doc/verification.rst | sign-off `mutants`, run 053 |
+| Equivalence of the final netlist to the RTL | equal | equal, and the twelve bench runs pass on the final netlist | sign-off `equiv`, `rtl`, `gatesim`, run 046, 4caced1; passed in run 053 |
 | Routing on M1 to M7, DRC, LVS | clean | 0 violations after detailed routing and after the ECO route; DRC and LVS pass | run 046, 4caced1 |
 | Static IR drop | <= 3% per rail | 1.26% on VDD and 1.31% on VSS (189 mW on the workload bench, estimate) | sign-off `ir`, run 046, 4caced1 |
 
@@ -71,11 +72,16 @@ The open items of main, as `signoff/pending` gives them:
 - `prb_rate_one_prb`: 48 back-to-back one-PRB, two-symbol users take 88.98 cycles per PRB at COMB_LANES 1, 2 and 4 against 72, because each user holds its RE buffer slot for about 176 cycles against the 144 of two slots (make lanes, run one_prb, 1bf8946; 88.49 at 939f2af); the mixed workload run gives 71.94
 - `prb_rate_mix`: repeating users of 1, 1, 1 and 16 PRBs take 95.11 / 94.11 / 94.11 cycles per PRB at COMB_LANES 1 / 2 / 4, and seven one-PRB users and a 16-PRB user 94.13 / 93.30 / 93.30, against 72 (make lanes on this design with the two cases mix_1_1_1_16 and mix_1x7_16 and their bench run added, in a commit that was not kept in the repository; with the PRB ring of a branch that is not in this repository the cases gave 95.11 / 93.74 / 92.42 and 90.22 / 87.61 / 86.09). Found by the review of the PRB ring (RV-14): four contexts free in report order, so a 16-PRB user starts only after the report four users ahead, and ingest then takes 33 cycles per PRB and symbol because it waits at each PRB's last pilot for the smoother, so the user's PRB 0 reaches the solver 612 cycles after its start
 - `cells_estimate`: 147,590 cells at COMB_LANES 1 (run 024, ac6386c) and 151,079 with the changes after the freeze (runs 034 and 035; 151,068 in run 038 and 151,056 in run 039), against the requirements' estimate of about 50,000; the specification corrects it to about 150,000, mostly the solver's arithmetic
-- `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part), so both forms stay argued equivalent, not proved
+- `mutant_survivors`: the zero-flag mutant of lane 0's solver normalization unit, from an earlier draw, passes all twelve bench runs and 4,000 solver unit PRBs with either the flag register or its output stuck at 1. make prove-zero-flag (51cdfdc, 300 s per part) proves the unit's behaviour with the flag stuck, the column bounds, both forms for an all-zero channel vector and lane steps 1 to 11 of the register form for a nonzero one (8 to 100 s each), and lane step 13 was proved with a longer limit (5,067 s, on 8d8a472), but lane steps 12, 14 and 15, the output form and the residual conditions W and Y stopped undecided (up to 10,824 s a part, and lane step 12 again after 21,000 s on 35c6295), so both forms stay argued equivalent, not proved
 - `insertion_delay`: 470.6 ps at SS and 380.5 ps at TT, routed, against 350 ps, met at FF with 333.9 ps (run 053, 35c6295, the views' extraction; run 046, release 1.2: 490.2 / 387.2 / 334.0 ps; run 050: 523.6 / 405.5 / 360.6 ps); the latest pin at every corner is a combiner entry register at the end of a 48.9 um leaf wire, and the tree pads every branch to the latest balance middle of the tree stage (468.3 ps at SS on estimated parasitics); the specification derives a lower bound of 308.5 ps at SS on this outline with the trunk on M7, and 352.6 ps on the M5 resistance of the estimates (Clock tree); every tree so far has missed the limit at SS and TT
+- `pucch_demod:clocks:slew/func/TT`: run 053 (62416d0): 45 of 20,671 register clock pins over the 60 ps clock-pin slew limit at TT, worst 83.1 ps at u_combiner.g_entry[3].entry[7]; all are on seven leaves of the combiner's entry branches with 16 to 22 registers over 43 to 53 um of half-perimeter, which the flow splits only from 20 registers and 55 um
+- `pucch_demod:clocks:slew/shift/TT`: the same pins as clocks:slew/func/TT, in shift mode
 
 ## Open items
 
+- **Clock-pin slew at TT.** In run 053, 45 register clock pins on seven leaves of the combiner's entry branches
+  exceed 60 ps at TT (83.1 ps at worst). The leaves hold 16 to 22 registers over 43 to 53 um of half-perimeter,
+  below the 20 registers and 55 um from which the tree stage splits a leaf. The next layout must split them.
 - **Setup margin on the idle chain.** The configuration shadow's load enables are reached from the context flags
   through the NOR of `core_idle` and a chain of 16 buffers. Run 039 met that path by 1.0 ps, run 040 missed it by
   18.5 ps and run 043 by 2.1 ps, and run 045 meets it by 1.7 ps only with faster capture registers. Loading the
